@@ -1,0 +1,222 @@
+Channel data path and adaptation
+================================
+
+This part of the specification fixes every word width, rounding and pipeline
+offset of ``eq_channel``, so that the RTL and the Python model in ``model/``
+agree bit for bit. The model is the executable form of this page. Where the two
+disagree, the page is corrected first and then both are made to follow it.
+
+Notation
+--------
+
+All arithmetic is two's complement. ``a >>> n`` is an arithmetic right shift
+(floor division by 2^n). ``sat_w(a)`` clips ``a`` to the signed range of ``w``
+bits, ``[-2^(w-1), 2^(w-1)-1]``. Complex values are pairs (I, Q) of integers.
+For complex ``a`` and ``b``:
+
+* ``a * b`` is ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``
+* ``conj(a)`` is ``(aI, -aQ)``; where a stored register value is conjugated or
+  negated, the negation saturates (``-(-2^(w-1))`` becomes ``2^(w-1)-1``)
+* a shift or a saturation applies to I and Q separately.
+
+Symbols are counted in clk_rx cycles. Symbol ``t = 0`` is the sample pair that
+the input register takes at the first clk_rx edge at which the partition's
+internal reset is low (the fourth rising edge after ``rst_rx_n`` rises, see the
+interface). Sample and symbol values before ``t = 0`` are zero.
+
+Sizing parameter
+----------------
+
+``TAPS`` is the number of half-symbol taps per butterfly filter, 3 to 8. The
+centre index is ``c = TAPS / 2`` rounded down (3 at ``TAPS = 7``).
+
+Word widths
+-----------
+
+============================  ======  ==========================================
+Quantity                      Bits    Scale
+============================  ======  ==========================================
+ADC sample                    6       one ADC step
+Echo-free sample ``x``        8       half an ADC step
+Canceller tap register        16      ``c_reg``; multiplier view ``cm = c_reg >>> 6``, 10 bits
+Butterfly tap register        18      ``h_reg``; multiplier view ``hm = h_reg >>> 6``, 12 bits, 1.0 = 1024
+Butterfly output ``y``        10      one 16QAM level = 32
+Soft symbol                   6       one level = 8
+Error ``e``                   8       MMA: one cubic level = 4; DD: one level = 32
+Mapped error ``ec``           8       as ``e``
+MMA constant ``R``            16      one squared level = 1024, reset value 8397 (8.2)
+============================  ======  ==========================================
+
+Input samples
+-------------
+
+Each ADC bus carries two samples per clock, the earlier in bits [5:0]. Sample
+index ``q = 2t`` is the earlier sample of symbol ``t`` and ``q = 2t + 1`` the
+later one. Receive polarizations are ``r`` in {X, Y}, with ``adc_x_i`` and
+``adc_x_q`` forming ``X``.
+
+Transmit window
+---------------
+
+A window symbol ``txw_sym`` carries one DP-16QAM symbol: bits [1:0] X I, [3:2]
+X Q, [5:4] Y I, [7:6] Y Q. Each 2-bit field maps to a level:
+
+=====  =====
+Code   Level
+=====  =====
+00     -3
+01     -1
+10     +1
+11     +3
+=====  =====
+
+``s_p[u]`` is the complex symbol of transmit polarization ``p`` paired with
+receive symbol ``u``. It is zero when the window entry is not valid, before
+the FIFO has started, and while ``CTRL.canc_on`` is 0.
+
+Echo canceller
+--------------
+
+Four paths (receive ``r``, transmit ``p``) have 12 half-symbol taps ``j = 0..11``.
+Tap ``j = 2k + ph`` serves sample phase ``ph`` and symbol lag ``k``. For sample
+``q = 2t + ph``:
+
+.. code-block:: text
+
+   acc[r][q] = sum over p in {X, Y}, k in 0..5 of cm[r][p][2k + ph] * s_p[t - k]
+   echo[r][q] = acc[r][q] >>> 6                         (I and Q)
+   x[r][q]    = sat_8(2 * adc[r][q] - echo[r][q])
+
+``acc`` needs 17 bits and never overflows. The canceller taps used for symbol
+``t`` are those visible at cycle ``t - 1`` (see Pipeline offsets).
+
+Butterfly
+---------
+
+For output ``o`` in {1, 2}, with row ``o`` made of filters ``h[o][X]`` and
+``h[o][Y]`` (``h11 = h[1][X]``, ``h12 = h[1][Y]``, ``h21 = h[2][X]``,
+``h22 = h[2][Y]``):
+
+.. code-block:: text
+
+   acc[o][t] = sum over r, k in 0..TAPS-1 of hm[o][r][k] * x[r][2t + 1 - k]
+   y[o][t]   = sat_10(acc[o][t] >>> 8)
+
+Output 1 is soft X and output 2 soft Y.
+
+Slicer, soft symbols and errors
+-------------------------------
+
+Per component ``v`` of ``y``:
+
+* decision ``d(v)``: 96 if ``v >= 64``, 32 if ``0 <= v < 64``, -32 if
+  ``-64 <= v < 0``, -96 if ``v < -64``
+* soft symbol: ``sat_6((v + 2) >>> 2)``
+* DD error: ``sat_8(v - d(v))``
+* MMA error: ``sat_8((v * (v*v - R)) >>> 13)``
+
+Selection of updates
+--------------------
+
+Symbols with ``t mod 4 = 0`` are update candidates. A candidate is used when
+``CTRL.adapt_on`` is 1 at its error stage. Used candidates are numbered
+``k = 0, 1, 2, ...`` from reset. The mode of update ``k``:
+
+================================  =============================================
+Condition                         Mode
+================================  =============================================
+``k < RELEASE``                   acquisition, output 2 slaved, MMA error
+``RELEASE <= k < DD_START``       acquisition, both outputs free, MMA error
+``k >= DD_START``                 tracking, both outputs free, DD error
+================================  =============================================
+
+Butterfly update
+----------------
+
+For update ``k`` from symbol ``t``, with step shift ``mu`` (``MU_MMA`` or
+``MU_DD`` by mode) and error ``e[o] = e[o][t]``:
+
+.. code-block:: text
+
+   d[o][r][k'] = (e[o] * conj(x[r][2t + 1 - k'])) >>> mu
+   h_reg[o][r][k'] := sat_18(h_reg[o][r][k'] - d[o][r][k'])
+
+While output 2 is slaved, row 2 is not updated from ``e[2]``. It is written
+instead, on the same edge, from row 1's new values reflected about the point
+``S / 2``:
+
+.. code-block:: text
+
+   h_reg[2][Y][k'] := conj(h_reg_new[1][X][S - k'])
+   h_reg[2][X][k'] := -conj(h_reg_new[1][Y][S - k'])
+   (zero where S - k' lies outside 0..TAPS-1)
+
+``S`` is twice the energy centre of row 1, rounded. With ``a = hm >>> 4``
+(8 bits) and ``E1[k'] = aI^2 + aQ^2`` summed over ``h[1][X][k']`` and
+``h[1][Y][k']``:
+
+.. code-block:: text
+
+   N = sum k' * E1[k'],  D = sum E1[k']
+   S = number of s in 1..2*TAPS-2 with 4N >= (2s - 1) * D
+   S = 2c where D = 0
+
+A fixed reflection about ``c`` would put output 2 a whole symbol away from
+output 1 whenever output 1's main tap settles beside ``c`` (second review,
+case 1), so the reflection point follows output 1.
+
+Canceller update
+----------------
+
+The canceller learns from the error mapped back to the butterfly input through
+the conjugate of one 2x2 tap matrix per sample phase. Phase A is the phase of
+the sample that tap ``c`` multiplies, ``qA = 2t + 1 - c``. The other phase, B,
+is mapped for each output ``o`` through tap ``j[o]``, which is ``c + 1`` when
+``E[o][c+1] >= E[o][c-1]`` and ``c - 1`` otherwise, with ``E[o]`` the row
+energy of output ``o`` formed as ``E1`` above. Each output's share is paired
+with the transmit symbols of its own sample ``qB[o] = 2t + 1 - j[o]``.
+
+.. code-block:: text
+
+   eA[r]    = sat_8((sum over o of conj(hm[o][r][c]) * e[o]) >>> 10)
+   eB[o][r] = sat_8((conj(hm[o][r][j[o]]) * e[o]) >>> 10)
+
+   uA = qA >>> 1, phA = qA mod 2, uB[o] = qB[o] >>> 1, phB = 1 - phA
+
+   dA = (eA[r] * conj(s_p[uA - k])) >>> muc
+   dB = (sum over o of eB[o][r] * conj(s_p[uB[o] - k])) >>> muc
+   c_reg[r][p][2k + phA] := sat_16(c_reg[r][p][2k + phA] + dA)
+   c_reg[r][p][2k + phB] := sat_16(c_reg[r][p][2k + phB] + dB)
+
+for every ``r``, ``p`` and ``k`` in 0..5, with ``muc = MU_CANC``. The canceller
+is updated at every butterfly update while ``CTRL.canc_on`` is 1 and the FIFO
+has started. Choosing ``j`` per output keeps the error of both receive
+polarizations in the update while output 2 is slaved, when the two tap matrices
+beside ``c`` always have equal energy (second review, case 2).
+
+Start values
+------------
+
+At reset, ``h_reg[1][X][c]`` and ``h_reg[2][Y][c]`` are 65536 (1.0), all other
+butterfly taps and all canceller taps are 0, and the update count ``k`` is 0.
+
+Pipeline offsets
+----------------
+
+Offsets count clk_rx cycles from the cycle in which symbol ``t`` is in the
+input register (cycle ``t``).
+
+==============================================  =========
+Event                                           Cycle
+==============================================  =========
+Canceller taps read for the estimate of ``t``   ``t - 1``
+Butterfly taps read for ``y[t]``                ``t + 2``
+Taps read for mapping, ``S`` and ``j[o]``       ``t + 8``
+Update from ``t`` visible in the tap registers  ``t + 17``
+Soft symbol of ``t`` on the output ports        ``t + 8``
+==============================================  =========
+
+"Visible at cycle ``n``" means that every update whose visible cycle is ``n`` or
+earlier has been applied. The update from symbol ``t`` is written at the clock
+edge that ends cycle ``t + 16``, which is 16 cycles after its sample entered
+the input register, inside the 18-cycle bound.

@@ -1,0 +1,241 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``eq_top`` and
+``eq_channel``. The arithmetic behind the soft symbols is in the data path
+page. Times are in cycles of the named clock.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ===================================================
+Clock          Frequency   Use
+=============  ==========  ===================================================
+``clk_tx``     1.5 GHz     top transmit side, history, FIFO write sides
+``clk_cfg``    750 MHz     ``clk_tx`` divided by 2 in the top, AXI4-Lite
+``clk_rxN``    1.5 GHz     channel N, from its ADC, asynchronous to the rest
+``scan_clk``   200 MHz     scan shift only
+=============  ==========  ===================================================
+
+Each reset is asserted asynchronously and released through a two-flop
+``reset_sync`` followed by one more flop on the domain clock, so the reset that
+the logic sees rises and falls on its own clock edge. A reset must be held for
+at least 4 cycles of its clock with the clock running. Every clock gate is held
+open while its domain is in reset, so synchronously reset flops behind it see
+edges.
+
+=============  ===========================================================================
+Reset          What a reset of this domain alone does
+=============  ===========================================================================
+``rst_rxN_n``  Partition N's clk_rx logic returns to its reset state: taps to the start
+               values, update count to 0, partition registers to reset values,
+               ``reg_ready`` low, ``soft_valid`` low, the FIFO read side in reset. The
+               FIFO write side is held in reset too (it sees the read side's reset
+               through a ``reset_sync``) and discards window symbols. Other channels,
+               the history and the AXI4-Lite slave keep running. An access to the
+               channel's registers ends with SLVERR while ``reg_ready`` is low.
+``rst_tx_n``   The history pointers, the window readers, the ``txsN`` port registers and
+               every partition's FIFO write side are reset. Every FIFO read side is then
+               held in reset as well, so each canceller holds zero until its FIFO
+               restarts. ``txw_valid`` is low until each enabled channel's history holds
+               its window again. ``clock_div2`` is not reset (it is reset only while
+               ``rst_tx_n`` and ``rst_cfg_n`` are both low), so clk_cfg and the AXI4-Lite
+               slave keep running.
+``rst_cfg_n``  The AXI4-Lite slave, the top registers and the register bridges are
+               reset. ``CHAN_EN`` returns to 0, which closes every channel gate, so the
+               channels' histories stop and their windows become invalid. Partition
+               registers keep their values.
+=============  ===========================================================================
+
+No port accepts a transfer while the logic behind it is in reset: AXI4-Lite
+ready outputs are low while ``rst_cfg_n`` is low, and a partition never raises
+``reg_ack`` while its clk_rx domain is in reset.
+
+Ports of ``eq_top``
+-------------------
+
+=========================================  ====  =========  =====  ============================================
+Port                                       Dir   Clock      Edge   Description
+=========================================  ====  =========  =====  ============================================
+``clk_rx0`` .. ``clk_rx3``                 in               south  ADC clocks
+``rst_rx0_n`` .. ``rst_rx3_n``             in               south  channel resets, active low
+``adcN_x_i``, ``adcN_x_q``,                in    clk_rxN    south  two 6-bit samples, earlier in [5:0]
+``adcN_y_i``, ``adcN_y_q`` [11:0]
+``softN_x_i``, ``softN_x_q``,              out   clk_rxN    north  soft symbols, 6-bit two's complement
+``softN_y_i``, ``softN_y_q`` [5:0]
+``softN_valid``                            out   clk_rxN    north  soft symbols valid
+``clk_tx``                                 in               east   transmit clock
+``rst_tx_n``, ``rst_cfg_n``                in               east   resets, active low
+``txsN_sym`` [7:0], ``txsN_valid``         in    clk_tx     east   transmit symbols of channel N
+``s_axi_awaddr`` [15:0], ``s_axi_awvalid``  in   clk_cfg    east   AXI4-Lite write address
+``s_axi_awready``                          out   clk_cfg    east
+``s_axi_wdata`` [31:0], ``s_axi_wstrb``     in   clk_cfg    east   AXI4-Lite write data
+[3:0], ``s_axi_wvalid``
+``s_axi_wready``                           out   clk_cfg    east
+``s_axi_bresp`` [1:0], ``s_axi_bvalid``    out   clk_cfg    east   AXI4-Lite write response
+``s_axi_bready``                           in    clk_cfg    east
+``s_axi_araddr`` [15:0], ``s_axi_arvalid``  in   clk_cfg    east   AXI4-Lite read address
+``s_axi_arready``                          out   clk_cfg    east
+``s_axi_rdata`` [31:0], ``s_axi_rresp``     out  clk_cfg    east   AXI4-Lite read data
+[1:0], ``s_axi_rvalid``
+``s_axi_rready``                           in    clk_cfg    east
+``cfg_phase``                              out   clk_tx     east   high in the clk_tx cycle in which clk_cfg rises
+``scan_clk``, ``scan_en``, ``scan_mode``   in               west   scan control
+``scan_in`` [35:0]                         in    scan_clk   west   chains 0-7 channel 0, 8-15 channel 1,
+                                                                   16-23 channel 2, 24-31 channel 3, 32-35 top
+``scan_out`` [35:0]                        out   scan_clk   west   as ``scan_in``
+=========================================  ====  =========  =====  ============================================
+
+The top registers each channel's ADC buses and soft outputs once on clk_rxN,
+so at the top's ports the first sample after a channel reset is the one on the
+bus at the third rising edge of clk_rxN after ``rst_rxN_n`` rises, and soft
+symbols appear one cycle later than at the partition. These port registers
+have no reset.
+
+Ports of ``eq_channel``
+-----------------------
+
+======================================================  ====  ==========  ===============================
+Port                                                    Dir   Clock       Description
+======================================================  ====  ==========  ===============================
+``clk_rx``, ``rst_rx_n``                                in                receive clock and reset
+``adc_x_i``, ``adc_x_q``, ``adc_y_i``, ``adc_y_q`` [11:0]  in  clk_rx      two samples, earlier in [5:0]
+``soft_x_i``, ``soft_x_q``, ``soft_y_i``, ``soft_y_q``     out clk_rx      soft symbols
+[5:0]
+``soft_valid``                                          out   clk_rx
+``clk_tx``, ``rst_tx_n``                                in                transmit clock (behind the
+                                                                          channel gate) and reset
+``txw_sym`` [7:0], ``txw_valid``                        in    clk_tx      window symbol, one per cycle
+``reg_req``, ``reg_write``, ``reg_addr`` [7:0],         in    async       register request, held
+``reg_wdata`` [15:0]
+``reg_ack``, ``reg_ready``, ``reg_rdata`` [15:0]        out   clk_rx      acknowledge, domain out of
+                                                                          reset, read data
+``scan_clk``, ``scan_en``, ``scan_mode``                in                scan control
+``scan_in`` [7:0], ``scan_out`` [7:0]                   in/out scan_clk   eight chains
+======================================================  ====  ==========  ===============================
+
+Sample 0 is the bus value at the fourth rising edge of clk_rx after ``rst_rx_n``
+rises. The soft symbol of symbol ``t`` is on the soft ports in cycle ``t + 8``.
+``soft_valid`` is high in that cycle while ``CTRL.chan_on`` is 1, and the soft
+outputs are zero while it is low.
+
+Transmit window FIFO
+--------------------
+
+Each partition has a 16-entry asynchronous FIFO from clk_tx to clk_rx with Gray
+pointers and two-flop synchronizers. Each entry is ``{txw_valid, txw_sym}``.
+The writer writes one entry per clk_tx cycle while neither side is in reset,
+and discards symbols while the reader is in reset. The reader starts once its
+view of the fill reaches 4 and from then on reads one entry every clk_rx cycle
+without looking at the empty flag, so the window's latency is fixed from the
+start. The entry read in cycle ``t`` is the window symbol paired with receive
+symbol ``t``. If the writer sees the FIFO full or the reader sees it empty after
+the start, ``STATUS.fifo_error`` is set, the reader stops, and the FIFO starts
+again at a fill of 4. With equal clock rates the fill seen by each side stays
+between 1 and 12, which leaves 4 entries for synchronizer uncertainty and for
+one cycle of drift in each direction (second review, case 3).
+
+Register handshake
+------------------
+
+The top's ``reg_bridge`` and the partition's ``chan_regs`` use a four-phase
+handshake. The bridge sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then
+raises ``reg_req``. The partition synchronizes ``reg_req`` into clk_rx, performs
+the access, drives ``reg_rdata`` and raises ``reg_ack``. The bridge
+synchronizes ``reg_ack``, takes ``reg_rdata``, lowers ``reg_req``, and waits for
+``reg_ack`` to fall. ``reg_write``, ``reg_addr`` and ``reg_wdata`` hold until
+``reg_ack`` is low again. ``reg_rdata`` holds while ``reg_ack`` is high.
+
+Rules that keep a stale request or acknowledge from completing an access:
+
+* The partition accepts a request only after it has seen ``reg_req`` low since
+  its own reset.
+* After a reset of either side, the bridge answers SLVERR until it has seen
+  ``reg_req`` and ``reg_ack`` both low.
+* An access that has not been acknowledged 256 clk_cfg cycles after
+  ``reg_req`` rose times out with SLVERR. The bridge then keeps ``reg_req``
+  high, and answers SLVERR to further accesses of that channel, until
+  ``reg_ack`` rises or ``reg_ready`` falls. Only then does it lower ``reg_req``
+  and wait for ``reg_ack`` to fall (second review, case 4).
+* An access to a partition whose ``reg_ready`` is low ends with SLVERR at once.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one transfer at a time. It accepts a write when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, raising both ready
+outputs for one cycle, and a read when ``s_axi_arvalid`` is high. A write and a
+read offered in the same cycle are taken write first, so the read returns the
+written value. No new transfer is accepted until the response of the last one
+has been taken. Byte strobes are not supported: a write with any
+``s_axi_wstrb`` bit low has no effect and is answered with SLVERR. An address
+that maps to nothing reads 0 and is answered with SLVERR. Address bits [1:0]
+are ignored.
+
+Top registers
+-------------
+
+Byte addresses, 32-bit registers, on clk_cfg.
+
+==========  ==============  ====  =======  ===============================================
+Address     Name            Bits  Reset    Description
+==========  ==============  ====  =======  ===============================================
+0x0000      ``ID``          31:0  0x41455130  reads the constant "AEQ0"
+0x0004      ``CHAN_EN``     3:0   0        bit N opens channel N's clk_tx gate
+0x0008      ``STATUS``      3:0            ``reg_ready`` of each channel (read only)
+                            7:4   0        transmit gap seen, per channel (write 1 to clear)
+                            11:8  0        ``txw_valid`` of each channel (read only)
+0x0010+4N   ``BULK_DELAY``  12:0  64       window delay of channel N in symbols
+==========  ==============  ====  =======  ===============================================
+
+``BULK_DELAY`` accepts 32 to 8160. A write outside that range stores the
+nearest limit, and the register reads back what was stored. With delay ``D``,
+``txw_sym`` in clk_tx cycle ``n`` is the symbol that was on ``txsN_sym`` at the
+top's port in cycle ``n - D``.
+
+``txsN_valid`` must stay high while channel N is enabled. A low cycle sets the
+channel's gap bit in ``STATUS`` and is treated like a bulk-delay change
+(second review, case 6).
+
+``txw_valid`` goes low after a clk_tx reset, a change of ``BULK_DELAY``, a rise
+of ``CHAN_EN[N]`` or a transmit gap, and stays low until ``D`` symbols have been
+written since. Writing the value that a register already holds counts as a
+change.
+
+Partition registers
+-------------------
+
+Channel N's registers are at byte address ``0x1000 * (N + 1) + 4 * a`` for
+register address ``a`` (``reg_addr``). They are 16 bits wide and sit in bits
+[15:0] of the AXI4-Lite word. An address in the channel's range that maps to
+no register reads 0 and ignores writes, with OKAY.
+
+====  ============  =====  =======  ==================================================
+a     Name          Bits   Reset    Description
+====  ============  =====  =======  ==================================================
+0x00  ``CTRL``      0      1        ``chan_on``: butterfly gate open, soft outputs valid
+                    1      1        ``canc_on``: echo canceller in use
+                    2      1        ``adapt_on``: taps adapt
+0x01  ``MU_MMA``    3:0    8        step shift in acquisition
+0x02  ``MU_DD``     3:0    6        step shift in tracking
+0x03  ``MU_CANC``   3:0    8        step shift of the canceller
+0x04  ``R_MMA``     15:0   8397     MMA constant, 1024 = 1.0
+0x05  ``RELEASE``   15:0   1024     updates until output 2 adapts on its own
+0x06  ``DD_START``  15:0   4096     updates until tracking
+0x08  ``STATUS``    0               FIFO started (read only)
+                    1      0        FIFO error seen (write 1 to clear)
+                    5:4    0        mode: 0 slaved, 1 free, 2 tracking (read only)
+0x09  ``UPDATES``   15:0   0        updates applied, saturating (read only)
+====  ============  =====  =======  ==================================================
+
+A register write takes effect in the clk_rx cycle after the partition takes the
+request. The data path samples the step shifts, ``R_MMA`` and the counts at the
+error stage of each update.
+
+Transmit history
+----------------
+
+Each channel's history is four ``history_ram`` of 256 words by 64 bits, 8,192
+symbols of 8 bits. The writer packs eight symbols into a word and writes it in
+slot 0 of an 8-cycle frame. The reader fetches in slot 4, so a single-port SRAM
+never sees a write and a read in one cycle.
