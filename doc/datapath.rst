@@ -16,7 +16,9 @@ For complex ``a`` and ``b``:
 
 * ``a * b`` is ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``
 * ``conj(a)`` is ``(aI, -aQ)``; where a stored register value is conjugated or
-  negated, the negation saturates (``-(-2^(w-1))`` becomes ``2^(w-1)-1``)
+  negated, the negation saturates (``-(-2^(w-1))`` becomes ``2^(w-1)-1``). This
+  holds for every conjugated or negated operand below (``x``, ``hm`` and
+  ``h_reg``), at the operand's own width.
 * a shift or a saturation applies to I and Q separately.
 
 Symbols are counted in clk_rx cycles. Symbol ``t = 0`` is the sample pair that
@@ -120,7 +122,8 @@ Selection of updates
 
 Symbols with ``t mod 4 = 0`` are update candidates. A candidate is used when
 ``CTRL.adapt_on`` is 1 at its error stage. Used candidates are numbered
-``k = 0, 1, 2, ...`` from reset. The mode of update ``k``:
+``k = 0, 1, 2, ...`` from reset, and the count stops at 65535 like
+``UPDATES``. The mode of update ``k``:
 
 ================================  =============================================
 Condition                         Mode
@@ -151,19 +154,26 @@ instead, on the same edge, from row 1's new values reflected about the point
    h_reg[2][X][k'] := -conj(h_reg_new[1][Y][S - k'])
    (zero where S - k' lies outside 0..TAPS-1)
 
-``S`` is twice the energy centre of row 1, rounded. With ``a = hm >>> 4``
-(8 bits) and ``E1[k'] = aI^2 + aQ^2`` summed over ``h[1][X][k']`` and
-``h[1][Y][k']``:
+``S`` is twice the DC group delay of row 1, rounded. With ``a = hm >>> 4``
+(8 bits, complex) for the two filters ``h[1][r]`` of row 1:
 
 .. code-block:: text
 
-   N = sum k' * E1[k'],  D = sum E1[k']
+   T[r] = sum over k' of a[1][r][k']            (the filter's DC gain)
+   M[r] = sum over k' of k' * a[1][r][k']
+   N = sum over r of (M[r]I * T[r]I + M[r]Q * T[r]Q)
+   D = sum over r of (T[r]I^2 + T[r]Q^2)
    S = number of s in 1..2*TAPS-2 with 4N >= (2s - 1) * D
-   S = 2c where D = 0
+   S = 2c where D <= 0
 
-A fixed reflection about ``c`` would put output 2 a whole symbol away from
-output 1 whenever output 1's main tap settles beside ``c`` (second review,
-case 1), so the reflection point follows output 1.
+``N / D`` is the group delay of row 1 at zero frequency, which is the symbol
+delay that output 1 has settled on. Reflecting about half of ``S`` gives
+output 2 the same delay, so both outputs carry the same transmitted symbol in
+one clock. A fixed reflection about ``c`` puts output 2 a whole symbol away from
+output 1 when output 1 settles beside ``c`` (design review, S1). The energy
+centre of row 1 does not help, because near a half-symbol sampling phase the
+energy on both sides of ``c`` stays equal while the phase slope across the taps
+decides the delay. The model study of this choice is in the model page.
 
 Canceller update
 ----------------
@@ -173,7 +183,8 @@ the conjugate of one 2x2 tap matrix per sample phase. Phase A is the phase of
 the sample that tap ``c`` multiplies, ``qA = 2t + 1 - c``. The other phase, B,
 is mapped for each output ``o`` through tap ``j[o]``, which is ``c + 1`` when
 ``E[o][c+1] >= E[o][c-1]`` and ``c - 1`` otherwise, with ``E[o]`` the row
-energy of output ``o`` formed as ``E1`` above. Each output's share is paired
+energy of output ``o``, ``E[o][k'] = aI^2 + aQ^2`` with ``a = hm >>> 4``
+summed over ``h[o][X][k']`` and ``h[o][Y][k']``. Each output's share is paired
 with the transmit symbols of its own sample ``qB[o] = 2t + 1 - j[o]``.
 
 .. code-block:: text
@@ -192,7 +203,7 @@ for every ``r``, ``p`` and ``k`` in 0..5, with ``muc = MU_CANC``. The canceller
 is updated at every butterfly update while ``CTRL.canc_on`` is 1 and the FIFO
 has started. Choosing ``j`` per output keeps the error of both receive
 polarizations in the update while output 2 is slaved, when the two tap matrices
-beside ``c`` always have equal energy (second review, case 2).
+beside ``c`` always have equal energy (design review, S2).
 
 Start values
 ------------

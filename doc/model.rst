@@ -1,0 +1,261 @@
+Reference model and test cases
+==============================
+
+The reference model in ``model/`` is the executable form of the data path page.
+``model/eq_model.py`` steps ``eq_channel`` one clk_rx cycle at a time and keeps
+the tap registers exactly as the RTL writes them, so each tap read sees the
+registers of the cycle that the pipeline offsets name. It takes the four ADC
+words of every receive symbol and the window entry paired with it, and returns
+the soft symbols with traces of ``x``, ``y``, the errors used, the mode of every
+update, and optionally the taps after every update. A 24,000-symbol run at
+``TAPS = 7`` takes about 10 s. The same code runs in floating point without
+rounding or saturation (``exact=False``), which we use as the ideal reference
+for the word widths.
+
+``model/check_model.py`` compares the model with a plain scalar rewrite of the
+data path page over 1,200 symbols at ``TAPS`` = 7, 8, 3 and 4, with invalid
+window entries, a strong echo and short acquisition counts so that all three
+modes and the saturations are reached. It passes, and it fails as expected
+with ``--corrupt``, which flips one soft bit. Note that both were written
+from the same reading of the page, so the check catches coding slips but not a
+shared misreading.
+
+Test channel
+------------
+
+``model/channel.py`` builds the ADC words. The far end sends uniform random
+DP-16QAM through a 2x2 unitary rotation (angle ``theta``, retardation ``phi``
+and a common phase), a short T/2-spaced line response, and a raised-cosine
+pulse (roll-off 0.2) sampled at a fractional ADC phase. Our own window symbols
+come back through a 12-tap T/2-spaced complex response per transmit-to-receive
+path, laid out exactly as the canceller taps, so the canceller can reach all
+of it. White noise is added, one 16QAM level is scaled to 4.5 ADC steps, and
+the result is rounded and clipped to 6 bits.
+
+====================  ================================================
+Parameter             Default
+====================  ================================================
+Line response         1, 0.15 + 0.1j, -0.05 (T/2 spacing)
+Echo                  -12 dB against the far-end signal, taps decaying by 0.7
+SNR at the ADC        24 dB
+Level                 4.5 ADC steps (0.2% of samples clip)
+====================  ================================================
+
+At 5 ADC steps per level about 1.2% of the samples clipped and the outer
+points were decided wrongly at a rate near 1e-3, so the cases use 4.5.
+
+Test cases
+----------
+
+The cases are regenerated with::
+
+   python3 model/gen_cases.py --lag 8 --top-lag 8 8 8 8
+
+``--lag`` is the window lag ``L``: receive symbol ``t`` is paired with window
+entry ``t - L``, and entries before the FIFO starts count as zero. It depends
+on the testbench's clock phases and must be measured on the RTL, after which
+the cases are written again with the measured value. ``--only`` writes single
+cases. Every file begins with a comment line naming its generator.
+
+==============  =========================================================
+File            Contents, one line per symbol
+==============  =========================================================
+``adc.hex``     48 bits ``{adc_y_q, adc_y_i, adc_x_q, adc_x_i}``, earlier sample in the low 6 bits of each
+``txw.hex``     9 bits ``{txw_valid, txw_sym}``, the window stream from its first entry
+``soft.hex``    24 bits ``{soft_y_q, soft_y_i, soft_x_q, soft_x_i}`` of receive symbol ``t``
+``sent.hex``    8 bits, far-end levels expected at receive symbol ``t``: output 1 in [3:0], output 2 in [7:4], coded as ``txw_sym``
+``params.txt``  ``name value`` lines: symbols, ``TAPS``, ``L``, register values, ``S`` at release, alignment and model error counts
+==============  =========================================================
+
+The testbench counts symbol errors from ``count_from`` to the end. A soft
+value decides as 3 if it is at least 16, 1 if at least 0, -1 if at least -16
+and -3 otherwise, and the decision is compared with ``sent.hex``. Blind
+acquisition leaves each output with a source polarization, a delay and a
+multiple of 90 degrees that the model finds over the counting window. These
+are given as ``outN_pol``, ``outN_delay`` and ``outN_turns``, and
+``outN_errors`` is the model's own count, which a bit-exact RTL run must equal.
+Both outputs carry the same transmitted symbol in one clock only where
+``out1_delay`` equals ``out2_delay``.
+
+All channel cases are run with these register values, which differ from the
+reset values in the interface page:
+
+==============  =====  =========================================
+Register        Value  Effect
+==============  =====  =========================================
+``MU_MMA``      3      acquisition within about 6,000 symbols
+``MU_DD``       4
+``MU_CANC``     2      canceller settles within the run
+``RELEASE``     1024   output 2 slaved for 4,096 symbols
+``DD_START``    3072   tracking from symbol 12,288
+==============  =====  =========================================
+
+With the reset values of the interface page (step shifts 8, 6 and 8, counts
+1024 and 4096) the workload ends at 11 dB slicer SNR, with 6,132 and 6,104
+symbol errors in its 8,000-symbol counting window. With ``RELEASE`` 512, a
+channel with ``theta`` 1.1 and ADC phase 0.5625 ended with both outputs on the
+same polarization, because output 1 had not settled when output 2 was
+released. With 1,024 free updates instead of 2,048, output 2 stayed near
+11.7 dB at ADC phases 0.4 and 0.7, because it leaves slaving with the phase
+error described under Polarization rotation and tracking began before that
+error was gone.
+
+=============  =======  =====================================  =======  ==========
+Case           Symbols  Channel                                S        Errors
+=============  =======  =====================================  =======  ==========
+``workload``   24,000   rotation, line response, echo, noise,  6        0 and 0
+                        ADC phase 0.1
+``phase_c1``   16,000   as workload, ADC phase 0.5             6        1 and 1
+``phase_cm1``  16,000   as workload, ADC phase 0.594           6        0 and 0
+``rotation``   12,000   rotation only, no echo, 60 dB SNR      6        0 and 0
+``top``        3,000    four channels, bulk delays 32, 45,
+                        64 and 100
+=============  =======  =====================================  =======  ==========
+
+``S`` is the reflection point at release and the errors are those of outputs
+1 and 2 in the counting window. The top case is compared bit for bit only.
+
+In ``phase_c1`` output 2 settles one symbol earlier than output 1 and in
+``phase_cm1`` one symbol later (see ADC phase). These two cases stand as known
+misses of the same-symbol rule until the reflection point is changed.
+
+The workload's slicer SNR per 2,000 symbols rises from 11 dB to 17 dB (output
+1) within 6,000 symbols, and both outputs reach 23 dB from symbol 14,000 on.
+Between symbols 16,000 and 24,000 there are no symbol errors on either output.
+
+Top-level case
+--------------
+
+``model/top_model.py`` models one channel's history window. In clk_tx cycle
+``n``, ``txw_sym`` is the symbol that was on ``txsN_sym`` in cycle ``n - D``,
+and ``txw_valid`` is low after a clk_tx reset, a write of ``BULK_DELAY``, a
+rise of ``CHAN_EN[N]`` or a transmit gap, until ``D`` symbols have been
+written since. The top case enables all four channels at once, with bulk delays
+32, 45, 64 and 100, and counts clk_tx cycles from the first transmit symbol.
+``chanN_txw.hex`` holds the expected window entries (``txw_sym`` 0 while not
+valid, which the testbench must not compare), ``chanN_txs.hex`` the port
+stream, and ``chanN_adc.hex`` and ``chanN_soft.hex`` the partition's stream.
+The window lag of each channel is again a measured value (``--top-lag``), and
+the soft outputs appear one cycle later at the top's ports.
+
+Studies
+-------
+
+Each study is a script in ``model/`` that prints its table and ends with PASS
+or FAIL. Each runs in under two minutes on four processes.
+
+Polarization rotation
+~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/study_rotation.py`` runs a rotation with no line response,
+echo or canceller error, at 30 dB SNR, 16,000 symbols and ADC phase 0.
+
+=====  =======  ======  ===================  ======================  ===============
+TAPS   theta    common  out2 SER, slaved     out2 SER, 2,000 after   outputs
+=====  =======  ======  ===================  ======================  ===============
+7      0        0       0.0000               0.0000                  aligned
+7      0.393    0       0.0005               0.0000                  aligned
+7      0.785    0       0.0195               0.0020                  aligned
+7      1.178    0       0.0459               0.0020                  aligned
+7      1.539    0       0.0039               0.0000                  aligned
+7      0.785    0.20    0.5444               0.2900                  aligned
+7      0.785    0.39    0.8760               0.8890                  aligned
+8      0        0       0.4907               0.0540                  one symbol apart
+8      0.393    0       0.3354               0.0230                  one symbol apart
+8      0.785    0       0.3970               0.0320                  one symbol apart
+8      1.178    0       0.8374               0.5440                  one symbol apart
+8      1.539    0       0.8003               0.3860                  one symbol apart
+8      0.785    0.20    0.6304               0.2860                  one symbol apart
+8      0.785    0.39    0.8467               0.7740                  one symbol apart
+=====  =======  ======  ===================  ======================  ===============
+
+No run ends with both outputs on one polarization. At ``TAPS = 7`` the slaved
+output 2 is good when the rotation has no common phase. A common phase ``g``
+(the receiver's carrier phase) leaves the slaved output 2 turned by ``2g``
+against output 1, because conjugating row 1 also conjugates that phase. The
+multimodulus error then has to turn it back after release, which is slow near
+45 degrees (``g`` = 0.39). At ``TAPS = 8`` the centre tap ``c = 4`` falls
+between two symbols at ADC phase 0, which is the same situation as the
+half-symbol phases of the sweep below, and every run ends one symbol apart.
+The study fails.
+
+ADC phase
+~~~~~~~~~
+
+``python3 model/study_phase.py`` sweeps the ADC phase over one symbol in 1/32
+steps at ``TAPS = 7`` (workload channel, 20,000 symbols). The residual echo is
+taken at the butterfly output, where echo outside the signal band no longer
+counts, against one 16QAM level. The bound is -30 dB, 6 dB under the channel
+noise, so that the echo costs at most 1 dB of SNR.
+
+=========================  ===========  =============  ==============
+Reflection point           Aligned      Worst echo     Symbol errors
+=========================  ===========  =============  ==============
+``S`` (energy centre)      17 of 32     -24.5 dB       at most 7 in 4,000
+fixed at ``2c``            17 of 32     -24.5 dB       at most 7 in 4,000
+DC group delay (trial)     31 of 32     -22.9 dB       at most 3 in 4,000
+=========================  ===========  =============  ==============
+
+The energy centre of row 1 stays at ``c`` at every phase, so ``S`` is 6
+throughout and gives the same result as a fixed reflection. From phase 0.31 to
+0.75 output 1 takes the symbol beside the centre sample by a phase slope across
+taps ``c - 1`` to ``c + 1`` whose energy is symmetric about ``c``. Reflecting
+those taps about ``c`` reverses the slope, so output 2 takes the symbol on the
+other side. The trial row uses twice the DC group delay of row 1 instead,
+``S = round(2 * sum_r Re(M_r * conj(H_r)) / sum_r |H_r|^2)`` with
+``H_r = sum_k a[r][k]`` and ``M_r = sum_k k * a[r][k]``, and its reflection
+point moves between 4 and 7 across the sweep (run with ``--reflection delay``). It
+fails only at phase 0.53, where the polarizations come out swapped and
+output 2 one symbol early. This
+formula is not part of the data path page. The study fails with both.
+
+Canceller error while slaved
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/study_canceller.py`` keeps output 2 slaved for a whole run of
+12,000 symbols and compares the per-output phase-B tap with one choice shared
+by both outputs (the larger 2x2 tap matrix). The residual echo of each receive
+polarization is measured alone at the butterfly output.
+
+======  ==========  =================  =================
+Phase   Phase B     Residual X         Residual Y
+======  ==========  =================  =================
+0       per output  -25.0 dB           -24.4 dB
+0       shared      -24.9 dB           -24.0 dB
+0.25    per output  -24.0 dB           -20.8 dB
+0.25    shared      -23.7 dB           -20.5 dB
+0.5     per output  -22.8 dB           -19.3 dB
+0.5     shared      -23.1 dB           -19.0 dB
+0.75    per output  -23.5 dB           -19.9 dB
+0.75    shared      -23.5 dB           -19.7 dB
+======  ==========  =================  =================
+
+Both receive polarizations converge with either choice. The per-output choice
+is better on Y by 0.2 to 0.4 dB at every phase, and the X figures differ by at
+most 0.3 dB either way. With the shared
+choice the two outputs always map through the same side, while the per-output
+choice uses both sides whenever row 2 mirrors row 1. The difference is small
+because the canceller error still flows through tap ``c`` on phase A. The
+study fails its -20 dB bound on polarization Y at phases 0.5 and 0.75.
+
+Word widths
+~~~~~~~~~~~
+
+``python3 model/study_widths.py`` runs the integer model and its floating-point
+form on the same ADC words (workload channel, 20,000 symbols) and compares the
+slicer SNR over the last 4,000 symbols.
+
+======  ================  ================  =======  =============================
+Phase   Integer SNR       Float SNR         Loss     Saturated x, y, e
+======  ================  ================  =======  =============================
+0       22.6, 24.0 dB     25.5, 25.7 dB     2.9 dB   0, 0, 1.9e-3
+0.25    22.3, 23.3 dB     24.8, 24.1 dB     2.5 dB   0, 0, 2.2e-3
+0.75    21.1, 18.2 dB     24.0, 20.1 dB     2.9 dB   0, 0, 3.2e-3
+======  ================  ================  =======  =============================
+
+No ``x``, ``y``, ``h_reg`` or ``c_reg`` value reaches its limit, and the error
+saturates only in acquisition, where the multimodulus error of a large ``y``
+exceeds 8 bits. The loss of 2.5 to 2.9 dB is above the 1 dB bound, so the study
+fails. It is the same without echo, and rounding the butterfly update, the
+``hm`` view or ``y`` to nearest instead of truncating changes the SNR by less
+than 0.2 dB (trial runs, not kept as scripts). The cause has not been found, so no width has been changed.

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Compare eq_model with a plain scalar rewrite of the data path page on short runs."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import Channel  # noqa: E402
+from eq_model import EqChannel, split_adc  # noqa: E402
+from gen_cases import paired  # noqa: E402
+
+LEVEL = {0: -3, 1: -1, 2: 1, 3: 3}
+
+
+def sat(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def neg(value, bits):
+    return min(-value, (1 << (bits - 1)) - 1)
+
+
+def mul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conj(a, bits):
+    return (a[0], neg(a[1], bits))
+
+
+def shr(a, bits):
+    return (a[0] >> bits, a[1] >> bits)
+
+
+def csat(a, bits):
+    return (sat(a[0], bits), sat(a[1], bits))
+
+
+def add(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+class Scalar:
+    def __init__(self, taps, registers):
+        self.taps = taps
+        self.c = taps // 2
+        self.reg = registers
+        zero = (0, 0)
+        self.h = [[[zero] * taps for _ in range(2)] for _ in range(2)]
+        self.h[0][0][self.c] = (65536, 0)
+        self.h[1][1][self.c] = (65536, 0)
+        self.cr = [[[zero] * 12 for _ in range(2)] for _ in range(2)]
+
+    def energy(self, o, k):
+        total = 0
+        for r in range(2):
+            a = (self.h[o][r][k][0] >> 6 >> 4, self.h[o][r][k][1] >> 6 >> 4)
+            total += a[0] ** 2 + a[1] ** 2
+        return total
+
+    def run(self, adc, window):
+        count = len(adc)
+        samples = split_adc(adc)
+        reg = self.reg
+
+        def s(p, u):
+            if u < 0 or u >= count or window[u] < 0 or not (window[u] >> 8) & 1 or not reg["canc_on"]:
+                return (0, 0)
+            code = window[u] & 255
+            return (LEVEL[(code >> (4 * p)) & 3], LEVEL[(code >> (4 * p + 2)) & 3])
+
+        x = {}
+        soft = []
+        pending = []
+        jobs = []
+        k_count = 0
+        for n in range(-1, count + 18):
+
+            # updates visible at n
+            for update in [u for u in pending if u[0] == n]:
+                self.apply(update)
+            pending = [u for u in pending if u[0] != n]
+
+            t = n + 1
+            if 0 <= t < count:
+                for ph in range(2):
+                    q = 2 * t + ph
+                    for r in range(2):
+                        acc = (0, 0)
+                        for p in range(2):
+                            for k in range(6):
+                                cm = shr(self.cr[r][p][2 * k + ph], 6)
+                                acc = add(acc, mul(cm, s(p, t - k)))
+                        echo = shr(acc, 6)
+                        raw = (int(samples[r, q, 0]), int(samples[r, q, 1]))
+                        x[(r, q)] = csat((2 * raw[0] - echo[0], 2 * raw[1] - echo[1]), 8)
+
+            t = n - 2
+            if 0 <= t < count:
+                y = []
+                for o in range(2):
+                    acc = (0, 0)
+                    for r in range(2):
+                        for k in range(self.taps):
+                            hm = shr(self.h[o][r][k], 6)
+                            acc = add(acc, mul(hm, x.get((r, 2 * t + 1 - k), (0, 0))))
+                    y.append(csat(shr(acc, 8), 10))
+                soft.append([[sat((v + 2) >> 2, 6) for v in yo] for yo in y])
+                if t % 4 == 0 and reg["adapt_on"]:
+                    if k_count < reg["release"]:
+                        mode = 0
+                    elif k_count < reg["dd_start"]:
+                        mode = 1
+                    else:
+                        mode = 2
+                    k_count += 1
+                    e = []
+                    for yo in y:
+                        comp = []
+                        for v in yo:
+                            if mode == 2:
+                                d = 96 if v >= 64 else 32 if v >= 0 else -32 if v >= -64 else -96
+                                comp.append(sat(v - d, 8))
+                            else:
+                                comp.append(sat((v * (v * v - reg["r_mma"])) >> 13, 8))
+                        e.append(tuple(comp))
+                    jobs.append((t + 8, t, e, mode))
+
+            for job in [j for j in jobs if j[0] == n]:
+                pending.append(self.prepare(job[1], job[2], job[3], x, s))
+            jobs = [j for j in jobs if j[0] != n]
+        return np.array(soft)
+
+    def prepare(self, t, e, mode, x, s):
+        c = self.c
+        reg = self.reg
+        mu = reg["mu_dd"] if mode == 2 else reg["mu_mma"]
+        d = [[[shr(mul(e[o], conj(x.get((r, 2 * t + 1 - k), (0, 0)), 8)), mu)
+               for k in range(self.taps)] for r in range(2)] for o in range(2)]
+
+        num = 0
+        den = 0
+        for r in range(2):
+            a = [(self.h[0][r][k][0] >> 10, self.h[0][r][k][1] >> 10) for k in range(self.taps)]
+            gain = (sum(v[0] for v in a), sum(v[1] for v in a))
+            moment = (sum(k * v[0] for k, v in enumerate(a)), sum(k * v[1] for k, v in enumerate(a)))
+            num += moment[0] * gain[0] + moment[1] * gain[1]
+            den += gain[0] ** 2 + gain[1] ** 2
+        point = 2 * c if den <= 0 else sum(1 for v in range(1, 2 * self.taps - 1)
+                                           if 4 * num >= (2 * v - 1) * den)
+        j = [c + 1 if self.energy(o, c + 1) >= self.energy(o, c - 1) else c - 1 for o in range(2)]
+
+        muc = reg["mu_canc"]
+        q_a = 2 * t + 1 - c
+        ph_a = q_a % 2
+        dc = [[[(0, 0)] * 12 for _ in range(2)] for _ in range(2)]
+        for r in range(2):
+            acc = (0, 0)
+            for o in range(2):
+                acc = add(acc, mul(conj(shr(self.h[o][r][c], 6), 12), e[o]))
+            e_a = csat(shr(acc, 10), 8)
+            e_b = [csat(shr(mul(conj(shr(self.h[o][r][j[o]], 6), 12), e[o]), 10), 8) for o in range(2)]
+            for p in range(2):
+                for k in range(6):
+                    dc[r][p][2 * k + ph_a] = shr(mul(e_a, conj(s(p, (q_a >> 1) - k), 3)), muc)
+                    acc_b = (0, 0)
+                    for o in range(2):
+                        u_b = (2 * t + 1 - j[o]) >> 1
+                        acc_b = add(acc_b, mul(e_b[o], conj(s(p, u_b - k), 3)))
+                    dc[r][p][2 * k + 1 - ph_a] = shr(acc_b, muc)
+        return (t + 17, d, mode, point, dc)
+
+    def apply(self, update):
+        _, d, mode, point, dc = update
+        for r in range(2):
+            for k in range(self.taps):
+                old = self.h[0][r][k]
+                self.h[0][r][k] = csat((old[0] - d[0][r][k][0], old[1] - d[0][r][k][1]), 18)
+        for r in range(2):
+            for k in range(self.taps):
+                if mode == 0:
+                    src = point - k
+                    if 0 <= src < self.taps:
+                        if r == 1:
+                            self.h[1][1][k] = conj(self.h[0][0][src], 18)
+                        else:
+                            value = self.h[0][1][src]
+                            self.h[1][0][k] = (neg(value[0], 18), value[1])
+                    else:
+                        self.h[1][r][k] = (0, 0)
+                else:
+                    old = self.h[1][r][k]
+                    self.h[1][r][k] = csat((old[0] - d[1][r][k][0], old[1] - d[1][r][k][1]), 18)
+        for r in range(2):
+            for p in range(2):
+                for k in range(12):
+                    self.cr[r][p][k] = csat(add(self.cr[r][p][k], dc[r][p][k]), 16)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--symbols", type=int, default=1600)
+    parser.add_argument("--corrupt", action="store_true",
+                        help="flip one soft bit of the model output, to see the check fail")
+    args = parser.parse_args()
+
+    registers = dict(chan_on=1, canc_on=1, adapt_on=1, mu_mma=2, mu_dd=3, mu_canc=0,
+                     r_mma=8397, release=120, dd_start=260)
+    failures = 0
+    for taps, phase, seed in ((7, 0.3, 1), (8, 0.6, 2), (3, 0.1, 3), (4, 0.9, 4)):
+        rng = np.random.default_rng(seed)
+        stream = rng.integers(0, 512, size=args.symbols, dtype=np.int64)
+        entries = paired(stream, args.symbols, 5)
+        channel = Channel(seed=seed, phase=phase, echo_db=-6.0, snr_db=18.0, gain=1.1)
+        adc, _ = channel.generate(args.symbols, entries)
+        fast = EqChannel(taps, registers).run(adc, entries)["soft"].astype(np.int64)
+        if args.corrupt:
+            fast[args.symbols // 2, 1, 0] ^= 1
+        slow = Scalar(taps, registers).run(adc, entries)
+        mismatch = np.nonzero(np.any(fast != slow, axis=(1, 2)))[0]
+        status = "ok" if len(mismatch) == 0 else "MISMATCH from symbol %d" % mismatch[0]
+        failures += len(mismatch) > 0
+        print("TAPS=%d phase %.1f: %d symbols, %s" % (taps, phase, args.symbols, status))
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

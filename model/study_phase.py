@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""ADC phase sweep over one symbol: residual echo, output alignment and error rate."""
+
+import argparse
+import os
+import sys
+from multiprocessing import Pool
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import Channel  # noqa: E402
+from eq_model import EqChannel  # noqa: E402
+from gen_cases import REGISTERS, paired  # noqa: E402
+from measure import align, decide_soft, residual_echo_output_db  # noqa: E402
+
+SYMBOLS = 20000
+LAG = 8
+
+
+def run(job):
+    phase, reflection, phase_b, taps, seed = job
+    rng = np.random.default_rng(seed)
+    stream = rng.integers(0, 256, size=SYMBOLS, dtype=np.int64) | 256
+    entries = paired(stream, SYMBOLS, LAG)
+    channel = Channel(seed=seed, theta=0.6, phi=0.9, common=0.3, phase=phase)
+    adc, sent = channel.generate(SYMBOLS, entries)
+    model = EqChannel(taps, REGISTERS, reflection=reflection, phase_b=phase_b)
+    result = model.run(adc, entries)
+
+    decisions = decide_soft(result["soft"])
+    window = slice(SYMBOLS - 4000, SYMBOLS)
+    found = [align(decisions[:, o], sent, window) for o in range(2)]
+    energy = model.row_energy(model.hm())
+    released = [entry for entry in model.update_log if entry[1] == 0][-1]
+    return {
+        "phase": phase,
+        "main": int(np.argmax(energy[0])),
+        "slaved_s": released[2],
+        "j": model.update_log[-1][3:],
+        "found": found,
+        "echo_db": residual_echo_output_db(model.h_reg, model.c_reg, channel.echo),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--steps", type=int, default=32)
+    parser.add_argument("--taps", type=int, default=7)
+    parser.add_argument("--reflection", default="energy", choices=("energy", "centre", "delay"))
+    parser.add_argument("--phase-b", default="per_output", choices=("per_output", "shared"))
+    parser.add_argument("--seed", type=int, default=21)
+    parser.add_argument("--bound", type=float, default=-30.0,
+                        help="residual echo bound in dB against the far-end signal")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed)
+            for k in range(args.steps)]
+    print("phase   main   S   j1 j2  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")
+    worst = -1e9
+    misaligned = 0
+    failed = 0
+    with Pool(args.jobs) as pool:
+        for row in pool.imap(run, jobs):
+            (e1, p1, d1, k1), (e2, p2, d2, k2) = row["found"]
+            same = p1 != p2 and d1 == d2
+            misaligned += not same
+            failed += max(e1, e2) > 40
+            worst = max(worst, row["echo_db"])
+            print("%5.3f  %4d  %3d  %3d %2d  %d,%d,%d,%-5d            %d,%d,%d,%-5d            %-4s  %6.1f"
+                  % (row["phase"], row["main"], row["slaved_s"], row["j"][0],
+                     row["j"][1], p1, d1, k1, e1, p2, d2, k2, e2, "yes" if same else "no",
+                     row["echo_db"]), flush=True)
+    print("worst residual echo %.1f dB (bound %.1f dB), outputs not aligned at %d of %d phases, "
+          "more than 1%% symbol errors at %d" % (worst, args.bound, misaligned, len(jobs), failed))
+    if worst > args.bound or misaligned or failed:
+        print("FAIL")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
