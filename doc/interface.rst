@@ -47,44 +47,141 @@ Reset          What a reset of this domain alone does
                registers keep their values.
 =============  ===========================================================================
 
-No port accepts a transfer while the logic behind it is in reset: AXI4-Lite
-ready outputs are low while ``rst_cfg_n`` is low, and a partition never raises
-``reg_ack`` while its clk_rx domain is in reset.
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+ready outputs are low from the second clk_cfg edge after ``rst_cfg_n`` falls
+until the slave leaves reset, and a partition never raises ``reg_ack`` while
+its clk_rx domain is in reset.
+
+The first transmit symbol taken after a clk_tx reset is the one on
+``txsN_sym`` at the fourth rising edge of clk_tx after ``rst_tx_n`` rises. It
+is port cycle 0 in the window rules below.
+
+``cfg_phase`` is high in the clk_tx cycle that begins with a rising edge of
+clk_cfg and low in the other one, so a master on clk_tx that samples
+``cfg_phase`` high knows that its next clk_tx edge is a rising edge of clk_cfg.
 
 Ports of ``eq_top``
 -------------------
 
-=========================================  ====  =========  =====  ============================================
-Port                                       Dir   Clock      Edge   Description
-=========================================  ====  =========  =====  ============================================
-``clk_rx0`` .. ``clk_rx3``                 in               south  ADC clocks
-``rst_rx0_n`` .. ``rst_rx3_n``             in               south  channel resets, active low
-``adcN_x_i``, ``adcN_x_q``,                in    clk_rxN    south  two 6-bit samples, earlier in [5:0]
-``adcN_y_i``, ``adcN_y_q`` [11:0]
-``softN_x_i``, ``softN_x_q``,              out   clk_rxN    north  soft symbols, 6-bit two's complement
-``softN_y_i``, ``softN_y_q`` [5:0]
-``softN_valid``                            out   clk_rxN    north  soft symbols valid
-``clk_tx``                                 in               east   transmit clock
-``rst_tx_n``, ``rst_cfg_n``                in               east   resets, active low
-``txsN_sym`` [7:0], ``txsN_valid``         in    clk_tx     east   transmit symbols of channel N
-``s_axi_awaddr`` [15:0], ``s_axi_awvalid``  in   clk_cfg    east   AXI4-Lite write address
-``s_axi_awready``                          out   clk_cfg    east
-``s_axi_wdata`` [31:0], ``s_axi_wstrb``     in   clk_cfg    east   AXI4-Lite write data
-[3:0], ``s_axi_wvalid``
-``s_axi_wready``                           out   clk_cfg    east
-``s_axi_bresp`` [1:0], ``s_axi_bvalid``    out   clk_cfg    east   AXI4-Lite write response
-``s_axi_bready``                           in    clk_cfg    east
-``s_axi_araddr`` [15:0], ``s_axi_arvalid``  in   clk_cfg    east   AXI4-Lite read address
-``s_axi_arready``                          out   clk_cfg    east
-``s_axi_rdata`` [31:0], ``s_axi_rresp``     out  clk_cfg    east   AXI4-Lite read data
-[1:0], ``s_axi_rvalid``
-``s_axi_rready``                           in    clk_cfg    east
-``cfg_phase``                              out   clk_tx     east   high in the clk_tx cycle in which clk_cfg rises
-``scan_clk``, ``scan_en``, ``scan_mode``   in               west   scan control
-``scan_in`` [35:0]                         in    scan_clk   west   chains 0-7 channel 0, 8-15 channel 1,
-                                                                   16-23 channel 2, 24-31 channel 3, 32-35 top
-``scan_out`` [35:0]                        out   scan_clk   west   as ``scan_in``
-=========================================  ====  =========  =====  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 6 10 8 36
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_rx0`` .. ``clk_rx3``
+     - in
+     -
+     - south
+     - ADC clocks
+   * - ``rst_rx0_n`` .. ``rst_rx3_n``
+     - in
+     -
+     - south
+     - channel resets, active low
+   * - ``adcN_x_i``, ``adcN_x_q``, ``adcN_y_i``, ``adcN_y_q`` [11:0]
+     - in
+     - clk_rxN
+     - south
+     - two 6-bit samples, earlier in [5:0]
+   * - ``softN_x_i``, ``softN_x_q``, ``softN_y_i``, ``softN_y_q`` [5:0]
+     - out
+     - clk_rxN
+     - north
+     - soft symbols, 6-bit two's complement
+   * - ``softN_valid``
+     - out
+     - clk_rxN
+     - north
+     - soft symbols valid
+   * - ``clk_tx``
+     - in
+     -
+     - east
+     - transmit clock
+   * - ``rst_tx_n``, ``rst_cfg_n``
+     - in
+     -
+     - east
+     - resets, active low
+   * - ``txsN_sym`` [7:0], ``txsN_valid``
+     - in
+     - clk_tx
+     - east
+     - transmit symbols of channel N
+   * - ``s_axi_awaddr`` [15:0], ``s_axi_awvalid``
+     - in
+     - clk_cfg
+     - east
+     - AXI4-Lite write address
+   * - ``s_axi_awready``
+     - out
+     - clk_cfg
+     - east
+     -
+   * - ``s_axi_wdata`` [31:0], ``s_axi_wstrb`` [3:0], ``s_axi_wvalid``
+     - in
+     - clk_cfg
+     - east
+     - AXI4-Lite write data
+   * - ``s_axi_wready``
+     - out
+     - clk_cfg
+     - east
+     -
+   * - ``s_axi_bresp`` [1:0], ``s_axi_bvalid``
+     - out
+     - clk_cfg
+     - east
+     - AXI4-Lite write response
+   * - ``s_axi_bready``
+     - in
+     - clk_cfg
+     - east
+     -
+   * - ``s_axi_araddr`` [15:0], ``s_axi_arvalid``
+     - in
+     - clk_cfg
+     - east
+     - AXI4-Lite read address
+   * - ``s_axi_arready``
+     - out
+     - clk_cfg
+     - east
+     -
+   * - ``s_axi_rdata`` [31:0], ``s_axi_rresp`` [1:0], ``s_axi_rvalid``
+     - out
+     - clk_cfg
+     - east
+     - AXI4-Lite read data
+   * - ``s_axi_rready``
+     - in
+     - clk_cfg
+     - east
+     -
+   * - ``cfg_phase``
+     - out
+     - clk_tx
+     - east
+     - clk_cfg phase, see Clocks and resets
+   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - in
+     -
+     - west
+     - scan control
+   * - ``scan_in`` [35:0]
+     - in
+     - scan_clk
+     - west
+     - chains 0-7 channel 0, 8-15 channel 1, 16-23 channel 2, 24-31 channel 3, 32-35 top
+   * - ``scan_out`` [35:0]
+     - out
+     - scan_clk
+     - west
+     - as ``scan_in``
 
 The top registers each channel's ADC buses and soft outputs once on clk_rxN,
 so at the top's ports the first sample after a channel reset is the one on the
@@ -95,24 +192,54 @@ have no reset.
 Ports of ``eq_channel``
 -----------------------
 
-======================================================  ====  ==========  ===============================
-Port                                                    Dir   Clock       Description
-======================================================  ====  ==========  ===============================
-``clk_rx``, ``rst_rx_n``                                in                receive clock and reset
-``adc_x_i``, ``adc_x_q``, ``adc_y_i``, ``adc_y_q`` [11:0]  in  clk_rx      two samples, earlier in [5:0]
-``soft_x_i``, ``soft_x_q``, ``soft_y_i``, ``soft_y_q``     out clk_rx      soft symbols
-[5:0]
-``soft_valid``                                          out   clk_rx
-``clk_tx``, ``rst_tx_n``                                in                transmit clock (behind the
-                                                                          channel gate) and reset
-``txw_sym`` [7:0], ``txw_valid``                        in    clk_tx      window symbol, one per cycle
-``reg_req``, ``reg_write``, ``reg_addr`` [7:0],         in    async       register request, held
-``reg_wdata`` [15:0]
-``reg_ack``, ``reg_ready``, ``reg_rdata`` [15:0]        out   clk_rx      acknowledge, domain out of
-                                                                          reset, read data
-``scan_clk``, ``scan_en``, ``scan_mode``                in                scan control
-``scan_in`` [7:0], ``scan_out`` [7:0]                   in/out scan_clk   eight chains
-======================================================  ====  ==========  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 10 38
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``clk_rx``, ``rst_rx_n``
+     - in
+     -
+     - receive clock and reset
+   * - ``adc_x_i``, ``adc_x_q``, ``adc_y_i``, ``adc_y_q`` [11:0]
+     - in
+     - clk_rx
+     - two samples, earlier in [5:0]
+   * - ``soft_x_i``, ``soft_x_q``, ``soft_y_i``, ``soft_y_q`` [5:0]
+     - out
+     - clk_rx
+     - soft symbols
+   * - ``soft_valid``
+     - out
+     - clk_rx
+     -
+   * - ``clk_tx``, ``rst_tx_n``
+     - in
+     -
+     - transmit clock (behind the channel gate) and reset
+   * - ``txw_sym`` [7:0], ``txw_valid``
+     - in
+     - clk_tx
+     - window symbol, one per cycle
+   * - ``reg_req``, ``reg_write``, ``reg_addr`` [7:0], ``reg_wdata`` [15:0]
+     - in
+     - async
+     - register request, held
+   * - ``reg_ack``, ``reg_ready``, ``reg_rdata`` [15:0]
+     - out
+     - clk_rx
+     - acknowledge, domain out of reset, read data
+   * - ``scan_clk``, ``scan_en``, ``scan_mode``
+     - in
+     -
+     - scan control
+   * - ``scan_in`` [7:0], ``scan_out`` [7:0]
+     - in/out
+     - scan_clk
+     - eight chains
 
 Sample 0 is the bus value at the fourth rising edge of clk_rx after ``rst_rx_n``
 rises. The soft symbol of symbol ``t`` is on the soft ports in cycle ``t + 8``.
@@ -125,15 +252,26 @@ Transmit window FIFO
 Each partition has a 16-entry asynchronous FIFO from clk_tx to clk_rx with Gray
 pointers and two-flop synchronizers. Each entry is ``{txw_valid, txw_sym}``.
 The writer writes one entry per clk_tx cycle while neither side is in reset,
-and discards symbols while the reader is in reset. The reader starts once its
-view of the fill reaches 4 and from then on reads one entry every clk_rx cycle
-without looking at the empty flag, so the window's latency is fixed from the
-start. The entry read in cycle ``t`` is the window symbol paired with receive
-symbol ``t``. If the writer sees the FIFO full or the reader sees it empty after
-the start, ``STATUS.fifo_error`` is set, the reader stops, and the FIFO starts
-again at a fill of 4. With equal clock rates the fill seen by each side stays
-between 1 and 12, which leaves 4 entries for synchronizer uncertainty and for
-one cycle of drift in each direction (second review, case 3).
+and discards symbols while the reader is in reset. The reader starts in the
+cycle after its view of the fill reaches 4, and from then on reads one entry
+every clk_rx cycle without looking at the empty flag, so the window's latency
+is fixed from the start. The entry presented in clk_rx cycle ``n`` is the
+window symbol paired with receive symbol ``n + 2``. Before the start, and
+after an error until the next start, the FIFO presents zero symbols that are
+not valid.
+
+If the reader sees the FIFO empty after the start, ``STATUS.fifo_error`` is
+set, the reader stops without advancing and starts again in the same way. If
+the writer sees the FIFO full, it stops writing and holds a drain flag until it
+sees the FIFO empty. The reader takes the drain flag as an error, discards the
+remaining entries and starts again once the writer writes again. Note that a
+stopped clk_rx is only noticed after its clock returns, so up to 3 entries
+read before the error is flagged are late.
+
+With equal clock rates and a sweep of clk_rx phases against clk_tx, the writer
+was seen to hold at most 10 entries and the reader a steady 5 (simulation of
+the FIFO alone). This leaves room for about 5 symbols of accumulated phase
+drift in either direction before an error (design review, S3).
 
 Register handshake
 ------------------
@@ -156,8 +294,15 @@ Rules that keep a stale request or acknowledge from completing an access:
   ``reg_req`` rose times out with SLVERR. The bridge then keeps ``reg_req``
   high, and answers SLVERR to further accesses of that channel, until
   ``reg_ack`` rises or ``reg_ready`` falls. Only then does it lower ``reg_req``
-  and wait for ``reg_ack`` to fall (second review, case 4).
+  and wait for ``reg_ack`` to fall (design review, S4).
 * An access to a partition whose ``reg_ready`` is low ends with SLVERR at once.
+  If ``reg_ready`` falls while a request is pending, the access ends with
+  SLVERR and the bridge lowers ``reg_req``.
+* An access that finds ``reg_ack`` still high from the previous access waits
+  for it to fall. If it has not fallen within 256 clk_cfg cycles, the access
+  ends with SLVERR and the bridge counts as reset.
+
+A partition access that ends with SLVERR reads 0.
 
 AXI4-Lite slave
 ---------------
@@ -170,45 +315,87 @@ written value. No new transfer is accepted until the response of the last one
 has been taken. Byte strobes are not supported: a write with any
 ``s_axi_wstrb`` bit low has no effect and is answered with SLVERR. An address
 that maps to nothing reads 0 and is answered with SLVERR. Address bits [1:0]
-are ignored.
+are ignored. A write to a read-only register or field has no effect and is
+answered with OKAY.
 
 Top registers
 -------------
 
 Byte addresses, 32-bit registers, on clk_cfg.
 
-==========  ==============  ====  =======  ===============================================
-Address     Name            Bits  Reset    Description
-==========  ==============  ====  =======  ===============================================
-0x0000      ``ID``          31:0  0x41455130  reads the constant "AEQ0"
-0x0004      ``CHAN_EN``     3:0   0        bit N opens channel N's clk_tx gate
-0x0008      ``STATUS``      3:0            ``reg_ready`` of each channel (read only)
-                            7:4   0        transmit gap seen, per channel (write 1 to clear)
-                            11:8  0        ``txw_valid`` of each channel (read only)
-0x0010+4N   ``BULK_DELAY``  12:0  64       window delay of channel N in symbols
-==========  ==============  ====  =======  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 12 52
 
-``BULK_DELAY`` accepts 32 to 8160. A write outside that range stores the
-nearest limit, and the register reads back what was stored. With delay ``D``,
-``txw_sym`` in clk_tx cycle ``n`` is the symbol that was on ``txsN_sym`` at the
-top's port in cycle ``n - D``.
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - 31:0
+     - 0x41455130
+     - reads the constant "AEQ0"
+   * - 0x0004
+     - ``CHAN_EN``
+     - 3:0
+     - 0
+     - bit N opens channel N's clk_tx gate
+   * - 0x0008
+     - ``STATUS``
+     - 3:0
+     -
+     - ``reg_ready`` of each channel (read only)
+   * -
+     -
+     - 7:4
+     - 0
+     - transmit gap seen, per channel (write 1 to clear)
+   * -
+     -
+     - 11:8
+     - 0
+     - ``txw_valid`` of each channel (read only)
+   * - 0x0010+4N
+     - ``BULK_DELAY``
+     - 12:0
+     - 64
+     - window delay of channel N in symbols
+
+``BULK_DELAY`` accepts 17 to 8191 (see Transmit history for the derivation). A
+write stores the written 32-bit value clipped to that range, and the register
+reads back what was stored. With delay ``D``, ``txw_sym`` in clk_tx cycle ``n``
+is the symbol that was on ``txsN_sym`` at the top's port in cycle ``n - D``.
+The ``txw_valid`` bits in ``STATUS`` read 0 for a channel whose ``CHAN_EN`` bit
+is 0.
 
 ``txsN_valid`` must stay high while channel N is enabled. A low cycle sets the
-channel's gap bit in ``STATUS`` and is treated like a bulk-delay change
-(second review, case 6).
+channel's gap bit in ``STATUS`` and invalidates the window (design review, S6).
+A gap seen in the same cycle as a write that clears its bit leaves the bit set.
 
-``txw_valid`` goes low after a clk_tx reset, a change of ``BULK_DELAY``, a rise
-of ``CHAN_EN[N]`` or a transmit gap, and stays low until ``D`` symbols have been
-written since. Writing the value that a register already holds counts as a
-change.
+``txw_valid`` follows these rules, with ``D`` the stored delay:
+
+* In clk_tx cycle ``n`` it is 1 when ``txsN_valid`` was high in every port
+  cycle from ``n - D`` to ``n - 4`` and no other event below falls in that
+  span. A single low cycle ``g`` therefore makes it low in cycles ``g + 4`` to
+  ``g + D``. Port cycles before port cycle 0 of a clk_tx reset count as low.
+* A write of ``BULK_DELAY`` (also of the value it already holds) or a rise of
+  ``CHAN_EN[N]`` makes it low from the first clk_tx edge after the clk_cfg
+  edge that stores the write, and it is high again from the ``D``-th clk_tx
+  edge after that clk_cfg edge.
+* While ``CHAN_EN[N]`` is 0 the channel's clk_tx is stopped, and
+  ``txw_valid`` was lowered one clk_tx cycle before the gate closed.
 
 Partition registers
 -------------------
 
 Channel N's registers are at byte address ``0x1000 * (N + 1) + 4 * a`` for
-register address ``a`` (``reg_addr``). They are 16 bits wide and sit in bits
-[15:0] of the AXI4-Lite word. An address in the channel's range that maps to
-no register reads 0 and ignores writes, with OKAY.
+register address ``a`` (``reg_addr``, 0 to 255). They are 16 bits wide and sit
+in bits [15:0] of the AXI4-Lite word. An address in the channel's range that
+maps to no register reads 0 and ignores writes, with OKAY. Addresses above
+``a = 255`` are answered that way by the top without a handshake. Any other
+address outside the top registers is answered with SLVERR.
 
 ====  ============  =====  =======  ==================================================
 a     Name          Bits   Reset    Description
@@ -216,12 +403,12 @@ a     Name          Bits   Reset    Description
 0x00  ``CTRL``      0      1        ``chan_on``: butterfly gate open, soft outputs valid
                     1      1        ``canc_on``: echo canceller in use
                     2      1        ``adapt_on``: taps adapt
-0x01  ``MU_MMA``    3:0    8        step shift in acquisition
-0x02  ``MU_DD``     3:0    6        step shift in tracking
-0x03  ``MU_CANC``   3:0    8        step shift of the canceller
+0x01  ``MU_MMA``    3:0    3        step shift in acquisition
+0x02  ``MU_DD``     3:0    4        step shift in tracking
+0x03  ``MU_CANC``   3:0    2        step shift of the canceller
 0x04  ``R_MMA``     15:0   8397     MMA constant, 1024 = 1.0
 0x05  ``RELEASE``   15:0   1024     updates until output 2 adapts on its own
-0x06  ``DD_START``  15:0   4096     updates until tracking
+0x06  ``DD_START``  15:0   3072     updates until tracking
 0x08  ``STATUS``    0               FIFO started (read only)
                     1      0        FIFO error seen (write 1 to clear)
                     5:4    0        mode: 0 slaved, 1 free, 2 tracking (read only)
@@ -230,7 +417,8 @@ a     Name          Bits   Reset    Description
 
 A register write takes effect in the clk_rx cycle after the partition takes the
 request. The data path samples the step shifts, ``R_MMA`` and the counts at the
-error stage of each update.
+error stage of each update. A FIFO error in the same cycle as a write that
+clears ``STATUS.fifo_error`` leaves the bit set.
 
 Transmit history
 ----------------
@@ -238,4 +426,25 @@ Transmit history
 Each channel's history is four ``history_ram`` of 256 words by 64 bits, 8,192
 symbols of 8 bits. The writer packs eight symbols into a word and writes it in
 slot 0 of an 8-cycle frame. The reader fetches in slot 4, so a single-port SRAM
-never sees a write and a read in one cycle.
+never sees a write and a read in one cycle. The word read is unpacked one
+symbol per cycle and passed through a fine delay of 0 to 7 cycles to
+``txw_sym``, which is registered.
+
+The delay splits as ``D = 8 * K + f + 9``, with ``K`` the distance in words
+between the word being packed and the word read, and ``f`` the fine delay. The
+fixed part of 9 cycles is the window latency: the port register, one spine
+stage, packing, the SRAM read and the unpacking with its output register.
+The packer sees each symbol 2 cycles after the port. Counting cycles at the
+packer from its reset, word ``w`` holds the symbols of cycles ``8w`` to
+``8w + 7`` and is written in slot 0 of frame ``w + 1``. The reader in frame
+``F`` reads word ``F - K`` in slot 4 and puts its symbols on ``txw_sym`` in
+cycles ``8F + 7`` to ``8F + 14``, before the fine delay.
+
+* The word read must already be written. Word ``F - 1`` is written in slot 0
+  of frame ``F``, before the read in slot 4, so ``K >= 1`` and ``D >= 17``.
+* The word read must not yet be overwritten. The address of word ``F - K`` is
+  written again by word ``F - K + 1024`` in slot 0 of frame ``F - K + 1025``,
+  which is after the read for ``K <= 1024``, so ``D <= 8208``.
+
+The 13-bit register caps the upper end at 8191, so the legal range is 17 to
+8191. ``txw_sym`` is 0 whenever ``txw_valid`` is 0.
