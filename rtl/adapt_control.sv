@@ -1,0 +1,151 @@
+// Update phase, candidate selection, acquisition state and clock gate enables.
+// Every fourth symbol is a candidate. It is used when adapt_on is set at its
+// error stage, and its step shifts and mode then travel through two stages
+// that load on the same phase, so each holds one update for four cycles. An
+// update is dropped if the butterfly gate closes while it is in flight.
+module adapt_control #(
+  parameter int FLUSH = 26
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        chan_on,
+  input  logic        canc_on,
+  input  logic        adapt_on,
+  input  logic        fifo_started,
+  input  logic [3:0]  mu_mma,
+  input  logic [3:0]  mu_dd,
+  input  logic [3:0]  mu_canc,
+  input  logic [15:0] release_count,
+  input  logic [15:0] dd_start,
+  output logic [1:0]  phase,
+  output logic        canceller_enable,
+  output logic        update_enable,
+  output logic        soft_enable,
+  output logic        load_error,
+  output logic        use_decisions,
+  output logic [3:0]  step_shift,
+  output logic [3:0]  canceller_shift,
+  output logic        canceller_update,
+  output logic        slaved_write,
+  output logic [1:0]  mode,
+  output logic [15:0] update_count
+);
+
+  // The soft symbol loaded in cycle t + 7 is that of symbol t, so both counts
+  // reach RUN_READY at symbol 0. A candidate also needs a sample line free of
+  // stale samples from before the butterfly gate last closed. Reset starts the
+  // counts at 1 rather than 0 because the line then holds the zeros of the
+  // symbols before the first.
+  localparam logic [3:0] RUN_READY = 4'd9;
+
+  logic [3:0] since_reset;
+  logic [3:0] run_length;
+  logic       ready;
+  logic       slaved;
+  logic       used;
+  logic       used_a;
+  logic       slaved_a;
+  logic [3:0] step_shift_a;
+  logic [3:0] canceller_shift_a;
+  logic       used_b;
+  logic       slaved_b;
+  logic [4:0] flush;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      since_reset <= 4'd1;
+    end else if (since_reset != RUN_READY) begin
+      since_reset <= since_reset + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_length <= 4'd1;
+    end else if (!chan_on) begin
+      run_length <= '0;
+    end else if (run_length != RUN_READY) begin
+      run_length <= run_length + 4'd1;
+    end
+  end
+
+  assign ready = chan_on && run_length == RUN_READY;
+  assign soft_enable = chan_on && since_reset == RUN_READY;
+
+  // decision at the error stage
+  assign load_error = phase == 2'd0;
+  assign used = load_error && ready && adapt_on;
+  assign slaved = update_count < release_count;
+  assign use_decisions = !slaved && update_count >= dd_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_count <= '0;
+    end else if (used && update_count != 16'hffff) begin
+      update_count <= update_count + 16'd1;
+    end
+  end
+
+  always_comb begin
+    if (slaved) begin
+      mode = 2'd0;
+    end else if (use_decisions) begin
+      mode = 2'd2;
+    end else begin
+      mode = 2'd1;
+    end
+  end
+
+  // update in flight
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_a <= 1'b0;
+      used_b <= 1'b0;
+      update_enable <= 1'b0;
+    end else begin
+      if (load_error) begin
+        used_a <= used;
+        used_b <= used_a && chan_on;
+      end else begin
+        used_a <= used_a && chan_on;
+        used_b <= used_b && chan_on;
+      end
+      update_enable <= load_error && used_b && chan_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_error) begin
+      slaved_a <= slaved;
+      step_shift_a <= use_decisions ? mu_dd : mu_mma;
+      canceller_shift_a <= mu_canc;
+      canceller_update <= canc_on && fifo_started;
+      slaved_b <= slaved_a;
+      step_shift <= step_shift_a;
+      canceller_shift <= canceller_shift_a;
+      slaved_write <= slaved_b;
+    end
+  end
+
+  // The canceller gate stays open for FLUSH cycles after canc_on falls, so
+  // that zero symbols fill the window line and the estimate pipeline before
+  // its clock stops. The frozen state then gives an echo of exactly zero.
+  always_ff @(posedge clk) begin
+    if (reset || canc_on) begin
+      flush <= 5'(FLUSH);
+    end else if (flush != '0) begin
+      flush <= flush - 5'd1;
+    end
+  end
+
+  assign canceller_enable = canc_on || flush != '0;
+
+endmodule
