@@ -133,6 +133,18 @@ Condition                         Mode
 ``k >= DD_START``                 tracking, both outputs free, DD error
 ================================  =============================================
 
+Register sampling
+-----------------
+
+The data path samples the registers at fixed pipeline stages of the symbol it
+is working on. ``R_MMA`` is sampled in cycle ``t + 5``. The mode, the step
+shifts, ``adapt_on`` and ``canc_on`` for the update from symbol ``t`` are
+sampled in cycle ``t + 7``. For the echo estimate, ``canc_on`` is sampled when
+the window entry paired with symbol ``u`` leaves the FIFO, in cycle ``u - 2``,
+so ``s_p[u]`` is zero when ``canc_on`` was 0 then. The canceller taps are only
+updated while the FIFO is running, so after a FIFO restart the updates wait
+for the new start (the model does not model a restart).
+
 Butterfly update
 ----------------
 

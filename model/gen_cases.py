@@ -169,11 +169,11 @@ def top_case(root, lags, taps):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lag", type=int, default=8,
+    parser.add_argument("--lag", type=int, default=9,
                         help="window lag L of the channel cases, in symbols")
-    parser.add_argument("--top-lag", type=int, nargs=4, default=(8, 8, 8, 8),
+    parser.add_argument("--top-lag", type=int, nargs=4, default=(9, 9, 9, 9),
                         help="window lag of each channel in the top case")
-    parser.add_argument("--taps", type=int, default=7)
+    parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..",
                                                       "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names to write (top for the top case)")
