@@ -1,9 +1,11 @@
 // 2x2 complex butterfly FIR with TAPS half-symbol taps per filter.
 // The echo-free samples enter a line that shifts by two samples per cycle.
 // Its first TAPS entries feed the multipliers, and the rest of the line keeps
-// the regressors until the tap updaters take them. The four real products of
-// each tap are registered, summed over each half of the taps in the next
-// cycle, and the four half sums are added, shifted and saturated into y.
+// the regressors until the tap updaters take them. Each complex product is
+// reduced from its partial products to a sum and a carry word in the first
+// cycle, all products of one output component to one such pair in the second,
+// and the pair is added and shifted in the third. The saturation of y is left
+// to the error unit.
 module butterfly_fir #(
   parameter int TAPS = 3,
   parameter int HISTORY = TAPS + 16
@@ -15,29 +17,37 @@ module butterfly_fir #(
   input  logic signed [11:0] tap_q [2][2][TAPS],
   output logic signed [7:0]  line_i [2][HISTORY],
   output logic signed [7:0]  line_q [2][HISTORY],
-  output logic signed [9:0]  y_i [2],
-  output logic signed [9:0]  y_q [2]
+  output logic signed [16:0] total_i [2],
+  output logic signed [16:0] total_q [2]
 );
 
-  localparam int SPLIT = (TAPS + 1) / 2;
+  localparam int WIDTH = 25;
+  localparam int PRODUCT_ROWS = 17;
+  localparam int TOTAL_ROWS = 4 * TAPS;
 
-  // hI xI, hQ xQ, hI xQ, hQ xI
-  logic signed [19:0] product [2][2][TAPS][4];
-  logic signed [22:0] half_next_i [2][2][2];
-  logic signed [22:0] half_next_q [2][2][2];
-  logic signed [22:0] half_i [2][2][2];
-  logic signed [22:0] half_q [2][2][2];
-  logic signed [24:0] total_i [2];
-  logic signed [24:0] total_q [2];
+  // Each partial product row carries its sign bit inverted, which adds 2^11
+  // at the row's weight. The sum of those offsets over the 16 rows of a
+  // component is taken back here, modulo 2^WIDTH.
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(-2 * 255 * 2048);
 
-  function automatic logic signed [9:0] saturate_10(input logic signed [16:0] value);
-    if (value > 17'sd511) begin
-      return 10'sd511;
-    end
-    if (value < -17'sd512) begin
-      return -10'sd512;
-    end
-    return value[9:0];
+  logic [WIDTH-1:0] rows_i [2][2][TAPS][PRODUCT_ROWS];
+  logic [WIDTH-1:0] rows_q [2][2][TAPS][PRODUCT_ROWS];
+  logic [WIDTH-1:0] product_sum_next [2][2][TAPS][2];
+  logic [WIDTH-1:0] product_carry_next [2][2][TAPS][2];
+  logic [WIDTH-1:0] product_sum [2][2][TAPS][2];
+  logic [WIDTH-1:0] product_carry [2][2][TAPS][2];
+  logic [WIDTH-1:0] total_rows [2][2][TOTAL_ROWS];
+  logic [WIDTH-1:0] sum_next [2][2];
+  logic [WIDTH-1:0] carry_next [2][2];
+  logic [WIDTH-1:0] sum [2][2];
+  logic [WIDTH-1:0] carry [2][2];
+  logic [WIDTH-1:0] full [2][2];
+
+  // tap times one sample bit, at weight 2^shift, sign bit inverted
+  function automatic logic [WIDTH-1:0] row(input logic [11:0] tap, input logic bit_value, input int shift);
+    logic [11:0] gated;
+    gated = bit_value ? tap : 12'd0;
+    return WIDTH'({~gated[11], gated[10:0]}) << shift;
   endfunction
 
   // sample line, newest sample first
@@ -54,59 +64,112 @@ module butterfly_fir #(
     end
   end
 
-  // real products
-  always_ff @(posedge clk) begin
+  // Partial products, I = hI xI - hQ xQ and Q = hI xQ + hQ xI. The sample's
+  // sign bit has weight -2^7, and -h is ~h + 1, so rows of ~h appear where a
+  // product is negative and their +1s are gathered in the last row.
+  always_comb begin
     for (int o = 0; o < 2; o++) begin
       for (int r = 0; r < 2; r++) begin
         for (int k = 0; k < TAPS; k++) begin
-          product[o][r][k][0] <= 20'(tap_i[o][r][k] * line_i[r][k]);
-          product[o][r][k][1] <= 20'(tap_q[o][r][k] * line_q[r][k]);
-          product[o][r][k][2] <= 20'(tap_i[o][r][k] * line_q[r][k]);
-          product[o][r][k][3] <= 20'(tap_q[o][r][k] * line_i[r][k]);
+          logic [11:0] h_i;
+          logic [11:0] h_q;
+          logic [7:0]  s_i;
+          logic [7:0]  s_q;
+          h_i = tap_i[o][r][k];
+          h_q = tap_q[o][r][k];
+          s_i = line_i[r][k];
+          s_q = line_q[r][k];
+          for (int n = 0; n < 7; n++) begin
+            rows_i[o][r][k][n] = row(h_i, s_i[n], n);
+            rows_i[o][r][k][n+8] = row(~h_q, s_q[n], n);
+            rows_q[o][r][k][n] = row(h_i, s_q[n], n);
+            rows_q[o][r][k][n+8] = row(h_q, s_i[n], n);
+          end
+          rows_i[o][r][k][7] = row(~h_i, s_i[7], 7);
+          rows_i[o][r][k][15] = row(h_q, s_q[7], 7);
+          rows_q[o][r][k][7] = row(~h_i, s_q[7], 7);
+          rows_q[o][r][k][15] = row(~h_q, s_i[7], 7);
+          rows_i[o][r][k][16] = OFFSET + WIDTH'({s_i[7], s_q[6:0]});
+          rows_q[o][r][k][16] = OFFSET + (WIDTH'({s_q[7] & s_i[7], s_q[7] ^ s_i[7]}) << 7);
         end
       end
     end
   end
 
-  // sums over each half of the taps
+  for (genvar o = 0; o < 2; o++) begin : g_output
+    for (genvar r = 0; r < 2; r++) begin : g_input
+      for (genvar k = 0; k < TAPS; k++) begin : g_tap
+        carry_save_adder #(
+          .ROWS  (PRODUCT_ROWS),
+          .WIDTH (WIDTH)
+        ) u_product_i (
+          .rows  (rows_i[o][r][k]),
+          .sum   (product_sum_next[o][r][k][0]),
+          .carry (product_carry_next[o][r][k][0])
+        );
+
+        carry_save_adder #(
+          .ROWS  (PRODUCT_ROWS),
+          .WIDTH (WIDTH)
+        ) u_product_q (
+          .rows  (rows_q[o][r][k]),
+          .sum   (product_sum_next[o][r][k][1]),
+          .carry (product_carry_next[o][r][k][1])
+        );
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_sum <= product_sum_next;
+    product_carry <= product_carry_next;
+  end
+
+  // sum over both inputs and all taps
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      for (int r = 0; r < 2; r++) begin
-        for (int half = 0; half < 2; half++) begin
-          half_next_i[o][r][half] = '0;
-          half_next_q[o][r][half] = '0;
-          for (int k = half * SPLIT; k < (half == 0 ? SPLIT : TAPS); k++) begin
-            half_next_i[o][r][half] = half_next_i[o][r][half] + 23'(product[o][r][k][0]) - 23'(product[o][r][k][1]);
-            half_next_q[o][r][half] = half_next_q[o][r][half] + 23'(product[o][r][k][2]) + 23'(product[o][r][k][3]);
+      for (int part = 0; part < 2; part++) begin
+        for (int r = 0; r < 2; r++) begin
+          for (int k = 0; k < TAPS; k++) begin
+            total_rows[o][part][2*(TAPS*r+k)] = product_sum[o][r][k][part];
+            total_rows[o][part][2*(TAPS*r+k)+1] = product_carry[o][r][k][part];
           end
         end
       end
     end
   end
 
+  for (genvar o = 0; o < 2; o++) begin : g_total
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      carry_save_adder #(
+        .ROWS  (TOTAL_ROWS),
+        .WIDTH (WIDTH)
+      ) u_total (
+        .rows  (total_rows[o][part]),
+        .sum   (sum_next[o][part]),
+        .carry (carry_next[o][part])
+      );
+    end
+  end
+
   always_ff @(posedge clk) begin
-    half_i <= half_next_i;
-    half_q <= half_next_q;
+    sum <= sum_next;
+    carry <= carry_next;
   end
 
   // total, scaled to one level = 32
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      total_i[o] = '0;
-      total_q[o] = '0;
-      for (int r = 0; r < 2; r++) begin
-        for (int half = 0; half < 2; half++) begin
-          total_i[o] = total_i[o] + 25'(half_i[o][r][half]);
-          total_q[o] = total_q[o] + 25'(half_q[o][r][half]);
-        end
+      for (int part = 0; part < 2; part++) begin
+        full[o][part] = sum[o][part] + carry[o][part];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 2; o++) begin
-      y_i[o] <= saturate_10(total_i[o][24:8]);
-      y_q[o] <= saturate_10(total_q[o][24:8]);
+      total_i[o] <= full[o][0][24:8];
+      total_q[o] <= full[o][1][24:8];
     end
   end
 

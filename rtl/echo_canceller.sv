@@ -3,7 +3,8 @@
 // stands for a zero symbol. The estimate of symbol t is formed one cycle ahead:
 // tap products summed over both transmit polarizations at cycle t - 1, the sum
 // over the six symbol lags at cycle t, and the subtraction at cycle t + 1. The
-// older part of the line feeds the canceller updaters.
+// estimate reads its own decoded copy of the first six line entries, one per
+// receive polarization, and the older part of the line feeds the updaters.
 module echo_canceller #(
   parameter int SYMBOLS = 21
 ) (
@@ -29,6 +30,8 @@ module echo_canceller #(
   logic signed [16:0] total_q [2][2];
   logic signed [10:0] echo_i [2][2];
   logic signed [10:0] echo_q [2][2];
+  logic [13:0]        decoded_symbol;
+  logic [13:0]        decoded_line [2][6];
 
   function automatic logic signed [7:0] saturate_8(input logic signed [11:0] value);
     if (value > 12'sd127) begin
@@ -54,6 +57,43 @@ module echo_canceller #(
     end
   end
 
+  // Decoded entry, per transmit polarization p at bits 7p up: magnitude 1 and
+  // magnitude 3 of I and Q, then I below zero, Q below zero and Q above zero.
+  // Every field is zero for an entry that is not valid.
+  always_comb begin
+    logic       valid;
+    logic [1:0] code_i;
+    logic [1:0] code_q;
+    valid = window_valid && canc_on;
+    for (int p = 0; p < 2; p++) begin
+      code_i = window_sym[4*p +: 2];
+      code_q = window_sym[4*p+2 +: 2];
+      decoded_symbol[7*p] = valid && code_i[1] != code_i[0];
+      decoded_symbol[7*p+1] = valid && code_i[1] == code_i[0];
+      decoded_symbol[7*p+2] = valid && code_q[1] != code_q[0];
+      decoded_symbol[7*p+3] = valid && code_q[1] == code_q[0];
+      decoded_symbol[7*p+4] = valid && !code_i[1];
+      decoded_symbol[7*p+5] = valid && !code_q[1];
+      decoded_symbol[7*p+6] = valid && code_q[1];
+    end
+  end
+
+  // One copy for each receive polarization halves the load on every entry.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (reset) begin
+        for (int i = 0; i < 6; i++) begin
+          decoded_line[r][i] <= '0;
+        end
+      end else begin
+        decoded_line[r][0] <= decoded_symbol;
+        for (int i = 1; i < 6; i++) begin
+          decoded_line[r][i] <= decoded_line[r][i-1];
+        end
+      end
+    end
+  end
+
   // Tap products, cm * s for every path and tap. A level is a sign and a
   // magnitude of 1 or 3, and each negation is an inversion whose +1 is
   // collected into one small addend of the sum over both polarizations.
@@ -69,34 +109,28 @@ module echo_canceller #(
         carries_i = '0;
         carries_q = '0;
         for (int p = 0; p < 2; p++) begin
-          logic [8:0]         entry;
-          logic [1:0]         code_i;
-          logic [1:0]         code_q;
+          logic [6:0]         entry;
           logic signed [11:0] single_i;
           logic signed [11:0] single_q;
+          logic signed [11:0] triple_i;
+          logic signed [11:0] triple_q;
           logic signed [11:0] scaled [4];
           logic               negative [4];
-          entry = symbol_line[j / 2];
-          code_i = entry[4*p +: 2];
-          code_q = entry[4*p+2 +: 2];
+          entry = decoded_line[r][j / 2][7*p +: 7];
           single_i = 12'(tap_i[r][p][j]);
           single_q = 12'(tap_q[r][p][j]);
+          triple_i = single_i + (single_i <<< 1);
+          triple_q = single_q + (single_q <<< 1);
 
           // cmI * sI, cmQ * sQ (subtracted), cmI * sQ, cmQ * sI
-          scaled[0] = code_i[1] == code_i[0] ? single_i + (single_i <<< 1) : single_i;
-          scaled[1] = code_q[1] == code_q[0] ? single_q + (single_q <<< 1) : single_q;
-          scaled[2] = code_q[1] == code_q[0] ? single_i + (single_i <<< 1) : single_i;
-          scaled[3] = code_i[1] == code_i[0] ? single_q + (single_q <<< 1) : single_q;
-          negative[0] = !code_i[1];
-          negative[1] = code_q[1];
-          negative[2] = !code_q[1];
-          negative[3] = !code_i[1];
-          for (int n = 0; n < 4; n++) begin
-            if (!entry[8]) begin
-              scaled[n] = '0;
-              negative[n] = 1'b0;
-            end
-          end
+          scaled[0] = (entry[0] ? single_i : '0) | (entry[1] ? triple_i : '0);
+          scaled[1] = (entry[2] ? single_q : '0) | (entry[3] ? triple_q : '0);
+          scaled[2] = (entry[2] ? single_i : '0) | (entry[3] ? triple_i : '0);
+          scaled[3] = (entry[0] ? single_q : '0) | (entry[1] ? triple_q : '0);
+          negative[0] = entry[4];
+          negative[1] = entry[6];
+          negative[2] = entry[5];
+          negative[3] = entry[4];
 
           sum_i = sum_i + 14'($signed(scaled[0] ^ {12{negative[0]}})) + 14'($signed(scaled[1] ^ {12{negative[1]}}));
           sum_q = sum_q + 14'($signed(scaled[2] ^ {12{negative[2]}})) + 14'($signed(scaled[3] ^ {12{negative[3]}}));

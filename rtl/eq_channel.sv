@@ -86,8 +86,8 @@ module eq_channel #(
   logic signed [7:0]  x_q [2][2];
   logic signed [7:0]  line_i [2][HISTORY];
   logic signed [7:0]  line_q [2][HISTORY];
-  logic signed [9:0]  y_i [2];
-  logic signed [9:0]  y_q [2];
+  logic signed [16:0] total_i [2];
+  logic signed [16:0] total_q [2];
   logic signed [7:0]  error_i [2];
   logic signed [7:0]  error_q [2];
   logic signed [11:0] tap_i [2][2][TAPS];
@@ -243,23 +243,23 @@ module eq_channel #(
     .TAPS    (TAPS),
     .HISTORY (HISTORY)
   ) u_butterfly_fir (
-    .clk    (clk_butterfly),
-    .x_i    (x_i),
-    .x_q    (x_q),
-    .tap_i  (tap_i),
-    .tap_q  (tap_q),
-    .line_i (line_i),
-    .line_q (line_q),
-    .y_i    (y_i),
-    .y_q    (y_q)
+    .clk     (clk_butterfly),
+    .x_i     (x_i),
+    .x_q     (x_q),
+    .tap_i   (tap_i),
+    .tap_q   (tap_q),
+    .line_i  (line_i),
+    .line_q  (line_q),
+    .total_i (total_i),
+    .total_q (total_q)
   );
 
   error_unit u_error_unit (
     .clk           (clk_butterfly),
     .clk_output    (clk_rx_root),
     .reset         (rx_reset),
-    .y_i           (y_i),
-    .y_q           (y_q),
+    .total_i       (total_i),
+    .total_q       (total_q),
     .r_mma         (r_mma),
     .use_decisions (use_decisions),
     .load_error    (load_error),

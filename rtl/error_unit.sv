@@ -1,30 +1,35 @@
 // Slicer, soft symbols and the equalizer error of both outputs.
-// The MMA error takes two multiplier stages (v * v - R, then v times that), and
-// the decision error and soft symbol are delayed to line up with it. The error
+// The butterfly output arrives before saturation. The MMA error takes three
+// stages: v * v - R, then v times that as two partial products on the low and
+// high half of v, then their sum, saturation and the choice of error. The
+// decision error and soft symbol are delayed to line up with it. The error
 // register loads only for update candidates, so it holds one candidate's error
 // for four cycles. The soft output register runs on the ungated clock.
 module error_unit (
-  input  logic              clk,
-  input  logic              clk_output,
-  input  logic              reset,
-  input  logic signed [9:0] y_i [2],
-  input  logic signed [9:0] y_q [2],
-  input  logic [15:0]       r_mma,
-  input  logic              use_decisions,
-  input  logic              load_error,
-  input  logic              soft_enable,
-  output logic signed [7:0] error_i [2],
-  output logic signed [7:0] error_q [2],
-  output logic [5:0]        soft_x_i,
-  output logic [5:0]        soft_x_q,
-  output logic [5:0]        soft_y_i,
-  output logic [5:0]        soft_y_q,
-  output logic              soft_valid
+  input  logic               clk,
+  input  logic               clk_output,
+  input  logic               reset,
+  input  logic signed [16:0] total_i [2],
+  input  logic signed [16:0] total_q [2],
+  input  logic [15:0]        r_mma,
+  input  logic               use_decisions,
+  input  logic               load_error,
+  input  logic               soft_enable,
+  output logic signed [7:0]  error_i [2],
+  output logic signed [7:0]  error_q [2],
+  output logic [5:0]         soft_x_i,
+  output logic [5:0]         soft_x_q,
+  output logic [5:0]         soft_y_i,
+  output logic [5:0]         soft_y_q,
+  output logic               soft_valid
 );
 
+  logic signed [16:0] unsaturated [4];
   logic signed [9:0]  component [4];
   logic signed [9:0]  delayed [4];
   logic signed [19:0] square_less_r [4];
+  logic signed [24:0] product_low [4];
+  logic signed [24:0] product_high [4];
   logic signed [29:0] full_cubic [4];
   logic signed [16:0] cubic [4];
   logic signed [7:0]  decision_error [4];
@@ -71,33 +76,67 @@ module error_unit (
     return saturate_6((11'(value) + 11'sd2) >>> 2);
   endfunction
 
-  assign component[0] = y_i[0];
-  assign component[1] = y_q[0];
-  assign component[2] = y_i[1];
-  assign component[3] = y_q[1];
+  function automatic logic signed [9:0] saturate_10(input logic signed [16:0] value);
+    if (value > 17'sd511) begin
+      return 10'sd511;
+    end
+    if (value < -17'sd512) begin
+      return -10'sd512;
+    end
+    return value[9:0];
+  endfunction
 
-  // first error stage
+  assign unsaturated[0] = total_i[0];
+  assign unsaturated[1] = total_q[0];
+  assign unsaturated[2] = total_i[1];
+  assign unsaturated[3] = total_q[1];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      component[n] = saturate_10(unsaturated[n]);
+    end
+  end
+
+  // First error stage. The square is taken of the low ten bits while the range
+  // check runs beside it, so the saturation only picks among three results.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      square_less_r[n] <= 20'(component[n] * component[n]) - 20'($signed({1'b0, r_mma}));
+      logic signed [9:0]  low;
+      logic signed [19:0] in_range;
+      logic signed [19:0] above;
+      logic signed [19:0] below;
+      low = unsaturated[n][9:0];
+      in_range = 20'(low * low) - 20'($signed({1'b0, r_mma}));
+      above = 20'sd261121 - 20'($signed({1'b0, r_mma}));
+      below = 20'sd262144 - 20'($signed({1'b0, r_mma}));
+      if (unsaturated[n] > 17'sd511) begin
+        square_less_r[n] <= above;
+      end else if (unsaturated[n] < -17'sd512) begin
+        square_less_r[n] <= below;
+      end else begin
+        square_less_r[n] <= in_range;
+      end
       delayed[n] <= component[n];
       decision_error[n] <= slice_error(component[n]);
       soft_value[n] <= soft_symbol(component[n]);
     end
   end
 
-  // second error stage
-  always_comb begin
+  // second error stage, v = 32 vh + vl with vl unsigned
+  always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      full_cubic[n] = 30'(delayed[n] * square_less_r[n]);
+      product_low[n] <= 25'(square_less_r[n] * $signed({1'b0, delayed[n][4:0]}));
+      product_high[n] <= 25'(square_less_r[n] * $signed(delayed[n][9:5]));
+      decision_error_delayed[n] <= decision_error[n];
+      soft_delayed[n] <= soft_value[n];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // third error stage
+  always_comb begin
     for (int n = 0; n < 4; n++) begin
-      cubic[n] <= full_cubic[n][29:13];
-      decision_error_delayed[n] <= decision_error[n];
-      soft_delayed[n] <= soft_value[n];
+      full_cubic[n] = 30'(product_low[n]) + (30'(product_high[n]) <<< 5);
+      cubic[n] = full_cubic[n][29:13];
     end
   end
 

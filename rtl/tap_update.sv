@@ -42,8 +42,8 @@ module tap_update #(
   logic signed [17:0] h_q [2][2][TAPS];
   logic signed [15:0] c_i [2][2][12];
   logic signed [15:0] c_q [2][2][12];
-  logic signed [7:0]  error_now_i;
-  logic signed [7:0]  error_now_q;
+  logic signed [7:0]  error_now_i [TAPS];
+  logic signed [7:0]  error_now_q [TAPS];
   logic signed [7:0]  error_next_i;
   logic signed [7:0]  error_next_q;
   logic signed [7:0]  regressor_now_i [TAPS];
@@ -101,11 +101,14 @@ module tap_update #(
 
   // Operands of the updaters. Groups run (output, polarization) = (1, X),
   // (1, Y), (2, X), (2, Y), so the two regressor copies swap every cycle and
-  // the error copies once, and the multipliers see registers only.
+  // the error copies once, and the multipliers see registers only. Each tap
+  // index has its own copy of the error to keep the multiplier inputs local.
   always_ff @(posedge clk_butterfly) begin
     if (phase == 2'd3) begin
-      error_now_i <= error_i[0];
-      error_now_q <= error_q[0];
+      for (int k = 0; k < TAPS; k++) begin
+        error_now_i[k] <= error_i[0];
+        error_now_q[k] <= error_q[0];
+      end
       error_next_i <= error_i[1];
       error_next_q <= error_q[1];
       for (int k = 0; k < TAPS; k++) begin
@@ -116,8 +119,10 @@ module tap_update #(
       end
     end else begin
       if (phase == 2'd1) begin
-        error_now_i <= error_next_i;
-        error_now_q <= error_next_q;
+        for (int k = 0; k < TAPS; k++) begin
+          error_now_i[k] <= error_next_i;
+          error_now_q[k] <= error_next_q;
+        end
       end
       regressor_now_i <= regressor_next_i;
       regressor_now_q <= regressor_next_q;
@@ -129,10 +134,10 @@ module tap_update #(
   // update products e * conj(x), regressor_now_q holding -xQ
   always_ff @(posedge clk_butterfly) begin
     for (int k = 0; k < TAPS; k++) begin
-      product[k][0] <= 16'(error_now_i * regressor_now_i[k]);
-      product[k][1] <= 16'(error_now_q * regressor_now_q[k]);
-      product[k][2] <= 16'(error_now_i * regressor_now_q[k]);
-      product[k][3] <= 16'(error_now_q * regressor_now_i[k]);
+      product[k][0] <= 16'(error_now_i[k] * regressor_now_i[k]);
+      product[k][1] <= 16'(error_now_q[k] * regressor_now_q[k]);
+      product[k][2] <= 16'(error_now_i[k] * regressor_now_q[k]);
+      product[k][3] <= 16'(error_now_q[k] * regressor_now_i[k]);
     end
   end
 
