@@ -5,10 +5,13 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/carry_save_adder.sv",
     "rtl/chan_input.sv",
     "rtl/echo_canceller.sv",
     "rtl/butterfly_fir.sv",
     "rtl/error_unit.sv",
+    "rtl/error_mapping.sv",
+    "rtl/reflection_point.sv",
     "rtl/tap_update.sv",
     "rtl/adapt_control.sv",
     "rtl/tx_window_fifo.sv",
@@ -17,25 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_rx", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "clk_tx", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_rx",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_rx_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_tx_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_rx_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "eq_channel_tb",
-    "files": ["tb/eq_channel_tb.sv"],
+    "files": [
+      "tb/eq_channel_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_symbol +case=phase_c1",
+      "+test=same_symbol +case=phase_cm1",
+      "+test=same_symbol +case=rotation",
+      "+test=registers",
+      "+test=resets",
+      "+test=fifo_sweep",
+      "+test=fifo_random +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eq_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/eq_channel/config.mk", "sdc": ["constraints/eq_channel/func.sdc", "constraints/eq_channel/shift.sdc"]},
-  "goal": {"figure": "bench_symbols_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eq_channel/config.mk",
+    "sdc": [
+      "constraints/eq_channel/func.sdc",
+      "constraints/eq_channel/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,10 +5,13 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/carry_save_adder.sv",
     "rtl/chan_input.sv",
     "rtl/echo_canceller.sv",
     "rtl/butterfly_fir.sv",
     "rtl/error_unit.sv",
+    "rtl/error_mapping.sv",
+    "rtl/reflection_point.sv",
     "rtl/tap_update.sv",
     "rtl/adapt_control.sv",
     "rtl/tx_window_fifo.sv",
@@ -24,34 +27,108 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_tx", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "clk_rx0", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "clk_rx1", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "clk_rx2", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "clk_rx3", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_tx",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "clk_rx0",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "clk_rx1",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "clk_rx2",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "clk_rx3",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_cfg_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_cfg_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_tx_n", "active": "low", "sync": false},
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false},
-    {"port": "rst_rx2_n", "active": "low", "sync": false},
-    {"port": "rst_rx3_n", "active": "low", "sync": false}
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx3_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "eq_top_tb",
-    "files": ["tb/eq_top_tb.sv"],
+    "files": [
+      "tb/eq_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=window",
+      "+test=resets",
+      "+test=handshake",
+      "+test=long_delay"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eq_model.py",
-  "macros": ["fakeram_256x64", "eq_channel"],
+  "macros": [
+    "fakeram_256x64",
+    "eq_channel"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/eq_top/config.mk", "sdc": ["constraints/eq_top/func.sdc", "constraints/eq_top/shift.sdc"]},
-  "goal": {"figure": "bench_symbols_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eq_top/config.mk",
+    "sdc": [
+      "constraints/eq_top/func.sdc",
+      "constraints/eq_top/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,217 @@
+# Altair-EQ implementation flow: one level per call (LEVEL=eq_channel), every level for ci
+
+LEVELS := eq_channel eq_top
+LEVEL ?= eq_channel
+
+# Thread count is pinned so that runs repeat exactly.
+export NUM_CORES := 8
+
+include tools/tools.mk
+
+# Level settings. Each level's config.mk sets what it needs, and these defaults keep a
+# block's make, started from its parent level, from taking the parent's settings.
+VTS := LVT RVT SLVT
+BLOCKS :=
+ABSTRACT := 0
+EXTRA_LEFS :=
+EXTRA_SLOW_LIBS :=
+EXTRA_FAST_LIBS :=
+export SYNTH_KEEP_MODULES :=
+export M6_BANDS := 0
+export M6_BAND_SHARE := 0
+export PINS_SOUTH :=
+export PINS_NORTH :=
+export PINS_EAST :=
+export PINS_WEST :=
+export PINS_EAST_SPAN := 0 1
+export CENTRED_PINS :=
+export MACROS :=
+export SCAN_CHAINS := 0
+export EQUIV_CLOCKS :=
+
+LEVEL_DIR := flow/$(LEVEL)
+LEVEL_CONFIG := $(LEVEL_DIR)/config.mk
+include $(LEVEL_CONFIG)
+
+export LEVEL_DIR
+export FLOW_COMMON := flow/common
+export BUILD_DIR := build/$(LEVEL)
+export DESIGN_JSON := designs/$(LEVEL).json
+
+# Platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAG_LVT := L
+VT_TAG_RVT := R
+VT_TAG_SLVT := SL
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) $(EXTRA_LEFS)
+export SLOW_LIB_FILES := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) $(EXTRA_SLOW_LIBS)
+export FAST_LIB_FILES := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) $(EXTRA_FAST_LIBS)
+export PLACE_SITE := asap7sc7p5t
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE := 40
+
+# The specification's limit on SLVT cells, as a share of all cells
+export SLVT_MAX_PCT := 35
+
+# Flops come from LVT alone, and only those with a scan twin. Scan flops are swapped in
+# after the floorplan, so synthesis may not use them.
+OTHER_VT_TAGS := $(filter-out L,$(foreach vt,$(VTS),$(VT_TAG_$(vt))))
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* \
+  $(foreach tag,$(OTHER_VT_TAGS),DFFHQN*_$(tag) SDFH*_$(tag))
+export SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
+export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+
+# Sources and constraints
+SDC_FUNC := constraints/$(LEVEL)/func.sdc
+SDC_SHIFT := constraints/$(LEVEL)/shift.sdc
+RTL_LIST := $(BUILD_DIR)/rtl.f
+export RTL_LIST
+export SYNTH_DIR := $(BUILD_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+export SDC_FILE := $(SDC_FUNC)
+export SYNTH_BLACKBOXES := $(BLOCKS)
+
+PYTHON ?= python3
+STAGE := $(PYTHON) scripts/stage.py
+FLOW_VARS := NUM_CORES TECH_LEF SC_LEF SLOW_LIB_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL_NAME TAP_DISTANCE SDC_FILE
+STAGE_SCRIPTS := $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC)
+
+.PHONY: check-tools all blocks synth floorplan scan gpl resize place report abstract picture equiv fpcheck check-def early design ci ci-level runs-row clean-level versions
+
+all: report
+
+$(BUILD_DIR)/rtl.f: $(DESIGN_JSON)
+	@mkdir -p $(BUILD_DIR)
+	$(PYTHON) scripts/design_files.py $< > $@
+
+# Hardened blocks of this level are placed first, for their abstracts.
+blocks:
+	for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block abstract || exit 1; done
+
+synth: $(RTL_LIST) blocks
+	@mkdir -p $(SYNTH_DIR) $(BUILD_DIR)/reports
+	$(STAGE) synth --dir $(BUILD_DIR) \
+	  --inputs $(RTL_LIST) $$(cat $(RTL_LIST)) $(SYNTH_SCRIPT) $(LEVEL_CONFIG) $(SDC_FUNC) \
+	  --vars NUM_CORES SLOW_LIB_FILES SYNTH_DONT_USE SYNTH_KEEP_MODULES SYNTH_BLACKBOXES SDC_FILE \
+	  --outputs $(SYNTH_NETLIST) -- $(SYNTH) $(SYNTH_SCRIPT)
+	$(PYTHON) scripts/cell_counts.py $(SYNTH_DIR)/cell_usage.txt > $(BUILD_DIR)/reports/synth_cells.txt
+	@cat $(BUILD_DIR)/reports/synth_cells.txt
+
+floorplan: synth
+	$(STAGE) 2_1_floorplan --dir $(BUILD_DIR) \
+	  --inputs $(SYNTH_NETLIST) $(STAGE_SCRIPTS) $(FLOW_COMMON)/floorplan.tcl $(FLOW_COMMON)/scan.tcl \
+	    $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl \
+	  --vars $(FLOW_VARS) --outputs $(BUILD_DIR)/2_1_floorplan.odb \
+	  -- $(PNR) $(FLOW_COMMON)/floorplan.tcl
+
+scan: floorplan
+	STAGE_IN=$(BUILD_DIR)/2_1_floorplan.odb $(STAGE) 2_2_scan --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/2_1_floorplan.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/scan_swap.tcl $(FLOW_COMMON)/scan.tcl \
+	  --vars $(FLOW_VARS) STAGE_IN --outputs $(BUILD_DIR)/2_2_scan.odb \
+	  -- $(PNR) $(FLOW_COMMON)/scan_swap.tcl
+
+gpl: scan
+	STAGE_IN=$(BUILD_DIR)/2_2_scan.odb $(STAGE) 3_1_gpl --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/2_2_scan.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl \
+	    $(wildcard $(LEVEL_DIR)/place.tcl $(LEVEL_DIR)/clock.tcl) \
+	  --vars $(FLOW_VARS) STAGE_IN PLACE_DENSITY --outputs $(BUILD_DIR)/3_1_gpl.odb \
+	  -- $(PNR) $(FLOW_COMMON)/global_place.tcl
+
+resize: gpl
+	STAGE_IN=$(BUILD_DIR)/3_1_gpl.odb $(STAGE) 3_2_resize --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_1_gpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/resize.tcl \
+	  --vars $(FLOW_VARS) STAGE_IN --outputs $(BUILD_DIR)/3_2_resize.odb \
+	  -- $(PNR) $(FLOW_COMMON)/resize.tcl
+
+place: resize
+	STAGE_IN=$(BUILD_DIR)/3_2_resize.odb $(STAGE) 3_3_dpl --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_2_resize.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/detail_place.tcl \
+	  --vars $(FLOW_VARS) STAGE_IN --outputs $(BUILD_DIR)/3_3_dpl.odb $(BUILD_DIR)/3_3_dpl.def $(BUILD_DIR)/3_3_dpl.v \
+	  -- $(PNR) $(FLOW_COMMON)/detail_place.tcl
+
+report: place
+	@mkdir -p $(BUILD_DIR)/reports
+	for mode in func shift; do \
+	  STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb SDC_FILE=constraints/$(LEVEL)/$$mode.sdc REPORT_MODE=$$mode \
+	  $(STAGE) report_$$mode --dir $(BUILD_DIR) \
+	    --inputs $(BUILD_DIR)/3_3_dpl.odb $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/report.tcl constraints/$(LEVEL)/$$mode.sdc \
+	    --vars $(FLOW_VARS) STAGE_IN REPORT_MODE --outputs $(BUILD_DIR)/reports/3_3_dpl_$$mode.json \
+	    -- $(PNR) $(FLOW_COMMON)/report.tcl || exit 1; \
+	done
+	$(PYTHON) scripts/check_report.py $(LEVEL) \
+	  --reports $(BUILD_DIR)/reports/3_3_dpl_func.json $(BUILD_DIR)/reports/3_3_dpl_shift.json \
+	  --logs $(BUILD_DIR)/logs/report_func.log $(BUILD_DIR)/logs/report_shift.log
+
+# Views for the level above, from the placed block: the LEF with the slow model, then the
+# fast model in a session of its own.
+abstract: place
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
+	$(STAGE) abstract_slow --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
+	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
+	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_slow.lib \
+	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
+	$(STAGE) abstract_fast --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
+	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
+	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_fast.lib \
+	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
+
+equiv: place
+	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
+	  --netlist $(BUILD_DIR)/3_3_dpl.v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv
+
+fpcheck: place
+	$(MAKE) --no-print-directory check-def CHECK_DEF=$(BUILD_DIR)/2_2_scan.def CHECK_STAGE=floorplan
+	$(MAKE) --no-print-directory check-def CHECK_DEF=$(BUILD_DIR)/3_3_dpl.def CHECK_STAGE=placed
+
+check-def:
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+picture: place
+	PICTURE_DEF=$(BUILD_DIR)/3_3_dpl.def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/3_3_dpl.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init scripts/picture.tcl
+
+early: place
+	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/3_3_dpl.def
+
+design:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench
+
+# A level that a parent level holds as a hardened block also makes its views.
+ci-level: design report early equiv fpcheck $(if $(filter 1,$(ABSTRACT)),abstract)
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS) openroad signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d $(PLATFORM_DIR) || { echo "missing platform: $(PLATFORM_DIR)"; exit 1; }
+
+# Every level runs, and every check of a level runs as far as its own inputs allow.
+ci: check-tools
+	@passed=0; failed=0; \
+	for level in $(LEVELS); do \
+	  if $(MAKE) --no-print-directory -k LEVEL=$$level ci-level; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$level failed"; \
+	  fi; \
+	done; \
+	echo "levels: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+runs-row: report
+	$(PYTHON) scripts/runs_row.py $(LEVEL) $(BUILD_DIR) --run $(RUN) >> runs/runs.csv
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-level:
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(SYNTH_DIR)

@@ -1,0 +1,40 @@
+# eq_channel, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+set_clock_uncertainty -setup 20 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Test controls
+# High scan_mode puts scan_clk on both clock trees.
+set_case_analysis 1 [get_ports scan_mode]
+# High scan_en opens every clock gate through its test enable and shifts every chain.
+set_case_analysis 1 [get_ports scan_en]
+# clk_rx and clk_tx cannot change a clock mux output while scan_mode is high, but the mux's
+# consensus term still gives them a timing arc. Holding them low removes that arc and the
+# false clock gating check on it.
+set_case_analysis 0 [get_ports {clk_rx clk_tx}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+# Timing views for the level above are written without input drivers, so that the clock
+# port's driver is not counted into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+set shift_arrival [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {scan_in[*] adc_* txw_* reg_req reg_write reg_addr[*] reg_wdata[*] rst_rx_n rst_tx_n}]
+set_input_delay {*}$shift_arrival -max 2000 $shift_inputs
+set_input_delay {*}$shift_arrival -min 0 $shift_inputs
+set_output_delay {*}$shift_arrival -max 2000 [all_outputs]
+set_output_delay {*}$shift_arrival -min 0 [all_outputs]

@@ -1,0 +1,616 @@
+Implementation flow
+===================
+
+Each level of the design (``eq_channel``, then ``eq_top``) is built from its RTL
+to a placed layout by one make call, ``make place LEVEL=eq_channel``. The flow is
+a short library of Tcl stage scripts in ``flow/common/``, which every level
+shares, and a folder per level, ``flow/LEVEL/``, which holds the level's
+settings (``config.mk``) and the scripts that make it what it is: pins and
+keep-outs, power grid, clock cells. Constraints are in ``constraints/LEVEL/``,
+one file per mode. The synthesis, layout and equivalence tools are named only in
+``tools/`` (see ``tools/README.rst``).
+
+The flow now ends after detailed placement. Clock tree, routing and the
+hand-off views follow in the next pass.
+
+Stages
+------
+
+Every stage reads the database of the stage before it and writes its own
+database and a DEF into ``build/LEVEL/``. The DEF is what sign-off's early run
+and OpenROAD's pictures read, because OpenROAD can't open the layout tool's
+databases.
+
+==================  ===================  =====================================================
+Stage               Output               Work
+==================  ===================  =====================================================
+``synth``           ``synth/LEVEL.v``    synthesis at the slow corner, cell count per module
+``2_1_floorplan``   ``2_1_floorplan``    outline, rows, tracks, pins, keep-outs, clock roots,
+                                         taps, power grid
+``2_2_scan``        ``2_2_scan``         plain flops swapped for their scan twins
+``3_1_gpl``         ``3_1_gpl``          timing-driven global placement, regional clock gates,
+                                         scan chains stitched by location
+``3_2_resize``      ``3_2_resize``       slew, capacitance and fanout repair, setup repair
+``3_3_dpl``         ``3_3_dpl``          detailed placement, legality and supply checks,
+                                         netlist ``3_3_dpl.v``
+``report_MODE``     ``reports/``         timing, size and constraint checks in each mode
+==================  ===================  =====================================================
+
+A stage runs again only when the content of its inputs changes. Before a stage
+runs, ``scripts/stage.py`` hashes the files it reads (the previous database,
+its scripts, the level's ``config.mk`` and the constraints) together with the
+settings it takes from the environment and its command line, and compares the
+result with the hash of its last good run in ``build/LEVEL/stamps/``. Dates play
+no part, so a touched file reruns nothing, and a stage whose inputs come out the
+same byte for byte after an upstream rerun is kept. Each stage's log is in
+``build/LEVEL/logs/``.
+
+Thread count is pinned at 8 (``NUM_CORES`` in the ``Makefile``), so that runs
+repeat exactly.
+
+Targets
+-------
+
+==================  ================================================================
+Target              What it does
+==================  ================================================================
+``place``           the stages up to detailed placement
+``report``          timing reports in both modes, and the slack and constraint check
+``equiv``           equivalence of ``3_3_dpl.v`` with the RTL
+``fpcheck``         floorplan and scan targets, after the scan swap and after placement
+``early``           sign-off's early run on ``3_3_dpl.def``
+``design``          sign-off's ``lock``, ``design`` and ``bench`` checks
+``ci-level``        all of the above for one level
+``ci``              ``ci-level`` for every level in ``LEVELS``
+``abstract``        a placed block's LEF abstract and its slow and fast Liberty models, in
+                    ``build/LEVEL/abstract/``, each model from a session of its own corner
+``picture``         a PNG of the placed DEF in ``build/LEVEL/reports/``
+``runs-row``        appends the level's figures to ``runs/runs.csv`` (``RUN=name``)
+``versions``        the versions of the team's tools
+==================  ================================================================
+
+``make ci`` is what ``.ci/run`` runs. It fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal placement, an unconnected supply pin,
+or negative setup slack, electrical misses or more than 35% of SLVT cells that
+``signoff/pending`` does not list (rows ``LEVEL.placement_setup``,
+``LEVEL.placement_electrical`` and ``LEVEL.slvt_share``). A row under which
+nothing fails fails too, so that the list stays current.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a level's DEF in OpenROAD and holds it to
+the level's settings. ``make fpcheck`` runs it on the scan stage's DEF and on the
+placed one, and ``make check-def CHECK_DEF=... CHECK_STAGE=floorplan`` on any
+other. It fails on the first stage's DEF, which has no scan flops yet.
+
+==================  ===========================================================
+Item                Rule
+==================  ===========================================================
+utilization         cells and macros of the scan netlist within 1 point of
+                    ``CORE_UTILIZATION`` before placement, at most
+                    ``PLACED_UTILIZATION_MAX`` after it
+keep-outs           ``M6_BANDS`` M6 obstructions across the die, together
+                    ``M6_BAND_SHARE`` of the core height within 0.01, with no M6
+                    supply shape inside them
+pin sides           every port named by one of ``PINS_SOUTH``, ``PINS_NORTH``,
+                    ``PINS_EAST``, ``PINS_WEST`` and on that edge, east pins within
+                    ``PINS_EAST_SPAN``, ``CENTRED_PINS`` within 2 um of their
+                    edge's centre
+macros              exactly the instances of ``MACROS`` (pattern:orientation),
+                    each in its orientation
+routing layers      signal pins within ``MIN_ROUTING_LAYER`` to
+                    ``MAX_ROUTING_LAYER``, supply pins on ``SUPPLY_PIN_LAYER``, no
+                    supply shape above the higher of the two
+scan flops          no plain flop left but synchronizer first stages and reset
+                    synchronizer flops, none of those made scan, every ``SE``
+                    reaching ``scan_en`` through buffers or inverter pairs
+chains (placed)     ``SCAN_CHAINS`` chains from ``scan_in[i]`` to ``scan_out[i]``,
+                    through buffers or inverter pairs between flops, that together
+                    hold every scan flop
+==================  ===========================================================
+
+Adding a level
+--------------
+
+A level plugs in with ``flow/LEVEL/config.mk``, the level scripts that the
+common stages source, and ``constraints/LEVEL/func.sdc`` and ``shift.sdc``.
+Its name must also stand in ``LEVELS`` in the ``Makefile``, and
+``designs/LEVEL.json`` and ``signoff/LEVEL.toml`` must exist.
+
+=========================  ================================================================
+File                       Contents
+=========================  ================================================================
+``config.mk``              ``DESIGN_NAME``, the settings below, ``BLOCKS`` (hardened blocks,
+                           whose ``abstract`` is made first and which synthesis keeps as
+                           instances), ``EXTRA_LEFS``, ``EXTRA_SLOW_LIBS`` and
+                           ``EXTRA_FAST_LIBS`` for their views and for macros, and
+                           ``ABSTRACT = 1`` where a parent level holds this one as a block
+``floorplan.tcl``          pins, keep-outs, macro places and clock roots, sourced once the
+                           rows and tracks exist, with ``$block``, ``$tech`` and ``$dbu`` set
+``pdn.tcl``                the power grid, up to the ``pdngen`` call
+``place.tcl`` (optional)   regions and fixed cells, before global placement
+``clock.tcl`` (optional)   clock cells placed after global placement
+=========================  ================================================================
+
+Settings by stage
+-----------------
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the RTL files of ``designs/LEVEL.json`` and the functional
+constraints, with the SS Liberty files of LVT, RVT and SLVT (``VTS``). SLVT
+shortens the slowest paths (``runs/eq_channel-placement.rst``), and its share of
+the cells is checked against the specification's 35% after placement. Flops
+come from LVT alone and only in the forms that have a scan twin (``DFFHQNx1`` to
+``x3``), because ``DFFHQx4`` has none. Scan flops are barred, since they are swapped in after the
+floorplan. Clock gates are instantiated by the RTL through ``clock_gate`` and
+are kept. Register names and polarities are kept, so that the equivalence check
+and sign-off's register matching see the RTL's state. The units named in
+``SYNTH_KEEP_MODULES`` stay modules, which gives a cell count for each in
+``build/LEVEL/reports/synth_cells.txt``.
+
+Floorplan
+~~~~~~~~~
+
+The core is sized from the cell area of the scan netlist, that is the
+synthesized cells with every flop that will be swapped counted at its scan
+twin's area. ``CORE_UTILIZATION`` sets the share of the core that this area
+fills, and ``CORE_ASPECT_RATIO`` the height over the width. The height is
+rounded to a multiple of eight rows (2.16 um) and the width to a multiple of
+eight sites (0.432 um), so the outline lies on the M4 and M5 track grid, and
+``CORE_MARGIN`` of 1.08 um is kept all round for the pins.
+
+Taps are placed every ``TAP_DISTANCE`` (40 um) in checkerboard rows, so no cell
+is more than about 20 um from a tap in its own row, against the kit's 30 um.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven at a target density of ``PLACE_DENSITY``
+(0.70), with ideal clocks. After it, the level's ``clock.tcl`` places its clock
+cells. Repair then buffers and sizes for slew, capacitance and fanout, and
+repairs setup against the ideal clocks, and detailed placement legalizes,
+improves wire length and mirrors cells. The stage then fails unless the
+placement is legal, every supply pin of every cell is on a supply net of its
+kind, and ``check_power_grid`` passes for both nets.
+
+Reports
+~~~~~~~
+
+Timing is reported at the SS corner in each mode with the mode's constraints,
+so it includes the scan flops, the clock gates, the 5% derates and the setup
+uncertainty. Parasitics are estimated from the placement and clocks are
+ideal, so hold figures mean little before the clock tree. The reports of
+``3_3_dpl`` are in ``build/LEVEL/reports/``, with the worst paths in
+``3_3_dpl_MODE.paths.txt``.
+
+The partition eq_channel
+------------------------
+
+Outline
+~~~~~~~
+
+The partition is wide and short, so that the 48 ADC pins spread along its
+south edge, the 25 soft-symbol pins along its north edge, and the data path
+from one to the other is short. The aspect ratio of the first estimate in
+:doc:`specification` (172 x 82 um, 0.477) is kept, and the size follows from the
+netlist. The channel RTL at
+``TAPS`` = 3 gives a scan netlist of 11,473 um2, so 66% needs a core of
+17,383 um2. At 0.477 that is 191.8 um wide and 90.7 um tall after
+rounding to the grid, at 65.9%, and the die is 194.0 x 92.9 um. The estimate
+rested on 62,000 cells of 0.13 um2, and the netlist has 80,221 cells of
+0.134 um2 on average.
+
+Pins
+~~~~
+
+=============  ===============================================================  =====
+Edge           Ports                                                            Layer
+=============  ===============================================================  =====
+south          ``clk_rx`` at the centre with ``rst_rx_n`` beside it,            M5
+               ``adc_x_*`` spread over the west half, ``adc_y_*`` over the
+               east half
+north          ``soft_x_*``, ``soft_valid``, ``soft_y_*`` spread over the       M5
+               width
+east (inner)   ``clk_tx`` at mid-height, ``rst_tx_n``, ``txw_*``, ``reg_*``,    M4
+               ``scan_*``, within the middle half of the height
+=============  ===============================================================  =====
+
+The ADC and soft buses are spread in bit order at equal steps, so the top's
+buses cross the partition evenly and the input and output registers spread
+along their edges. On a 194 um die the 24 ADC pins of each polarization stand
+about 4 um apart. The east edge faces the top's central channel in the west
+copies and is mirrored to the west edge in the east copies (``MY``). The window
+and register buses come from the spine, so they keep to the middle of that
+edge, where the pin placer puts each near the cells it serves.
+
+M6 bands
+~~~~~~~~
+
+The top carries the ADC buses of the north channels across the south
+partitions, and the soft outputs of the south channels across the north
+partitions, on M7 with M6 jogs. A third of the partition's M6 tracks is kept for
+them in six horizontal bands (``M6_BANDS``). The core height is cut into six
+equal periods, and each band takes the top third of its period, rounded to a
+whole number of M6 tracks (64 nm). At a core height of 90.72 um a period is
+15.12 um and a band 5.056 um, or 79 tracks. The bands are routing obstructions
+in the partition's database, so its router leaves them free. ``make abstract``
+takes them out before it writes the LEF, so the top sees them open.
+
+Power grid
+~~~~~~~~~~
+
+==========  ===========================================  =================================
+Layer       Shapes                                       Pitch
+==========  ===========================================  =================================
+M1, M2      rails on every row, 18 nm                    0.54 um
+M5          VDD and VSS straps, 0.12 um wide             5.4 um
+M6          one VDD and VSS pair, 0.576 um wide each,    one band period (15.12 um above)
+            centred below each band
+==========  ===========================================  =================================
+
+The M6 straps are the supply pins of the partition. They stay out of the bands,
+as the clock trunk's M6 segments must, so that the top's jogs find the bands
+empty. The floorplan check counts any M6 supply shape inside a band as a
+failure.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+clk_rx enters at the centre of the south edge, and its scan clock mux is placed
+beside the pin before placement, so the trunk starts at the edge. After global
+placement, each of the three regional gates (butterfly, canceller and tap
+update) is placed on the trunk's column at the mean height of the flops it
+clocks, which is the centre of its region. A register that drives a gate's
+enable and nothing else is placed beside that gate, with the inverter and OR
+gate between them. This is the tap-update strobe (``update_enable`` in
+``adapt_control``), which opens the gate one cycle in four and is launched at
+full insertion, so its path to the gate must stay short.
+The quasi-static enables (``chan_on``, ``canc_on``) and the reset have other
+loads and stay where placement put them.
+
+The clock_mux wrapper maps to an ``OA222`` cell with an inverter, in the
+hazard-free form of a mux. Its third term leaves the unselected clock a timing
+arc into the output, which is why each mode holds the unused clock ports at 0.
+
+The trunk is built on M5 and M6 in the clock tree stage, with LVT buffers. The
+targets it must meet are each gate's clock pin within 150 ps of the clk_rx pin
+and every clk_rx flop within 380 ps, with at most 60 ps of skew.
+
+Scan flops
+~~~~~~~~~~
+
+Scan flops are swapped in by ``flow/common/scan_swap.tcl`` right after the
+floorplan, so that placement and its timing count them. Every ``DFFHQNxN`` of a
+given threshold voltage becomes ``SDFHxN`` of the same one, with its nets
+kept. ASAP7's ``SDFH`` has only ``QN``, like the flops it replaces, so the
+chains will invert at every stage. The reset synchronizer flops (asynchronous
+``DFFASRHQN`` and the extra flop of ``reset_sync``) and every synchronizer
+first stage stay plain. ``SE`` is tied to ``scan_en``, which repair then buffers
+into a tree. ``SI`` reads the flop's own ``QN`` until the chains are stitched.
+
+The eight chains are stitched by ``flow/common/scan_stitch.tcl`` after global
+placement. Flops are first grouped by the clock mux at the root of their tree.
+Each tree gets a share of the chains in proportion to its flops, at least one,
+so no chain crosses from one tree to another and none needs a lockup latch. In
+the partition the FIFO's write side (clk_tx, about 160 flops) gets one chain and
+the clk_rx flops the other seven. A tree's flops are cut into horizontal
+stripes of equal count, one per chain, and each chain runs west along the lower
+half of its stripe and back east along the upper half, so both of its ends lie
+at the inner edge with the scan pins. The last flop of a chain drives
+``scan_out`` through the buffer that the RTL's constant left at that port. The
+chains are listed in ``build/eq_channel/reports/scan_chains.txt``.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top registers each channel's ADC buses in a row strip along its south edge
+and the soft symbols in a strip along its north edge, on that channel's
+clk_rxN. The top's own budgets (330 ps in on the ADC buses, 270 ps out on the
+soft symbols) cover the paths between its ports and those strips. The
+partition's budgets cover the paths between a strip register and a partition
+register, which take a full clk_rx cycle.
+
+Both ends count from the mean clock arrival at the registers. The top's tree
+balances its strip registers to the partition's registers as its Liberty view
+gives them, so the launch and capture clocks of these paths differ only by
+skew. The worst placement is a north channel for the ADC buses and a south
+channel for the soft symbols, whose buses cross the other partition (about
+93 um) and the spine (about 130 um) on M7.
+
+The time outside the partition is estimated at SS from the kit's cells: a
+strip flop's clock to output (``DFFHQNx2``, 56 ps), three ``BUFx4`` repeaters
+over the 220 um route (about 60 ps each with their wire), up to 30 ps of skew
+between the top's and the partition's registers, 5% derate on all of it, and
+the strip flop's setup time (15 ps) on the output side.
+
+=============  =========  ===========  ==============  ================  ===========
+Ports          Delay      Budget (ps)  Outside (est.)  Left inside       Inside
+                                                       (667-20-budget)   (est.)
+=============  =========  ===========  ==============  ================  ===========
+``adc_*``      input      400          280             247               100
+``soft_*``     output     330          240             317               150
+``txw_*``      input      300          175             347               100
+=============  =========  ===========  ==============  ================  ===========
+
+Inside the partition, an input needs its port buffer, a few microns of wire and
+the capture register's setup, and an output its register's clock to output, a
+port buffer and the wire to the pin. Both sides keep at least 90 ps of margin.
+The transmit window comes from the top's history reader next to the central
+channel, so its route is short, and its 300 ps mostly covers the skew between
+the top's clk_tx branch behind the channel gate and the partition's clk_tx
+tree.
+
+The minimum delays are 0 ps on every port. The partition then meets hold with
+no help from the top's wire, and the top's hold checks against the partition's
+view see the partition's real input and output paths.
+
+In shift mode every port has 2,000 ps against scan_clk (5,000 ps). The top's
+shift budget is 1,500 ps at its own ports, and the rest covers the route from
+its west edge to the partition's inner edge.
+
+Asynchronous ports have no input or output delay. Their bounds are in the
+constraints:
+
+=====================================  ============  ==========================================
+Ports                                  Bound         Reason
+=====================================  ============  ==========================================
+``reg_req``, ``reg_write``,            666.67 ps     ``reg_req`` is synchronized, the others are
+``reg_addr``, ``reg_wdata``                          held for the whole handshake
+``reg_ack``, ``reg_ready``,            333 ps        synchronized or taken after the
+``reg_rdata``                                        synchronized acknowledge in the bridge
+``rst_rx_n``, ``rst_tx_n``             666.67 ps     released through ``reset_sync``
+=====================================  ============  ==========================================
+
+Inside the partition, the Gray pointers and the FIFO's ``drain`` level into
+their synchronizers are bounded at 600 ps, and the FIFO words from clk_tx to
+clk_rx at one period, because a word is read at least two clk_rx cycles after
+the synchronized write pointer shows it. Hold is cut on every one of these
+paths, since the synchronizers or the handshake take any arrival.
+
+The top eq_top
+--------------
+
+The top holds the four partitions as hardened blocks, the sixteen history
+SRAMs, the transmit history logic, the AXI4-Lite slave with its registers and
+bridges, the clk_cfg divider and the port registers of every channel. Its
+level files are in ``flow/eq_top/`` and its constraints in
+``constraints/eq_top/``.
+
+=====================  ===========================================================
+File                   Contents
+=====================  ===========================================================
+``config.mk``          macro views, utilization, pin edges, macro orientations
+``floorplan.tcl``      partition and SRAM places, row halo, then ``pins.tcl``
+``pins.tcl``           pins by edge, from the partitions' own pin positions
+``pdn.tcl``            core, partition and SRAM grids
+``place.tcl``          port strips and clock-root regions, before global placement
+``clock.tcl``          channel clock gates, after global placement
+``port_paths.tcl``     the port-register path report at one corner
+``bumps.tcl``          bump feed points for sign-off's drop analysis
+=====================  ===========================================================
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads the partition's abstract and its Liberty views from the
+partition's build (``EQ_CHANNEL_VIEWS``, by default
+``build/eq_channel/abstract``): ``eq_channel.lef``, ``eq_channel_slow.lib`` and
+``eq_channel_fast.lib``. Synthesis finds the Liberty cell ``eq_channel`` and
+uses it in place of the partition's RTL. Until the partition has been placed,
+any folder with the same file names can stand in. Every timing figure across a
+partition pin then rests on that stand-in and is an estimate.
+
+Outline
+~~~~~~~
+
+The outline comes from the same calculation as the partition's, with the
+partitions and SRAMs counted as cells. ``CORE_UTILIZATION`` is 62 and
+``CORE_ASPECT_RATIO`` 0.833 (1.2 times as wide as tall). With the planned
+partition outline (172.824 x 82.080 um) and the first synthesis of the top, the
+area adds up as follows.
+
+========================================  ============================  ===========
+Item                                      Arithmetic                    Area (um2)
+========================================  ============================  ===========
+Partitions                                4 x 172.824 x 82.080          56,741
+SRAMs                                     16 x 16.72 x 42.00            11,236
+Top cells, scan netlist                                                 1,120
+Sum                                                                     69,097
+Core at 62%                               69,097 / 0.62                 111,447
+========================================  ============================  ===========
+
+The core is then 365.90 x 304.56 um and the die 368.06 x 306.72 um. The top's
+own cells come to a sixth of the plan's estimate, so the outline is set by the
+macros. The partition's first abstract (130.896 x 64.800 um, at TAPS=3) gives a
+core of 300.67 x 248.40 um in the same way.
+
+Partitions and SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+Up the die, a port strip of 16 rows (4.32 um) lies along each edge, then 1.08 um
+of gap, then a row of partitions, with the spine between the two rows. With
+82.08 um partitions the spine is 129.5 um tall. Across, the partitions meet the
+middle of the core with a central channel between them, 12 um wide or what the
+two partitions leave of the core's width if that is less. Under 4 um there is no
+room for the buffers of the partitions' inner pins, and the floorplan stops. A
+partition of 223.3 x 105.8 um, for example, gives a core of 456.2 x 378.0 um and
+a channel of 9.4 um. The partitions' corners are snapped to 0.192 um, which is a
+whole number of M4, M5 and M6 tracks. A mirrored copy puts a pin at x + width -
+pin, so the east copies are moved by (2 x 0.012 - width) modulo 0.048 um to keep
+their M5 pins on track whatever the partition's width. With the planned outline
+the central channel is 11.74 um.
+
+==========  ===========  ==========  ===============================
+Instance    Orientation  Corner      Inner edge
+==========  ===========  ==========  ===============================
+u_chan0     R0           south-west  east, on the central channel
+u_chan1     MY           south-east  west, on the central channel
+u_chan2     R0           north-west  east, on the central channel
+u_chan3     MY           north-east  west, on the central channel
+==========  ===========  ==========  ===============================
+
+The SRAMs lie in the middle of the spine in two rows of eight, 2.16 um apart,
+channels 0 and 1 in the south row and 2 and 3 in the north row. Each SRAM's pins
+are on one long edge (the west edge in R0), so a pair is an MY SRAM and an R0
+SRAM with their pin edges facing across a 10 um pin channel, 43.44 um in all.
+A channel's two pairs stand 2.16 um apart, back to back, and its group of 89.04
+um ends at the central channel, next to its partition's inner pins. The SRAMs
+are tied to their channel by their clock net, which is the channel's gated
+clk_tx, the same net as the partition's clk_tx pin. Within a group the SRAMs
+are taken in name order.
+
+Rows keep 1.08 um from every macro. That also empties the gaps between the
+backs of two pairs and between the two SRAM rows, and leaves the pin channels
+7.8 um of rows for the history logic and hold buffers. The spine's two streets
+of about 21 um, between the SRAM rows and the partitions, carry the rest of the
+history logic and the partitions' window and register buses. The AXI4-Lite
+slave and the registers gather at the east end, where their pins are.
+
+Pins
+~~~~
+
+Each channel's ADC pins lie under its partition's ADC pins, its clk_rx pin
+under the partition's clk_rx pin, and its soft-symbol pins above its
+partition's soft pins. The north channels' ADC buses therefore run straight up
+across the south partitions, and the south channels' soft buses straight up
+across the north partitions. The east and west pins keep to the spine.
+
+=======  ==============================================================  =====
+Edge     Ports                                                           Layer
+=======  ==============================================================  =====
+south    ``clk_rxN``, ``rst_rxN_n``, ``adcN_*``                          M5
+north    ``softN_*``                                                     M5
+east     ``clk_tx`` at the middle of the spine, ``rst_tx_n``,             M4
+         ``rst_cfg_n``, ``txsN_*``, ``s_axi_*``, ``cfg_phase``
+west     ``scan_*``: chains 16 to 31 in the top third of the spine,       M4
+         0 to 15 in the bottom third, the rest in the middle
+=======  ==============================================================  =====
+
+A scan chain of a north partition can then run from the central channel along
+the spine's north street to the west edge, and one of a south partition along
+the south street, rather than across a partition, where no repeater can stand.
+Repair does not always take that way yet. In the placement on a stand-in
+partition, seven scan outputs still crossed a partition.
+
+Port strips and clock roots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before global placement, ``place.tcl`` keeps these cells in placement regions:
+
+===============  ===================================================  ==============================
+Region           Cells                                                Box
+===============  ===================================================  ==============================
+``south_strip``  ADC port registers, the clk_rx muxes                 the 16 rows along the south edge
+``north_strip``  soft-symbol port registers                           the 16 rows along the north edge
+``tx_root``      clk_tx mux, ``clock_div2``, clk_cfg mux              8 x 8 um beside the clk_tx pin
+``east_ports``   transmit-symbol port registers                       12 um along the east edge of
+                                                                      the spine, above and below
+                                                                      ``tx_root``
+===============  ===================================================  ==============================
+
+The regions must not overlap, because the legality check takes a cell's
+region from its place. The cells are found by query: the ADC registers are the
+endpoints of the ADC ports' fan-out, and the soft registers the start points of
+the soft ports' fan-in. After global placement, ``clock.tcl`` moves each
+channel's clk_tx gate to the centre of what it clocks (its history's flops and
+SRAMs and the partition's clk_tx pin), which lies in a spine street next to the
+channel's SRAM group.
+
+Power grid
+~~~~~~~~~~
+
+M5 and M7 both run north-south, so the top's own cells reach the M8 mesh from
+M5 through stacked vias, and M7 straps are drawn only over the partitions,
+where they pick up the partitions' M6 supply pins.
+
+========  ===================================  ========  =======  ============================
+Layer     Where                                Width     Pitch    Joined to
+========  ===================================  ========  =======  ============================
+M1, M2    rails on every row                   0.018     0.54     each other, M5
+M5        core                                 0.12      10.8     M8 (stacked, cut pitch 0.08)
+M5        over each SRAM                       0.12      2.16     SRAM M4 bars, M8
+M7        over each partition                  0.544     10.8     partition M6 pins (cut pitch
+                                                                  0.08), M8
+M8        whole die                            1.6       10.8     M9 (cut pitch 0.114)
+M9        whole die, the supply pins           1.6       10.8
+========  ===================================  ========  =======  ============================
+
+Each pitch holds one VDD and one VSS strap. The cut pitches keep pdngen's via
+arrays within the V6 spacing rule and make the V8 arrays writable to GDS. The
+platform gives M8 and M9 no resistance, so a drop analysis of the top in the
+layout tool must first give them the extraction rules' values
+(``set_layer_rc -resistance`` 8.4e-3 and 8.9e-3).
+
+Each rail has a bump every 54 um in x and y (five M9 periods), with VSS offset
+by 27 um in both directions from VDD. A bump's 16 um pad lands on the one M9
+strap of its net under it. ``bumps.tcl`` reads the grid of a floorplan database
+and writes three feed points on that strap for each bump, at the pad's centre
+and 6 um either side, into ``signoff/eq_top_bumps.toml``, which the sign-off
+configuration includes. It must be rerun whenever the outline or the M9 straps
+move.
+
+Constraints
+~~~~~~~~~~~
+
+==========  ===========  ==========================================  ===========
+Clock       Period (ps)  Source                                      Uncertainty
+                                                                     setup/hold
+==========  ===========  ==========================================  ===========
+clk_tx      666.67       port                                        20 / 8
+clk_cfg     1333.33      clk_tx divided by 2, on the clk_cfg mux     40 / 8
+clk_rxN     666.67       port                                        20 / 8
+scan_clk    5000         port, shift mode only                       20 / 8
+==========  ===========  ==========================================  ===========
+
+clk_cfg is created on the output of the clock mux that follows the divider
+flop, because the tree builder fails on a clock created on a divider's own
+output. clk_tx and clk_cfg are timed together. The port budgets are the
+specification's, against the mean clock arrival at the registers.
+
+Two settings differ from the partition's constraints:
+
+* Before the tree is built, each partition's clk_rx pin is taken 380 ps early
+  (the partition's insertion budget). The partition's Liberty arcs start at its
+  clk_rx pin and hold its whole insertion, so with ideal clocks every path from
+  a partition output to a port register would read about 400 ps late. The
+  setting is skipped once ``clock_tree_built`` is set, so sign-off never sees it.
+* The clock muxes synthesize to an ``OA222`` in the hazard-free form of a mux,
+  whose third term keeps the unselected clock as an input. Each mode holds the
+  unused clock ports at 0, and the shift mode takes the clk_cfg mux out of
+  clock-gating inference, since its divided clock still toggles while the
+  divider flop shifts.
+
+The crossings at the top and their bounds:
+
+=======================================  ===========  ===================================
+Path                                     Bound (ps)   Reason
+=======================================  ===========  ===================================
+bridge flops to ``reg_req``,             666.67       synchronized in the partition, or
+``reg_write``, ``reg_addr``,                          held for the whole handshake
+``reg_wdata`` of each partition
+``reg_ack``, ``reg_ready``,              1333.33      from the partition's clk_rx pin,
+``reg_rdata`` to the bridge                           so its insertion is included;
+                                                      synchronized, or taken after the
+                                                      synchronized acknowledge
+``rst_tx_n``, ``rst_cfg_n``,             666.67       released through ``reset_sync``
+``rst_rxN_n``
+``scan_out`` in the functional mode      1500         read only while shifting
+=======================================  ===========  ===================================
+
+Hold is cut on each of these. The transmit window into the partitions is
+clk_tx on both sides and is timed as it is.
+
+Port-register paths
+~~~~~~~~~~~~~~~~~~~
+
+``port_paths.tcl`` reports, at one corner a session (``CORNER`` slow or fast),
+the paths to ``soft0_x_i[0]`` and from ``u_chan0/soft_x_i[0]``, from
+``adc2_x_i[0]`` and to ``u_chan2/adc_x_i[0]``, and, at the slow corner, to
+``cfg_phase``. These are the worst-placed channels: the soft bus of a south
+partition and the ADC bus of a north one cross the other partition and the
+spine. The report goes to ``build/eq_top/reports/STAGE_ports_CORNER.txt``. The
+first placements and their figures are in the run record "eq_top first
+placements".

@@ -1,0 +1,39 @@
+# eq_channel, the channel partition
+
+export DESIGN_NAME = eq_channel
+export DESIGN_KIND = block
+
+# Hardened once and placed four times in eq_top, which reads its views
+ABSTRACT = 1
+
+# Synthesis
+export SYNTH_KEEP_MODULES = chan_input echo_canceller butterfly_fir error_unit tap_update adapt_control tx_window_fifo chan_regs
+
+# Floorplan
+export CORE_UTILIZATION = 66
+export CORE_ASPECT_RATIO = 0.477
+export CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export M6_BANDS = 6
+export M6_BAND_SHARE = 0.333
+export SUPPLY_PIN_LAYER = M6
+
+# Pins by edge; the inner (east) edge keeps to the middle half of the height
+export PINS_SOUTH = clk_rx rst_rx_n adc_*
+export PINS_NORTH = soft_*
+export PINS_EAST = clk_tx rst_tx_n txw_* reg_* scan_*
+export PINS_WEST =
+export PINS_EAST_SPAN = 0.25 0.75
+export CENTRED_PINS = clk_rx
+export MACROS =
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Equivalence
+export EQUIV_CLOCKS = clk_rx clk_tx scan_clk
+
+# Placement
+export PLACE_DENSITY = 0.70
+export PLACED_UTILIZATION_MAX = 75

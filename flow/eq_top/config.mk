@@ -1,0 +1,56 @@
+# eq_top, the top level with four eq_channel partitions and sixteen history SRAMs
+
+export DESIGN_NAME = eq_top
+export DESIGN_KIND = block
+
+# Macro views
+# The partition's views come from its own flow. Another folder with the same file names
+# (an abstract drawn from the planned outline, say) can stand in for them.
+EQ_CHANNEL_VIEWS ?= build/eq_channel/abstract
+SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export EXTRA_LEFS = $(SRAM_LEF) $(EQ_CHANNEL_VIEWS)/eq_channel.lef
+export EXTRA_SLOW_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_slow.lib
+export EXTRA_FAST_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_fast.lib
+
+# Insertion delay inside the partition that its timing views hold, taken off its clk_rx
+# pins until the top's tree is built. Views written before the partition's tree hold none.
+export PARTITION_INSERTION_PS = 0
+
+# Synthesis
+export SYNTH_KEEP_MODULES = clock_mux axi_lite_slave top_regs reg_bridge tx_history clock_div2
+
+# Floorplan
+# Utilization counts the partitions, the SRAMs and the top's own cells over the core.
+# The aspect ratio is height over width.
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.833
+export CORE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROW_HALO = 1.08
+export SUPPLY_PIN_LAYER = M9
+
+# Pins by edge; the east and west pins keep to the spine
+export PINS_SOUTH = clk_rx* rst_rx* adc*
+export PINS_NORTH = soft*
+export PINS_EAST = clk_tx rst_tx_n rst_cfg_n txs* s_axi_* cfg_phase
+export PINS_WEST = scan_*
+export PINS_EAST_SPAN = 0.29 0.71
+
+# Macro orientations
+# Within a channel's group the SRAMs are taken in name order, MY and R0 in turn, so
+# that each pair faces its pin channel.
+SRAM_NAME = *g_channel??$(1)??.u_tx_history.g_ram??$(2)??.u_ram.u_ram
+export MACROS = u_chan0:R0 u_chan1:MY u_chan2:R0 u_chan3:MY \
+  $(foreach channel,0 1 2 3,$(call SRAM_NAME,$(channel),0):MY $(call SRAM_NAME,$(channel),1):R0 \
+    $(call SRAM_NAME,$(channel),2):MY $(call SRAM_NAME,$(channel),3):R0)
+
+# Scan
+# The top's four chains (scan_in[35:32]) cross its six clock trees, so they wait for
+# stitching with lockup latches and stay unstitched here.
+export SCAN_CHAINS = 0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PLACED_UTILIZATION_MAX = 75

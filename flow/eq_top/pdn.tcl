@@ -1,0 +1,37 @@
+# eq_top power grid: M1/M2 rails, M5 straps, M8/M9 mesh, M7 over the partitions
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M5 and M7 both run north-south, so the top's own cells reach the M8 mesh from M5
+# through stacked vias, and M7 straps are laid only over the partitions.
+# The M9 straps are the block's supply pins, where the bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
+
+# Default via arrays break V6 spacing and the GDS write of V8, so both get a cut pitch
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Supply pins are the partition's own M6 straps, crossed here by M7 straps that rise to
+# the M8 mesh. They take about a tenth of the M7 tracks that the crossing buses use.
+define_pdn_grid -macro -name partition -cells {eq_channel} -voltage_domains CORE
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 7.56
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid partition -layers {M7 M8}
+
+# History SRAMs
+# Supply pins are M4 bars across the macro, picked up by dense M5 straps.
+define_pdn_grid -macro -name sram -cells {fakeram_256x64} -voltage_domains CORE -halo 1.08
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08

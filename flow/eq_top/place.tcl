@@ -1,0 +1,88 @@
+# eq_top placement set-up: port strips and clock roots
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Keeps instances inside one or more boxes (microns) through global and detailed placement.
+# Regions must not overlap, because the legality check takes a cell's region from its place.
+proc keep_in_box {block name insts boxes} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "place: [llength $insts] cells kept in $name"
+}
+
+proc insts_of_cells {block cells} {
+  set found {}
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc insts_matching {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc pin_location {block port_name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Port strips
+# The ADC input registers keep to a strip along the south edge and the soft-output
+# registers to one along the north edge, beside their pins, so that the port budgets
+# see registers there and not the partitions' insertion delay. The strips are the rows
+# below and above the partitions. The clk_rx muxes join the south strip, where their
+# pins are.
+set strip_height [expr {16 * 0.270}]
+set south_cells [concat \
+  [insts_of_cells $block [get_fanout -from [get_ports adc*] -flat -endpoints_only -only_cells]] \
+  [insts_matching $block g_rx_root*.u_rx_clock_mux.*]]
+keep_in_box $block south_strip $south_cells \
+  [list [list $core_left $core_bottom $core_right [expr {$core_bottom + $strip_height}]]]
+keep_in_box $block north_strip \
+  [insts_of_cells $block [get_fanin -to [get_ports soft*] -flat -startpoints_only -only_cells]] \
+  [list [list $core_left [expr {$core_top - $strip_height}] $core_right $core_top]]
+
+# Clock root of clk_tx
+# The clk_tx mux, the divider and the clk_cfg mux sit at the east end of the spine beside
+# the clk_tx pin.
+lassign [pin_location $block clk_tx] pin_x pin_y
+set root_low [expr {$pin_y - 4.0}]
+set root_high [expr {$pin_y + 4.0}]
+keep_in_box $block tx_root \
+  [concat [insts_matching $block u_tx_clock_mux.*] [insts_matching $block u_clock_div2.*] \
+    [insts_matching $block u_cfg_clock_mux.*]] \
+  [list [list [expr {$core_right - 8.0}] $root_low $core_right $root_high]]
+
+# The transmit-symbol port registers keep to the east end of the spine, above and below
+# the clock root, because their 300 ps input budget leaves no room for a trip across
+# the die.
+set spine_low [expr {[[[$block findInst u_chan1] getBBox] yMax] / double($dbu)}]
+set spine_high [expr {[[[$block findInst u_chan3] getBBox] yMin] / double($dbu)}]
+set east_left [expr {$core_right - 12.0}]
+keep_in_box $block east_ports \
+  [insts_of_cells $block [get_fanout -from [get_ports txs*] -flat -endpoints_only -only_cells]] \
+  [list [list $east_left $spine_low $core_right $root_low] [list $east_left $root_high $core_right $spine_high]]

@@ -1,0 +1,83 @@
+# eq_channel sign-off configuration
+
+include = "signoff/eq_channel.limits.toml"
+design = "designs/eq_channel.json"
+
+[files]
+synth = "build/eq_channel/synth/eq_channel.v"
+def = "build/eq_channel/3_3_dpl.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_channel/shift.sdc"]
+
+# Port budgets of the partition, derived from eq_top's in the flow document
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["txw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["soft_*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+# scan_in only reaches SI, which no flop takes outside shift mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n", "rst_tx_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through reset_sync in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_window_fifo.write_gray[*", "u_tx_window_fifo.read_gray[*", "u_tx_window_fifo.drain$*"]
+reason = "the window FIFO's Gray pointers and its drain flag, each bit into a sync_cell of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_window_fifo.entries[*"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register request of the four-phase handshake, synchronized into clk_rx"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the register bridge for the whole handshake and used only after the synchronized request"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

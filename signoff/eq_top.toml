@@ -1,0 +1,68 @@
+# eq_top sign-off configuration
+
+include = ["signoff/eq_top.limits.toml", "signoff/eq_top_bumps.toml"]
+design = "designs/eq_top.json"
+
+[vars]
+channel_views = "build/eq_channel/abstract"
+
+[files]
+synth = "build/eq_top/synth/eq_top.v"
+def = "build/eq_top/3_3_dpl.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_top/shift.sdc"]
+
+# Scan inputs in the functional mode, which reach nothing that is timed there
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "eq_channel"
+lef = "$channel_views/eq_channel.lef"
+gds = "$channel_views/eq_channel.gds"
+lib = { slow = "$channel_views/eq_channel_slow.lib", typical = "$channel_views/eq_channel_typical.lib", fast = "$channel_views/eq_channel_fast.lib" }
+
+# Crossings
+# rst_rx0_n to rst_rx3_n reach only their partitions, whose own sign-off checks them.
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through reset_sync in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan*"]
+to = ["g_channel*.u_reg_bridge.u_ack_sync.first_stage*", "g_channel*.u_reg_bridge.u_ready_sync.first_stage*"]
+reason = "reg_ack and reg_ready of the register handshake, synchronized into clk_cfg by the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan*"]
+to = ["g_channel*.u_reg_bridge.*"]
+reason = "reg_rdata is held while reg_ack is high and taken only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["g_channel*.u_reg_bridge.*"]
+to = ["u_chan*"]
+reason = "reg_req is synchronized inside the partition, and reg_write, reg_addr and reg_wdata are held for the whole handshake; the partition's own sign-off checks that side"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's four chains are stitched after global placement"
