@@ -1,0 +1,427 @@
+Verification
+============
+
+Two self-checking testbenches cover the design: ``tb/eq_channel_tb.sv`` for
+one partition and ``tb/eq_top_tb.sv`` for the whole block. Both were written
+from the interface and data path pages, not from the RTL. They drive the ports
+only, check soft symbols bit for bit against the model's cases in
+``tests/cases/``, and check the registers, resets and crossings against the
+rules of the interface page. Each run is chosen with ``+test=NAME`` and ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and every failed check prints an
+``ERROR`` line with the time and the values seen and wanted. Each bench has a
+watchdog that fails a run which does not finish.
+
+Running the benches
+-------------------
+
+The sign-off command builds each bench with its RTL and runs every entry of the
+``plusargs`` list in ``designs/eq_channel.json`` and ``designs/eq_top.json``
+from the project root, with ``+period_ns`` added::
+
+   signoff run signoff/eq_channel.toml --only design,bench
+   signoff run signoff/eq_top.toml --only design,bench
+
+The benches also run in the team's four-state simulator (see
+``tools/README.rst``). Runs are kept short, a few seconds for all runs of one
+level, because gate-level and mutant runs repeat them many times.
+
+Extra plusargs are ``+case=NAME`` (a case folder under ``tests/cases/``),
+``+seed=N`` (random phases and stimulus), ``+segment=N`` (symbols per step of
+the reset and FIFO runs, 1,500 by default) and ``+capture_edge=4`` (the other
+release convention below).
+
+How the channel bench drives the partition
+------------------------------------------
+
+clk_rx and clk_tx run at the same period, with clk_rx a set phase after
+clk_tx. The nominal phase is a quarter period. scan_clk runs at 200 MHz with
+``scan_mode`` and ``scan_en`` low.
+
+Symbols are numbered as in the data path page. Case symbol 0 is the ADC word
+on the bus at the fourth rising clk_rx edge after ``rst_rx_n`` rises, and the
+soft symbol of symbol ``t`` is checked in cycle ``t + 8``. Before symbol 0 and
+during a reset the bench drives random ADC words, which the partition must
+ignore. Window entry 0 is the ``{txw_valid, txw_sym}`` on the bus at the fourth
+rising clk_tx edge after the release, the first edge at which the FIFO writer
+is out of reset. Receive symbol ``t`` is paired with window entry ``t - L``,
+with ``L`` the case's ``window_lag``.
+
+``L`` depends on where the release falls. The bench releases both resets
+together, a little after a clk_rx edge and before the clk_tx edge of that
+clk_rx cycle. The first clk_rx edge that can capture the writer's fourth
+pointer value is then the third edge after symbol 0. With the present FIFO
+this gives ``L`` = 9, which the cases carry. A release after that clk_tx
+edge moves the capture to the fourth edge and gives ``L`` = 10. Each phase of
+the FIFO runs is released by the same rule, so the lag must not change with
+the phase. From the lag the bench also knows the implied fill, the number of
+entries written by a given time less the number paired with receive symbols
+so far. With the present FIFO it is 9.
+
+The bench plays the top's register bridge. It sets ``reg_write``,
+``reg_addr`` and ``reg_wdata``, raises ``reg_req`` at a chosen time after a
+clk_rx edge, and expects ``reg_ack`` within 12 cycles. It then holds the
+request for 2 to 4 cycles while ``reg_ack`` and ``reg_rdata`` must stay put,
+lowers it, and expects ``reg_ack`` to fall within 12 cycles. Only then does it
+change the address and data, to random values.
+
+In both benches the resets start high and fall just after time 0, so that
+their asynchronous assertion is an event in simulation. A reset that is low from
+time 0 never sets ``reset_sync`` in simulation, and in the top the clk_cfg
+domain then leaves reset with unknown flops, because clk_cfg does not run
+during a joint reset.
+
+In every cycle after a reset the bench checks that no output is unknown, that
+``soft_valid`` is high while ``CTRL.chan_on`` is set and the soft outputs are
+zero while it is clear, and that ``reg_ack`` is never high while ``reg_ready``
+is low.
+
+Channel runs
+------------
+
+The review rows are those of the design review page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Run
+     - Checks
+     - Review rows
+   * - ``+test=workload``
+     - The workload case from a joint reset, every soft symbol bit for bit.
+       From ``count_from`` on, each output's symbol errors must equal the
+       model's count and stay below 1e-3. The run prints ``FIGURE
+       symbols_per_clock``, the share of clk_rx cycles with ``soft_valid``
+       from cycle 200 to the end, which must be 1.
+     -
+   * - ``+test=same_symbol +case=phase_c1``, ``+case=phase_cm1``,
+       ``+case=rotation``
+     - As the workload, on the cases whose ADC phase puts output 1's main tap
+       at c+1 or c-1 and on a pure polarization rotation. Both outputs must
+       carry the two transmit polarizations of the same symbol in one clock,
+       that is ``out1_pol`` differs from ``out2_pol`` and ``out1_delay``
+       equals ``out2_delay``. The error counts show that the RTL's outputs
+       really follow that alignment.
+     - P4, P11, S1
+   * - ``+test=registers``
+     - A request held through reset is never acknowledged, before or 40
+       cycles after the release. Reset values of every register, and reads of
+       unmapped addresses (0). Reads at six clk_rx phases, while the soft
+       symbols stay bit exact. ``UPDATES`` grows by one per four cycles.
+       Writes at six phases, writable bits, ignored writes to unmapped
+       addresses and read-only fields. ``adapt_on`` low stops ``UPDATES``,
+       ``chan_on`` low zeroes the outputs, and the mode follows ``RELEASE``
+       and ``DD_START``. A 40-cycle clk_tx stop sets the sticky FIFO error,
+       the FIFO starts again, and a write of one clears the bit. A reset
+       while ``reg_ack`` is high drops it within two edges.
+     - P3 (partition side)
+   * - ``+test=resets``
+     - ``rst_rx_n`` alone for 150 cycles in traffic, after the registers were
+       moved off their reset values. ``reg_ready``, ``soft_valid`` and
+       ``reg_ack`` are low throughout. A read raised in the first cycle after
+       the reset ends returns the reset value, and the case replayed from
+       symbol 0 matches bit for bit, so the window latency equals that of a
+       joint reset. In both exact stretches the FIFO fill implied by the lag
+       stays between 1 and 16. Then ``rst_tx_n`` alone for 150 cycles: a read right
+       after it shows the FIFO not yet started, and from 200 symbols on the
+       soft symbols stay close to the model with the same lag. Last, clk_rx
+       stops for 100 cycles. The ADC words of that time are skipped, as a
+       real ADC would lose them. The FIFO error shows in a read raised six
+       cycles after the clock returns (at most 3 late entries are allowed),
+       the FIFO starts again, and the soft symbols stay close to the model.
+     - P1
+   * - ``+test=fifo_sweep``
+     - Joint resets with clk_rx at nine phases from 1 ps after a clk_tx edge
+       to 1 ps before the next. At each phase 1,500 symbols match the model
+       bit for bit with the case's lag, so the window never slips. The fill
+       implied by the lag stays between 1 and 16, and no FIFO error is set.
+     - P12, S3
+   * - ``+test=fifo_random +seed=5``
+     - As ``fifo_sweep`` at six random phases and release times.
+     - P12, S3
+
+How the top bench drives the block
+----------------------------------
+
+clk_tx runs at ``+period_ns`` and the four clk_rxN at the same period, each at
+its own phase of clk_tx (a quarter period, half a period plus 37 ps, 11 ps and
+23 ps before the next edge), since the ADC clocks are asynchronous to clk_tx
+and to each other. Each channel is released as in the channel bench, so every
+channel has the lag of the channel bench's convention.
+
+The AXI4-Lite master runs on clk_tx. ``cfg_phase`` high in a clk_tx cycle marks
+the clk_cfg edge at its start, so the master changes its inputs and samples the
+outputs in the middle of that cycle, one clk_tx cycle ahead of the next clk_cfg
+edge. In every clk_tx cycle the bench checks that ``cfg_phase`` alternates and
+that the slave's outputs change only in cycles where ``cfg_phase`` is high.
+
+At the top's ports case symbol 0 is on the ADC bus at the third clk_rxN edge
+after ``rst_rxN_n`` rises, and its soft symbol appears ten cycles later. Case
+symbol 0 of ``txsN_sym`` is at the port in the clk_tx cycle that ends with the
+partition's first FIFO write. ``txsN_valid`` is held low for a few cycles
+before it, because a low port cycle ``g`` hides the window only from cycle
+``g + 4`` on, and the first ``D`` window entries must be invalid as after a
+fresh enable. The model's case counts clk_tx cycles from that first symbol, and
+the partition's soft symbols then show whether ``txw_sym`` carried the symbol
+of cycle ``n - D`` and whether ``txw_valid`` rose at the right entry.
+
+The same case can run at a larger delay. With ``BULK_DELAY`` set to ``D + K``
+and the transmit stream started ``K`` cycles before the first FIFO write, the
+partition sees exactly the same window, so the model's soft symbols still
+apply. For example, channel 0 of the top case has ``D`` = 32, and with ``K`` =
+8159 its window is read from 8191 symbols back.
+
+Top runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Run
+     - Checks
+     - Review rows
+   * - ``+test=workload``
+     - The top case on all four channels with bulk delays 32, 45, 64 and
+       100, every soft symbol bit for bit. The run prints ``FIGURE
+       symbols_per_clock`` of the slowest channel, from clk_tx cycle 200 to
+       the end of the case. Afterwards every partition's FIFO runs without
+       an error.
+     -
+   * - ``+test=registers``
+     - ``ID`` at all four byte offsets, a write to it answered OKAY without
+       effect, ``CHAN_EN`` width, ``STATUS`` and its read-only fields,
+       ``BULK_DELAY`` reset value and clipping (0, 16, 17, 18, 64, 8190,
+       8191, 8192, 0x10000 and 0xFFFFFFFF written). Writes with a strobe low are refused with SLVERR
+       and change nothing, top and partition. Unmapped top addresses answer
+       SLVERR and read 0. Reset values and every writable field of every
+       channel through its bridge, with patterns that also catch a write
+       landing in the wrong register, unmapped partition addresses and addresses above register 255
+       (OKAY, 0). A write and a read of one register offered in the same
+       cycle, top and partition, return the written value. A read is not
+       accepted while a write response waits, and read data waits unchanged
+       until it is taken, with no write accepted meanwhile.
+     -
+   * - ``+test=window``
+     - Channel 1 enabled at the smallest (17) and largest (8191) bulk delay:
+       ``txw_valid`` in ``STATUS`` rises ``D`` clk_tx cycles after the write
+       that enabled it. Disabled in traffic, it reads 0 and the partition
+       reports a FIFO error. Enabled again, the window returns after ``D``
+       cycles and the FIFO starts again. A write of the value ``BULK_DELAY``
+       already holds restarts the window. One low ``txs2_valid`` cycle sets the
+       gap bit, hides the window until ``D`` symbols later, and the bit clears
+       on a write of one. Each ``STATUS`` read is judged against the clk_tx
+       counts at its address and data handshakes.
+     - P5, S6
+   * - ``+test=resets``
+     - The top case in traffic, then ``rst_rx1_n`` alone: the other three
+       channels stay bit exact, channel 1 answers SLVERR at once and reads
+       ``reg_ready`` low. The first OKAY access after the release returns the
+       reset value, and channel 1 matches the model again from its restart.
+       Then ``rst_tx_n`` alone with reads and writes of top and partition
+       registers during it and right after it. Every window returns ``D``
+       cycles after the first transmit symbol and every FIFO restarts. Last,
+       ``rst_cfg_n`` alone: the ready outputs stay low, a read waiting at the
+       release is served, ``CHAN_EN`` and ``BULK_DELAY`` return to reset
+       values, and partition registers keep theirs. Soft outputs stay valid
+       throughout.
+     - P1, P6, S5
+   * - ``+test=handshake``
+     - ``rst_cfg_n`` at six clk_rx0 phases while a write to ``R_MMA`` of
+       channel 0 is under way. Afterwards ``R_MMA`` holds the old or the new
+       value, no other register changed, and each first access returns the
+       right data (after SLVERR answers while the bridge waits for the
+       handshake to clear). clk_rx0 stopped during a read: SLVERR after 250
+       to 270 clk_cfg cycles, further accesses to channel 0 SLVERR at once,
+       channel 1 unaffected. After the restart the late acknowledge completes
+       nothing, and the next read returns its own register. clk_rx0 is then
+       stopped at eight points near the end of a read: the read completes or
+       times out, the next access ends with SLVERR within 270 cycles, and
+       after the restart reads are right again. A write that times out lands late
+       or not at all and touches nothing else. A channel reset during a
+       pending access ends it with SLVERR.
+     - P3, S4
+   * - ``+test=long_delay``
+     - All four channels disabled and enabled again in traffic, then the top
+       case at bulk delays 8191, 4045, 2164 and 1000, every soft symbol bit for
+       bit, so the history's content is checked from its first valid entry up
+       to the largest delay.
+     - P5
+
+Pass rules
+----------
+
+A case output has converged when it makes fewer than one symbol error in 1,000
+from the case's ``count_from`` on. Its error count must also equal the model's
+``outN_errors``, which a bit-exact run always does.
+
+After ``rst_tx_n`` alone or a clk_rx stop the receive side keeps its taps
+while the canceller sees no window for some cycles, so the model is no longer
+exact. The bench then compares 1,500 symbols from 200 symbols after the
+restart and asks for at least 45% of the soft components equal to the model
+and at most 15% off by more than one step. With the right lag the present RTL
+gives 67% equal and 0.7% off after ``rst_tx_n``, and 56% and 4.7% after the
+clk_rx stop. With the window one symbol early or late it gave at most 28%
+equal and at least 31% off, so the bounds sit between the two.
+
+Results
+-------
+
+These are the results of the present RTL (``TAPS`` = 3) with the present
+cases, from the sign-off bench check and from the four-state simulator, which
+agree. The eight channel runs take 2.8 s of simulation in all and the six top
+runs 6.4 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Run
+     - Result
+     - Figures
+   * - ``eq_channel_tb +test=workload``
+     - pass
+     - 24,000 symbols exact, 0 and 0 symbol errors, ``symbols_per_clock`` 1.0000
+   * - ``eq_channel_tb +test=same_symbol +case=phase_c1``
+     - fail
+     - 16,000 symbols exact, output 1 makes 377 errors in 3,000 (the model's count too)
+   * - ``eq_channel_tb +test=same_symbol +case=phase_cm1``
+     - fail
+     - 16,000 symbols exact, output 1 makes 15 errors in 3,000 (the model's count too)
+   * - ``eq_channel_tb +test=same_symbol +case=rotation``
+     - pass
+     - 12,000 symbols exact, 0 and 0 errors
+   * - ``eq_channel_tb +test=registers``
+     - pass
+     - 
+   * - ``eq_channel_tb +test=resets``
+     - pass
+     - see Pass rules
+   * - ``eq_channel_tb +test=fifo_sweep``
+     - pass
+     - implied fill 9 at every phase
+   * - ``eq_channel_tb +test=fifo_random +seed=5``
+     - pass
+     - 
+   * - ``eq_top_tb +test=workload``
+     - pass
+     - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
+   * - ``eq_top_tb +test=registers``
+     - pass
+     - 
+   * - ``eq_top_tb +test=window``
+     - pass
+     - 
+   * - ``eq_top_tb +test=resets``
+     - pass
+     - 
+   * - ``eq_top_tb +test=handshake``
+     - pass
+     - 
+   * - ``eq_top_tb +test=long_delay``
+     - pass
+     - 4 x 3,000 symbols exact
+
+The two phase cases fail the convergence rule, not the comparison. At
+``TAPS`` = 3 their main tap lies on the last or the first tap of the filter,
+and the model converges just as poorly, so these are misses of the design at
+this length and stand as open items in ``signoff/pending``. Both cases do
+meet the same-symbol rule.
+
+Every run also passed from a random start of all flops and bench variables
+and from all ones, as gate-level runs start.
+
+The sign-off coverage check was run on the channel with its six passing runs
+and on the top with all six of its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - channel
+     - 733 of 737 (99.5%)
+     - 191 of 195 (97.9%)
+     - saturation of ``y`` in ``error_unit`` (both signs), saturation of -128
+       in the negation of ``tap_update``, the scan clock select of
+       ``clock_mux``
+   * - top
+     - 1079 of 1094 (98.6%)
+     - 302 of 312 (96.8%)
+     - as the channel, the FIFO overflow path, which only the channel bench
+       drives, and the default state of ``axi_lite_slave``
+
+No case drives the butterfly output into saturation, so those lines stay
+unreached until the model provides a case with a weak signal during
+acquisition followed by a full-scale one.
+
+The sign-off mutant check on the channel, with its six passing runs, caught
+26 of the 30 mutants drawn over all modules, exactly the bar, and passed the
+control-logic bar. Four of the six survivors sit in saturation logic that no
+case reaches (``y`` in ``error_unit`` and the mapped error in
+``error_mapping``). The other two are one bit of the tap energy in
+``reflection_point`` and the phase test of ``error_mapping``'s held phase-B
+error.
+
+On the top, with its six runs, the mutant check caught 24 of 30 against the
+bar of 26 and passed the control-logic bar. Three survivors are saturation
+logic again (the 18-bit taps in ``tap_update``, the -128 limit of ``x`` in
+``echo_canceller``). One is in the decision-directed error, which the top
+case never reaches because it ends before tracking starts. Two are in
+``tx_history`` (a counter carry and the read bank after reset) with no effect
+seen at the ports in these runs. The control survivors are in
+``adapt_control`` (its ``load_error`` condition and ``flush`` counter) and in
+the read-data register of ``chan_regs``. A saturation case
+and a top case long enough to reach tracking would answer most of them.
+
+Checks seen to fail
+-------------------
+
+Every check in the tables above was seen to fail once. For each, a copy of the
+bench was made with one expected value changed, or with one stimulus made
+wrong, and the run it belongs to failed with that check's message. The list
+below gives the kind of bad input used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Checks
+     - Bad input
+   * - Soft symbols bit for bit, both benches
+     - One expected soft word flipped in one bit
+   * - Soft latency, ADC symbol 0, top ADC edge
+     - Latency or first edge one cycle off
+   * - Window lag, replay after ``rst_rx_n``, ``txw_sym`` against ``txsN_sym``, also at long delays
+     - Window stream started one entry late, a channel released one cycle late
+   * - First window entries invalid (top)
+     - No low ``txsN_valid`` cycles before the case
+   * - Closeness after ``rst_tx_n`` and the clk_rx stop
+     - Window one symbol late after the restart
+   * - Error count, error rate, same-symbol rule
+     - Model count plus one, the other output's symbols, output delays or polarizations made equal
+   * - Throughput figure, symbols compared
+     - One valid cycle or one comparison not counted
+   * - Unknown outputs
+     - An unknown bit added to the checked word
+   * - ``soft_valid`` and zero outputs
+     - ``chan_on`` left set while low was expected
+   * - Handshake timing (acknowledge, hold, release)
+     - Shorter bounds, flipped expectations
+   * - Request in reset, stale request
+     - Request dropped and raised again after the release
+   * - Reset values, widths, field patterns, unmapped and read-only addresses, six phases, ``UPDATES``, mode
+     - Expected values changed
+   * - Sticky FIFO error, its clearing, the error soon after a clk_rx stop, FIFO state after the top workload
+     - No clk_tx or clk_rx stop, a clearing write of 0, the error expected clear or set
+   * - ``cfg_phase`` checks, AXI4-Lite responses, clipping, strobes, ordering
+     - Expectations flipped (OKAY for SLVERR, a different clipped value, read before write)
+   * - ``txw_valid`` timing, gap bit, FIFO error on disable
+     - Bounds moved by 40 cycles, flags expected the other way
+   * - Bridge rules after ``rst_cfg_n``, time-out, late acknowledge, stops near the end of a read, ``reg_ready`` falling
+     - Other registers expected changed, time-out bounds moved, wrong data expected, channel left in reset
+   * - Phase setting, implied fill, watchdog, case settings, missing case
+     - Bounds tightened, a setting checked against the wrong register, an absent case folder
