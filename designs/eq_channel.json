@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=resets",
       "+test=fifo_sweep",
-      "+test=fifo_random +seed=5"
+      "+test=fifo_random +seed=5",
+      "+test=saturation +case=saturation"
     ]
   },
   "spec": "doc/specification.rst",

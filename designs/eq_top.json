@@ -106,7 +106,8 @@
       "+test=window",
       "+test=resets",
       "+test=handshake",
-      "+test=long_delay"
+      "+test=long_delay",
+      "+test=tracking"
     ]
   },
   "spec": "doc/specification.rst",

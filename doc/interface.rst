@@ -365,7 +365,8 @@ Byte addresses, 32-bit registers, on clk_cfg.
 
 ``BULK_DELAY`` accepts 17 to 8191 (see Transmit history for the derivation). A
 write stores the written 32-bit value clipped to that range, and the register
-reads back what was stored. With delay ``D``, ``txw_sym`` in clk_tx cycle ``n``
+reads back what was stored. The value is taken as unsigned, so a write of
+0xFFFFFFFF stores 8191. With delay ``D``, ``txw_sym`` in clk_tx cycle ``n``
 is the symbol that was on ``txsN_sym`` at the top's port in cycle ``n - D``.
 The ``txw_valid`` bits in ``STATUS`` read 0 for a channel whose ``CHAN_EN`` bit
 is 0.

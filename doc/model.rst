@@ -49,13 +49,15 @@ Test cases
 
 The cases are regenerated with::
 
-   python3 model/gen_cases.py --lag 8 --top-lag 8 8 8 8
+   python3 model/gen_cases.py --lag 9 --top-lag 9 9 9 9
 
 ``--lag`` is the window lag ``L``: receive symbol ``t`` is paired with window
 entry ``t - L``, and entries before the FIFO starts count as zero. It depends
 on the testbench's clock phases and must be measured on the RTL, after which
-the cases are written again with the measured value. ``--only`` writes single
-cases. Every file begins with a comment line naming its generator.
+the cases are written again with the measured value. The measured value is 9
+for every channel, which is also the default, so ``python3 model/gen_cases.py``
+alone writes the committed cases. ``--only`` writes single cases. Every file
+begins with a comment line naming its generator.
 
 ==============  =========================================================
 File            Contents, one line per symbol
@@ -100,24 +102,45 @@ released. With 1,024 free updates instead of 2,048, output 2 stayed near
 error described under Polarization rotation and tracking began before that
 error was gone.
 
-=============  =======  =====================================  =======  ==========
-Case           Symbols  Channel                                S        Errors
-=============  =======  =====================================  =======  ==========
-``workload``   24,000   rotation, line response, echo, noise,  6        0 and 0
-                        ADC phase 0.1
-``phase_c1``   16,000   as workload, ADC phase 0.5             6        1 and 1
-``phase_cm1``  16,000   as workload, ADC phase 0.594           6        0 and 0
-``rotation``   12,000   rotation only, no echo, 60 dB SNR      6        0 and 0
-``top``        3,000    four channels, bulk delays 32, 45,
-                        64 and 100
-=============  =======  =====================================  =======  ==========
+================  =======  =====================================  ===  ==========
+Case              Symbols  Channel                                S    Errors
+================  =======  =====================================  ===  ==========
+``workload``      24,000   rotation, line response, echo, noise,  2    0 and 0
+                           ADC phase 0.1
+``phase_c1``      16,000   as workload, ADC phase 0.5             1    377 and 0
+``phase_cm1``     16,000   as workload, ADC phase 0.594           0    15 and 0
+``rotation``      12,000   rotation only, no echo, 60 dB SNR      2    0 and 0
+``saturation``    3,000    far end at gain 0.15, ten times        2    422 and 414
+                           stronger from symbol 2,000
+``top``           3,000    four channels, bulk delays 32, 45,
+                           64 and 100
+``top_tracking``  4,000    as top, ``RELEASE`` 256 and
+                           ``DD_START`` 512
+================  =======  =====================================  ===  ==========
 
 ``S`` is the reflection point at release and the errors are those of outputs
-1 and 2 in the counting window. The top case is compared bit for bit only.
+1 and 2 in the counting window, all at ``TAPS`` = 3. The top cases are compared
+bit for bit only.
 
-In ``phase_c1`` output 2 settles one symbol earlier than output 1 and in
-``phase_cm1`` one symbol later (see ADC phase). These two cases stand as known
-misses of the same-symbol rule until the reflection point is changed.
+The ``saturation`` case is there for the saturating arithmetic. The weak far
+end lets the taps grow a little during acquisition, and the step then drives
+the butterfly output past 256 in magnitude and the errors to their 8-bit
+limits. The case does not converge in its 3,000 symbols, so the testbench
+checks it bit for bit and against the model's error counts only. Channel's
+``step`` argument gives the symbol of the step and the factors for the far end
+and the echo from that symbol on.
+
+``top_tracking`` reaches the decision-directed mode on every channel within a
+short run. Its counts differ from the reset values, so the testbench writes
+``RELEASE`` and ``DD_START`` over AXI after the channels start. The model runs
+with the new counts from symbol 0, which matches the RTL as long as both
+writes land before ``UPDATES`` reaches 256 (the testbench reads ``UPDATES``
+to check this). Tracking starts at update 512, that is symbol 2,048.
+
+At ``TAPS`` = 3 the main tap of output 1 lies on the last tap of the filter in
+``phase_c1`` and on the first in ``phase_cm1``, so output 1 converges poorly
+and both cases miss the 1e-3 rule. Both outputs carry the same symbol in both
+cases (equal ``outN_delay``).
 
 The workload's slicer SNR per 2,000 symbols rises from 11 dB to 17 dB (output
 1) within 6,000 symbols, and both outputs reach 23 dB from symbol 14,000 on.

@@ -139,6 +139,11 @@ The review rows are those of the design review page.
    * - ``+test=fifo_random +seed=5``
      - As ``fifo_sweep`` at six random phases and release times.
      - P12, S3
+   * - ``+test=saturation +case=saturation``
+     - The saturation case from a joint reset, every soft symbol bit for bit,
+       and each output's symbol errors equal to the model's count. The case
+       does not converge, so no rate limit applies.
+     -
 
 How the top bench drives the block
 ----------------------------------
@@ -208,7 +213,9 @@ Top runs
        that enabled it. Disabled in traffic, it reads 0 and the partition
        reports a FIFO error. Enabled again, the window returns after ``D``
        cycles and the FIFO starts again. A write of the value ``BULK_DELAY``
-       already holds restarts the window. One low ``txs2_valid`` cycle sets the
+       already holds restarts the window. Every channel enabled on its own at
+       delay 500, where the window count ends among the last 16 counts of a
+       block of 256. One low ``txs2_valid`` cycle sets the
        gap bit, hides the window until ``D`` symbols later, and the bit clears
        on a write of one. Each ``STATUS`` read is judged against the clk_tx
        counts at its address and data handshakes.
@@ -247,6 +254,14 @@ Top runs
        bit, so the history's content is checked from its first valid entry up
        to the largest delay.
      - P5
+   * - ``+test=tracking``
+     - The ``top_tracking`` case on all four channels. ``RELEASE`` 256 and
+       ``DD_START`` 512 are written to every partition after the release, and
+       ``UPDATES`` read afterwards must be below 256 on every channel, which
+       shows that the writes landed before the first count was reached. Every
+       soft symbol bit for bit, and at the end every partition's ``STATUS``
+       shows the tracking mode with the FIFO running.
+     -
 
 Pass rules
 ----------
@@ -269,8 +284,9 @@ Results
 
 These are the results of the present RTL (``TAPS`` = 3) with the present
 cases, from the sign-off bench check and from the four-state simulator, which
-agree. The eight channel runs take 2.8 s of simulation in all and the six top
-runs 6.4 s.
+agree. In the sign-off runs the nine channel runs took 3.4 to 5.2 s of
+simulation in all, depending on the machine's load, and the seven top runs
+8.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +319,9 @@ runs 6.4 s.
    * - ``eq_channel_tb +test=fifo_random +seed=5``
      - pass
      - 
+   * - ``eq_channel_tb +test=saturation +case=saturation``
+     - pass
+     - 3,000 symbols exact, 422 and 414 errors in 500 (the model's counts)
    * - ``eq_top_tb +test=workload``
      - pass
      - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
@@ -321,6 +340,10 @@ runs 6.4 s.
    * - ``eq_top_tb +test=long_delay``
      - pass
      - 4 x 3,000 symbols exact
+   * - ``eq_top_tb +test=tracking``
+     - pass
+     - 4 x 4,000 symbols exact, ``UPDATES`` 54 to 72 after the count
+       writes, every channel tracking at the end
 
 The two phase cases fail the convergence rule, not the comparison. At
 ``TAPS`` = 3 their main tap lies on the last or the first tap of the filter,
@@ -331,8 +354,16 @@ meet the same-symbol rule.
 Every run also passed from a random start of all flops and bench variables
 and from all ones, as gate-level runs start.
 
-The sign-off coverage check was run on the channel with its six passing runs
-and on the top with all six of its runs.
+Coverage and mutants
+--------------------
+
+The coverage and mutant checks need every run to pass with no mutant on. With
+the full run list of ``designs/eq_channel.json`` both checks stop with an
+error at the channel level, because of the two phase runs. The channel
+figures below therefore come from the same sign-off configuration with a run
+list that leaves out those two runs (seven runs). The top figures come from
+the project's own configuration with all seven runs. Both used the default
+seed, as CI does.
 
 .. list-table::
    :header-rows: 1
@@ -343,46 +374,136 @@ and on the top with all six of its runs.
      - Branches
      - Not reached
    * - channel
-     - 733 of 737 (99.5%)
-     - 191 of 195 (97.9%)
-     - saturation of ``y`` in ``error_unit`` (both signs), saturation of -128
-       in the negation of ``tap_update``, the scan clock select of
-       ``clock_mux``
+     - 753 of 757 (99.5%)
+     - 183 of 187 (97.9%)
+     - the range checks of the unsaturated ``y`` beside the square in
+       ``error_unit`` (both signs), -128 in the saturating negation of
+       ``tap_update``, the scan clock select of ``clock_mux``
    * - top
      - 1079 of 1094 (98.6%)
      - 302 of 312 (96.8%)
-     - as the channel, the FIFO overflow path, which only the channel bench
-       drives, and the default state of ``axi_lite_slave``
+     - as the channel, the FIFO overflow and drain paths, which only the
+       channel bench drives, and the default state of ``axi_lite_slave``
 
-No case drives the butterfly output into saturation, so those lines stay
-unreached until the model provides a case with a weak signal during
-acquisition followed by a full-scale one.
+The saturation case takes the butterfly output past 256 in magnitude but not
+past 511, which the two ``error_unit`` branches need. On a full-scale ADC
+input that takes about twice the reset gain of the taps, and no case grows
+the taps that far within its length. The -128 in ``tap_update`` needs a
+canceller output of -128, which no case reaches either (see the survivors
+below).
 
-The sign-off mutant check on the channel, with its six passing runs, caught
-26 of the 30 mutants drawn over all modules, exactly the bar, and passed the
-control-logic bar. Four of the six survivors sit in saturation logic that no
-case reaches (``y`` in ``error_unit`` and the mapped error in
-``error_mapping``). The other two are one bit of the tap energy in
-``reflection_point`` and the phase test of ``error_mapping``'s held phase-B
-error.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
 
-On the top, with its six runs, the mutant check caught 24 of 30 against the
-bar of 26 and passed the control-logic bar. Three survivors are saturation
-logic again (the 18-bit taps in ``tap_update``, the -128 limit of ``x`` in
-``echo_canceller``). One is in the decision-directed error, which the top
-case never reaches because it ends before tracking starts. Two are in
-``tx_history`` (a counter carry and the read bank after reset) with no effect
-seen at the ports in these runs. The control survivors are in
-``adapt_control`` (its ``load_error`` condition and ``flush`` counter) and in
-the read-data register of ``chan_regs``. A saturation case
-and a top case long enough to reach tracking would answer most of them.
+   * - Level
+     - All modules, before
+     - All modules, now
+     - Control logic, before
+     - Control logic, now
+   * - channel
+     - 26 of 30
+     - 27 of 30
+     - 18 of 20
+     - 18 of 20
+   * - top
+     - 24 of 30
+     - 26 of 30
+     - 16 of 20
+     - 16 of 20
+
+The bars are 26 of 30 and 14 of 20, so both levels pass. The saturation run
+catches the tap-energy bit in ``reflection_point`` on the channel. At the top,
+the tracking run catches the decision-directed error bit in ``error_unit``,
+and the delay-500 step of the window run catches the wrong carry of the
+window count in ``tx_history``. These are the survivors that remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level
+     - Survivor
+     - Why no test catches it
+   * - channel
+     - ``value < -512`` limit in ``error_unit`` with bit 0 inverted (-511)
+     - The clamp returns -512 for ``y`` = -512 either way, so the outputs
+       never differ.
+   * - channel
+     - the same limit with bit 8 inverted (-256)
+     - ``y`` between -512 and -257 is clamped to -512. The soft symbol and
+       both errors saturate for every such ``y`` unless ``R_MMA`` is above
+       61,969, so the difference shows only with such a setting.
+   * - channel
+     - ``value > 127`` of the mapped phase-B error in ``error_mapping``
+       stuck at 0
+     - The phase-B error is mapped through the tap beside the centre, which
+       must exceed 1.0 (1,024) while the error is at its limit. No case grows
+       a side tap that far.
+   * - channel (control)
+     - the ``unsaturated < -512`` branch of ``error_unit`` stuck at 0
+     - Needs ``y`` below -512, see the coverage note above.
+   * - channel (control)
+     - the phase-0 load of ``held_b_q`` in ``error_mapping`` stuck at 1
+     - Not analysed further.
+   * - top
+     - bit 4 of the -131072 limit of the free taps in ``tap_update``
+     - Needs an 18-bit tap at its negative limit, twice the reset value of
+       the centre tap in magnitude. In the model no tap of a channel case
+       leaves -29,200 to 83,000.
+   * - top
+     - the -128 limit of ``x`` in ``echo_canceller``
+     - ``x`` is twice the ADC sample (at most 64 in magnitude) less the echo
+       estimate. In model runs of 3,000 symbols with echo levels up to +12 dB,
+       a tenfold step of the far end and an echo path that changes sign, ``x``
+       stayed within -92 to 92.
+   * - top
+     - the inverted limit of the symmetric saturation of ``negated_i``
+     - Only ``negated_i`` of input 1 and ``negated_q`` of input 0 feed the
+       slaved copy of row 2. The workload, which runs in the slaved mode
+       throughout, would show a change in those, so we take the mutant to be
+       in the unread element. We did not confirm which element was drawn.
+   * - top
+     - the read bank of ``tx_history`` reset to 2
+     - The first read slot after a reset loads the bank. Until then the window
+       is invalid and ``txw_sym`` is forced to 0, so no port sees the bank.
+   * - top (control)
+     - ``load_error`` stuck at 0 for ``canceller_update``
+     - The flop then keeps its start value, 1 in the all-ones start. Before
+       the FIFO starts every window entry is invalid and the canceller steps
+       are zero either way, and no top run clears ``canc_on`` in traffic.
+   * - top (control)
+     - ``load_error`` stuck at 1 for ``canceller_shift_a``
+     - It differs only when ``MU_CANC`` changes in the three clk_rx cycles
+       before a phase-0 load, which a test at the AXI port cannot place.
+   * - top (control)
+     - bit 2 of the ``flush`` count stuck at 1
+     - The canceller gate then stays open after ``canc_on`` falls. We expect
+       no port to see it, because the line then takes only zero symbols and no
+       update runs, but this was not simulated.
+   * - top (control)
+     - the read-data load condition of ``chan_regs`` inverted
+     - ``reg_rdata`` then follows the register during the handshake. Only a
+       register that changes during a read (``UPDATES``, ``STATUS``) shows
+       it, and the top bench cannot know the value such a read should return.
+
+Not yet tested
+--------------
+
+Two same-cycle rules of the interface page have no test: a transmit gap seen
+in the same cycle as the write that clears its ``STATUS`` bit, and a FIFO
+error in the same cycle as the write that clears ``STATUS.fifo_error``. In
+both cases the bit must stay set. The benches cannot place the event and the
+write in one cycle from the ports without depending on internal latencies
+that the interface page does not give.
 
 Checks seen to fail
 -------------------
 
 Every check in the tables above was seen to fail once. For each, a copy of the
-bench was made with one expected value changed, or with one stimulus made
-wrong, and the run it belongs to failed with that check's message. The list
+bench or of its case was made with one expected value changed, or with one
+stimulus made wrong, or the RTL was run with one of the sign-off mutants, and
+the run it belongs to failed with that check's message. The list
 below gives the kind of bad input used.
 
 .. list-table::
@@ -425,3 +546,13 @@ below gives the kind of bad input used.
      - Other registers expected changed, time-out bounds moved, wrong data expected, channel left in reset
    * - Phase setting, implied fill, watchdog, case settings, missing case
      - Bounds tightened, a setting checked against the wrong register, an absent case folder
+   * - Model error counts of the saturation run
+     - A copy of the case with ``out1_errors`` raised by one
+   * - ``UPDATES`` below ``RELEASE`` after the count writes (tracking run)
+     - Bound tightened to 8
+   * - Tracking mode at the end of the tracking run
+     - Free mode expected
+   * - Soft symbols of the tracking run
+     - The RTL with bit 0 of channel 2's decision-directed error stuck at 0 (a sign-off mutant)
+   * - ``txw_valid`` timing at delay 500, every channel
+     - The RTL with the carry of channel 2's window count taken at 14 instead of 15 (a sign-off mutant)

@@ -103,7 +103,7 @@ def pack_adc(i, q):
 
 class Channel:
     def __init__(self, seed=1, theta=0.6, phi=0.9, common=0.3, isi=(1.0, 0.15 + 0.1j, -0.05),
-                 phase=0.0, delay=1.0, echo_db=-12.0, snr_db=24.0, gain=0.9):
+                 phase=0.0, delay=1.0, echo_db=-12.0, snr_db=24.0, gain=0.9, step=None):
         self.seed = seed
         self.jones = rotation(theta, phi, common)
         self.isi = np.asarray(isi, dtype=complex)
@@ -112,12 +112,15 @@ class Channel:
         self.echo_db = echo_db
         self.snr_db = snr_db
         self.gain = gain
+        self.step = step
 
     def generate(self, count, window_entries):
         """Return ADC words and the far-end symbols for ``count`` receive symbols.
 
         ``window_entries`` is the window entry paired with every receive symbol
         (9-bit {valid, sym}, -1 before the FIFO starts); the echo follows it.
+        ``step`` = (symbol, far-end factor, echo factor) scales both parts from
+        that symbol on, as when the line or the echo path changes in traffic.
         """
         rng = np.random.default_rng(self.seed)
         sent = random_symbols(rng, count)
@@ -128,7 +131,14 @@ class Channel:
             entries = np.asarray(window_entries)
             live = (entries >= 0) & ((entries >> 8) & 1 == 1)
             levels = complex_symbols(np.where(live, entries & 255, 0)) * live
-            field = field + own_echo(levels, echo)
+            reflected = own_echo(levels, echo)
+        if self.step is not None:
+            symbol, far_factor, echo_factor = self.step
+            field[:, 2 * symbol:] *= far_factor
+            if echo is not None:
+                reflected[:, 2 * symbol:] *= echo_factor
+        if echo is not None:
+            field = field + reflected
         signal_power = 10.0 * (np.abs(self.isi) ** 2).sum() / 2 * self.gain ** 2
         noise_rms = np.sqrt(signal_power / 10 ** (self.snr_db / 10) / 2)
         i, q = quantize(field, rng, noise_rms)

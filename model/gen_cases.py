@@ -32,6 +32,18 @@ CASES = {
     "rotation": dict(symbols=12000, count_from=8000, seed=13,
                      channel=dict(theta=0.7, phi=0.5, common=0.0, phase=0.0, isi=(1.0,),
                                   echo_db=None, snr_db=60.0)),
+    # weak far end during acquisition, then ten times stronger, which takes the
+    # butterfly output past 256 and the errors to their limits
+    "saturation": dict(symbols=3000, count_from=2500, seed=14,
+                       channel=dict(gain=0.15, step=(2000, 10.0, 1.0))),
+}
+
+# top cases: symbols per channel, bulk delays and the partition registers they run with
+TOP_CASES = {
+    "top": dict(symbols=3000, delays=(32, 45, 64, 100), registers={}),
+    # RELEASE and DD_START lowered over AXI, so that every channel reaches tracking
+    "top_tracking": dict(symbols=4000, delays=(32, 45, 64, 100),
+                         registers=dict(release=256, dd_start=512)),
 }
 
 
@@ -133,13 +145,14 @@ def channel_case(name, spec, taps, lag, root):
     return found, params["release_point"]
 
 
-def top_case(root, lags, taps):
-    count = 3000
-    delays = (32, 45, 64, 100)
-    folder = os.path.join(root, "top")
+def top_case(name, spec, root, lags, taps):
+    count = spec["symbols"]
+    delays = spec["delays"]
+    registers = dict(REGISTERS, **spec["registers"])
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     params = {"symbols": count, "taps": taps}
-    params.update(register_params(REGISTERS))
+    params.update(register_params(registers))
     for chan in range(4):
         seed = 40 + chan
         rng = np.random.default_rng(seed)
@@ -151,7 +164,7 @@ def top_case(root, lags, taps):
         channel = Channel(seed=seed, theta=0.3 * (chan + 1), phi=0.5, common=0.1 * chan,
                           phase=chan / 8.0)
         adc, _ = channel.generate(count, entries)
-        result = EqChannel(taps, REGISTERS).run(adc, entries)
+        result = EqChannel(taps, registers).run(adc, entries)
 
         prefix = "chan%d_" % chan
         write_hex(os.path.join(folder, prefix + "txs.hex"), 8, transmit,
@@ -172,18 +185,18 @@ def main():
     parser.add_argument("--lag", type=int, default=9,
                         help="window lag L of the channel cases, in symbols")
     parser.add_argument("--top-lag", type=int, nargs=4, default=(9, 9, 9, 9),
-                        help="window lag of each channel in the top case")
+                        help="window lag of each channel in the top cases")
     parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..",
                                                       "tests", "cases"))
-    parser.add_argument("--only", nargs="*", help="case names to write (top for the top case)")
+    parser.add_argument("--only", nargs="*", help="case names to write")
     args = parser.parse_args()
 
-    names = args.only if args.only else list(CASES) + ["top"]
+    names = args.only if args.only else list(CASES) + list(TOP_CASES)
     for name in names:
-        if name == "top":
-            top_case(args.out, args.top_lag, args.taps)
-            print("top: written")
+        if name in TOP_CASES:
+            top_case(name, TOP_CASES[name], args.out, args.top_lag, args.taps)
+            print("%s: written" % name)
             continue
         found, point = channel_case(name, CASES[name], args.taps, args.lag, args.out)
         summary = "S %d at release, " % point + ", ".join("output %d pol %d delay %d turns %d errors %d" % (o + 1, p, d, k, e)

@@ -617,7 +617,7 @@ module eq_channel_tb;
   endtask
 
   // Whole case from a joint reset, compared bit for bit
-  task automatic run_case(input string name, input bit measure);
+  task automatic run_case(input string name, input bit measure, input real rate_limit = 1.0e-3);
     load_case(name);
     reset_counts();
     joint_reset(period_ps / 4, release_delta_ps);
@@ -631,7 +631,7 @@ module eq_channel_tb;
     count_throughput = 1'b0;
     check(exact_checked == case_symbols,
           $sformatf("%0d of %0d soft symbols compared", exact_checked, case_symbols));
-    check_error_rate(1.0e-3);
+    check_error_rate(rate_limit);
   endtask
 
   task automatic test_workload();
@@ -649,6 +649,11 @@ module eq_channel_tb;
     check(param("out1_delay") == param("out2_delay"),
           $sformatf("output 1 is %0d symbols behind the far end, output 2 %0d",
                     param("out1_delay"), param("out2_delay")));
+  endtask
+
+  // The saturation case ends far from convergence, so only the model's error counts apply
+  task automatic test_saturation();
+    run_case(case_name, 1'b0, 1.0);
   endtask
 
   // Checks the soft symbols of a window that starts after a disturbance
@@ -1005,6 +1010,7 @@ module eq_channel_tb;
     case (test_name)
       "workload": test_workload();
       "same_symbol": test_same_symbol();
+      "saturation": test_saturation();
       "registers": test_registers();
       "resets": test_resets();
       "fifo_sweep": test_fifo_phase(1'b0);

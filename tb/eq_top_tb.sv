@@ -519,7 +519,7 @@ module eq_top_tb;
 
   // Case files
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input bit counts_written = 1'b0);
     string path;
     string line;
     string key;
@@ -559,8 +559,10 @@ module eq_top_tb;
     check_setting("mu_dd", REG_MU_DD);
     check_setting("mu_canc", REG_MU_CANC);
     check_setting("r_mma", REG_R_MMA);
-    check_setting("release", REG_RELEASE);
-    check_setting("dd_start", REG_DD_START);
+    if (!counts_written) begin
+      check_setting("release", REG_RELEASE);
+      check_setting("dd_start", REG_DD_START);
+    end
     $display("case %s: %0d symbols per channel", name, case_symbols);
   endtask
 
@@ -718,6 +720,44 @@ module eq_top_tb;
       check(exact_checked[n] == case_symbols,
             $sformatf("channel %0d: %0d of %0d soft symbols compared", n, exact_checked[n], case_symbols));
       read_expect(partition_address(n, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running without error");
+    end
+  endtask
+
+  // The tracking case with RELEASE and DD_START lowered over AXI after the
+  // release. The model runs with the lowered counts from symbol 0, which holds
+  // as long as both writes land before UPDATES reaches RELEASE.
+  task automatic test_tracking();
+    logic [31:0] data;
+    logic [1:0] response;
+    load_case("top_tracking", 1'b1);
+    start_top();
+    for (int n = 0; n < CHANNELS; n++) begin
+      axi_write(delay_address(n), case_delay[n], 4'hf, response);
+      check(response === OKAY, "BULK_DELAY write refused");
+    end
+    enable_channels(4'hf);
+    cfg_cycles(20);
+    for (int n = 0; n < CHANNELS; n++) release_channel(n, 1'b1);
+    for (int n = 0; n < CHANNELS; n++) begin
+      compare_mode[n] = COMPARE_EXACT;
+      valid_check[n] = 1'b1;
+    end
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_expect(partition_address(n, REG_RELEASE), param("release"), OKAY, "RELEASE");
+      write_expect(partition_address(n, REG_DD_START), param("dd_start"), OKAY, "DD_START");
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      axi_read(partition_address(n, REG_UPDATES), data, response);
+      check(response === OKAY && data < param("release"),
+            $sformatf("channel %0d: UPDATES %0d after the count writes, RELEASE %0d", n, data, param("release")));
+    end
+
+    repeat (case_symbols + SOFT_LATENCY + 40 - (tx_edges - txs_zero[0])) @(posedge clk_tx);
+    for (int n = 0; n < CHANNELS; n++) begin
+      check(exact_checked[n] == case_symbols,
+            $sformatf("channel %0d: %0d of %0d soft symbols compared", n, exact_checked[n], case_symbols));
+      read_expect(partition_address(n, REG_STATUS), 32'h21, 32'h33, OKAY, "tracking with the FIFO running");
     end
   endtask
 
@@ -1045,6 +1085,15 @@ module eq_top_tb;
       write_expect(partition_address(1, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
       cfg_cycles(20);
       read_expect(partition_address(1, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO restarted after the re-enable");
+      write_expect(ADDR_CHAN_EN, 32'h0, OKAY, "disable");
+    end
+
+    // Every channel at delay 500. Its count ends among the last 16 of a block of
+    // 256, where the counter's upper half takes a carry registered a cycle early.
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_expect(delay_address(n), 500, OKAY, "BULK_DELAY");
+      timed_write(ADDR_CHAN_EN, 32'(1 << n), start_edge);
+      watch_window(n, start_edge, 500, $sformatf("channel %0d at delay 500", n));
       write_expect(ADDR_CHAN_EN, 32'h0, OKAY, "disable");
     end
 
@@ -1413,6 +1462,7 @@ module eq_top_tb;
       "resets": test_resets();
       "handshake": test_handshake();
       "long_delay": test_long_delay();
+      "tracking": test_tracking();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
