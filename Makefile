@@ -16,6 +16,7 @@ ABSTRACT := 0
 EXTRA_LEFS :=
 EXTRA_SLOW_LIBS :=
 EXTRA_FAST_LIBS :=
+EXTRA_TYPICAL_LIBS :=
 export SYNTH_KEEP_MODULES :=
 export M6_BANDS := 0
 export M6_BAND_SHARE := 0
@@ -27,6 +28,7 @@ export PINS_EAST_SPAN := 0 1
 export CENTRED_PINS :=
 export MACROS :=
 export SCAN_CHAINS := 0
+export REPAIR_AFTER_PLACEMENT := 0
 export EQUIV_CLOCKS :=
 
 LEVEL_DIR := flow/$(LEVEL)
@@ -52,6 +54,9 @@ export SLOW_LIB_FILES := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS
 export FAST_LIB_FILES := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) $(EXTRA_FAST_LIBS)
+export TYPICAL_LIB_FILES := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(EXTRA_TYPICAL_LIBS)
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 40
@@ -82,7 +87,7 @@ STAGE := $(PYTHON) scripts/stage.py
 FLOW_VARS := NUM_CORES TECH_LEF SC_LEF SLOW_LIB_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL_NAME TAP_DISTANCE SDC_FILE
 STAGE_SCRIPTS := $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC)
 
-.PHONY: check-tools all blocks synth floorplan scan gpl resize place report abstract picture equiv fpcheck check-def early design ci ci-level runs-row clean-level versions
+.PHONY: check-tools all blocks synth floorplan scan gpl resize place report abstract picture equiv fpcheck check-def early design ci ci-level runs-row clean-level versions ports bumps handoff
 
 all: report
 
@@ -106,7 +111,7 @@ synth: $(RTL_LIST) blocks
 floorplan: synth
 	$(STAGE) 2_1_floorplan --dir $(BUILD_DIR) \
 	  --inputs $(SYNTH_NETLIST) $(STAGE_SCRIPTS) $(FLOW_COMMON)/floorplan.tcl $(FLOW_COMMON)/scan.tcl \
-	    $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pdn.tcl \
+	    $(wildcard $(LEVEL_DIR)/*.tcl) \
 	  --vars $(FLOW_VARS) --outputs $(BUILD_DIR)/2_1_floorplan.odb \
 	  -- $(PNR) $(FLOW_COMMON)/floorplan.tcl
 
@@ -132,7 +137,7 @@ resize: gpl
 place: resize
 	STAGE_IN=$(BUILD_DIR)/3_2_resize.odb $(STAGE) 3_3_dpl --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/3_2_resize.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/detail_place.tcl \
-	  --vars $(FLOW_VARS) STAGE_IN --outputs $(BUILD_DIR)/3_3_dpl.odb $(BUILD_DIR)/3_3_dpl.def $(BUILD_DIR)/3_3_dpl.v \
+	  --vars $(FLOW_VARS) STAGE_IN REPAIR_AFTER_PLACEMENT --outputs $(BUILD_DIR)/3_3_dpl.odb $(BUILD_DIR)/3_3_dpl.def $(BUILD_DIR)/3_3_dpl.v \
 	  -- $(PNR) $(FLOW_COMMON)/detail_place.tcl
 
 report: place
@@ -149,13 +154,19 @@ report: place
 	  --logs $(BUILD_DIR)/logs/report_func.log $(BUILD_DIR)/logs/report_shift.log
 
 # Views for the level above, from the placed block: the LEF with the slow model, then the
-# fast model in a session of its own.
+# typical and fast models, each in a session of its own.
 abstract: place
 	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
 	$(STAGE) abstract_slow --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
 	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_slow.lib \
+	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
+	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
+	$(STAGE) abstract_typical --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
+	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
+	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_typical.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
 	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
 	$(STAGE) abstract_fast --dir $(BUILD_DIR) \
@@ -179,11 +190,42 @@ picture: place
 	PICTURE_DEF=$(BUILD_DIR)/3_3_dpl.def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/3_3_dpl.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init scripts/picture.tcl
 
+# Port-register paths at one corner (CORNER=slow or fast), for a level with port_paths.tcl
+CORNER ?= slow
+ports: place
+	CORNER=$(CORNER) STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb $(STAGE) ports_$(CORNER) --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(SDC_FUNC) $(LEVEL_DIR)/port_paths.tcl \
+	  --vars $(FLOW_VARS) FAST_LIB_FILES STAGE_IN CORNER --outputs $(BUILD_DIR)/reports/3_3_dpl_ports_$(CORNER).txt \
+	  -- $(PNR) $(LEVEL_DIR)/port_paths.tcl
+
+# Bump feed points for sign-off's drop analysis, from the floorplan's grid
+bumps: floorplan
+	STAGE_IN=$(BUILD_DIR)/2_1_floorplan.odb BUMPS_OUT=signoff/$(LEVEL)_bumps.toml $(STAGE) bumps --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/2_1_floorplan.odb $(LEVEL_DIR)/bumps.tcl \
+	  --vars TECH_LEF SC_LEF STAGE_IN BUMPS_OUT --outputs signoff/$(LEVEL)_bumps.toml \
+	  -- $(PNR) $(LEVEL_DIR)/bumps.tcl
+
+# Hand-off views that exist before routing: the placed netlist, the constraints of each mode
+# as the timer read them, and a block's LEF and Liberty models
+HANDOFF_DIR := build/handoff/$(LEVEL)
+handoff: place $(if $(filter 1,$(ABSTRACT)),abstract)
+	@mkdir -p $(HANDOFF_DIR)
+	for mode in func shift; do \
+	  STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb SDC_FILE=constraints/$(LEVEL)/$$mode.sdc SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
+	  $(STAGE) handoff_$$mode --dir $(BUILD_DIR) \
+	    --inputs $(BUILD_DIR)/3_3_dpl.odb $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/handoff_sdc.tcl constraints/$(LEVEL)/$$mode.sdc \
+	    --vars $(FLOW_VARS) STAGE_IN SDC_OUT --outputs $(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
+	    -- $(PNR) $(FLOW_COMMON)/handoff_sdc.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/3_3_dpl.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	$(if $(filter 1,$(ABSTRACT)),cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/)
+	@ls $(HANDOFF_DIR)
+
 early: place
 	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/3_3_dpl.def
 
 design:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 # A level that a parent level holds as a hardened block also makes its views.
 ci-level: design report early equiv fpcheck $(if $(filter 1,$(ABSTRACT)),abstract)
@@ -215,3 +257,84 @@ versions:
 
 clean-level:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(SYNTH_DIR)
+
+# Clock tree, routing and GDS
+# A block runs on from its placement (make gds LEVEL=eq_channel), timed at SS and FF
+# together from the clock tree on. CI still stops at placement.
+
+.PHONY: cts shift-hold route gds route-equiv clock-report route-picture route-signoff
+
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW ?= 40
+export CTS_CLUSTER_SIZE ?= 24
+export CTS_TRUNK_LAYERS ?= M5-M6
+export HOLD_SLACK_MARGIN ?= 10
+export SLEW_MARGIN ?= 10
+export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+export FILL_CELLS ?= $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)) FILLER_ASAP7_75t_$(VT_TAG_$(vt)))
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+
+ROUTE_VARS := $(FLOW_VARS) FAST_LIB_FILES STAGE_IN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS HOLD_SLACK_MARGIN SLEW_MARGIN
+ROUTE_SCRIPTS := $(FLOW_COMMON)/setup_corners.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC)
+
+cts: place
+	STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb $(STAGE) 4_cts --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) \
+	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE \
+	  --outputs $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def \
+	  -- $(PNR) $(FLOW_COMMON)/cts.tcl
+
+# The functional constraints hold scan_en and scan_mode, so shift paths get their hold
+# repair in a session of their own.
+shift-hold: cts
+	STAGE_IN=$(BUILD_DIR)/4_cts.odb SDC_FILE=$(SDC_SHIFT) $(STAGE) 4_2_shift --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_SHIFT) $(FLOW_COMMON)/shift_hold.tcl \
+	  --vars $(ROUTE_VARS) --outputs $(BUILD_DIR)/4_2_shift.odb $(BUILD_DIR)/4_2_shift.def \
+	  -- $(PNR) $(FLOW_COMMON)/shift_hold.tcl
+
+route: shift-hold
+	STAGE_IN=$(BUILD_DIR)/4_2_shift.odb $(STAGE) 5_route --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/4_2_shift.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/route.tcl \
+	  --vars $(ROUTE_VARS) ROUTING_LAYER_ADJUSTMENT FILL_CELLS RCX_RULES \
+	  --outputs $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def $(BUILD_DIR)/5_route.v $(BUILD_DIR)/5_route.spef \
+	  -- $(PNR) $(FLOW_COMMON)/route.tcl
+
+gds: route
+	ROUTED_DEF=$(BUILD_DIR)/5_route.def GDS_OUT=$(BUILD_DIR)/6_final.gds $(STAGE) 6_gds --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/5_route.def $(FLOW_COMMON)/gds.py $(GDS_FILES) \
+	  --vars TECH_LEF SC_LEF GDS_FILES KLAYOUT_TECH ROUTED_DEF GDS_OUT --outputs $(BUILD_DIR)/6_final.gds \
+	  -- $(PYTHON) $(FLOW_COMMON)/gds.py
+
+route-equiv: route
+	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
+	  --netlist $(BUILD_DIR)/5_route.v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv_route
+
+# Clock figures of a stage (CLOCK_STAGE, with its SPEF where there is one) at SS and FF
+CLOCK_STAGE ?= 5_route
+clock-report:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/$(CLOCK_STAGE).odb \
+	  CLOCK_SPEF=$(wildcard $(BUILD_DIR)/$(CLOCK_STAGE).spef) \
+	  CLOCK_JSON=$(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock_$$corner.json \
+	  $(PNR) scripts/clock_report.tcl > $(BUILD_DIR)/logs/clock_report_$$corner.log || exit 1; \
+	done
+	$(PYTHON) scripts/clock_report.py --out $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock.txt \
+	  $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock_slow.json $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock_fast.json
+
+route-picture: route
+	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/5_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init scripts/picture.tcl
+
+# Sign-off groups that judge a routed layout, each with its own output folder
+ROUTE_CHECKS ?= slack electrical clocks routing
+route-signoff: route
+	@failed=0; \
+	for check in $(ROUTE_CHECKS); do \
+	  signoff run signoff/$(LEVEL).toml -D layout=$(BUILD_DIR)/5_route -D synth=$(SYNTH_NETLIST) \
+	    --only $$check --out $(BUILD_DIR)/signoff_$$check || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0

@@ -31,8 +31,9 @@ Stage               Output               Work
 ``3_1_gpl``         ``3_1_gpl``          timing-driven global placement, regional clock gates,
                                          scan chains stitched by location
 ``3_2_resize``      ``3_2_resize``       slew, capacitance and fanout repair, setup repair
-``3_3_dpl``         ``3_3_dpl``          detailed placement, legality and supply checks,
-                                         netlist ``3_3_dpl.v``
+``3_3_dpl``         ``3_3_dpl``          detailed placement, a repair round where
+                                         ``REPAIR_AFTER_PLACEMENT`` is 1, legality and
+                                         supply checks, netlist ``3_3_dpl.v``
 ``report_MODE``     ``reports/``         timing, size and constraint checks in each mode
 ==================  ===================  =====================================================
 
@@ -62,8 +63,15 @@ Target              What it does
 ``design``          sign-off's ``lock``, ``design`` and ``bench`` checks
 ``ci-level``        all of the above for one level
 ``ci``              ``ci-level`` for every level in ``LEVELS``
-``abstract``        a placed block's LEF abstract and its slow and fast Liberty models, in
-                    ``build/LEVEL/abstract/``, each model from a session of its own corner
+``abstract``        a placed block's LEF abstract and its slow, typical and fast Liberty
+                    models, in ``build/LEVEL/abstract/``, each model from a session of
+                    its own corner
+``handoff``         the hand-off views that exist before routing, in
+                    ``build/handoff/LEVEL/`` (see :doc:`integration`)
+``ports``           the port-register paths of a level with ``port_paths.tcl``, at
+                    ``CORNER=slow`` or ``CORNER=fast``
+``bumps``           the bump feed points of a level with ``bumps.tcl``, written into
+                    ``signoff/LEVEL_bumps.toml`` from the floorplan's grid
 ``picture``         a PNG of the placed DEF in ``build/LEVEL/reports/``
 ``runs-row``        appends the level's figures to ``runs/runs.csv`` (``RUN=name``)
 ``versions``        the versions of the team's tools
@@ -87,9 +95,10 @@ other. It fails on the first stage's DEF, which has no scan flops yet.
 ==================  ===========================================================
 Item                Rule
 ==================  ===========================================================
-utilization         cells and macros of the scan netlist within 1 point of
-                    ``CORE_UTILIZATION`` before placement, at most
-                    ``PLACED_UTILIZATION_MAX`` after it
+utilization         cells and macros of the scan netlist (at the top the
+                    partitions, the SRAMs and the top's own cells) over the core,
+                    within 1 point of ``CORE_UTILIZATION`` before placement, at
+                    most ``PLACED_UTILIZATION_MAX`` after it
 keep-outs           ``M6_BANDS`` M6 obstructions across the die, together
                     ``M6_BAND_SHARE`` of the core height within 0.01, with no M6
                     supply shape inside them
@@ -101,13 +110,15 @@ macros              exactly the instances of ``MACROS`` (pattern:orientation),
                     each in its orientation
 routing layers      signal pins within ``MIN_ROUTING_LAYER`` to
                     ``MAX_ROUTING_LAYER``, supply pins on ``SUPPLY_PIN_LAYER``, no
-                    supply shape above the higher of the two
+                    supply shape above the higher of the two (M9 at the top, whose
+                    mesh is on M8 and M9)
 scan flops          no plain flop left but synchronizer first stages and reset
                     synchronizer flops, none of those made scan, every ``SE``
                     reaching ``scan_en`` through buffers or inverter pairs
 chains (placed)     ``SCAN_CHAINS`` chains from ``scan_in[i]`` to ``scan_out[i]``,
                     through buffers or inverter pairs between flops, that together
-                    hold every scan flop
+                    hold every scan flop. A level with no chain stitched fails
+                    unless ``signoff/pending`` lists ``LEVEL.scan_chains``
 ==================  ===========================================================
 
 Adding a level
@@ -397,11 +408,21 @@ Partition views
 
 The top reads the partition's abstract and its Liberty views from the
 partition's build (``EQ_CHANNEL_VIEWS``, by default
-``build/eq_channel/abstract``): ``eq_channel.lef``, ``eq_channel_slow.lib`` and
-``eq_channel_fast.lib``. Synthesis finds the Liberty cell ``eq_channel`` and
-uses it in place of the partition's RTL. Until the partition has been placed,
-any folder with the same file names can stand in. Every timing figure across a
-partition pin then rests on that stand-in and is an estimate.
+``build/eq_channel/abstract``): ``eq_channel.lef`` and ``eq_channel_slow.lib``,
+``eq_channel_typical.lib`` and ``eq_channel_fast.lib``. The partition is the
+top's one block (``BLOCKS``), so any make call at the top first brings its
+abstract up to date. Synthesis finds the Liberty cell ``eq_channel`` and uses it
+in place of the partition's RTL. Until the partition has been placed, any folder
+with the same file names can stand in. Every timing figure across a partition
+pin then rests on that stand-in and is an estimate.
+
+Each Liberty view is written in a session that has loaded only its own corner's
+cell libraries, from constraints without the input driving cells. Sign-off
+times the top at SS, TT and FF, and asks for 10% derates on an instance that has
+only a typical view. With no typical view the early run could not time the top
+at TT, and with one copied from the fast view it took ``u_chan0`` to ``u_chan3``
+as typical-only (``derate/func`` and ``derate/shift``). The typical view written
+from the TT libraries passes both items with the 5% derates of the constraints.
 
 Outline
 ~~~~~~~
@@ -483,9 +504,9 @@ Edge     Ports                                                           Layer
 =======  ==============================================================  =====
 south    ``clk_rxN``, ``rst_rxN_n``, ``adcN_*``                          M5
 north    ``softN_*``                                                     M5
-east     ``clk_tx`` at the middle of the spine, ``rst_tx_n``,             M4
+east     ``clk_tx`` at the middle of the spine, ``rst_tx_n``,            M4
          ``rst_cfg_n``, ``txsN_*``, ``s_axi_*``, ``cfg_phase``
-west     ``scan_*``: chains 16 to 31 in the top third of the spine,       M4
+west     ``scan_*``: chains 16 to 31 in the top third of the spine,      M4
          0 to 15 in the bottom third, the rest in the middle
 =======  ==============================================================  =====
 
@@ -519,6 +540,28 @@ channel's clk_tx gate to the centre of what it clocks (its history's flops and
 SRAMs and the partition's clk_tx pin), which lies in a spine street next to the
 channel's SRAM group.
 
+Repair after detailed placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, detailed placement moves cells by up to 103 um, the port-strip
+registers among them, after repair has buffered their nets. Without more repair the soft register of channel 2 ended 100 um from its
+pin, driving it through an ``INVx1`` at 542 ps of slew, and ``soft2_valid``
+missed setup by 379 ps. The top therefore sets ``REPAIR_AFTER_PLACEMENT``, and
+its detailed placement stage repairs design rules and setup on the legal
+placement and legalizes again. Design rules are repaired twice in that round,
+because setup repair takes out buffers behind the partitions' soft outputs and
+leaves their pins at up to 358 ps of slew against the 320 ps limit. The figures
+are in the run record "eq_top in the common flow".
+
+Scan
+~~~~
+
+The partitions' chains are stitched in the partition. The top's own four chains
+(``scan_in[35:32]`` to ``scan_out[35:32]``) are not stitched yet, because they
+would cross the top's six clock trees and need lockup latches, which the
+stitcher does not place. ``SCAN_CHAINS`` is 0 at the top, and
+``signoff/pending`` lists ``eq_top.scan_chains`` until they are stitched.
+
 Power grid
 ~~~~~~~~~~
 
@@ -549,8 +592,8 @@ by 27 um in both directions from VDD. A bump's 16 um pad lands on the one M9
 strap of its net under it. ``bumps.tcl`` reads the grid of a floorplan database
 and writes three feed points on that strap for each bump, at the pad's centre
 and 6 um either side, into ``signoff/eq_top_bumps.toml``, which the sign-off
-configuration includes. It must be rerun whenever the outline or the M9 straps
-move.
+configuration includes. ``make bumps LEVEL=eq_top`` reruns it, and must be run
+whenever the outline or the M9 straps move.
 
 Constraints
 ~~~~~~~~~~~
@@ -603,6 +646,12 @@ bridge flops to ``reg_req``,             666.67       synchronized in the partit
 Hold is cut on each of these. The transmit window into the partitions is
 clk_tx on both sides and is timed as it is.
 
+In shift mode the partitions are timed by their functional view too, with
+scan_clk on both clock pins. The view has setup checks on the ``reg_*`` inputs
+but no hold checks, because the partition's own constraints cut hold on its
+asynchronous handshake, so shift mode needs no exception there. A stand-in view
+that did check hold at these pins missed by up to 219 ps in shift mode.
+
 Port-register paths
 ~~~~~~~~~~~~~~~~~~~
 
@@ -611,6 +660,149 @@ the paths to ``soft0_x_i[0]`` and from ``u_chan0/soft_x_i[0]``, from
 ``adc2_x_i[0]`` and to ``u_chan2/adc_x_i[0]``, and, at the slow corner, to
 ``cfg_phase``. These are the worst-placed channels: the soft bus of a south
 partition and the ADC bus of a north one cross the other partition and the
-spine. The report goes to ``build/eq_top/reports/STAGE_ports_CORNER.txt``. The
-first placements and their figures are in the run record "eq_top first
-placements".
+spine. ``make ports LEVEL=eq_top CORNER=slow`` (or ``fast``) writes the report
+of the placed top to ``build/eq_top/reports/3_3_dpl_ports_CORNER.txt``. The
+figures are in the run records "eq_top first placements" and "eq_top in the
+common flow".
+
+Clock tree and routing
+----------------------
+
+A block goes on from its placement to a routed layout and a GDS with
+``make gds LEVEL=eq_channel``. CI still stops at placement, so a routed build
+is made in a folder of its own by overriding ``BUILD_DIR`` (for example
+``BUILD_DIR=build/eq_channel_route``). From the clock tree on, every session
+loads the SS and FF libraries as two corners (``setup_corners.tcl``), so setup
+is repaired at SS and hold at FF in the same run.
+
+==========  ============================================  =======================================
+Stage       Output                                        Work
+==========  ============================================  =======================================
+4_cts       ``4_cts.odb``, ``.def``                       clock tree, then design, setup and hold
+                                                          repair on propagated clocks
+4_2_shift   ``4_2_shift.odb``, ``.def``                   hold repair in scan shift mode
+5_route     ``5_route.odb``, ``.def``, ``.v``, ``.spef``  global route, repair, detailed route,
+                                                          antenna check, fillers, extraction
+6_gds       ``6_final.gds``                               DEF merged with the cells' layouts
+==========  ============================================  =======================================
+
+Clock tree
+~~~~~~~~~~
+
+The stage begins by giving every switching port a buffer of its own, since
+sign-off asks for one and placement adds none. The clock inputs, and scan_clk,
+which the functional constraints hold at 0, keep their direct nets.
+
+Before the tree is built, the level's ``cts.tcl`` swaps both clock muxes to
+the LVT ``OA222``, because synthesis picks an RVT one and the whole clock path
+is meant to be LVT. It also sets the clock ports' own nets dont_touch. These
+nets reach only their mux, which sits beside the pin, but left free they got a
+root buffer and a buffer for each mux input, about 36 ps that the regional
+gates can't spare. The tree then starts at each mux output.
+
+The tree is built by the tree builder from LVT buffers (``BUFx4`` to
+``BUFx12f``), with leaf clusters of at most 24 registers and a skew bound of
+40 ps. Clock estimates use M5's resistance, and clock nets that reach no
+register (the trunk and upper branches) are routed on M5 and M6 only. The
+three regional gates are sinks of the clk_rx tree and are balanced against the
+ungated registers, so they come out about 100 ps down the trunk, one or two
+buffers after the mux. Building our own trunk and giving the builder only the
+mux and gate outputs was tried first, and left the gated registers about
+250 ps later than the ungated ones, because the builder did not balance the
+separate trees against each other.
+
+After the tree, ``clock_tree_built`` is set and the SDC is read again, so the
+port budgets count from the registers' mean clock arrival. Repair then fixes
+slew and capacitance, setup, and hold with a margin of 10 ps
+(``HOLD_SLACK_MARGIN``), which is left for the top's flat timing. The design
+rule repair keeps 10% of each slew limit in hand (``SLEW_MARGIN``), here and
+on the global routes, because sign-off's extraction read up to 15 ps more
+than the 320 ps limit on nets that the flow had just under it.
+
+The functional constraints hold ``scan_mode`` and ``scan_en`` at 0, so the
+repair above never sees a shift path. In shift mode scan_clk drives both trees,
+and the clk_rx registers come well after the clk_tx ones, because the clk_rx
+tree is about 150 ps deeper and scan_clk reaches the clk_rx mux over about
+100 um of wire. Paths from one tree into the other then miss hold by up to
+140 ps. Such paths are the FIFO's Gray pointers into their synchronizers and
+the FIFO words into the read side, and the resets into ``reset_sync``, whose
+removal checks count as hold. The ``4_2_shift`` stage therefore reads the shift
+constraints alone and repairs hold with the same margin. Its new buffers are
+set dont_touch, because the functional constraints cut hold on most of these
+paths, and the setup repair of the routing stage, which goes back to the
+functional constraints, took them out again on the first try. The price is
+paid on the FIFO's read side. The repair puts its buffers behind the read mux,
+where they also delay the functional path from ``read_pointer`` to
+``window_sym``, so that path is among the worst at SS.
+
+The tap-update enable was the risk in the specification. It is launched at
+full insertion and captured at a gate high on the trunk, and it still has over
+100 ps of setup slack at SS, so its flop stays on the leaf tree.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 with a global-route capacity adjustment of 0.25.
+The M6 bands are obstructions in the database, so the router leaves them free
+without any setting. After the first global route the design is repaired on
+the global-route parasitics, legalized and routed globally again, and only then
+routed in detail. The kit has no antenna rules, so the antenna check is a
+formality here. Fillers follow detailed routing. They are the filler cells of
+each Vt, since each gap is filled with a cell of its neighbours' implant. The
+kit's decap cells are left out because their M1 obstructions can break spacing
+to wires that are already there. The router's checker runs again after the
+fillers.
+
+The database and the DEF are written before extraction, which drops the
+router's patches. The SPEF and the timing reports (``5_route_setup_slow.txt``,
+``5_route_hold_fast.txt``, ``5_route_timing.json``) come from the extracted
+parasitics.
+
+GDS
+~~~
+
+``flow/common/gds.py`` reads the routed DEF in KLayout with the technology and
+cell LEFs, the platform's LEF/DEF layer map, and the kit's cell GDS files, and
+keeps every cell as an instance of its own layout. The LEF paths are given in
+full, because paths from the platform's technology file count from the DEF's
+folder, and a DEF read from elsewhere then loses its vias with only a warning.
+The script fails on a cell without a layout, and on any layer from M1 to M6
+or V1 to V5 with no shapes.
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` measures a stage (``CLOCK_STAGE``, default ``5_route``,
+with its SPEF where there is one) at SS and at FF, each corner in a session of
+its own, and writes ``reports/STAGE_clock.txt``. It exits non-zero when a
+target is missed, or when a figure or a corner's report is missing.
+
+Every time counts from the clock's partition pin, that is the arrival at the
+first cell on the pin's net, so the input driver's own delay is left out.
+Insertion is the earliest early and the latest late arrival at a register's
+clock pin, derates included. Skew is the spread of the registers' arrivals
+taken midway between early and late, as in sign-off's mean arrival, so that
+the 5% derates, which the timing checks already carry, stay out of it. A register is gated when its clock passes a clock
+gate, through buffers and inverters only. Each gate's enable slack is that of
+its clock gating check.
+
+=====================================  ==============  ====================
+Figure                                 Target          Corners
+=====================================  ==============  ====================
+clk_rx insertion (latest late)         at most 380 ps  SS and FF
+clk_rx skew                            at most 60 ps   SS and FF
+clk_tx insertion, skew                 650 ps, 120 ps  SS and FF
+regional gate clock pin (late)         at most 150 ps  SS and FF
+gated registers, whole partition       at least 45%    SS and FF
+gate enable setup and hold slack       at least 0      SS and FF
+=====================================  ==============  ====================
+
+Sign-off of a routed build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration names the layout through the variables ``layout``
+and ``synth``, which default to the placed build of CI. ``make route-signoff``
+passes the routed build with ``-D layout=BUILD_DIR/5_route -D synth=...`` and
+runs the groups that judge a routed layout (``ROUTE_CHECKS``: slack,
+electrical, clocks, routing), each into ``BUILD_DIR/signoff_GROUP``. The
+whole sign-off is left to a full run.

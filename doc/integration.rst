@@ -15,9 +15,20 @@ Hand-off views
 
 ``make handoff LEVEL=eq_channel`` and ``make handoff LEVEL=eq_top`` build the
 views of each level from a clean checkout and write them under
-``build/handoff/LEVEL/``. The partition must be built first, because the top
-reads its LEF, Liberty and GDS. The target follows the flow, which now ends at
-placement, so no view has been built yet.
+``build/handoff/LEVEL/``. The top's call builds the partition first, because
+the top reads its LEF and Liberty. The target follows the flow, which now ends
+at placement, so it writes only the views that a placed level has:
+
+* the placed netlist (``LEVEL.v``), without a clock tree and, at the top,
+  without the top's own scan chains,
+* the constraints of each mode as the timer read them (``LEVEL_func.sdc`` and
+  ``LEVEL_shift.sdc``), and
+* for ``eq_channel``, the LEF abstract and the SS, TT and FF Liberty models
+  (``eq_channel_slow.lib``, ``eq_channel_typical.lib``, ``eq_channel_fast.lib``).
+
+The GDS, the SPEF, the final netlist and the top's own LEF and Liberty come only
+after routing. The partition's Liberty models are written before its clock tree,
+so they hold no clk_rx insertion yet.
 
 =============  ==============================================================
 View           Contents

@@ -77,11 +77,18 @@ its share of the updaters is counted. A tap of the canceller times a 16QAM
 symbol is only a shift and an add, which is why twelve taps on four paths cost
 a third of the butterfly.
 
-``TAPS`` is planned at 7 and may lie between 3 and 8. The cell count of the
+``TAPS`` was planned at 7 and may lie between 3 and 8. The cell count of the
 first full synthesis decides it, and we take the value whose partition comes
-nearest 70,000 cells. The chosen value is to be set from the first synthesis
-and will be recorded with that run in ``runs/``. If ``TAPS`` = 8 still falls
-short, the planned size in this page is corrected and nothing is added.
+nearest 70,000 cells. That synthesis gave 114,504 cells at ``TAPS`` = 7, far
+above the estimate, because the tap updaters with the error mapping and the
+reflection point came to about 53,600 cells against the 14,000 planned, and
+every ASAP7 flop with its output inverter counts as two cells. ``TAPS`` = 5
+gave about 95,800 and ``TAPS`` = 3 about 75,000, so ``TAPS`` is 3, the lowest
+value accepted and the nearest to 70,000. The canceller and the updaters do
+not scale with ``TAPS``, which is why three taps less still leave the
+partition above the estimate. Sign-off also fits only about 110,000 cells in
+one level, which rules out the planned length. The runs are in ``runs/``
+(the partition's placement record and the RTL timing record).
 
 Adaptation
 ----------

@@ -10,3 +10,13 @@ eq_channel-vt-2,eq_channel,detailed placement,-67.1,-29339,,,,,67.3,82908
 eq_channel-vt-3,eq_channel,detailed placement,-10.7,-164,,0.0995,,12800,70.1,90975
 eq_channel-vt-4,eq_channel,detailed placement,2.4,0,,0.0999,,11914,68.3,82921
 eq_channel-spread-pins,eq_channel,detailed placement,8.6,0,,0.0988,,11721,67.4,82724
+eq_top-ci-trial,eq_top,detailed placement,-379.2,-445,,0.0987,,1608,1.2,10709
+eq_top-repair-round,eq_top,detailed placement,13.0,0,,0.0987,,1694,62.5,11419
+eq_channel-tree-sources,eq_channel,clock tree,1.9,0,11.1,,,,,
+eq_channel-tree-own-trunk,eq_channel,clock tree,-118.6,,-189.5,,,,,
+eq_channel-tree-1,eq_channel,clock tree,3.5,0,10.8,,,12077,69.4,85839
+eq_channel-route-1,eq_channel,detailed route,5.6,0,12.2,0,0,12151,69.8,86794
+eq_channel-route-2,eq_channel,detailed route,5.7,0,12.5,0,0,12315,70.8,88106
+eq_channel-route-3,eq_channel,detailed route,-5.6,-9,14.2,0,0,12279,70.6,88166
+eq_channel-route-5,eq_channel,detailed route,-169.8,-11971,11.4,0,0,,,
+eq_channel-route-7,eq_channel,detailed route,-7.1,-13,12.9,0,0,12236,70.3,87626

@@ -233,8 +233,20 @@ proc fanout_through_buffers {net {inverted 0}} {
   return $found
 }
 
+# A level that leaves its chains unstitched must list that in signoff/pending.
+proc pending_lists {key} {
+  set channel [open signoff/pending]
+  set found 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)} $line -> first] && $first eq $key} { set found 1 }
+  }
+  close $channel
+  return $found
+}
+
 if {$stage eq "placed" && $::env(SCAN_CHAINS) == 0} {
-  puts "NOTE  SCAN_CHAINS is 0, so no chain is checked at this level"
+  set key $::env(DESIGN_NAME).scan_chains
+  verdict [pending_lists $key] "no chain stitched at this level, and signoff/pending lists $key"
 } elseif {$stage eq "placed"} {
   set on_chains 0
   set broken {}

@@ -3,9 +3,15 @@
 include = "signoff/eq_channel.limits.toml"
 design = "designs/eq_channel.json"
 
-[files]
+# The layout under judgement: the placed one by default, as CI builds it. A routed build
+# is named on the command line (-D layout=build/eq_channel_route/5_route -D synth=...).
+[vars]
+layout = "build/eq_channel/3_3_dpl"
 synth = "build/eq_channel/synth/eq_channel.v"
-def = "build/eq_channel/3_3_dpl.def"
+
+[files]
+synth = "$synth"
+def = "$layout.def"
 
 [[mode]]
 name = "func"

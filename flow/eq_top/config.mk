@@ -4,14 +4,16 @@ export DESIGN_NAME = eq_top
 export DESIGN_KIND = block
 
 # Macro views
-# The partition's views come from its own flow. Another folder with the same file names
-# (an abstract drawn from the planned outline, say) can stand in for them.
+# The partition is hardened first, and its views come from its own flow. Another folder
+# with the same file names (an abstract drawn from the planned outline, say) can stand in.
+BLOCKS = eq_channel
 EQ_CHANNEL_VIEWS ?= build/eq_channel/abstract
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 export EXTRA_LEFS = $(SRAM_LEF) $(EQ_CHANNEL_VIEWS)/eq_channel.lef
 export EXTRA_SLOW_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_slow.lib
 export EXTRA_FAST_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_fast.lib
+export EXTRA_TYPICAL_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_typical.lib
 
 # Insertion delay inside the partition that its timing views hold, taken off its clk_rx
 # pins until the top's tree is built. Views written before the partition's tree hold none.
@@ -54,3 +56,4 @@ export SCAN_CHAINS = 0
 # Placement
 export PLACE_DENSITY = 0.60
 export PLACED_UTILIZATION_MAX = 75
+export REPAIR_AFTER_PLACEMENT = 1

@@ -1,7 +1,7 @@
 # Port-register paths of eq_top at one corner: soft outputs, ADC inputs and cfg_phase
 
 # One corner a session, because a session with several corners mixes their clock
-# latencies. CORNER is slow or fast, and the slow views' names give the others.
+# latencies. CORNER is slow or fast.
 set corner $::env(CORNER)
 set stage_in $::env(STAGE_IN)
 set out $::env(BUILD_DIR)/reports/[file rootname [file tail $stage_in]]_ports_$corner.txt
@@ -10,10 +10,8 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {$corner eq "fast"} {
-    set lib [string map {_SS_ _FF_ _slow.lib _fast.lib} $lib]
-  }
+set libraries [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+foreach lib $libraries {
   read_liberty $lib
 }
 read_db $stage_in

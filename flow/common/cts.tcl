@@ -1,0 +1,51 @@
+# Clock tree, then setup and hold repair on propagated clocks at SS and FF
+
+source $::env(FLOW_COMMON)/setup_corners.tcl
+set block [ord::get_db_block]
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um, for the lower layers. The upper
+# branches go on M5 (19 ohm/um), so the tree is sized for that.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that the wire behind it is driven
+# by a cell of the block and not by the outside driver.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Level's clock cells
+if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
+  source $::env(LEVEL_DIR)/cts.tcl
+}
+
+# Tree
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# Port budgets now count from the registers' mean clock arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+repair_design_rules placement
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage 4_cts

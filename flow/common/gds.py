@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""GDS of a routed level: its DEF merged in KLayout with the cells' own layouts, cells kept as instances."""
+
+import os
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+
+def lefdef_layer_map(tech_file):
+    """The LEF/DEF layer map of a KLayout technology file: {LEF layer: (GDS layer, datatype)}."""
+    text = ElementTree.parse(tech_file).getroot().findtext("reader-options/lefdef/layer-map") or ""
+    layers = {}
+    for name, number, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text):
+        layers[name] = (int(number), int(datatype))
+    if not layers:
+        sys.exit(f"gds: no LEF/DEF layer map in {tech_file}")
+    return layers
+
+
+def main():
+    routed_def = os.environ["ROUTED_DEF"]
+    gds_out = os.environ["GDS_OUT"]
+    cell_layouts = os.environ["GDS_FILES"].split()
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    # LEF paths are given in full. Read through the technology file, they would count from
+    # the DEF's folder, and a DEF from elsewhere would lose its vias with only a warning.
+    config.lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split()
+    config.read_lef_with_def = False
+    layers = lefdef_layer_map(os.environ["KLAYOUT_TECH"])
+    config.layer_map = db.LayerMap.from_string(
+        "\n".join(f"{name} : {number}/{datatype}" for name, (number, datatype) in layers.items()))
+    config.macro_layout_files = cell_layouts
+    # Cells come from their own layouts (the LEF's FOREIGN names), never from LEF geometry.
+    config.macro_resolution_mode = 2
+
+    layout = db.Layout()
+    layout.read(routed_def, options)
+    top = layout.top_cell()
+
+    # Checks
+    empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty()})
+    if empty:
+        sys.exit(f"gds: {len(empty)} cells without a layout, such as {' '.join(empty[:5])}")
+    # A merge that lost the routing's vias or wires would still write a file.
+    counts = {}
+    for name in ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]:
+        counts[name] = 0
+        index = layout.find_layer(*layers[name])
+        if index is None:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            counts[name] += 1
+            shapes.next()
+    missing = [name for name, count in counts.items() if count == 0]
+    if missing:
+        sys.exit(f"gds: no shapes on {' '.join(missing)}")
+
+    layout.write(gds_out)
+    children = sum(1 for _ in top.each_inst())
+    print(f"gds: {gds_out} written, top cell {top.name}, {children} instances of "
+          f"{len(list(top.each_child_cell()))} cells")
+    print("gds: shapes " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,39 @@
+# Hold repair in scan shift mode, where scan_clk drives both clock trees
+
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/setup_corners.tcl
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
+# The resets' removal checks are repaired with hold.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The new buffers are dont_touch. The functional constraints cut hold on most of these
+# paths (the FIFO words and pointers, the resets), so a later setup repair in that mode
+# would take them out again.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    $inst setDoNotTouch true
+    incr added
+  }
+}
+puts "shift: $added new cells set dont_touch"
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+
+save_stage 4_2_shift
