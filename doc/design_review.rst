@@ -3,23 +3,31 @@ Design review
 
 The plan was reviewed twice before design work, by working concrete cases
 through it. Each row below is one fault that a review of the plan showed with
-a failing case, the fix now in the design, and the test or run that covers it.
-Figures in the case column are the review's own estimates. Bench runs are named by
-testbench and plusargs (see :doc:`verification`). Where a run has no name yet,
-the planned check is described.
+a failing case, the fix now in the design, the test or run that covers it and
+what that run gave. Figures in the case column are the review's own estimates.
+
+Bench runs are named by testbench and plusargs, as listed in
+``designs/eq_channel.json`` and ``designs/eq_top.json`` and described in
+:doc:`verification`. Their results are from sign-off's bench check
+(``signoff run signoff/LEVEL.toml --only bench``) on the present RTL at
+``TAPS`` = 3. The model studies are the scripts in ``model/`` (see
+:doc:`model`, Studies), and layout figures are from the runs in ``runs/``.
+Sign-off has not yet been run in full at either level, so every row that
+depends on it is still open.
 
 First review of the plan
 ------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 28 7 24 20 16
 
    * - ID
      - Case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - Result
    * - P1
      - A channel reset held for 150 cycles in traffic. The window FIFO's writer
        keeps accepting while its reader is in reset, so the FIFO overflows and
@@ -31,10 +39,10 @@ First review of the plan
        discards symbols while the reader is in reset. The reader starts at a
        fill of 4. Overflow and underflow set a sticky flag and restart the
        FIFO.
-     - ``eq_channel_tb +test=resets``: each of ``rst_tx_n`` and ``rst_rx_n``
-       alone for 150 cycles in traffic, and clk_rx stopped for 100 cycles. The
-       fill stays in bounds and the window latency equals its value after a
-       joint reset.
+     - ``eq_channel_tb +test=resets`` (``rst_rx_n`` and ``rst_tx_n`` each
+       alone for 150 cycles in traffic, then clk_rx stopped for 100 cycles)
+       and ``eq_top_tb +test=resets``
+     - pass, both
    * - P2
      - Flops reset synchronously, and ASAP7 scan flops have no reset pin. The
        tap-update gate's enable is itself held closed in reset, so the taps
@@ -44,9 +52,12 @@ First review of the plan
      - high
      - Every ``clock_gate`` is held open while its domain's reset is asserted,
        and the interface states a minimum reset length.
-     - Four-state reset simulation from all unknown, with channels and
-       canceller disabled. Taps, FIFO pointers, ``txw_valid`` and soft outputs
-       are known at release.
+     - Four-state reset check of ``eq_top`` (``tools/reset_sim.sh`` with
+       ``tb/reset_state_tb.sv``). Every flop starts unknown, the channels
+       stay disabled and the resets are released in the start-up order of
+       :doc:`integration`. Taps, FIFO pointers, ``txw_valid``, ``reg_ready``,
+       ``reg_ack`` and every output must be known after the release.
+     - pass (``RESET STATE PASS``)
    * - P3
      - ``rst_cfg_n`` asserted 0.5 ns after ``reg_req`` rises. The bridge's
        address and data are cleared while the partition is writing, so it
@@ -59,22 +70,21 @@ First review of the plan
        time-out the bridge answers SLVERR until it has seen ``reg_req`` and
        ``reg_ack`` both low. The partition takes a request only after it has
        seen ``reg_req`` low since its own reset.
-     - ``eq_top_tb`` (planned): ``rst_cfg_n`` at six clk_rx phases after
-       ``reg_req`` rises, and clk_rx stopped and restarted during a handshake.
-       No register but the addressed one changes, and the first access after
-       the reset returns the right data and response. ``eq_channel_tb
-       +test=registers`` covers the partition's side.
+     - ``eq_top_tb +test=handshake`` (``rst_cfg_n`` at six clk_rx0 phases
+       during a write, clk_rx0 stopped and restarted during a read) and
+       ``eq_channel_tb +test=registers`` for the partition's side
+     - pass, both
    * - P4
      - At even ``TAPS`` a reflection about ``TAPS - 1 - k`` centres output 2 on
        index 3.5 at ``TAPS`` = 8, so output 2 samples between symbols through
        acquisition and the canceller mapping sees diagonal-only matrices.
      - high (even ``TAPS``)
-     - Reflect about a tap index. The design now reflects about the energy
-       centre of output 1 (S1).
-     - Model study (planned) of a pure polarization rotation at the chosen
-       ``TAPS`` and at ``TAPS`` = 8, with the output 2 symbol error rate in
-       acquisition and no singularity at release. ``eq_channel_tb
-       +test=same_symbol +case=rotation``.
+     - Reflect about a tap index. The design reflects about twice the DC
+       group delay of output 1 (S1).
+     - ``eq_channel_tb +test=same_symbol +case=rotation`` at ``TAPS`` = 3, and
+       ``model/study_rotation.py`` at ``TAPS`` = 7 and 8
+     - Bench pass (0 and 0 errors). The study fails. At ``TAPS`` = 8 one run
+       of seven ends with the outputs a symbol apart.
    * - P5
      - A channel disabled for 1 ms and re-enabled with a bulk delay of 6,000.
        For 4 us the window carries old symbols with ``txw_valid`` high, so the
@@ -83,9 +93,9 @@ First review of the plan
      - Opening a channel gate is treated like a bulk-delay change.
        ``txw_valid`` stays low until the bulk delay's worth of symbols has been
        written.
-     - ``eq_top_tb`` (planned): a channel disabled and re-enabled in traffic
-       at the smallest and the largest bulk delay, with ``txw_sym`` compared
-       against the model from the first valid cycle.
+     - ``eq_top_tb +test=window`` (channel 1 disabled and enabled again at
+       bulk delays 17 and 8191) and ``eq_top_tb +test=long_delay``
+     - pass, both
    * - P6
      - A transmit reset alone also resets the divider, so clk_cfg stops and
        every AXI4-Lite and partition access hangs or times out for the length
@@ -93,8 +103,9 @@ First review of the plan
      - medium
      - The divider is reset only while both ``rst_tx_n`` and ``rst_cfg_n``
        are asserted.
-     - ``eq_top_tb`` (planned): AXI4-Lite reads and writes of top and
-       partition registers during and right after a transmit reset alone.
+     - ``eq_top_tb +test=resets``, with top and partition accesses during
+       and right after ``rst_tx_n`` alone
+     - pass
    * - P7
      - With no clk_rxN registers in the top, the soft outputs carry the
        partition's whole clock insertion, because sign-off does not see
@@ -105,9 +116,13 @@ First review of the plan
      - The top registers the ADC inputs in a strip along the south edge and
        the soft outputs along the north edge, on clk_rxN. The partition's port
        budgets are derived from those registers.
-     - ``flow/eq_top/port_paths.tcl`` at SS and FF with the partition's
-       Liberty view, paths to ``soft0_x_i[0]`` and from ``adc2_x_i[0]``. Flat
-       timing of both levels.
+     - ``make LEVEL=eq_top ports CORNER=slow`` and ``CORNER=fast`` on the
+       placed top (``eq_top-repair-round``), paths to ``soft0_x_i[0]`` and
+       from ``adc2_x_i[0]``. Flat timing of both levels and sign-off timing of
+       the top have not been run.
+     - Setup met (+127.3 ps to ``soft0_x_i[0]`` at SS). Hold from
+       ``adc2_x_i[0]`` misses by 6.0 ps (SS) and 9.2 ps (FF) on ideal clocks,
+       before hold repair.
    * - P8
      - ``cfg_phase`` is a clk_tx output but had the AXI4-Lite output budget of
        530 ps, which leaves 117 ps. A flop and a buffer miss it by 8 to 11 ps
@@ -115,8 +130,9 @@ First review of the plan
      - medium
      - ``cfg_phase`` has the 270 ps budget of the other 1.5 GHz outputs, in
        the specification's limits.
-     - ``flow/eq_top/port_paths.tcl`` at SS after the top's placement, and
-       sign-off timing of ``eq_top``.
+     - ``make LEVEL=eq_top ports CORNER=slow`` on ``eq_top-repair-round``.
+       Sign-off timing of the top has not been run.
+     - +138.6 ps at SS, placed, ideal clocks
    * - P9
      - A partition near 50 mW over about 14,100 um2 puts the top's drop from
        the bumps at 1.7 to 2.8% against an even 1.5% share, while the
@@ -126,8 +142,9 @@ First review of the plan
        pitch and the M8 and M9 straps are sized from an early IR run of the
        top.
      - Sign-off IR drop of ``eq_top`` with the bump positions that
-       ``flow/eq_top/bumps.tcl`` writes and each partition's own power, and of
-       ``eq_channel``.
+       ``make LEVEL=eq_top bumps`` writes, and of ``eq_channel``
+     - Not run. Sign-off has not been run at the top, and the routed
+       partition has not been through the power and IR checks.
    * - P10
      - All 28 butterfly update products at once (84 to 112 real products)
        with the mapping and delay lines put ``tap_update`` near 20,000 to
@@ -137,10 +154,12 @@ First review of the plan
      - The update products are computed a quarter at a time over the four
        cycles between updates and written together. The latency is 16 of 18
        cycles.
-     - First synthesis with a cell count per module
-       (``scripts/cell_counts.py``), recorded in ``runs/``. ``eq_channel_tb
-       +test=workload`` compares the soft symbols bit for bit with the model,
-       which fixes the update latency.
+     - First synthesis with cells per module (``make LEVEL=eq_channel
+       synth``, recorded in ``runs/eq_channel-placement.rst``).
+       ``eq_channel_tb +test=workload`` is bit exact with the model, which
+       fixes the update latency.
+     - ``TAPS`` = 3, the smallest value, still came out above 70,000 cells
+       (see :doc:`specification`, Channel data path). Workload pass.
    * - P11
      - The ADC phase is unknown, and from the spike at index 3 (``TAPS`` = 7)
        the main tap settles anywhere from 2 to 4. With the second phase mapped
@@ -149,11 +168,16 @@ First review of the plan
        3.5 and 4 leave 5 to 26 dB of residual echo.
      - high
      - One phase is mapped through the centre tap and the other through its
-       neighbour with more energy at that update. The choice is now made per
+       neighbour with more energy at that update. The choice is made per
        output (S2).
-     - ``model/study_phase.py``, the ADC phase over one symbol in 1/32 steps
-       with a bound on residual echo. ``eq_channel_tb +test=same_symbol
-       +case=phase_c1``, whose phase puts the main tap at c+1.
+     - ``python3 model/study_phase.py --taps 3 --reflection delay`` (ADC
+       phase over one symbol in 1/32 steps, residual echo bound -30 dB), and
+       ``eq_channel_tb +test=same_symbol`` with ``+case=phase_c1`` and
+       ``+case=phase_cm1``, whose phases put output 1's main tap at c+1 and
+       c-1
+     - No phase shows the growing mode, but the study fails with a worst
+       echo of -22.7 dB. Both bench runs miss their error-rate bound, as
+       listed under S1.
    * - P12
      - Equal clock rates. A FIFO read whenever it is not empty runs with one
        visible entry, and a late capture near the write pointer's edge skips a
@@ -162,13 +186,14 @@ First review of the plan
      - medium
      - The reader starts at a fill of 4 and then reads every cycle without
        looking at the empty flag. Underflow and overflow are flagged.
-     - ``eq_channel_tb +test=fifo_sweep`` (clk_rx phase swept across the
-       clk_tx edge) and ``+test=fifo_random`` (random phases and synchronizer
-       capture). The window-to-sample offset stays constant over the run.
+     - ``eq_channel_tb +test=fifo_sweep`` (clk_rx at nine phases across the
+       clk_tx edge) and ``+test=fifo_random +seed=5``
+     - pass, both, with the same window lag at every phase
 
 The review also noted, as a risk rather than a fault, that the 380 ps clk_rx
 insertion in the partition is probably missed with RVT clock cells. The clock
-path uses LVT cells, and the clock report of each placement measures it.
+path uses LVT cells, and the clock report of the first routed partition shows
+it met at SS and FF (``runs/eq_channel-first-route.rst``).
 
 Second review of the plan
 -------------------------
@@ -178,13 +203,14 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 28 7 24 20 16
 
    * - ID
      - Case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - Result
    * - S1
      - Output 2 slaved about the fixed centre c while output 1's main tap
        settles at c+1. At ``TAPS`` = 7 the main taps are then 4 and 2, one
@@ -192,11 +218,21 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
        quarter-symbol phase they are half a symbol apart.
      - high
      - Adopted in :doc:`datapath` (Butterfly update). Output 2 is reflected
-       about S/2, where S is twice output 1's energy centre, rounded.
-     - ``model/study_phase.py`` with the fixed reflection about c and with S,
-       over several ADC phases. ``eq_channel_tb +test=same_symbol
-       +case=phase_c1`` checks that both outputs carry the same transmitted
-       symbol in one clock.
+       about S/2, where S is twice the DC group delay of output 1, rounded.
+       We first reflected about the energy centre of output 1, but the model
+       study showed that the energy stays centred on c at every phase, so
+       that rule behaves like the fixed reflection about c.
+     - ``python3 model/study_phase.py --taps T --reflection R`` for ``T`` = 3
+       and 7 and ``R`` = ``delay`` and ``energy``.
+       ``eq_channel_tb +test=same_symbol`` with ``+case=phase_c1``,
+       ``+case=phase_cm1`` and ``+case=rotation``.
+     - The group-delay rule aligns the outputs at 31 of 32 phases at both
+       lengths, the energy centre at 18 (``TAPS`` = 3) and 17 (``TAPS`` = 7).
+       All four study runs fail the -30 dB echo bound. The rotation run
+       passes. ``phase_c1`` and ``phase_cm1`` meet the same-symbol rule, but
+       output 1 makes 377 and 15 errors in 3,000 against the limit of 1e-3,
+       exactly as the model does. Both are listed misses in
+       ``signoff/pending``.
    * - S2
      - While output 2 is slaved, the tap matrices at c-1 and c+1 always have
        equal energy, so the choice for the canceller's second phase is a tie
@@ -205,8 +241,13 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
      - Adopted in :doc:`datapath` (Canceller update). The neighbour is chosen
        per output from its own row, and each mapped error is paired with the
        transmit symbols of its own sample.
-     - ``model/study_phase.py`` with the per-output choice and with one
-       shared choice, residual echo with output 2 slaved.
+     - ``python3 model/study_canceller.py`` (per-output and shared choice,
+       output 2 slaved for the whole run, ``TAPS`` = 7)
+     - The per-output choice is no better than the shared one. It wins by
+       0.3 dB on Y at phase 0 and loses by up to 1.8 dB at phase 0.5. The
+       study fails (Y at -17.7 and -17.3 dB against -20 dB at phases 0.25
+       and 0.5). What the fix still buys is that both receive polarizations
+       keep a phase-B error term when the energies tie.
    * - S3
      - An 8-entry window FIFO can report overflow in normal running at some
        clock phases, because synchronizer latency on both sides and one cycle
@@ -214,7 +255,8 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
      - high
      - Adopted in :doc:`interface` (Transmit window FIFO). 16 entries, start
        at a fill of 4, and a fill budget for each side.
-     - ``eq_channel_tb +test=fifo_sweep``, no FIFO error at any phase.
+     - ``eq_channel_tb +test=fifo_sweep`` and ``+test=fifo_random +seed=5``
+     - pass, no FIFO error at any phase, implied fill 9
    * - S4
      - After a time-out the bridge moves on, and a late acknowledge then
        completes the next register access with OKAY while that access is lost
@@ -224,8 +266,9 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
        bridge keeps ``reg_req`` high and answers SLVERR until ``reg_ack`` rises
        or ``reg_ready`` falls, then lowers ``reg_req`` and waits for
        ``reg_ack`` low.
-     - ``eq_top_tb`` (planned): a late acknowledge after a time-out does not
-       complete the next access.
+     - ``eq_top_tb +test=handshake`` (clk_rx0 stopped during a read and at
+       eight points near its end)
+     - pass
    * - S5
      - Asynchronous reset assertion reaches synchronously reset flops that
        drive a running domain (clk_cfg flops that enable the channel gates,
@@ -235,8 +278,10 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
      - Adopted in :doc:`interface` (Clocks and resets). The output of
        ``reset_sync`` is registered once more on the domain clock, so
        assertion is synchronous too.
-     - ``eq_top_tb`` (planned): ``rst_cfg_n`` alone with the channels
-       running. Four-state reset simulation.
+     - ``eq_top_tb +test=resets`` (``rst_cfg_n`` alone with the channels
+       running) and the four-state reset check (``tools/reset_sim.sh``)
+     - pass, both. Simulation cannot show a metastable flop or a runt
+       pulse, so those rest on the structure of ``reset_sync``.
    * - S6
      - A low cycle on ``txsN_valid`` had no defined meaning, and the history
        has no way to store a gap.
@@ -244,5 +289,11 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
      - Adopted in :doc:`interface` (Top registers). ``txsN_valid`` must stay
        high while a channel is enabled. A low cycle sets a status bit and holds
        ``txw_valid`` low until the history has refilled.
-     - ``eq_top_tb`` (planned): a gap on ``txsN_valid`` sets the status bit
-       and drops ``txw_valid`` for the bulk delay.
+     - ``eq_top_tb +test=window`` (one low ``txs2_valid`` cycle)
+     - pass
+
+The rows that depend on ``TAPS`` were found at the planned length of 7. At the
+design's length of 3 the main tap of output 1 can only settle on index 0, 1 or
+2, so a phase that moves it off the centre puts it on the filter's last or
+first tap, where output 1 converges poorly (:doc:`model`, Test cases). That is
+the cause of the two bench misses under S1.

@@ -6,9 +6,11 @@ inside it. The chip sees only ``eq_top``'s ports, listed in :doc:`interface`.
 The partition's views are handed over as well, because flat timing of the die
 needs both levels' netlists and parasitics.
 
-Sign-off has not been run yet at either level. Every figure that this page
-leaves open is to be filled from the runs recorded in ``runs/``, and until then
-the views are not fit for chip sign-off.
+Neither level has passed sign-off. The partition has been through the clock
+tree, routing and the GDS merge, and the top has been placed around the
+partition's views but has no clock tree yet. Where each item stands is listed
+under Sign-off status at the end of this page. Until both levels pass, the
+views are not fit for chip sign-off.
 
 Hand-off views
 --------------
@@ -16,8 +18,10 @@ Hand-off views
 ``make handoff LEVEL=eq_channel`` and ``make handoff LEVEL=eq_top`` build the
 views of each level from a clean checkout and write them under
 ``build/handoff/LEVEL/``. The top's call builds the partition first, because
-the top reads its LEF and Liberty. The target follows the flow, which now ends
-at placement, so it writes only the views that a placed level has:
+the top reads its LEF and Liberty. The partition's flow now goes on to routing
+and the GDS merge (``make gds``), but the hand-off target and the partition's
+abstract are still written from the placed database, so only these views are
+handed over:
 
 * the placed netlist (``LEVEL.v``), without a clock tree and, at the top,
   without the top's own scan chains,
@@ -26,9 +30,10 @@ at placement, so it writes only the views that a placed level has:
 * for ``eq_channel``, the LEF abstract and the SS, TT and FF Liberty models
   (``eq_channel_slow.lib``, ``eq_channel_typical.lib``, ``eq_channel_fast.lib``).
 
-The GDS, the SPEF, the final netlist and the top's own LEF and Liberty come only
-after routing. The partition's Liberty models are written before its clock tree,
-so they hold no clk_rx insertion yet.
+The GDS, the SPEF, the final netlist and the top's own LEF and Liberty will be
+added once the views are taken from the routed databases. The partition's
+Liberty models are written before its clock tree, so they hold no clk_rx
+insertion yet.
 
 =============  ==============================================================
 View           Contents
@@ -75,7 +80,10 @@ registers then end with SLVERR.
 
 clk_cfg is internal, and there is no clk_cfg port. An AXI4-Lite master on
 clk_tx finds the clk_cfg edge from ``cfg_phase``, and its paths to and from the
-``s_axi_*`` ports are then two clk_tx cycles long.
+``s_axi_*`` ports are then two clk_tx cycles long. In the block's constraints
+clk_cfg is a generated clock on the output of the clock mux that follows the
+divider flop (``u_cfg_clock_mux``), not on the flop itself. Chip-level
+constraints that read the block's netlist should define it at the same pin.
 
 Resets and start-up
 -------------------
@@ -87,23 +95,43 @@ while its clock runs, and it must be held for the minimum length given in
 that clock running.
 
 Because the divider that makes clk_cfg is reset while both ``rst_tx_n`` and
-``rst_cfg_n`` are asserted, clk_cfg does not run until ``rst_tx_n`` has been
-released. ``rst_cfg_n`` must therefore stay asserted for the minimum length in
-clk_cfg cycles after ``rst_tx_n`` is released. The start-up sequence is:
+``rst_cfg_n`` are asserted, clk_cfg does not run during a joint reset. The
+resets must therefore be released in order, ``rst_tx_n`` first and
+``rst_cfg_n`` last, with clk_cfg running for at least the minimum length in
+between. Released together, the clk_cfg domain would see fewer clock edges in
+reset than the minimum. The start-up sequence is:
 
 #. Start clk_tx and every clk_rxN, with ``scan_mode`` and ``scan_en`` low.
 #. Assert all resets and hold them for the minimum length.
-#. Release ``rst_tx_n``, and release ``rst_cfg_n`` once clk_cfg has run for
-   the minimum length. The ``rst_rxN_n`` may be released at any time.
+#. Release ``rst_tx_n`` and the ``rst_rxN_n``.
+#. Release ``rst_cfg_n`` once clk_cfg has run for the minimum length.
 #. Wait for each channel's ``reg_ready`` bit in the top's ``STATUS``, then
    program the partition registers and ``BULK_DELAY``.
 #. Set the channel's bit in ``CHAN_EN`` with ``txsN_valid`` high. The
    window becomes valid once the bulk delay's worth of symbols has been
    written, and the channel's ``txw_valid`` bit in ``STATUS`` shows it.
 
+The four-state reset check (``tools/reset_sim.sh``) releases the resets in
+this order, with ``rst_cfg_n`` released 8 clk_cfg periods after ``rst_tx_n``,
+and passes.
+
 Each domain can later be reset alone in traffic. What each reset does is in
 :doc:`interface`. Note that ``txsN_valid`` must stay high while a channel is
 enabled, because a gap is treated like a change of the bulk delay.
+
+Window lag
+----------
+
+Inside the partition the window crosses from clk_tx to clk_rx through the
+window FIFO, whose reader starts at a fixed fill. The lag between a window
+entry and the receive symbol it is paired with is therefore fixed for as long
+as the FIFO runs, but it depends on where the release of the resets falls
+against the clk_tx edges. The testbenches measure 9 symbols in their release
+convention and 10 for a release on the other side of a clk_tx edge
+(:doc:`verification`, How the channel bench drives the partition). After any
+start-up or FIFO restart the echo can therefore sit one symbol earlier or later
+within the canceller's six-symbol span. ``BULK_DELAY`` should be chosen so that
+the reflections still fall inside the span with either lag.
 
 Port timing
 -----------
@@ -139,8 +167,9 @@ static IR drop limit of 3% per rail covers the block from the bumps down, and is
 shared as 1% in the partition and 2% in the top. The top's share assumes that
 the supply enters at bumps placed over the block at the pitch found by the
 early IR run of the top. That pitch, the strap widths and the block's power
-are to be filled from runs. Any drop in the package and the chip's own
-distribution above the bumps is outside the block's budget.
+have not been settled, because the IR drop has not been analysed at either
+level. Any drop in the package and the chip's own distribution above the bumps
+is outside the block's budget.
 
 Scan
 ----
@@ -153,8 +182,11 @@ given in the port table of :doc:`interface`.
 shifts the chains and opens every clock gate through its test enable. Both
 must be tied low in mission mode. Chains that pass from one clock tree to
 another hold a lockup latch, and ASAP7's scan flop has only an inverted
-output, so a chain may invert its data. The length and the inversion of each
-chain come from the stitched netlist and are to be filled from runs.
+output, so a chain may invert its data. The partition's eight chains hold all
+of its 9,778 scan flops (``eq_channel-spread-pins``). The top's own four chains
+are not stitched yet, because they cross six clock trees and the stitcher
+places no lockup latches, so ``scan_in[35:32]`` to ``scan_out[35:32]`` carry
+no chain in the present netlist.
 
 Registers
 ---------
@@ -167,18 +199,90 @@ channel in reset are in :doc:`interface`.
 Sign-off status
 ---------------
 
-Sign-off has not been run. The table lists what the hand-off needs and where
-each figure will come from.
+The whole sign-off has not yet been run at either level. The table gives the
+present state of each item that the hand-off needs, with the run or command
+that gave it.
 
-=========================================  ================  ==================
-Item                                       Level             Figure
-=========================================  ================  ==================
-Setup and hold slack, both modes           both              not run
-Clock insertion, skew, gated-flop share    both              not run
-Port timing, flat across the levels        ``eq_top``        not run
-Static IR drop                             both              not run
-DRC and LVS                                both              not run
-Throughput (``symbols_per_clock``)         both              not run
-SLVT share                                 both              not run
-Scan chain lengths                         both              not run
-=========================================  ================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 40 24
+
+   * - Item
+     - Level
+     - State
+     - Run or command
+   * - Testbench on RTL
+     - ``eq_channel``
+     - 7 of 9 runs pass. ``same_symbol`` on ``phase_c1`` and ``phase_cm1``
+       miss the error-rate bound (listed in ``signoff/pending``).
+     - ``signoff run signoff/eq_channel.toml --only bench``
+   * - Testbench on RTL
+     - ``eq_top``
+     - 7 of 7 runs pass
+     - ``signoff run signoff/eq_top.toml --only bench``
+   * - Throughput (``symbols_per_clock``)
+     - both
+     - 1 symbol per clock
+     - workload runs of both testbenches
+   * - Coverage and mutants
+     - ``eq_channel``
+     - cannot run while the two sampling-phase runs fail
+     - ``signoff/pending``
+   * - Four-state reset check
+     - ``eq_top``
+     - pass
+     - ``tools/reset_sim.sh``
+   * - Stage reached
+     - ``eq_channel``
+     - detailed routing with no router violation, GDS merged
+     - ``runs/eq_channel-first-route.rst``
+   * - Stage reached
+     - ``eq_top``
+     - detailed placement, no clock tree
+     - ``runs/eq_top-common-flow.rst``
+   * - Setup and hold, both modes
+     - ``eq_channel``
+     - sign-off's slack group passes on the routed layout
+     - ``make route-signoff``, ``runs/eq_channel-first-route.rst``
+   * - Setup and hold, both modes
+     - ``eq_top``
+     - placed with ideal clocks only, sign-off timing not run
+     - ``runs/eq_top-common-flow.rst``
+   * - Clock insertion, skew, gated-flop share
+     - ``eq_channel``
+     - every target met on the routed layout, 95.1% of flops gated
+     - ``make clock-report``, ``runs/eq_channel-first-route.rst``
+   * - Clock insertion and skew
+     - ``eq_top``
+     - not run, no clock tree
+     -
+   * - Port timing, flat across the levels
+     - ``eq_top``
+     - not run. The port-register paths of the placed top are in
+       :doc:`design_review` (P7, P8).
+     - ``make LEVEL=eq_top ports``
+   * - Static IR drop
+     - both
+     - not run
+     -
+   * - DRC and LVS
+     - both
+     - not run
+     -
+   * - SLVT share
+     - ``eq_channel``
+     - 20.4% after placement, not yet reported after routing
+     - ``make report``, run ``eq_channel-spread-pins``
+   * - SLVT share
+     - ``eq_top``
+     - 7.2% of the top's own cells after placement
+     - ``make report``, run ``eq_top-repair-round``
+   * - Cells
+     - ``eq_channel``
+     - 80,221 after synthesis, about 88,000 after routing with hold buffers
+     - ``runs/rtl_timing.rst``, ``runs/runs.csv``
+   * - Cells
+     - ``eq_top``
+     - 11,419 of its own after placement, besides the 4 partitions and 16
+       SRAMs
+     - run ``eq_top-repair-round``

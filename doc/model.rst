@@ -13,7 +13,7 @@ rounding or saturation (``exact=False``), which we use as the ideal reference
 for the word widths.
 
 ``model/check_model.py`` compares the model with a plain scalar rewrite of the
-data path page over 1,200 symbols at ``TAPS`` = 7, 8, 3 and 4, with invalid
+data path page over 1,600 symbols at ``TAPS`` = 7, 8, 3 and 4, with invalid
 window entries, a strong echo and short acquisition counts so that all three
 modes and the saturations are reached. It passes, and it fails as expected
 with ``--corrupt``, which flips one soft bit. Note that both were written
@@ -29,8 +29,10 @@ and a common phase), a short T/2-spaced line response, and a raised-cosine
 pulse (roll-off 0.2) sampled at a fractional ADC phase. Our own window symbols
 come back through a 12-tap T/2-spaced complex response per transmit-to-receive
 path, laid out exactly as the canceller taps, so the canceller can reach all
-of it. White noise is added, one 16QAM level is scaled to 4.5 ADC steps, and
-the result is rounded and clipped to 6 bits.
+of it. White noise is added, the sum is scaled to 5 ADC steps per 16QAM level
+(``LEVEL_STEPS``), and the result is rounded and clipped to 6 bits. The far end
+enters with a gain of 0.9, so one of its levels is 4.5 ADC steps, while the
+echo is scaled with the full 5.
 
 ====================  ================================================
 Parameter             Default
@@ -38,11 +40,9 @@ Parameter             Default
 Line response         1, 0.15 + 0.1j, -0.05 (T/2 spacing)
 Echo                  -12 dB against the far-end signal, taps decaying by 0.7
 SNR at the ADC        24 dB
-Level                 4.5 ADC steps (0.2% of samples clip)
+ADC steps per level   5
+Far-end gain          0.9
 ====================  ================================================
-
-At 5 ADC steps per level about 1.2% of the samples clipped and the outer
-points were decided wrongly at a rate near 1e-3, so the cases use 4.5.
 
 Test cases
 ----------
@@ -165,120 +165,164 @@ Studies
 -------
 
 Each study is a script in ``model/`` that prints its table and ends with PASS
-or FAIL. Each runs in under two minutes on four processes.
+or FAIL against its own bound. The studies run the model as the data path page
+fixes it, with output 2 reflected about twice the DC group delay of output 1
+and the phase-B tap chosen per output, unless an option says otherwise. Only
+the phase sweep takes ``TAPS`` as an option. The rotation study is fixed at
+``TAPS`` = 7 and 8 and the canceller and width studies at 7, so at the
+design's ``TAPS`` = 3 the rotation is covered by the bench's ``rotation`` case
+alone, and the canceller and width findings have not been repeated.
+
+Every study ends in FAIL at present:
+
+=========================  ==========================================  =========================================
+Study                      Bound                                       Result
+=========================  ==========================================  =========================================
+Polarization rotation      no run with misaligned outputs              1 of 14 runs misaligned (``TAPS`` = 8)
+ADC phase, ``TAPS`` = 3    echo under -30 dB, outputs aligned, at      -22.7 dB, 1 phase misaligned, 2 phases
+                           most 1% symbol errors, at every phase       over 1%
+Canceller error            residual echo of each polarization under    over at 2 of 4 phases
+                           -20 dB
+Word widths                loss against floating point at most 1 dB    2.93 dB
+=========================  ==========================================  =========================================
+
+Two of them are open findings whose cause has not been found: the residual
+echo of the phase sweep and the loss of the word-width study.
 
 Polarization rotation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``python3 model/study_rotation.py`` runs a rotation with no line response,
-echo or canceller error, at 30 dB SNR, 16,000 symbols and ADC phase 0.
+echo or canceller error, at 30 dB SNR, 16,000 symbols and ADC phase 0. The
+symbol error rate of output 2 is taken over the second half of acquisition
+(slaved) and over the first 2,000 symbols after release, at the mapping that
+output 2 ends on.
 
-=====  =======  ======  ===================  ======================  ===============
-TAPS   theta    common  out2 SER, slaved     out2 SER, 2,000 after   outputs
-=====  =======  ======  ===================  ======================  ===============
-7      0        0       0.0000               0.0000                  aligned
-7      0.393    0       0.0005               0.0000                  aligned
-7      0.785    0       0.0195               0.0020                  aligned
-7      1.178    0       0.0459               0.0020                  aligned
-7      1.539    0       0.0039               0.0000                  aligned
-7      0.785    0.20    0.5444               0.2900                  aligned
-7      0.785    0.39    0.8760               0.8890                  aligned
-8      0        0       0.4907               0.0540                  one symbol apart
-8      0.393    0       0.3354               0.0230                  one symbol apart
-8      0.785    0       0.3970               0.0320                  one symbol apart
-8      1.178    0       0.8374               0.5440                  one symbol apart
-8      1.539    0       0.8003               0.3860                  one symbol apart
-8      0.785    0.20    0.6304               0.2860                  one symbol apart
-8      0.785    0.39    0.8467               0.7740                  one symbol apart
-=====  =======  ======  ===================  ======================  ===============
+=====  =======  ======  ================  ======================  ====================
+TAPS   theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
+=====  =======  ======  ================  ======================  ====================
+7      0        0       0.0000            0.0000                  aligned
+7      0.393    0       0.0005            0.0000                  aligned
+7      0.785    0       0.0225            0.0010                  aligned
+7      1.178    0       0.0469            0.0010                  aligned
+7      1.539    0       0.0029            0.0000                  aligned
+7      0.785    0.20    0.5444            0.2900                  aligned
+7      0.785    0.39    0.8804            0.8850                  aligned
+8      0        0       0.5815            0.6570                  aligned
+8      0.393    0       0.7021            0.1390                  aligned
+8      0.785    0       0.7563            0.1640                  aligned
+8      1.178    0       0.8496            0.7410                  aligned
+8      1.539    0       0.8271            0.6610                  aligned
+8      0.785    0.20    0.7983            0.7080                  aligned
+8      0.785    0.39    0.8257            0.6270                  one symbol apart
+=====  =======  ======  ================  ======================  ====================
 
-No run ends with both outputs on one polarization. At ``TAPS = 7`` the slaved
-output 2 is good when the rotation has no common phase. A common phase ``g``
-(the receiver's carrier phase) leaves the slaved output 2 turned by ``2g``
-against output 1, because conjugating row 1 also conjugates that phase. The
-multimodulus error then has to turn it back after release, which is slow near
-45 degrees (``g`` = 0.39). At ``TAPS = 8`` the centre tap ``c = 4`` falls
-between two symbols at ADC phase 0, which is the same situation as the
-half-symbol phases of the sweep below, and every run ends one symbol apart.
-The study fails.
+At ``TAPS`` = 7 the slaved output 2 is good when the rotation has no common
+phase. A common phase ``g`` (the receiver's carrier phase) leaves the slaved
+output 2 turned by ``2g`` against output 1, because conjugating row 1 also
+conjugates that phase. The multimodulus error then has to turn it back after
+release, which is slow near 45 degrees (``g`` = 0.39). At ``TAPS`` = 8 output 2
+is poor both while slaved and after release, and the last run ends with the
+outputs a symbol apart, so the study fails. We have not looked further into
+``TAPS`` = 8, which is not the design's length. At ``TAPS`` = 3 the bench's
+``rotation`` case (theta 0.7, no common phase) ends with 0 errors on both
+outputs.
 
 ADC phase
 ~~~~~~~~~
 
-``python3 model/study_phase.py`` sweeps the ADC phase over one symbol in 1/32
-steps at ``TAPS = 7`` (workload channel, 20,000 symbols). The residual echo is
-taken at the butterfly output, where echo outside the signal band no longer
-counts, against one 16QAM level. The bound is -30 dB, 6 dB under the channel
-noise, so that the echo costs at most 1 dB of SNR.
+``python3 model/study_phase.py --taps T --reflection R`` sweeps the ADC phase
+over one symbol in 1/32 steps on the workload channel (20,000 symbols). The
+residual echo is taken at the butterfly output, where echo outside the signal
+band no longer counts, against one 16QAM level. The bound is -30 dB, 6 dB
+under the channel noise, so that the echo costs at most 1 dB of SNR. Outputs
+are aligned when they carry the two polarizations of the same symbol, and a
+phase fails on errors when either output makes more than 40 symbol errors in
+the last 4,000.
 
-=========================  ===========  =============  ==============
-Reflection point           Aligned      Worst echo     Symbol errors
-=========================  ===========  =============  ==============
-``S`` (energy centre)      17 of 32     -24.5 dB       at most 7 in 4,000
-fixed at ``2c``            17 of 32     -24.5 dB       at most 7 in 4,000
-DC group delay (trial)     31 of 32     -22.9 dB       at most 3 in 4,000
-=========================  ===========  =============  ==============
+=====  ==========================  ===========  ==========  =================
+TAPS   Reflection (``R``)          Aligned      Worst echo  Phases over 1%
+=====  ==========================  ===========  ==========  =================
+3      DC group delay (``delay``)  31 of 32     -22.7 dB    2 (0.531, 0.562)
+3      energy centre (``energy``)  18 of 32     -19.9 dB    14
+7      DC group delay (``delay``)  31 of 32     -22.9 dB    0
+7      energy centre (``energy``)  17 of 32     -24.5 dB    0
+8      DC group delay (``delay``)  32 of 32     -21.6 dB    0
+=====  ==========================  ===========  ==========  =================
 
-The energy centre of row 1 stays at ``c`` at every phase, so ``S`` is 6
-throughout and gives the same result as a fixed reflection. From phase 0.31 to
-0.75 output 1 takes the symbol beside the centre sample by a phase slope across
-taps ``c - 1`` to ``c + 1`` whose energy is symmetric about ``c``. Reflecting
-those taps about ``c`` reverses the slope, so output 2 takes the symbol on the
-other side. The trial row uses twice the DC group delay of row 1 instead,
-``S = round(2 * sum_r Re(M_r * conj(H_r)) / sum_r |H_r|^2)`` with
-``H_r = sum_k a[r][k]`` and ``M_r = sum_k k * a[r][k]``, and its reflection
-point moves between 4 and 7 across the sweep (run with ``--reflection delay``). It
-fails only at phase 0.53, where the polarizations come out swapped and
-output 2 one symbol early. This
-formula is not part of the data path page. The study fails with both.
+The group-delay rule is the design's. Its reflection point moves across the
+sweep (0 to 4 at ``TAPS`` = 3, 4 to 7 at 7 and 6 to 10 at 8). It keeps the
+outputs aligned at every phase at ``TAPS`` = 8 and at every phase but one at
+the other lengths, 0.562 at ``TAPS`` = 3 and 0.531 at ``TAPS`` = 7. At
+``TAPS`` = 3 output 1 settles on tap 0 there, and the outputs make 156 and 210
+errors. At ``TAPS`` = 7 the polarizations come out swapped with output 2 one
+symbol early.
+
+The energy centre of row 1 stays at ``c`` at every phase, so that rule gives
+``S`` = ``2c`` throughout and behaves exactly like a fixed reflection. From
+about phase 0.31 to 0.75 output 1 takes the symbol beside the centre sample by
+a phase slope across taps ``c - 1`` to ``c + 1`` whose energy is symmetric
+about ``c``. Reflecting those taps about ``c`` reverses the slope, so output 2
+takes the symbol on the other side. This is why the design uses the group
+delay.
+
+Every run fails the echo bound. The echo is under -30 dB at only 2 to 10 of
+the 32 phases in any run (7 at ``TAPS`` = 3 with the group-delay rule). At
+``TAPS`` = 3 and 7 those phases lie mostly near phase 0 and the echo is worst
+between phases 0.47 and 0.75, while at ``TAPS`` = 8 it is worst at 0.125. At
+``TAPS`` = 3 the misaligned phase and the two error-rate failures lie between
+the phases of the bench's ``phase_c1`` and ``phase_cm1`` cases (0.5 and
+0.594), which miss their error-rate bound (Test cases).
 
 Canceller error while slaved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``python3 model/study_canceller.py`` keeps output 2 slaved for a whole run of
-12,000 symbols and compares the per-output phase-B tap with one choice shared
-by both outputs (the larger 2x2 tap matrix). The residual echo of each receive
-polarization is measured alone at the butterfly output.
+12,000 symbols at ``TAPS`` = 7 and compares the per-output phase-B tap with one
+choice shared by both outputs (the larger 2x2 tap matrix). The residual echo of
+each receive polarization is measured alone at the butterfly output.
 
-======  ==========  =================  =================
-Phase   Phase B     Residual X         Residual Y
-======  ==========  =================  =================
-0       per output  -25.0 dB           -24.4 dB
-0       shared      -24.9 dB           -24.0 dB
-0.25    per output  -24.0 dB           -20.8 dB
-0.25    shared      -23.7 dB           -20.5 dB
-0.5     per output  -22.8 dB           -19.3 dB
-0.5     shared      -23.1 dB           -19.0 dB
-0.75    per output  -23.5 dB           -19.9 dB
-0.75    shared      -23.5 dB           -19.7 dB
-======  ==========  =================  =================
+======  ==========  ============  ============  ==============================
+Phase   Phase B     Residual X    Residual Y    ``(j1, j2)``, last 200 updates
+======  ==========  ============  ============  ==============================
+0       per output  -25.0 dB      -24.4 dB      all four pairs of 2 and 4
+0       shared      -25.1 dB      -24.1 dB      (2, 2), (4, 4)
+0.25    per output  -23.0 dB      -17.7 dB      (4, 2), (4, 4)
+0.25    shared      -23.0 dB      -17.9 dB      (2, 2), (4, 4)
+0.5     per output  -23.6 dB      -17.3 dB      (2, 4)
+0.5     shared      -24.3 dB      -19.1 dB      (4, 4)
+0.75    per output  -24.3 dB      -21.6 dB      (2, 2), (4, 2)
+0.75    shared      -24.7 dB      -22.5 dB      (2, 2)
+======  ==========  ============  ============  ==============================
 
-Both receive polarizations converge with either choice. The per-output choice
-is better on Y by 0.2 to 0.4 dB at every phase, and the X figures differ by at
-most 0.3 dB either way. With the shared
-choice the two outputs always map through the same side, while the per-output
-choice uses both sides whenever row 2 mirrors row 1. The difference is small
-because the canceller error still flows through tap ``c`` on phase A. The
-study fails its -20 dB bound on polarization Y at phases 0.5 and 0.75.
+The per-output choice is not better than the shared one at these phases. It
+gains 0.3 dB on Y at phase 0 and loses up to 0.7 dB on X and 1.8 dB on Y at
+phase 0.5. With the shared choice both outputs always map through the same
+side, while with the per-output choice the two outputs took different sides at
+every phase. What it keeps is a phase-B error term for both
+receive polarizations when the energies tie. The differences stay small
+because the canceller error also flows through tap ``c`` on phase A. The study
+fails its -20 dB bound on Y at phases 0.25 and 0.5 with either choice.
 
 Word widths
 ~~~~~~~~~~~
 
 ``python3 model/study_widths.py`` runs the integer model and its floating-point
-form on the same ADC words (workload channel, 20,000 symbols) and compares the
-slicer SNR over the last 4,000 symbols.
+form on the same ADC words (workload channel, ``TAPS`` = 7, 20,000 symbols) and
+compares the slicer SNR of each output over the last 4,000 symbols.
 
-======  ================  ================  =======  =============================
-Phase   Integer SNR       Float SNR         Loss     Saturated x, y, e
-======  ================  ================  =======  =============================
-0       22.6, 24.0 dB     25.5, 25.7 dB     2.9 dB   0, 0, 1.9e-3
-0.25    22.3, 23.3 dB     24.8, 24.1 dB     2.5 dB   0, 0, 2.2e-3
-0.75    21.1, 18.2 dB     24.0, 20.1 dB     2.9 dB   0, 0, 3.2e-3
-======  ================  ================  =======  =============================
+======  ================  ================  =======  ======================
+Phase   Integer SNR       Float SNR         Loss     Saturated ``e``
+======  ================  ================  =======  ======================
+0       22.5, 23.9 dB     25.5, 25.7 dB     2.93 dB  1.9e-3
+0.25    22.2, 22.3 dB     24.8, 24.9 dB     2.63 dB  2.0e-3
+0.75    21.2, 22.5 dB     23.7, 23.1 dB     2.53 dB  2.2e-3
+======  ================  ================  =======  ======================
 
 No ``x``, ``y``, ``h_reg`` or ``c_reg`` value reaches its limit, and the error
 saturates only in acquisition, where the multimodulus error of a large ``y``
-exceeds 8 bits. The loss of 2.5 to 2.9 dB is above the 1 dB bound, so the study
-fails. It is the same without echo, and rounding the butterfly update, the
-``hm`` view or ``y`` to nearest instead of truncating changes the SNR by less
-than 0.2 dB (trial runs, not kept as scripts). The cause has not been found, so no width has been changed.
+exceeds 8 bits. The integer model loses about 2.7 dB against floating point,
+above the 1 dB bound, so the study fails. This finding is open. The cause has
+not been found, and no width has been changed. Trials without echo, and with
+rounding to nearest instead of truncation in the butterfly update, the ``hm``
+view and ``y``, did not remove the loss, but they were not kept as scripts.

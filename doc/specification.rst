@@ -79,16 +79,23 @@ a third of the butterfly.
 
 ``TAPS`` was planned at 7 and may lie between 3 and 8. The cell count of the
 first full synthesis decides it, and we take the value whose partition comes
-nearest 70,000 cells. That synthesis gave 114,504 cells at ``TAPS`` = 7, far
-above the estimate, because the tap updaters with the error mapping and the
-reflection point came to about 53,600 cells against the 14,000 planned, and
-every ASAP7 flop with its output inverter counts as two cells. ``TAPS`` = 5
-gave about 95,800 and ``TAPS`` = 3 about 75,000, so ``TAPS`` is 3, the lowest
-value accepted and the nearest to 70,000. The canceller and the updaters do
-not scale with ``TAPS``, which is why three taps less still leave the
-partition above the estimate. Sign-off also fits only about 110,000 cells in
-one level, which rules out the planned length. The runs are in ``runs/``
-(the partition's placement record and the RTL timing record).
+nearest 70,000 cells. ``TAPS`` is 3, the lowest value accepted. A trial of the
+RTL at ``TAPS`` = 7 came to about 114,000 cells, and even at 3 the first
+synthesis gave 78,326. Both counts are in ``runs/eq_channel-placement.rst``,
+and the counts per module after the timing edits of the RTL in
+``runs/rtl_timing.rst``. The estimate was low mainly because the tap updaters
+with the error mapping and the reflection point came out near three times
+their 14,000 cells, and because every ASAP7 flop with its output inverter
+counts as two cells. The canceller and most of
+the updaters do not scale with ``TAPS``, so removing taps cannot bring the
+partition down to the estimate. Sign-off also fits only about 110,000 cells in
+one level, which rules out the planned length in any case.
+
+The short filter has a cost. At ``TAPS`` = 3 the main tap can only sit on
+index 0, 1 or 2, so at some sampling phases output 1 settles on the first or
+last tap and converges poorly. The two sampling-phase cases of the channel
+testbench miss their error-rate bound for this reason (:doc:`design_review`,
+S1).
 
 Adaptation
 ----------
@@ -112,10 +119,16 @@ minus sign on both constraints. We take the unitary form, with the minus sign
 on the cross filter only, and a model study (:doc:`model`) must show that a
 pure polarization rotation converges without a singularity.
 
-The reflection point of the slaved copy follows the energy centre of output 1
-rather than the fixed centre index. The ADC's sampling phase is unknown, so
-output 1's main tap may settle one position either side of the centre, and a
-fixed reflection would then put output 2 a whole symbol away from output 1.
+The slaved copy is reflected about half of ``S``, which is twice the DC group
+delay of output 1, rounded, rather than about the fixed centre index. The
+ADC's sampling phase is unknown, so output 1's main tap may settle one
+position either side of the centre, and a fixed reflection would then put
+output 2 a whole symbol away from output 1. The group delay follows the symbol
+that output 1 has settled on. We first tried the energy centre of output 1, but near a
+half-symbol phase the energy stays centred while the phase slope across the
+taps sets the delay, so that rule acts like the fixed one. The formula is in
+:doc:`datapath` (Butterfly update) and the study in :doc:`model` (ADC
+phase).
 After a programmed number of updates (``RELEASE``) output 2 adapts on its own
 error, and after a second count (``DD_START``) both outputs switch to the
 decision-directed error.
@@ -190,8 +203,10 @@ Top
 clk_tx enters at the east edge, passes the scan ``clock_mux`` and runs west
 along the spine to four channel gates. A channel gate clocks that channel's
 ``tx_history`` and the partition's clk_tx pin, so a disabled channel stops
-both. ``clock_div2`` sits next to the clk_tx entry, and clk_cfg is created on
-the buffer after the divider flop. Each clk_rxN runs from its south-edge pin to
+both. ``clock_div2`` sits next to the clk_tx entry and is followed by the scan
+``clock_mux`` of clk_cfg. clk_cfg is created on that mux's output rather than
+on the divider flop, because the clock tree builder fails on a clock created on
+a divider's own output. Each clk_rxN runs from its south-edge pin to
 its partition's clk_rx pin and branches to the top's port registers of that
 channel in the south and north strips. Those branches are balanced against each
 other, because sign-off holds the registers on the ports of one clock close to
@@ -244,11 +259,12 @@ Gated-flop share
 ~~~~~~~~~~~~~~~~
 
 At least 45% of each partition's flops must sit behind a regional gate. The tap
-registers of both sets are behind the tap-update gate, and at ``TAPS`` = 7 they
-alone hold about 2,500 flops (1,008 butterfly and 1,536 canceller bits). The
-ungated flops of the input register, FIFO read side, registers, control and
-output register are a few hundred. We plan for about 80% and the clock report
-measures it per domain.
+registers of both sets are behind the tap-update gate, and at ``TAPS`` = 3 they
+hold 1,968 flops (432 butterfly and 1,536 canceller bits). The butterfly and
+canceller gates also clock the pipelines of their regions, while the ungated
+flops of the input register, FIFO read side, registers, control and output
+register are a few hundred. The clock report measures the share per domain,
+and the measured figure is in :doc:`integration` (Sign-off status).
 
 Every ``clock_gate`` is held open while its domain's reset is asserted. The
 flops behind a gate use synchronous reset (ASAP7 scan flops have no reset pin),
@@ -325,9 +341,12 @@ map, the handshake rules and the response codes are in :doc:`interface`.
 Floorplan
 ---------
 
-The outlines below are estimates at 0.13 um2 per cell. They are recomputed
-from the first synthesis, and the outlines join the specification's limits at
-RTL freeze.
+The outlines below are the first estimates, at 0.13 um2 per cell. The flow
+now derives both from the netlists by the same rules (:doc:`flow`, Outline).
+At ``TAPS`` = 3 the partition came out about 12% larger each way than the
+estimate, and the top, built around the partition's own views, has a die of
+406.08 x 339.12 um at 62.0% (run ``eq_top-common-flow``). The outlines join
+the specification's limits at RTL freeze.
 
 Partition
 ~~~~~~~~~

@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--steps", type=int, default=32)
     parser.add_argument("--taps", type=int, default=7)
-    parser.add_argument("--reflection", default="energy", choices=("energy", "centre", "delay"))
+    parser.add_argument("--reflection", default="delay", choices=("energy", "centre", "delay"))
     parser.add_argument("--phase-b", default="per_output", choices=("per_output", "shared"))
     parser.add_argument("--seed", type=int, default=21)
     parser.add_argument("--bound", type=float, default=-30.0,
