@@ -13,6 +13,9 @@ include tools/tools.mk
 VTS := LVT RVT SLVT
 BLOCKS :=
 ABSTRACT := 0
+# A level that has been routed once is taken through detailed routing in CI, and its
+# routed netlist is the one proved equal to the RTL.
+ROUTE_IN_CI := 0
 EXTRA_LEFS :=
 EXTRA_SLOW_LIBS :=
 EXTRA_FAST_LIBS :=
@@ -228,7 +231,8 @@ design:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 # A level that a parent level holds as a hardened block also makes its views.
-ci-level: design report early equiv fpcheck $(if $(filter 1,$(ABSTRACT)),abstract)
+ci-level: design report early fpcheck $(if $(filter 1,$(ROUTE_IN_CI)),route-check route-equiv,equiv) \
+  $(if $(filter 1,$(ABSTRACT)),abstract)
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS) openroad signoff; do \
@@ -308,6 +312,10 @@ gds: route
 	  --vars TECH_LEF SC_LEF GDS_FILES KLAYOUT_TECH ROUTED_DEF GDS_OUT --outputs $(BUILD_DIR)/6_final.gds \
 	  -- $(PYTHON) $(FLOW_COMMON)/gds.py
 
+route-check: route
+	$(PYTHON) scripts/check_route.py $(LEVEL) --timing $(BUILD_DIR)/reports/5_route_timing.json \
+	  --drc $(BUILD_DIR)/reports/5_2_route_drc.rpt $(BUILD_DIR)/reports/5_3_filled_drc.rpt
+
 route-equiv: route
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
 	  --netlist $(BUILD_DIR)/5_route.v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv_route
@@ -328,6 +336,11 @@ clock-report:
 route-picture: route
 	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/5_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init scripts/picture.tcl
+
+# The README's picture of a routed level, at 0.3 um a pixel
+readme-picture: route
+	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(abspath doc/images)/$(LEVEL)_route.png PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/picture.tcl
 
 # Sign-off groups that judge a routed layout, each with its own output folder
 ROUTE_CHECKS ?= slack electrical clocks routing

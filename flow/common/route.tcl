@@ -46,6 +46,7 @@ drt::check_drc -output_file $reports/5_3_filled_drc.rpt
 # The DEF and database go out before extraction, which drops the router's patches.
 save_stage 5_route
 write_verilog $::env(BUILD_DIR)/5_route.v
+set wiring_faults [check_wiring]
 
 # Extracted timing
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -58,9 +59,9 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/5_route_electrical.txt
 
 set channel [open $reports/5_route_timing.json w]
-puts $channel [format {{"stage": "5_route", "setup_wns_ss_ps": %.2f, "setup_tns_ss_ps": %.1f, "hold_wns_ff_ps": %.2f, "hold_tns_ff_ps": %.1f}} \
+puts $channel [format {{"stage": "5_route", "setup_wns_ss_ps": %.2f, "setup_tns_ss_ps": %.1f, "hold_wns_ff_ps": %.2f, "hold_tns_ff_ps": %.1f, "wiring_faults": %d}} \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
-  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min] $wiring_faults]
 close $channel
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -5,6 +5,7 @@ export DESIGN_KIND = block
 
 # Hardened once and placed four times in eq_top, which reads its views
 ABSTRACT = 1
+ROUTE_IN_CI = 1
 
 # Synthesis
 export SYNTH_KEEP_MODULES = chan_input echo_canceller butterfly_fir error_unit tap_update adapt_control tx_window_fifo chan_regs

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Fail on router DRC markers, wiring faults, and negative setup or hold slack of a routed
+level that signoff/pending does not list (keys LEVEL.route_drc, LEVEL.route_wiring,
+LEVEL.route_setup and LEVEL.route_hold)."""
+
+import argparse
+import json
+import re
+import sys
+
+PENDING = "signoff/pending"
+MARKER = re.compile(r"^\s*violation type:", re.IGNORECASE)
+
+
+def pending_keys():
+    keys = set()
+    with open(PENDING) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def markers(path):
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            if MARKER.match(line):
+                count += 1
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--timing", required=True, help="the route stage's timing JSON")
+    parser.add_argument("--drc", nargs="+", required=True, help="router DRC reports")
+    args = parser.parse_args()
+
+    with open(args.timing) as handle:
+        timing = json.load(handle)
+    drc = sum(markers(path) for path in args.drc)
+    figures = {
+        "route_setup": timing["setup_wns_ss_ps"],
+        "route_hold": timing["hold_wns_ff_ps"],
+        "route_drc": drc,
+        "route_wiring": timing["wiring_faults"],
+    }
+    print(f"{args.level} routed: setup WNS {figures['route_setup']:.1f} ps at SS, "
+          f"hold WNS {figures['route_hold']:.1f} ps at FF, {drc} router DRC markers, "
+          f"{figures['route_wiring']} wiring faults")
+
+    missed = {
+        "route_setup": figures["route_setup"] < 0,
+        "route_hold": figures["route_hold"] < 0,
+        "route_drc": drc > 0,
+        "route_wiring": figures["route_wiring"] > 0,
+    }
+    listed = pending_keys()
+    failures = []
+    for check, miss in missed.items():
+        key = f"{args.level}.{check}"
+        if miss and key not in listed:
+            failures.append(f"{key} not in {PENDING}: {figures[check]}")
+        if not miss and key in listed:
+            failures.append(f"{key} is listed in {PENDING} but nothing fails under it")
+    for failure in failures:
+        print("FAIL", failure)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
