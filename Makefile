@@ -264,7 +264,7 @@ clean-level:
 
 # Clock tree, routing and GDS
 # A block runs on from its placement (make gds LEVEL=eq_channel), timed at SS and FF
-# together from the clock tree on. CI still stops at placement.
+# together from the clock tree on.
 
 .PHONY: cts shift-hold route gds route-equiv clock-report route-picture route-signoff
 

@@ -669,11 +669,13 @@ Clock tree and routing
 ----------------------
 
 A block goes on from its placement to a routed layout and a GDS with
-``make gds LEVEL=eq_channel``. CI still stops at placement, so a routed build
-is made in a folder of its own by overriding ``BUILD_DIR`` (for example
-``BUILD_DIR=build/eq_channel_route``). From the clock tree on, every session
-loads the SS and FF libraries as two corners (``setup_corners.tcl``), so setup
-is repaired at SS and hold at FF in the same run.
+``make gds LEVEL=eq_channel``. CI takes a level with ``ROUTE_IN_CI = 1``
+through detailed routing, the route check and the routed equivalence, and
+leaves the GDS and the sign-off groups below to a run by hand, which can use a
+folder of its own (``BUILD_DIR=build/eq_channel_route``). From the clock tree
+on, every session loads the SS and FF libraries as two corners
+(``setup_corners.tcl``), so setup is repaired at SS and hold at FF in the same
+run.
 
 ==========  ============================================  =======================================
 Stage       Output                                        Work
@@ -690,22 +692,23 @@ Clock tree
 ~~~~~~~~~~
 
 The stage begins by giving every switching port a buffer of its own, since
-sign-off asks for one and placement adds none. The clock inputs, and scan_clk,
-which the functional constraints hold at 0, keep their direct nets.
+sign-off asks for one and placement adds none. That step leaves out clock
+inputs and ports held by case analysis, so the level's ``cts.tcl`` buffers
+clk_rx, clk_tx and scan_clk itself, with one ``BUFx12f`` beside each pin.
 
-Before the tree is built, the level's ``cts.tcl`` swaps both clock muxes to
-the LVT ``OA222``, because synthesis picks an RVT one and the whole clock path
-is meant to be LVT. It also sets the clock ports' own nets dont_touch. These
-nets reach only their mux, which sits beside the pin, but left free they got a
-root buffer and a buffer for each mux input, about 36 ps that the regional
-gates can't spare. The tree then starts at each mux output.
+The level's ``cts.tcl`` also swaps both clock muxes to the LVT ``OA222``,
+because synthesis picks an RVT one and the whole clock path is meant to be LVT,
+and it sets the nets on both sides of the clk_rx and clk_tx port buffers
+dont_touch. These nets reach only the mux, which sits beside the pin, but left
+free they got a root buffer and a buffer for each mux input, about 36 ps that
+the regional gates can't spare. The tree then starts at each mux output.
 
 The tree is built by the tree builder from LVT buffers (``BUFx4`` to
 ``BUFx12f``), with leaf clusters of at most 24 registers and a skew bound of
 40 ps. Clock estimates use M5's resistance, and clock nets that reach no
 register (the trunk and upper branches) are routed on M5 and M6 only. The
 three regional gates are sinks of the clk_rx tree and are balanced against the
-ungated registers, so they come out about 100 ps down the trunk, one or two
+ungated registers, so they come out about 120 ps down the trunk, one or two
 buffers after the mux. Building our own trunk and giving the builder only the
 mux and gate outputs was tried first, and left the gated registers about
 250 ps later than the ungated ones, because the builder did not balance the
@@ -716,8 +719,10 @@ port budgets count from the registers' mean clock arrival. Repair then fixes
 slew and capacitance, setup, and hold with a margin of 10 ps
 (``HOLD_SLACK_MARGIN``), which is left for the top's flat timing. The design
 rule repair keeps 10% of each slew limit in hand (``SLEW_MARGIN``), here and
-on the global routes, because sign-off's extraction read up to 15 ps more
-than the 320 ps limit on nets that the flow had just under it.
+on the global routes. It runs with the case analysis on ``scan_en`` taken off,
+because the constraints hold scan_en in both modes and the repair then leaves
+its nets alone. Its inverter tree still switches in test, and sign-off found
+slews of up to 340 ps there, against the 320 ps limit, before this was done.
 
 The functional constraints hold ``scan_mode`` and ``scan_en`` at 0, so the
 repair above never sees a shift path. In shift mode scan_clk drives both trees,

@@ -100,11 +100,6 @@ on that path, but its electrical group failed:
   fail slew/func/SS: 10 pins over; worst rebuffer171/A 0.3403 ns (at most 0.32)
   fail port_buffers: 45 ports meet logic with no buffer or pad between: adc_x_i[10], ...
 
-Placement adds no port buffers, and one placement net (an ``INVx1`` driving nine
-inverters) sat just under the slew limit in the flow's estimate. Route-7 adds
-port buffers at the start of the tree stage (87 inputs, 51 outputs) and keeps
-10% of each slew limit in hand in design repair.
-
 Two ways to level the trees in shift mode were tried and dropped. A chain of
 seven LVT buffers after the clk_tx mux (route-4) brought the functional trees
 level, but in shift mode the clk_rx side is still later: scan_clk reaches the
@@ -116,24 +111,41 @@ functional constraints time from clk_rx, and setup fell to -169.8 ps with
 -11,971 ps TNS. Route-3's settings were restored, and a rerun (route-6) gave
 route-3's figures exactly.
 
-=============================  ========  ========  ========  =========  ========
-Figure                         route-1   route-2   route-3   route-5    route-7
-=============================  ========  ========  ========  =========  ========
-setup WNS at SS (flow)         +5.6 ps   +5.7 ps   -5.6 ps   -169.8 ps  -7.1 ps
-setup TNS at SS (flow)         0         0         -9.1 ps   -11,971    -12.8 ps
-hold WNS at FF (flow)          +12.2 ps  +12.5 ps  +14.2 ps  +11.4 ps   +12.9 ps
-sign-off setup, worst          +16.4 ps  +16.4 ps  +1.5 ps              +5.6 ps
-sign-off hold, worst           -138.5    -121.0    +3.3 ps              +11.6 ps
-router violations              0         0         0         0          0
-cells (no taps or fillers)     86,794    88,106    88,166               87,626
-hold buffers                   3,427     4,652     4,697                4,219
-=============================  ========  ========  ========  =========  ========
+Placement adds no port buffers. Route-7 added them at the start of the tree
+stage (87 inputs, 51 outputs) and kept 10% of each slew limit in hand in
+design repair. Sign-off's slack group passed it with +5.6 ps of setup and
++11.6 ps of hold, but electrical still failed:
+
+::
+
+  fail slew/func/SS: 26 pins over; worst rebuffer171/A 0.3332 ns (at most 0.32)
+  fail port_buffers: 3 ports meet logic with no buffer or pad between: clk_rx, clk_tx, scan_clk
+
+The slews are all in the scan enable's inverter tree (an ``INVx1`` driving nine
+inverters, for example). Both modes hold scan_en by case analysis, so design
+repair never looked at these nets, and the flow's estimate gave them no wire.
+Route-8 repairs design rules with that case analysis taken off, and gives each
+clock port one ``BUFx12f`` with dont_touch nets on both sides, which puts the
+gates about 20 ps later (124 ps at SS).
+
+=========================  ========  ========  ========  =========  ========  ========
+Figure                     route-1   route-2   route-3   route-5    route-7   route-8
+=========================  ========  ========  ========  =========  ========  ========
+setup WNS at SS (flow)     +5.6 ps   +5.7 ps   -5.6 ps   -169.8 ps  -7.1 ps   +3.8 ps
+setup TNS at SS (flow)     0         0         -9.1 ps   -11,971    -12.8 ps  0
+hold WNS at FF (flow)      +12.2 ps  +12.5 ps  +14.2 ps  +11.4 ps   +12.9 ps  +10.5 ps
+sign-off setup, worst      +15.0 ps  +16.4 ps  +1.5 ps              +5.6 ps   +10.6 ps
+sign-off hold, worst       -138.5 ps -121.0 ps +3.3 ps              +11.6 ps  +7.1 ps
+router violations          0         0         0         0          0         0
+cells (no taps, fillers)   86,794    88,106    88,166               87,626    87,818
+hold buffers               3,427     4,652     4,697                4,219     4,203
+=========================  ========  ========  ========  =========  ========  ========
 
 The flow's extracted setup is 7 to 13 ps worse than sign-off's on these
 layouts, so a small miss in the flow's report is not yet a miss.
 
 Most hold buffers sit on scan paths, where a flop's ``QN`` feeds its
-neighbour's ``SI`` directly: 3,723 of the 4,219 in route-7 lead into ``SI``
+neighbour's ``SI`` directly: 3,688 of the 4,203 in route-8 lead into ``SI``
 pins.
 
 Stage times on 8 threads were 0.8 to 1.3 minutes for the tree with its repair,
@@ -143,22 +155,53 @@ merge.
 Results
 -------
 
-SO_RESULTS
+Route-8 is the result of this pass. Sign-off's groups were run on its DEF
+with ``make route-signoff`` (``-D layout=build/eq_channel_route/5_route``), each
+in a folder of its own.
 
-The clock report of route-7, on its SPEF:
+=================================  ===============  ===================
+Figure                             Flow             Sign-off
+=================================  ===============  ===================
+setup WNS at SS                    +3.8 ps          +10.6 ps
+setup TNS at SS                    0                0
+hold WNS at FF                     +10.5 ps         +7.1 ps (shift mode)
+global-route overflow              0
+router violations                  0
+antenna violations                 0
+routed netlist against the RTL     equivalent
+slack group                                         pass, 39 of 39
+electrical group                                    pass, 13 of 13
+clocks group                                        13 of 14, see below
+routing group                                       6 of 7, see below
+=================================  ===============  ===================
+
+The worst setup path in sign-off is the FIFO read path, ``read_pointer[1]``
+to ``window_sym[7]``, which carries the shift-mode hold buffers. The worst hold
+is an ADC input into ``chan_input`` in shift mode, at FF.
+
+The clocks group passed every clock item: clock-pin slew 26.4 ps at TT
+(limit 60), and the port registers of clk_rx within 8.4 ps of their mean at SS
+(limit 33 ps). Its one failure is the pending row ``eq_channel:clocks``, which
+covers the placed build of CI and has nothing to cover on a routed one. The
+routing group found no rule violation, short or open in 98,113 signal nets,
+and nothing above M6. It too fails only on its pending row
+(``eq_channel:routing``). The sign-off groups took 5 to 20 minutes each, 37 in
+all.
+
+The clock report of route-8, on its SPEF:
 
 =================================  ========  ========  ========
 Figure                             SS        FF        Target
 =================================  ========  ========  ========
-clk_rx insertion, min to max       233-294   135-173   380 ps
-clk_rx skew                        12.1 ps   11.7 ps   60 ps
-clk_tx insertion, min to max       126-158   77-96     650 ps
-butterfly gate clock pin           103.1 ps  61.0 ps   150 ps
-canceller gate clock pin           103.1 ps  61.1 ps   150 ps
-tap-update gate clock pin          103.4 ps  61.4 ps   150 ps
+clk_rx insertion, min to max       248-318   145-186   380 ps
+clk_rx skew                        18.4 ps   12.7 ps   60 ps
+clk_tx insertion, min to max       145-180   89-109    650 ps
+butterfly gate clock pin           123.8 ps  73.3 ps   150 ps
+canceller gate clock pin           123.8 ps  73.3 ps   150 ps
+tap-update gate clock pin          124.0 ps  73.5 ps   150 ps
 gated registers                    95.1%     95.1%     45%
-worst enable setup slack           106.5 ps  353.1 ps  0
-worst enable hold slack            244.9 ps  134.3 ps  0
+worst enable setup slack           116.8 ps  362.2 ps  0
+worst enable hold slack            239.8 ps  131.0 ps  0
 =================================  ========  ========  ========
 
 The report was seen to fail on the placed layout, which has no tree
@@ -168,6 +211,7 @@ missing corner report.
 Not checked
 -----------
 
-The whole sign-off was not run, so drc, LVS, power, IR drop and the other
-groups are open. The abstract and timing views are still written from the
-placed database.
+The whole sign-off was not run, so drc on the GDS, LVS, antenna, power, IR
+drop and the other groups are open. The abstract and timing views are still
+written from the placed database, and the top has not yet seen the routed
+partition's clock latencies.

@@ -20,3 +20,4 @@ eq_channel-route-2,eq_channel,detailed route,5.7,0,12.5,0,0,12315,70.8,88106
 eq_channel-route-3,eq_channel,detailed route,-5.6,-9,14.2,0,0,12279,70.6,88166
 eq_channel-route-5,eq_channel,detailed route,-169.8,-11971,11.4,0,0,,,
 eq_channel-route-7,eq_channel,detailed route,-7.1,-13,12.9,0,0,12236,70.3,87626
+eq_channel-route-8,eq_channel,detailed route,3.8,0,10.5,0,0,12256,70.4,87818

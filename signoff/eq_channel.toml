@@ -3,15 +3,17 @@
 include = "signoff/eq_channel.limits.toml"
 design = "designs/eq_channel.json"
 
-# The layout under judgement: the placed one by default, as CI builds it. A routed build
-# is named on the command line (-D layout=build/eq_channel_route/5_route -D synth=...).
+# The layout under judgement: the routed one by default, as CI and make gds build it.
+# Another build is named on the command line (-D layout=BUILD/5_route -D synth=...).
 [vars]
-layout = "build/eq_channel/3_3_dpl"
+layout = "build/eq_channel/5_route"
 synth = "build/eq_channel/synth/eq_channel.v"
+gds = "build/eq_channel/6_final.gds"
 
 [files]
 synth = "$synth"
 def = "$layout.def"
+gds = "$gds"
 
 [[mode]]
 name = "func"
