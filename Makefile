@@ -231,7 +231,7 @@ design:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 # A level that a parent level holds as a hardened block also makes its views.
-ci-level: design report early fpcheck $(if $(filter 1,$(ROUTE_IN_CI)),route-check route-equiv,equiv) \
+ci-level: design report early fpcheck $(if $(filter 1,$(ROUTE_IN_CI)),route-check route-equiv scan-sim,equiv) \
   $(if $(filter 1,$(ABSTRACT)),abstract)
 
 check-tools:
@@ -351,3 +351,9 @@ route-signoff: route
 	    --only $$check --out $(BUILD_DIR)/signoff_$$check || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# Scan shift simulation of the routed level through every chain
+.PHONY: scan-sim
+scan-sim: route
+	$(PYTHON) tools/scan_sim.py --netlist $(BUILD_DIR)/5_route.v --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	  --out $(BUILD_DIR)/scan_sim --libs $(TYPICAL_LIB_FILES)

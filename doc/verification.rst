@@ -556,3 +556,87 @@ below gives the kind of bad input used.
      - The RTL with bit 0 of channel 2's decision-directed error stuck at 0 (a sign-off mutant)
    * - ``txw_valid`` timing at delay 500, every channel
      - The RTL with the carry of channel 2's window count taken at 14 instead of 15 (a sign-off mutant)
+
+Scan shift simulation
+---------------------
+
+The channel partition has eight scan chains, stitched by location after global
+placement. Chain 0 holds the 160 flops of the transmit clock tree and chains 1
+to 7 hold 1,374 flops each of the receive tree. Every SDFH flop has only a QN
+output, so each flop inverts the bit it passes on, and the shift-mode hold
+repair adds buffers and inverters between the flops. A scan output therefore
+gives back its scan input delayed by the chain length and inverted when the
+flops and the inverters on the path add up to an odd number.
+
+The simulation runs on the routed netlist with::
+
+   make LEVEL=eq_channel scan-sim
+
+The target depends on ``route``. The script ``tools/scan_sim.py`` writes cell
+models from the PDK's typical Liberty files with Yosys (``read_liberty``
+without ``-lib``) into ``BUILD_DIR/scan_sim``, adds empty modules for fillers and
+taps and takes the clock gate from ``tb/models/``. It then traces each chain in
+the netlist from ``scan_in[i]`` through buffers and inverters to the next SI
+pin, counts flops and inversions, and compares the lengths with
+``reports/scan_chains.txt``. The testbench ``tb/scan_shift_tb.sv`` gets the
+traced lengths and polarities as plusargs (``+length0=160 +invert0=0``).
+
+The testbench first checks the generated models of ``SDFHx1_ASAP7_75t_L``,
+``SDFHx4_ASAP7_75t_L`` and ``DFFHQNx1_ASAP7_75t_L``. It then holds the
+partition in shift mode: ``scan_mode`` and ``scan_en`` high, ``clk_rx`` and
+``clk_tx`` low, every functional input at 0. ``rst_rx_n`` and ``rst_tx_n`` are
+low for four ``scan_clk`` cycles and then released, so that the reset
+synchronizers (which are not on the chains) are left in a known state. Each
+chain is fed from its own 32-bit LFSR for the longest chain plus 64 cycles of a
+20 ns ``scan_clk``. The simulation has no delays, so it checks the connections
+and polarities and not the shift timing, which is closed in the shift-mode
+timing reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Fails when
+   * - Cell models
+     - A rising edge does not load D (SE low) or SI (SE high) as QN inverted, a
+       falling edge or a data change without an edge moves QN, or an unknown D
+       reaches QN of a shifting flop
+   * - Trace
+     - A chain forks, ends before its scan output, or differs in length from
+       the stitching report
+   * - Unknown values
+     - A scan output is unknown after the chain length in cycles
+   * - Pattern
+     - A scan output bit differs from the scan input bit one chain length
+       earlier, with the expected inversion applied
+   * - Measured length
+     - The delay and polarity that fit the whole output stream differ from the
+       traced ones
+
+The run ends with ``SCAN SHIFT PASS`` and exit code 0. These results are from
+the routed netlist of the present flow:
+
+=====  =====  ===========  ===========  ==========  ======
+Chain  Flops  Buffers on   Inverters    Output      Result
+              the path     on the path  inverted
+=====  =====  ===========  ===========  ==========  ======
+0      160    7            12           no          pass
+1      1374   429          158          no          pass
+2      1374   538          412          no          pass
+3      1374   646          122          no          pass
+4      1374   608          276          no          pass
+5      1374   727          226          no          pass
+6      1374   660          302          no          pass
+7      1374   598          302          no          pass
+=====  =====  ===========  ===========  ==========  ======
+
+The simulation takes about 15 seconds after the route. From a clean build the
+route itself takes about 8 minutes on four threads.
+
+Each check was seen to fail once, on a scratch copy of the netlist with one SI
+pin left open (chain 3 turned unknown after 1,374 cycles), on a copy with one
+flop bypassed (chain 3 measured 1,373 flops, inverted), and on cell models with
+the SDFHx1 output not inverted (the model check failed, and so did the seven
+chains that hold an odd number of such flops). Capture cycles and the top's chains are not
+simulated.
