@@ -448,8 +448,8 @@ own cells come to a sixth of the plan's estimate, so the outline is set by the
 macros. The partition's first abstract (130.896 x 64.800 um, at TAPS=3) gives a
 core of 300.67 x 248.40 um in the same way.
 
-The partition as it is placed now (193.968 x 92.880 um, after its pins were
-spread over the edges) gives the current outline: a core of 403.92 x 336.96 um
+The partition as it is placed now (193.968 x 92.880 um, from the current
+RTL's netlist at 66%) gives the current outline: a core of 403.92 x 336.96 um
 and a die of 406.08 x 339.12 um at 62.0%, with an 11.88 um central channel and
 a 140.2 um spine (run ``eq_top-repair-round``, ``runs/eq_top-common-flow.rst``).
 
