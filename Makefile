@@ -20,6 +20,9 @@ EXTRA_LEFS :=
 EXTRA_SLOW_LIBS :=
 EXTRA_FAST_LIBS :=
 EXTRA_TYPICAL_LIBS :=
+EXTRA_GDS :=
+export GDS_EMPTY_CELLS :=
+export GDS_LAYERS := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
 export SYNTH_KEEP_MODULES :=
 export M6_BANDS := 0
 export M6_BAND_SHARE := 0
@@ -33,6 +36,14 @@ export MACROS :=
 export SCAN_CHAINS := 0
 export REPAIR_AFTER_PLACEMENT := 0
 export EQUIV_CLOCKS :=
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW := 40
+export CTS_CLUSTER_SIZE := 24
+export CTS_TRUNK_LAYERS := M5-M6
+export HOLD_SLACK_MARGIN := 10
+export SLEW_MARGIN := 10
+export ROUTING_LAYER_ADJUSTMENT := 0.25
 
 LEVEL_DIR := flow/$(LEVEL)
 LEVEL_CONFIG := $(LEVEL_DIR)/config.mk
@@ -40,7 +51,9 @@ include $(LEVEL_CONFIG)
 
 export LEVEL_DIR
 export FLOW_COMMON := flow/common
-export BUILD_DIR := build/$(LEVEL)
+# Every level builds under one root, which a trial run can move (BUILD_ROOT=build/trial).
+export BUILD_ROOT ?= build
+export BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 export DESIGN_JSON := designs/$(LEVEL).json
 
 # Platform
@@ -88,7 +101,9 @@ export SYNTH_BLACKBOXES := $(BLOCKS)
 PYTHON ?= python3
 STAGE := $(PYTHON) scripts/stage.py
 FLOW_VARS := NUM_CORES TECH_LEF SC_LEF SLOW_LIB_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL_NAME TAP_DISTANCE SDC_FILE
-STAGE_SCRIPTS := $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC)
+# A block's views are inputs of every stage that reads them, so a rebuilt block reruns them.
+MACRO_VIEWS = $(EXTRA_LEFS) $(sort $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_TYPICAL_LIBS))
+STAGE_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC) $(MACRO_VIEWS)
 
 .PHONY: check-tools all blocks synth floorplan scan gpl resize place report abstract picture equiv fpcheck check-def early design ci ci-level runs-row clean-level versions ports bumps handoff
 
@@ -148,7 +163,7 @@ report: place
 	for mode in func shift; do \
 	  STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb SDC_FILE=constraints/$(LEVEL)/$$mode.sdc REPORT_MODE=$$mode \
 	  $(STAGE) report_$$mode --dir $(BUILD_DIR) \
-	    --inputs $(BUILD_DIR)/3_3_dpl.odb $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/report.tcl constraints/$(LEVEL)/$$mode.sdc \
+	    --inputs $(BUILD_DIR)/3_3_dpl.odb $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/report.tcl constraints/$(LEVEL)/$$mode.sdc $(MACRO_VIEWS) \
 	    --vars $(FLOW_VARS) STAGE_IN REPORT_MODE --outputs $(BUILD_DIR)/reports/3_3_dpl_$$mode.json \
 	    -- $(PNR) $(FLOW_COMMON)/report.tcl || exit 1; \
 	done
@@ -156,27 +171,26 @@ report: place
 	  --reports $(BUILD_DIR)/reports/3_3_dpl_func.json $(BUILD_DIR)/reports/3_3_dpl_shift.json \
 	  --logs $(BUILD_DIR)/logs/report_func.log $(BUILD_DIR)/logs/report_shift.log
 
-# Views for the level above, from the placed block: the LEF with the slow model, then the
-# typical and fast models, each in a session of its own.
-abstract: place
-	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
-	$(STAGE) abstract_slow --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
-	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
+# Views for the level above, from the routed block with its extracted parasitics: the LEF
+# with the slow model, then the typical and fast models, each in a session of its own,
+# since with several corners loaded every model gets the slow clock-to-output.
+VIEW_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl
+VIEW_VARS := $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES VIEW_SPEF
+abstract: gds
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/5_route.odb VIEW_SPEF=$(BUILD_DIR)/5_route.spef \
+	$(STAGE) abstract_slow --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_slow.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
-	$(STAGE) abstract_typical --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
-	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
+	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/5_route.odb VIEW_SPEF=$(BUILD_DIR)/5_route.spef \
+	$(STAGE) abstract_typical --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_typical.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb \
-	$(STAGE) abstract_fast --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl \
-	  --vars $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES \
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/5_route.odb VIEW_SPEF=$(BUILD_DIR)/5_route.spef \
+	$(STAGE) abstract_fast --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_fast.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
+	cmp -s $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(DESIGN_NAME).gds || \
+	  cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(DESIGN_NAME).gds
 
 equiv: place
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
@@ -210,7 +224,7 @@ bumps: floorplan
 
 # Hand-off views that exist before routing: the placed netlist, the constraints of each mode
 # as the timer read them, and a block's LEF and Liberty models
-HANDOFF_DIR := build/handoff/$(LEVEL)
+HANDOFF_DIR := $(BUILD_ROOT)/handoff/$(LEVEL)
 handoff: place $(if $(filter 1,$(ABSTRACT)),abstract)
 	@mkdir -p $(HANDOFF_DIR)
 	for mode in func shift; do \
@@ -268,25 +282,17 @@ clean-level:
 
 .PHONY: cts shift-hold route gds route-equiv clock-report route-picture route-signoff
 
-export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
-export CTS_MAX_SKEW ?= 40
-export CTS_CLUSTER_SIZE ?= 24
-export CTS_TRUNK_LAYERS ?= M5-M6
-export HOLD_SLACK_MARGIN ?= 10
-export SLEW_MARGIN ?= 10
-export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 export FILL_CELLS ?= $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)) FILLER_ASAP7_75t_$(VT_TAG_$(vt)))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-export GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+export GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds) $(EXTRA_GDS)
 
 ROUTE_VARS := $(FLOW_VARS) FAST_LIB_FILES STAGE_IN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS HOLD_SLACK_MARGIN SLEW_MARGIN
-ROUTE_SCRIPTS := $(FLOW_COMMON)/setup_corners.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC)
+ROUTE_SCRIPTS = $(FLOW_COMMON)/setup_corners.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC) $(MACRO_VIEWS)
 
 cts: place
 	STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb $(STAGE) 4_cts --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) \
+	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(wildcard $(LEVEL_DIR)/cts*.tcl) \
 	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE \
 	  --outputs $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def \
 	  -- $(PNR) $(FLOW_COMMON)/cts.tcl
@@ -309,7 +315,7 @@ route: shift-hold
 gds: route
 	ROUTED_DEF=$(BUILD_DIR)/5_route.def GDS_OUT=$(BUILD_DIR)/6_final.gds $(STAGE) 6_gds --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/5_route.def $(FLOW_COMMON)/gds.py $(GDS_FILES) \
-	  --vars TECH_LEF SC_LEF GDS_FILES KLAYOUT_TECH ROUTED_DEF GDS_OUT --outputs $(BUILD_DIR)/6_final.gds \
+	  --vars TECH_LEF SC_LEF GDS_FILES GDS_EMPTY_CELLS GDS_LAYERS KLAYOUT_TECH ROUTED_DEF GDS_OUT --outputs $(BUILD_DIR)/6_final.gds \
 	  -- $(PYTHON) $(FLOW_COMMON)/gds.py
 
 route-check: route
@@ -357,3 +363,9 @@ route-signoff: route
 scan-sim: route
 	$(PYTHON) tools/scan_sim.py --netlist $(BUILD_DIR)/5_route.v --chains $(BUILD_DIR)/reports/scan_chains.txt \
 	  --out $(BUILD_DIR)/scan_sim --libs $(TYPICAL_LIB_FILES)
+
+# A script of one's own on a stage's database, with the level's settings
+# (make LEVEL=eq_top run-tcl TCL=my.tcl STAGE_IN=build/eq_top/3_3_dpl.odb)
+.PHONY: run-tcl
+run-tcl:
+	$(PNR) $(TCL)

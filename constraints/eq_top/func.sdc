@@ -32,15 +32,6 @@ foreach channel {0 1 2 3} {
 set_clock_uncertainty -setup 20 [get_clocks clk_rx*]
 set_clock_uncertainty -hold 8 [get_clocks clk_rx*]
 
-# Until the tree is built, each partition's clk_rx pin is taken early by the insertion
-# that its timing view holds (PARTITION_INSERTION_PS of the level's settings, 0 for a view
-# written before the partition's tree). Ideal clocks then see the partition's ports as
-# they will be once the tree has balanced the top's port registers against the
-# partition's registers, and not a false miss of that size on every soft output.
-if {(![info exists ::clock_tree_built] || !$::clock_tree_built) && [info exists ::env(PARTITION_INSERTION_PS)]} {
-  set_clock_latency [expr {-$::env(PARTITION_INSERTION_PS)}] [get_pins u_chan*/clk_rx]
-}
-
 # Test controls
 # Low scan_mode selects the functional clock at every clock mux.
 set_case_analysis 0 [get_ports scan_mode]

@@ -1,11 +1,14 @@
-# Views of a placed block for the level above: a LEF abstract and a Liberty model of one corner
+# Views of a routed block for the level above: a LEF abstract and a Liberty model of one
+# corner, with the block's clock tree and extracted parasitics
 
+set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/setup.tcl
 set block [ord::get_db_block]
 set out $::env(BUILD_DIR)/abstract
 file mkdir $out
 
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
   $out/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 

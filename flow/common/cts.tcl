@@ -24,6 +24,10 @@ if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
+if {[file exists $::env(LEVEL_DIR)/cts_tree_built.tcl]} {
+  source $::env(LEVEL_DIR)/cts_tree_built.tcl
+}
+
 # Port budgets now count from the registers' mean clock arrival, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """GDS of a routed level: its DEF merged in KLayout with the cells' own layouts, cells kept as instances."""
 
+import fnmatch
 import os
 import re
 import sys
@@ -43,12 +44,19 @@ def main():
     top = layout.top_cell()
 
     # Checks
+    # Macros that have no layout in the kit (GDS_EMPTY_CELLS, such as fakeram_*) stay empty
+    # cells, which sign-off fills from the kit by name.
+    allowed_empty = os.environ.get("GDS_EMPTY_CELLS", "").split()
     empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty()})
+    kept_empty = [name for name in empty if any(fnmatch.fnmatch(name, pattern) for pattern in allowed_empty)]
+    empty = [name for name in empty if name not in kept_empty]
+    if kept_empty:
+        print(f"gds: {len(kept_empty)} cells left empty by GDS_EMPTY_CELLS: {' '.join(kept_empty)}")
     if empty:
         sys.exit(f"gds: {len(empty)} cells without a layout, such as {' '.join(empty[:5])}")
     # A merge that lost the routing's vias or wires would still write a file.
     counts = {}
-    for name in ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]:
+    for name in os.environ.get("GDS_LAYERS", "M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5").split():
         counts[name] = 0
         index = layout.find_layer(*layers[name])
         if index is None:

@@ -57,3 +57,40 @@ proc check_supply_pins {} {
   }
   puts "supply: every instance's supply pins are connected"
 }
+
+# Puts one strong LVT buffer beside a clock port's pin, ahead of all its loads. The nets on
+# both sides of it are dont_touch, so that the tree builder adds no root buffer ahead of
+# the clock mux behind it.
+proc buffer_clock_port {port} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${port}_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1) / double($dbu)}]
+  place_on_row $buffer $x $y PLACED
+  $buffer setDoNotTouch true
+  return $buffer
+}
+
+# Gives a clock mux cell its LVT twin (same footprint and pins), since the clock path is LVT
+# throughout and synthesis maps the mux to RVT.
+proc use_lvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  set lvt [[ord::get_db] findMaster [regsub {_[A-Z]+$} $name _L]]
+  if {$lvt ne "NULL" && $lvt ne [$inst getMaster]} {
+    $inst swapMaster $lvt
+    puts "clock: [$inst getName] now [$lvt getName]"
+  }
+}

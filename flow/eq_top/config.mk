@@ -7,17 +7,17 @@ export DESIGN_KIND = block
 # The partition is hardened first, and its views come from its own flow. Another folder
 # with the same file names (an abstract drawn from the planned outline, say) can stand in.
 BLOCKS = eq_channel
-EQ_CHANNEL_VIEWS ?= build/eq_channel/abstract
+EQ_CHANNEL_VIEWS ?= $(BUILD_ROOT)/eq_channel/abstract
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 export EXTRA_LEFS = $(SRAM_LEF) $(EQ_CHANNEL_VIEWS)/eq_channel.lef
 export EXTRA_SLOW_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_slow.lib
 export EXTRA_FAST_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_fast.lib
 export EXTRA_TYPICAL_LIBS = $(SRAM_LIB) $(EQ_CHANNEL_VIEWS)/eq_channel_typical.lib
-
-# Insertion delay inside the partition that its timing views hold, taken off its clk_rx
-# pins until the top's tree is built. Views written before the partition's tree hold none.
-export PARTITION_INSERTION_PS = 0
+# The kit has no layout of the SRAM, which stays an empty cell in the GDS.
+EXTRA_GDS = $(EQ_CHANNEL_VIEWS)/eq_channel.gds
+export GDS_EMPTY_CELLS = fakeram_256x64
+export GDS_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
 
 # Synthesis
 export SYNTH_KEEP_MODULES = clock_mux axi_lite_slave top_regs reg_bridge tx_history clock_div2
@@ -57,3 +57,8 @@ export SCAN_CHAINS = 0
 export PLACE_DENSITY = 0.60
 export PLACED_UTILIZATION_MAX = 75
 export REPAIR_AFTER_PLACEMENT = 1
+
+# Clock tree
+# The clk_rx branches of the north channels and the soft-output strip cross the south
+# partitions, over which only M7 and the M6 bands are open.
+export CTS_TRUNK_LAYERS = M5-M7
