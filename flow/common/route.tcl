@@ -31,6 +31,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Detailed route
+# The DRM's V1 corner spacing is read first, since the technology LEF leaves it out and
+# the sign-off deck checks it.
+read_lef $::env(FLOW_COMMON)/v1_spacing.lef
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_2_antenna.rpt
 
