@@ -34,12 +34,15 @@ export PINS_EAST_SPAN := 0 1
 export CENTRED_PINS :=
 export MACROS :=
 export SCAN_CHAINS := 0
+export SCAN_FIRST_CHAIN := 0
 export REPAIR_AFTER_PLACEMENT := 0
 export EQUIV_CLOCKS :=
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 40
 export CTS_CLUSTER_SIZE := 24
+export CTS_LEVEL_ARGS :=
+export PARTITION_RX_INSERTION_PS := 0
 export CTS_TRUNK_LAYERS := M5-M6
 export HOLD_SLACK_MARGIN := 10
 export SLEW_MARGIN := 10
@@ -143,7 +146,7 @@ gpl: scan
 	STAGE_IN=$(BUILD_DIR)/2_2_scan.odb $(STAGE) 3_1_gpl --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/2_2_scan.odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/global_place.tcl $(FLOW_COMMON)/scan_stitch.tcl \
 	    $(wildcard $(LEVEL_DIR)/place.tcl $(LEVEL_DIR)/clock.tcl) \
-	  --vars $(FLOW_VARS) STAGE_IN PLACE_DENSITY --outputs $(BUILD_DIR)/3_1_gpl.odb \
+	  --vars $(FLOW_VARS) STAGE_IN PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_CHAIN --outputs $(BUILD_DIR)/3_1_gpl.odb \
 	  -- $(PNR) $(FLOW_COMMON)/global_place.tcl
 
 resize: gpl
@@ -293,7 +296,7 @@ ROUTE_SCRIPTS = $(FLOW_COMMON)/setup_corners.tcl $(FLOW_COMMON)/procs.tcl $(LEVE
 cts: place
 	STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb $(STAGE) 4_cts --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(wildcard $(LEVEL_DIR)/cts*.tcl) \
-	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE \
+	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_LEVEL_ARGS PARTITION_RX_INSERTION_PS \
 	  --outputs $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def \
 	  -- $(PNR) $(FLOW_COMMON)/cts.tcl
 
@@ -301,13 +304,13 @@ cts: place
 # repair in a session of their own.
 shift-hold: cts
 	STAGE_IN=$(BUILD_DIR)/4_cts.odb SDC_FILE=$(SDC_SHIFT) $(STAGE) 4_2_shift --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_SHIFT) $(FLOW_COMMON)/shift_hold.tcl \
-	  --vars $(ROUTE_VARS) --outputs $(BUILD_DIR)/4_2_shift.odb $(BUILD_DIR)/4_2_shift.def \
+	  --inputs $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_SHIFT) $(FLOW_COMMON)/shift_hold.tcl $(wildcard $(LEVEL_DIR)/shift_clock.tcl) \
+	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW --outputs $(BUILD_DIR)/4_2_shift.odb $(BUILD_DIR)/4_2_shift.def \
 	  -- $(PNR) $(FLOW_COMMON)/shift_hold.tcl
 
 route: shift-hold
 	STAGE_IN=$(BUILD_DIR)/4_2_shift.odb $(STAGE) 5_route --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/4_2_shift.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/route.tcl \
+	  --inputs $(BUILD_DIR)/4_2_shift.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/route.tcl $(FLOW_COMMON)/v1_spacing.lef \
 	  --vars $(ROUTE_VARS) ROUTING_LAYER_ADJUSTMENT FILL_CELLS RCX_RULES \
 	  --outputs $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def $(BUILD_DIR)/5_route.v $(BUILD_DIR)/5_route.spef \
 	  -- $(PNR) $(FLOW_COMMON)/route.tcl
@@ -328,16 +331,21 @@ route-equiv: route
 
 # Clock figures of a stage (CLOCK_STAGE, with its SPEF where there is one) at SS and FF
 CLOCK_STAGE ?= 5_route
+CLOCK_DIR ?= $(BUILD_DIR)/reports
 clock-report:
-	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	@mkdir -p $(CLOCK_DIR) $(BUILD_DIR)/logs
+	for block in $(BLOCKS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$block CLOCK_STAGE=5_route CLOCK_DIR=$(BUILD_ROOT)/$$block/reports clock-report || exit 1; \
+	done
 	for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/$(CLOCK_STAGE).odb \
 	  CLOCK_SPEF=$(wildcard $(BUILD_DIR)/$(CLOCK_STAGE).spef) \
-	  CLOCK_JSON=$(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock_$$corner.json \
+	  CLOCK_BLOCK_JSONS="$(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/reports/5_route_clock_$$corner.json)" \
+	  CLOCK_JSON=$(CLOCK_DIR)/$(CLOCK_STAGE)_clock_$$corner.json \
 	  $(PNR) scripts/clock_report.tcl > $(BUILD_DIR)/logs/clock_report_$$corner.log || exit 1; \
 	done
-	$(PYTHON) scripts/clock_report.py --out $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock.txt \
-	  $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock_slow.json $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock_fast.json
+	$(PYTHON) scripts/clock_report.py --out $(CLOCK_DIR)/$(CLOCK_STAGE)_clock.txt \
+	  $(CLOCK_DIR)/$(CLOCK_STAGE)_clock_slow.json $(CLOCK_DIR)/$(CLOCK_STAGE)_clock_fast.json
 
 route-picture: route
 	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/5_route.png QT_QPA_PLATFORM=offscreen \
@@ -358,14 +366,46 @@ route-signoff: route
 	done; \
 	test $$failed -eq 0
 
-# Scan shift simulation of the routed level through every chain
-.PHONY: scan-sim
+# Scan shift simulation through every chain of the level, routed or placed; blocks and
+# SRAMs are stubs
+.PHONY: scan-sim scan-sim-placed
+SCAN_SIM = $(PYTHON) tools/scan_sim.py --chains $(BUILD_DIR)/reports/scan_chains.txt --out $(BUILD_DIR)/scan_sim \
+  --libs $(filter-out $(EXTRA_TYPICAL_LIBS),$(TYPICAL_LIB_FILES)) --stub-libs $(EXTRA_TYPICAL_LIBS)
 scan-sim: route
-	$(PYTHON) tools/scan_sim.py --netlist $(BUILD_DIR)/5_route.v --chains $(BUILD_DIR)/reports/scan_chains.txt \
-	  --out $(BUILD_DIR)/scan_sim --libs $(TYPICAL_LIB_FILES)
+	$(SCAN_SIM) --netlist $(BUILD_DIR)/5_route.v
+scan-sim-placed: place
+	$(SCAN_SIM) --netlist $(BUILD_DIR)/3_3_dpl.v
 
 # A script of one's own on a stage's database, with the level's settings
 # (make LEVEL=eq_top run-tcl TCL=my.tcl STAGE_IN=build/eq_top/3_3_dpl.odb)
 .PHONY: run-tcl
 run-tcl:
 	$(PNR) $(TCL)
+
+# Flat timing of the whole die from both levels' routed netlists and parasitics, one
+# session for each mode and corner (LEVEL=eq_top)
+FLAT_DIR := $(BUILD_ROOT)/flat
+FLAT_PARTITION_DIR ?= $(BUILD_ROOT)/$(BLOCKS)
+FLAT_ARGS = --pnr "$(PNR)" --top $(DESIGN_NAME) --partition $(BLOCKS) \
+  --partition-netlist $(FLAT_PARTITION_DIR)/5_route.v --partition-spef $(FLAT_PARTITION_DIR)/5_route.spef \
+  --slow-libs $(filter-out $(EXTRA_SLOW_LIBS),$(SLOW_LIB_FILES)) \
+  --fast-libs $(filter-out $(EXTRA_FAST_LIBS),$(FAST_LIB_FILES)) --macro-libs $(SRAM_LIB)
+
+.PHONY: flat-timing flat-timing-estimate slvt-share
+flat-timing: route
+	$(if $(BLOCKS),,$(error flat-timing runs at a level that holds a partition, such as LEVEL=eq_top))
+	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --out $(FLAT_DIR) \
+	  --top-netlist $(BUILD_DIR)/5_route.v --top-spef $(BUILD_DIR)/5_route.spef
+
+# The placed top with its wires estimated and its clocks ideal: for development, never a pass
+flat-timing-estimate: place
+	$(if $(BLOCKS),,$(error flat-timing-estimate runs at a level that holds a partition, such as LEVEL=eq_top))
+	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --out $(FLAT_DIR)_estimate \
+	  --top-netlist $(BUILD_DIR)/3_3_dpl.v --top-estimate $(BUILD_DIR)/3_3_dpl.odb
+
+# SLVT share of each level and of the die, from each level's DEF of one stage
+SLVT_STAGE ?= 5_route
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --top $(DESIGN_NAME)=$(BUILD_DIR)/$(SLVT_STAGE).def \
+	  $(foreach block,$(BLOCKS),--block $(block)=$(BUILD_ROOT)/$(block)/$(SLVT_STAGE).def) \
+	  --lef $(SC_LEF) --limit $(SLVT_MAX_PCT)

@@ -250,17 +250,29 @@ if {$stage eq "placed" && $::env(SCAN_CHAINS) == 0} {
 } elseif {$stage eq "placed"} {
   set on_chains 0
   set broken {}
-  for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+  set latches 0
+  for {set index $first_chain} {$index < $first_chain + $::env(SCAN_CHAINS)} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
     set ended 0
     while {$net ne "NULL" && $length <= $scan} {
       set next ""
+      set lockup ""
       foreach sink [fanout_through_buffers $net] {
         if {[string match *dbBTerm* $sink] && [$sink getName] eq "scan_out\[$index\]"} { set ended 1 }
         if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SI"} { set next [$sink getInst] }
+        if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "D"
+            && [string match DLL* [[[$sink getInst] getMaster] getName]]} { set lockup [$sink getInst] }
       }
-      if {$ended || $next eq ""} break
+      if {$ended} break
+      # A lockup latch between two trees passes the bit on uninverted.
+      if {$next eq "" && $lockup ne ""} {
+        incr latches
+        set net [[$lockup findITerm Q] getNet]
+        continue
+      }
+      if {$next eq ""} break
       incr length
       set net [[$next findITerm QN] getNet]
     }
@@ -268,7 +280,7 @@ if {$stage eq "placed" && $::env(SCAN_CHAINS) == 0} {
     incr on_chains $length
   }
   verdict [expr {[llength $broken] == 0 && $on_chains == $scan}] \
-    "$::env(SCAN_CHAINS) chains from scan_in to scan_out hold $on_chains of $scan scan flops (broken: $broken)"
+    "$::env(SCAN_CHAINS) chains from scan_in to scan_out hold $on_chains of $scan scan flops and $latches lockup latches (broken: $broken)"
 }
 
 puts "$failures failed"

@@ -3,12 +3,18 @@
 include = ["signoff/eq_top.limits.toml", "signoff/eq_top_bumps.toml"]
 design = "designs/eq_top.json"
 
+# The layout under judgement: the routed one by default, as make gds builds it. Another
+# build is named on the command line (-D layout=BUILD/5_route -D synth=... -D gds=...).
 [vars]
 channel_views = "build/eq_channel/abstract"
+layout = "build/eq_top/5_route"
+synth = "build/eq_top/synth/eq_top.v"
+gds = "build/eq_top/6_final.gds"
 
 [files]
-synth = "build/eq_top/synth/eq_top.v"
-def = "build/eq_top/3_3_dpl.def"
+synth = "$synth"
+def = "$layout.def"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -66,3 +72,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's four chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; each is clocked with the flop before it, open while that clock is low, and feeds only the next flop's scan input"

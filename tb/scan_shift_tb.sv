@@ -1,7 +1,8 @@
-// Scan shift check of the eq_channel gate netlist through all eight chains
-module scan_shift_tb;
+// Scan shift check of a gate netlist through its chains, behind the generated scan_dut
+module scan_shift_tb #(
+  parameter int CHAINS = 8
+);
 
-  localparam int CHAINS = 8;
   localparam int MARGIN = 64;
   localparam time HALF_PERIOD = 10ns;
 
@@ -15,10 +16,12 @@ module scan_shift_tb;
   logic scan_small_qn;
   logic scan_large_qn;
   logic plain_qn;
+  logic lockup_q;
 
   SDFHx1_ASAP7_75t_L u_scan_small (.CLK(cell_clk), .D(cell_d), .SE(cell_se), .SI(cell_si), .QN(scan_small_qn));
   SDFHx4_ASAP7_75t_L u_scan_large (.CLK(cell_clk), .D(cell_d), .SE(cell_se), .SI(cell_si), .QN(scan_large_qn));
   DFFHQNx1_ASAP7_75t_L u_plain (.CLK(cell_clk), .D(cell_d), .QN(plain_qn));
+  DLLx1_ASAP7_75t_L u_lockup (.CLK(cell_clk), .D(cell_d), .Q(lockup_q));
 
   task automatic expect_cells(input logic scan_qn, input logic qn, input string step);
     if (scan_small_qn !== scan_qn || scan_large_qn !== scan_qn || plain_qn !== qn) begin
@@ -72,49 +75,47 @@ module scan_shift_tb;
     expect_cells(1'b1, 1'bx, "SE high, SI = 0, D unknown");
   endtask
 
-  // partition
+  // The lockup latch must follow D while its clock is low and hold while it is high.
+  task automatic expect_lockup(input logic q, input string step);
+    if (lockup_q !== q) begin
+      $display("cell model: lockup latch: %s: Q %b, expected %b", step, lockup_q, q);
+      failures++;
+    end
+  endtask
+
+  task automatic check_lockup_model();
+    cell_clk = 1'b0;
+    cell_d = 1'b1;
+    #1ns;
+    expect_lockup(1'b1, "clock low, D = 1");
+    cell_d = 1'b0;
+    #1ns;
+    expect_lockup(1'b0, "clock low, D = 0");
+    cell_clk = 1'b1;
+    #1ns;
+    cell_d = 1'b1;
+    #1ns;
+    expect_lockup(1'b0, "clock high, D changed to 1");
+    cell_clk = 1'b0;
+    #1ns;
+    expect_lockup(1'b1, "clock low again");
+  endtask
+
+  // design
+  // scan_dut holds the level in shift mode, with its functional clocks low and every other
+  // input at 0, and brings out the chains under test as bits 0 to CHAINS - 1.
   logic scan_clk = 1'b0;
-  logic rst_rx_n = 1'b0;
-  logic rst_tx_n = 1'b0;
+  logic reset_n = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
-  logic reg_ack;
-  logic reg_ready;
-  logic [15:0] reg_rdata;
-  logic soft_valid;
-  logic [5:0] soft_x_i;
-  logic [5:0] soft_x_q;
-  logic [5:0] soft_y_i;
-  logic [5:0] soft_y_q;
 
-  eq_channel dut (
-    .clk_rx (1'b0),
-    .clk_tx (1'b0),
-    .rst_rx_n (rst_rx_n),
-    .rst_tx_n (rst_tx_n),
-    .scan_clk (scan_clk),
-    .scan_en (1'b1),
+  scan_dut dut (
+    .scan_clk  (scan_clk),
+    .scan_en   (1'b1),
     .scan_mode (1'b1),
-    .scan_in (scan_in),
-    .scan_out (scan_out),
-    .adc_x_i (12'd0),
-    .adc_x_q (12'd0),
-    .adc_y_i (12'd0),
-    .adc_y_q (12'd0),
-    .txw_sym (8'd0),
-    .txw_valid (1'b0),
-    .reg_req (1'b0),
-    .reg_write (1'b0),
-    .reg_addr (8'd0),
-    .reg_wdata (16'd0),
-    .reg_ack (reg_ack),
-    .reg_ready (reg_ready),
-    .reg_rdata (reg_rdata),
-    .soft_valid (soft_valid),
-    .soft_x_i (soft_x_i),
-    .soft_x_q (soft_x_q),
-    .soft_y_i (soft_y_i),
-    .soft_y_q (soft_y_q)
+    .reset_n   (reset_n),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
   );
 
   always #HALF_PERIOD scan_clk = !scan_clk;
@@ -123,18 +124,20 @@ module scan_shift_tb;
   int expected_length [CHAINS];
   int expected_invert [CHAINS];
   int longest = 0;
+  int first_chain = 0;
 
   task automatic read_chains();
     int reported = 0;
 
     if (!$value$plusargs("chains=%d", reported) || reported != CHAINS) begin
-      $display("stitching report gives %0d chains, the partition has %0d", reported, CHAINS);
+      $display("stitching report gives %0d chains, the testbench was built for %0d", reported, CHAINS);
       failures++;
     end
+    void'($value$plusargs("first=%d", first_chain));
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain]) ||
           !$value$plusargs($sformatf("invert%0d=%%d", chain), expected_invert[chain])) begin
-        $display("chain %0d: no expected length or polarity given", chain);
+        $display("chain %0d: no expected length or polarity given", first_chain + chain);
         failures++;
         expected_length[chain] = 0;
         expected_invert[chain] = 0;
@@ -213,21 +216,21 @@ module scan_shift_tb;
       failures++;
     end
     $display("chain %0d: length %0d, inverted %0d, measured %s, unknown %0d, mismatches %0d, first bad cycle %0d: %s",
-      chain, length, expected_invert[chain],
+      first_chain + chain, length, expected_invert[chain],
       measured < 0 ? "none" : $sformatf("%0d inverted %0d", measured, measured_invert),
       unknown, mismatches, first_bad, verdict);
   endtask
 
   initial begin
     check_cell_models();
+    check_lockup_model();
     read_chains();
 
     // Resets pulse while scan_clk runs so that the synchronizers, which are off the
     // chains, leave a known state behind. Shifting does not depend on them.
     repeat (4) @(posedge scan_clk);
     @(negedge scan_clk);
-    rst_rx_n = 1'b1;
-    rst_tx_n = 1'b1;
+    reset_n = 1'b1;
     repeat (4) @(posedge scan_clk);
 
     shift(longest + MARGIN);

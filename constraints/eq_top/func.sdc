@@ -88,10 +88,24 @@ foreach channel {0 1 2 3} {
 
 # Scan inputs
 # In this mode scan_in reaches only scan flops held on D and the partitions' scan pins.
-# It carries the transmit side's budget so that every input has a delay.
+# It carries the transmit side's budget so that every input has a delay, and the shift
+# budget bounds its paths. The equivalence proofs of both levels, with scan_en held at 0,
+# show that no register takes scan_in in this mode.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$tx_arrival -max 300 $scan_inputs
 set_input_delay {*}$tx_arrival -min 0 $scan_inputs
+set_max_delay 1500 -ignore_clock_latency -from $scan_inputs
+
+# Lockup latches
+# Each latch hands a scan chain from one clock tree to the next, and only the next flop's
+# SI reads it, which scan_en deselects in this mode (the same proof as for scan_in). One
+# period bounds the path, and nothing samples it for hold. Before the chains are
+# stitched there are no latches.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay 666.67 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}
 
 # Scan outputs
 # The chains are read only while shifting, and the last flop of a chain can be in any

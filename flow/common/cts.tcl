@@ -22,7 +22,7 @@ if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
 
 # Tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_LEVEL_ARGS)
 
 if {[file exists $::env(LEVEL_DIR)/cts_tree_built.tcl]} {
   source $::env(LEVEL_DIR)/cts_tree_built.tcl

@@ -28,14 +28,15 @@ def main():
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    # LEF paths are given in full. Read through the technology file, they would count from
-    # the DEF's folder, and a DEF from elsewhere would lose its vias with only a warning.
-    config.lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split()
+    # LEF and layout paths are made absolute. Relative ones, or those of the technology
+    # file, would count from the DEF's folder, and a DEF from elsewhere would lose its vias
+    # or blocks with only a warning.
+    config.lef_files = [os.path.abspath(path) for path in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split()]
     config.read_lef_with_def = False
     layers = lefdef_layer_map(os.environ["KLAYOUT_TECH"])
     config.layer_map = db.LayerMap.from_string(
         "\n".join(f"{name} : {number}/{datatype}" for name, (number, datatype) in layers.items()))
-    config.macro_layout_files = cell_layouts
+    config.macro_layout_files = [os.path.abspath(path) for path in cell_layouts]
     # Cells come from their own layouts (the LEF's FOREIGN names), never from LEF geometry.
     config.macro_resolution_mode = 2
 

@@ -7,19 +7,29 @@ proc place_on_row {inst x y status} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]
   set y [expr {round($y * $dbu)}]
+  set width [[$inst getMaster] getWidth]
+
+  # Rows that macros cut are several segments at one height: the nearest one is taken.
+  set nearest ""
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {$y < [$box yMin] || $y >= [$box yMax]} continue
-    set site_width [[$row getSite] getWidth]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {max([$box xMin], min([$box xMax] - $width, $x))}]
-    set x [expr {[$box xMin] + $site_width * (($x - [$box xMin]) / $site_width)}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus $status
-    return
+    set gap [expr {max(0, [$box xMin] - $x, $x + $width - [$box xMax])}]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $row
+      set best $gap
+    }
   }
-  error "place_on_row: no row at y [expr {$y / double($dbu)}] um"
+  if {$nearest eq ""} {
+    error "place_on_row: no row at y [expr {$y / double($dbu)}] um"
+  }
+  set box [$nearest getBBox]
+  set site_width [[$nearest getSite] getWidth]
+  set x [expr {max([$box xMin], min([$box xMax] - $width, $x))}]
+  set x [expr {[$box xMin] + $site_width * (($x - [$box xMin]) / $site_width)}]
+  $inst setOrient [$nearest getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus $status
 }
 
 # The instances whose input pins a net reaches.

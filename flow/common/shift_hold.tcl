@@ -3,11 +3,15 @@
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/setup_corners.tcl
 
+set block [ord::get_db_block]
+if {[file exists $::env(LEVEL_DIR)/shift_clock.tcl]} {
+  source $::env(LEVEL_DIR)/shift_clock.tcl
+}
+
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 
-set block [ord::get_db_block]
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1

@@ -1,29 +1,21 @@
-# Channel clk_tx gates, each at the centre of what it clocks
+# Channel clk_tx gates, beside the clk_tx root
 
-set core [$block getCoreArea]
+# Each gate's clock pin must be at most 150 ps after the clk_tx pin. At the centre of its
+# sinks, next to the SRAM group, a gate sat about 200 um down the spine and four tree
+# levels behind the root, 190 ps after the pin at SS. Beside the root each gate instead
+# drives its own branch down the spine, which the tree balances like any other.
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.270 * $dbu)}]
+set root [lindex [insts_matching $block u_tx_clock_mux.*] 0]
+lassign [$root getLocation] root_x root_y
 
-# A channel gate clocks its history's flops and SRAMs and the partition's clk_tx pin, all
-# in or beside the spine, so its centre of sinks lies in the street next to the SRAM group.
+set index 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
-
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $gate} continue
-    set box [$iterm getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr sinks
-  }
-  if {$sinks == 0} continue
-  set x [expr {[$core xMin] + $site_width * round(($sum_x / $sinks - [$core xMin]) / $site_width)}]
-  set y [expr {[$core yMin] + $row_height * round(($sum_y / $sinks - [$core yMin]) / $row_height)}]
+  set x [expr {$root_x - round(12.0 * $dbu) - $site_width * 4 * ($index % 2)}]
+  set y [expr {$root_y + $row_height * (2 * ($index / 2) - 2)}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts [format "clock: %s at (%.2f, %.2f) um for %d sinks" [$gate getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
+  puts [format "clock: %s at (%.2f, %.2f) um" [$gate getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr index
 }

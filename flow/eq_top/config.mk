@@ -49,9 +49,10 @@ export MACROS = u_chan0:R0 u_chan1:MY u_chan2:R0 u_chan3:MY \
     $(call SRAM_NAME,$(channel),2):MY $(call SRAM_NAME,$(channel),3):R0)
 
 # Scan
-# The top's four chains (scan_in[35:32]) cross its six clock trees, so they wait for
-# stitching with lockup latches and stay unstitched here.
-export SCAN_CHAINS = 0
+# The top's own four chains follow the partitions' 32 on scan_in and scan_out, and
+# cross its six clock trees through lockup latches.
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -62,3 +63,6 @@ export REPAIR_AFTER_PLACEMENT = 1
 # The clk_rx branches of the north channels and the soft-output strip cross the south
 # partitions, over which only M7 and the M6 bands are open.
 export CTS_TRUNK_LAYERS = M5-M7
+# The partition's clk_rx insertion at SS, from the max_clock_tree_path of its slow view
+# (296 to 327 ps over its slew range), which the strip branches are delayed to.
+export PARTITION_RX_INSERTION_PS = 305

@@ -1,5 +1,16 @@
 # eq_top clock cells, before the tree is built
 
+# Placement regions
+# The port strips and the clock root's box served placement, and their cells stay where
+# they are. From here on the tree's and the repairs' new cells may go beside them: with
+# the regions kept, the legalizer moved every clock buffer out of the strips.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Clock muxes
 foreach inst [$block getInsts] {
   if {[string match *clock_mux.* [$inst getName]] && [string match OA222* [[$inst getMaster] getName]]} {
@@ -26,6 +37,38 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "clock: [expr {[llength $::sram_clocks] / 2}] SRAM clock pins taken off their nets"
+
+# clk_rx port registers
+# The strip registers leave the clk_rxN net until the tree is built. Each strip then gets
+# a branch of its own from the clock mux, delayed to the partition's insertion, so that
+# its registers are clocked with the partition's. The tree builder gave them a root in
+# the spine between both strips and spread them over 100 ps.
+set ::strip_registers {}
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+foreach channel {0 1 2 3} {
+  set root_net [[[$block findInst u_chan$channel] findITerm clk_rx] getNet]
+  foreach load [net_loads $root_net] {
+    if {![string match SDFH* [[$load getMaster] getName]] && ![string match DFF* [[$load getMaster] getName]]} continue
+    set side [expr {[lindex [$load getLocation] 1] < $die_middle ? "south" : "north"}]
+    lappend ::strip_registers [list $channel $side $load]
+    [$load findITerm CLK] disconnect
+  }
+  set ::rx_root_net($channel) $root_net
+}
+puts "clock: [llength $::strip_registers] strip registers taken off the clk_rx nets"
+
+# Divider clock pin
+# clk_cfg starts at the divider flop, so that flop is clocked from the clk_tx root ahead
+# of the tree. Balanced with the other clk_tx flops, which wait for the partitions'
+# insertion, it would put clk_cfg's own tree hundreds of picoseconds late.
+foreach inst [$block getInsts] {
+  if {[string match u_clock_div2.divided_clk* [$inst getName]]} {
+    set ::divider $inst
+  }
+}
+set ::divider_clock_net [[$::divider findITerm CLK] getNet]
+[$::divider findITerm CLK] disconnect
+puts "clock: [$::divider getName] taken off [$::divider_clock_net getName]"
 
 global_connect
 detailed_placement

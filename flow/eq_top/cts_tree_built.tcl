@@ -69,5 +69,112 @@ foreach {sram net} $::sram_clocks {
   incr index
 }
 
+# clk_rx strip branches
+# A branch starts at a buffer beside the clock mux, and the tree builder gives it a tree
+# of its own. Delay buffers ahead of it then bring its registers' mean arrival to the
+# partition's registers, the partition pin's arrival and its insertion at SS.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set branch_nets {}
+foreach entry $::strip_registers {
+  lassign $entry channel side register
+  set name rx${channel}_${side}
+  if {![info exists branch_root($name)]} {
+    set mux [net_driver $::rx_root_net($channel)]
+    lassign [$mux getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_root]
+    set branch_net [odb::dbNet_create $block ${name}_clock]
+    [$buffer findITerm A] connect $::rx_root_net($channel)
+    [$buffer findITerm Y] connect $branch_net
+    place_on_row $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] PLACED
+    set branch_root($name) $buffer
+    set branch_channel($name) $channel
+    lappend branch_nets [$branch_net getName]
+  }
+  [$register findITerm CLK] connect [[$branch_root($name) findITerm Y] getNet]
+  set branch_of([string map {\\ {}} [$register getName]]) $name
+}
+global_connect
+detailed_placement
+# The strips are long rows of registers, so their leaf clusters are kept short, and
+# their skew is what their port budgets see.
+clock_tree_synthesis -clk_nets $branch_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew 15 -sink_clustering_size 12 -sink_clustering_max_diameter 30
+
+# Mean arrival at SS of a branch's registers
+proc branch_arrival {name} {
+  upvar branch_of branch_of
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[info exists branch_of($register)] && $branch_of($register) eq $name} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Puts buffers ahead of a branch's root buffer, beside it.
+proc delay_branch {root count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set input [$root findITerm A]
+  lassign [$root getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set name [$root getName]_delay[incr ::delay_count([$root getName])]
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $input connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Each channel's strips are brought to one target: the partition's registers, or the
+# later strip where its branch alone is later than them.
+set_propagated_clock [all_clocks]
+foreach channel {0 1 2 3} {
+  set names {}
+  foreach name [lsort [array names branch_root]] {
+    if {$branch_channel($name) == $channel} { lappend names $name }
+  }
+  set step 20.0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[get_property [get_pins u_chan$channel/clk_rx] arrival_max_rise] + $::env(PARTITION_RX_INSERTION_PS)}]
+    foreach name $names {
+      set mean($name) [branch_arrival $name]
+      set target [expr {max($target, $mean($name))}]
+    }
+    set changed 0
+    foreach name $names {
+      if {[info exists added($name)] && $added($name) > 0} {
+        set step [expr {max(5.0, ($mean($name) - $before($name)) / $added($name))}]
+      }
+      # The first round goes two thirds of the way, at a guessed step, and the later
+      # ones at the step that the round before measured.
+      set share [expr {$round == 0 ? 0.67 : 1.0}]
+      set count [expr {int(round($share * ($target - $mean($name)) / $step))}]
+      puts [format "clock: %s mean arrival %.1f ps, target %.1f ps, %d delay buffers of %.1f ps" \
+        $name $mean($name) $target $count $step]
+      set before($name) $mean($name)
+      set added($name) [expr {max(0, $count)}]
+      if {$count > 0} {
+        delay_branch $branch_root($name) $count
+        set changed 1
+      }
+    }
+    if {!$changed} break
+  }
+}
+detailed_placement
+
+# Divider clock pin, back on the clk_tx root net that it left
+[$::divider findITerm CLK] connect $::divider_clock_net
+puts "clock: [$::divider getName] on [$::divider_clock_net getName]"
+
 global_connect
 detailed_placement

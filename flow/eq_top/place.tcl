@@ -52,18 +52,18 @@ proc pin_location {block port_name} {
 
 # Port strips
 # The ADC input registers keep to a strip along the south edge and the soft-output
-# registers to one along the north edge, beside their pins, so that the port budgets
-# see registers there and not the partitions' insertion delay. The strips are the rows
-# below and above the partitions. The clk_rx muxes join the south strip, where their
-# pins are.
+# registers to one along the north edge, beside their pins, each with the cells between
+# it and its pin. The port budgets then see registers there and not the partitions'
+# insertion delay. The strips are the rows below and above the partitions. The clk_rx
+# muxes join the south strip, where their pins are.
 set strip_height [expr {16 * 0.270}]
 set south_cells [concat \
-  [insts_of_cells $block [get_fanout -from [get_ports adc*] -flat -endpoints_only -only_cells]] \
+  [insts_of_cells $block [get_fanout -from [get_ports adc*] -flat -only_cells]] \
   [insts_matching $block g_rx_root*.u_rx_clock_mux.*]]
 keep_in_box $block south_strip $south_cells \
   [list [list $core_left $core_bottom $core_right [expr {$core_bottom + $strip_height}]]]
 keep_in_box $block north_strip \
-  [insts_of_cells $block [get_fanin -to [get_ports soft*] -flat -startpoints_only -only_cells]] \
+  [insts_of_cells $block [get_fanin -to [get_ports soft*] -flat -only_cells]] \
   [list [list $core_left [expr {$core_top - $strip_height}] $core_right $core_top]]
 
 # Clock root of clk_tx

@@ -1,0 +1,155 @@
+# eq_top scan_clk distribution, in shift mode before its hold repair
+
+# In shift mode scan_clk reaches every register through the six clock muxes, which lie at
+# the clk_tx root and at the clk_rx pins, hundreds of microns apart. Left to repair's
+# buffers, the clk_tx registers were 700 ps later than the strip registers, and hold
+# repair gave the soft outputs 900 ps of buffers. The tree builder balances the net into
+# the muxes against the trees behind them.
+# Repair's buffers on the net go first, since the tree builder keeps what lies behind
+# a buffer.
+set repair_buffers {}
+set nets [list [$block findNet scan_clk_buffered]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach load [net_loads $net] {
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      lappend repair_buffers [$load getName]
+      lappend nets [[$load findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+puts "clock: [llength $repair_buffers] buffers taken off scan_clk"
+
+clock_tree_synthesis -clk_nets {scan_clk_buffered} -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Strip offsets
+# The builder balances the strips to the partitions' registers, whose insertion it reads
+# from their views, and that left them 150 ps ahead of the top's other registers. In this
+# mode every port counts from the mean arrival of all of them, so the soft outputs would
+# need that much hold delay, which their functional setup can't spare. Each clk_rx mux
+# then takes scan_clk through delay buffers of its own, which the functional mode does not
+# see.
+proc traces_to {net inst_pattern} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return 0 }
+    if {[string match $inst_pattern [$driver getName]]} { return 1 }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc mean_of {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set strip_pins [dict create]
+set other_pins {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[regexp {^(adc|soft)_} $name]} continue
+  if {[string match scan_lockup_* $name] || [string match u_clock_div2.divided_clk* $name]} continue
+  lappend other_pins $pin
+}
+foreach channel {0 1 2 3} {
+  dict set strip_pins $channel {}
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![regexp {^(adc|soft)_} $name]} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  foreach channel {0 1 2 3} {
+    if {[traces_to [[$inst findITerm CLK] getNet] rx${channel}_south_root]
+        || [traces_to [[$inst findITerm CLK] getNet] rx${channel}_north_root]} {
+      dict lappend strip_pins $channel $pin
+    }
+  }
+}
+
+# Puts buffers ahead of a clock mux's scan_clk pins, beside the mux.
+proc delay_scan_pins {mux scan_pins count tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [$mux getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[lindex $scan_pins 0] getNet]
+    set name scan_clk_${tag}_delay[incr ::scan_delay_count($tag)]
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach iterm $scan_pins {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+
+proc scan_pins_of {mux} {
+  set pins {}
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [traces_to [$iterm getNet] scan_clk_buffer]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Brings a measured arrival to a target by buffers ahead of a mux's scan pins, in a few
+# rounds: the first goes two thirds of the way at a guessed step, the later ones at the
+# step that the round before measured.
+proc trim_scan_clock {mux tag measure target_proc} {
+  set scan_pins [scan_pins_of $mux]
+  set step 20.0
+  set added 0
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set target [eval $target_proc]
+    set now [eval $measure]
+    if {$added > 0} {
+      set step [expr {max(5.0, ($now - $before) / $added)}]
+    }
+    set share [expr {$round == 0 ? 0.67 : 1.0}]
+    set count [expr {int(round($share * ($target - $now) / $step))}]
+    puts [format "clock: %s at %.1f ps in shift mode, target %.1f ps, %d delay buffers" \
+      $tag $now $target [expr {max(0, $count)}]]
+    set before $now
+    set added [expr {max(0, $count)}]
+    if {$count <= 0} break
+    delay_scan_pins $mux $scan_pins $count $tag
+  }
+}
+
+foreach channel {0 1 2 3} {
+  set mux [$block findInst "g_rx_root\\\[$channel\\\].u_rx_clock_mux._03_"]
+  trim_scan_clock $mux rx$channel [list mean_of [dict get $strip_pins $channel]] [list mean_of $other_pins]
+}
+
+# clk_cfg mux
+# In the functional mode clk_cfg leaves the divider flop, whose clock to output and
+# inverter put it about 95 ps behind the clk_tx root. Its scan_clk pins are trimmed to the
+# arrival of that divided clock at the mux, so that clk_cfg keeps the same offset from
+# clk_tx in both modes and the hold repair of either mode serves the other.
+set cfg_mux [$block findInst u_cfg_clock_mux._03_]
+set divided_pin ""
+foreach iterm [$cfg_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [traces_to [$iterm getNet] u_clock_div2.divided_clk*]} {
+    set divided_pin [get_pins u_cfg_clock_mux._03_/[[$iterm getMTerm] getName]]
+  }
+}
+if {$divided_pin eq ""} {
+  error "clock: no divided clock pin on [$cfg_mux getName]"
+}
+set cfg_scan_pin [get_pins u_cfg_clock_mux._03_/[[[lindex [scan_pins_of $cfg_mux] 0] getMTerm] getName]]
+trim_scan_clock $cfg_mux cfg [list get_property $cfg_scan_pin arrival_max_rise] [list get_property $divided_pin arrival_max_rise]
