@@ -177,18 +177,18 @@ report: place
 # Views for the level above, from the routed block with its extracted parasitics: the LEF
 # with the slow model, then the typical and fast models, each in a session of its own,
 # since with several corners loaded every model gets the slow clock-to-output.
-VIEW_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl
+VIEW_INPUTS = $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl
 VIEW_VARS := $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES VIEW_SPEF
 abstract: gds
-	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/5_route.odb VIEW_SPEF=$(BUILD_DIR)/5_route.spef \
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef \
 	$(STAGE) abstract_slow --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_slow.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/5_route.odb VIEW_SPEF=$(BUILD_DIR)/5_route.spef \
+	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef \
 	$(STAGE) abstract_typical --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_typical.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/5_route.odb VIEW_SPEF=$(BUILD_DIR)/5_route.spef \
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef \
 	$(STAGE) abstract_fast --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
 	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_fast.lib \
 	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
@@ -225,20 +225,23 @@ bumps: floorplan
 	  --vars TECH_LEF SC_LEF STAGE_IN BUMPS_OUT --outputs signoff/$(LEVEL)_bumps.toml \
 	  -- $(PNR) $(LEVEL_DIR)/bumps.tcl
 
-# Hand-off views that exist before routing: the placed netlist, the constraints of each mode
-# as the timer read them, and a block's LEF and Liberty models
+# Hand-off views of a routed level: the GDS, the LEF abstract and a Liberty model per
+# corner, the routed netlist and its SPEF, and the constraints of each mode as the timer
+# read them on the routed layout
 HANDOFF_DIR := $(BUILD_ROOT)/handoff/$(LEVEL)
-handoff: place $(if $(filter 1,$(ABSTRACT)),abstract)
+handoff: abstract
 	@mkdir -p $(HANDOFF_DIR)
 	for mode in func shift; do \
-	  STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb SDC_FILE=constraints/$(LEVEL)/$$mode.sdc SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
+	  STAGE_IN=$(BUILD_DIR)/$(FINAL).odb SDC_FILE=constraints/$(LEVEL)/$$mode.sdc SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
 	  $(STAGE) handoff_$$mode --dir $(BUILD_DIR) \
-	    --inputs $(BUILD_DIR)/3_3_dpl.odb $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/handoff_sdc.tcl constraints/$(LEVEL)/$$mode.sdc \
+	    --inputs $(BUILD_DIR)/$(FINAL).odb $(STAGE_SCRIPTS) $(FLOW_COMMON)/handoff_sdc.tcl constraints/$(LEVEL)/$$mode.sdc \
 	    --vars $(FLOW_VARS) STAGE_IN SDC_OUT --outputs $(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
 	    -- $(PNR) $(FLOW_COMMON)/handoff_sdc.tcl || exit 1; \
 	done
-	cp $(BUILD_DIR)/3_3_dpl.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	$(if $(filter 1,$(ABSTRACT)),cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(BUILD_DIR)/$(FINAL).v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(BUILD_DIR)/$(FINAL).spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
 early: place
@@ -283,12 +286,16 @@ clean-level:
 # A block runs on from its placement (make gds LEVEL=eq_channel), timed at SS and FF
 # together from the clock tree on.
 
-.PHONY: cts shift-hold route gds route-equiv clock-report route-picture route-signoff
+.PHONY: cts shift-hold route routed gds route-equiv clock-report route-picture route-signoff
 
 export FILL_CELLS ?= $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)) FILLER_ASAP7_75t_$(VT_TAG_$(vt)))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds) $(EXTRA_GDS)
+
+# The routed layout that every view and check of a routed level reads
+FINAL = 5_route
+FINAL_DRC = 5_2_route_drc.rpt 5_3_filled_drc.rpt
 
 ROUTE_VARS := $(FLOW_VARS) FAST_LIB_FILES STAGE_IN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS HOLD_SLACK_MARGIN SLEW_MARGIN
 ROUTE_SCRIPTS = $(FLOW_COMMON)/setup_corners.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC) $(MACRO_VIEWS)
@@ -315,22 +322,33 @@ route: shift-hold
 	  --outputs $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def $(BUILD_DIR)/5_route.v $(BUILD_DIR)/5_route.spef \
 	  -- $(PNR) $(FLOW_COMMON)/route.tcl
 
-gds: route
-	ROUTED_DEF=$(BUILD_DIR)/5_route.def GDS_OUT=$(BUILD_DIR)/6_final.gds $(STAGE) 6_gds --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/5_route.def $(FLOW_COMMON)/gds.py $(GDS_FILES) \
+# The routed level's timing in each mode on its extracted parasitics
+routed: route
+	for mode in func shift; do \
+	  STAGE_IN=$(BUILD_DIR)/$(FINAL).odb STAGE_SPEF=$(BUILD_DIR)/$(FINAL).spef SDC_FILE=constraints/$(LEVEL)/$$mode.sdc \
+	  REPORT_STAGE=$(FINAL) REPORT_MODE=$$mode $(STAGE) $(FINAL)_report_$$mode --dir $(BUILD_DIR) \
+	    --inputs $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(ROUTE_SCRIPTS) constraints/$(LEVEL)/$$mode.sdc $(FLOW_COMMON)/routed_report.tcl \
+	    --vars $(ROUTE_VARS) STAGE_SPEF REPORT_STAGE REPORT_MODE --outputs $(BUILD_DIR)/reports/$(FINAL)_$${mode}_timing.json \
+	    -- $(PNR) $(FLOW_COMMON)/routed_report.tcl || exit 1; \
+	done
+
+gds: routed
+	ROUTED_DEF=$(BUILD_DIR)/$(FINAL).def GDS_OUT=$(BUILD_DIR)/6_final.gds $(STAGE) 6_gds --dir $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/$(FINAL).def $(FLOW_COMMON)/gds.py $(GDS_FILES) \
 	  --vars TECH_LEF SC_LEF GDS_FILES GDS_EMPTY_CELLS GDS_LAYERS KLAYOUT_TECH ROUTED_DEF GDS_OUT --outputs $(BUILD_DIR)/6_final.gds \
 	  -- $(PYTHON) $(FLOW_COMMON)/gds.py
 
-route-check: route
-	$(PYTHON) scripts/check_route.py $(LEVEL) --timing $(BUILD_DIR)/reports/5_route_timing.json \
-	  --drc $(BUILD_DIR)/reports/5_2_route_drc.rpt $(BUILD_DIR)/reports/5_3_filled_drc.rpt
+route-check: routed
+	$(PYTHON) scripts/check_route.py $(LEVEL) \
+	  --timing $(BUILD_DIR)/reports/$(FINAL)_func_timing.json $(BUILD_DIR)/reports/$(FINAL)_shift_timing.json \
+	  --drc $(addprefix $(BUILD_DIR)/reports/,$(FINAL_DRC))
 
-route-equiv: route
+route-equiv: routed
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
-	  --netlist $(BUILD_DIR)/5_route.v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv_route
+	  --netlist $(BUILD_DIR)/$(FINAL).v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv_route
 
 # Clock figures of a stage (CLOCK_STAGE, with its SPEF where there is one) at SS and FF
-CLOCK_STAGE ?= 5_route
+CLOCK_STAGE ?= $(FINAL)
 CLOCK_DIR ?= $(BUILD_DIR)/reports
 clock-report:
 	@mkdir -p $(CLOCK_DIR) $(BUILD_DIR)/logs
@@ -347,21 +365,21 @@ clock-report:
 	$(PYTHON) scripts/clock_report.py --out $(CLOCK_DIR)/$(CLOCK_STAGE)_clock.txt \
 	  $(CLOCK_DIR)/$(CLOCK_STAGE)_clock_slow.json $(CLOCK_DIR)/$(CLOCK_STAGE)_clock_fast.json
 
-route-picture: route
-	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/5_route.png QT_QPA_PLATFORM=offscreen \
+route-picture: routed
+	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/$(FINAL).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init scripts/picture.tcl
 
 # The README's picture of a routed level, at 0.3 um a pixel
-readme-picture: route
-	PICTURE_DEF=$(BUILD_DIR)/5_route.def PICTURE_PNG=$(abspath doc/images)/$(LEVEL)_route.png PICTURE_RESOLUTION=0.3 \
+readme-picture: routed
+	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath doc/images)/$(LEVEL)_route.png PICTURE_RESOLUTION=0.3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/picture.tcl
 
 # Sign-off groups that judge a routed layout, each with its own output folder
 ROUTE_CHECKS ?= slack electrical clocks routing
-route-signoff: route
+route-signoff: routed
 	@failed=0; \
 	for check in $(ROUTE_CHECKS); do \
-	  signoff run signoff/$(LEVEL).toml -D layout=$(BUILD_DIR)/5_route -D synth=$(SYNTH_NETLIST) \
+	  signoff run signoff/$(LEVEL).toml -D layout=$(BUILD_DIR)/$(FINAL) -D synth=$(SYNTH_NETLIST) \
 	    --only $$check --out $(BUILD_DIR)/signoff_$$check || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -371,8 +389,8 @@ route-signoff: route
 .PHONY: scan-sim scan-sim-placed
 SCAN_SIM = $(PYTHON) tools/scan_sim.py --chains $(BUILD_DIR)/reports/scan_chains.txt --out $(BUILD_DIR)/scan_sim \
   --libs $(filter-out $(EXTRA_TYPICAL_LIBS),$(TYPICAL_LIB_FILES)) --stub-libs $(EXTRA_TYPICAL_LIBS)
-scan-sim: route
-	$(SCAN_SIM) --netlist $(BUILD_DIR)/5_route.v
+scan-sim: routed
+	$(SCAN_SIM) --netlist $(BUILD_DIR)/$(FINAL).v
 scan-sim-placed: place
 	$(SCAN_SIM) --netlist $(BUILD_DIR)/3_3_dpl.v
 
@@ -392,10 +410,10 @@ FLAT_ARGS = --pnr "$(PNR)" --top $(DESIGN_NAME) --partition $(BLOCKS) \
   --fast-libs $(filter-out $(EXTRA_FAST_LIBS),$(FAST_LIB_FILES)) --macro-libs $(SRAM_LIB)
 
 .PHONY: flat-timing flat-timing-estimate slvt-share
-flat-timing: route
+flat-timing: routed
 	$(if $(BLOCKS),,$(error flat-timing runs at a level that holds a partition, such as LEVEL=eq_top))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --out $(FLAT_DIR) \
-	  --top-netlist $(BUILD_DIR)/5_route.v --top-spef $(BUILD_DIR)/5_route.spef
+	  --top-netlist $(BUILD_DIR)/$(FINAL).v --top-spef $(BUILD_DIR)/$(FINAL).spef
 
 # The placed top with its wires estimated and its clocks ideal: for development, never a pass
 flat-timing-estimate: place
@@ -404,8 +422,23 @@ flat-timing-estimate: place
 	  --top-netlist $(BUILD_DIR)/3_3_dpl.v --top-estimate $(BUILD_DIR)/3_3_dpl.odb
 
 # SLVT share of each level and of the die, from each level's DEF of one stage
-SLVT_STAGE ?= 5_route
+SLVT_STAGE ?= $(FINAL)
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py --top $(DESIGN_NAME)=$(BUILD_DIR)/$(SLVT_STAGE).def \
-	  $(foreach block,$(BLOCKS),--block $(block)=$(BUILD_ROOT)/$(block)/$(SLVT_STAGE).def) \
+	  $(foreach block,$(BLOCKS),--block $(block)=$(BUILD_ROOT)/$(block)/5_route.def) \
 	  --lef $(SC_LEF) --limit $(SLVT_MAX_PCT)
+
+# The whole sign-off from a clean checkout: every level to GDS, the sign-off command at
+# each level (the partition first, since the top's levels check reads its run), and the
+# project's own scripts. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: check-tools
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level gds || failed=1; \
+	  signoff run signoff/$$level.toml || failed=1; \
+	  $(MAKE) --no-print-directory -k LEVEL=$$level route-check scan-sim clock-report || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory -k LEVEL=eq_top flat-timing slvt-share || failed=1; \
+	sh tools/reset_sim.sh || failed=1; \
+	test $$failed -eq 0

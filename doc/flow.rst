@@ -2,24 +2,24 @@ Implementation flow
 ===================
 
 Each level of the design (``eq_channel``, then ``eq_top``) is built from its RTL
-to a placed layout by one make call, ``make place LEVEL=eq_channel``. The flow is
-a short library of Tcl stage scripts in ``flow/common/``, which every level
-shares, and a folder per level, ``flow/LEVEL/``, which holds the level's
-settings (``config.mk``) and the scripts that make it what it is: pins and
-keep-outs, power grid, clock cells. Constraints are in ``constraints/LEVEL/``,
-one file per mode. The synthesis, layout and equivalence tools are named only in
-``tools/`` (see ``tools/README.rst``).
-
-The flow now ends after detailed placement. Clock tree, routing and the
-hand-off views follow in the next pass.
+to a routed layout and its GDS by one make call, ``make gds LEVEL=eq_channel``
+or ``make gds LEVEL=eq_top``. The flow is a short library of Tcl stage scripts
+in ``flow/common/``, which every level shares, and a folder per level,
+``flow/LEVEL/``, which holds the level's settings (``config.mk``) and the
+scripts that make it what it is: pins and keep-outs, power grid, clock cells.
+Constraints are in ``constraints/LEVEL/``, one file per mode. The synthesis,
+layout and equivalence tools are named only in ``tools/`` (see
+``tools/README.rst``).
 
 Stages
 ------
 
 Every stage reads the database of the stage before it and writes its own
-database and a DEF into ``build/LEVEL/``. The DEF is what sign-off's early run
-and OpenROAD's pictures read, because OpenROAD can't open the layout tool's
-databases.
+database and a DEF into ``build/LEVEL/``. Every level builds under one root,
+``BUILD_ROOT`` (``build`` by default), so a trial run can go to a folder of its
+own with ``BUILD_ROOT=build/trial`` and still find its partition there. The DEF
+is what sign-off's early run and OpenROAD's pictures read, because OpenROAD
+can't open the layout tool's databases.
 
 ==================  ===================  =====================================================
 Stage               Output               Work
@@ -37,14 +37,18 @@ Stage               Output               Work
 ``report_MODE``     ``reports/``         timing, size and constraint checks in each mode
 ==================  ===================  =====================================================
 
+The stages from the clock tree on are listed under Clock tree and routing below.
+
 A stage runs again only when the content of its inputs changes. Before a stage
-runs, ``scripts/stage.py`` hashes the files it reads (the previous database,
-its scripts, the level's ``config.mk`` and the constraints) together with the
+runs, ``scripts/stage.py`` hashes the files it reads (the previous database, its
+scripts, the level's ``config.mk`` and the constraints) together with the
 settings it takes from the environment and its command line, and compares the
 result with the hash of its last good run in ``build/LEVEL/stamps/``. Dates play
 no part, so a touched file reruns nothing, and a stage whose inputs come out the
-same byte for byte after an upstream rerun is kept. Each stage's log is in
-``build/LEVEL/logs/``.
+same byte for byte after an upstream rerun is kept. A block's views (its LEF,
+Liberty and GDS) are inputs of every stage of the parent level that reads them,
+so a rebuilt partition reruns the top from the floorplan on. Each stage's log is
+in ``build/LEVEL/logs/``.
 
 Thread count is pinned at 8 (``NUM_CORES`` in the ``Makefile``), so that runs
 repeat exactly.
@@ -52,37 +56,66 @@ repeat exactly.
 Targets
 -------
 
-==================  ================================================================
-Target              What it does
-==================  ================================================================
-``place``           the stages up to detailed placement
-``report``          timing reports in both modes, and the slack and constraint check
-``equiv``           equivalence of ``3_3_dpl.v`` with the RTL
-``fpcheck``         floorplan and scan targets, after the scan swap and after placement
-``early``           sign-off's early run on ``3_3_dpl.def``
-``design``          sign-off's ``lock``, ``design`` and ``bench`` checks
-``ci-level``        all of the above for one level
-``ci``              ``ci-level`` for every level in ``LEVELS``
-``abstract``        a placed block's LEF abstract and its slow, typical and fast Liberty
-                    models, in ``build/LEVEL/abstract/``, each model from a session of
-                    its own corner
-``handoff``         the hand-off views that exist before routing, in
-                    ``build/handoff/LEVEL/`` (see :doc:`integration`)
-``ports``           the port-register paths of a level with ``port_paths.tcl``, at
-                    ``CORNER=slow`` or ``CORNER=fast``
-``bumps``           the bump feed points of a level with ``bumps.tcl``, written into
-                    ``signoff/LEVEL_bumps.toml`` from the floorplan's grid
-``picture``         a PNG of the placed DEF in ``build/LEVEL/reports/``
-``runs-row``        appends the level's figures to ``runs/runs.csv`` (``RUN=name``)
-``versions``        the versions of the team's tools
-==================  ================================================================
+======================  ================================================================
+Target                  What it does
+======================  ================================================================
+``place``               the stages up to detailed placement
+``report``              timing reports of the placement in both modes, and the slack and
+                        constraint check
+``equiv``               equivalence of ``3_3_dpl.v`` with the RTL
+``gds``                 clock tree, shift-mode hold repair, routing, ``routed`` and the
+                        GDS merge
+``routed``              timing of the routed layout in both modes on its SPEF
+``route-check``         router DRC, wiring, and setup and hold of both modes on the routed
+                        layout, against ``signoff/pending``
+``route-equiv``         equivalence of ``5_route.v`` with the RTL
+``scan-sim``            the scan shift simulation of ``5_route.v`` (``scan-sim-placed``
+                        for ``3_3_dpl.v``, see :doc:`verification`)
+``clock-report``        clock figures at SS and FF against the targets, at the top
+                        across both levels
+``flat-timing``         timing of the whole die from both levels' routed netlists and
+                        parasitics (``LEVEL=eq_top``)
+``slvt-share``          SLVT share of each level and of the die (``LEVEL=eq_top``)
+``fpcheck``             floorplan and scan targets, after the scan swap and after placement
+``early``               sign-off's early run on ``3_3_dpl.def``
+``design``              sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and
+                        ``mutants`` checks
+``route-signoff``       the sign-off groups that judge a routed layout
+``signoff``             every level to GDS, the whole sign-off at each level and the
+                        project's own checks
+``ci-level``            ``design``, ``report``, ``early`` and ``fpcheck`` for one level,
+                        then ``route-check``, ``route-equiv`` and ``scan-sim`` where
+                        ``ROUTE_IN_CI`` is 1 and ``equiv`` elsewhere, and ``abstract``
+                        where ``ABSTRACT`` is 1
+``ci``                  ``ci-level`` for every level in ``LEVELS``
+``abstract``            a routed block's views for the level above, in
+                        ``build/LEVEL/abstract/`` (see The top eq_top, Partition views)
+``handoff``             the hand-off views of a routed level, in
+                        ``build/handoff/LEVEL/`` (see :doc:`integration`)
+``ports``               the port-register paths of a level with ``port_paths.tcl``, at
+                        ``CORNER=slow`` or ``CORNER=fast``
+``bumps``               the bump feed points of a level with ``bumps.tcl``, written into
+                        ``signoff/LEVEL_bumps.toml`` from the floorplan's grid
+``picture``             a PNG of the placed DEF in ``build/LEVEL/reports/``
+                        (``route-picture`` for the routed one)
+``run-tcl``             a script of one's own (``TCL=...``) in the layout tool with the
+                        level's settings, on the database named by ``STAGE_IN``
+``runs-row``            appends the level's figures to ``runs/runs.csv`` (``RUN=name``)
+``versions``            the versions of the team's tools
+======================  ================================================================
 
-``make ci`` is what ``.ci/run`` runs. It fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal placement, an unconnected supply pin,
-or negative setup slack, electrical misses or more than 35% of SLVT cells that
+``make ci`` is what ``.ci/run`` runs. Both levels have ``ROUTE_IN_CI = 1``, so
+CI takes each through detailed routing, and the partition also to its GDS,
+because the top reads the partition's views and ``abstract`` depends on
+``gds``. CI fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal placement, an unconnected supply pin, or negative setup
+slack, electrical misses or more than 35% of SLVT cells after placement that
 ``signoff/pending`` does not list (rows ``LEVEL.placement_setup``,
-``LEVEL.placement_electrical`` and ``LEVEL.slvt_share``). A row under which
-nothing fails fails too, so that the list stays current.
+``LEVEL.placement_electrical`` and ``LEVEL.slvt_share``). On the routed layout
+it fails on a router DRC marker, a wiring fault, or negative setup or hold slack
+in either mode that the list does not hold (``LEVEL.route_drc``,
+``LEVEL.route_wiring``, ``LEVEL.route_setup``, ``LEVEL.route_hold``). A row
+under which nothing fails fails too, so that the list stays current.
 
 Floorplan check
 ---------------
@@ -116,9 +149,11 @@ scan flops          no plain flop left but synchronizer first stages and reset
                     synchronizer flops, none of those made scan, every ``SE``
                     reaching ``scan_en`` through buffers or inverter pairs
 chains (placed)     ``SCAN_CHAINS`` chains from ``scan_in[i]`` to ``scan_out[i]``,
-                    through buffers or inverter pairs between flops, that together
-                    hold every scan flop. A level with no chain stitched fails
-                    unless ``signoff/pending`` lists ``LEVEL.scan_chains``
+                    ``i`` counted from ``SCAN_FIRST_CHAIN``, through buffers or
+                    inverter pairs between flops and through lockup latches
+                    (``DLL``) where a chain changes clock tree, that together hold
+                    every scan flop. A level with no chain stitched fails unless
+                    ``signoff/pending`` lists ``LEVEL.scan_chains``
 ==================  ===========================================================
 
 Adding a level
@@ -127,22 +162,32 @@ Adding a level
 A level plugs in with ``flow/LEVEL/config.mk``, the level scripts that the
 common stages source, and ``constraints/LEVEL/func.sdc`` and ``shift.sdc``.
 Its name must also stand in ``LEVELS`` in the ``Makefile``, and
-``designs/LEVEL.json`` and ``signoff/LEVEL.toml`` must exist.
+``designs/LEVEL.json`` and ``signoff/LEVEL.toml`` must exist. The ``Makefile``
+sets a default for every setting before it includes the level's ``config.mk``.
+A block's make, started from its parent level, then takes none of the parent's
+values. Without the defaults the top's clock layers (M5 to M7) once reached the
+partition.
 
-=========================  ================================================================
-File                       Contents
-=========================  ================================================================
-``config.mk``              ``DESIGN_NAME``, the settings below, ``BLOCKS`` (hardened blocks,
-                           whose ``abstract`` is made first and which synthesis keeps as
-                           instances), ``EXTRA_LEFS``, ``EXTRA_SLOW_LIBS`` and
-                           ``EXTRA_FAST_LIBS`` for their views and for macros, and
-                           ``ABSTRACT = 1`` where a parent level holds this one as a block
-``floorplan.tcl``          pins, keep-outs, macro places and clock roots, sourced once the
-                           rows and tracks exist, with ``$block``, ``$tech`` and ``$dbu`` set
-``pdn.tcl``                the power grid, up to the ``pdngen`` call
-``place.tcl`` (optional)   regions and fixed cells, before global placement
-``clock.tcl`` (optional)   clock cells placed after global placement
-=========================  ================================================================
+=================================  ================================================================
+File                               Contents
+=================================  ================================================================
+``config.mk``                      ``DESIGN_NAME``, the settings below, ``BLOCKS`` (hardened blocks,
+                                   whose ``abstract`` is made first, through their GDS, and which
+                                   synthesis keeps as instances), ``EXTRA_LEFS``,
+                                   ``EXTRA_SLOW_LIBS``, ``EXTRA_TYPICAL_LIBS``,
+                                   ``EXTRA_FAST_LIBS`` and ``EXTRA_GDS`` for their views and for
+                                   macros, ``ABSTRACT = 1`` where a parent level holds this one as
+                                   a block, and ``ROUTE_IN_CI = 1`` once the level routes
+``floorplan.tcl``                  pins, keep-outs, macro places and clock roots, sourced once the
+                                   rows and tracks exist, with ``$block``, ``$tech`` and ``$dbu`` set
+``pdn.tcl``                        the power grid, up to the ``pdngen`` call
+``place.tcl`` (optional)           regions and fixed cells, before global placement
+``clock.tcl`` (optional)           clock cells placed after global placement
+``cts.tcl`` (optional)             clock cells and nets prepared before the tree is built
+``cts_tree_built.tcl`` (optional)  clock cells added once the tree is built, before repair
+``shift_clock.tcl`` (optional)     the scan_clk distribution, at the start of the shift-mode
+                                   hold repair
+=================================  ================================================================
 
 Settings by stage
 -----------------
@@ -390,39 +435,65 @@ bridges, the clk_cfg divider and the port registers of every channel. Its
 level files are in ``flow/eq_top/`` and its constraints in
 ``constraints/eq_top/``.
 
-=====================  ===========================================================
-File                   Contents
-=====================  ===========================================================
-``config.mk``          macro views, utilization, pin edges, macro orientations
-``floorplan.tcl``      partition and SRAM places, row halo, then ``pins.tcl``
-``pins.tcl``           pins by edge, from the partitions' own pin positions
-``pdn.tcl``            core, partition and SRAM grids
-``place.tcl``          port strips and clock-root regions, before global placement
-``clock.tcl``          channel clock gates, after global placement
-``port_paths.tcl``     the port-register path report at one corner
-``bumps.tcl``          bump feed points for sign-off's drop analysis
-=====================  ===========================================================
+========================  ===========================================================
+File                      Contents
+========================  ===========================================================
+``config.mk``             macro views, utilization, pin edges, macro orientations,
+                          scan chains, clock tree and GDS settings
+``floorplan.tcl``         partition and SRAM places, row halo, then ``pins.tcl``
+``pins.tcl``              pins by edge, from the partitions' own pin positions
+``pdn.tcl``               core, partition and SRAM grids
+``place.tcl``             port strips and clock-root regions, before global placement
+``clock.tcl``             channel clock gates beside the clk_tx root, after global
+                          placement
+``cts.tcl``               regions dropped, clock muxes and port buffers, and the SRAM
+                          clock pins, strip registers and divider flop taken off their
+                          nets, before the tree
+``cts_tree_built.tcl``    SRAM leaf buffers, the clk_rx strip branches with their
+                          delay buffers, and the divider flop back on the clk_tx root
+``shift_clock.tcl``       the scan_clk tree and its delay trims, in the shift-mode stage
+``port_paths.tcl``        the port-register path report at one corner
+``bumps.tcl``             bump feed points for sign-off's drop analysis
+========================  ===========================================================
 
 Partition views
 ~~~~~~~~~~~~~~~
 
-The top reads the partition's abstract and its Liberty views from the
-partition's build (``EQ_CHANNEL_VIEWS``, by default
-``build/eq_channel/abstract``): ``eq_channel.lef`` and ``eq_channel_slow.lib``,
-``eq_channel_typical.lib`` and ``eq_channel_fast.lib``. The partition is the
-top's one block (``BLOCKS``), so any make call at the top first brings its
-abstract up to date. Synthesis finds the Liberty cell ``eq_channel`` and uses it
-in place of the partition's RTL. Until the partition has been placed, any folder
-with the same file names can stand in. Every timing figure across a partition
-pin then rests on that stand-in and is an estimate.
+The top reads the partition's views from the partition's build
+(``EQ_CHANNEL_VIEWS``, by default ``build/eq_channel/abstract``):
+``eq_channel.lef``, ``eq_channel_slow.lib``, ``eq_channel_typical.lib``,
+``eq_channel_fast.lib`` and ``eq_channel.gds``. The partition is the top's one
+block (``BLOCKS``), so any make call at the top first brings its views up to
+date, and the views are inputs of every top stage that reads them. Synthesis
+finds the Liberty cell ``eq_channel`` and uses it in place of the partition's
+RTL. Until the partition has been routed, any folder with the same file names
+can stand in. Every timing figure across a partition pin then rests on that
+stand-in and is an estimate.
 
-Each Liberty view is written in a session that has loaded only its own corner's
-cell libraries, from constraints without the input driving cells. Sign-off
-times the top at SS, TT and FF, and asks for 10% derates on an instance that has
-only a typical view. With no typical view the early run could not time the top
-at TT, and with one copied from the fast view it took ``u_chan0`` to ``u_chan3``
-as typical-only (``derate/func`` and ``derate/shift``). The typical view written
-from the TT libraries passes both items with the 5% derates of the constraints.
+``make abstract`` depends on ``gds``, and writes the views from the routed
+database (``5_route.odb``) with its clock tree propagated and its extracted
+parasitics (``5_route.spef``). The LEF comes with the slow model, and the
+typical and fast models follow, each in a session that has loaded only its own
+corner's cell libraries, because with several corners loaded every model took
+the slow clock-to-output. The partition's constraints leave out the input
+driving cells in these sessions. The GDS is a copy of the partition's
+``6_final.gds``.
+
+Because the views hold the partition's tree, the timer reads the insertion from
+each clock pin's ``max_clock_tree_path`` and ``min_clock_tree_path``. The slow
+view gives clk_rx 296 to 327 ps over its slew range, which the top's settings
+take as 305 ps (``PARTITION_RX_INSERTION_PS``). Before the top's own tree is
+built, the timer puts the partition's registers at the ideal clock edge, like
+the top's own registers, so the top's constraints need no latency on the
+partition pins. Once the tree is built, the partition's registers are clocked at
+the pin's arrival plus that insertion.
+
+Sign-off times the top at SS, TT and FF, and asks for 10% derates on an instance
+that has only a typical view. With no typical view the early run could not time
+the top at TT, and with one copied from the fast view it took ``u_chan0`` to
+``u_chan3`` as typical-only (``derate/func`` and ``derate/shift``). The typical
+view written from the TT libraries passes both items with the 5% derates of the
+constraints.
 
 Outline
 ~~~~~~~
@@ -529,8 +600,10 @@ Before global placement, ``place.tcl`` keeps these cells in placement regions:
 ===============  ===================================================  ==============================
 Region           Cells                                                Box
 ===============  ===================================================  ==============================
-``south_strip``  ADC port registers, the clk_rx muxes                 the 16 rows along the south edge
-``north_strip``  soft-symbol port registers                           the 16 rows along the north edge
+``south_strip``  ADC port registers with the cells from their pins,   the 16 rows along the south edge
+                 the clk_rx muxes
+``north_strip``  soft-symbol port registers with the cells to their   the 16 rows along the north edge
+                 pins
 ``tx_root``      clk_tx mux, ``clock_div2``, clk_cfg mux              8 x 8 um beside the clk_tx pin
 ``east_ports``   transmit-symbol port registers                       12 um along the east edge of
                                                                       the spine, above and below
@@ -538,12 +611,18 @@ Region           Cells                                                Box
 ===============  ===================================================  ==============================
 
 The regions must not overlap, because the legality check takes a cell's
-region from its place. The cells are found by query: the ADC registers are the
-endpoints of the ADC ports' fan-out, and the soft registers the start points of
-the soft ports' fan-in. After global placement, ``clock.tcl`` moves each
-channel's clk_tx gate to the centre of what it clocks (its history's flops and
-SRAMs and the partition's clk_tx pin), which lies in a spine street next to the
-channel's SRAM group.
+region from its place. The cells are found by query: the south strip takes the
+ADC ports' fan-out and the north strip the soft ports' fan-in. The regions serve
+placement only. The clock tree stage drops them before the tree is built, and
+the cells stay where they are. With the regions kept, the legalizer had moved
+every clock buffer out of the strips into the spine.
+
+After global placement, ``clock.tcl`` places the four channel clk_tx gates in
+two columns 12 um west of the clk_tx mux, two rows apart. Each gate then drives
+its own branch down the spine to its history's flops and SRAMs and to the
+partition's clk_tx pin. At the centre of those sinks, next to the channel's
+SRAM group, a gate sat about 200 um down the spine and four tree levels behind
+the root, 190 ps after the pin at SS, against the 150 ps target.
 
 Repair after detailed placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,10 +641,30 @@ Scan
 ~~~~
 
 The partitions' chains are stitched in the partition. The top's own four chains
-(``scan_in[35:32]`` to ``scan_out[35:32]``) are not stitched yet, because they
-would cross the top's six clock trees and need lockup latches, which the
-stitcher does not place. ``SCAN_CHAINS`` is 0 at the top, and
-``signoff/pending`` lists ``eq_top.scan_chains`` until they are stitched.
+(``scan_in[35:32]`` to ``scan_out[35:32]``, ``SCAN_CHAINS`` 4 from
+``SCAN_FIRST_CHAIN`` 32) are stitched by location after global placement, like
+the partition's. The top's scan flops, about two thousand, sit on six clock
+trees (the clk_tx, clk_cfg and four clk_rx muxes), more trees than chains, so
+the stitcher cannot give each tree chains of its own. It cuts all the scan flops
+into four horizontal bands of equal count and gives them to the chains in the
+order of their ``scan_in`` pins from south to north. Each chain walks its band
+from its ``scan_in`` pin to the nearest flop left on the tree it is on, and goes
+to another tree only when its own has no flop left in the band. The walk takes
+time in the square of a band's flops, which is fine at the top but would not be
+in a partition.
+
+Where a chain passes from one tree to another, the stitcher puts a lockup latch
+(``DLLx1``, LVT) beside the flop before it. The latch is clocked with that flop
+and is open while its clock is low, so the next flop still takes the old bit when
+its own clock rises later than the first tree's. The four chains hold 12
+latches, listed with their places in ``build/eq_top/reports/scan_chains.txt``.
+Sign-off's structure check allows them under ``[[allow]]`` (``scan_lockup_*``)
+in the top's configuration.
+
+In the functional mode the latches and ``scan_in`` feed only scan inputs, which
+low ``scan_en`` deselects, as the equivalence proofs of both levels with
+``scan_en`` held at 0 show. Their paths are still bounded so that no endpoint is
+left unconstrained (see Constraints below).
 
 Power grid
 ~~~~~~~~~~
@@ -618,18 +717,11 @@ flop, because the tree builder fails on a clock created on a divider's own
 output. clk_tx and clk_cfg are timed together. The port budgets are the
 specification's, against the mean clock arrival at the registers.
 
-Two settings differ from the partition's constraints:
-
-* Before the tree is built, each partition's clk_rx pin is taken 380 ps early
-  (the partition's insertion budget). The partition's Liberty arcs start at its
-  clk_rx pin and hold its whole insertion, so with ideal clocks every path from
-  a partition output to a port register would read about 400 ps late. The
-  setting is skipped once ``clock_tree_built`` is set, so sign-off never sees it.
-* The clock muxes synthesize to an ``OA222`` in the hazard-free form of a mux,
-  whose third term keeps the unselected clock as an input. Each mode holds the
-  unused clock ports at 0, and the shift mode takes the clk_cfg mux out of
-  clock-gating inference, since its divided clock still toggles while the
-  divider flop shifts.
+As in the partition, the clock muxes synthesize to an ``OA222`` in the
+hazard-free form of a mux, whose third term keeps the unselected clock as an
+input. Each mode therefore holds the unused clock ports at 0. The shift mode
+also takes the clk_cfg mux out of clock-gating inference, since its divided
+clock still toggles while the divider flop shifts.
 
 The crossings at the top and their bounds:
 
@@ -646,16 +738,26 @@ bridge flops to ``reg_req``,             666.67       synchronized in the partit
 ``rst_tx_n``, ``rst_cfg_n``,             666.67       released through ``reset_sync``
 ``rst_rxN_n``
 ``scan_out`` in the functional mode      1500         read only while shifting
+``scan_in`` in the functional mode       1500         reaches only scan inputs, which
+                                                      low ``scan_en`` deselects, and
+                                                      keeps the shift budget
+lockup latches in the functional mode    666.67       read only by the next flop's
+                                                      ``SI``
 =======================================  ===========  ===================================
 
-Hold is cut on each of these. The transmit window into the partitions is
-clk_tx on both sides and is timed as it is.
+Hold is cut on each of these but ``scan_in``, which keeps its input delay of 0
+to 300 ps against clk_tx, so that every input has a delay. The transmit window
+into the partitions is clk_tx on both sides and is timed as it is.
 
 In shift mode the partitions are timed by their functional view too, with
 scan_clk on both clock pins. The view has setup checks on the ``reg_*`` inputs
 but no hold checks, because the partition's own constraints cut hold on its
 asynchronous handshake, so shift mode needs no exception there. A stand-in view
-that did check hold at these pins missed by up to 219 ps in shift mode.
+that did check hold at these pins missed by up to 219 ps in shift mode. Inside a
+partition, though, the registers take scan_clk from the partition's own scan_clk
+pin in this mode, which the view does not show. The top's shift timing across
+the partition pins is therefore an approximation, and the flat timing is the
+reference for those paths (see Shift-mode clock and Flat timing).
 
 Port-register paths
 ~~~~~~~~~~~~~~~~~~~
@@ -670,26 +772,133 @@ of the placed top to ``build/eq_top/reports/3_3_dpl_ports_CORNER.txt``. The
 figures are in the run records "eq_top first placements" and "eq_top in the
 common flow".
 
+Clock tree
+~~~~~~~~~~
+
+The top's trees are built in the common clock tree stage (see Clock tree and
+routing below), with ``cts.tcl`` run before the tree builder and
+``cts_tree_built.tcl`` after it. Clock nets that reach no register may use M5
+to M7 (``CTS_TRUNK_LAYERS``), because the clk_rx branches of the north channels
+and the soft-output strip cross the south partitions, over which only M7 and
+the M6 bands are open.
+
+Before the tree is built, ``cts.tcl`` prepares these cells:
+
+* The placement regions are dropped (see Port strips and clock roots).
+* The six clock muxes take their LVT ``OA222``, and each clock port (clk_tx,
+  clk_rx0 to clk_rx3, scan_clk) gets one ``BUFx12f`` on the nearest row segment
+  beside its pin, with the procedures that the partition uses
+  (``use_lvt_twin`` and ``buffer_clock_port`` in ``procs.tcl``). The nets on
+  both sides of the clk_tx and clk_rx buffers are dont_touch, so the tree
+  builder puts no root buffer ahead of the mux.
+* The 16 SRAM clock pins leave their nets. The tree builder puts macros on a
+  tree of their own, which clocked the SRAMs well ahead of the flops and cost
+  many hold buffers.
+* The strip registers of each channel (ADC registers in the south strip, soft
+  registers in the north strip) leave their clk_rxN net. The tree builder had
+  given them a root in the spine between both strips and spread them over
+  about 100 ps.
+* The divider flop of ``clock_div2`` leaves the clk_tx root net.
+
+Once the tree is built, ``cts_tree_built.tcl`` adds the rest:
+
+* Each SRAM gets a copy of the leaf buffer nearest its clock pin, on that
+  buffer's input net and 2 um from the pin, so that it is clocked with the
+  flops of the same branch. Where the nearest leaf is a clock gate that drives
+  flops itself, a ``BUFx4`` on the gate's output stands in for the copy.
+* Each channel's two strips get a branch of their own. A ``BUFx12f`` beside
+  the channel's clk_rx mux is the branch root, and the tree builder gives the
+  branch a tree with a skew bound of 15 ps and leaf clusters of 12 registers
+  within 30 um, because a strip is a long row of registers and its skew is what
+  its port budgets see. ``BUFx4`` delay buffers are then put ahead of the
+  branch root, beside it, until the mean arrival of the branch's registers at
+  SS meets the partition's registers, that is the arrival at the partition's
+  clk_rx pin plus ``PARTITION_RX_INSERTION_PS`` (305 ps). Where one strip's
+  branch alone is later than that, the channel's other strip is brought to it
+  instead. The buffers are added in up to six rounds. The first goes two thirds
+  of the way at a guessed 20 ps a buffer, and each later one at the step the
+  round before measured. With these branches the spread of a channel's strip
+  registers fell from about 100 ps to 15 ps (commit "Top clock trees, scan
+  chains and routing").
+* The divider flop goes back on the clk_tx root net, so it is clocked from the
+  root ahead of the tree. Balanced with the other clk_tx flops, which wait for
+  the partitions' insertion, it put clk_cfg's tree hundreds of picoseconds
+  late.
+
+The channel gates stand beside the clk_tx root (see Port strips and clock
+roots), and ``cts.tcl`` sets them dont_touch, so that they keep the clock_gate
+wrapper's LVT ``ICGx2``. Without that, repair made them SLVT ``ICGx8DC`` cells
+and the tree builder put four levels of buffers ahead of them, 194 to 207 ps
+after the clk_tx pin at SS. Held, they come 47 to 60 ps after it
+(``runs/eq_top-route.rst``).
+
+Shift-mode clock
+~~~~~~~~~~~~~~~~
+
+In shift mode scan_clk reaches every top register through the six clock muxes,
+which lie at the clk_tx root and at the four clk_rx pins, hundreds of microns
+apart. Left to repair's buffers, the clk_tx registers came 700 ps after the
+strip registers, and hold repair gave the soft outputs 900 ps of buffers.
+``shift_clock.tcl`` therefore builds the scan_clk distribution at the start of
+the ``4_2_shift`` stage, before its hold repair:
+
+#. The partitions' scan_clk pins leave the net. They are fed last.
+#. Repair's buffers on scan_clk are removed, because the tree builder keeps
+   what lies behind a buffer.
+#. The tree builder builds a tree from the scan_clk port buffer into the six
+   muxes and balances it against the trees behind them.
+#. Each clk_rx mux gets ``BUFx4`` delay buffers ahead of its scan_clk pins,
+   until its strip registers arrive 40 ps ahead of the mean of the top's other
+   registers. The builder balances the strips to the partitions' registers,
+   whose insertion it reads from their views, and that left the strips 150 ps
+   ahead of the other registers. In this mode every port counts from the mean
+   arrival of all of them, so the soft outputs would need that much hold delay,
+   which their functional setup can't spare. The 40 ps allow for the routed
+   layout, on which the strips came about that much later than the placement
+   estimate and their ADC inputs lost hold in this mode. The soft outputs keep
+   about 50 ps of hold to spare.
+#. The clk_cfg mux's scan_clk pins are delayed to the arrival of the divided
+   clock at the mux, which is about 95 ps behind the clk_tx root in the
+   functional mode. clk_cfg then keeps the same offset from clk_tx in both
+   modes, so the hold repair of either mode serves the other.
+#. Each partition's scan_clk pin gets a ``BUFx12f`` beside it, fed from the
+   scan_clk port buffer and trimmed to arrive ``PARTITION_RX_INSERTION_PS``
+   ahead of the mean of the top's registers. The partition's registers take
+   scan_clk through its own trees, about its clk_rx insertion after the pin,
+   which the top's timing views can't show, so the partition then shifts with
+   the top.
+#. Every cell and net of the distribution, up to the muxes and the partition
+   pins, is set dont_touch. The functional mode does not time scan_clk, so the
+   repairs after this stage would buffer and resize its long nets as data and
+   undo the trims.
+
+Each trim is measured on placement parasitics and goes in up to five rounds,
+like the strip branches. The delay buffers sit on the muxes' scan_clk pins, so
+the functional mode does not see them.
+
 Clock tree and routing
 ----------------------
 
-A block goes on from its placement to a routed layout and a GDS with
-``make gds LEVEL=eq_channel``. CI takes a level with ``ROUTE_IN_CI = 1``
-through detailed routing, the route check and the routed equivalence, and
-leaves the GDS and the sign-off groups below to a run by hand, which can use a
-folder of its own (``BUILD_DIR=build/eq_channel_route``). From the clock tree
-on, every session loads the SS and FF libraries as two corners
-(``setup_corners.tcl``), so setup is repaired at SS and hold at FF in the same
-run.
+Each level goes on from its placement to a routed layout and a GDS with ``make
+gds LEVEL=eq_channel`` or ``make gds LEVEL=eq_top``. CI takes both levels
+(``ROUTE_IN_CI = 1``) through detailed routing, the routed reports, the route
+check, the routed equivalence and the scan shift simulation. The partition's GDS
+is merged in CI as well, since the top reads it. The top's GDS and the sign-off
+groups below are left to a run by hand, which can use a root of its own
+(``BUILD_ROOT=build/trial``). From the clock tree on, every session loads the SS
+and FF libraries as two corners (``setup_corners.tcl``), so setup is repaired at
+SS and hold at FF in the same run.
 
 ==========  ============================================  =======================================
 Stage       Output                                        Work
 ==========  ============================================  =======================================
 4_cts       ``4_cts.odb``, ``.def``                       clock tree, then design, setup and hold
                                                           repair on propagated clocks
-4_2_shift   ``4_2_shift.odb``, ``.def``                   hold repair in scan shift mode
+4_2_shift   ``4_2_shift.odb``, ``.def``                   the level's scan_clk distribution, hold
+                                                          repair in scan shift mode
 5_route     ``5_route.odb``, ``.def``, ``.v``, ``.spef``  global route, repair, detailed route,
                                                           antenna check, fillers, extraction
+routed      ``reports/5_route_MODE_timing.json``          timing of each mode on the SPEF
 6_gds       ``6_final.gds``                               DEF merged with the cells' layouts
 ==========  ============================================  =======================================
 
@@ -697,27 +906,32 @@ Clock tree
 ~~~~~~~~~~
 
 The stage begins by giving every switching port a buffer of its own, since
-sign-off asks for one and placement adds none. That step leaves out clock
-inputs and ports held by case analysis, so the level's ``cts.tcl`` buffers
-clk_rx, clk_tx and scan_clk itself, with one ``BUFx12f`` beside each pin.
+sign-off asks for one and placement adds none. That step leaves out clock inputs
+and ports held by case analysis, so the level's ``cts.tcl`` buffers clk_rx,
+clk_tx and scan_clk itself, with one ``BUFx12f`` on the nearest row segment
+beside each pin (``buffer_clock_port`` in ``procs.tcl``, which both levels use).
 
-The level's ``cts.tcl`` also swaps both clock muxes to the LVT ``OA222``,
-because synthesis picks an RVT one and the whole clock path is meant to be LVT,
-and it sets the nets on both sides of the clk_rx and clk_tx port buffers
-dont_touch. These nets reach only the mux, which sits beside the pin, but left
-free they got a root buffer and a buffer for each mux input, about 36 ps that
-the regional gates can't spare. The tree then starts at each mux output.
+The level's ``cts.tcl`` also swaps the clock muxes to the LVT ``OA222``
+(``use_lvt_twin``), because synthesis picks an RVT one and the whole clock path
+is meant to be LVT, and it sets the nets on both sides of the clk_rx and clk_tx
+port buffers dont_touch. These nets reach only the mux, which sits beside the
+pin, but left free they got a root buffer and a buffer for each mux input, about
+36 ps that the regional gates can't spare. The tree then starts at each mux
+output.
 
 The tree is built by the tree builder from LVT buffers (``BUFx4`` to
-``BUFx12f``), with leaf clusters of at most 24 registers and a skew bound of
-40 ps. Clock estimates use M5's resistance, and clock nets that reach no
-register (the trunk and upper branches) are routed on M5 and M6 only. The
-three regional gates are sinks of the clk_rx tree and are balanced against the
-ungated registers, so they come out about 120 ps down the trunk, one or two
-buffers after the mux. Building our own trunk and giving the builder only the
-mux and gate outputs was tried first, and left the gated registers about
-250 ps later than the ungated ones, because the builder did not balance the
-separate trees against each other.
+``BUFx12f``), with leaf clusters of at most 24 registers and a skew bound of 40
+ps. Clock estimates use M5's resistance, and clock nets that reach no register
+(the trunk and upper branches) are routed on M5 and M6 only. The three regional
+gates are sinks of the clk_rx tree and are balanced against the ungated
+registers, so they come out about 120 ps down the trunk, one or two buffers
+after the mux. Building our own trunk and giving the builder only the mux and
+gate outputs was tried first, and left the gated registers about 250 ps later
+than the ungated ones, because the builder did not balance the separate trees
+against each other. The settings (``CTS_BUFFERS``, ``CTS_MAX_SKEW``,
+``CTS_CLUSTER_SIZE``, ``CTS_TRUNK_LAYERS``) have their defaults in the
+``Makefile``, and a level's ``cts_tree_built.tcl`` then adds its own clock cells
+on the built tree (at the top, see The top eq_top, Clock tree).
 
 After the tree, ``clock_tree_built`` is set and the SDC is read again, so the
 port budgets count from the registers' mean clock arrival. Repair then fixes
@@ -732,18 +946,20 @@ slews of up to 340 ps there, against the 320 ps limit, before this was done.
 The functional constraints hold ``scan_mode`` and ``scan_en`` at 0, so the
 repair above never sees a shift path. In shift mode scan_clk drives both trees,
 and the clk_rx registers come well after the clk_tx ones, because the clk_rx
-tree is about 150 ps deeper and scan_clk reaches the clk_rx mux over about
-100 um of wire. Paths from one tree into the other then miss hold by up to
-140 ps. Such paths are the FIFO's Gray pointers into their synchronizers and
-the FIFO words into the read side, and the resets into ``reset_sync``, whose
-removal checks count as hold. The ``4_2_shift`` stage therefore reads the shift
-constraints alone and repairs hold with the same margin. Its new buffers are
-set dont_touch, because the functional constraints cut hold on most of these
-paths, and the setup repair of the routing stage, which goes back to the
-functional constraints, took them out again on the first try. The price is
-paid on the FIFO's read side. The repair puts its buffers behind the read mux,
-where they also delay the functional path from ``read_pointer`` to
-``window_sym``, so that path is among the worst at SS.
+tree is about 150 ps deeper and scan_clk reaches the clk_rx mux over about 100
+um of wire. Paths from one tree into the other then miss hold by up to 140 ps.
+Such paths are the FIFO's Gray pointers into their synchronizers and the FIFO
+words into the read side, and the resets into ``reset_sync``, whose removal
+checks count as hold. The ``4_2_shift`` stage therefore reads the shift
+constraints alone, builds the level's scan_clk distribution where the level has
+a ``shift_clock.tcl`` (the top, see The top eq_top, Shift-mode clock), and
+repairs hold with the same margin. Its new buffers are set dont_touch, because
+the functional constraints cut hold on most of these paths, and the setup repair
+of the routing stage, which goes back to the functional constraints, took them
+out again on the first try. The price is paid on the FIFO's read side. The
+repair puts its buffers behind the read mux, where they also delay the
+functional path from ``read_pointer`` to ``window_sym``, so that path is among
+the worst at SS.
 
 The tap-update enable was the risk in the specification. It is launched at
 full insertion and captured at a gate high on the trunk, and it still has over
@@ -752,67 +968,202 @@ full insertion and captured at a gate high on the trunk, and it still has over
 Routing
 ~~~~~~~
 
-Signals route on M2 to M6 with a global-route capacity adjustment of 0.25.
-The M6 bands are obstructions in the database, so the router leaves them free
-without any setting. After the first global route the design is repaired on
-the global-route parasitics, legalized and routed globally again, and only then
-routed in detail. The kit has no antenna rules, so the antenna check is a
-formality here. Fillers follow detailed routing. They are the filler cells of
-each Vt, since each gap is filled with a cell of its neighbours' implant. The
-kit's decap cells are left out because their M1 obstructions can break spacing
-to wires that are already there. The router's checker runs again after the
-fillers.
+Signals route on M2 to M6 in the partition and on M2 to M7 at the top
+(``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), with a global-route capacity
+adjustment of 0.25. The partition's M6 bands are obstructions in its database,
+so its router leaves them free without any setting. After the first global route
+the design is repaired on the global-route parasitics, legalized and routed
+globally again, and only then routed in detail. The kit has no antenna rules, so
+the antenna check is a formality here. Fillers follow detailed routing. They are
+the filler cells of each Vt, since each gap is filled with a cell of its
+neighbours' implant. The kit's decap cells are left out because their M1
+obstructions can break spacing to wires that are already there. The router's
+checker runs again after the fillers.
+
+Before detailed routing, the stage reads ``flow/common/v1_spacing.lef``, a LEF58
+spacing table for V1 that the technology LEF leaves out. The technology LEF
+allows 18 nm between any two V1 cuts, while the design rules (V1.S.1 and V1.S.2)
+allow it only between fully aligned cuts and ask for 23 nm otherwise. ``FAx1``
+draws its own V1 off its M1 bar on pins A and CON, so a router via on the same
+pin one M2 track away landed 18 nm from it, half aligned. The partition's GDS
+held 3,130 V1.S.2 markers of that kind. Rerouted with the table from the same
+database, it had none, no router violation and the same slack (+3.79 ps setup,
++10.50 ps hold, commit "Router: the V1 corner spacing that the technology LEF
+leaves out").
 
 The database and the DEF are written before extraction, which drops the
-router's patches. The SPEF and the timing reports (``5_route_setup_slow.txt``,
-``5_route_hold_fast.txt``, ``5_route_timing.json``) come from the extracted
-parasitics.
+router's patches. The SPEF and the stage's own timing reports
+(``5_route_setup_slow.txt``, ``5_route_hold_fast.txt``, ``5_route_timing.json``)
+come from the extracted parasitics.
+
+The ``routed`` target then times the routed layout in each mode on that SPEF,
+in a session of its own per mode with the SS and FF corners loaded. It writes
+the worst setup paths at SS and hold paths at SS and FF
+(``reports/5_route_MODE_setup_slow.txt``, ``_hold_slow.txt``,
+``_hold_fast.txt``) and the figures with the count of wiring faults
+(``reports/5_route_MODE_timing.json``). ``make route-check`` reads both modes'
+figures and both router DRC reports, and fails on a router DRC marker, a wiring
+fault, or negative setup slack at SS or hold slack at SS or FF in either mode
+that ``signoff/pending`` does not list.
 
 GDS
 ~~~
 
 ``flow/common/gds.py`` reads the routed DEF in KLayout with the technology and
-cell LEFs, the platform's LEF/DEF layer map, and the kit's cell GDS files, and
-keeps every cell as an instance of its own layout. The LEF paths are given in
-full, because paths from the platform's technology file count from the DEF's
-folder, and a DEF read from elsewhere then loses its vias with only a warning.
-The script fails on a cell without a layout, and on any layer from M1 to M6
-or V1 to V5 with no shapes.
+cell LEFs, the platform's LEF/DEF layer map, and the layouts of the kit's cells
+and of the level's blocks (``GDS_FILES``, with ``EXTRA_GDS``), and keeps every
+cell as an instance of its own layout. Every LEF and layout path is made
+absolute. Relative paths, and those of the platform's technology file, count
+from the DEF's folder, and a DEF read from elsewhere then loses its vias or
+blocks with only a warning.
+
+At the top the partition's GDS from its abstract folder is merged as the cell
+``eq_channel``. The kit's SRAM (``fakeram_256x64``) is an abstract with no
+layout, so it stays an empty cell under its own name (``GDS_EMPTY_CELLS``),
+which sign-off fills from the kit by name. The script fails on any other cell
+without a layout, and on any layer of ``GDS_LAYERS`` with no shapes, since a
+merge that lost the routing's vias or wires would still write a file. The
+layers are M1 to M6 and V1 to V5 in the partition, and M1 to M9 and V1 to V8
+at the top.
 
 Clock report
 ~~~~~~~~~~~~
 
 ``make clock-report`` measures a stage (``CLOCK_STAGE``, default ``5_route``,
 with its SPEF where there is one) at SS and at FF, each corner in a session of
-its own, and writes ``reports/STAGE_clock.txt``. It exits non-zero when a
-target is missed, or when a figure or a corner's report is missing.
+its own, and writes ``reports/STAGE_clock.txt``. At the top it first runs the
+partition's report on the partition's routed layout. It exits non-zero when a
+target is missed that ``signoff/pending`` does not list (keys
+``LEVEL.clock_insertion``, ``clock_skew``, ``clock_gate_arrival``,
+``clock_gate_enable`` and ``clock_gated_share``), when a listed key has no
+miss, or when a figure or a corner's report is missing.
 
-Every time counts from the clock's partition pin, that is the arrival at the
+Every time counts from the clock's block pin, that is the arrival at the
 first cell on the pin's net, so the input driver's own delay is left out.
 Insertion is the earliest early and the latest late arrival at a register's
 clock pin, derates included. Skew is the spread of the registers' arrivals
 taken midway between early and late, as in sign-off's mean arrival, so that
-the 5% derates, which the timing checks already carry, stay out of it. A register is gated when its clock passes a clock
-gate, through buffers and inverters only. Each gate's enable slack is that of
-its clock gating check.
+the 5% derates, which the timing checks already carry, stay out of it. A
+register is gated when its clock passes a clock gate, through buffers and
+inverters only. Each gate's enable slack is that of its clock gating check.
 
-=====================================  ==============  ====================
-Figure                                 Target          Corners
-=====================================  ==============  ====================
-clk_rx insertion (latest late)         at most 380 ps  SS and FF
-clk_rx skew                            at most 60 ps   SS and FF
-clk_tx insertion, skew                 650 ps, 120 ps  SS and FF
-regional gate clock pin (late)         at most 150 ps  SS and FF
-gated registers, whole partition       at least 45%    SS and FF
-gate enable setup and hold slack       at least 0      SS and FF
-=====================================  ==============  ====================
+At the top each figure covers both levels. A partition copy's registers are
+placed at the arrival at the copy's clock pin plus the partition's own figures
+at the same corner, so insertion and skew count the top's registers and every
+copy's together. clk_cfg counts from its master's pin (clk_tx), and the divider
+flop that makes it is reported on a row of its own and left out of clk_tx's
+figures. The report also gives, for information, the mean arrival of the top's
+own registers against the copies' registers and each SRAM clock pin against
+the flops of its branch.
+
+=====================================  ==========  ==============  ==========
+Figure                                 Level       Target          Corners
+=====================================  ==========  ==============  ==========
+clk_rx insertion (latest late)         partition   at most 380 ps  SS and FF
+clk_rx skew                            partition   at most 60 ps   SS and FF
+clk_tx insertion, skew                 partition   650 ps, 120 ps  SS and FF
+regional gate clock pin (late)         partition   at most 150 ps  SS and FF
+gated registers, whole partition       partition   at least 45%    SS and FF
+clk_tx insertion, both levels          top         at most 650 ps  SS and FF
+clk_tx skew, both levels               top         at most 120 ps  SS and FF
+clk_rxN insertion, both levels         top         at most 650 ps  SS and FF
+clk_cfg insertion                      top         at most 450 ps  SS and FF
+channel gate clock pin (late)          top         at most 150 ps  SS and FF
+gate enable setup and hold slack       both        at least 0      SS and FF
+=====================================  ==========  ==============  ==========
+
+Flat timing
+~~~~~~~~~~~
+
+``make LEVEL=eq_top flat-timing`` times the whole die from the top's and the
+partition's routed netlists and SPEF files, in one session for each mode and
+corner (``func`` and ``shift``, SS and FF), so that no figure of one corner
+leaks into another. The partition's netlist is read as a module, so each of the
+four copies is a hierarchical instance with its own cells, and the partition's
+SPEF is read once for each copy under its instance path. Setup is judged at SS
+and hold at both corners. ``scripts/flat_timing.py`` runs the sessions and
+writes ``build/flat/MODE_CORNER.txt`` with the worst paths and those across
+each copy's edge.
+
+The constraints are in ``constraints/flat/``, one file per mode. Each reads the
+top's own constraints with the copies' clock entries cut, so that the copies'
+registers do not move the mean arrival that the top's port budgets count from.
+The copies' clocks are the top's clk_tx and clk_rxN, which reach them through
+their pins. The functional file then gives each copy the partition's own
+exceptions under its instance path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Path in a copy
+     - Bound (ps)
+     - Reason
+   * - Gray pointers and ``drain`` into their synchronizers
+     - 600
+     - one bit changes at a time, and the synchronizers take any arrival
+   * - FIFO words into the clk_rx flops
+     - 666.67
+     - read at least two clk_rx cycles after the synchronized write pointer
+       shows them
+   * - through ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
+     - 1333.33
+     - one period for each level's side of a path that is synchronized or held
+       for the whole handshake
+
+Hold is cut on each of these, as in the partition. The top's bounds on
+``reg_ack``, ``reg_ready`` and ``reg_rdata``, on the resets and on ``scan_out``
+already hold the whole path through a copy, so they stand as they are.
+
+In shift mode the copies take scan_clk from the top through their scan_clk pins.
+Their clk_rx and clk_tx pins are held at 0, as the partition's own shift
+constraints hold its ports, because each clock mux also takes the functional
+clock in a consensus term, which would time the top's clk_tx and clk_rxN trees
+as a second clock there. Hold is cut through the copies' functional pins
+(``adc_*``, ``txw_*``, ``reg_*`` and ``soft_*``) in this mode. While
+``scan_en`` is high every scan flop takes SI, so those pins carry nothing that
+is captured, and neither level times these paths in shift mode. The scan pins
+keep every check.
+
+The script fails on a missing input, a cell without a library, or a
+constraint that matches nothing, beyond the top's bounds to the copies' pins,
+for which a flat netlist has no endpoint. It also fails on a missing SPEF, a
+loaded net without parasitics, an unconstrained endpoint or negative slack
+that ``signoff/pending`` does not list (keys ``flat_timing.spef`` and
+``flat_timing.MODE_CORNER_CHECK``). It was seen to fail on a missing and on a
+wrong partition SPEF.
+``make flat-timing-estimate`` runs the same on the placed top with its wires
+estimated and its clocks ideal. It is meant for development and never passes.
+
+SLVT share
+~~~~~~~~~~
+
+``make LEVEL=eq_top slvt-share`` counts the standard cells by threshold voltage
+(from the suffix of their names) in the routed DEF of each level, and for the
+die as the top's own cells plus four times the partition's. Fillers, taps,
+antenna cells, macros and the partitions themselves are left out. It fails when
+a share exceeds the specification's 35% (``SLVT_MAX_PCT``) unless
+``signoff/pending`` lists ``slvt_share``, and was seen to fail on a lower
+limit, a truncated DEF and a missing LEF.
 
 Sign-off of a routed build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off configuration names the layout through the variables ``layout``
-and ``synth``, which default to the placed build of CI. ``make route-signoff``
-passes the routed build with ``-D layout=BUILD_DIR/5_route -D synth=...`` and
-runs the groups that judge a routed layout (``ROUTE_CHECKS``: slack,
-electrical, clocks, routing), each into ``BUILD_DIR/signoff_GROUP``. The
-whole sign-off is left to a full run.
+and ``synth``, which default to the routed build (``build/LEVEL/5_route``).
+``make route-signoff`` passes a level's own build with
+``-D layout=BUILD_DIR/5_route -D synth=...`` and runs the groups that judge a
+routed layout (``ROUTE_CHECKS``: slack, electrical, clocks, routing), each into
+``BUILD_DIR/signoff_GROUP``.
+
+``make signoff`` is the whole sign-off from a clean checkout. For each level,
+the partition first because the top's checks read its run, it builds the level
+to its GDS, runs ``signoff run`` on the level's configuration, and runs the
+route check, the scan shift simulation and the clock report. It then runs the
+flat timing and the SLVT share at the top and the four-state reset check. Every
+step runs even when one before it failed, and the target fails if any of them
+did.
+
+``make run-tcl LEVEL=eq_top TCL=script.tcl STAGE_IN=build/eq_top/3_3_dpl.odb``
+runs a script of one's own in the layout tool with the level's settings, for
+looking into a stage's database.

@@ -6,55 +6,50 @@ inside it. The chip sees only ``eq_top``'s ports, listed in :doc:`interface`.
 The partition's views are handed over as well, because flat timing of the die
 needs both levels' netlists and parasitics.
 
-Neither level has passed sign-off. The partition has been through the clock
-tree, routing and the GDS merge, and the top has been placed around the
-partition's views but has no clock tree yet. Where each item stands is listed
-under Sign-off status at the end of this page. Until both levels pass, the
-views are not fit for chip sign-off.
+Neither level has passed sign-off. Both levels go through the clock tree,
+routing and the GDS merge, and the top is built around the routed partition's
+views. Where each item stands is listed under Sign-off status at the end of
+this page. Until both levels pass, the views are not fit for chip sign-off.
 
 Hand-off views
 --------------
 
-``make handoff LEVEL=eq_channel`` and ``make handoff LEVEL=eq_top`` build the
-views of each level from a clean checkout and write them under
+``make handoff LEVEL=eq_channel`` and ``make handoff LEVEL=eq_top`` build a
+level from a clean checkout to its GDS and write its views under
 ``build/handoff/LEVEL/``. The top's call builds the partition first, because
-the top reads its LEF and Liberty. The partition's flow now goes on to routing
-and the GDS merge (``make gds``), but the hand-off target and the partition's
-abstract are still written from the placed database, so only these views are
-handed over:
-
-* the placed netlist (``LEVEL.v``), without a clock tree and, at the top,
-  without the top's own scan chains,
-* the constraints of each mode as the timer read them (``LEVEL_func.sdc`` and
-  ``LEVEL_shift.sdc``), and
-* for ``eq_channel``, the LEF abstract and the SS, TT and FF Liberty models
-  (``eq_channel_slow.lib``, ``eq_channel_typical.lib``, ``eq_channel_fast.lib``).
-
-The GDS, the SPEF, the final netlist and the top's own LEF and Liberty will be
-added once the views are taken from the routed databases. The partition's
-Liberty models are written before its clock tree, so they hold no clk_rx
-insertion yet.
+the top reads its views. Every view comes from the routed database:
 
 =============  ==============================================================
 View           Contents
 =============  ==============================================================
-GDS            the routed layout, for ``eq_top`` with the partitions merged
-               in. The SRAM cells are empty, because the kit's
-               ``fakeram_256x64`` is an abstract with no layout.
-LEF            the abstract, with pins, obstructions and the supply pins
-Liberty        one file per corner (SS, TT, FF), each written in a session of
-               its own corner
-Netlist        the final Verilog netlist, with scan stitched
-SPEF           parasitics per corner, slow with maximum RC and fast with
-               minimum RC
-SDC            one file per mode (``func`` and ``shift``)
+GDS            ``LEVEL.gds``, the routed layout, for ``eq_top`` with the
+               partition's layout merged in. The SRAM cells are empty and keep
+               the name ``fakeram_256x64``, because the kit's SRAM is an
+               abstract with no layout.
+LEF            ``LEVEL.lef``, the abstract, with pins, obstructions and the
+               supply pins
+Liberty        ``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and
+               ``LEVEL_fast.lib`` (SS, TT, FF), each written in a session of
+               its own corner, with the clock tree propagated and the SPEF read
+Netlist        ``LEVEL.v``, the routed Verilog netlist, with scan stitched and
+               the clock tree, hold buffers and fillers in it
+SPEF           ``LEVEL.spef``, extracted from the routed layout with the
+               platform's extraction rules. The same file is read at every
+               corner.
+SDC            ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints of
+               each mode as the timer read them on the routed layout, with
+               propagated clocks
 =============  ==============================================================
 
-The Liberty views are written from an SDC without driving cells, so that the
-clock port's driver is not counted into every arc. Paths that start and end
-inside ``eq_top`` are closed in the block and do not appear in its Liberty
-view. For the crossings between the levels, flat timing with both netlists and
-both sets of parasitics is the reference.
+The Liberty views hold each level's clock tree, so a clock pin's insertion is
+in its ``max_clock_tree_path`` and ``min_clock_tree_path``. The partition's
+views are written from its constraints without driving cells, so that the clock
+port's driver is not counted into every arc. The top's constraints have no such
+switch, so its views are written with the ``BUFx4`` driving cells of its SDC.
+Paths that start and end inside ``eq_top`` are closed in the block and do not
+appear in its Liberty view. For the crossings between the levels, flat timing
+with both netlists and both sets of parasitics is the reference
+(``make LEVEL=eq_top flat-timing``, see :doc:`flow`).
 
 Clocks
 ------
@@ -141,8 +136,9 @@ delay is the part of the clock period that the chip uses before the block's
 pin, and an output delay the part it needs after the pin. Both count from the
 mean clock arrival at the block's port registers, which is the clock at the
 pin plus the block's insertion to its port strips. Chip-level timing should use
-the Liberty views, which carry that insertion. Scan ports are timed in shift
-mode only.
+the Liberty views, which carry that insertion. Scan ports are timed against
+scan_clk in shift mode. In the functional mode ``scan_in`` and ``scan_out`` are
+only bounded by the 1,500 ps shift budget, because nothing captures them there.
 
 Pins and routing
 ----------------
@@ -152,7 +148,7 @@ are on the south edge, the soft symbols on the north edge, the transmit side,
 AXI4-Lite and ``cfg_phase`` on the east edge, and scan on the west edge. The
 edge of every port is in the port table of :doc:`interface`.
 
-``eq_top`` routes signals on M1 to M7 and its power mesh on M8 and M9. That is
+``eq_top`` routes signals on M2 to M7 and its power mesh on M8 and M9. That is
 every routing layer of ASAP7, so no chip-level signal can cross the block.
 Over each partition the top keeps a third of the M6 tracks in horizontal bands
 for its own crossing buses. The bands are open in ``eq_channel``'s LEF and
@@ -180,13 +176,14 @@ given in the port table of :doc:`interface`.
 
 ``scan_mode`` high selects scan_clk at every clock root, and ``scan_en`` high
 shifts the chains and opens every clock gate through its test enable. Both
-must be tied low in mission mode. Chains that pass from one clock tree to
-another hold a lockup latch, and ASAP7's scan flop has only an inverted
+must be tied low in mission mode. ASAP7's scan flop has only an inverted
 output, so a chain may invert its data. The partition's eight chains hold all
-of its 9,778 scan flops (``eq_channel-spread-pins``). The top's own four chains
-are not stitched yet, because they cross six clock trees and the stitcher
-places no lockup latches, so ``scan_in[35:32]`` to ``scan_out[35:32]`` carry
-no chain in the present netlist.
+of its 9,778 scan flops (``eq_channel-spread-pins``). The top's own four
+chains (``scan_in[35:32]`` to ``scan_out[35:32]``) cross its six clock trees
+and hold 12 lockup latches (``DLLx1``) where they pass from one tree to the
+next. Each latch is clocked with the flop before it and is open while that
+clock is low. The shift simulation of :doc:`verification` covers the chains of
+both levels.
 
 Registers
 ---------
@@ -199,9 +196,11 @@ channel in reset are in :doc:`interface`.
 Sign-off status
 ---------------
 
-The whole sign-off has not yet been run at either level. The table gives the
-present state of each item that the hand-off needs, with the run or command
-that gave it.
+``make signoff`` runs the whole sign-off of both levels from a clean checkout
+(:doc:`flow`, Sign-off of a routed build), and no run of it has passed yet. The
+table gives the present state of each item that the hand-off needs, with the
+run or command that gave it. Results of the routed top are kept in the README
+and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -238,45 +237,61 @@ that gave it.
      - ``runs/eq_channel-first-route.rst``
    * - Stage reached
      - ``eq_top``
-     - detailed placement, no clock tree
-     - ``runs/eq_top-common-flow.rst``
+     - clock tree, detailed routing and GDS merge, routed in CI
+     - ``make LEVEL=eq_top gds``
    * - Setup and hold, both modes
      - ``eq_channel``
      - sign-off's slack group passes on the routed layout
      - ``make route-signoff``, ``runs/eq_channel-first-route.rst``
    * - Setup and hold, both modes
      - ``eq_top``
-     - placed with ideal clocks only, sign-off timing not run
-     - ``runs/eq_top-common-flow.rst``
+     - timed at SS and FF on the routed layout and judged by the route check
+     - ``make LEVEL=eq_top route-check``
    * - Clock insertion, skew, gated-flop share
      - ``eq_channel``
      - every target met on the routed layout, 95.1% of flops gated
      - ``make clock-report``, ``runs/eq_channel-first-route.rst``
    * - Clock insertion and skew
      - ``eq_top``
-     - not run, no clock tree
-     -
+     - every target met across both levels on the routed layout (run
+       ``eq_top-route-10``)
+     - ``make LEVEL=eq_top clock-report``
    * - Port timing, flat across the levels
      - ``eq_top``
-     - not run. The port-register paths of the placed top are in
-       :doc:`design_review` (P7, P8).
-     - ``make LEVEL=eq_top ports``
+     - flat timing of the routed die in both modes at SS and FF. The
+       port-register paths of the placed top are in :doc:`design_review`
+       (P7, P8).
+     - ``make LEVEL=eq_top flat-timing``, ``make LEVEL=eq_top ports``
+   * - Scan shift simulation
+     - both
+     - the partition's eight chains pass on its routed netlist, and the top's
+       four chains on the placed netlist
+     - ``make scan-sim``, ``make scan-sim-placed``
    * - Static IR drop
      - both
      - not run
      -
    * - DRC and LVS
-     - both
+     - ``eq_channel``
+     - LVS passes. DRC had 3,130 V1.S.2 markers, which the rerouted partition
+       with the V1 spacing table no longer has (:doc:`flow`, Routing).
+     - ``runs/eq_channel-route8-checks.rst``
+   * - DRC and LVS
+     - ``eq_top``
      - not run
      -
    * - SLVT share
      - ``eq_channel``
-     - 20.4% after placement, not yet reported after routing
+     - 20.4% after placement
      - ``make report``, run ``eq_channel-spread-pins``
    * - SLVT share
      - ``eq_top``
      - 7.2% of the top's own cells after placement
      - ``make report``, run ``eq_top-repair-round``
+   * - SLVT share, routed
+     - both, die
+     - counted on the routed layouts of each level and of the die
+     - ``make LEVEL=eq_top slvt-share``
    * - Cells
      - ``eq_channel``
      - 80,221 after synthesis, about 88,000 after routing with hold buffers

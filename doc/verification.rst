@@ -562,29 +562,42 @@ Scan shift simulation
 
 The channel partition has eight scan chains, stitched by location after global
 placement. Chain 0 holds the 160 flops of the transmit clock tree and chains 1
-to 7 hold 1,374 flops each of the receive tree. Every SDFH flop has only a QN
-output, so each flop inverts the bit it passes on, and the shift-mode hold
-repair adds buffers and inverters between the flops. A scan output therefore
-gives back its scan input delayed by the chain length and inverted when the
-flops and the inverters on the path add up to an odd number.
+to 7 hold 1,374 flops each of the receive tree. The top's own logic has four
+chains (32 to 35) across its six clock trees, joined by 12 lockup latches where
+a chain passes from one tree to the next (:doc:`flow`, The top eq_top, Scan).
+Every SDFH flop has only a QN output, so each flop inverts the bit it passes
+on, and the shift-mode hold repair adds buffers and inverters between the
+flops. A lockup latch passes its bit on as it is. A scan output therefore gives
+back its scan input delayed by the chain length and inverted when the flops and
+the inverters on the path add up to an odd number.
 
-The simulation runs on the routed netlist with::
+The simulation runs on the routed netlist of a level with::
 
    make LEVEL=eq_channel scan-sim
+   make LEVEL=eq_top scan-sim
 
-The target depends on ``route``. The script ``tools/scan_sim.py`` writes cell
-models from the PDK's typical Liberty files with Yosys (``read_liberty``
-without ``-lib``) into ``BUILD_DIR/scan_sim``, adds empty modules for fillers and
-taps and takes the clock gate from ``tb/models/``. It then traces each chain in
-the netlist from ``scan_in[i]`` through buffers and inverters to the next SI
-pin, counts flops and inversions, and compares the lengths with
-``reports/scan_chains.txt``. The testbench ``tb/scan_shift_tb.sv`` gets the
-traced lengths and polarities as plusargs (``+length0=160 +invert0=0``).
+``scan-sim`` depends on ``routed``, and CI and ``make signoff`` run it at both
+levels. ``make scan-sim-placed`` runs it on the placed netlist (``3_3_dpl.v``)
+instead. The script ``tools/scan_sim.py`` writes cell models from the PDK's
+typical Liberty files with Yosys (``read_liberty`` without ``-lib``) into
+``BUILD_DIR/scan_sim``, adds empty modules for fillers and taps and takes the
+clock gate from ``tb/models/``. Blocks and macros that have no such model (at
+the top the four partitions and the sixteen SRAMs) become stubs with the ports
+of their Liberty views and every output at 0, written at run time. It then
+traces each chain in the netlist from ``scan_in[i]`` through buffers, inverters
+and lockup latches to the next SI pin, counts flops, latches and inversions, and
+compares the lengths and latch counts with ``reports/scan_chains.txt``. The
+chains may be numbered from any first index, as the top's start at 32. A
+generated wrapper (``scan_dut``) brings the level's chains under test out as
+bits 0 and up, and the testbench ``tb/scan_shift_tb.sv`` gets the first index
+and the traced lengths and polarities as plusargs (``+first=0 +length0=160
++invert0=0``).
 
 The testbench first checks the generated models of ``SDFHx1_ASAP7_75t_L``,
-``SDFHx4_ASAP7_75t_L`` and ``DFFHQNx1_ASAP7_75t_L``. It then holds the
-partition in shift mode: ``scan_mode`` and ``scan_en`` high, ``clk_rx`` and
-``clk_tx`` low, every functional input at 0. ``rst_rx_n`` and ``rst_tx_n`` are
+``SDFHx4_ASAP7_75t_L``, ``DFFHQNx1_ASAP7_75t_L`` and the lockup latch
+``DLLx1_ASAP7_75t_L``. It then holds the level in shift mode: ``scan_mode``
+and ``scan_en`` high, the functional clocks low, every other input at 0, and
+the scan inputs of chains that are not under test at 0. Every reset input is
 low for four ``scan_clk`` cycles and then released, so that the reset
 synchronizers (which are not on the chains) are left in a known state. Each
 chain is fed from its own 32-bit LFSR for the longest chain plus 64 cycles of a
@@ -600,11 +613,12 @@ timing reports.
      - Fails when
    * - Cell models
      - A rising edge does not load D (SE low) or SI (SE high) as QN inverted, a
-       falling edge or a data change without an edge moves QN, or an unknown D
-       reaches QN of a shifting flop
+       falling edge or a data change without an edge moves QN, an unknown D
+       reaches QN of a shifting flop, or the lockup latch does not follow D
+       while its clock is low and hold while it is high
    * - Trace
-     - A chain forks, ends before its scan output, or differs in length from
-       the stitching report
+     - A chain forks, ends before its scan output, or differs in length or in
+       its count of lockup latches from the stitching report
    * - Unknown values
      - A scan output is unknown after the chain length in cycles
    * - Pattern
@@ -614,8 +628,8 @@ timing reports.
      - The delay and polarity that fit the whole output stream differ from the
        traced ones
 
-The run ends with ``SCAN SHIFT PASS`` and exit code 0. These results are from
-the routed netlist of the present flow:
+The run ends with ``SCAN SHIFT PASS`` and exit code 0. These results of the
+partition are from its routed netlist:
 
 =====  =====  ===========  ===========  ==========  ======
 Chain  Flops  Buffers on   Inverters    Output      Result
@@ -638,5 +652,11 @@ Each check was seen to fail once, on a scratch copy of the netlist with one SI
 pin left open (chain 3 turned unknown after 1,374 cycles), on a copy with one
 flop bypassed (chain 3 measured 1,373 flops, inverted), and on cell models with
 the SDFHx1 output not inverted (the model check failed, and so did the seven
-chains that hold an odd number of such flops). Capture cycles and the top's chains are not
-simulated.
+chains that hold an odd number of such flops).
+
+The top's four chains passed on the placed netlist (commit "Scan shift
+simulation: lockup latches, chains from any index, blocks as stubs"). There the
+checks were seen to fail on a moved and on an open scan input, on a bypassed
+lockup latch and on a latch model of the wrong clock polarity. The partitions'
+chains are not simulated at the top, where the partitions are stubs, because the
+partition's own run covers them. Capture cycles are not simulated.

@@ -21,3 +21,19 @@ eq_channel-route-3,eq_channel,detailed route,-5.6,-9,14.2,0,0,12279,70.6,88166
 eq_channel-route-5,eq_channel,detailed route,-169.8,-11971,11.4,0,0,,,
 eq_channel-route-7,eq_channel,detailed route,-7.1,-13,12.9,0,0,12236,70.3,87626
 eq_channel-route-8,eq_channel,detailed route,3.8,0,10.5,0,0,12256,70.4,87818
+eq_channel-v1-table,eq_channel,detailed route,3.8,0,10.5,0,0,,,
+eq_channel-grid-1,eq_channel,detailed route,-0.2,,,0,0,,,
+eq_channel-grid-2,eq_channel,detailed route,-1.0,,,0,0,,,
+eq_channel-grid-3,eq_channel,detailed route,0.6,0,10.7,0,0,,,
+eq_top-first-tree,eq_top,clock tree,-365.9,-16529.1,-216.8,,,,,
+eq_top-branches,eq_top,clock tree,-43.7,-78.2,5.2,,,,,
+eq_top-route-1,eq_top,detailed route,-666.6,-52789.2,10.2,0,3,,,
+eq_top-route-2,eq_top,detailed route,-311.1,-6310.6,12.0,0,3,,,
+eq_top-route-3,eq_top,detailed route,2.4,0,10.2,0,3,,,
+eq_top-route-4,eq_top,detailed route,0.0,0,10.4,0,3,,,
+eq_top-route-5,eq_top,detailed route,9.2,0,10.1,0,,,,
+eq_top-route-6,eq_top,detailed route,5.5,0,10.2,0,3,,,
+eq_top-route-7,eq_top,detailed route,-86.2,-2020.9,10.3,0,,,,
+eq_top-route-8,eq_top,detailed route,-7.7,-41.5,10.2,0,,,,
+eq_top-route-9,eq_top,detailed route,-36.7,-470.6,10.2,0,,,,
+eq_top-route-10,eq_top,detailed route,3.2,0,10.5,0,0,,,

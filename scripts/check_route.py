@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Fail on router DRC markers, wiring faults, and negative setup or hold slack of a routed
 level that signoff/pending does not list (keys LEVEL.route_drc, LEVEL.route_wiring,
-LEVEL.route_setup and LEVEL.route_hold)."""
+LEVEL.route_setup and LEVEL.route_hold), in every mode given."""
 
 import argparse
 import json
@@ -34,22 +34,25 @@ def markers(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
-    parser.add_argument("--timing", required=True, help="the route stage's timing JSON")
+    parser.add_argument("--timing", nargs="+", required=True, help="the routed stage's timing JSON of each mode")
     parser.add_argument("--drc", nargs="+", required=True, help="router DRC reports")
     args = parser.parse_args()
 
-    with open(args.timing) as handle:
-        timing = json.load(handle)
+    timings = []
+    for path in args.timing:
+        with open(path) as handle:
+            timings.append(json.load(handle))
     drc = sum(markers(path) for path in args.drc)
     figures = {
-        "route_setup": timing["setup_wns_ss_ps"],
-        "route_hold": timing["hold_wns_ff_ps"],
+        "route_setup": min(timing["setup_wns_ss_ps"] for timing in timings),
+        "route_hold": min(min(timing["hold_wns_ss_ps"], timing["hold_wns_ff_ps"]) for timing in timings),
         "route_drc": drc,
-        "route_wiring": timing["wiring_faults"],
+        "route_wiring": max(timing["wiring_faults"] for timing in timings),
     }
-    print(f"{args.level} routed: setup WNS {figures['route_setup']:.1f} ps at SS, "
-          f"hold WNS {figures['route_hold']:.1f} ps at FF, {drc} router DRC markers, "
-          f"{figures['route_wiring']} wiring faults")
+    for timing in timings:
+        print(f"{args.level} routed, {timing['mode']} mode: setup WNS {timing['setup_wns_ss_ps']:.1f} ps at SS, "
+              f"hold WNS {timing['hold_wns_ss_ps']:.1f} ps at SS and {timing['hold_wns_ff_ps']:.1f} ps at FF")
+    print(f"{args.level} routed: {drc} router DRC markers, {figures['route_wiring']} wiring faults")
 
     missed = {
         "route_setup": figures["route_setup"] < 0,

@@ -114,7 +114,7 @@ def main():
     command = shlex.split(args.pnr)
     # The top's pre-tree latency on the partition's clock pins stands for the insertion inside
     # its timing view, which the flat design times for itself.
-    base_env = {name: value for name, value in os.environ.items() if name != "PARTITION_INSERTION_PS"}
+    base_env = dict(os.environ)
     base_env.update(FLAT_TOP=args.top, FLAT_PARTITION=args.partition,
                     FLAT_TOP_NETLIST=args.top_netlist, FLAT_PARTITION_NETLIST=args.partition_netlist,
                     FLAT_PARTITION_SPEF=args.partition_spef, FLAT_MACRO_LIB_FILES=" ".join(args.macro_libs),

@@ -83,6 +83,11 @@ scheme = "qualified"
 from = ["reg_write", "reg_addr", "reg_wdata"]
 reason = "held by the register bridge for the whole handshake and used only after the synchronized request"
 
+# Registers that synthesis joins
+[[retimed]]
+registers = ["u_tap_update.u_error_mapping.*"]
+reason = "synthesis joins the error mapping's registers that are equal or complementary from reset on, which the random comparison from independent start states reads as a difference; the equivalence proof of the routed netlist against the RTL (make route-equiv) covers every one of them"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

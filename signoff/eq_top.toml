@@ -41,7 +41,21 @@ gds = "$channel_views/eq_channel.gds"
 lib = { slow = "$channel_views/eq_channel_slow.lib", typical = "$channel_views/eq_channel_typical.lib", fast = "$channel_views/eq_channel_fast.lib" }
 
 # Crossings
-# rst_rx0_n to rst_rx3_n reach only their partitions, whose own sign-off checks them.
+# The resets that enter the partitions are synchronized there, in each domain that uses
+# them, and the partition's own sign-off checks that structure.
+[[crossing]]
+scheme = "other"
+from = ["rst_rx*_n", "rst_tx_n"]
+to = ["u_chan*.rst_rx_n", "u_chan*.rst_tx_n"]
+modes = ["func"]
+reason = "each partition releases rst_rx_n and rst_tx_n through reset_sync in every domain that uses them, which its own sign-off checks as reset crossings"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan inputs, which scan_en deselects in this mode, and is held by the tester; its bound here is the shift budget"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_tx_n", "rst_cfg_n"]
@@ -77,3 +91,8 @@ reason = "scan flops are swapped in after the floorplan and the top's four chain
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next; each is clocked with the flop before it, open while that clock is low, and feeds only the next flop's scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and address bits [1:0] are ignored (interface specification, AXI4-Lite registers)"

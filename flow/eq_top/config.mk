@@ -7,6 +7,8 @@ export DESIGN_KIND = block
 # The partition is hardened first, and its views come from its own flow. Another folder
 # with the same file names (an abstract drawn from the planned outline, say) can stand in.
 BLOCKS = eq_channel
+# Routed in CI like the partition, with its routed netlist proved equal to the RTL
+ROUTE_IN_CI = 1
 EQ_CHANNEL_VIEWS ?= $(BUILD_ROOT)/eq_channel/abstract
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib

@@ -18,6 +18,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Channel gates
+# Repair once took them to an SLVT ICGx8DC. They stay the LVT cell of the clock_gate
+# wrapper, and the tree gives them the drive that their branches need.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch true
+  }
+}
+
 # Clock port buffers
 set clock_ports {clk_tx clk_rx0 clk_rx1 clk_rx2 clk_rx3 scan_clk}
 foreach port $clock_ports {

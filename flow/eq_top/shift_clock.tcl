@@ -5,6 +5,18 @@
 # buffers, the clk_tx registers were 700 ps later than the strip registers, and hold
 # repair gave the soft outputs 900 ps of buffers. The tree builder balances the net into
 # the muxes against the trees behind them.
+
+# Partition scan_clk pins
+# A partition's registers take scan_clk through its own pin and its own trees, about
+# its clk_rx insertion later, which the top's timing views can't show. Those pins leave
+# the net here and are fed at the end, each through a branch of its own.
+set partition_scan_pins {}
+foreach channel {0 1 2 3} {
+  set pin [[$block findInst u_chan$channel] findITerm scan_clk]
+  lappend partition_scan_pins $pin
+  $pin disconnect
+}
+
 # Repair's buffers on the net go first, since the tree builder keeps what lies behind
 # a buffer.
 set repair_buffers {}
@@ -44,6 +56,10 @@ proc traces_to {net inst_pattern} {
     set net [[$driver findITerm A] getNet]
   }
   return 0
+}
+
+proc ahead_of_mean {pins offset} {
+  expr {[mean_of $pins] - $offset}
 }
 
 proc mean_of {pins} {
@@ -131,6 +147,10 @@ proc trim_scan_clock {mux tag measure target_proc} {
   }
 }
 
+# The strips are set to the others' mean. On the routed layout they come up to about
+# 40 ps away from this estimate, either way, and a margin for either side costs the
+# other its functional setup: 32 ps ahead cost the soft outputs 37 ps of setup through
+# their hold buffers, and 40 ps of hold margin on the ports cost the ADC inputs 86 ps.
 foreach channel {0 1 2 3} {
   set mux [$block findInst "g_rx_root\\\[$channel\\\].u_rx_clock_mux._03_"]
   trim_scan_clock $mux rx$channel [list mean_of [dict get $strip_pins $channel]] [list mean_of $other_pins]
@@ -153,3 +173,41 @@ if {$divided_pin eq ""} {
 }
 set cfg_scan_pin [get_pins u_cfg_clock_mux._03_/[[[lindex [scan_pins_of $cfg_mux] 0] getMTerm] getName]]
 trim_scan_clock $cfg_mux cfg [list get_property $cfg_scan_pin arrival_max_rise] [list get_property $divided_pin arrival_max_rise]
+
+# Partition scan_clk branches
+# Each partition pin gets a buffer beside it, fed from the scan_clk port buffer, and is
+# trimmed to arrive its clk_rx insertion ahead of the mean of the top's registers, so
+# that the partition's registers shift with the top's.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set root_net [$block findNet scan_clk_buffered]
+foreach channel {0 1 2 3} pin $partition_scan_pins {
+  set box [$pin getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_clk_chan${channel}_root]
+  set branch [odb::dbNet_create $block scan_clk_chan${channel}]
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  place_on_row $buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] PLACED
+  detailed_placement
+  set partition_pin [get_pins u_chan$channel/scan_clk]
+  trim_scan_clock $buffer chan$channel [list get_property $partition_pin arrival_max_rise] \
+    [list ahead_of_mean $other_pins $::env(PARTITION_RX_INSERTION_PS)]
+}
+
+# The functional mode does not time scan_clk, so the repairs after this stage would
+# buffer and resize its long nets as data and undo the trims. Every cell and net of its
+# distribution, up to the muxes and the partition pins, is dont_touch from here on.
+set distribution_cells 0
+set nets [list $root_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  $net setDoNotTouch true
+  foreach load [net_loads $net] {
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      $load setDoNotTouch true
+      incr distribution_cells
+      lappend nets [[$load findITerm Y] getNet]
+    }
+  }
+}
+puts "clock: scan_clk distribution of $distribution_cells cells set dont_touch"
