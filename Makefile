@@ -47,6 +47,7 @@ export CTS_TRUNK_LAYERS := M5-M6
 export HOLD_SLACK_MARGIN := 10
 export SLEW_MARGIN := 10
 export ROUTING_LAYER_ADJUSTMENT := 0.25
+README_PICTURE_RESOLUTION := 0.3
 
 LEVEL_DIR := flow/$(LEVEL)
 LEVEL_CONFIG := $(LEVEL_DIR)/config.mk
@@ -123,7 +124,7 @@ blocks:
 synth: $(RTL_LIST) blocks
 	@mkdir -p $(SYNTH_DIR) $(BUILD_DIR)/reports
 	$(STAGE) synth --dir $(BUILD_DIR) \
-	  --inputs $(RTL_LIST) $$(cat $(RTL_LIST)) $(SYNTH_SCRIPT) $(LEVEL_CONFIG) $(SDC_FUNC) \
+	  --inputs $(RTL_LIST) $$(cat $(RTL_LIST)) $(SYNTH_SCRIPT) $(LEVEL_CONFIG) $(SDC_FUNC) $(MACRO_VIEWS) \
 	  --vars NUM_CORES SLOW_LIB_FILES SYNTH_DONT_USE SYNTH_KEEP_MODULES SYNTH_BLACKBOXES SDC_FILE \
 	  --outputs $(SYNTH_NETLIST) -- $(SYNTH) $(SYNTH_SCRIPT)
 	$(PYTHON) scripts/cell_counts.py $(SYNTH_DIR)/cell_usage.txt > $(BUILD_DIR)/reports/synth_cells.txt
@@ -369,9 +370,9 @@ route-picture: routed
 	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/$(FINAL).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init scripts/picture.tcl
 
-# The README's picture of a routed level, at 0.3 um a pixel
+# The README's picture of a routed level (README_PICTURE_RESOLUTION, um a pixel)
 readme-picture: routed
-	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath doc/images)/$(LEVEL)_route.png PICTURE_RESOLUTION=0.3 \
+	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath doc/images)/$(LEVEL)_route.png PICTURE_RESOLUTION=$(README_PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/picture.tcl
 
 # Sign-off groups that judge a routed layout, each with its own output folder

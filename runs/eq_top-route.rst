@@ -24,6 +24,8 @@ route-7     partition grid-3, strips at the       -86.2      +10.3       -14.6, 
 route-8     strips at the mean                    -7.7       +10.2       -35.4, -5.5
 route-9     strips 32 ps ahead                    -36.7      +10.2       -10.0, +0.6
 route-10    channel gates dont_touch              +3.2       +10.5       -51.5, -39.4
+route-11    synthesis on the partition's new      -24.5      +10.8       -51.6, -39.0
+            views (grid-3)
 ==========  ====================================  =========  ==========  ===============
 
 Functional setup
@@ -63,9 +65,13 @@ setup. Three attempts each moved the miss to the other side:
   ADC inputs got seven hold buffers each and missed functional setup by
   86.2 ps.
 
-The route-10 layout keeps the strips at the mean and meets functional setup.
-Its ADC inputs of channel 3 miss shift hold by 51.5 ps at SS and 39.4 ps at
-FF. While scan_en is high no D pin captures, so these are D-pin checks that
+Route-10 kept the strips at the mean and met functional setup, and its ADC
+inputs of channel 3 missed shift hold by 51.5 ps at SS and 39.4 ps at FF.
+Synthesis had not been run again when the partition's views changed with its
+new grid, because the views were no input of that stage; with them as inputs,
+route-11 is the same flow on a freshly synthesized top, and its ADC inputs of
+channels 0 and 2 miss functional setup by 24.5 ps and shift hold by 51.6 ps at
+SS and 39.0 ps at FF. While scan_en is high no D pin captures, so these are D-pin checks that
 the shift itself does not need, but sign-off times them and they stand in
 ``signoff/pending`` (``eq_top.route_hold``).
 
@@ -80,23 +86,29 @@ route-9 that was checked left three router markers on one net into
 ``u_chan2``'s pin ``soft_y_i[2]``, an M5 short and two end-of-line keep-outs
 against the partition's obstruction over the pin; route-10 has none.
 
-Route-10
+Route-11
 --------
 
-========================================  ============================
-Figure (route-10)                         Result
-========================================  ============================
-Setup at SS, hold at SS and FF (func)     +3.2, +33.7, +10.5 ps
-Router markers, wiring faults, overflow   0, 0, 0
-Top's own cells (without fillers, taps)   18,730, SLVT 8.4%
-Die SLVT share (top and four partitions)  31.3%
-Scan shift simulation, four top chains    pass (567 cycles)
-Routed netlist against the RTL            equivalent
-Clock report                              every target met
-========================================  ============================
+==========================================  ============================
+Figure (route-11, the layout that landed)   Result
+==========================================  ============================
+Setup at SS, hold at SS and FF (func)       -24.5, +33.8, +10.8 ps
+Hold at SS and FF (shift)                   -51.6, -39.0 ps
+Router markers, wiring faults, overflow     0, 0, 0
+Top's own cells (without fillers, taps)     19,364, SLVT 6.8%
+Die SLVT share (top and four partitions)    31.2%
+Scan shift simulation, four top chains      pass (567 cycles)
+Routed netlist against the RTL              equivalent
+Clock report                                every target met but the
+                                            clk_tx skew across both
+                                            levels, 124.4 ps against 120
+==========================================  ============================
 
 The flat timing of the whole die (``make LEVEL=eq_top flat-timing``) meets
-functional hold and misses functional setup by 0.4 ps on one path inside
-``u_chan3``; in shift mode it misses hold by up to 73.0 ps at SS, on the ADC
-inputs above and on the partitions' scan and reset inputs, whose shift clock
-the top's views do not show.
+functional hold, and misses the one-period bound of the reset release from
+``rst_tx_n`` into ``u_chan2``'s FIFO synchronizers by 51.1 ps: the top's shift
+hold buffers on ``rst_tx_n`` and the partition's own add up, and the top's view
+of the partition leaves the partition's clock insertion out of that bound. In
+shift mode it misses hold by up to 76.8 ps at SS, on the ADC inputs above and
+on the partitions' scan and reset inputs, whose shift clock the top's views do
+not show.

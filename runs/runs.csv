@@ -37,3 +37,4 @@ eq_top-route-7,eq_top,detailed route,-86.2,-2020.9,10.3,0,,,,
 eq_top-route-8,eq_top,detailed route,-7.7,-41.5,10.2,0,,,,
 eq_top-route-9,eq_top,detailed route,-36.7,-470.6,10.2,0,,,,
 eq_top-route-10,eq_top,detailed route,3.2,0,10.5,0,0,,,
+eq_top-route-11,eq_top,detailed route,-24.5,-181.6,10.8,0,0,,,

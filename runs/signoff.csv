@@ -1,0 +1,15 @@
+name,figure,value
+eq_channel,bench_symbols_per_clock,1
+eq_channel,cell_area_um2,12312.3
+eq_channel,core_area_um2,17400.8
+eq_channel,die_area_um2,18015.7
+eq_channel,excepted_endpoints,282
+eq_channel,exceptions,20
+eq_channel,hold_slack_ns,0.004757
+eq_channel,max_delays_ns,1.59967
+eq_channel,period_ns,0.66667
+eq_channel,power_mw,66.2172
+eq_channel,setup_slack_ns,0.008668
+eq_channel,synth_cells,80221
+eq_channel,timed_endpoints,38674
+eq_channel,wire_length_um,360614
