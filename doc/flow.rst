@@ -820,6 +820,11 @@ Once the tree is built, ``cts_tree_built.tcl`` adds the rest:
   round before measured. With these branches the spread of a channel's strip
   registers fell from about 100 ps to 15 ps (commit "Top clock trees, scan
   chains and routing").
+* The 37 clk_tx port registers (the transmit symbols and cfg_phase) leave the
+  root net before the tree and get a branch of their own from the clk_tx mux,
+  delayed to the mean arrival of the other clk_tx registers. Their port
+  budgets count from that mean, which the gated history registers set, and at
+  the root they came 61 ps ahead of it, against sign-off's 33 ps.
 * The divider flop goes back on the clk_tx root net, so it is clocked from the
   root ahead of the tree. Balanced with the other clk_tx flops, which wait for
   the partitions' insertion, it put clk_cfg's tree hundreds of picoseconds
@@ -848,21 +853,22 @@ the ``4_2_shift`` stage, before its hold repair:
 #. The tree builder builds a tree from the scan_clk port buffer into the six
    muxes and balances it against the trees behind them.
 #. Each clk_rx mux gets ``BUFx4`` delay buffers ahead of its scan_clk pins,
-   until its strip registers arrive 40 ps ahead of the mean of the top's other
-   registers. The builder balances the strips to the partitions' registers,
-   whose insertion it reads from their views, and that left the strips 150 ps
-   ahead of the other registers. In this mode every port counts from the mean
-   arrival of all of them, so the soft outputs would need that much hold delay,
-   which their functional setup can't spare. The 40 ps allow for the routed
-   layout, on which the strips came about that much later than the placement
-   estimate and their ADC inputs lost hold in this mode. The soft outputs keep
-   about 50 ps of hold to spare.
+   until its strip registers meet the mean of the top's other registers. The
+   builder balances the strips to the partitions' registers, whose insertion it
+   reads from their views, and that left the strips 150 ps ahead of the other
+   registers. In this mode every port counts from the mean arrival of all of
+   them, so the soft outputs would need that much hold delay, which their
+   functional setup can't spare. On the routed layout a strip still lands up
+   to about 50 ps from this estimate, either way. The ADC inputs and the soft
+   outputs share the mux, so a margin for one side costs the other its
+   functional setup (``runs/eq_top-route.rst``).
 #. The clk_cfg mux's scan_clk pins are delayed to the arrival of the divided
    clock at the mux, which is about 95 ps behind the clk_tx root in the
    functional mode. clk_cfg then keeps the same offset from clk_tx in both
    modes, so the hold repair of either mode serves the other.
-#. Each partition's scan_clk pin gets a ``BUFx12f`` beside it, fed from the
-   scan_clk port buffer and trimmed to arrive ``PARTITION_RX_INSERTION_PS``
+#. Each partition's scan_clk pin gets a ``BUFx12f`` beside the scan_clk port
+   buffer, which drives the long wire to the pin, trimmed by delay buffers
+   there to arrive ``PARTITION_RX_INSERTION_PS``
    ahead of the mean of the top's registers. The partition's registers take
    scan_clk through its own trees, about its clk_rx insertion after the pin,
    which the top's timing views can't show, so the partition then shifts with

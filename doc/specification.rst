@@ -345,8 +345,10 @@ The outlines below are the first estimates, at 0.13 um2 per cell. The flow
 now derives both from the netlists by the same rules (:doc:`flow`, Outline).
 At ``TAPS`` = 3 the partition came out about 12% larger each way than the
 estimate, and the top, built around the partition's own views, has a die of
-406.08 x 339.12 um at 62.0% (run ``eq_top-common-flow``). The outlines join
-the specification's limits at RTL freeze.
+406.08 x 339.12 um at 62.0% (run ``eq_top-common-flow``). At RTL freeze the
+outlines joined the limits: the partition's die is at most 193.968 x 92.880 um
+and the top's at most 406.08 x 339.12 um, as goals of the sign-off
+configurations.
 
 Partition
 ~~~~~~~~~
@@ -528,3 +530,14 @@ Risks
 Verification and sign-off are described in :doc:`verification` and the flow in
 :doc:`flow`. The findings of the review of the plan and their fixes are in
 :doc:`design_review`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit df0fcfd, the last change to ``rtl/``, which
+pipelined the partition's multipliers and error arithmetic for the 667 ps
+clock. Both levels have since been taken to GDS and through the whole sign-off
+without a change to it. From the freeze on, a change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit, and the
+outlines above are limits.
+

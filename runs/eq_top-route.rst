@@ -26,6 +26,8 @@ route-9     strips 32 ps ahead                    -36.7      +10.2       -10.0, 
 route-10    channel gates dont_touch              +3.2       +10.5       -51.5, -39.4
 route-11    synthesis on the partition's new      -24.5      +10.8       -51.6, -39.0
             views (grid-3)
+route-12    clk_tx port branch, partition         +11.9      +10.8       -49.6, -31.1
+            scan_clk branches from the root
 ==========  ====================================  =========  ==========  ===============
 
 Functional setup
@@ -86,29 +88,55 @@ route-9 that was checked left three router markers on one net into
 ``u_chan2``'s pin ``soft_y_i[2]``, an M5 short and two end-of-line keep-outs
 against the partition's obstruction over the pin; route-10 has none.
 
-Route-11
+Whole sign-off of route-11
+--------------------------
+
+The first whole ``signoff run signoff/eq_top.toml`` ran on route-11 and found
+what the flow's checks had not:
+
+* ``clocks``: the 37 clk_tx port registers (transmit symbols and cfg_phase),
+  ungated at the root, came 61 ps ahead of the mean clk_tx arrival that the
+  gated history registers set, against 33 ps. Their input paths had carried
+  hold buffers for it.
+* ``electrical``: 373 ps of slew, against 320 ps, at the first delay buffer of
+  each partition's scan_clk branch, which sat beside the partition pin at the
+  end of a 300 um wire from the scan_clk port buffer.
+* ``routing``: 564 end-of-line keep-out markers on M4 and M5 between the top's
+  wires and the partitions' obstructions at their pins, which the router's own
+  check at the end of routing did not report.
+* ``ir``: 5.5% on VDD and 7.0% on VSS, fed at the bump positions, against the
+  top's 2% share, worst at ``u_chan1``.
+
+Route-12
 --------
 
+The clk_tx port registers now leave the root net before the tree, get a
+branch of their own and are delayed to the mean of the other clk_tx registers,
+and each partition's scan_clk branch starts beside the scan_clk port buffer,
+so that its branch buffer drives the long wire. Sign-off's slack, electrical
+and clocks groups on route-12 (``--only``) pass the port skew and the slew,
+meet functional setup at every corner, and keep the shift hold misses on the
+ADC inputs of channel 3 (-61.6 ps at SS); two AXI4-Lite inputs
+(``s_axi_awvalid``, ``s_axi_wvalid``) reach logic without a port buffer, which
+repair took out.
+
 ==========================================  ============================
-Figure (route-11, the layout that landed)   Result
+Figure (route-12, the layout that landed)   Result
 ==========================================  ============================
-Setup at SS, hold at SS and FF (func)       -24.5, +33.8, +10.8 ps
-Hold at SS and FF (shift)                   -51.6, -39.0 ps
+Setup at SS, hold at SS and FF (func)       +11.9, +25.7, +10.8 ps
+Hold at SS and FF (shift)                   -49.6, -31.1 ps
 Router markers, wiring faults, overflow     0, 0, 0
-Top's own cells (without fillers, taps)     19,364, SLVT 6.8%
+Top's own cells (without fillers, taps)     19,176, SLVT 6.9%
 Die SLVT share (top and four partitions)    31.2%
 Scan shift simulation, four top chains      pass (567 cycles)
 Routed netlist against the RTL              equivalent
 Clock report                                every target met but the
                                             clk_tx skew across both
-                                            levels, 124.4 ps against 120
+                                            levels, 138.7 ps against 120
 ==========================================  ============================
 
-The flat timing of the whole die (``make LEVEL=eq_top flat-timing``) meets
-functional hold, and misses the one-period bound of the reset release from
-``rst_tx_n`` into ``u_chan2``'s FIFO synchronizers by 51.1 ps: the top's shift
-hold buffers on ``rst_tx_n`` and the partition's own add up, and the top's view
-of the partition leaves the partition's clock insertion out of that bound. In
-shift mode it misses hold by up to 76.8 ps at SS, on the ADC inputs above and
-on the partitions' scan and reset inputs, whose shift clock the top's views do
-not show.
+The flat timing of the whole die (``make LEVEL=eq_top flat-timing``) on
+route-12 meets functional hold and misses functional setup by 0.4 ps on one
+path inside a partition's error unit. In shift mode it misses hold by up to
+83.3 ps at SS, on the ADC inputs above and on the partitions' scan and reset
+inputs, whose shift clock the top's views do not show.

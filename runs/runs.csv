@@ -38,3 +38,6 @@ eq_top-route-8,eq_top,detailed route,-7.7,-41.5,10.2,0,,,,
 eq_top-route-9,eq_top,detailed route,-36.7,-470.6,10.2,0,,,,
 eq_top-route-10,eq_top,detailed route,3.2,0,10.5,0,0,,,
 eq_top-route-11,eq_top,detailed route,-24.5,-181.6,10.8,0,0,,,
+eq_channel-signoff-1,eq_channel,sign-off,10.6,,7.1,,,,,
+eq_channel-signoff-2,eq_channel,sign-off,8.7,,4.8,,0,12312,,
+eq_top-route-12,eq_top,detailed route,11.9,0,10.8,0,0,,,

@@ -94,3 +94,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The outline joins the limits at RTL freeze: 193.968 x 92.880 um
+[[goal]]
+figure = "die_width_um"
+max = 193.969
+
+[[goal]]
+figure = "die_height_um"
+max = 92.881

@@ -79,5 +79,22 @@ set ::divider_clock_net [[$::divider findITerm CLK] getNet]
 [$::divider findITerm CLK] disconnect
 puts "clock: [$::divider getName] taken off [$::divider_clock_net getName]"
 
+# clk_tx port registers
+# The transmit-symbol and cfg_phase registers count their port budgets from the mean
+# clk_tx arrival, which the gated history registers set, and at the root they came
+# 61 ps ahead of it against sign-off's 33 ps. They leave the root net until the tree is
+# built, and then get a branch of their own, delayed to that mean.
+set ::tx_port_registers {}
+set port_cells [concat [get_fanout -from [get_ports txs*] -flat -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports cfg_phase] -flat -startpoints_only -only_cells]]
+foreach cell $port_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  if {[[$inst findITerm CLK] getNet] ne $::divider_clock_net} continue
+  lappend ::tx_port_registers $inst
+  [$inst findITerm CLK] disconnect
+}
+puts "clock: [llength $::tx_port_registers] clk_tx port registers taken off [$::divider_clock_net getName]"
+
 global_connect
 detailed_placement

@@ -93,6 +93,22 @@ foreach entry $::strip_registers {
   [$register findITerm CLK] connect [[$branch_root($name) findITerm Y] getNet]
   set branch_of([string map {\\ {}} [$register getName]]) $name
 }
+
+# clk_tx port branch
+set mux [net_driver $::divider_clock_net]
+lassign [$mux getLocation] x y
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] tx_ports_root]
+set branch_net [odb::dbNet_create $block tx_ports_clock]
+[$buffer findITerm A] connect $::divider_clock_net
+[$buffer findITerm Y] connect $branch_net
+place_on_row $buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] PLACED
+set branch_root(tx_ports) $buffer
+lappend branch_nets [$branch_net getName]
+foreach register $::tx_port_registers {
+  [$register findITerm CLK] connect $branch_net
+  set branch_of([string map {\\ {}} [$register getName]]) tx_ports
+}
+
 global_connect
 detailed_placement
 # The strips are long rows of registers, so their leaf clusters are kept short, and
@@ -139,7 +155,7 @@ set_propagated_clock [all_clocks]
 foreach channel {0 1 2 3} {
   set names {}
   foreach name [lsort [array names branch_root]] {
-    if {$branch_channel($name) == $channel} { lappend names $name }
+    if {[info exists branch_channel($name)] && $branch_channel($name) == $channel} { lappend names $name }
   }
   set step 20.0
   for {set round 0} {$round < 6} {incr round} {
@@ -169,6 +185,36 @@ foreach channel {0 1 2 3} {
     }
     if {!$changed} break
   }
+}
+
+# The clk_tx port branch is brought to the mean arrival of the other clk_tx registers.
+proc other_tx_mean {} {
+  upvar branch_of branch_of
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk_tx] -clock_pins] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[info exists branch_of($register)] || [string match u_clock_div2.divided_clk* $register]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set tx_step 20.0
+set tx_added 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set tx_target [other_tx_mean]
+  set tx_mean [branch_arrival tx_ports]
+  if {$tx_added > 0} {
+    set tx_step [expr {max(5.0, ($tx_mean - $tx_before) / $tx_added)}]
+  }
+  set share [expr {$round == 0 ? 0.67 : 1.0}]
+  set count [expr {int(round($share * ($tx_target - $tx_mean) / $tx_step))}]
+  puts [format "clock: tx_ports mean arrival %.1f ps, target %.1f ps, %d delay buffers of %.1f ps" $tx_mean $tx_target $count $tx_step]
+  set tx_before $tx_mean
+  set tx_added [expr {max(0, $count)}]
+  if {$count <= 0} break
+  delay_branch $branch_root(tx_ports) $count
 }
 detailed_placement
 

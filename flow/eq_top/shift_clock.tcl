@@ -175,19 +175,21 @@ set cfg_scan_pin [get_pins u_cfg_clock_mux._03_/[[[lindex [scan_pins_of $cfg_mux
 trim_scan_clock $cfg_mux cfg [list get_property $cfg_scan_pin arrival_max_rise] [list get_property $divided_pin arrival_max_rise]
 
 # Partition scan_clk branches
-# Each partition pin gets a buffer beside it, fed from the scan_clk port buffer, and is
-# trimmed to arrive its clk_rx insertion ahead of the mean of the top's registers, so
-# that the partition's registers shift with the top's.
+# Each partition pin gets a buffer of its own beside the scan_clk port buffer, trimmed
+# by delay buffers there, so that it arrives its clk_rx insertion ahead of the mean of
+# the top's registers and the partition's registers shift with the top's. The branch
+# buffer then drives the long wire to the partition: delay buffers beside the pin, at
+# the end of that wire, saw 373 ps of slew against the 320 ps limit.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set root_net [$block findNet scan_clk_buffered]
+lassign [[$block findInst scan_clk_buffer] getLocation] root_x root_y
 foreach channel {0 1 2 3} pin $partition_scan_pins {
-  set box [$pin getBBox]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_clk_chan${channel}_root]
   set branch [odb::dbNet_create $block scan_clk_chan${channel}]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
-  place_on_row $buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] PLACED
+  place_on_row $buffer [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] PLACED
   detailed_placement
   set partition_pin [get_pins u_chan$channel/scan_clk]
   trim_scan_clock $buffer chan$channel [list get_property $partition_pin arrival_max_rise] \
