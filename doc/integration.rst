@@ -162,10 +162,12 @@ Power
 static IR drop limit of 3% per rail covers the block from the bumps down, and is
 shared as 1% in the partition and 2% in the top. The top's share assumes that
 the supply enters at bumps placed over the block at the pitch found by the
-early IR run of the top. That pitch, the strap widths and the block's power
-have not been settled, because the IR drop has not been analysed at either
-level. Any drop in the package and the chip's own distribution above the bumps
-is outside the block's budget.
+early IR run of the top. The partition drops 0.54% and 0.68% at 66.2 mW
+(``runs/eq_channel-signoff.rst``). The top, fed at the bump positions of
+``signoff/eq_top_bumps.toml``, dropped 5.5% and 7.0% in its first whole run,
+so the bump pitch and the top's strap widths are not settled yet. Any drop in
+the package and the chip's own distribution above the bumps is outside the
+block's budget.
 
 Scan
 ----
@@ -197,7 +199,9 @@ Sign-off status
 ---------------
 
 ``make signoff`` runs the whole sign-off of both levels from a clean checkout
-(:doc:`flow`, Sign-off of a routed build), and no run of it has passed yet. The
+(:doc:`flow`, Sign-off of a routed build), and no run of it has passed yet.
+The partition's whole run ends ``SIGNOFF OPEN`` and the top's ``SIGNOFF FAIL``
+(``runs/eq_channel-signoff.rst``, ``runs/eq_top-route.rst``). The
 table gives the present state of each item that the hand-off needs, with the
 run or command that gave it. Results of the routed top are kept in the README
 and in ``runs/``.
@@ -253,8 +257,8 @@ and in ``runs/``.
      - ``make clock-report``, ``runs/eq_channel-first-route.rst``
    * - Clock insertion and skew
      - ``eq_top``
-     - every target met across both levels on the routed layout (run
-       ``eq_top-route-10``)
+     - every target met across both levels on the routed layout but the
+       clk_tx skew, 138.7 ps against 120 ps (run ``eq_top-route-12``, listed)
      - ``make LEVEL=eq_top clock-report``
    * - Port timing, flat across the levels
      - ``eq_top``
@@ -265,32 +269,25 @@ and in ``runs/``.
    * - Scan shift simulation
      - both
      - the partition's eight chains pass on its routed netlist, and the top's
-       four chains on the placed netlist
+       own four on its routed netlist
      - ``make scan-sim``, ``make scan-sim-placed``
    * - Static IR drop
      - both
-     - not run
-     -
+     - the partition 0.54% and 0.68% against its 1% share; the top, fed at the
+       bumps, 5.5% and 7.0% against its 2% share (listed)
+     - ``runs/eq_channel-signoff.rst``, ``runs/eq_top-route.rst``
    * - DRC and LVS
      - ``eq_channel``
-     - LVS passes. DRC had 3,130 V1.S.2 markers, which the rerouted partition
-       with the V1 spacing table no longer has (:doc:`flow`, Routing).
-     - ``runs/eq_channel-route8-checks.rst``
+     - both pass in the partition's whole sign-off
+     - ``runs/eq_channel-signoff.rst``
    * - DRC and LVS
      - ``eq_top``
      - not run
      -
-   * - SLVT share
-     - ``eq_channel``
-     - 20.4% after placement
-     - ``make report``, run ``eq_channel-spread-pins``
-   * - SLVT share
-     - ``eq_top``
-     - 7.2% of the top's own cells after placement
-     - ``make report``, run ``eq_top-repair-round``
    * - SLVT share, routed
      - both, die
-     - counted on the routed layouts of each level and of the die
+     - 32.6% in the partition, 6.9% of the top's own cells, 31.2% of the die
+       (run ``eq_top-route-12``)
      - ``make LEVEL=eq_top slvt-share``
    * - Cells
      - ``eq_channel``

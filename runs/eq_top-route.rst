@@ -106,6 +106,14 @@ what the flow's checks had not:
   check at the end of routing did not report.
 * ``ir``: 5.5% on VDD and 7.0% on VSS, fed at the bump positions, against the
   top's 2% share, worst at ``u_chan1``.
+* ``drc``: 596 markers of the M6 maximum width (640 nm) in the spine, in 279
+  of the die's 1,394 windows, where the stacked vias from the SRAM grid's M5
+  straps to the M8 mesh land on M6 as wide as the strap above.
+
+LVS, grid, crossings, structure, equivalence, gate-level simulation, power
+(372 mW on the workload at TT, the partitions included) and the design checks
+passed. The run took 105 minutes, most of it in the DRC deck, and ended
+``SIGNOFF FAIL`` with ``levels`` open on the partition's own ``OPEN``.
 
 Route-12
 --------

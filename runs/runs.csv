@@ -41,3 +41,4 @@ eq_top-route-11,eq_top,detailed route,-24.5,-181.6,10.8,0,0,,,
 eq_channel-signoff-1,eq_channel,sign-off,10.6,,7.1,,,,,
 eq_channel-signoff-2,eq_channel,sign-off,8.7,,4.8,,0,12312,,
 eq_top-route-12,eq_top,detailed route,11.9,0,10.8,0,0,,,
+eq_top-signoff-1,eq_top,sign-off,-19.6,,-70.2,,596,2371,,
