@@ -116,13 +116,14 @@ First review of the plan
      - The top registers the ADC inputs in a strip along the south edge and
        the soft outputs along the north edge, on clk_rxN. The partition's port
        budgets are derived from those registers.
-     - ``make LEVEL=eq_top ports CORNER=slow`` and ``CORNER=fast`` on the
-       placed top (``eq_top-repair-round``), paths to ``soft0_x_i[0]`` and
-       from ``adc2_x_i[0]``. Flat timing of both levels and sign-off timing of
-       the top have not been run.
-     - Setup met (+127.3 ps to ``soft0_x_i[0]`` at SS). Hold from
-       ``adc2_x_i[0]`` misses by 6.0 ps (SS) and 9.2 ps (FF) on ideal clocks,
-       before hold repair.
+     - Sign-off timing of the routed top with the partition's views
+       (``eq_top-route-12``, ``--only slack``), and the flat timing of both
+       levels (``make LEVEL=eq_top flat-timing``). The strips are balanced to
+       the partitions' registers (``runs/eq_top-clock-tree.rst``).
+     - Functional setup and hold met at every corner on the routed top. Flat,
+       the soft outputs and ADC inputs meet both, and one path inside a
+       partition misses setup by 0.4 ps. In scan shift mode the ADC inputs
+       miss hold (-61.6 ps, listed).
    * - P8
      - ``cfg_phase`` is a clk_tx output but had the AXI4-Lite output budget of
        530 ps, which leaves 117 ps. A flop and a buffer miss it by 8 to 11 ps
@@ -130,9 +131,9 @@ First review of the plan
      - medium
      - ``cfg_phase`` has the 270 ps budget of the other 1.5 GHz outputs, in
        the specification's limits.
-     - ``make LEVEL=eq_top ports CORNER=slow`` on ``eq_top-repair-round``.
-       Sign-off timing of the top has not been run.
-     - +138.6 ps at SS, placed, ideal clocks
+     - Sign-off timing of the routed top (``eq_top-route-12``, ``--only
+       slack``), with ``cfg_phase`` on the clk_tx port branch
+     - met at every corner
    * - P9
      - A partition near 50 mW over about 14,100 um2 puts the top's drop from
        the bumps at 1.7 to 2.8% against an even 1.5% share, while the
@@ -143,8 +144,10 @@ First review of the plan
        top.
      - Sign-off IR drop of ``eq_top`` with the bump positions that
        ``make LEVEL=eq_top bumps`` writes, and of ``eq_channel``
-     - Not run. Sign-off has not been run at the top, and the routed
-       partition has not been through the power and IR checks.
+     - The partition drops 0.54% and 0.68% at 66.2 mW
+       (``eq_channel-signoff-2``). The top drops 5.5% and 7.0% against its
+       2% (``eq_top-signoff-1``, listed): the grid from the bumps to the
+       partitions is not yet sized from this run.
    * - P10
      - All 28 butterfly update products at once (84 to 112 real products)
        with the mapping and delay lines put ``tap_update`` near 20,000 to
