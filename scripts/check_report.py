@@ -10,20 +10,7 @@ import os
 import re
 import sys
 
-PENDING = "signoff/pending"
-
-
-def pending_keys():
-    keys = set()
-    try:
-        with open(PENDING) as handle:
-            for line in handle:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.add(line.split()[0])
-    except FileNotFoundError:
-        pass
-    return keys
+from pending import PENDING, pending_keys
 
 
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")

@@ -8,18 +8,9 @@ import json
 import re
 import sys
 
-PENDING = "signoff/pending"
+from pending import PENDING, pending_keys
+
 MARKER = re.compile(r"^\s*violation type:", re.IGNORECASE)
-
-
-def pending_keys():
-    keys = set()
-    with open(PENDING) as handle:
-        for line in handle:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def markers(path):

@@ -8,7 +8,8 @@ import argparse
 import json
 import sys
 
-PENDING = "signoff/pending"
+from pending import PENDING, pending_keys
+
 CORNERS = ("slow", "fast")
 
 # The specification's clock budgets, in ps from the level's clock pin. At the top,
@@ -38,19 +39,6 @@ def load(path):
             return json.load(handle)
     except (OSError, ValueError) as error:
         sys.exit(f"clock report: cannot read {path}: {error}")
-
-
-def pending_keys():
-    keys = set()
-    try:
-        with open(PENDING) as handle:
-            for line in handle:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.add(line.split()[0])
-    except OSError as error:
-        sys.exit(f"clock report: cannot read {PENDING}: {error}")
-    return keys
 
 
 def limit_text(limit):

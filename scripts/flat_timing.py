@@ -11,26 +11,14 @@ import subprocess
 import sys
 import time
 
-PENDING = "signoff/pending"
+from pending import PENDING, pending_keys
+
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
 # Warnings of a constraint that matches nothing, and of a SPEF that does not fit its netlist
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] (\S+) line \d+, [^:]+: (.*(?:not found|does nothing|names nothing|"
                        r"no path can (?:end|start)|matches nothing).*)")
 MISFIT = re.compile(r"\[WARNING STA-\d+\] (\S+\.spef)\b.*")
-
-
-def pending_keys():
-    keys = set()
-    try:
-        with open(PENDING) as handle:
-            for line in handle:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.add(line.split()[0])
-    except FileNotFoundError:
-        pass
-    return keys
 
 
 def run(command, env, log):

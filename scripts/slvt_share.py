@@ -8,24 +8,12 @@ import os
 import re
 import sys
 
-PENDING = "signoff/pending"
+from pending import PENDING, pending_keys
+
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 # LEF classes of cells that carry no logic
 PHYSICAL = {"CORE SPACER": "fillers and decaps", "CORE WELLTAP": "taps", "CORE ANTENNACELL": "antenna diodes"}
-
-
-def pending_keys():
-    keys = set()
-    try:
-        with open(PENDING) as handle:
-            for line in handle:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.add(line.split()[0])
-    except FileNotFoundError:
-        pass
-    return keys
 
 
 def lef_classes(paths):
