@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_symbols_per_clock"
 min = 1.0
+
+# Outline at the starting utilization, fixed at RTL freeze (193.968 x 92.880 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18100

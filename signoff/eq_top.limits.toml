@@ -63,7 +63,7 @@ output_ns = [0.0, 0.270]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 1.5]
+input_ns = [1.0, 1.5]          # the tester moves inputs 1.0 to 1.5 ns after the scan_clk edge
 output_ns = [0.0, 1.5]
 
 [[timing.port]]
@@ -75,3 +75,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_clock"
 min = 1.0
+
+# Outline at the starting utilization, fixed at RTL freeze (406.08 x 339.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 138400
