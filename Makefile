@@ -287,7 +287,7 @@ clean-level:
 # A block runs on from its placement (make gds LEVEL=eq_channel), timed at SS and FF
 # together from the clock tree on.
 
-.PHONY: cts shift-hold route routed gds route-equiv clock-report route-picture route-signoff
+.PHONY: cts shift-hold route routed gds route-equiv clock-report route-picture unit-picture doc-unit-picture route-signoff
 
 export FILL_CELLS ?= $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)) FILLER_ASAP7_75t_$(VT_TAG_$(vt)))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -348,23 +348,37 @@ route-equiv: routed
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
 	  --netlist $(BUILD_DIR)/$(FINAL).v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv_route
 
-# Clock figures of a stage (CLOCK_STAGE, with its SPEF where there is one) at SS and FF
+# Clock figures of a stage (CLOCK_STAGE, with its SPEF where there is one) at SS, TT and
+# FF, in the functional mode and in scan shift, each in a session of its own. Besides the
+# text report it writes an RST document for the hand-off, naming the run (CLOCK_RUN, and
+# CLOCK_BLOCK_RUN for the partition) that made the layout.
 CLOCK_STAGE ?= $(FINAL)
 CLOCK_DIR ?= $(BUILD_DIR)/reports
+CLOCK_RUN ?=
+CLOCK_BLOCK_RUN ?=
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow typical fast
+CLOCK_JSONS = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(CLOCK_STAGE)_clock_$(mode)_$(corner).json))
+CLOCK_BLOCK_JSONS_ALL = $(foreach block,$(BLOCKS),$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+  $(BUILD_ROOT)/$(block)/reports/5_route_clock_$(mode)_$(corner).json)))
 clock-report:
 	@mkdir -p $(CLOCK_DIR) $(BUILD_DIR)/logs
 	for block in $(BLOCKS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$block CLOCK_STAGE=5_route CLOCK_DIR=$(BUILD_ROOT)/$$block/reports clock-report || exit 1; \
+	  $(MAKE) --no-print-directory LEVEL=$$block CLOCK_STAGE=5_route CLOCK_DIR=$(BUILD_ROOT)/$$block/reports \
+	    CLOCK_RUN=$(CLOCK_BLOCK_RUN) clock-report || exit 1; \
 	done
-	for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/$(CLOCK_STAGE).odb \
-	  CLOCK_SPEF=$(wildcard $(BUILD_DIR)/$(CLOCK_STAGE).spef) \
-	  CLOCK_BLOCK_JSONS="$(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/reports/5_route_clock_$$corner.json)" \
-	  CLOCK_JSON=$(CLOCK_DIR)/$(CLOCK_STAGE)_clock_$$corner.json \
-	  $(PNR) scripts/clock_report.tcl > $(BUILD_DIR)/logs/clock_report_$$corner.log || exit 1; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner SDC_FILE=constraints/$(LEVEL)/$$mode.sdc \
+	    CLOCK_DB=$(BUILD_DIR)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(wildcard $(BUILD_DIR)/$(CLOCK_STAGE).spef) \
+	    CLOCK_BLOCK_JSONS="$(foreach block,$(BLOCKS),$(BUILD_ROOT)/$(block)/reports/5_route_clock_$${mode}_$${corner}.json)" \
+	    CLOCK_JSON=$(CLOCK_DIR)/$(CLOCK_STAGE)_clock_$${mode}_$${corner}.json \
+	    $(PNR) scripts/clock_report.tcl > $(BUILD_DIR)/logs/clock_report_$${mode}_$${corner}.log || exit 1; \
+	  done; \
 	done
 	$(PYTHON) scripts/clock_report.py --out $(CLOCK_DIR)/$(CLOCK_STAGE)_clock.txt \
-	  $(CLOCK_DIR)/$(CLOCK_STAGE)_clock_slow.json $(CLOCK_DIR)/$(CLOCK_STAGE)_clock_fast.json
+	  --rst $(CLOCK_DIR)/$(CLOCK_STAGE)_clock.rst --run "$(CLOCK_RUN)" --block-run "$(CLOCK_BLOCK_RUN)" \
+	  $(if $(BLOCKS),--block-reports $(CLOCK_BLOCK_JSONS_ALL)) -- $(CLOCK_JSONS)
 
 route-picture: routed
 	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath $(BUILD_DIR))/reports/$(FINAL).png QT_QPA_PLATFORM=offscreen \
@@ -374,6 +388,20 @@ route-picture: routed
 readme-picture: routed
 	PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def PICTURE_PNG=$(abspath doc/images)/$(LEVEL)_route.png PICTURE_RESOLUTION=$(README_PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init scripts/picture.tcl
+
+# The placed cells of a stage's DEF (PICTURE_STAGE) in a colour for each unit, with the
+# run that made it (PICTURE_RUN) in its title. doc-unit-picture also copies it into doc/images.
+PICTURE_STAGE ?= $(FINAL)
+PICTURE_RUN ?=
+UNIT_PICTURE = $(BUILD_DIR)/reports/$(PICTURE_STAGE)_units.png
+unit-picture:
+	@mkdir -p $(BUILD_DIR)/reports
+	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(UNIT_PICTURE) PICTURE_RUN=$(PICTURE_RUN) \
+	  klayout -b -r scripts/unit_picture.py
+
+doc-unit-picture: unit-picture
+	$(if $(PICTURE_RUN),,$(error doc-unit-picture needs the run that made the layout, PICTURE_RUN=...))
+	cp $(UNIT_PICTURE) doc/images/$(LEVEL)_units.png
 
 # Sign-off groups that judge a routed layout, each with its own output folder
 ROUTE_CHECKS ?= slack electrical clocks routing

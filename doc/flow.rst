@@ -335,6 +335,35 @@ The trunk is built on M5 and M6 in the clock tree stage, with LVT buffers. The
 targets it must meet are each gate's clock pin within 150 ps of the clk_rx pin
 and every clk_rx flop within 380 ps, with at most 60 ps of skew.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: images/eq_channel_units.png
+   :width: 100%
+   :alt: Routed eq_channel with its cells coloured by unit
+
+   The routed partition of run ``eq_channel-grid-3`` (``5_route.def``), drawn
+   by ``make LEVEL=eq_channel doc-unit-picture PICTURE_RUN=eq_channel-grid-3``
+   with ``scripts/unit_picture.py``. Grey cells carry no unit in their names
+   (repair buffers, the clock tree and remapped gates), and the squares mark
+   the three regional gates on the trunk.
+
+The partition has no placement regions, so global placement arranges the units
+by their connections and timing alone. The picture shows that the data flows from
+the ADC pins to the error, but across the die rather than straight up it. The
+samples enter at the input register in the middle of the south edge, next to
+the clk_rx pin. From there the echo canceller spreads over the west third and
+the butterfly over the south-east quarter, and the butterfly's outputs run on
+east into the error unit, which lies along the inner edge with the registers
+and the adaptation control beside the register pins. The tap update fills the
+north half and the band between the two filters, so the coefficient registers
+of both tap sets sit next to the multipliers that read them, and the error
+reaches them from the east. The window FIFO lies between the inner edge and the
+canceller, which reads it. This differs from the order in
+:doc:`specification` (Floorplan), which put the canceller along the south edge
+and the error unit near the north edge. The soft outputs therefore leave the
+error unit at the east end and cross up to their pins on the north edge.
+
 Scan flops
 ~~~~~~~~~~
 
@@ -623,6 +652,32 @@ its own branch down the spine to its history's flops and SRAMs and to the
 partition's clk_tx pin. At the centre of those sinks, next to the channel's
 SRAM group, a gate sat about 200 um down the spine and four tree levels behind
 the root, 190 ps after the pin at SS, against the 150 ps target.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: images/eq_top_units.png
+   :width: 100%
+   :alt: Routed eq_top with its cells coloured by unit and the partitions as outlines
+
+   The routed top of run ``eq_top-route-12`` (``5_route.def``), drawn by
+   ``make LEVEL=eq_top doc-unit-picture PICTURE_RUN=eq_top-route-12`` with
+   ``scripts/unit_picture.py``. The partitions are drawn as outlines, because
+   the top's layout holds only their abstracts. Grey cells carry no unit in
+   their names (hold and repair buffers and the clock trees), and the squares
+   mark the clock muxes, the divider and the channel gates.
+
+The top follows the transmit data from the east edge to the partitions' inner
+pins. The transmit-symbol registers stand at the east edge, and the clk_tx
+root with the divider and the four channel gates sits beside them at
+mid-height. Each channel's history logic fills the pin channels of its SRAM
+pairs and the strip along the central channel, where the window leaves for the
+partition's inner pins. The register bridges lie in the central channel
+between the partitions' register pins, the AXI4-Lite slave at the east end
+near its own pins, and the register file between the two. The ADC port
+registers stand in the south strip under each partition's ADC pins, with each
+channel's clk_rx mux below its partition's clk_rx pin, and the soft-symbol
+port registers in the north strip.
 
 Repair after detailed placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1036,13 +1091,19 @@ Clock report
 ~~~~~~~~~~~~
 
 ``make clock-report`` measures a stage (``CLOCK_STAGE``, default ``5_route``,
-with its SPEF where there is one) at SS and at FF, each corner in a session of
-its own, and writes ``reports/STAGE_clock.txt``. At the top it first runs the
-partition's report on the partition's routed layout. It exits non-zero when a
-target is missed that ``signoff/pending`` does not list (keys
-``LEVEL.clock_insertion``, ``clock_skew``, ``clock_gate_arrival``,
-``clock_gate_enable`` and ``clock_gated_share``), when a listed key has no
-miss, or when a figure or a corner's report is missing.
+with its SPEF where there is one) at SS, TT and FF in the functional mode, and
+again in scan shift with the shift-mode constraints, each mode and corner in a
+session of its own. It writes ``reports/STAGE_clock.txt`` and the same figures
+as an RST document for the hand-off, ``reports/STAGE_clock.rst``, which names
+its generator, the layout and parasitics it read and the run that made them
+(``CLOCK_RUN``, and ``CLOCK_BLOCK_RUN`` for the partition at the top). At the
+top it first runs the partition's report on the partition's routed layout, and
+the top's document carries the partition's gates, enables and gated share as
+well. It exits non-zero when a target is missed that ``signoff/pending`` does
+not list (keys ``LEVEL.clock_insertion``, ``clock_skew``,
+``clock_gate_arrival``, ``clock_gate_enable`` and ``clock_gated_share``), when
+a listed key has no miss, or when a figure or the report of a mode and corner
+is missing. The document of run ``eq_top-route-12`` is :doc:`clock_report`.
 
 Every time counts from the clock's block pin, that is the arrival at the
 first cell on the pin's net, so the input driver's own delay is left out.
@@ -1062,21 +1123,29 @@ figures. The report also gives, for information, the mean arrival of the top's
 own registers against the copies' registers and each SRAM clock pin against
 the flops of its branch.
 
-=====================================  ==========  ==============  ==========
+scan_clk has no insertion or skew budget in the specification, so its figures
+in shift mode are given for information and judged by nothing. In shift mode
+``scan_en`` holds every gate open through its test enable, so the enables are
+timed in the functional mode only. In the partition's shift-mode report the
+clock muxes take scan_clk from the partition's own scan_clk pin, so at the top
+a copy's clk_rx and clk_tx pins, which carry scan_clk too, lead to no register.
+
+=====================================  ==========  ==============  ===============
 Figure                                 Level       Target          Corners
-=====================================  ==========  ==============  ==========
-clk_rx insertion (latest late)         partition   at most 380 ps  SS and FF
-clk_rx skew                            partition   at most 60 ps   SS and FF
-clk_tx insertion, skew                 partition   650 ps, 120 ps  SS and FF
-regional gate clock pin (late)         partition   at most 150 ps  SS and FF
-gated registers, whole partition       partition   at least 45%    SS and FF
-clk_tx insertion, both levels          top         at most 650 ps  SS and FF
-clk_tx skew, both levels               top         at most 120 ps  SS and FF
-clk_rxN insertion, both levels         top         at most 650 ps  SS and FF
-clk_cfg insertion                      top         at most 450 ps  SS and FF
-channel gate clock pin (late)          top         at most 150 ps  SS and FF
-gate enable setup and hold slack       both        at least 0      SS and FF
-=====================================  ==========  ==============  ==========
+=====================================  ==========  ==============  ===============
+clk_rx insertion (latest late)         partition   at most 380 ps  SS, TT and FF
+clk_rx skew                            partition   at most 60 ps   SS, TT and FF
+clk_tx insertion, skew                 partition   650 ps, 120 ps  SS, TT and FF
+regional gate clock pin (late)         partition   at most 150 ps  SS, TT and FF
+gated registers, whole partition       partition   at least 45%    SS, TT and FF
+clk_tx insertion, both levels          top         at most 650 ps  SS, TT and FF
+clk_tx skew, both levels               top         at most 120 ps  SS, TT and FF
+clk_rxN insertion, both levels         top         at most 650 ps  SS, TT and FF
+clk_cfg insertion                      top         at most 450 ps  SS, TT and FF
+channel gate clock pin (late)          top         at most 150 ps  SS, TT and FF
+gate enable setup and hold slack       both        at least 0      SS, TT and FF
+scan_clk insertion and skew, shift     both        none            SS, TT and FF
+=====================================  ==========  ==============  ===============
 
 Flat timing
 ~~~~~~~~~~~

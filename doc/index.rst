@@ -14,4 +14,5 @@ ASAP7 at 1.5 GHz.
    verification
    flow
    integration
+   clock_report
    design_review

@@ -73,6 +73,11 @@ low. Its clk_rxN must run through the start-up reset so that the partition
 reaches its reset state, and may be stopped after that. Accesses to its
 registers then end with SLVERR.
 
+The clock figures of both levels are in :doc:`clock_report`, which the clock
+report writes from the routed layouts: insertion from each clock pin, skew,
+every clock gate's arrival and enable slack, and the gated share of each
+partition at SS, TT and FF, with scan_clk in shift mode for information.
+
 clk_cfg is internal, and there is no clk_cfg port. An AXI4-Lite master on
 clk_tx finds the clk_cfg edge from ``cfg_phase``, and its paths to and from the
 ``s_axi_*`` ports are then two clk_tx cycles long. In the block's constraints
@@ -253,13 +258,15 @@ and in ``runs/``.
      - ``make LEVEL=eq_top route-check``
    * - Clock insertion, skew, gated-flop share
      - ``eq_channel``
-     - every target met on the routed layout, 95.1% of flops gated
-     - ``make clock-report``, ``runs/eq_channel-first-route.rst``
+     - every target met on the routed layout at SS, TT and FF, 95.1% of
+       flops gated, every gate enable with positive slack
+     - ``make clock-report``, :doc:`clock_report`
    * - Clock insertion and skew
      - ``eq_top``
-     - every target met across both levels on the routed layout but the
-       clk_tx skew, 138.7 ps against 120 ps (run ``eq_top-route-12``, listed)
-     - ``make LEVEL=eq_top clock-report``
+     - every target met across both levels on the routed layout at SS, TT
+       and FF but the clk_tx skew at SS, 138.7 ps against 120 ps (95.4 ps at
+       TT, run ``eq_top-route-12``, listed)
+     - ``make LEVEL=eq_top clock-report``, :doc:`clock_report`
    * - Port timing, flat across the levels
      - ``eq_top``
      - flat timing of the routed die in both modes at SS and FF. The

@@ -1,7 +1,10 @@
-# Clock arrival figures of a layout at one corner, written as JSON for clock_report.py
+# Clock arrival figures of a layout at one corner and in one mode, written as JSON for
+# clock_report.py
 
 set corner $::env(CLOCK_CORNER)
-set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+set mode $::env(CLOCK_MODE)
+set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) typical $::env(TYPICAL_LIB_FILES) \
+  fast $::env(FAST_LIB_FILES)] $corner]
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
@@ -137,11 +140,11 @@ set block_reports {}
 if {[info exists ::env(CLOCK_BLOCK_JSONS)]} {
   foreach path $::env(CLOCK_BLOCK_JSONS) {
     set report [json_read $path]
-    foreach key {corner design clocks} {
+    foreach key {corner mode design clocks} {
       if {![dict exists $report $key]} { error "clock report: $path has no $key" }
     }
-    if {[dict get $report corner] ne $corner} {
-      error "clock report: $path is of corner [dict get $report corner], not $corner"
+    if {[dict get $report corner] ne $corner || [dict get $report mode] ne $mode} {
+      error "clock report: $path is of [dict get $report mode] at [dict get $report corner], not $mode at $corner"
     }
     dict set block_reports [dict get $report design] $report
   }
@@ -231,6 +234,15 @@ foreach clock [all_clocks] {
   dict set clocks $name master $masters
 }
 
+# Copies of hardened blocks that have a report
+set copy_insts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [dict exists $block_reports [$master getName]]} {
+    lappend copy_insts $inst
+  }
+}
+
 # Registers
 # Each register's arrival is taken midway between early and late, as sign-off's mean
 # arrival does, so that skew leaves out the derates. Insertion keeps them: its minimum
@@ -251,7 +263,24 @@ dict for {name info} $clocks {
   set copies {}
   set macros {}
   set sources {}
-  foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+  # A block's view need not show every clock pin as a register clock pin (scan_clk in
+  # the partition's views, which are written in the functional mode), so each copy's
+  # clock pins of its report are added by name.
+  set pins [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins]
+  set listed {}
+  foreach pin $pins {
+    dict set listed [get_full_name $pin] 1
+  }
+  foreach inst $copy_insts {
+    dict for {inner inner_info} [dict get $block_reports [[$inst getMaster] getName] clocks] {
+      set pin [get_pins -quiet [$inst getName]/[dict get $inner_info port]]
+      if {$pin eq "" || [dict exists $listed [get_full_name $pin]]} continue
+      if {$name in [pin_clocks $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set master [$inst getMaster]
@@ -277,6 +306,9 @@ dict for {name info} $clocks {
           set block_clock $inner
         }
       }
+      # In shift mode a block's clock muxes take scan_clk from its own pin, so the clock
+      # that also reaches its functional clock pins stops there.
+      if {$block_clock eq "" && $mode eq "shift"} continue
       if {$block_clock eq ""} {
         error "clock report: the [$master getName] report has no clock on pin $pin_name"
       }
@@ -363,7 +395,8 @@ dict for {name info} $clocks {
 
 # Clock gates
 # Every gate of the layout is listed. The enable's setup and hold slack are those of
-# the gate's own clock gating check.
+# the gate's own clock gating check, and only in the functional mode, since scan_en
+# holds every gate open in shift mode.
 set gate_rows {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -375,11 +408,13 @@ foreach inst [$block getInsts] {
   }
   lassign [arrivals $clock_pin] min max
   set pin_ps [dict get $clocks $clock pin_ps]
-  set enable [get_pins $gate/ENA]
   set members [list clock [json_string $clock] flops 0 \
-    arrival_min_ps [json_number [expr {$min - $pin_ps}]] arrival_max_ps [json_number [expr {$max - $pin_ps}]] \
-    enable_setup_slack_ps [json_number [get_property $enable slack_max]] \
-    enable_hold_slack_ps [json_number [get_property $enable slack_min]]]
+    arrival_min_ps [json_number [expr {$min - $pin_ps}]] arrival_max_ps [json_number [expr {$max - $pin_ps}]]]
+  if {$mode eq "func"} {
+    set enable [get_pins $gate/ENA]
+    lappend members enable_setup_slack_ps [json_number [get_property $enable slack_max]] \
+      enable_hold_slack_ps [json_number [get_property $enable slack_min]]
+  }
   if {[dict exists $gates $gate]} {
     set middle [dict get $gates $gate]
     dict set members flops [llength $middle]
@@ -424,8 +459,10 @@ dict for {name info} $clocks {
 }
 
 set channel [open $::env(CLOCK_JSON) w]
-puts $channel [json_object [list corner [json_string $corner] design [json_string $design] \
-  layout [json_string [file tail $::env(CLOCK_DB)]] parasitics [json_string $parasitics] \
+set spef [expr {$parasitics eq "extracted" ? [file tail $::env(CLOCK_SPEF)] : ""}]
+puts $channel [json_object [list corner [json_string $corner] mode [json_string $mode] design [json_string $design] \
+  layout [json_string [file tail $::env(CLOCK_DB)]] parasitics [json_string $parasitics] spef [json_string $spef] \
+  constraints [json_string $::env(SDC_FILE)] \
   clocks [json_object $clock_rows] gates [json_object $gate_rows]]]
 close $channel
 puts "clock report: $::env(CLOCK_JSON) written"
