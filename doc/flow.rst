@@ -434,7 +434,9 @@ view see the partition's real input and output paths.
 
 In shift mode every port has 2,000 ps against scan_clk (5,000 ps). The top's
 shift budget is 1,500 ps at its own ports, and the rest covers the route from
-its west edge to the partition's inner edge.
+its west edge to the partition's inner edge. The budgets of the scan and reset
+inputs under the tester's timing are derived in :doc:`integration` (Shift mode
+and the tester).
 
 Asynchronous ports have no input or output delay. Their bounds are in the
 constraints:
