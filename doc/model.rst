@@ -12,6 +12,13 @@ update, and optionally the taps after every update. A 24,000-symbol run at
 rounding or saturation (``exact=False``), which we use as the ideal reference
 for the word widths.
 
+Two more options serve the loss study and leave the default bit-exact.
+``ideal`` names quantization points (listed in ``POINTS``) that are computed
+without rounding or saturation while the rest stays integer. ``rounding``
+replaces the floor of a chosen shift by rounding to nearest, with ties up, to
+even or away from zero. ``UNBIASED_ROUNDING`` is the rounding proposed under
+Implementation loss, which the RTL and the data path page do not have yet.
+
 ``model/check_model.py`` compares the model with a plain scalar rewrite of the
 data path page over 1,600 symbols at ``TAPS`` = 7, 8, 3 and 4, with invalid
 window entries, a strong echo and short acquisition counts so that all three
@@ -167,27 +174,34 @@ Studies
 Each study is a script in ``model/`` that prints its table and ends with PASS
 or FAIL against its own bound. The studies run the model as the data path page
 fixes it, with output 2 reflected about twice the DC group delay of output 1
-and the phase-B tap chosen per output, unless an option says otherwise. Only
-the phase sweep takes ``TAPS`` as an option. The rotation study is fixed at
-``TAPS`` = 7 and 8 and the canceller and width studies at 7, so at the
-design's ``TAPS`` = 3 the rotation is covered by the bench's ``rotation`` case
-alone, and the canceller and width findings have not been repeated.
+and the phase-B tap chosen per output, unless an option says otherwise. Every
+study takes ``--taps``. Its default is the length each study was first run at
+(7 and 8 for the rotation, 7 for the others), so the runs at the design's
+``TAPS`` = 3 below give ``--taps 3``. The phase, canceller and width studies
+also take ``--fix``, which runs the integer model with the rounding proposed
+under Implementation loss. All runs used the default 4 worker processes.
 
-Every study ends in FAIL at present:
+At the design's length the results are these:
 
-=========================  ==========================================  =========================================
-Study                      Bound                                       Result
-=========================  ==========================================  =========================================
-Polarization rotation      no run with misaligned outputs              1 of 14 runs misaligned (``TAPS`` = 8)
-ADC phase, ``TAPS`` = 3    echo under -30 dB, outputs aligned, at      -22.7 dB, 1 phase misaligned, 2 phases
-                           most 1% symbol errors, at every phase       over 1%
-Canceller error            residual echo of each polarization under    over at 2 of 4 phases
-                           -20 dB
-Word widths                loss against floating point at most 1 dB    2.93 dB
-=========================  ==========================================  =========================================
+=====================  ===============================  ===========================  ===========================
+Study                  Bound                            ``TAPS`` = 3                 ``TAPS`` = 3, ``--fix``
+=====================  ===============================  ===========================  ===========================
+Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS      not run
+ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase            -30.1 dB, 1 phase
+                       aligned, at most 1% symbol       misaligned, 2 over 1%,       misaligned, 1 over 1%,
+                       errors, at every phase           FAIL                         FAIL
+Canceller error        residual echo of each            -20.7 dB, PASS               -21.7 dB, PASS
+                       polarization under -20 dB
+Word widths            loss against floating point      2.82 dB, FAIL                0.35 dB, PASS
+                       at most 1 dB
+Implementation loss    as word widths                   2.82 dB, FAIL                0.35 dB, PASS
+=====================  ===============================  ===========================  ===========================
 
-Two of them are open findings whose cause has not been found: the residual
-echo of the phase sweep and the loss of the word-width study.
+At the longer lengths the rotation study fails at ``TAPS`` = 8 and the
+canceller and width studies fail at 7 (see each study). The loss against
+floating point and most of the residual echo have one cause, a truncation bias
+in the canceller's step, which Implementation loss describes with its fix. The
+misaligned phase of the phase sweep is a separate open finding.
 
 Polarization rotation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -228,6 +242,25 @@ outputs a symbol apart, so the study fails. We have not looked further into
 ``rotation`` case (theta 0.7, no common phase) ends with 0 errors on both
 outputs.
 
+``python3 model/study_rotation.py --taps 3`` runs the same seven channels at
+the design's length and passes, with no run misaligned.
+
+=======  ======  ================  ======================  ========
+theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
+=======  ======  ================  ======================  ========
+0        0       0.0000            0.0000                  aligned
+0.393    0       0.0000            0.0000                  aligned
+0.785    0       0.0166            0.0060                  aligned
+1.178    0       0.0278            0.0050                  aligned
+1.539    0       0.0059            0.0020                  aligned
+0.785    0.20    0.5293            0.2980                  aligned
+0.785    0.39    0.8491            0.8670                  aligned
+=======  ======  ================  ======================  ========
+
+The pattern is that of ``TAPS`` = 7. Output 2 is good while slaved without a
+common phase and poor with one, and it recovers slowly after release at a
+common phase of 0.39.
+
 ADC phase
 ~~~~~~~~~
 
@@ -244,6 +277,8 @@ the last 4,000.
 TAPS   Reflection (``R``)          Aligned      Worst echo  Phases over 1%
 =====  ==========================  ===========  ==========  =================
 3      DC group delay (``delay``)  31 of 32     -22.7 dB    2 (0.531, 0.562)
+3      as above, ``--fix``         31 of 32     -30.1 dB    1 (0.562)
+3      as above, ``--float``       31 of 32     -32.1 dB    0
 3      energy centre (``energy``)  18 of 32     -19.9 dB    14
 7      DC group delay (``delay``)  31 of 32     -22.9 dB    0
 7      energy centre (``energy``)  17 of 32     -24.5 dB    0
@@ -273,6 +308,15 @@ between phases 0.47 and 0.75, while at ``TAPS`` = 8 it is worst at 0.125. At
 ``TAPS`` = 3 the misaligned phase and the two error-rate failures lie between
 the phases of the bench's ``phase_c1`` and ``phase_cm1`` cases (0.5 and
 0.594), which miss their error-rate bound (Test cases).
+
+With the rounding fix (``python3 model/study_phase.py --taps 3 --fix``) the
+echo is under -30 dB at all 32 phases. It is worst at the misaligned phase
+0.562 (-30.1 dB) and lies between -31.7 dB (phase 0.344) and -43.5 dB at the
+others. Phase 0.531 now makes 3 and 0 errors instead of 85 and 0, so the run
+fails only on phase 0.562, where the outputs are still misaligned and make 28
+and 108 errors. The floating-point model (``python3 model/study_phase.py
+--taps 3 --float``) also ends misaligned at phase 0.562, with 38 and 16 errors
+and -32.1 dB of echo, so the misalignment is not a word-width effect.
 
 Canceller error while slaved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,6 +348,27 @@ receive polarizations when the energies tie. The differences stay small
 because the canceller error also flows through tap ``c`` on phase A. The study
 fails its -20 dB bound on Y at phases 0.25 and 0.5 with either choice.
 
+At the design's length (``python3 model/study_canceller.py --taps 3``, and
+``--fix`` for the rounding fix) the study passes with either choice.
+
+======  ==========  ==========  ==========  ==============  ==========  ==========
+Phase   Phase B     Residual X  Residual Y  ``(j1, j2)``    X, fix      Y, fix
+======  ==========  ==========  ==========  ==============  ==========  ==========
+0       per output  -28.4 dB    -26.0 dB    (2, 0), (2, 2)  -30.1 dB    -28.3 dB
+0       shared      -28.3 dB    -26.0 dB    (2, 2)          -30.0 dB    -28.2 dB
+0.25    per output  -23.9 dB    -21.8 dB    (2, 2)          -26.1 dB    -23.4 dB
+0.25    shared      -23.9 dB    -21.9 dB    (2, 2)          -26.1 dB    -23.4 dB
+0.5     per output  -22.1 dB    -20.7 dB    (2, 2)          -24.3 dB    -21.7 dB
+0.5     shared      -22.6 dB    -21.2 dB    (2, 2)          -24.0 dB    -22.2 dB
+0.75    per output  -25.9 dB    -27.4 dB    (0, 0)          -28.6 dB    -28.6 dB
+0.75    shared      -25.9 dB    -27.9 dB    (0, 0)          -28.9 dB    -28.5 dB
+======  ==========  ==========  ==========  ==============  ==========  ==========
+
+With only taps 0 and 2 beside the centre, both outputs nearly always take the
+same side, so the two choices differ by at most 0.5 dB. The fix lowers the
+residual by 1.0 to 3.0 dB here, much less than in the phase sweep, where
+output 2 is released.
+
 Word widths
 ~~~~~~~~~~~
 
@@ -322,7 +387,173 @@ Phase   Integer SNR       Float SNR         Loss     Saturated ``e``
 No ``x``, ``y``, ``h_reg`` or ``c_reg`` value reaches its limit, and the error
 saturates only in acquisition, where the multimodulus error of a large ``y``
 exceeds 8 bits. The integer model loses about 2.7 dB against floating point,
-above the 1 dB bound, so the study fails. This finding is open. The cause has
-not been found, and no width has been changed. Trials without echo, and with
-rounding to nearest instead of truncation in the butterfly update, the ``hm``
-view and ``y``, did not remove the loss, but they were not kept as scripts.
+above the 1 dB bound, so the study fails. Earlier trials without echo, and
+with rounding to nearest in the butterfly update, the ``hm`` view and ``y``,
+did not remove the loss (they were not kept as scripts). The loss study below
+finds the cause in the canceller.
+
+At ``TAPS`` = 3 (``python3 model/study_widths.py --taps 3``) the study also
+fails, and with ``--fix`` it passes. The table gives outputs 1 and 2, and the
+residual echo at the butterfly output as in the phase sweep.
+
+======  ==============  ==============  =======  ==========  ==============  =======  ==========
+Phase   Integer SNR     Float SNR       Loss     Echo        Fix SNR         Loss     Echo
+======  ==============  ==============  =======  ==========  ==============  =======  ==========
+0       22.8, 23.9 dB   24.9, 25.0 dB   2.13 dB  -31.8 dB    24.6, 24.7 dB   0.33 dB  -44.2 dB
+0.25    21.4, 18.3 dB   24.2, 18.9 dB   2.79 dB  -26.5 dB    23.8, 18.7 dB   0.33 dB  -31.2 dB
+0.75    19.6, 19.9 dB   22.4, 20.9 dB   2.82 dB  -26.6 dB    22.1, 20.5 dB   0.35 dB  -38.0 dB
+======  ==============  ==============  =======  ==========  ==============  =======  ==========
+
+The floating-point model leaves -45.3, -32.1 and -39.3 dB of echo at the
+three phases. No saturation changes with the fix.
+
+Implementation loss
+~~~~~~~~~~~~~~~~~~~
+
+``python3 model/study_loss.py`` runs the width study's channel (seed 51, ADC
+phases 0, 0.25 and 0.75, 20,000 symbols) at ``TAPS`` = 3 and makes one
+quantization point ideal at a time, that is computed without rounding or
+saturation while every other point stays as the data path page has it. The
+loss is that of the worse output against floating point over the last 4,000
+symbols, and the residual echo is taken at the butterfly output as in the
+phase sweep. The soft output row is the design run measured on the 6-bit soft
+symbols instead of ``y``.
+
+====================  =====================================  ================  ===================
+Point made ideal      Quantization on the data path page     Loss (dB) at 0,   Residual echo (dB)
+                                                             0.25, 0.75
+====================  =====================================  ================  ===================
+none (the design)                                            2.13, 2.79, 2.82  -31.8, -26.5, -26.6
+soft output           ``sat_6((v + 2) >>> 2)``               2.49, 3.04, 2.99
+``canceller_taps``    ``cm = c_reg >>> 6``                   2.11, 2.81, 2.82  -30.7, -26.0, -25.9
+``echo``              ``acc >>> 6`` of the estimate          1.50, 2.42, 2.60  -31.8, -26.4, -26.6
+``x``                 ``sat_8`` and saturating negation      2.13, 2.79, 2.82  -31.8, -26.5, -26.6
+``butterfly_taps``    ``hm = h_reg >>> 6``                   2.12, 2.80, 2.82  -31.6, -26.5, -26.5
+``y``                 ``sat_10(acc >>> 8)``                  2.34, 2.91, 2.91  -31.5, -26.4, -26.6
+``error``             MMA ``>>> 13``, ``sat_8`` of errors    2.07, 2.69, 2.76  -31.8, -26.8, -26.6
+``update``            butterfly step ``>>> mu``              2.20, 2.79, 2.92  -31.6, -26.7, -26.6
+``h_reg``             ``sat_18``                             2.13, 2.79, 2.82  -31.8, -26.5, -26.6
+``energy``            ``a = hm >>> 4`` for ``S`` and ``j``   2.13, 2.78, 2.82  -31.8, -26.6, -26.6
+``mapped_error``      ``eA``, ``eB``: ``>>> 10``, ``sat_8``  2.86, 3.81, 4.00  -29.3, -24.9, -24.4
+``canceller_update``  canceller step ``>>> muc``             0.88, 0.77, 0.59  -43.7, -31.2, -38.2
+``c_reg``             ``sat_16``                             2.13, 2.79, 2.82  -31.8, -26.5, -26.6
+all (floating point)                                         0, 0, 0           -45.3, -32.1, -39.3
+====================  =====================================  ================  ===================
+
+Only two points matter. The larger is the canceller step,
+``(eA * conj(s)) >>> muc``, which truncates toward minus infinity. Every step
+is then low by 3/8 of a ``c_reg`` LSB on average at ``MU_CANC`` = 2, on I and
+Q of all 48 canceller taps, whatever the error. The taps drift down until the
+mean step balances the drift, and that needs a mean error correlated with the
+transmit symbols, which is residual echo. We expect the offset to be largest
+where the loop gain is low, such as on the phase-B taps, whose error comes
+through the small side taps of the butterfly (``eB``). Making the step exact recovers 1.2 to
+2.2 dB and lowers the echo by 5 to 12 dB. Making the mapped error exact
+instead makes things worse (4.0 dB), because a fractional error gives the
+step a uniform fraction, and the floor then drops nearly half an LSB.
+
+The second is the canceller's estimate ``acc >>> 6``, which is low by half an
+LSB on average. ``x`` then carries a DC offset of about +0.5 (a quarter ADC
+step) on I and Q of both polarizations. The butterfly passes it at its DC gain
+of about 3.5, which puts an offset of about 1.8 on ``y``, against a level of
+32 and a noise of about 16 per component at 25 dB SNR. Making the estimate
+exact recovers 0.2 to 0.6 dB. The floor of ``y`` gives an offset of -0.5 that
+partly cancels it, which is why making ``y`` alone exact adds 0.1 to 0.2 dB of
+loss. No other point moves the loss by more than about 0.1 dB, which is the
+spread of one 4,000-symbol window.
+
+A drift of this kind does not average out with time and grows with the step
+shift, because a smaller step needs a larger error to balance the same
+drift. The width study shows both (``--mu-canc`` sets ``MU_CANC`` and
+``--symbols`` the run length):
+
+================================================  ================  ==================  ===================
+Run (``python3 model/study_widths.py --taps 3``)  Loss              Worst echo          Worst echo, float
+================================================  ================  ==================  ===================
+``--mu-canc 1``                                   1.87 dB           -34.1 dB            -38.9 dB
+(default, ``MU_CANC`` = 2)                        2.82 dB           -26.5 dB            -32.1 dB
+``--mu-canc 3``                                   6.17 dB           -19.4 dB            -26.6 dB
+``--mu-canc 4``                                   7.38 dB           -13.8 dB            -22.3 dB
+``--symbols 40000``                               4.62 dB           -26.5 dB            -42.7 dB
+================================================  ================  ==================  ===================
+
+Over 40,000 symbols the floating-point echo keeps falling, to between -42.7
+and -46.0 dB, while the integer echo stays between -26.5 and -31.0 dB and the
+loss grows. Note that the reset value of ``MU_CANC`` (8) is far beyond this
+range. The test channel builds its echo from the same window entries that the
+model is given, so the pairing of transmit symbols with the window is right by
+construction, and we did not vary it.
+
+Proposed fix
+^^^^^^^^^^^^
+
+We propose to remove both biases where they arise:
+
+* The canceller step is rounded to nearest with ties to even,
+  ``round(eA * conj(s) / 2^muc)``, and likewise for ``dB``. Ties are
+  frequent, because the products are integers, so rounding with ties up
+  would still leave a drift of 1/8 LSB at ``MU_CANC`` = 2. With ties to even
+  the mean error is zero whatever the distribution of the products.
+* The estimate becomes ``echo = (acc + 32) >>> 6``.
+
+In the model these are ``rounding=UNBIASED_ROUNDING``, which the studies
+select with ``--fix``. The default stays the data path page's floor, which the
+RTL and ``model/check_model.py`` follow. ``python3 model/study_loss.py --fix``
+repeats the table on the fixed model. The loss is 0.33, 0.33 and 0.35 dB and
+the echo -44.2, -31.2 and -38.0 dB. No point made ideal changes the loss by
+more than 0.25 dB (the estimate's own rounding at phase 0), so no further
+width is worth changing. The soft output
+costs another 0.1 to 0.2 dB, which is the 6-bit soft symbol's own rounding
+and lies outside the adaptation loop.
+
+================================================  ================  ===================
+Run (``python3 model/study_widths.py --taps 3``)  Loss with fix     Worst echo with fix
+================================================  ================  ===================
+``--mu-canc 1 --fix``                             1.80 dB           -37.4 dB
+``--fix``                                         0.35 dB           -31.2 dB
+``--mu-canc 3 --fix``                             0.75 dB           -25.8 dB
+``--mu-canc 4 --fix``                             1.01 dB           -22.0 dB
+``--symbols 40000 --fix``                         0.40 dB           -42.7 dB
+================================================  ================  ===================
+
+With the fix the echo stays within 0.3 to 2.3 dB of floating point at every
+step shift. Two losses are over 1 dB. At ``MU_CANC`` = 4 output 2 at phase 0
+ends 1.01 dB short, while both models are still converging (the float run
+ends at 21.9 dB). At ``MU_CANC`` = 1 output 2 at phase 0.25 ends at 19.4 dB
+against 21.2 dB, with the echo within 2.1 dB of floating point. We have not
+looked into either further.
+
+At ``TAPS`` = 7 the fix removes the loss as well, but one run shows how much a
+single acquisition can move the figure. With ``--taps 7 --fix`` output 2 at
+phase 0 acquired late and was still converging at the end of the 20,000
+symbols (21.3 dB against 25.7 dB), so that run fails at 4.47 dB while the
+other phases lose 0.62 and 0.48 dB. Over 32,000 symbols the design loses
+3.26 dB and the fixed model 0.65 dB:
+
+==================================================  =========  ================  ===================
+Run (``python3 model/study_widths.py --taps 7``)    Loss       Echo              Echo, float
+==================================================  =========  ================  ===================
+``--symbols 32000``                                 3.26 dB    -28.3 to -31.6    -32.4 to -38.9
+``--symbols 32000 --fix``                           0.65 dB    -32.1 to -40.6    -32.4 to -38.9
+==================================================  =========  ================  ===================
+
+The RTL change is small and leaves every width as it is:
+
+====================  ==================================  ==========================================================
+Module                Signal                              Change
+====================  ==================================  ==========================================================
+``error_mapping``     ``chain_i[0]``, ``chain_q[0]``      ``unshifted_i >>> canceller_shift`` (and Q) becomes a shift
+                                                          rounded to nearest, ties to even. One is added when the
+                                                          dropped bits exceed half an LSB, or equal it and the kept
+                                                          LSB is 1. A shift of 0 is not rounded. The 12 bits hold,
+                                                          because a shift of at least 1 leaves at most 1,024.
+``echo_canceller``    ``total_i``, ``total_q``            The sum over the symbol lags starts at 32 instead of 0,
+                                                          so ``echo_i = total_i[16:6]`` is ``(acc + 32) >>> 6``.
+                                                          The 17 bits hold, because ``acc`` stays within 36,864.
+====================  ==================================  ==========================================================
+
+If the increment does not fit the shift stage at 1.5 GHz, the round bit can
+travel down the step chain with its step and enter the canceller tap adder in
+``tap_update`` as a carry-in. The data path page (Echo canceller and Canceller
+update), the scalar rewrite in ``model/check_model.py``, the model's default
+and the test cases change together with the RTL.

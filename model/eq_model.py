@@ -60,31 +60,65 @@ def split_adc(words):
     return samples
 
 
+# quantization points that a study can make ideal one at a time
+POINTS = ("canceller_taps", "echo", "x", "butterfly_taps", "y", "soft", "error", "update",
+          "h_reg", "energy", "mapped_error", "canceller_update", "c_reg")
+
+# floor is the data path page's arithmetic shift, the others round to nearest
+# with ties up, to even or away from zero
+ROUNDING = ("floor", "nearest", "even", "away")
+
+# proposed fix for the implementation loss, not in the RTL
+UNBIASED_ROUNDING = {"canceller_update": "even", "echo": "nearest"}
+
+
 class Arithmetic:
     """Integer operators of the data path page, or their real-valued ideal."""
 
-    def __init__(self, exact):
+    def __init__(self, exact, ideal=(), rounding=None):
+        rounding = dict(rounding or {})
+        unknown = (set(ideal) | set(rounding)) - set(POINTS)
+        if unknown:
+            raise ValueError("unknown quantization points: %s" % sorted(unknown))
+        if set(rounding.values()) - set(ROUNDING):
+            raise ValueError("rounding must be one of %s" % (ROUNDING,))
         self.exact = exact
-        self.dtype = np.int64 if exact else np.float64
+        self.ideal = set(ideal) if exact else set(POINTS)
+        self.rounding = rounding
+        self.dtype = np.int64 if exact and not self.ideal else np.float64
 
-    def shr(self, value, bits):
-        if self.exact:
+    def shr(self, value, bits, point=None):
+        if point in self.ideal:
+            return value / float(1 << bits)
+        mode = self.rounding.get(point, "floor")
+        if mode == "floor":
+            if self.dtype == np.float64:
+                return np.floor(value / float(1 << bits))
             return value >> bits
-        return value / float(1 << bits)
 
-    def sat(self, value, bits):
-        if not self.exact:
+        # every value here is exact in float64, so the rounding is exact too
+        scaled = np.asarray(value / float(1 << bits), dtype=np.float64)
+        if mode == "nearest":
+            out = np.floor(scaled + 0.5)
+        elif mode == "even":
+            out = np.round(scaled)
+        else:
+            out = np.sign(scaled) * np.floor(np.abs(scaled) + 0.5)
+        return out.astype(self.dtype)
+
+    def sat(self, value, bits, point=None):
+        if point in self.ideal:
             return value
         top = (1 << (bits - 1)) - 1
         return np.minimum(np.maximum(value, -top - 1), top)
 
-    def neg(self, value, bits):
-        if not self.exact:
+    def neg(self, value, bits, point=None):
+        if point in self.ideal:
             return -value
         return np.minimum(-value, (1 << (bits - 1)) - 1)
 
-    def conj(self, value, bits):
-        return np.stack([value[..., 0], self.neg(value[..., 1], bits)], -1)
+    def conj(self, value, bits, point=None):
+        return np.stack([value[..., 0], self.neg(value[..., 1], bits, point)], -1)
 
 
 def cmul(a, b):
@@ -100,7 +134,8 @@ def real_form(coef):
 
 
 class EqChannel:
-    def __init__(self, taps=7, registers=None, exact=True, reflection="delay", phase_b="per_output"):
+    def __init__(self, taps=7, registers=None, exact=True, reflection="delay", phase_b="per_output",
+                 ideal=(), rounding=None):
         if not 3 <= taps <= 8:
             raise ValueError("TAPS must be 3 to 8")
         self.taps = taps
@@ -111,7 +146,7 @@ class EqChannel:
             if unknown:
                 raise ValueError("unknown registers: %s" % sorted(unknown))
             self.registers.update(registers)
-        self.math = Arithmetic(exact)
+        self.math = Arithmetic(exact, ideal, rounding)
 
         # study variants; the RTL has only the defaults
         if reflection not in ("energy", "centre", "delay"):
@@ -135,14 +170,14 @@ class EqChannel:
     # views and energies
 
     def hm(self):
-        return self.math.shr(self.h_reg, 6)
+        return self.math.shr(self.h_reg, 6, "butterfly_taps")
 
     def cm(self):
-        return self.math.shr(self.c_reg, 6)
+        return self.math.shr(self.c_reg, 6, "canceller_taps")
 
     def row_energy(self, hm):
         """E[o][k] from a = hm >>> 4, summed over both receive inputs."""
-        a = self.math.shr(hm, 4)
+        a = self.math.shr(hm, 4, "energy")
         return (a[..., 0] ** 2 + a[..., 1] ** 2).sum(axis=1)
 
     def matrices(self):
@@ -154,7 +189,7 @@ class EqChannel:
 
     def delay_point(self, row1):
         """Twice the DC group delay of row 1, rounded, as the reflection point."""
-        a = self.math.shr(row1, 4)
+        a = self.math.shr(row1, 4, "energy")
         total = a.sum(axis=1)
         moment = (np.arange(self.taps)[None, :, None] * a).sum(axis=1)
         n = (moment * total).sum()
@@ -180,16 +215,16 @@ class EqChannel:
 
     def soft(self, v):
         m = self.math
-        if not m.exact:
+        if "soft" in m.ideal:
             return v / 4.0
         return m.sat(m.shr(v + 2, 2), 6)
 
     def error_dd(self, v):
-        return self.math.sat(v - self.decision(v), 8)
+        return self.math.sat(v - self.decision(v), 8, "error")
 
     def error_mma(self, v, r_mma):
         m = self.math
-        return m.sat(m.shr(v * (v * v - r_mma), 13), 8)
+        return m.sat(m.shr(v * (v * v - r_mma), 13, "error"), 8, "error")
 
     # run
 
@@ -249,15 +284,15 @@ class EqChannel:
             t = n - CANC_READ
             if 0 <= t < count:
                 acc = (canc_matrix @ s_back(t).reshape(-1)).reshape(2, 2, 2)
-                echo = m.shr(acc, 6)
+                echo = m.shr(acc, 6, "echo")
                 q = 2 * t + pad
-                x[:, q:q + 2] = m.sat(2 * adc[:, 2 * t:2 * t + 2] - echo, 8)
+                x[:, q:q + 2] = m.sat(2 * adc[:, 2 * t:2 * t + 2] - echo, 8, "x")
 
             # butterfly, slicer, error
             t = n - FIR_READ
             if 0 <= t < count:
                 acc = (fir_matrix @ x_back(t).reshape(-1)).reshape(2, 2)
-                v = m.sat(m.shr(acc, 8), 10)
+                v = m.sat(m.shr(acc, 8, "y"), 10, "y")
                 y[t] = v
                 if reg["chan_on"]:
                     soft[t] = self.soft(v)
@@ -306,7 +341,7 @@ class EqChannel:
         hm = self.hm()
 
         # butterfly products
-        d = m.shr(cmul(e[:, None, None, :], m.conj(xs, 8)[None]), mu)
+        d = m.shr(cmul(e[:, None, None, :], m.conj(xs, 8, "x")[None]), mu, "update")
 
         # reflection point and phase-B taps
         energy = self.row_energy(hm)
@@ -324,9 +359,10 @@ class EqChannel:
         j = [c + 1 if energy_b[o, c + 1] >= energy_b[o, c - 1] else c - 1 for o in range(2)]
 
         # error mapped to the butterfly input
-        hc = m.conj(hm[:, :, c], 12)
-        e_a = m.sat(m.shr(cmul(hc, e[:, None, :]).sum(axis=0), 10), 8)
-        e_b = np.stack([m.sat(m.shr(cmul(m.conj(hm[o, :, j[o]], 12), e[o][None]), 10), 8)
+        hc = m.conj(hm[:, :, c], 12, "butterfly_taps")
+        e_a = m.sat(m.shr(cmul(hc, e[:, None, :]).sum(axis=0), 10, "mapped_error"), 8, "mapped_error")
+        e_b = np.stack([m.sat(m.shr(cmul(m.conj(hm[o, :, j[o]], 12, "butterfly_taps"), e[o][None]), 10,
+                                    "mapped_error"), 8, "mapped_error")
                         for o in range(2)])
 
         # canceller products
@@ -334,12 +370,12 @@ class EqChannel:
         ph_a = q_a % 2
         ph_b = 1 - ph_a
         s_a = m.conj(s_back(q_a >> 1), 3)
-        d_a = m.shr(cmul(e_a[:, None, None, :], s_a[None]), mu_canc)
+        d_a = m.shr(cmul(e_a[:, None, None, :], s_a[None]), mu_canc, "canceller_update")
         acc_b = 0
         for o in range(2):
             s_b = m.conj(s_back((2 * t + 1 - j[o]) >> 1), 3)
             acc_b = acc_b + cmul(e_b[o][:, None, None, :], s_b[None])
-        d_b = m.shr(acc_b, mu_canc)
+        d_b = m.shr(acc_b, mu_canc, "canceller_update")
         dc = np.zeros_like(self.c_reg)
         dc[:, :, ph_a::2] = d_a
         dc[:, :, ph_b::2] = d_b
@@ -350,16 +386,16 @@ class EqChannel:
         m = self.math
         taps = self.taps
         h = self.h_reg
-        h[0] = m.sat(h[0] - update["d"][0], 18)
+        h[0] = m.sat(h[0] - update["d"][0], 18, "h_reg")
         if update["mode"] == SLAVED:
             point = update["reflect"]
             h[1] = 0
             for k in range(taps):
                 src = point - k
                 if 0 <= src < taps:
-                    h[1, 1, k] = m.conj(h[0, 0, src], 18)
-                    h[1, 0, k] = np.stack([m.neg(h[0, 1, src, 0], 18), h[0, 1, src, 1]])
+                    h[1, 1, k] = m.conj(h[0, 0, src], 18, "h_reg")
+                    h[1, 0, k] = np.stack([m.neg(h[0, 1, src, 0], 18, "h_reg"), h[0, 1, src, 1]])
         else:
-            h[1] = m.sat(h[1] - update["d"][1], 18)
-        self.c_reg = m.sat(self.c_reg + update["dc"], 16)
+            h[1] = m.sat(h[1] - update["d"][1], 18, "h_reg")
+        self.c_reg = m.sat(self.c_reg + update["dc"], 16, "c_reg")
         self.update_log.append((update["t"], update["mode"], update["reflect"], *update["j"]))

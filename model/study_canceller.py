@@ -8,6 +8,7 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from eq_model import UNBIASED_ROUNDING  # noqa: E402
 from gen_cases import REGISTERS  # noqa: E402
 from measure import residual_echo_by_input_db, simulate  # noqa: E402
 
@@ -15,22 +16,27 @@ SYMBOLS = 12000
 
 
 def run(job):
-    phase, phase_b = job
+    phase, phase_b, taps, rounding = job
     # output 2 stays slaved for the whole run
     registers = dict(REGISTERS, release=65535, dd_start=65535)
     channel = dict(theta=0.6, phi=0.9, common=0.0, phase=phase)
-    model, _, chan, _, _, _ = simulate(channel, SYMBOLS, 41, 7, registers, phase_b=phase_b)
+    model, _, chan, _, _, _ = simulate(channel, SYMBOLS, 41, taps, registers, phase_b=phase_b,
+                                       rounding=rounding)
     js = {(entry[3], entry[4]) for entry in model.update_log[-200:]}
     return phase, phase_b, residual_echo_by_input_db(model.h_reg, model.c_reg, chan.echo), sorted(js)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--taps", type=int, default=7)
+    parser.add_argument("--fix", action="store_true", help="unbiased rounding in the canceller")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bound", type=float, default=-20.0)
     args = parser.parse_args()
 
-    jobs = [(phase, choice) for phase in (0.0, 0.25, 0.5, 0.75) for choice in ("per_output", "shared")]
+    rounding = UNBIASED_ROUNDING if args.fix else None
+    jobs = [(phase, choice, args.taps, rounding) for phase in (0.0, 0.25, 0.5, 0.75)
+            for choice in ("per_output", "shared")]
     print("phase  phase-B choice  residual echo X dB  residual echo Y dB  (j1, j2) in the last 200 updates")
     misses = 0
     with Pool(args.jobs) as pool:

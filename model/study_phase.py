@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel  # noqa: E402
-from eq_model import EqChannel  # noqa: E402
+from eq_model import UNBIASED_ROUNDING, EqChannel  # noqa: E402
 from gen_cases import REGISTERS, paired  # noqa: E402
 from measure import align, decide_soft, residual_echo_output_db  # noqa: E402
 
@@ -20,13 +20,14 @@ LAG = 8
 
 
 def run(job):
-    phase, reflection, phase_b, taps, seed = job
+    phase, reflection, phase_b, taps, seed, rounding, exact = job
     rng = np.random.default_rng(seed)
     stream = rng.integers(0, 256, size=SYMBOLS, dtype=np.int64) | 256
     entries = paired(stream, SYMBOLS, LAG)
     channel = Channel(seed=seed, theta=0.6, phi=0.9, common=0.3, phase=phase)
     adc, sent = channel.generate(SYMBOLS, entries)
-    model = EqChannel(taps, REGISTERS, reflection=reflection, phase_b=phase_b)
+    model = EqChannel(taps, REGISTERS, exact=exact, reflection=reflection, phase_b=phase_b,
+                      rounding=rounding)
     result = model.run(adc, entries)
 
     decisions = decide_soft(result["soft"])
@@ -51,12 +52,15 @@ def main():
     parser.add_argument("--reflection", default="delay", choices=("energy", "centre", "delay"))
     parser.add_argument("--phase-b", default="per_output", choices=("per_output", "shared"))
     parser.add_argument("--seed", type=int, default=21)
+    parser.add_argument("--fix", action="store_true", help="unbiased rounding in the canceller")
+    parser.add_argument("--float", action="store_true", help="the floating-point model")
     parser.add_argument("--bound", type=float, default=-30.0,
                         help="residual echo bound in dB against the far-end signal")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed)
+    rounding = UNBIASED_ROUNDING if args.fix else None
+    jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed, rounding, not args.float)
             for k in range(args.steps)]
     print("phase   main   S   j1 j2  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")
     worst = -1e9

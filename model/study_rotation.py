@@ -37,11 +37,12 @@ def run(job):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--taps", type=int, nargs="+", default=[7, 8])
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     jobs = []
-    for taps in (7, 8):
+    for taps in args.taps:
         for theta in (0.0, np.pi / 8, np.pi / 4, 3 * np.pi / 8, 0.49 * np.pi):
             jobs.append((taps, theta, 0.7, 0.0, 31))
         for common in (0.2, 0.39):
