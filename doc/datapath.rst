@@ -10,9 +10,13 @@ Notation
 --------
 
 All arithmetic is two's complement. ``a >>> n`` is an arithmetic right shift
-(floor division by 2^n). ``sat_w(a)`` clips ``a`` to the signed range of ``w``
-bits, ``[-2^(w-1), 2^(w-1)-1]``. Complex values are pairs (I, Q) of integers.
-For complex ``a`` and ``b``:
+(floor division by 2^n). ``rne(a, n)`` is ``a / 2^n`` rounded to nearest with
+ties to even. It is ``a >>> n`` plus one when the dropped bits ``a mod 2^n``
+are more than ``2^(n-1)``, or equal to it and ``a >>> n`` is odd, and it is
+``a`` at ``n = 0``. For example ``rne(6, 2)`` is 2, ``rne(10, 2)`` is 2,
+``rne(-6, 2)`` is -2 and ``rne(-5, 2)`` is -1. ``sat_w(a)`` clips ``a`` to the
+signed range of ``w`` bits, ``[-2^(w-1), 2^(w-1)-1]``. Complex values are pairs
+(I, Q) of integers. For complex ``a`` and ``b``:
 
 * ``a * b`` is ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``
 * ``conj(a)`` is ``(aI, -aQ)``; where a stored register value is conjugated or
@@ -86,11 +90,14 @@ Tap ``j = 2k + ph`` serves sample phase ``ph`` and symbol lag ``k``. For sample
 .. code-block:: text
 
    acc[r][q] = sum over p in {X, Y}, k in 0..5 of cm[r][p][2k + ph] * s_p[t - k]
-   echo[r][q] = acc[r][q] >>> 6                         (I and Q)
+   echo[r][q] = (acc[r][q] + 32) >>> 6                  (I and Q)
    x[r][q]    = sat_8(2 * adc[r][q] - echo[r][q])
 
-``acc`` needs 17 bits and never overflows. The canceller taps used for symbol
-``t`` are those visible at cycle ``t - 1`` (see Pipeline offsets).
+The estimate is rounded to nearest, with ties up. A floor here would leave
+``x`` with a mean offset of half an estimate LSB, which the butterfly passes at
+its DC gain. ``acc + 32`` needs 17 bits and never overflows. The canceller taps
+used for symbol ``t`` are those visible at cycle ``t - 1`` (see Pipeline
+offsets).
 
 Butterfly
 ---------
@@ -206,14 +213,19 @@ with the transmit symbols of its own sample ``qB[o] = 2t + 1 - j[o]``.
 
    uA = qA >>> 1, phA = qA mod 2, uB[o] = qB[o] >>> 1, phB = 1 - phA
 
-   dA = (eA[r] * conj(s_p[uA - k])) >>> muc
-   dB = (sum over o of eB[o][r] * conj(s_p[uB[o] - k])) >>> muc
+   dA = rne(eA[r] * conj(s_p[uA - k]), muc)
+   dB = rne(sum over o of eB[o][r] * conj(s_p[uB[o] - k]), muc)
    c_reg[r][p][2k + phA] := sat_16(c_reg[r][p][2k + phA] + dA)
    c_reg[r][p][2k + phB] := sat_16(c_reg[r][p][2k + phB] + dB)
 
-for every ``r``, ``p`` and ``k`` in 0..5, with ``muc = MU_CANC``. The canceller
-is updated at every butterfly update while ``CTRL.canc_on`` is 1 and the FIFO
-has started. Choosing ``j`` per output keeps the error of both receive
+for every ``r``, ``p`` and ``k`` in 0..5, with ``muc = MU_CANC``. The steps are
+rounded to nearest with ties to even, because a floor would lower every
+canceller tap by a mean 3/8 LSB per update at ``MU_CANC`` = 2 whatever the
+error, and the taps would settle where residual echo balances that drift. Ties
+are frequent, since the products are integers, so ties up would still drift.
+The RTL keeps ``>>> muc`` in its step pipeline and adds the rounding increment
+as the carry-in of the ``c_reg`` adder. The canceller is updated at every
+butterfly update while ``CTRL.canc_on`` is 1 and the FIFO has started. Choosing ``j`` per output keeps the error of both receive
 polarizations in the update while output 2 is slaved, when the two tap matrices
 beside ``c`` always have equal energy (design review, S2).
 

@@ -15,15 +15,20 @@ for the word widths.
 Two more options serve the loss study and leave the default bit-exact.
 ``ideal`` names quantization points (listed in ``POINTS``) that are computed
 without rounding or saturation while the rest stays integer. ``rounding``
-replaces the floor of a chosen shift by rounding to nearest, with ties up, to
-even or away from zero. ``UNBIASED_ROUNDING`` is the rounding proposed under
-Implementation loss, which the RTL and the data path page do not have yet.
+sets the rounding of chosen shifts to floor, or to nearest with ties up, to
+even or away from zero. Its default, ``UNBIASED_ROUNDING``, is the design's
+rounding of the canceller step and the echo estimate (see Implementation
+loss), and ``TRUNCATING`` takes both as floors, as the studies below began.
 
 ``model/check_model.py`` compares the model with a plain scalar rewrite of the
 data path page over 1,600 symbols at ``TAPS`` = 7, 8, 3 and 4, with invalid
 window entries, a strong echo and short acquisition counts so that all three
-modes and the saturations are reached. It passes, and it fails as expected
-with ``--corrupt``, which flips one soft bit. Note that both were written
+modes and the saturations are reached. ``MU_CANC`` is 0, 2, 2 and 1 in the
+four runs, so the rounding of the canceller step is exercised in three. It
+passes, and it fails as expected with ``--corrupt``, which flips one soft bit.
+It also failed, from symbol 27 to 800 of each run, on the model run with
+``TRUNCATING``, with only the step as a floor, and with the step rounded with
+ties up. Note that both were written
 from the same reading of the page, so the check catches coding slips but not a
 shared misreading.
 
@@ -114,10 +119,10 @@ Case              Symbols  Channel                                S    Errors
 ================  =======  =====================================  ===  ==========
 ``workload``      24,000   rotation, line response, echo, noise,  2    0 and 0
                            ADC phase 0.1
-``phase_c1``      16,000   as workload, ADC phase 0.5             1    377 and 0
-``phase_cm1``     16,000   as workload, ADC phase 0.594           0    15 and 0
+``phase_c1``      16,000   as workload, ADC phase 0.5             1    186 and 0
+``phase_cm1``     16,000   as workload, ADC phase 0.594           0    0 and 0
 ``rotation``      12,000   rotation only, no echo, 60 dB SNR      2    0 and 0
-``saturation``    3,000    far end at gain 0.15, ten times        2    422 and 414
+``saturation``    3,000    far end at gain 0.15, ten times        2    417 and 402
                            stronger from symbol 2,000
 ``top``           3,000    four channels, bulk delays 32, 45,
                            64 and 100
@@ -145,13 +150,16 @@ writes land before ``UPDATES`` reaches 256 (the testbench reads ``UPDATES``
 to check this). Tracking starts at update 512, that is symbol 2,048.
 
 At ``TAPS`` = 3 the main tap of output 1 lies on the last tap of the filter in
-``phase_c1`` and on the first in ``phase_cm1``, so output 1 converges poorly
-and both cases miss the 1e-3 rule. Both outputs carry the same symbol in both
-cases (equal ``outN_delay``).
+``phase_c1`` and on the first in ``phase_cm1``, so output 1 converges poorly.
+``phase_c1`` misses the 1e-3 rule with 186 errors, and ``phase_cm1`` meets it
+with none. With floors in the canceller step and the estimate they had 377
+and 15. Both outputs carry the same symbol in both cases (equal
+``outN_delay``).
 
-The workload's slicer SNR per 2,000 symbols rises from 11 dB to 17 dB (output
-1) within 6,000 symbols, and both outputs reach 23 dB from symbol 14,000 on.
-Between symbols 16,000 and 24,000 there are no symbol errors on either output.
+The workload's slicer SNR per 2,000 symbols rises from 11 dB to 19 dB (output
+1) within 6,000 symbols, and both outputs reach 23 dB from symbol 14,000 on
+and 25 dB at the end. Between symbols 16,000 and 24,000 there are no symbol
+errors on either output.
 
 Top-level case
 --------------
@@ -177,16 +185,18 @@ fixes it, with output 2 reflected about twice the DC group delay of output 1
 and the phase-B tap chosen per output, unless an option says otherwise. Every
 study takes ``--taps``. Its default is the length each study was first run at
 (7 and 8 for the rotation, 7 for the others), so the runs at the design's
-``TAPS`` = 3 below give ``--taps 3``. The phase, canceller and width studies
-also take ``--fix``, which runs the integer model with the rounding proposed
-under Implementation loss. All runs used the default 4 worker processes.
+``TAPS`` = 3 below give ``--taps 3``. Every study also takes ``--truncate``,
+which takes the canceller step and the echo estimate as floors instead of the
+design's rounding. Most figures below were made with those floors, before the
+rounding was found, and each run is named with the options that repeat it now.
+All runs used the default 4 worker processes.
 
 At the design's length the results are these:
 
 =====================  ===============================  ===========================  ===========================
-Study                  Bound                            ``TAPS`` = 3                 ``TAPS`` = 3, ``--fix``
+Study                  Bound                            ``--taps 3 --truncate``      ``--taps 3``, the design
 =====================  ===============================  ===========================  ===========================
-Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS      not run
+Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS      0 of 7 misaligned, PASS
 ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase            -30.1 dB, 1 phase
                        aligned, at most 1% symbol       misaligned, 2 over 1%,       misaligned, 1 over 1%,
                        errors, at every phase           FAIL                         FAIL
@@ -199,14 +209,14 @@ Implementation loss    as word widths                   2.82 dB, FAIL           
 
 At the longer lengths the rotation study fails at ``TAPS`` = 8 and the
 canceller and width studies fail at 7 (see each study). The loss against
-floating point and most of the residual echo have one cause, a truncation bias
-in the canceller's step, which Implementation loss describes with its fix. The
-misaligned phase of the phase sweep is a separate open finding.
+floating point and most of the residual echo of the truncating model have one
+cause, a bias in the floor of the canceller's step, which the design's
+rounding removes (see Implementation loss). The misaligned phase of the phase sweep is a separate open finding.
 
 Polarization rotation
 ~~~~~~~~~~~~~~~~~~~~~
 
-``python3 model/study_rotation.py`` runs a rotation with no line response,
+``python3 model/study_rotation.py --truncate`` runs a rotation with no line response,
 echo or canceller error, at 30 dB SNR, 16,000 symbols and ADC phase 0. The
 symbol error rate of output 2 is taken over the second half of acquisition
 (slaved) and over the first 2,000 symbols after release, at the mapping that
@@ -242,8 +252,8 @@ outputs a symbol apart, so the study fails. We have not looked further into
 ``rotation`` case (theta 0.7, no common phase) ends with 0 errors on both
 outputs.
 
-``python3 model/study_rotation.py --taps 3`` runs the same seven channels at
-the design's length and passes, with no run misaligned.
+``python3 model/study_rotation.py --taps 3 --truncate`` runs the same seven
+channels at the design's length and passes, with no run misaligned.
 
 =======  ======  ================  ======================  ========
 theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
@@ -259,25 +269,28 @@ theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
 
 The pattern is that of ``TAPS`` = 7. Output 2 is good while slaved without a
 common phase and poor with one, and it recovers slowly after release at a
-common phase of 0.39.
+common phase of 0.39. With the design's rounding (``python3 model/study_rotation.py
+--taps 3``) the seven runs also pass with no run misaligned. The slaved error
+rates stay within 0.005 of the table, and those after release within 0.017.
 
 ADC phase
 ~~~~~~~~~
 
-``python3 model/study_phase.py --taps T --reflection R`` sweeps the ADC phase
+``python3 model/study_phase.py --taps T --reflection R --truncate`` sweeps the ADC phase
 over one symbol in 1/32 steps on the workload channel (20,000 symbols). The
 residual echo is taken at the butterfly output, where echo outside the signal
 band no longer counts, against one 16QAM level. The bound is -30 dB, 6 dB
 under the channel noise, so that the echo costs at most 1 dB of SNR. Outputs
 are aligned when they carry the two polarizations of the same symbol, and a
 phase fails on errors when either output makes more than 40 symbol errors in
-the last 4,000.
+the last 4,000. The second row is the design's rounding, without
+``--truncate``.
 
 =====  ==========================  ===========  ==========  =================
 TAPS   Reflection (``R``)          Aligned      Worst echo  Phases over 1%
 =====  ==========================  ===========  ==========  =================
 3      DC group delay (``delay``)  31 of 32     -22.7 dB    2 (0.531, 0.562)
-3      as above, ``--fix``         31 of 32     -30.1 dB    1 (0.562)
+3      as above, rounding          31 of 32     -30.1 dB    1 (0.562)
 3      as above, ``--float``       31 of 32     -32.1 dB    0
 3      energy centre (``energy``)  18 of 32     -19.9 dB    14
 7      DC group delay (``delay``)  31 of 32     -22.9 dB    0
@@ -309,7 +322,7 @@ between phases 0.47 and 0.75, while at ``TAPS`` = 8 it is worst at 0.125. At
 the phases of the bench's ``phase_c1`` and ``phase_cm1`` cases (0.5 and
 0.594), which miss their error-rate bound (Test cases).
 
-With the rounding fix (``python3 model/study_phase.py --taps 3 --fix``) the
+With the design's rounding (``python3 model/study_phase.py --taps 3``) the
 echo is under -30 dB at all 32 phases. It is worst at the misaligned phase
 0.562 (-30.1 dB) and lies between -31.7 dB (phase 0.344) and -43.5 dB at the
 others. Phase 0.531 now makes 3 and 0 errors instead of 85 and 0, so the run
@@ -321,7 +334,7 @@ and -32.1 dB of echo, so the misalignment is not a word-width effect.
 Canceller error while slaved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 model/study_canceller.py`` keeps output 2 slaved for a whole run of
+``python3 model/study_canceller.py --truncate`` keeps output 2 slaved for a whole run of
 12,000 symbols at ``TAPS`` = 7 and compares the per-output phase-B tap with one
 choice shared by both outputs (the larger 2x2 tap matrix). The residual echo of
 each receive polarization is measured alone at the butterfly output.
@@ -348,11 +361,12 @@ receive polarizations when the energies tie. The differences stay small
 because the canceller error also flows through tap ``c`` on phase A. The study
 fails its -20 dB bound on Y at phases 0.25 and 0.5 with either choice.
 
-At the design's length (``python3 model/study_canceller.py --taps 3``, and
-``--fix`` for the rounding fix) the study passes with either choice.
+At the design's length (``python3 model/study_canceller.py --taps 3
+--truncate``, and without ``--truncate`` for the design's rounding) the study
+passes with either choice.
 
 ======  ==========  ==========  ==========  ==============  ==========  ==========
-Phase   Phase B     Residual X  Residual Y  ``(j1, j2)``    X, fix      Y, fix
+Phase   Phase B     Residual X  Residual Y  ``(j1, j2)``    X, design   Y, design
 ======  ==========  ==========  ==========  ==============  ==========  ==========
 0       per output  -28.4 dB    -26.0 dB    (2, 0), (2, 2)  -30.1 dB    -28.3 dB
 0       shared      -28.3 dB    -26.0 dB    (2, 2)          -30.0 dB    -28.2 dB
@@ -365,14 +379,14 @@ Phase   Phase B     Residual X  Residual Y  ``(j1, j2)``    X, fix      Y, fix
 ======  ==========  ==========  ==========  ==============  ==========  ==========
 
 With only taps 0 and 2 beside the centre, both outputs nearly always take the
-same side, so the two choices differ by at most 0.5 dB. The fix lowers the
+same side, so the two choices differ by at most 0.5 dB. The rounding lowers the
 residual by 1.0 to 3.0 dB here, much less than in the phase sweep, where
 output 2 is released.
 
 Word widths
 ~~~~~~~~~~~
 
-``python3 model/study_widths.py`` runs the integer model and its floating-point
+``python3 model/study_widths.py --truncate`` runs the integer model and its floating-point
 form on the same ADC words (workload channel, ``TAPS`` = 7, 20,000 symbols) and
 compares the slicer SNR of each output over the last 4,000 symbols.
 
@@ -392,12 +406,12 @@ with rounding to nearest in the butterfly update, the ``hm`` view and ``y``,
 did not remove the loss (they were not kept as scripts). The loss study below
 finds the cause in the canceller.
 
-At ``TAPS`` = 3 (``python3 model/study_widths.py --taps 3``) the study also
-fails, and with ``--fix`` it passes. The table gives outputs 1 and 2, and the
+At ``TAPS`` = 3 (``python3 model/study_widths.py --taps 3 --truncate``) the
+study also fails, and without ``--truncate`` it passes. The table gives outputs 1 and 2, and the
 residual echo at the butterfly output as in the phase sweep.
 
 ======  ==============  ==============  =======  ==========  ==============  =======  ==========
-Phase   Integer SNR     Float SNR       Loss     Echo        Fix SNR         Loss     Echo
+Phase   Integer SNR     Float SNR       Loss     Echo        Design SNR      Loss     Echo
 ======  ==============  ==============  =======  ==========  ==============  =======  ==========
 0       22.8, 23.9 dB   24.9, 25.0 dB   2.13 dB  -31.8 dB    24.6, 24.7 dB   0.33 dB  -44.2 dB
 0.25    21.4, 18.3 dB   24.2, 18.9 dB   2.79 dB  -26.5 dB    23.8, 18.7 dB   0.33 dB  -31.2 dB
@@ -405,25 +419,25 @@ Phase   Integer SNR     Float SNR       Loss     Echo        Fix SNR         Los
 ======  ==============  ==============  =======  ==========  ==============  =======  ==========
 
 The floating-point model leaves -45.3, -32.1 and -39.3 dB of echo at the
-three phases. No saturation changes with the fix.
+three phases. No saturation changes with the rounding.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~
 
-``python3 model/study_loss.py`` runs the width study's channel (seed 51, ADC
+``python3 model/study_loss.py --truncate`` runs the width study's channel (seed 51, ADC
 phases 0, 0.25 and 0.75, 20,000 symbols) at ``TAPS`` = 3 and makes one
 quantization point ideal at a time, that is computed without rounding or
-saturation while every other point stays as the data path page has it. The
+saturation while every other point stays as the truncating model has it. The
 loss is that of the worse output against floating point over the last 4,000
 symbols, and the residual echo is taken at the butterfly output as in the
 phase sweep. The soft output row is the design run measured on the 6-bit soft
 symbols instead of ``y``.
 
 ====================  =====================================  ================  ===================
-Point made ideal      Quantization on the data path page     Loss (dB) at 0,   Residual echo (dB)
+Point made ideal      Quantization with ``--truncate``       Loss (dB) at 0,   Residual echo (dB)
                                                              0.25, 0.75
 ====================  =====================================  ================  ===================
-none (the design)                                            2.13, 2.79, 2.82  -31.8, -26.5, -26.6
+none (truncating)                                            2.13, 2.79, 2.82  -31.8, -26.5, -26.6
 soft output           ``sat_6((v + 2) >>> 2)``               2.49, 3.04, 2.99
 ``canceller_taps``    ``cm = c_reg >>> 6``                   2.11, 2.81, 2.82  -30.7, -26.0, -25.9
 ``echo``              ``acc >>> 6`` of the estimate          1.50, 2.42, 2.60  -31.8, -26.4, -26.6
@@ -470,11 +484,11 @@ drift. The width study shows both (``--mu-canc`` sets ``MU_CANC`` and
 ================================================  ================  ==================  ===================
 Run (``python3 model/study_widths.py --taps 3``)  Loss              Worst echo          Worst echo, float
 ================================================  ================  ==================  ===================
-``--mu-canc 1``                                   1.87 dB           -34.1 dB            -38.9 dB
-(default, ``MU_CANC`` = 2)                        2.82 dB           -26.5 dB            -32.1 dB
-``--mu-canc 3``                                   6.17 dB           -19.4 dB            -26.6 dB
-``--mu-canc 4``                                   7.38 dB           -13.8 dB            -22.3 dB
-``--symbols 40000``                               4.62 dB           -26.5 dB            -42.7 dB
+``--mu-canc 1 --truncate``                        1.87 dB           -34.1 dB            -38.9 dB
+``--truncate`` (``MU_CANC`` = 2)                  2.82 dB           -26.5 dB            -32.1 dB
+``--mu-canc 3 --truncate``                        6.17 dB           -19.4 dB            -26.6 dB
+``--mu-canc 4 --truncate``                        7.38 dB           -13.8 dB            -22.3 dB
+``--symbols 40000 --truncate``                    4.62 dB           -26.5 dB            -42.7 dB
 ================================================  ================  ==================  ===================
 
 Over 40,000 symbols the floating-point echo keeps falling, to between -42.7
@@ -484,10 +498,10 @@ range. The test channel builds its echo from the same window entries that the
 model is given, so the pairing of transmit symbols with the window is right by
 construction, and we did not vary it.
 
-Proposed fix
+Rounding fix
 ^^^^^^^^^^^^
 
-We propose to remove both biases where they arise:
+The design removes both biases where they arise:
 
 * The canceller step is rounded to nearest with ties to even,
   ``round(eA * conj(s) / 2^muc)``, and likewise for ``dB``. Ties are
@@ -496,10 +510,9 @@ We propose to remove both biases where they arise:
   the mean error is zero whatever the distribution of the products.
 * The estimate becomes ``echo = (acc + 32) >>> 6``.
 
-In the model these are ``rounding=UNBIASED_ROUNDING``, which the studies
-select with ``--fix``. The default stays the data path page's floor, which the
-RTL and ``model/check_model.py`` follow. ``python3 model/study_loss.py --fix``
-repeats the table on the fixed model. The loss is 0.33, 0.33 and 0.35 dB and
+In the model this is ``UNBIASED_ROUNDING``, the default, which the data path
+page, the RTL and ``model/check_model.py`` follow. ``python3 model/study_loss.py``
+repeats the table on the design. The loss is 0.33, 0.33 and 0.35 dB and
 the echo -44.2, -31.2 and -38.0 dB. No point made ideal changes the loss by
 more than 0.25 dB (the estimate's own rounding at phase 0), so no further
 width is worth changing. The soft output
@@ -507,53 +520,65 @@ costs another 0.1 to 0.2 dB, which is the 6-bit soft symbol's own rounding
 and lies outside the adaptation loop.
 
 ================================================  ================  ===================
-Run (``python3 model/study_widths.py --taps 3``)  Loss with fix     Worst echo with fix
+Run (``python3 model/study_widths.py --taps 3``)  Loss              Worst echo
 ================================================  ================  ===================
-``--mu-canc 1 --fix``                             1.80 dB           -37.4 dB
-``--fix``                                         0.35 dB           -31.2 dB
-``--mu-canc 3 --fix``                             0.75 dB           -25.8 dB
-``--mu-canc 4 --fix``                             1.01 dB           -22.0 dB
-``--symbols 40000 --fix``                         0.40 dB           -42.7 dB
+``--mu-canc 1``                                   1.80 dB           -37.4 dB
+(default, ``MU_CANC`` = 2)                        0.35 dB           -31.2 dB
+``--mu-canc 3``                                   0.75 dB           -25.8 dB
+``--mu-canc 4``                                   1.01 dB           -22.0 dB
+``--symbols 40000``                               0.40 dB           -42.7 dB
 ================================================  ================  ===================
 
-With the fix the echo stays within 0.3 to 2.3 dB of floating point at every
+With the rounding the echo stays within 0.3 to 2.3 dB of floating point at every
 step shift. Two losses are over 1 dB. At ``MU_CANC`` = 4 output 2 at phase 0
 ends 1.01 dB short, while both models are still converging (the float run
 ends at 21.9 dB). At ``MU_CANC`` = 1 output 2 at phase 0.25 ends at 19.4 dB
 against 21.2 dB, with the echo within 2.1 dB of floating point. We have not
 looked into either further.
 
-At ``TAPS`` = 7 the fix removes the loss as well, but one run shows how much a
-single acquisition can move the figure. With ``--taps 7 --fix`` output 2 at
+At ``TAPS`` = 7 the rounding removes the loss as well, but one run shows how
+much a single acquisition can move the figure. With ``--taps 7`` output 2 at
 phase 0 acquired late and was still converging at the end of the 20,000
 symbols (21.3 dB against 25.7 dB), so that run fails at 4.47 dB while the
-other phases lose 0.62 and 0.48 dB. Over 32,000 symbols the design loses
-3.26 dB and the fixed model 0.65 dB:
+other phases lose 0.62 and 0.48 dB. Over 32,000 symbols the truncating model
+loses 3.26 dB and the design 0.65 dB:
 
 ==================================================  =========  ================  ===================
 Run (``python3 model/study_widths.py --taps 7``)    Loss       Echo              Echo, float
 ==================================================  =========  ================  ===================
-``--symbols 32000``                                 3.26 dB    -28.3 to -31.6    -32.4 to -38.9
-``--symbols 32000 --fix``                           0.65 dB    -32.1 to -40.6    -32.4 to -38.9
+``--symbols 32000 --truncate``                      3.26 dB    -28.3 to -31.6    -32.4 to -38.9
+``--symbols 32000``                                 0.65 dB    -32.1 to -40.6    -32.4 to -38.9
 ==================================================  =========  ================  ===================
 
-The RTL change is small and leaves every width as it is:
+The RTL leaves every width as it is:
 
 ====================  ==================================  ==========================================================
 Module                Signal                              Change
 ====================  ==================================  ==========================================================
-``error_mapping``     ``chain_i[0]``, ``chain_q[0]``      ``unshifted_i >>> canceller_shift`` (and Q) becomes a shift
-                                                          rounded to nearest, ties to even. One is added when the
-                                                          dropped bits exceed half an LSB, or equal it and the kept
-                                                          LSB is 1. A shift of 0 is not rounded. The 12 bits hold,
-                                                          because a shift of at least 1 leaves at most 1,024.
+``error_mapping``     ``round_i``, ``round_q``            A round bit beside each step of ``chain_i[0]`` and
+                                                          ``chain_q[0]``, which keep ``unshifted_i >>>
+                                                          canceller_shift``. It is 1 when the dropped bits exceed
+                                                          half an LSB, or equal it and the kept LSB is 1, and 0 at
+                                                          a shift of 0. It moves down the step chain with its step
+                                                          and leaves as ``step_round_i`` and ``step_round_q``.
+``tap_update``        ``c_i``, ``c_q``                    The round bit is the carry-in of the tap adder, so the
+                                                          17-bit sum is ``c_reg + rne(step, muc)``.
 ``echo_canceller``    ``total_i``, ``total_q``            The sum over the symbol lags starts at 32 instead of 0,
                                                           so ``echo_i = total_i[16:6]`` is ``(acc + 32) >>> 6``.
                                                           The 17 bits hold, because ``acc`` stays within 36,864.
 ====================  ==================================  ==========================================================
 
-If the increment does not fit the shift stage at 1.5 GHz, the round bit can
-travel down the step chain with its step and enter the canceller tap adder in
-``tap_update`` as a carry-in. The data path page (Echo canceller and Canceller
-update), the scalar rewrite in ``model/check_model.py``, the model's default
-and the test cases change together with the RTL.
+We carry the round bit to the tap adder instead of adding it after the shift,
+because an increment there would follow the barrel shifter in the same cycle.
+In trial placements of ``eq_channel`` (``make report`` in a build folder of
+its own, functional mode at SS) the partition still meets setup at 1.5 GHz:
+
+=========================================  ==================  ==================
+Figure                                     Before the change   With the rounding
+=========================================  ==================  ==================
+Setup WNS                                  8.2 ps              8.7 ps
+Worst slack into ``c_i``, ``c_q``          14.7 ps             22.4 ps
+Worst slack into the round bits                                38.3 ps
+Worst slack into ``echo_i``, ``echo_q``    10.7 ps             13.2 ps
+Placed cells                               82,724              85,330
+=========================================  ==================  ==================

@@ -275,7 +275,7 @@ while the canceller sees no window for some cycles, so the model is no longer
 exact. The bench then compares 1,500 symbols from 200 symbols after the
 restart and asks for at least 45% of the soft components equal to the model
 and at most 15% off by more than one step. With the right lag the present RTL
-gives 67% equal and 0.7% off after ``rst_tx_n``, and 56% and 4.7% after the
+gives 68% equal and 0.4% off after ``rst_tx_n``, and 52% and 8.2% after the
 clk_rx stop. With the window one symbol early or late it gave at most 28%
 equal and at least 31% off, so the bounds sit between the two.
 
@@ -283,10 +283,11 @@ Results
 -------
 
 These are the results of the present RTL (``TAPS`` = 3) with the present
-cases, from the sign-off bench check and from the four-state simulator, which
-agree. In the sign-off runs the nine channel runs took 3.4 to 5.2 s of
-simulation in all, depending on the machine's load, and the seven top runs
-8.2 s.
+cases, from the sign-off bench check. Before the canceller step and the echo
+estimate were rounded, the four-state simulator gave the same results as that
+check. It has not been run since. In the sign-off runs the nine channel runs
+took 2.7 to 5.2 s of simulation in all, depending on the machine's load, and
+the seven top runs 7.0 to 8.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +301,10 @@ simulation in all, depending on the machine's load, and the seven top runs
      - 24,000 symbols exact, 0 and 0 symbol errors, ``symbols_per_clock`` 1.0000
    * - ``eq_channel_tb +test=same_symbol +case=phase_c1``
      - fail
-     - 16,000 symbols exact, output 1 makes 377 errors in 3,000 (the model's count too)
+     - 16,000 symbols exact, output 1 makes 186 errors in 3,000 (the model's count too)
    * - ``eq_channel_tb +test=same_symbol +case=phase_cm1``
-     - fail
-     - 16,000 symbols exact, output 1 makes 15 errors in 3,000 (the model's count too)
+     - pass
+     - 16,000 symbols exact, 0 and 0 errors
    * - ``eq_channel_tb +test=same_symbol +case=rotation``
      - pass
      - 12,000 symbols exact, 0 and 0 errors
@@ -321,7 +322,7 @@ simulation in all, depending on the machine's load, and the seven top runs
      - 
    * - ``eq_channel_tb +test=saturation +case=saturation``
      - pass
-     - 3,000 symbols exact, 422 and 414 errors in 500 (the model's counts)
+     - 3,000 symbols exact, 417 and 402 errors in 500 (the model's counts)
    * - ``eq_top_tb +test=workload``
      - pass
      - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
@@ -345,23 +346,27 @@ simulation in all, depending on the machine's load, and the seven top runs
      - 4 x 4,000 symbols exact, ``UPDATES`` 54 to 72 after the count
        writes, every channel tracking at the end
 
-The two phase cases fail the convergence rule, not the comparison. At
-``TAPS`` = 3 their main tap lies on the last or the first tap of the filter,
-and the model converges just as poorly, so these are misses of the design at
-this length and stand as open items in ``signoff/pending``. Both cases do
+The ``phase_c1`` case fails the convergence rule, not the comparison. At
+``TAPS`` = 3 its main tap lies on the last tap of the filter, and the model
+converges just as poorly, so this is a miss of the design at this length and
+stands as an open item in ``signoff/pending``. ``phase_cm1``, whose main tap
+lies on the first tap, made 15 errors while the canceller step and the echo
+estimate were floors, and meets the rule since they are rounded. Both cases
 meet the same-symbol rule.
 
-Every run also passed from a random start of all flops and bench variables
-and from all ones, as gate-level runs start.
+Before the rounding, every run also passed from a random start of all flops
+and bench variables and from all ones, as gate-level runs start. These starts
+were not repeated after it.
 
 Coverage and mutants
 --------------------
 
 The coverage and mutant checks need every run to pass with no mutant on. With
 the full run list of ``designs/eq_channel.json`` both checks stop with an
-error at the channel level, because of the two phase runs. The channel
-figures below therefore come from the same sign-off configuration with a run
-list that leaves out those two runs (seven runs). The top figures come from
+error at the channel level, because of the ``phase_c1`` run. The channel
+figures below come from the same sign-off configuration with a run list that
+leaves out both phase runs (seven runs), from the RTL before the canceller
+step and the echo estimate were rounded, and were not repeated after it. The top figures come from
 the project's own configuration with all seven runs. Both used the default
 seed, as CI does.
 

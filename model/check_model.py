@@ -37,6 +37,19 @@ def shr(a, bits):
     return (a[0] >> bits, a[1] >> bits)
 
 
+def round_even(value, bits):
+    if bits == 0:
+        return value
+    floor = value >> bits
+    dropped = value - (floor << bits)
+    half = 1 << (bits - 1)
+    return floor + (1 if dropped > half or (dropped == half and floor % 2 == 1) else 0)
+
+
+def shr_even(a, bits):
+    return (round_even(a[0], bits), round_even(a[1], bits))
+
+
 def csat(a, bits):
     return (sat(a[0], bits), sat(a[1], bits))
 
@@ -96,7 +109,7 @@ class Scalar:
                             for k in range(6):
                                 cm = shr(self.cr[r][p][2 * k + ph], 6)
                                 acc = add(acc, mul(cm, s(p, t - k)))
-                        echo = shr(acc, 6)
+                        echo = shr(add(acc, (32, 32)), 6)
                         raw = (int(samples[r, q, 0]), int(samples[r, q, 1]))
                         x[(r, q)] = csat((2 * raw[0] - echo[0], 2 * raw[1] - echo[1]), 8)
 
@@ -167,12 +180,12 @@ class Scalar:
             e_b = [csat(shr(mul(conj(shr(self.h[o][r][j[o]], 6), 12), e[o]), 10), 8) for o in range(2)]
             for p in range(2):
                 for k in range(6):
-                    dc[r][p][2 * k + ph_a] = shr(mul(e_a, conj(s(p, (q_a >> 1) - k), 3)), muc)
+                    dc[r][p][2 * k + ph_a] = shr_even(mul(e_a, conj(s(p, (q_a >> 1) - k), 3)), muc)
                     acc_b = (0, 0)
                     for o in range(2):
                         u_b = (2 * t + 1 - j[o]) >> 1
                         acc_b = add(acc_b, mul(e_b[o], conj(s(p, u_b - k), 3)))
-                    dc[r][p][2 * k + 1 - ph_a] = shr(acc_b, muc)
+                    dc[r][p][2 * k + 1 - ph_a] = shr_even(acc_b, muc)
         return (t + 17, d, mode, point, dc)
 
     def apply(self, update):
@@ -209,10 +222,10 @@ def main():
                         help="flip one soft bit of the model output, to see the check fail")
     args = parser.parse_args()
 
-    registers = dict(chan_on=1, canc_on=1, adapt_on=1, mu_mma=2, mu_dd=3, mu_canc=0,
-                     r_mma=8397, release=120, dd_start=260)
+    base = dict(chan_on=1, canc_on=1, adapt_on=1, mu_mma=2, mu_dd=3, r_mma=8397, release=120, dd_start=260)
     failures = 0
-    for taps, phase, seed in ((7, 0.3, 1), (8, 0.6, 2), (3, 0.1, 3), (4, 0.9, 4)):
+    for taps, phase, seed, mu_canc in ((7, 0.3, 1, 0), (8, 0.6, 2, 2), (3, 0.1, 3, 2), (4, 0.9, 4, 1)):
+        registers = dict(base, mu_canc=mu_canc)
         rng = np.random.default_rng(seed)
         stream = rng.integers(0, 512, size=args.symbols, dtype=np.int64)
         entries = paired(stream, args.symbols, 5)
@@ -225,7 +238,7 @@ def main():
         mismatch = np.nonzero(np.any(fast != slow, axis=(1, 2)))[0]
         status = "ok" if len(mismatch) == 0 else "MISMATCH from symbol %d" % mismatch[0]
         failures += len(mismatch) > 0
-        print("TAPS=%d phase %.1f: %d symbols, %s" % (taps, phase, args.symbols, status))
+        print("TAPS=%d phase %.1f MU_CANC=%d: %d symbols, %s" % (taps, phase, mu_canc, args.symbols, status))
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 

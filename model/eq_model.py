@@ -68,15 +68,18 @@ POINTS = ("canceller_taps", "echo", "x", "butterfly_taps", "y", "soft", "error",
 # with ties up, to even or away from zero
 ROUNDING = ("floor", "nearest", "even", "away")
 
-# proposed fix for the implementation loss, not in the RTL
+# the design: canceller step to nearest with ties to even, echo estimate to nearest
 UNBIASED_ROUNDING = {"canceller_update": "even", "echo": "nearest"}
+
+# both shifts as floors, the arithmetic before the rounding fix, for the loss study
+TRUNCATING = {"canceller_update": "floor", "echo": "floor"}
 
 
 class Arithmetic:
     """Integer operators of the data path page, or their real-valued ideal."""
 
     def __init__(self, exact, ideal=(), rounding=None):
-        rounding = dict(rounding or {})
+        rounding = dict(UNBIASED_ROUNDING if rounding is None else rounding)
         unknown = (set(ideal) | set(rounding)) - set(POINTS)
         if unknown:
             raise ValueError("unknown quantization points: %s" % sorted(unknown))

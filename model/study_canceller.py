@@ -8,7 +8,7 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eq_model import UNBIASED_ROUNDING  # noqa: E402
+from eq_model import TRUNCATING  # noqa: E402
 from gen_cases import REGISTERS  # noqa: E402
 from measure import residual_echo_by_input_db, simulate  # noqa: E402
 
@@ -29,12 +29,13 @@ def run(job):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=7)
-    parser.add_argument("--fix", action="store_true", help="unbiased rounding in the canceller")
+    parser.add_argument("--truncate", action="store_true",
+                        help="floor of the canceller step and the echo estimate instead of rounding")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bound", type=float, default=-20.0)
     args = parser.parse_args()
 
-    rounding = UNBIASED_ROUNDING if args.fix else None
+    rounding = TRUNCATING if args.truncate else None
     jobs = [(phase, choice, args.taps, rounding) for phase in (0.0, 0.25, 0.5, 0.75)
             for choice in ("per_output", "shared")]
     print("phase  phase-B choice  residual echo X dB  residual echo Y dB  (j1, j2) in the last 200 updates")

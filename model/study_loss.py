@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eq_model import POINTS, UNBIASED_ROUNDING  # noqa: E402
+from eq_model import POINTS, TRUNCATING  # noqa: E402
 from gen_cases import REGISTERS  # noqa: E402
 from measure import residual_echo_output_db, simulate, slicer_snr_db  # noqa: E402
 
@@ -33,20 +33,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--seed", type=int, default=51)
-    parser.add_argument("--fix", action="store_true",
-                        help="start from the model with unbiased rounding instead of the data path page")
+    parser.add_argument("--truncate", action="store_true",
+                        help="start from floors of the canceller step and the echo estimate instead of the design")
     parser.add_argument("--bound", type=float, default=1.0, help="largest loss in dB")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    # rows: the design, each point made ideal on top of it, and the rounding fix
-    base = dict(rounding=UNBIASED_ROUNDING) if args.fix else {}
+    # rows: the integer model, each point made ideal on top of it, and the other rounding
+    base = dict(rounding=TRUNCATING) if args.truncate else {}
     rows = {"integer": base}
     for point in POINTS:
         if point != "soft":
             rows["ideal " + point] = dict(base, ideal=(point,))
-    if not args.fix:
-        rows["unbiased rounding"] = dict(rounding=UNBIASED_ROUNDING)
+    if args.truncate:
+        rows["unbiased rounding"] = {}
     rows["floating point"] = dict(exact=False)
 
     jobs = [(name, phase, args.taps, args.seed, model_args)
@@ -61,7 +61,7 @@ def main():
                 snr[("soft output", phase)] = at_soft
 
     # loss of the worse output at each phase
-    print("TAPS = %d, %s" % (args.taps, "unbiased rounding" if args.fix else "data path page"))
+    print("TAPS = %d, %s" % (args.taps, "truncating" if args.truncate else "data path page"))
     print("%-24s" % "point" + "".join("  %5.3f" % phase for phase in PHASES) + "  worst dB"
           + "  residual echo dB at each phase")
     names = ["integer", "soft output"] + [name for name in rows if name != "integer"]

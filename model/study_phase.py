@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel  # noqa: E402
-from eq_model import UNBIASED_ROUNDING, EqChannel  # noqa: E402
+from eq_model import TRUNCATING, EqChannel  # noqa: E402
 from gen_cases import REGISTERS, paired  # noqa: E402
 from measure import align, decide_soft, residual_echo_output_db  # noqa: E402
 
@@ -52,14 +52,15 @@ def main():
     parser.add_argument("--reflection", default="delay", choices=("energy", "centre", "delay"))
     parser.add_argument("--phase-b", default="per_output", choices=("per_output", "shared"))
     parser.add_argument("--seed", type=int, default=21)
-    parser.add_argument("--fix", action="store_true", help="unbiased rounding in the canceller")
+    parser.add_argument("--truncate", action="store_true",
+                        help="floor of the canceller step and the echo estimate instead of rounding")
     parser.add_argument("--float", action="store_true", help="the floating-point model")
     parser.add_argument("--bound", type=float, default=-30.0,
                         help="residual echo bound in dB against the far-end signal")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    rounding = UNBIASED_ROUNDING if args.fix else None
+    rounding = TRUNCATING if args.truncate else None
     jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed, rounding, not args.float)
             for k in range(args.steps)]
     print("phase   main   S   j1 j2  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")

@@ -10,6 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from eq_model import TRUNCATING  # noqa: E402
 from gen_cases import REGISTERS  # noqa: E402
 from measure import align, decide_soft, error_rate_by_block, simulate  # noqa: E402
 
@@ -17,10 +18,10 @@ SYMBOLS = 16000
 
 
 def run(job):
-    taps, theta, phi, common, seed = job
+    taps, theta, phi, common, seed, rounding = job
     channel = dict(theta=theta, phi=phi, common=common, phase=0.0, isi=(1.0,),
                    echo_db=None, snr_db=30.0)
-    model, result, _, sent, _, _ = simulate(channel, SYMBOLS, seed, taps, REGISTERS)
+    model, result, _, sent, _, _ = simulate(channel, SYMBOLS, seed, taps, REGISTERS, rounding=rounding)
     decisions = decide_soft(result["soft"])
     release = 4 * REGISTERS["release"]
     tail = slice(SYMBOLS - 4000, SYMBOLS)
@@ -38,15 +39,18 @@ def run(job):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, nargs="+", default=[7, 8])
+    parser.add_argument("--truncate", action="store_true",
+                        help="floor of the canceller step and the echo estimate instead of rounding")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
+    rounding = TRUNCATING if args.truncate else None
     jobs = []
     for taps in args.taps:
         for theta in (0.0, np.pi / 8, np.pi / 4, 3 * np.pi / 8, 0.49 * np.pi):
-            jobs.append((taps, theta, 0.7, 0.0, 31))
+            jobs.append((taps, theta, 0.7, 0.0, 31, rounding))
         for common in (0.2, 0.39):
-            jobs.append((taps, np.pi / 4, 0.7, common, 31))
+            jobs.append((taps, np.pi / 4, 0.7, common, 31, rounding))
 
     print("TAPS  theta  phi  common  out2 SER slaved  out2 SER after release  out1 (p,d,k,err)  out2 (p,d,k,err)  singular")
     singular = 0

@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eq_model import UNBIASED_ROUNDING  # noqa: E402
+from eq_model import TRUNCATING  # noqa: E402
 from gen_cases import REGISTERS  # noqa: E402
 from measure import align, decide_y, residual_echo_output_db, slicer_snr_db, simulate  # noqa: E402
 
@@ -43,14 +43,15 @@ def run(job):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=7)
-    parser.add_argument("--fix", action="store_true", help="unbiased rounding in the canceller")
+    parser.add_argument("--truncate", action="store_true",
+                        help="floor of the canceller step and the echo estimate instead of rounding")
     parser.add_argument("--mu-canc", type=int, default=REGISTERS["mu_canc"])
     parser.add_argument("--symbols", type=int, default=20000)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bound", type=float, default=1.0, help="largest loss in dB")
     args = parser.parse_args()
 
-    rounding = UNBIASED_ROUNDING if args.fix else None
+    rounding = TRUNCATING if args.truncate else None
     jobs = [(phase, exact, args.taps, rounding, args.mu_canc, args.symbols)
             for phase in (0.0, 0.25, 0.75) for exact in (True, False)]
     rows = {}

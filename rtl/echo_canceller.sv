@@ -148,12 +148,13 @@ module echo_canceller #(
     partial_q <= partial_next_q;
   end
 
-  // sum over the symbol lags
+  // Sum over the symbol lags. It starts at half an LSB of the estimate, so that
+  // taking bits 16 to 6 rounds to nearest instead of down.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int ph = 0; ph < 2; ph++) begin
-        total_i[r][ph] = '0;
-        total_q[r][ph] = '0;
+        total_i[r][ph] = 17'sd32;
+        total_q[r][ph] = 17'sd32;
         for (int k = 0; k < 6; k++) begin
           total_i[r][ph] = total_i[r][ph] + 17'(partial_i[r][2*k+ph]);
           total_q[r][ph] = total_q[r][ph] + 17'(partial_q[r][2*k+ph]);

@@ -20,7 +20,9 @@ module error_mapping #(
   input  logic [3:0]         canceller_shift,
   input  logic [8:0]         symbol_line [SYMBOLS],
   output logic signed [11:0] step_i [2][2][12],
-  output logic signed [11:0] step_q [2][2][12]
+  output logic signed [11:0] step_q [2][2][12],
+  output logic               step_round_i [2][2][12],
+  output logic               step_round_q [2][2][12]
 );
 
   localparam int CENTRE = TAPS / 2;
@@ -65,6 +67,8 @@ module error_mapping #(
   logic signed [11:0] unshifted_q [2][2][2][2];
   logic signed [11:0] chain_i [3][2][2][2][2];
   logic signed [11:0] chain_q [3][2][2][2][2];
+  logic               round_i [3][2][2][2][2];
+  logic               round_q [3][2][2][2][2];
 
   function automatic logic signed [7:0] saturate_8(input logic signed [21:0] value);
     if (value > 22'sd127) begin
@@ -89,6 +93,20 @@ module error_mapping #(
   // A negated row is inverted here and its +1 added as a separate carry.
   function automatic logic signed [11:0] row(input logic signed [9:0] value, input logic negative);
     return 12'($signed(value ^ {10{negative}}));
+  endfunction
+
+  // Increment that turns value >>> shift into a rounding to nearest, ties to
+  // even. It is 1 when the dropped bits exceed half an LSB, or equal it and the
+  // kept LSB is 1, and never at shift 0.
+  function automatic logic round_up(input logic signed [11:0] value, input logic [3:0] shift);
+    logic signed [15:0] wide;
+    logic [15:0]        below_half;
+    if (shift == 4'd0) begin
+      return 1'b0;
+    end
+    wide = 16'(value);
+    below_half = (16'd1 << (shift - 4'd1)) - 16'd1;
+    return wide[shift - 4'd1] && ((wide & below_half) != '0 || wide[shift]);
   endfunction
 
   // copies of the error and of the taps beside the centre
@@ -303,6 +321,9 @@ module error_mapping #(
     unshifted_q <= fresh_q;
   end
 
+  // The shifted step keeps its floor, and its rounding increment travels beside
+  // it down the chain to the canceller tap adder as a carry-in. An increment
+  // here would follow the shifter in the same cycle.
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int p = 0; p < 2; p++) begin
@@ -310,6 +331,8 @@ module error_mapping #(
           for (int ph = 0; ph < 2; ph++) begin
             chain_i[0][r][p][kk][ph] <= unshifted_i[r][p][kk][ph] >>> canceller_shift;
             chain_q[0][r][p][kk][ph] <= unshifted_q[r][p][kk][ph] >>> canceller_shift;
+            round_i[0][r][p][kk][ph] <= round_up(unshifted_i[r][p][kk][ph], canceller_shift);
+            round_q[0][r][p][kk][ph] <= round_up(unshifted_q[r][p][kk][ph], canceller_shift);
           end
         end
       end
@@ -318,6 +341,10 @@ module error_mapping #(
     chain_q[1] <= chain_q[0];
     chain_i[2] <= chain_i[1];
     chain_q[2] <= chain_q[1];
+    round_i[1] <= round_i[0];
+    round_q[1] <= round_q[0];
+    round_i[2] <= round_i[1];
+    round_q[2] <= round_q[1];
   end
 
   // step of tap j = 2k + ph, chain stage k mod 3
@@ -327,6 +354,8 @@ module error_mapping #(
         for (int j = 0; j < 12; j++) begin
           step_i[r][p][j] = chain_i[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
           step_q[r][p][j] = chain_q[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
+          step_round_i[r][p][j] = round_i[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
+          step_round_q[r][p][j] = round_q[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
         end
       end
     end

@@ -3,7 +3,8 @@
 // each cycle, one (output, polarization) group per phase, and a four-stage
 // chain holds them until the gated edge that writes both tap sets. While
 // output 2 is slaved, its row is written from output 1's new taps reflected
-// about S / 2. The canceller steps come from the error mapping.
+// about S / 2. The canceller steps come from the error mapping, each with a
+// rounding increment that enters its tap adder as a carry-in.
 module tap_update #(
   parameter int TAPS = 3,
   parameter int HISTORY = TAPS + 16,
@@ -56,6 +57,8 @@ module tap_update #(
   logic [3:0]         point;
   logic signed [11:0] step_i [2][2][12];
   logic signed [11:0] step_q [2][2][12];
+  logic               step_round_i [2][2][12];
+  logic               step_round_q [2][2][12];
   logic signed [17:0] free_i [2][2][TAPS];
   logic signed [17:0] free_q [2][2][TAPS];
   logic signed [17:0] negated_i [2][TAPS];
@@ -177,7 +180,9 @@ module tap_update #(
     .canceller_shift  (canceller_shift),
     .symbol_line      (symbol_line),
     .step_i           (step_i),
-    .step_q           (step_q)
+    .step_q           (step_q),
+    .step_round_i     (step_round_i),
+    .step_round_q     (step_round_q)
   );
 
   // new butterfly taps, group g at chain stage 3 - g
@@ -251,8 +256,8 @@ module tap_update #(
             c_i[r][p][j] <= '0;
             c_q[r][p][j] <= '0;
           end else begin
-            c_i[r][p][j] <= saturate_16(17'(c_i[r][p][j]) + 17'(step_i[r][p][j]));
-            c_q[r][p][j] <= saturate_16(17'(c_q[r][p][j]) + 17'(step_q[r][p][j]));
+            c_i[r][p][j] <= saturate_16(17'(c_i[r][p][j]) + 17'(step_i[r][p][j]) + 17'(step_round_i[r][p][j]));
+            c_q[r][p][j] <= saturate_16(17'(c_q[r][p][j]) + 17'(step_q[r][p][j]) + 17'(step_round_q[r][p][j]));
           end
         end
       end
