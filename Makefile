@@ -43,6 +43,7 @@ export CTS_MAX_SKEW := 40
 export CTS_CLUSTER_SIZE := 24
 export CTS_LEVEL_ARGS :=
 export PARTITION_RX_INSERTION_PS := 0
+export TX_ROOT_AHEAD_PS := 0
 export CTS_TRUNK_LAYERS := M5-M6
 export HOLD_SLACK_MARGIN := 10
 export SLEW_MARGIN := 10
@@ -102,7 +103,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 export SDC_FILE := $(SDC_FUNC)
 export SYNTH_BLACKBOXES := $(BLOCKS)
 
-PYTHON ?= python3
+export PYTHON ?= python3
 STAGE := $(PYTHON) scripts/stage.py
 FLOW_VARS := NUM_CORES TECH_LEF SC_LEF SLOW_LIB_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL_NAME TAP_DISTANCE SDC_FILE
 # A block's views are inputs of every stage that reads them, so a rebuilt block reruns them.
@@ -177,24 +178,31 @@ report: place
 
 # Views for the level above, from the routed block with its extracted parasitics: the LEF
 # with the slow model, then the typical and fast models, each in a session of its own,
-# since with several corners loaded every model gets the slow clock-to-output.
-VIEW_INPUTS = $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(STAGE_SCRIPTS) $(FLOW_COMMON)/abstract.tcl
-VIEW_VARS := $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_LIB_FILES VIEW_SPEF
+# since with several corners loaded every model gets the slow clock-to-output. Each
+# corner has a model of each mode, and the shift session joins them into the view that
+# the level above reads.
+VIEW_INPUTS = $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(STAGE_SCRIPTS) $(SDC_SHIFT) \
+  $(FLOW_COMMON)/abstract.tcl $(FLOW_COMMON)/abstract_pins.py $(FLOW_COMMON)/merge_views.py
+VIEW_VARS := $(FLOW_VARS) STAGE_IN VIEW_CORNER VIEW_MODE VIEW_LIB_FILES VIEW_SPEF VIEW_SHIFT_PINS
+export VIEW_SHIFT_PINS := scan_clk scan_in* scan_out* rst_*
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+VIEW_OUT = $(BUILD_DIR)/abstract/$(DESIGN_NAME)
+VIEW_ENV = VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef
+define view_stages
+VIEW_MODE=func SDC_FILE=$(SDC_FUNC) $(call VIEW_ENV,$(1)) $(STAGE) abstract_$(1)_func --dir $(BUILD_DIR) \
+  --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) --outputs $(VIEW_OUT)_$(1)_func.lib $(if $(filter slow,$(1)),$(VIEW_OUT).lef) \
+  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
+VIEW_MODE=shift SDC_FILE=$(SDC_SHIFT) $(call VIEW_ENV,$(1)) $(STAGE) abstract_$(1)_shift --dir $(BUILD_DIR) \
+  --inputs $(VIEW_INPUTS) $(VIEW_OUT)_$(1)_func.lib --vars $(VIEW_VARS) --outputs $(VIEW_OUT)_$(1)_shift.lib $(VIEW_OUT)_$(1).lib \
+  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
+endef
 abstract: gds
-	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef \
-	$(STAGE) abstract_slow --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
-	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_slow.lib \
-	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	VIEW_CORNER=typical VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef \
-	$(STAGE) abstract_typical --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
-	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_typical.lib \
-	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" STAGE_IN=$(BUILD_DIR)/$(FINAL).odb VIEW_SPEF=$(BUILD_DIR)/$(FINAL).spef \
-	$(STAGE) abstract_fast --dir $(BUILD_DIR) --inputs $(VIEW_INPUTS) --vars $(VIEW_VARS) \
-	  --outputs $(BUILD_DIR)/abstract/$(DESIGN_NAME)_fast.lib \
-	  -- $(PNR) $(FLOW_COMMON)/abstract.tcl
-	cmp -s $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(DESIGN_NAME).gds || \
-	  cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(DESIGN_NAME).gds
+	$(call view_stages,slow)
+	$(call view_stages,typical)
+	$(call view_stages,fast)
+	cmp -s $(BUILD_DIR)/6_final.gds $(VIEW_OUT).gds || cp $(BUILD_DIR)/6_final.gds $(VIEW_OUT).gds
 
 equiv: place
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
@@ -304,7 +312,7 @@ ROUTE_SCRIPTS = $(FLOW_COMMON)/setup_corners.tcl $(FLOW_COMMON)/procs.tcl $(LEVE
 cts: place
 	STAGE_IN=$(BUILD_DIR)/3_3_dpl.odb $(STAGE) 4_cts --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/3_3_dpl.odb $(ROUTE_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(wildcard $(LEVEL_DIR)/cts*.tcl) \
-	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_LEVEL_ARGS PARTITION_RX_INSERTION_PS \
+	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_LEVEL_ARGS PARTITION_RX_INSERTION_PS TX_ROOT_AHEAD_PS \
 	  --outputs $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def \
 	  -- $(PNR) $(FLOW_COMMON)/cts.tcl
 
@@ -312,8 +320,10 @@ cts: place
 # repair in a session of their own.
 shift-hold: cts
 	STAGE_IN=$(BUILD_DIR)/4_cts.odb SDC_FILE=$(SDC_SHIFT) $(STAGE) 4_2_shift --dir $(BUILD_DIR) \
-	  --inputs $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_SHIFT) $(FLOW_COMMON)/shift_hold.tcl $(wildcard $(LEVEL_DIR)/shift_clock.tcl) \
-	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW --outputs $(BUILD_DIR)/4_2_shift.odb $(BUILD_DIR)/4_2_shift.def \
+	  --inputs $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_SHIFT) $(FLOW_COMMON)/shift_hold.tcl $(FLOW_COMMON)/scan_clock.tcl \
+	    $(wildcard $(LEVEL_DIR)/shift_clock.tcl) \
+	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW ROUTING_LAYER_ADJUSTMENT \
+	  --outputs $(BUILD_DIR)/4_2_shift.odb $(BUILD_DIR)/4_2_shift.def \
 	  -- $(PNR) $(FLOW_COMMON)/shift_hold.tcl
 
 route: shift-hold
@@ -459,14 +469,17 @@ slvt-share:
 
 # The whole sign-off from a clean checkout: every level to GDS, the sign-off command at
 # each level (the partition first, since the top's levels check reads its run), and the
-# project's own scripts. Every step runs, and the target fails if any of them failed.
+# project's own scripts: the floorplan and scan check, the route check, the scan shift
+# simulation and the clock report of each level, then the flat timing of the die in both
+# modes, the SLVT share and the four-state reset check. Every step runs, and the target
+# fails if any of them failed.
 .PHONY: signoff
 signoff: check-tools
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level gds || failed=1; \
 	  signoff run signoff/$$level.toml || failed=1; \
-	  $(MAKE) --no-print-directory -k LEVEL=$$level route-check scan-sim clock-report || failed=1; \
+	  $(MAKE) --no-print-directory -k LEVEL=$$level fpcheck route-check scan-sim clock-report || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory -k LEVEL=eq_top flat-timing slvt-share || failed=1; \
 	sh tools/reset_sim.sh || failed=1; \

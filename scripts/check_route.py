@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Fail on router DRC markers, wiring faults, and negative setup or hold slack of a routed
-level that signoff/pending does not list (keys LEVEL.route_drc, LEVEL.route_wiring,
-LEVEL.route_setup and LEVEL.route_hold), in every mode given."""
+level, and on ports without a buffer, that signoff/pending does not list (keys
+LEVEL.route_drc, LEVEL.route_wiring, LEVEL.route_setup, LEVEL.route_hold and
+LEVEL.port_buffers), in every mode given."""
 
 import argparse
 import json
@@ -39,17 +40,20 @@ def main():
         "route_hold": min(min(timing["hold_wns_ss_ps"], timing["hold_wns_ff_ps"]) for timing in timings),
         "route_drc": drc,
         "route_wiring": max(timing["wiring_faults"] for timing in timings),
+        "port_buffers": max(timing["unbuffered_ports"] for timing in timings),
     }
     for timing in timings:
         print(f"{args.level} routed, {timing['mode']} mode: setup WNS {timing['setup_wns_ss_ps']:.1f} ps at SS, "
               f"hold WNS {timing['hold_wns_ss_ps']:.1f} ps at SS and {timing['hold_wns_ff_ps']:.1f} ps at FF")
-    print(f"{args.level} routed: {drc} router DRC markers, {figures['route_wiring']} wiring faults")
+    print(f"{args.level} routed: {drc} router DRC markers, {figures['route_wiring']} wiring faults, "
+          f"{figures['port_buffers']} ports without a buffer")
 
     missed = {
         "route_setup": figures["route_setup"] < 0,
         "route_hold": figures["route_hold"] < 0,
         "route_drc": drc > 0,
         "route_wiring": figures["route_wiring"] > 0,
+        "port_buffers": figures["port_buffers"] > 0,
     }
     listed = pending_keys()
     failures = []

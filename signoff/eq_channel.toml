@@ -45,6 +45,18 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
 
+# In shift mode the scan and reset inputs come from the top's ports, which the tester
+# moves 1.0 to 1.5 ns after scan_clk, and the others from the top's registers
+[[timing.port]]
+name = ["scan_in*", "rst_rx_n", "rst_tx_n"]
+modes = ["shift"]
+input_ns = [0.9, 2.0]
+
+[[timing.port]]
+name = ["adc_*", "txw_*", "reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

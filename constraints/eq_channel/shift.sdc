@@ -24,8 +24,16 @@ set_timing_derate -late 1.05 -net_delay
 # Drivers and loads
 # Timing views for the level above are written without input drivers, so that the clock
 # port's driver is not counted into every arc.
+# The clock pins are closed at the transition that the top's tree must meet at them.
 if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk_rx clk_tx scan_clk}} {
+      lappend data_inputs $port
+    }
+  }
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+  set_input_transition 45 [get_ports {clk_rx clk_tx scan_clk}]
 }
 set_load 10 [all_outputs]
 
@@ -33,8 +41,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 set shift_arrival [at_mean_arrival scan_clk]
-set shift_inputs [get_ports {scan_in[*] adc_* txw_* reg_req reg_write reg_addr[*] reg_wdata[*] rst_rx_n rst_tx_n}]
-set_input_delay {*}$shift_arrival -max 2000 $shift_inputs
-set_input_delay {*}$shift_arrival -min 0 $shift_inputs
+# Scan and reset inputs come from the top's ports, which the tester moves 1.0 to 1.5 ns
+# after the scan_clk edge. The minimum keeps 100 ps of that for the skew between the top's
+# registers and the partition's. The other inputs leave the top's registers, whose clock
+# to output at FF (about 40 ps) less 15 ps of that skew gives their minimum.
+set tester_inputs [get_ports {scan_in[*] rst_rx_n rst_tx_n}]
+set register_inputs [get_ports {adc_* txw_* reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$shift_arrival -max 2000 [concat $tester_inputs $register_inputs]
+set_input_delay {*}$shift_arrival -min 900 $tester_inputs
+set_input_delay {*}$shift_arrival -min 25 $register_inputs
 set_output_delay {*}$shift_arrival -max 2000 [all_outputs]
 set_output_delay {*}$shift_arrival -min 0 [all_outputs]

@@ -43,7 +43,8 @@ set shift_arrival [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {scan_in[*] adc*_x_i[*] adc*_x_q[*] adc*_y_i[*] adc*_y_q[*] txs*_sym[*] txs*_valid
   s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
   s_axi_araddr[*] s_axi_arvalid s_axi_rready rst_tx_n rst_cfg_n rst_rx*_n}]
+# The tester moves every input 1.0 to 1.5 ns after the scan_clk edge.
 set_input_delay {*}$shift_arrival -max 1500 $shift_inputs
-set_input_delay {*}$shift_arrival -min 0 $shift_inputs
+set_input_delay {*}$shift_arrival -min 1000 $shift_inputs
 set_output_delay {*}$shift_arrival -max 1500 [all_outputs]
 set_output_delay {*}$shift_arrival -min 0 [all_outputs]

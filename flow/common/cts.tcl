@@ -20,6 +20,30 @@ if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
   source $::env(LEVEL_DIR)/cts.tcl
 }
 
+# The buffer or inverter at each port other than a clock source is dont_touch from here
+# on, since setup repair takes one out where the path gains by it.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  if {[lsearch -exact $clock_sources [$bterm getName]] >= 0} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[$bterm getIoType] eq "INPUT" && [llength $iterms] != 1} continue
+  foreach iterm $iterms {
+    set drives [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$drives && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch true
+      incr port_buffers
+    }
+  }
+}
+puts "ports: $port_buffers port buffers set dont_touch"
+
 # Tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_LEVEL_ARGS)

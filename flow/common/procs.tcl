@@ -97,10 +97,25 @@ proc buffer_clock_port {port} {
 # Gives a clock mux cell its LVT twin (same footprint and pins), since the clock path is LVT
 # throughout and synthesis maps the mux to RVT.
 proc use_lvt_twin {inst} {
+  use_vt_twin $inst L
+}
+
+# The same cell in another threshold flavour (L, R or SL), where the library has it.
+proc use_vt_twin {inst tag} {
   set name [[$inst getMaster] getName]
-  set lvt [[ord::get_db] findMaster [regsub {_[A-Z]+$} $name _L]]
-  if {$lvt ne "NULL" && $lvt ne [$inst getMaster]} {
-    $inst swapMaster $lvt
-    puts "clock: [$inst getName] now [$lvt getName]"
+  set twin [[ord::get_db] findMaster [regsub {_[A-Z]+$} $name _$tag]]
+  if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+    $inst swapMaster $twin
+    puts "clock: [$inst getName] now [$twin getName]"
   }
+}
+
+# Wire parasitics from a global route of the present placement. Long branches of plain
+# buffers (the scan_clk branches to the partitions) were estimated 205 ps late from the
+# placement alone and 21 ps late from a global route, against their extraction.
+proc estimate_global_route {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 }

@@ -1,8 +1,8 @@
 # Bump feed points of eq_top for the sign-off drop analysis, from a database with its grid
 
-# Each rail has a bump every 54 um in x and y (five M9 strap periods), VSS offset by half a
-# pitch in both directions from VDD. A bump's 16 um pad lands on the one M9 strap of its
-# net under it, which gets feed points at the pad centre and 6 um either side.
+# Each rail has a bump every 54 um in x and y (ten M9 strap periods), VSS offset by half a
+# pitch in both directions from VDD. A bump's 16 um pad lands on every M9 strap of its
+# net under it, and each of those gets feed points at the pad centre and 6 um either side.
 set stage_in $::env(STAGE_IN)
 set out $::env(BUMPS_OUT)
 
@@ -34,14 +34,15 @@ proc m9_straps {block net_name} {
   return [lsort -real -index 0 $straps]
 }
 
-proc nearest_strap {straps x} {
-  set best {}
+# Straps of a net that lie wholly under a pad centred at x
+proc straps_under_pad {straps x} {
+  set under {}
   foreach strap $straps {
-    if {$best eq "" || abs([lindex $strap 0] - $x) < abs([lindex $best 0] - $x)} {
-      set best $strap
+    if {abs([lindex $strap 0] - $x) <= 8.0 - 0.8} {
+      lappend under $strap
     }
   }
-  return $best
+  return $under
 }
 
 # Bump centres along one axis, centred on the die and a pad's half-width inside it
@@ -63,12 +64,18 @@ foreach net {VDD VSS} offset {0.0 27.0} {
   }
   set points {}
   foreach x [bump_rows $die_width $bump_pitch $offset] {
-    lassign [nearest_strap $straps $x] strap_x y_low y_high
-    foreach y [bump_rows $die_height $bump_pitch $offset] {
-      foreach dy [list -$pad_reach 0.0 $pad_reach] {
-        set point_y [expr {$y + $dy}]
-        if {$point_y > $y_low && $point_y < $y_high} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+    set under [straps_under_pad $straps $x]
+    if {![llength $under]} {
+      error "$net has no M9 strap under the pad at x = $x"
+    }
+    foreach strap $under {
+      lassign $strap strap_x y_low y_high
+      foreach y [bump_rows $die_height $bump_pitch $offset] {
+        foreach dy [list -$pad_reach 0.0 $pad_reach] {
+          set point_y [expr {$y + $dy}]
+          if {$point_y > $y_low && $point_y < $y_high} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
         }
       }
     }

@@ -68,3 +68,6 @@ export CTS_TRUNK_LAYERS = M5-M7
 # The partition's clk_rx insertion at SS, from the max_clock_tree_path of its slow view
 # (296 to 327 ps over its slew range), which the strip branches are delayed to.
 export PARTITION_RX_INSERTION_PS = 305
+# The clk_tx root branch (port and reset registers) lands this much ahead of the gated
+# registers' estimated mean, for the estimate's error on the long gated trees.
+export TX_ROOT_AHEAD_PS = 20

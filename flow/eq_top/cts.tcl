@@ -79,22 +79,21 @@ set ::divider_clock_net [[$::divider findITerm CLK] getNet]
 [$::divider findITerm CLK] disconnect
 puts "clock: [$::divider getName] taken off [$::divider_clock_net getName]"
 
-# clk_tx port registers
+# clk_tx root registers
 # The transmit-symbol and cfg_phase registers count their port budgets from the mean
 # clk_tx arrival, which the gated history registers set, and at the root they came
-# 61 ps ahead of it against sign-off's 33 ps. They leave the root net until the tree is
+# 61 ps ahead of it against sign-off's 33 ps. The other ungated registers on the root
+# (the reset synchronizer and the window control) were the earliest of clk_tx, 120 ps
+# ahead of the partitions' registers. They all leave the root net until the tree is
 # built, and then get a branch of their own, delayed to that mean.
 set ::tx_port_registers {}
-set port_cells [concat [get_fanout -from [get_ports txs*] -flat -endpoints_only -only_cells] \
-  [get_fanin -to [get_ports cfg_phase] -flat -startpoints_only -only_cells]]
-foreach cell $port_cells {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
-  if {[[$inst findITerm CLK] getNet] ne $::divider_clock_net} continue
-  lappend ::tx_port_registers $inst
-  [$inst findITerm CLK] disconnect
+foreach load [net_loads $::divider_clock_net] {
+  set master [[$load getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+  lappend ::tx_port_registers $load
+  [$load findITerm CLK] disconnect
 }
-puts "clock: [llength $::tx_port_registers] clk_tx port registers taken off [$::divider_clock_net getName]"
+puts "clock: [llength $::tx_port_registers] clk_tx root registers taken off [$::divider_clock_net getName]"
 
 global_connect
 detailed_placement

@@ -187,7 +187,10 @@ foreach channel {0 1 2 3} {
   }
 }
 
-# The clk_tx port branch is brought to the mean arrival of the other clk_tx registers.
+# The clk_tx root branch is brought to the mean arrival of the other clk_tx registers,
+# less TX_ROOT_AHEAD_PS. Its arrival is mostly delay buffers, which the estimate gets
+# right, while the gated trees are mostly wire and came out 26 ps faster after routing
+# than the estimate said, relative to it (run eq_top-route-12).
 proc other_tx_mean {} {
   upvar branch_of branch_of
   set arrivals {}
@@ -203,7 +206,7 @@ set tx_step 20.0
 set tx_added 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
-  set tx_target [other_tx_mean]
+  set tx_target [expr {[other_tx_mean] - $::env(TX_ROOT_AHEAD_PS)}]
   set tx_mean [branch_arrival tx_ports]
   if {$tx_added > 0} {
     set tx_step [expr {max(5.0, ($tx_mean - $tx_before) / $tx_added)}]
@@ -217,6 +220,22 @@ for {set round 0} {$round < 6} {incr round} {
   delay_branch $branch_root(tx_ports) $count
 }
 detailed_placement
+
+# clk_cfg tree in SLVT
+# clk_cfg's insertion counts from the clk_tx pin, through the divider flop and the mux,
+# and with the LVT tree it came to 486 ps at SS against 450 (run t4 of eq_top-closure).
+set cfg_buffers 0
+set nets [list [[[$block findInst u_cfg_clock_mux._03_] findITerm Y] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach load [net_loads $net] {
+    if {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} continue
+    use_vt_twin $load SL
+    incr cfg_buffers
+    lappend nets [[$load findITerm Y] getNet]
+  }
+}
+puts "clock: $cfg_buffers clk_cfg tree cells in SLVT"
 
 # Divider clock pin, back on the clk_tx root net that it left
 [$::divider findITerm CLK] connect $::divider_clock_net

@@ -12,20 +12,22 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.16
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.16
 
-# Default via arrays break V6 spacing and the GDS write of V8, so both get a cut pitch
+# Default via arrays break V6 spacing and the GDS write of V8, so both get a cut pitch.
+# A stack from an M5 strap to an M8 strap lands on M6 as tall as the M8 strap, and M6 may
+# be at most 640 nm tall, so those stacks keep to six rows of cuts (about 480 nm).
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Supply pins are the partition's own M6 straps, crossed here by M7 straps that rise to
-# the M8 mesh. They take about a tenth of the M7 tracks that the crossing buses use.
+# the M8 mesh. They take about a fifth of the M7 tracks that the crossing buses use.
 define_pdn_grid -macro -name partition -cells {eq_channel} -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 7.56
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 7.56
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid partition -layers {M7 M8}
 
@@ -34,4 +36,4 @@ add_pdn_connect -grid partition -layers {M7 M8}
 define_pdn_grid -macro -name sram -cells {fakeram_256x64} -voltage_domains CORE -halo 1.08
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 6

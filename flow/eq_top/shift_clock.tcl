@@ -1,5 +1,7 @@
 # eq_top scan_clk distribution, in shift mode before its hold repair
 
+source $::env(FLOW_COMMON)/scan_clock.tcl
+
 # In shift mode scan_clk reaches every register through the six clock muxes, which lie at
 # the clk_tx root and at the clk_rx pins, hundreds of microns apart. Left to repair's
 # buffers, the clk_tx registers were 700 ps later than the strip registers, and hold
@@ -35,8 +37,24 @@ if {[llength $repair_buffers]} {
 }
 puts "clock: [llength $repair_buffers] buffers taken off scan_clk"
 
+# The functional trees lie behind the muxes on scan_clk's path, and the tree builder
+# resized their buffers (to SLVT and larger), which took 65 ps from the clk_tx branches
+# after their trims. They are held while it runs.
+set held_clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] eq "scan_clk_buffered"} continue
+  set driver [net_driver $net]
+  if {$driver ne "" && ![$driver isDoNotTouch]} {
+    $driver setDoNotTouch true
+    lappend held_clock_cells $driver
+  }
+}
 clock_tree_synthesis -clk_nets {scan_clk_buffered} -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW)
+foreach inst $held_clock_cells {
+  $inst setDoNotTouch false
+}
+puts "clock: [llength $held_clock_cells] functional clock cells held during the scan_clk tree"
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -47,30 +65,11 @@ detailed_placement
 # need that much hold delay, which their functional setup can't spare. Each clk_rx mux
 # then takes scan_clk through delay buffers of its own, which the functional mode does not
 # see.
-proc traces_to {net inst_pattern} {
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} { return 0 }
-    if {[string match $inst_pattern [$driver getName]]} { return 1 }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc ahead_of_mean {pins offset} {
-  expr {[mean_of $pins] - $offset}
-}
-
-proc mean_of {pins} {
-  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
 set strip_pins [dict create]
 set other_pins {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name [get_cells -of_objects $pin]]
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
   if {[regexp {^(adc|soft)_} $name]} continue
   if {[string match scan_lockup_* $name] || [string match u_clock_div2.divided_clk* $name]} continue
   lappend other_pins $pin
@@ -87,63 +86,6 @@ foreach pin [all_registers -clock_pins] {
         || [traces_to [[$inst findITerm CLK] getNet] rx${channel}_north_root]} {
       dict lappend strip_pins $channel $pin
     }
-  }
-}
-
-# Puts buffers ahead of a clock mux's scan_clk pins, beside the mux.
-proc delay_scan_pins {mux scan_pins count tag} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  lassign [$mux getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [[lindex $scan_pins 0] getNet]
-    set name scan_clk_${tag}_delay[incr ::scan_delay_count($tag)]
-    set buffer [odb::dbInst_create $block $master $name]
-    set delayed [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    foreach iterm $scan_pins {
-      $iterm disconnect
-      $iterm connect $delayed
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  detailed_placement
-}
-
-proc scan_pins_of {mux} {
-  set pins {}
-  foreach iterm [$mux getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [traces_to [$iterm getNet] scan_clk_buffer]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# Brings a measured arrival to a target by buffers ahead of a mux's scan pins, in a few
-# rounds: the first goes two thirds of the way at a guessed step, the later ones at the
-# step that the round before measured.
-proc trim_scan_clock {mux tag measure target_proc} {
-  set scan_pins [scan_pins_of $mux]
-  set step 20.0
-  set added 0
-  for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
-    set target [eval $target_proc]
-    set now [eval $measure]
-    if {$added > 0} {
-      set step [expr {max(5.0, ($now - $before) / $added)}]
-    }
-    set share [expr {$round == 0 ? 0.67 : 1.0}]
-    set count [expr {int(round($share * ($target - $now) / $step))}]
-    puts [format "clock: %s at %.1f ps in shift mode, target %.1f ps, %d delay buffers" \
-      $tag $now $target [expr {max(0, $count)}]]
-    set before $now
-    set added [expr {max(0, $count)}]
-    if {$count <= 0} break
-    delay_scan_pins $mux $scan_pins $count $tag
   }
 }
 
@@ -179,7 +121,9 @@ trim_scan_clock $cfg_mux cfg [list get_property $cfg_scan_pin arrival_max_rise] 
 # by delay buffers there, so that it arrives its clk_rx insertion ahead of the mean of
 # the top's registers and the partition's registers shift with the top's. The branch
 # buffer then drives the long wire to the partition: delay buffers beside the pin, at
-# the end of that wire, saw 373 ps of slew against the 320 ps limit.
+# the end of that wire, saw 373 ps of slew against the 320 ps limit. A second buffer at
+# the end of the wire drives the pin itself, which saw 190 to 204 ps of slew from the
+# long wire against the 20 ps that the partition was closed with.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set root_net [$block findNet scan_clk_buffered]
 lassign [[$block findInst scan_clk_buffer] getLocation] root_x root_y
@@ -188,8 +132,16 @@ foreach channel {0 1 2 3} pin $partition_scan_pins {
   set branch [odb::dbNet_create $block scan_clk_chan${channel}]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $branch
-  $pin connect $branch
   place_on_row $buffer [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] PLACED
+
+  set pin_box [$pin getBBox]
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_clk_chan${channel}_pin]
+  set pin_net [odb::dbNet_create $block scan_clk_chan${channel}_at_pin]
+  [$pin_buffer findITerm A] connect $branch
+  [$pin_buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  place_on_row $pin_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}] PLACED
   detailed_placement
   set partition_pin [get_pins u_chan$channel/scan_clk]
   trim_scan_clock $buffer chan$channel [list get_property $partition_pin arrival_max_rise] \

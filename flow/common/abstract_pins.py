@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Moves a block's own pin wires from the obstructions of its LEF abstract into the pins.
+
+The abstract draws every wire of the block as an obstruction, the short stubs of the
+pins' own nets too. Where the level above ends a wire on such a pin, the stub behind it
+lies inside the wire's end-of-line keep-out and counts as another net. Shapes on the
+pin's layer that touch the pin, and those that touch them in turn, are the pin's own net,
+so they become part of the pin."""
+
+import re
+import sys
+
+RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+BUCKET = 2.0
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def buckets(box):
+    for bx in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+        for by in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+            yield bx, by
+
+
+def main():
+    source, target = sys.argv[1:3]
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+
+    # Pin shapes (line index of the RECT, layer, box) and obstruction shapes by layer
+    pins = []
+    obstructions = {}
+    section = None
+    pin = None
+    layer = None
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if stripped.startswith("PIN "):
+            section, pin = "pin", stripped.split()[1]
+        elif stripped == "OBS":
+            section = "obs"
+        elif section == "obs" and stripped == "END":
+            section = None
+        elif section == "pin" and stripped == f"END {pin}":
+            section = None
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = RECT.match(line)
+        if not match:
+            continue
+        box = tuple(float(value) for value in match.groups()[1:])
+        if section == "pin":
+            pins.append((index, pin, layer, box))
+        elif section == "obs":
+            obstructions.setdefault(layer, []).append((index, box))
+
+    index_of = {}
+    for layer, shapes in obstructions.items():
+        grid = {}
+        for number, (_, box) in enumerate(shapes):
+            for key in buckets(box):
+                grid.setdefault(key, []).append(number)
+        index_of[layer] = grid
+
+    # Obstruction shapes that overlap exactly one signal pin on its layer. The
+    # obstructions of the lower layers and of the block's edges are merged regions that
+    # cover several pins, and they stay.
+    owners = {}
+    for line_index, name, layer, box in pins:
+        if layer not in obstructions or name in ("VDD", "VSS"):
+            continue
+        shapes = obstructions[layer]
+        for key in buckets(box):
+            for number in index_of[layer].get(key, ()):
+                if overlaps(box, shapes[number][1]):
+                    owners.setdefault((layer, number), set()).add(line_index)
+    moved = {}
+    for (layer, number), lines_of_pins in sorted(owners.items()):
+        if len(lines_of_pins) == 1:
+            moved.setdefault(next(iter(lines_of_pins)), []).append(obstructions[layer][number])
+    removed = {shape_line for shapes in moved.values() for shape_line, _ in shapes}
+    output = []
+    for index, line in enumerate(lines):
+        if index in removed:
+            continue
+        output.append(line)
+        for shape_line, _ in moved.get(index, ()):
+            indent = RECT.match(line).group(1)
+            output.append(indent + lines[shape_line].strip())
+    with open(target, "w") as handle:
+        handle.write("\n".join(output))
+    print(f"abstract: {len(removed)} obstruction shapes moved into {len(moved)} pin shapes")
+
+
+if __name__ == "__main__":
+    main()
