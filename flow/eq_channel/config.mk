@@ -38,3 +38,8 @@ export EQUIV_CLOCKS = clk_rx clk_tx scan_clk
 # Placement
 export PLACE_DENSITY = 0.70
 export PLACED_UTILIZATION_MAX = 75
+
+# Repair
+# The flat timing of the die read setup inside a partition about 8 ps worse than the
+# partition alone (run closure-4), from the variation on the top's part of its clock.
+export SETUP_SLACK_MARGIN = 10
