@@ -12,6 +12,7 @@
     "rtl/error_unit.sv",
     "rtl/error_mapping.sv",
     "rtl/reflection_point.sv",
+    "rtl/grid_search.sv",
     "rtl/tap_update.sv",
     "rtl/adapt_control.sv",
     "rtl/tx_window_fifo.sv",

@@ -108,10 +108,12 @@ For output ``o`` in {1, 2}, with row ``o`` made of filters ``h[o][X]`` and
 
 .. code-block:: text
 
-   acc[o][t] = sum over r, k in 0..TAPS-1 of hm[o][r][k] * x[r][2t + 1 - k]
+   acc[o][t] = sum over r, k in 0..TAPS-1 of hm[o][r][k] * x[r][2t + 1 - g - k]
    y[o][t]   = sat_10(acc[o][t] >>> 8)
 
-Output 1 is soft X and output 2 soft Y.
+Output 1 is soft X and output 2 soft Y. ``g`` is the grid offset in cycle
+``t + 2``, when the taps are read. It is 0 from reset, and with ``g`` = 1
+every tap reads the sample half a symbol earlier (see Sample grid search).
 
 Slicer, soft symbols and errors
 -------------------------------
@@ -160,8 +162,10 @@ For update ``k`` from symbol ``t``, with step shift ``mu`` (``MU_MMA`` or
 
 .. code-block:: text
 
-   d[o][r][k'] = (e[o] * conj(x[r][2t + 1 - k'])) >>> mu
+   d[o][r][k'] = (e[o] * conj(x[r][2t + 1 - g - k'])) >>> mu
    h_reg[o][r][k'] := sat_18(h_reg[o][r][k'] - d[o][r][k'])
+
+with ``g`` the grid offset that ``y[t]`` was formed with.
 
 While output 2 is slaved, row 2 is not updated from ``e[2]``. It is written
 instead, on the same edge, from row 1's new values reflected about the point
@@ -199,12 +203,12 @@ Canceller update
 
 The canceller learns from the error mapped back to the butterfly input through
 the conjugate of one 2x2 tap matrix per sample phase. Phase A is the phase of
-the sample that tap ``c`` multiplies, ``qA = 2t + 1 - c``. The other phase, B,
+the sample that tap ``c`` multiplies, ``qA = 2t + 1 - g - c``. The other phase, B,
 is mapped for each output ``o`` through tap ``j[o]``, which is ``c + 1`` when
 ``E[o][c+1] >= E[o][c-1]`` and ``c - 1`` otherwise, with ``E[o]`` the row
 energy of output ``o``, ``E[o][k'] = aI^2 + aQ^2`` with ``a = hm >>> 4``
 summed over ``h[o][X][k']`` and ``h[o][Y][k']``. Each output's share is paired
-with the transmit symbols of its own sample ``qB[o] = 2t + 1 - j[o]``.
+with the transmit symbols of its own sample ``qB[o] = 2t + 1 - g - j[o]``.
 
 .. code-block:: text
 
@@ -229,11 +233,52 @@ butterfly update while ``CTRL.canc_on`` is 1 and the FIFO has started. Choosing 
 polarizations in the update while output 2 is slaved, when the two tap matrices
 beside ``c`` always have equal energy (design review, S2).
 
+Sample grid search
+------------------
+
+At ``TAPS`` = 3 a filter spans only one and a half symbols, and at some ADC
+phases the centre tap's sample falls near the midpoint between two symbol
+peaks. Output 1 then settles on a poor solution that no later adaptation
+leaves. During slaved acquisition the butterfly therefore acquires once on
+each sample grid and keeps the grid on which output 1's error is smaller. A
+trial is 512 updates:
+
+1. Updates 0 to 511 run with ``g`` = 0. Update 511 is a switch when it is
+   slaved and ``RELEASE`` is at least 1024, both as sampled at its error
+   stage. Otherwise no search takes place and ``g`` stays 0.
+2. Updates 512 to 1023 run with ``g`` = 1 from the start taps.
+3. Update 1023 is a restore when it is slaved, ``g`` is 1 at its error stage
+   (so the switch has been written), and ``P[0] < P[1]``. Otherwise the
+   butterfly stays on the grid it is on.
+
+``P[n]`` is the error power of output 1 in the second half of trial ``n``,
+summed over every used update ``k`` with ``k < 1024`` and
+``k mod 512 >= 256``, that is ``P[k >>> 9] += eI[1]^2 + eQ[1]^2``. Both sums
+start at 0, are 24 bits wide and cannot overflow. ``P[1]`` includes the error
+of update 1023 itself.
+
+A switch or a restore is written on the edge of its own update, which is
+otherwise applied as usual to both tap sets. A switch then keeps row 1's new
+values ``h_reg_new[1]`` and loads the start values into every butterfly tap. A
+restore loads the kept values into row 1 and the start values into row 2. The
+grid offset ``g`` toggles on the same edge. The next three update candidates
+(symbols ``t + 4``, ``t + 8`` and ``t + 12``) are not written, because their
+errors, regressors or taps come from the old grid. They still count in ``k``.
+
+For example, in the workload case the switch is the update from symbol 2,044
+and the restore the update from symbol 4,092. In ``phase_c1`` the switch is
+kept, and every ``y[t]`` from ``t`` = 2,059 on is formed with ``g`` = 1. With
+``g`` = 1 the newest sample that ``y[t]`` reads is ``2t``, which enters the
+input register in cycle ``t`` like ``2t + 1``, so the search adds no cycle to
+the 18-cycle bound.
+
 Start values
 ------------
 
 At reset, ``h_reg[1][X][c]`` and ``h_reg[2][Y][c]`` are 65536 (1.0), all other
 butterfly taps and all canceller taps are 0, and the update count ``k`` is 0.
+The grid offset ``g`` is 0, both error power sums are 0, and no switch has
+taken place.
 
 Pipeline offsets
 ----------------
@@ -245,9 +290,10 @@ input register (cycle ``t``).
 Event                                           Cycle
 ==============================================  =========
 Canceller taps read for the estimate of ``t``   ``t - 1``
-Butterfly taps read for ``y[t]``                ``t + 2``
+Butterfly taps and ``g`` read for ``y[t]``      ``t + 2``
 Taps read for mapping, ``S`` and ``j[o]``       ``t + 8``
 Update from ``t`` visible in the tap registers  ``t + 17``
+Grid change of update ``t`` visible             ``t + 17``
 Soft symbol of ``t`` on the output ports        ``t + 8``
 ==============================================  =========
 

@@ -233,9 +233,10 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
        lengths, the energy centre at 18 (``TAPS`` = 3) and 17 (``TAPS`` = 7).
        All four study runs fail the -30 dB echo bound. The rotation run
        passes. ``phase_c1`` and ``phase_cm1`` meet the same-symbol rule, but
-       output 1 makes 377 and 15 errors in 3,000 against the limit of 1e-3,
-       exactly as the model does. Both are listed misses in
-       ``signoff/pending``.
+       output 1 made 377 and 15 errors in 3,000 against the limit of 1e-3,
+       exactly as the model did. Since the sample grid search of the
+       specification (Adaptation) both make 0 errors, and the study at
+       ``TAPS`` = 3 aligns the outputs at all 32 phases with none over 1%.
    * - S2
      - While output 2 is slaved, the tap matrices at c-1 and c+1 always have
        equal energy, so the choice for the canceller's second phase is a tie
@@ -298,5 +299,7 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
 The rows that depend on ``TAPS`` were found at the planned length of 7. At the
 design's length of 3 the main tap of output 1 can only settle on index 0, 1 or
 2, so a phase that moves it off the centre puts it on the filter's last or
-first tap, where output 1 converges poorly (:doc:`model`, Test cases). That is
-the cause of the two bench misses under S1.
+first tap, where output 1 converges poorly (:doc:`model`, Test cases). That was
+the cause of the two bench misses under S1, which the sample grid search
+removed. The search changes the architecture after the review, so it has not
+had a review of its own.

@@ -580,21 +580,25 @@ figure.
      - Run or command
    * - Testbench on RTL
      - ``eq_channel``
-     - 12 of 14 runs pass. ``same_symbol`` on ``phase_c1`` and ``phase_cm1``
-       miss the error-rate bound at ``TAPS`` = 3 (listed).
-     - ``eq_channel-signoff-2``
-   * - Testbench on RTL, coverage, mutants
+     - 9 of 9 runs pass on the RTL with the canceller rounding and the
+       sample grid search. Before the grid search, ``same_symbol`` on
+       ``phase_c1`` and ``phase_cm1`` missed the error-rate bound at
+       ``TAPS`` = 3.
+     - ``signoff run signoff/eq_channel.toml --only bench``
+   * - Testbench on RTL
      - ``eq_top``
-     - pass
-     - ``eq_top-signoff-1``
+     - 7 of 7 runs pass on the present RTL. Coverage and mutants passed in
+       ``eq_top-signoff-1``, before the rounding and the grid search.
+     - ``signoff run signoff/eq_top.toml --only bench``
    * - Throughput (``symbols_per_clock``)
      - both
      - 1 symbol per clock
      - workload runs, ``eq_channel-signoff-2``, ``eq_top-signoff-1``
    * - Coverage and mutants
      - ``eq_channel``
-     - cannot run while the two sampling-phase runs fail
-     - ``signoff/pending``
+     - not run on the present RTL. They could not run while the two
+       sampling-phase runs failed, and can now that every bench run passes
+     - sign-off coverage and mutants checks
    * - Four-state reset check
      - ``eq_top``
      - pass

@@ -413,8 +413,17 @@ a     Name          Bits   Reset    Description
 0x08  ``STATUS``    0               FIFO started (read only)
                     1      0        FIFO error seen (write 1 to clear)
                     5:4    0        mode: 0 slaved, 1 free, 2 tracking (read only)
-0x09  ``UPDATES``   15:0   0        updates applied, saturating (read only)
+0x09  ``UPDATES``   15:0   0        update candidates used, saturating (read only)
 ====  ============  =====  =======  ==================================================
+
+With the reset values a channel that is only enabled acquires the test channel
+of the model page at each of the 32 ADC phases of the model's phase study, and
+the channel testbench runs its cases with them. ``RELEASE`` of 1024 or more lets the sample grid search of the data
+path page run during slaved acquisition. The search reads ``RELEASE`` at
+updates 511 and 1023. A value below 1024 at update 511 keeps the butterfly on
+its first grid, and a value of 1023 or less at update 1023 keeps it on the
+second. ``UPDATES`` also counts the three candidates after each grid change,
+which are not written to the taps.
 
 A register write takes effect in the clk_rx cycle after the partition takes the
 request. The data path samples the step shifts, ``R_MMA`` and the counts at the

@@ -24,9 +24,12 @@ loss), and ``TRUNCATING`` takes both as floors, as the studies below began.
 data path page over 1,600 symbols at ``TAPS`` = 7, 8, 3 and 4, with invalid
 window entries, a strong echo and short acquisition counts so that all three
 modes and the saturations are reached. ``MU_CANC`` is 0, 2, 2 and 1 in the
-four runs, so the rounding of the canceller step is exercised in three. It
-passes, and it fails as expected with ``--corrupt``, which flips one soft bit.
-It also failed, from symbol 27 to 800 of each run, on the model run with
+four runs, so the rounding of the canceller step is exercised in three. Its
+sample grid search uses trials of 32 updates instead of 512, so that switches
+and restores fall inside the run (it prints the number of grid changes, 1 at
+``TAPS`` = 7 and 2 at the other lengths). It passes, and it fails as expected
+with ``--corrupt``, which flips one soft bit. Before the grid search it also
+failed, from symbol 27 to 800 of each run, on the model run with
 ``TRUNCATING``, with only the step as a floor, and with the step rounded with
 ties up. Note that both were written
 from the same reading of the page, so the check catches coding slips but not a
@@ -91,8 +94,8 @@ are given as ``outN_pol``, ``outN_delay`` and ``outN_turns``, and
 Both outputs carry the same transmitted symbol in one clock only where
 ``out1_delay`` equals ``out2_delay``.
 
-All channel cases are run with these register values, which differ from the
-reset values in the interface page:
+All channel cases are run with the reset values of the interface page, so a
+channel that is enabled with default registers behaves as the cases show:
 
 ==============  =====  =========================================
 Register        Value  Effect
@@ -100,13 +103,15 @@ Register        Value  Effect
 ``MU_MMA``      3      acquisition within about 6,000 symbols
 ``MU_DD``       4
 ``MU_CANC``     2      canceller settles within the run
-``RELEASE``     1024   output 2 slaved for 4,096 symbols
+``RELEASE``     1024   output 2 slaved for 4,096 symbols, long
+                       enough for the sample grid search
 ``DD_START``    3072   tracking from symbol 12,288
 ==============  =====  =========================================
 
-With the reset values of the interface page (step shifts 8, 6 and 8, counts
-1024 and 4096) the workload ends at 11 dB slicer SNR, with 6,132 and 6,104
-symbol errors in its 8,000-symbol counting window. With ``RELEASE`` 512, a
+The reset values were once 8, 6 and 8 for the step shifts and 1024 and 4096
+for the counts. With those the workload ends at 11 dB slicer SNR, with 6,831
+and 6,955 symbol errors in its 8,000-symbol counting window (model run of the
+workload case with those registers and the grid search). With ``RELEASE`` 512, a
 channel with ``theta`` 1.1 and ADC phase 0.5625 ended with both outputs on the
 same polarization, because output 1 had not settled when output 2 was
 released. With 1,024 free updates instead of 2,048, output 2 stayed near
@@ -114,25 +119,28 @@ released. With 1,024 free updates instead of 2,048, output 2 stayed near
 error described under Polarization rotation and tracking began before that
 error was gone.
 
-================  =======  =====================================  ===  ==========
-Case              Symbols  Channel                                S    Errors
-================  =======  =====================================  ===  ==========
-``workload``      24,000   rotation, line response, echo, noise,  2    0 and 0
+================  =======  =====================================  ===  ====  ==========
+Case              Symbols  Channel                                S    Grid  Errors
+================  =======  =====================================  ===  ====  ==========
+``workload``      24,000   rotation, line response, echo, noise,  2    0     0 and 0
                            ADC phase 0.1
-``phase_c1``      16,000   as workload, ADC phase 0.5             1    186 and 0
-``phase_cm1``     16,000   as workload, ADC phase 0.594           0    0 and 0
-``rotation``      12,000   rotation only, no echo, 60 dB SNR      2    0 and 0
-``saturation``    3,000    far end at gain 0.15, ten times        2    417 and 402
+``phase_c1``      16,000   as workload, ADC phase 0.5             2    1     0 and 0
+``phase_cm1``     16,000   as workload, ADC phase 0.594           2    1     0 and 0
+``rotation``      12,000   rotation only, no echo, 60 dB SNR      2    0     0 and 1
+``saturation``    3,000    far end at gain 0.15, ten times        2    1     411 and 385
                            stronger from symbol 2,000
 ``top``           3,000    four channels, bulk delays 32, 45,
                            64 and 100
 ``top_tracking``  4,000    as top, ``RELEASE`` 256 and
                            ``DD_START`` 512
-================  =======  =====================================  ===  ==========
+================  =======  =====================================  ===  ====  ==========
 
-``S`` is the reflection point at release and the errors are those of outputs
-1 and 2 in the counting window, all at ``TAPS`` = 3. The top cases are compared
-bit for bit only.
+``S`` is the reflection point at release, Grid the final grid offset
+(``grid_offset`` in ``params.txt``), and the errors are those of outputs 1
+and 2 in the counting window, all at ``TAPS`` = 3. The top cases are compared
+bit for bit only. The 3,000 symbols of ``top`` include the switch of the grid
+search at symbol 2,044 but not its end, and ``top_tracking`` releases output
+2 before the search could start.
 
 The ``saturation`` case is there for the saturating arithmetic. The weak far
 end lets the taps grow a little during acquisition, and the step then drives
@@ -149,17 +157,20 @@ with the new counts from symbol 0, which matches the RTL as long as both
 writes land before ``UPDATES`` reaches 256 (the testbench reads ``UPDATES``
 to check this). Tracking starts at update 512, that is symbol 2,048.
 
-At ``TAPS`` = 3 the main tap of output 1 lies on the last tap of the filter in
-``phase_c1`` and on the first in ``phase_cm1``, so output 1 converges poorly.
-``phase_c1`` misses the 1e-3 rule with 186 errors, and ``phase_cm1`` meets it
-with none. With floors in the canceller step and the estimate they had 377
-and 15. Both outputs carry the same symbol in both cases (equal
+At ``TAPS`` = 3, while the butterfly stayed on one sample grid, output 1's
+main tap ended beside the centre in ``phase_c1`` and ``phase_cm1`` and output 1
+converged poorly. With floors in the canceller step and the estimate it made
+377 and 15 errors, and with the rounding alone 186 and 0, against the 1e-3
+rule. With the sample grid search both cases keep the second grid and make no
+errors on either output, and both outputs carry the same symbol (equal
 ``outN_delay``).
 
-The workload's slicer SNR per 2,000 symbols rises from 11 dB to 19 dB (output
-1) within 6,000 symbols, and both outputs reach 23 dB from symbol 14,000 on
-and 25 dB at the end. Between symbols 16,000 and 24,000 there are no symbol
-errors on either output.
+The workload's slicer SNR per 2,000 symbols (output 1) is 11.5 dB in the first
+trial of the grid search, 10.6 dB in the second, which restarts from the start
+taps, and 14.6 and 17.8 dB in the two blocks after the first grid was
+restored at symbol 4,092. Both outputs are above 23 dB from symbol 16,000 on
+and reach 25.1 and 24.7 dB at the end, and between symbols 16,000 and 24,000
+there are no symbol errors on either output (model run of the workload case).
 
 Top-level case
 --------------
@@ -181,37 +192,43 @@ Studies
 
 Each study is a script in ``model/`` that prints its table and ends with PASS
 or FAIL against its own bound. The studies run the model as the data path page
-fixes it, with output 2 reflected about twice the DC group delay of output 1
-and the phase-B tap chosen per output, unless an option says otherwise. Every
-study takes ``--taps``. Its default is the length each study was first run at
-(7 and 8 for the rotation, 7 for the others), so the runs at the design's
-``TAPS`` = 3 below give ``--taps 3``. Every study also takes ``--truncate``,
-which takes the canceller step and the echo estimate as floors instead of the
-design's rounding. Most figures below were made with those floors, before the
-rounding was found, and each run is named with the options that repeat it now.
-All runs used the default 4 worker processes.
+fixes it, with output 2 reflected about twice the DC group delay of output 1,
+the phase-B tap chosen per output and the sample grid search, unless an option
+says otherwise. Every study takes ``--taps``. Its default is the length each
+study was first run at (7 and 8 for the rotation, 7 for the others, 3 for the
+loss study), so the runs at the design's ``TAPS`` = 3 below give ``--taps 3``.
+Every study also takes ``--truncate``, which takes the canceller step and the
+echo estimate as floors instead of the design's rounding, and the phase sweep
+takes ``--no-grid-search``, which keeps the butterfly on the first grid. Many
+figures below were made before the rounding or before the grid search. Each
+table says which, and only the runs of the present model can be repeated with
+the options named. All runs used the default 4 worker processes.
 
-At the design's length the results are these:
+At the design's length the results are these. The first two columns are from
+the model before the grid search, with floors and with the rounding, and the
+last is the present model, with both:
 
-=====================  ===============================  ===========================  ===========================
-Study                  Bound                            ``--taps 3 --truncate``      ``--taps 3``, the design
-=====================  ===============================  ===========================  ===========================
-Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS      0 of 7 misaligned, PASS
-ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase            -30.1 dB, 1 phase
-                       aligned, at most 1% symbol       misaligned, 2 over 1%,       misaligned, 1 over 1%,
-                       errors, at every phase           FAIL                         FAIL
-Canceller error        residual echo of each            -20.7 dB, PASS               -21.7 dB, PASS
+=====================  ===============================  =========================  =========================  ===========================
+Study                  Bound                            Floors, no grid search     Rounding, no grid search   ``--taps 3``, the design
+=====================  ===============================  =========================  =========================  ===========================
+Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS    0 of 7 misaligned, PASS    not run
+ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase          -30.1 dB, 1 phase          -32.1 dB, 32 of 32
+                       aligned, at most 1% symbol       misaligned, 2 over 1%,     misaligned, 1 over 1%,     aligned, none over 1%,
+                       errors, at every phase           FAIL                       FAIL                       PASS
+Canceller error        residual echo of each            -20.7 dB, PASS             -21.7 dB, PASS             not run
                        polarization under -20 dB
-Word widths            loss against floating point      2.82 dB, FAIL                0.35 dB, PASS
+Word widths            loss against floating point      2.82 dB, FAIL              0.35 dB, PASS              0.36 dB, PASS
                        at most 1 dB
-Implementation loss    as word widths                   2.82 dB, FAIL                0.35 dB, PASS
-=====================  ===============================  ===========================  ===========================
+Implementation loss    as word widths                   2.82 dB, FAIL              0.35 dB, PASS              0.36 dB, PASS
+=====================  ===============================  =========================  =========================  ===========================
 
 At the longer lengths the rotation study fails at ``TAPS`` = 8 and the
 canceller and width studies fail at 7 (see each study). The loss against
 floating point and most of the residual echo of the truncating model have one
 cause, a bias in the floor of the canceller's step, which the design's
-rounding removes (see Implementation loss). The misaligned phase of the phase sweep is a separate open finding.
+rounding removes (see Implementation loss). The misaligned phase and the
+error-rate misses of the phase sweep had another, the sample grid at
+``TAPS`` = 3, which the grid search removes (see ADC phase).
 
 Polarization rotation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -225,35 +242,36 @@ output 2 ends on.
 =====  =======  ======  ================  ======================  ====================
 TAPS   theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
 =====  =======  ======  ================  ======================  ====================
-7      0        0       0.0000            0.0000                  aligned
-7      0.393    0       0.0005            0.0000                  aligned
-7      0.785    0       0.0225            0.0010                  aligned
-7      1.178    0       0.0469            0.0010                  aligned
-7      1.539    0       0.0029            0.0000                  aligned
-7      0.785    0.20    0.5444            0.2900                  aligned
-7      0.785    0.39    0.8804            0.8850                  aligned
-8      0        0       0.5815            0.6570                  aligned
-8      0.393    0       0.7021            0.1390                  aligned
-8      0.785    0       0.7563            0.1640                  aligned
-8      1.178    0       0.8496            0.7410                  aligned
-8      1.539    0       0.8271            0.6610                  aligned
-8      0.785    0.20    0.7983            0.7080                  aligned
-8      0.785    0.39    0.8257            0.6270                  one symbol apart
+7      0        0       0.7842            0.0480                  aligned
+7      0.393    0       0.8213            0.2190                  aligned
+7      0.785    0       0.8389            0.7760                  aligned
+7      1.178    0       0.8940            0.8370                  aligned
+7      1.539    0       0.9297            0.8240                  aligned
+7      0.785    0.20    0.8511            0.7980                  aligned
+7      0.785    0.39    0.8472            0.8370                  aligned
+8      0        0       0.0103            0.0000                  aligned
+8      0.393    0       0.1885            0.0000                  aligned
+8      0.785    0       0.7686            0.8090                  aligned
+8      1.178    0       0.9404            0.8980                  aligned
+8      1.539    0       0.6196            0.0280                  aligned
+8      0.785    0.20    0.8286            0.8510                  aligned
+8      0.785    0.39    0.8906            0.8900                  aligned
 =====  =======  ======  ================  ======================  ====================
 
-At ``TAPS`` = 7 the slaved output 2 is good when the rotation has no common
-phase. A common phase ``g`` (the receiver's carrier phase) leaves the slaved
-output 2 turned by ``2g`` against output 1, because conjugating row 1 also
-conjugates that phase. The multimodulus error then has to turn it back after
-release, which is slow near 45 degrees (``g`` = 0.39). At ``TAPS`` = 8 output 2
-is poor both while slaved and after release, and the last run ends with the
-outputs a symbol apart, so the study fails. We have not looked further into
-``TAPS`` = 8, which is not the design's length. At ``TAPS`` = 3 the bench's
-``rotation`` case (theta 0.7, no common phase) ends with 0 errors on both
-outputs.
+With the grid search the second half of acquisition is the second trial,
+which restarts from the start taps, and a restore at the end of it releases
+output 2 from its start taps. Both error rates are therefore those of an
+output 2 that is still acquiring, and they are far above the figures from
+before the search (0.0000 to 0.0469 slaved at ``TAPS`` = 7 without a common
+phase). What the study checks is the singularity. Every run ends with the two
+outputs on different polarizations and the same symbol, where before the
+search the ``TAPS`` = 8 run at common phase 0.39 ended with the outputs a
+symbol apart. At ``TAPS`` = 3 the bench's ``rotation`` case (theta 0.7, no
+common phase) ends with 0 and 1 errors in 4,000 symbols on the present model.
 
-``python3 model/study_rotation.py --taps 3 --truncate`` runs the same seven
-channels at the design's length and passes, with no run misaligned.
+Before the grid search, ``python3 model/study_rotation.py --taps 3
+--truncate`` ran the same seven channels at the design's length and passed,
+with no run misaligned.
 
 =======  ======  ================  ======================  ========
 theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
@@ -269,67 +287,90 @@ theta    common  out2 SER, slaved  out2 SER, 2,000 after   outputs
 
 The pattern is that of ``TAPS`` = 7. Output 2 is good while slaved without a
 common phase and poor with one, and it recovers slowly after release at a
-common phase of 0.39. With the design's rounding (``python3 model/study_rotation.py
---taps 3``) the seven runs also pass with no run misaligned. The slaved error
-rates stay within 0.005 of the table, and those after release within 0.017.
+common phase of 0.39. With the rounding, still before the grid search, the
+seven runs also passed with no run misaligned. The slaved error rates stayed
+within 0.005 of the table, and those after release within 0.017. Neither run
+has been repeated with the grid search at ``TAPS`` = 3.
 
 ADC phase
 ~~~~~~~~~
 
-``python3 model/study_phase.py --taps T --reflection R --truncate`` sweeps the ADC phase
-over one symbol in 1/32 steps on the workload channel (20,000 symbols). The
-residual echo is taken at the butterfly output, where echo outside the signal
-band no longer counts, against one 16QAM level. The bound is -30 dB, 6 dB
-under the channel noise, so that the echo costs at most 1 dB of SNR. Outputs
-are aligned when they carry the two polarizations of the same symbol, and a
-phase fails on errors when either output makes more than 40 symbol errors in
-the last 4,000. The second row is the design's rounding, without
-``--truncate``.
+``python3 model/study_phase.py --taps T`` sweeps the ADC phase over one symbol
+in 1/32 steps on the workload channel (20,000 symbols). The residual echo is
+taken at the butterfly output, on the grid that the butterfly ends on, where
+echo outside the signal band no longer counts, against one 16QAM level. The
+bound is -30 dB, 6 dB under the channel noise, so that the echo costs at most
+1 dB of SNR. Outputs are aligned when they carry the two polarizations of the
+same symbol, and a phase fails on errors when either output makes more than 40
+symbol errors in the last 4,000. ``--no-grid-search`` keeps the butterfly on
+the first grid, ``--float`` runs the floating-point form, and
+``--reflection``, ``--release`` and ``--dd-start`` change the reflection rule
+and the two counts.
 
-=====  ==========================  ===========  ==========  =================
-TAPS   Reflection (``R``)          Aligned      Worst echo  Phases over 1%
-=====  ==========================  ===========  ==========  =================
-3      DC group delay (``delay``)  31 of 32     -22.7 dB    2 (0.531, 0.562)
-3      as above, rounding          31 of 32     -30.1 dB    1 (0.562)
-3      as above, ``--float``       31 of 32     -32.1 dB    0
-3      energy centre (``energy``)  18 of 32     -19.9 dB    14
-7      DC group delay (``delay``)  31 of 32     -22.9 dB    0
-7      energy centre (``energy``)  17 of 32     -24.5 dB    0
-8      DC group delay (``delay``)  32 of 32     -21.6 dB    0
-=====  ==========================  ===========  ==========  =================
+The first row is the present model at the design's length. The rows with
+floors come from the model before the rounding, which ``--truncate`` now
+repeats, and those without the search from the model before the grid search,
+which ``--no-grid-search`` now repeats. Only the first row was run on the
+present model.
 
-The group-delay rule is the design's. Its reflection point moves across the
-sweep (0 to 4 at ``TAPS`` = 3, 4 to 7 at 7 and 6 to 10 at 8). It keeps the
-outputs aligned at every phase at ``TAPS`` = 8 and at every phase but one at
-the other lengths, 0.562 at ``TAPS`` = 3 and 0.531 at ``TAPS`` = 7. At
-``TAPS`` = 3 output 1 settles on tap 0 there, and the outputs make 156 and 210
-errors. At ``TAPS`` = 7 the polarizations come out swapped with output 2 one
-symbol early.
+=====  ===========================================  ===========  ==========  ================  ==============
+TAPS   Run                                          Aligned      Worst echo  Phases over 1%    Echo under
+                                                                                               -30 dB
+=====  ===========================================  ===========  ==========  ================  ==============
+3      rounding and grid search, the design         32 of 32     -32.1 dB    0                 32 phases
+3      floors, grid search                          32 of 32     -25.6 dB    0                 17 phases
+3      rounding, no search                          31 of 32     -30.1 dB    1 (0.562)         32 phases
+3      floating point, no search                    31 of 32     -32.1 dB    0                 32 phases
+3      floors, no search                            31 of 32     -22.7 dB    2 (0.531, 0.562)  7 phases
+3      floors, search, ``RELEASE`` 1536,            32 of 32     -24.7 dB    3 (0.156, 0.188,  13 phases
+       ``DD_START`` 3584                                                     0.688)
+7      floors, grid search                          32 of 32     -27.2 dB    0                 9 phases
+8      floors, grid search                          31 of 32     -24.3 dB    1 (0.375)         5 phases
+=====  ===========================================  ===========  ==========  ================  ==============
 
-The energy centre of row 1 stays at ``c`` at every phase, so that rule gives
-``S`` = ``2c`` throughout and behaves exactly like a fixed reflection. From
-about phase 0.31 to 0.75 output 1 takes the symbol beside the centre sample by
+The group-delay rule of the reflection point is the design's. Runs from
+before the grid search with the energy-centre rule (``--reflection energy``)
+aligned the outputs at only 18 of 32 phases at ``TAPS`` = 3 and 17 at 7. The
+energy centre of row 1 stays at ``c`` at every phase, so that rule gives ``S``
+= ``2c`` throughout and behaves exactly like a fixed reflection. From about
+phase 0.31 to 0.75 output 1 then took the symbol beside the centre sample by
 a phase slope across taps ``c - 1`` to ``c + 1`` whose energy is symmetric
 about ``c``. Reflecting those taps about ``c`` reverses the slope, so output 2
-takes the symbol on the other side. This is why the design uses the group
-delay.
+took the symbol on the other side. These runs were not repeated.
 
-Every run fails the echo bound. The echo is under -30 dB at only 2 to 10 of
-the 32 phases in any run (7 at ``TAPS`` = 3 with the group-delay rule). At
-``TAPS`` = 3 and 7 those phases lie mostly near phase 0 and the echo is worst
-between phases 0.47 and 0.75, while at ``TAPS`` = 8 it is worst at 0.125. At
-``TAPS`` = 3 the misaligned phase and the two error-rate failures lie between
-the phases of the bench's ``phase_c1`` and ``phase_cm1`` cases (0.5 and
-0.594), which miss their error-rate bound (Test cases).
+In the design run the search keeps the first grid at 11 phases (0 to 0.219
+and 0.906 to 0.969) and the second at 21, and output 1's main tap ends on the
+centre at every phase. Without the search and with floors the main tap ended
+on tap 2 from phase 0.438 to 0.531 and on tap 0 from 0.562 to 0.656, and at
+0.562 the outputs were misaligned with 156 and 210 errors. With the rounding
+but no search, phase 0.562 still ended misaligned with 28 and 108 errors, and
+the floating-point form did the same with 38 and 16, so the misalignment is
+not a word-width effect. Longer slaving after the search (the floors row with
+``RELEASE`` 1536) leaves output 2 with more errors at three phases, which is
+why ``RELEASE`` stays at 1024. At ``TAPS`` = 8 one phase (0.062) ends with
+output 2 a symbol after output 1. Before the search all 32 phases were aligned
+at that length, which is not the design's.
 
-With the design's rounding (``python3 model/study_phase.py --taps 3``) the
-echo is under -30 dB at all 32 phases. It is worst at the misaligned phase
-0.562 (-30.1 dB) and lies between -31.7 dB (phase 0.344) and -43.5 dB at the
-others. Phase 0.531 now makes 3 and 0 errors instead of 85 and 0, so the run
-fails only on phase 0.562, where the outputs are still misaligned and make 28
-and 108 errors. The floating-point model (``python3 model/study_phase.py
---taps 3 --float``) also ends misaligned at phase 0.562, with 38 and 16 errors
-and -32.1 dB of echo, so the misalignment is not a word-width effect.
+We chose the search over a slip that moves the taps when output 1's energy or
+DC group delay sits beside the centre. Runs of a slip on the side-tap energy
+(16 updates in a row, then one tap and the other grid) left 4 of the 32 phases
+misaligned or over 1%, because the slips came only after 9,000 to 12,000
+symbols. A slip on
+the group delay moved the taps the wrong way at phase 0.594, where output 1
+had taps of about 4, 46 and -19 (``S`` = 0) with its energy on the centre.
+In model runs with each grid held fixed, the better grid ended 1 to 8 dB above
+the other in slicer SNR at 12,000 symbols, and output 1's error power already
+differed by 10 to 50% between the grids from symbol 1,000 on wherever the
+choice mattered. These slip and fixed-grid runs were model trials with floors
+whose code was not kept.
+
+The two changes act on different misses. The rounding removes most of the
+residual echo, and the grid search removes the misaligned phase and the error
+rates over 1%. With both, the echo lies between -32.1 dB (phase 0.344) and
+-42.4 dB (phase 0.062). It is highest from 0.25 to 0.41 and from 0.69 to
+0.84, where the two grids are about equally good. With floors the search alone
+moved the worst echo from -22.7 to -25.6 dB, and the rounding alone moved it
+to -30.1 dB.
 
 Canceller error while slaved
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,33 +378,35 @@ Canceller error while slaved
 ``python3 model/study_canceller.py --truncate`` keeps output 2 slaved for a whole run of
 12,000 symbols at ``TAPS`` = 7 and compares the per-output phase-B tap with one
 choice shared by both outputs (the larger 2x2 tap matrix). The residual echo of
-each receive polarization is measured alone at the butterfly output.
+each receive polarization is measured alone at the butterfly output, on the
+grid that the butterfly ends on.
 
 ======  ==========  ============  ============  ==============================
 Phase   Phase B     Residual X    Residual Y    ``(j1, j2)``, last 200 updates
 ======  ==========  ============  ============  ==============================
-0       per output  -25.0 dB      -24.4 dB      all four pairs of 2 and 4
-0       shared      -25.1 dB      -24.1 dB      (2, 2), (4, 4)
-0.25    per output  -23.0 dB      -17.7 dB      (4, 2), (4, 4)
-0.25    shared      -23.0 dB      -17.9 dB      (2, 2), (4, 4)
-0.5     per output  -23.6 dB      -17.3 dB      (2, 4)
-0.5     shared      -24.3 dB      -19.1 dB      (4, 4)
-0.75    per output  -24.3 dB      -21.6 dB      (2, 2), (4, 2)
-0.75    shared      -24.7 dB      -22.5 dB      (2, 2)
+0       per output  -24.5 dB      -24.3 dB      (2, 4), (4, 2), (4, 4)
+0       shared      -24.6 dB      -23.9 dB      (2, 2), (4, 4)
+0.25    per output  -26.0 dB      -24.8 dB      (2, 2), (2, 4), (4, 2)
+0.25    shared      -26.1 dB      -25.2 dB      (2, 2), (4, 4)
+0.5     per output  -24.2 dB      -24.4 dB      (2, 4), (4, 2), (4, 4)
+0.5     shared      -24.2 dB      -24.2 dB      (2, 2), (4, 4)
+0.75    per output  -25.0 dB      -21.9 dB      (2, 2), (4, 2)
+0.75    shared      -25.0 dB      -22.4 dB      (2, 2)
 ======  ==========  ============  ============  ==============================
 
-The per-output choice is not better than the shared one at these phases. It
-gains 0.3 dB on Y at phase 0 and loses up to 0.7 dB on X and 1.8 dB on Y at
-phase 0.5. With the shared choice both outputs always map through the same
-side, while with the per-output choice the two outputs took different sides at
-every phase. What it keeps is a phase-B error term for both
-receive polarizations when the energies tie. The differences stay small
-because the canceller error also flows through tap ``c`` on phase A. The study
-fails its -20 dB bound on Y at phases 0.25 and 0.5 with either choice.
+The per-output choice is not better than the shared one at these phases, and
+the two differ by at most 0.5 dB. With the shared choice both outputs always
+map through the same side, while with the per-output choice the two outputs
+took different sides at every phase. What it keeps is a phase-B error term for
+both receive polarizations when the energies tie. The differences stay small
+because the canceller error also flows through tap ``c`` on phase A. Before the
+grid search the study failed its -20 dB bound on Y at phases 0.25 and 0.5
+(-17.3 to -19.1 dB). With the search the worst residual is -21.9 dB.
 
-At the design's length (``python3 model/study_canceller.py --taps 3
---truncate``, and without ``--truncate`` for the design's rounding) the study
-passes with either choice.
+Before the grid search, at the design's length (``python3
+model/study_canceller.py --taps 3 --truncate``, and without ``--truncate`` for
+the rounding), the study passed with either choice. It has not been repeated
+with the search.
 
 ======  ==========  ==========  ==========  ==============  ==========  ==========
 Phase   Phase B     Residual X  Residual Y  ``(j1, j2)``    X, design   Y, design
@@ -393,22 +436,37 @@ compares the slicer SNR of each output over the last 4,000 symbols.
 ======  ================  ================  =======  ======================
 Phase   Integer SNR       Float SNR         Loss     Saturated ``e``
 ======  ================  ================  =======  ======================
-0       22.5, 23.9 dB     25.5, 25.7 dB     2.93 dB  1.9e-3
-0.25    22.2, 22.3 dB     24.8, 24.9 dB     2.63 dB  2.0e-3
-0.75    21.2, 22.5 dB     23.7, 23.1 dB     2.53 dB  2.2e-3
+0       22.6, 23.8 dB     25.4, 25.5 dB     2.79 dB  2.5e-3
+0.25    22.2, 23.4 dB     22.9, 19.2 dB     0.70 dB  2.5e-3
+0.75    20.8, 22.7 dB     23.3, 24.0 dB     2.53 dB  2.2e-3
 ======  ================  ================  =======  ======================
 
 No ``x``, ``y``, ``h_reg`` or ``c_reg`` value reaches its limit, and the error
 saturates only in acquisition, where the multimodulus error of a large ``y``
-exceeds 8 bits. The integer model loses about 2.7 dB against floating point,
-above the 1 dB bound, so the study fails. Earlier trials without echo, and
-with rounding to nearest in the butterfly update, the ``hm`` view and ``y``,
-did not remove the loss (they were not kept as scripts). The loss study below
-finds the cause in the canceller.
+exceeds 8 bits. With floors the integer model loses up to 2.8 dB against
+floating point, above the 1 dB bound, so the study fails, as it did before the
+grid search (2.93 dB). The two forms choose their grid each from their own
+error power, and at phase 0.25, where the grids are about equally good, the
+floating-point form ended with output 2 at 19.2 dB, so that row's loss says
+little. Trials without echo, and with rounding to nearest in the butterfly
+update, the ``hm`` view and ``y``, did not remove the loss (they were not kept
+as scripts). The loss study below finds the cause in the canceller.
 
-At ``TAPS`` = 3 (``python3 model/study_widths.py --taps 3 --truncate``) the
-study also fails, and without ``--truncate`` it passes. The table gives outputs 1 and 2, and the
-residual echo at the butterfly output as in the phase sweep.
+At ``TAPS`` = 3 the present model (``python3 model/study_widths.py --taps 3``)
+passes with a loss of 0.36 dB. The table gives outputs 1 and 2, and the
+residual echo at the butterfly output as in the phase sweep. No ``x``, ``y``,
+``h_reg`` or ``c_reg`` value saturates, and 2.3e-3 to 2.5e-3 of the errors do.
+
+======  ==============  ==============  =======  ==========  ==========
+Phase   Integer SNR     Float SNR       Loss     Echo        Echo, float
+======  ==============  ==============  =======  ==========  ==========
+0       24.1, 24.5 dB   24.5, 24.8 dB   0.36 dB  -43.2 dB    -43.6 dB
+0.25    20.4, 20.6 dB   20.7, 20.8 dB   0.34 dB  -31.1 dB    -31.5 dB
+0.75    23.1, 19.4 dB   23.4, 19.6 dB   0.36 dB  -32.1 dB    -32.9 dB
+======  ==============  ==============  =======  ==========  ==========
+
+Before the grid search the same study failed with floors
+(``--truncate``) and passed with the rounding:
 
 ======  ==============  ==============  =======  ==========  ==============  =======  ==========
 Phase   Integer SNR     Float SNR       Loss     Echo        Design SNR      Loss     Echo
@@ -418,20 +476,23 @@ Phase   Integer SNR     Float SNR       Loss     Echo        Design SNR      Los
 0.75    19.6, 19.9 dB   22.4, 20.9 dB   2.82 dB  -26.6 dB    22.1, 20.5 dB   0.35 dB  -38.0 dB
 ======  ==============  ==============  =======  ==========  ==============  =======  ==========
 
-The floating-point model leaves -45.3, -32.1 and -39.3 dB of echo at the
-three phases. No saturation changes with the rounding.
+The floating-point model then left -45.3, -32.1 and -39.3 dB of echo at the
+three phases. No saturation changed with the rounding.
 
 Implementation loss
 ~~~~~~~~~~~~~~~~~~~
 
-``python3 model/study_loss.py --truncate`` runs the width study's channel (seed 51, ADC
+``python3 model/study_loss.py`` runs the width study's channel (seed 51, ADC
 phases 0, 0.25 and 0.75, 20,000 symbols) at ``TAPS`` = 3 and makes one
 quantization point ideal at a time, that is computed without rounding or
-saturation while every other point stays as the truncating model has it. The
-loss is that of the worse output against floating point over the last 4,000
-symbols, and the residual echo is taken at the butterfly output as in the
-phase sweep. The soft output row is the design run measured on the 6-bit soft
-symbols instead of ``y``.
+saturation while every other point stays as the model has it. The loss is
+that of the worse output against floating point over the last 4,000 symbols,
+and the residual echo is taken at the butterfly output as in the phase sweep.
+The soft output row is the integer run measured on the 6-bit soft symbols
+instead of ``y``. With ``--truncate`` every row starts from floors of the
+canceller step and the echo estimate. The table below is that run on the
+model before the grid search, which found the cause of the loss. The
+design's own run follows under Rounding fix.
 
 ====================  =====================================  ================  ===================
 Point made ideal      Quantization with ``--truncate``       Loss (dB) at 0,   Residual echo (dB)
@@ -512,12 +573,42 @@ The design removes both biases where they arise:
 
 In the model this is ``UNBIASED_ROUNDING``, the default, which the data path
 page, the RTL and ``model/check_model.py`` follow. ``python3 model/study_loss.py``
-repeats the table on the design. The loss is 0.33, 0.33 and 0.35 dB and
-the echo -44.2, -31.2 and -38.0 dB. No point made ideal changes the loss by
-more than 0.25 dB (the estimate's own rounding at phase 0), so no further
-width is worth changing. The soft output
+repeats the table on the design, with the grid search:
+
+====================  ================  ===================
+Point made ideal      Loss (dB) at 0,   Residual echo (dB)
+                      0.25, 0.75
+====================  ================  ===================
+none (the design)     0.36, 0.34, 0.36  -43.2, -31.1, -32.1
+soft output           0.57, 0.45, 0.51
+``canceller_taps``    0.34, 0.32, 0.33  -44.1, -31.0, -32.2
+``echo``              0.18, 0.28, 0.25  -43.7, -31.0, -32.2
+``x``                 0.36, 0.34, 0.36  -43.2, -31.1, -32.1
+``butterfly_taps``    0.37, 0.35, 0.37  -43.4, -31.1, -32.1
+``y``                 0.27, 0.30, 0.30  -43.6, -31.1, -32.1
+``error``             0.29, 0.34, 0.38  -44.0, -31.0, -31.8
+``update``            0.41, 0.38, 0.41  -43.3, -31.0, -32.1
+``h_reg``             0.36, 0.34, 0.36  -43.2, -31.1, -32.1
+``energy``            0.39, 0.32, 0.30  -43.6, -31.2, -32.3
+``mapped_error``      0.35, 0.34, 0.28  -43.4, -31.1, -32.2
+``canceller_update``  0.39, 0.35, 0.37  -43.2, -31.1, -32.0
+``c_reg``             0.36, 0.34, 0.36  -43.2, -31.1, -32.1
+all (floating point)  0, 0, 0           -43.6, -31.5, -32.9
+====================  ================  ===================
+
+The loss is at most 0.36 dB, and the echo lies within 0.8 dB of floating
+point. Before the grid search the same run gave 0.33, 0.33 and 0.35 dB and
+-44.2, -31.2 and -38.0 dB. The floating-point reference moved as much (at
+phase 0.25 from 24.2 and 18.9 dB to 20.7 and 20.8 dB, and its echo at 0.75
+from -39.3 to -32.9 dB), because the search is its only change, so the loss
+stays where it was.
+No point made ideal changes the loss by more than 0.18 dB (the estimate's own
+rounding at phase 0), so no further width is worth changing. The soft output
 costs another 0.1 to 0.2 dB, which is the 6-bit soft symbol's own rounding
 and lies outside the adaptation loop.
+
+The runs below, of the width study at other step shifts and lengths, were
+made before the grid search and have not been repeated.
 
 ================================================  ================  ===================
 Run (``python3 model/study_widths.py --taps 3``)  Loss              Worst echo
@@ -557,7 +648,8 @@ Module                Signal                              Change
 ====================  ==================================  ==========================================================
 ``error_mapping``     ``round_i``, ``round_q``            A round bit beside each step of ``chain_i[0]`` and
                                                           ``chain_q[0]``, which keep ``unshifted_i >>>
-                                                          canceller_shift``. It is 1 when the dropped bits exceed
+                                                          canceller_shift`` of the product that the grid offset
+                                                          selects for each tap phase. It is 1 when the dropped bits exceed
                                                           half an LSB, or equal it and the kept LSB is 1, and 0 at
                                                           a shift of 0. It moves down the step chain with its step
                                                           and leaves as ``step_round_i`` and ``step_round_q``.
@@ -582,3 +674,8 @@ Worst slack into the round bits                                38.3 ps
 Worst slack into ``echo_i``, ``echo_q``    10.7 ps             13.2 ps
 Placed cells                               82,724              85,330
 =========================================  ==================  ==================
+
+With the sample grid search as well, a trial placement made in the same way
+meets setup with 9.7 ps to spare at 85,765 cells and 67.4% utilization (82,803 cells after
+synthesis). Its worst paths run from the canceller taps into the estimate's
+partial sums.

@@ -59,6 +59,10 @@ the ADC pins on the south edge to the soft-symbol pins on the north edge.
    * - ``adapt_control``
      - acquisition state machine, update phase, gate enables, counters
      - 1k
+   * - ``grid_search``
+     - error power of output 1 in the two trials of the sample grid search,
+       and the choice between them
+     - 0.4k
    * - ``tx_window_fifo``
      - asynchronous FIFO from clk_tx to clk_rx for the transmit window
      - 1k
@@ -69,7 +73,7 @@ the ADC pins on the south edge to the soft-symbol pins on the north edge.
      - ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
      -
 
-The estimates add up to about 62,500 cells at ``TAPS`` = 7 before scan, against
+The estimates add up to about 62,900 cells at ``TAPS`` = 7 before scan, against
 the requirements' 70,000 placed cells per partition. The butterfly dominates.
 It needs 4 x ``TAPS`` full complex multiplies per clock (28 at ``TAPS`` = 7),
 so every tap we add or remove moves the partition by roughly 5,000 cells once
@@ -91,11 +95,12 @@ the updaters do not scale with ``TAPS``, so removing taps cannot bring the
 partition down to the estimate. Sign-off also fits only about 110,000 cells in
 one level, which rules out the planned length in any case.
 
-The short filter has a cost. At ``TAPS`` = 3 the main tap can only sit on
-index 0, 1 or 2, so at some sampling phases output 1 settles on the first or
-last tap and converges poorly. The two sampling-phase cases of the channel
-testbench miss their error-rate bound for this reason (:doc:`design_review`,
-S1).
+The short filter has a cost. At ``TAPS`` = 3 a filter spans one and a half
+symbols, and its centre tap reads either the earlier or the later sample of
+each pair. At ADC phases where that sample falls near the midpoint between two
+symbol peaks, output 1 settles on a poor solution, and before the sample grid
+search below the two sampling-phase cases of the channel testbench missed
+their error-rate bound (:doc:`design_review`, S1).
 
 Adaptation
 ----------
@@ -133,6 +138,41 @@ After a programmed number of updates (``RELEASE``) output 2 adapts on its own
 error, and after a second count (``DD_START``) both outputs switch to the
 decision-directed error.
 
+Sample grid search
+~~~~~~~~~~~~~~~~~~
+
+The ADC samples at an unknown phase, so the butterfly does not know which
+sample of each pair lies nearer the symbol peaks. During slaved acquisition it
+therefore acquires twice. The first trial of 512 updates runs on the samples
+as they come. The taps then return to their start values and every tap reads
+the sample half a symbol earlier (the grid offset) for 512 more updates. At
+the end we compare output 1's error power over the second half of each trial
+and keep the grid with the smaller one. If that is the first grid, output 1's
+taps from the end of the first trial are brought back, so output 1 has 512
+updates on the chosen grid in either case. Output 2 is slaved throughout, and
+a restart or a restore loads its start values as a reset does.
+
+At the end of the search the default ``RELEASE`` of 1024 releases output 2
+at once, so after a restore it adapts freely from its start taps. Longer
+slaving after the search gave output 2 more errors in the phase sweep, not
+fewer (:doc:`model`, ADC phase).
+
+The grid offset only changes which samples the butterfly reads. The echo
+canceller still works on every sample with its own window pairing, so the
+window lag is unchanged, and only the canceller's error mapping follows the
+offset to find the samples that the centre and side taps multiply. The three
+updates in flight at a change were formed on the old grid and are not written.
+The search needs ``RELEASE`` of at least 1024, and a lower ``RELEASE`` keeps
+the butterfly on the first grid. The rules are in :doc:`datapath` (Sample
+grid search).
+
+We first tried a slip that moves the taps by one position and toggles the
+offset when output 1's energy or DC group delay sits beside the centre, so
+that the output stays continuous. The taps reveal a wrong grid only after
+thousands of symbols or not at all: at ADC phase 0.5625 output 1 keeps its
+energy on the centre tap while its slicer SNR stays near 11 dB. The error
+power separates the two grids after about 1,000 symbols, which is why the
+search compares trials (:doc:`model`, ADC phase).
 The canceller learns from the butterfly's error mapped back to the butterfly
 input through the conjugate transpose of the butterfly's taps. Each sample
 phase of the canceller has its own six taps, so we map the error through one
@@ -147,7 +187,9 @@ Pipeline and latency
 
 An error must reach both tap sets no more than 18 clk_rx cycles after its
 sample enters the partition's input register. We use 16, which leaves two
-cycles for a register stage that placement may ask for.
+cycles for a register stage that placement may ask for. The grid offset adds
+no cycle, because with it the newest sample of a symbol's output is the
+earlier sample of the same clock.
 
 Because only one error in four is used, the butterfly's update products are
 computed a quarter at a time, one group of taps per cycle over the four cycles
@@ -260,7 +302,8 @@ Gated-flop share
 
 At least 45% of each partition's flops must sit behind a regional gate. The tap
 registers of both sets are behind the tap-update gate, and at ``TAPS`` = 3 they
-hold 1,968 flops (432 butterfly and 1,536 canceller bits). The butterfly and
+hold 1,968 flops (432 butterfly and 1,536 canceller bits), with 216 more for
+output 1's taps kept by the sample grid search. The butterfly and
 canceller gates also clock the pipelines of their regions, while the ungated
 flops of the input register, FIFO read side, registers, control and output
 register are a few hundred. The clock report measures the share per domain,
@@ -534,10 +577,25 @@ Verification and sign-off are described in :doc:`verification` and the flow in
 RTL freeze
 ----------
 
-The RTL is frozen at commit df0fcfd, the last change to ``rtl/``, which
-pipelined the partition's multipliers and error arithmetic for the 667 ps
-clock. Both levels have since been taken to GDS and through the whole sign-off
-without a change to it. From the freeze on, a change to ``rtl/`` needs a reason
-from a report, a review or a failing test, named in its commit, and the
-outlines above are limits.
+The RTL was frozen at commit df0fcfd, which pipelined the partition's
+multipliers and error arithmetic for the 667 ps clock. Both levels were then
+taken to GDS and through the whole sign-off without a change to it. From the
+freeze on, a change to ``rtl/`` needs a reason from a report, a review or a
+failing test, named in its commit, and the outlines above are limits.
+
+Two such changes have been made. The first rounds the canceller step to
+nearest with ties to even and the echo estimate to nearest, in
+``echo_canceller``, ``error_mapping`` and ``tap_update``. Its reasons are the
+model's implementation loss of 2.82 dB against floating point at ``TAPS`` = 3
+and the residual echo of the ADC phase study (:doc:`model`, Implementation
+loss). The second is the sample grid search. Its reasons are two failing
+bench runs, ``+test=same_symbol`` with ``+case=phase_c1`` (377 symbol errors
+in 3,000 against 1e-3, and 186 with the rounding) and with
+``+case=phase_cm1`` (15 errors), and the ADC phase study at ``TAPS`` = 3,
+which had phases over 1% symbol errors and one with misaligned outputs. Every
+ADC phase is an operating point, so these are misses of the design. The
+search adds ``grid_search`` and touches ``adapt_control``, ``butterfly_fir``,
+``error_mapping``, ``tap_update`` and ``eq_channel``. The layout, sign-off
+and run records above and in ``runs/`` are those of the frozen RTL until the
+levels are built again.
 

@@ -96,8 +96,9 @@ The review rows are those of the design review page.
      -
    * - ``+test=same_symbol +case=phase_c1``, ``+case=phase_cm1``,
        ``+case=rotation``
-     - As the workload, on the cases whose ADC phase puts output 1's main tap
-       at c+1 or c-1 and on a pure polarization rotation. Both outputs must
+     - As the workload, on the two cases whose ADC phase left output 1's main
+       tap beside c before the sample grid search, and on a pure polarization
+       rotation. Both outputs must
        carry the two transmit polarizations of the same symbol in one clock,
        that is ``out1_pol`` differs from ``out2_pol`` and ``out1_delay``
        equals ``out2_delay``. The error counts show that the RTL's outputs
@@ -120,10 +121,11 @@ The review rows are those of the design review page.
        moved off their reset values. ``reg_ready``, ``soft_valid`` and
        ``reg_ack`` are low throughout. A read raised in the first cycle after
        the reset ends returns the reset value, and the case replayed from
-       symbol 0 matches bit for bit, so the window latency equals that of a
-       joint reset. In both exact stretches the FIFO fill implied by the lag
+       symbol 0 matches bit for bit through the end of the sample grid search
+       (symbol 4,200), so the window latency equals that of a joint reset and
+       the search starts again from its reset state. In both exact stretches the FIFO fill implied by the lag
        stays between 1 and 16. Then ``rst_tx_n`` alone for 150 cycles: a read right
-       after it shows the FIFO not yet started, and from 200 symbols on the
+       after it shows the FIFO not yet started and output 2 free, and from 200 symbols on the
        soft symbols stay close to the model with the same lag. Last, clk_rx
        stops for 100 cycles. The ADC words of that time are skipped, as a
        real ADC would lose them. The FIFO error shows in a read raised six
@@ -275,19 +277,22 @@ while the canceller sees no window for some cycles, so the model is no longer
 exact. The bench then compares 1,500 symbols from 200 symbols after the
 restart and asks for at least 45% of the soft components equal to the model
 and at most 15% off by more than one step. With the right lag the present RTL
-gives 68% equal and 0.4% off after ``rst_tx_n``, and 52% and 8.2% after the
+gives 62% equal and 1.6% off after ``rst_tx_n``, and 65% and 0.7% after the
 clk_rx stop. With the window one symbol early or late it gave at most 28%
-equal and at least 31% off, so the bounds sit between the two.
+equal and at least 31% off (RTL before the sample grid search), so the bounds
+sit between the two. Both disturbances come after the grid search, because its
+changes follow the update count, and a clk_rx stop that loses ADC words shifts
+that count against the model's. With the stop inside the search, one run gave
+42.7% equal and 14.5% off (replay ending at symbol 1,500).
 
 Results
 -------
 
-These are the results of the present RTL (``TAPS`` = 3) with the present
-cases, from the sign-off bench check. Before the canceller step and the echo
-estimate were rounded, the four-state simulator gave the same results as that
-check. It has not been run since. In the sign-off runs the nine channel runs
-took 2.7 to 5.2 s of simulation in all, depending on the machine's load, and
-the seven top runs 7.0 to 8.2 s.
+These are the results of the present RTL (``TAPS`` = 3, with the rounded
+canceller step and echo estimate and the sample grid search) with the present
+cases, from the sign-off bench check, where the nine channel runs took 2.8 s
+of simulation and the seven top runs 7.2 s. The four-state simulator was
+not run on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +305,16 @@ the seven top runs 7.0 to 8.2 s.
      - pass
      - 24,000 symbols exact, 0 and 0 symbol errors, ``symbols_per_clock`` 1.0000
    * - ``eq_channel_tb +test=same_symbol +case=phase_c1``
-     - fail
-     - 16,000 symbols exact, output 1 makes 186 errors in 3,000 (the model's count too)
+     - pass
+     - 16,000 symbols exact, 0 and 0 errors in 3,000 (186 and 0 with the
+       rounding alone, 377 and 0 with neither change)
    * - ``eq_channel_tb +test=same_symbol +case=phase_cm1``
      - pass
-     - 16,000 symbols exact, 0 and 0 errors
+     - 16,000 symbols exact, 0 and 0 errors in 3,000 (15 and 0 with neither
+       change)
    * - ``eq_channel_tb +test=same_symbol +case=rotation``
      - pass
-     - 12,000 symbols exact, 0 and 0 errors
+     - 12,000 symbols exact, 0 and 1 errors in 4,000
    * - ``eq_channel_tb +test=registers``
      - pass
      - 
@@ -322,7 +329,7 @@ the seven top runs 7.0 to 8.2 s.
      - 
    * - ``eq_channel_tb +test=saturation +case=saturation``
      - pass
-     - 3,000 symbols exact, 417 and 402 errors in 500 (the model's counts)
+     - 3,000 symbols exact, 411 and 385 errors in 500 (the model's counts)
    * - ``eq_top_tb +test=workload``
      - pass
      - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
@@ -343,30 +350,28 @@ the seven top runs 7.0 to 8.2 s.
      - 4 x 3,000 symbols exact
    * - ``eq_top_tb +test=tracking``
      - pass
-     - 4 x 4,000 symbols exact, ``UPDATES`` 54 to 72 after the count
-       writes, every channel tracking at the end
+     - 4 x 4,000 symbols exact, every channel tracking at the end
 
-The ``phase_c1`` case fails the convergence rule, not the comparison. At
-``TAPS`` = 3 its main tap lies on the last tap of the filter, and the model
-converges just as poorly, so this is a miss of the design at this length and
-stands as an open item in ``signoff/pending``. ``phase_cm1``, whose main tap
-lies on the first tap, made 15 errors while the canceller step and the echo
-estimate were floors, and meets the rule since they are rounded. Both cases
-meet the same-symbol rule.
+At ``TAPS`` = 3 output 1's main tap ended on the last tap of the filter in
+``phase_c1`` and on the first in ``phase_cm1`` while the butterfly stayed on
+one sample grid, and both cases failed the convergence rule, not the
+comparison, with the model's own counts. With the sample grid search both keep
+the second grid and make no errors, and both meet the same-symbol rule.
 
-Before the rounding, every run also passed from a random start of all flops
-and bench variables and from all ones, as gate-level runs start. These starts
-were not repeated after it.
+The runs from a random start of all flops and bench variables and from all
+ones, as gate-level runs start, passed before the rounding and the grid
+search and were not repeated on this RTL.
 
 Coverage and mutants
 --------------------
 
-The coverage and mutant checks need every run to pass with no mutant on. With
-the full run list of ``designs/eq_channel.json`` both checks stop with an
-error at the channel level, because of the ``phase_c1`` run. The channel
-figures below come from the same sign-off configuration with a run list that
-leaves out both phase runs (seven runs), from the RTL before the canceller
-step and the echo estimate were rounded, and were not repeated after it. The top figures come from
+The figures in this section are from the RTL before the canceller rounding and
+the sample grid search and were not repeated. The coverage and mutant checks
+need every run to pass with no mutant on. With the full run list of
+``designs/eq_channel.json`` both checks then stopped with an error at the
+channel level, because of the two phase runs, which now pass. The channel
+figures below therefore come from the same sign-off configuration with a run
+list that leaves out those two runs (seven runs). The top figures come from
 the project's own configuration with all seven runs. Both used the default
 seed, as CI does.
 
@@ -551,6 +556,10 @@ below gives the kind of bad input used.
      - Other registers expected changed, time-out bounds moved, wrong data expected, channel left in reset
    * - Phase setting, implied fill, watchdog, case settings, missing case
      - Bounds tightened, a setting checked against the wrong register, an absent case folder
+   * - Replay after ``rst_rx_n`` through the sample grid search, mode in the
+       read right after ``rst_tx_n``
+     - Cases written by the model without the grid search (first mismatch at
+       symbol 2,059), the slaved mode expected (the read gave 0x0010)
    * - Model error counts of the saturation run
      - A copy of the case with ``out1_errors`` raised by one
    * - ``UPDATES`` below ``RELEASE`` after the count writes (tracking run)

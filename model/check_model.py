@@ -59,15 +59,24 @@ def add(a, b):
 
 
 class Scalar:
-    def __init__(self, taps, registers):
+    def __init__(self, taps, registers, trial):
         self.taps = taps
         self.c = taps // 2
         self.reg = registers
-        zero = (0, 0)
-        self.h = [[[zero] * taps for _ in range(2)] for _ in range(2)]
-        self.h[0][0][self.c] = (65536, 0)
-        self.h[1][1][self.c] = (65536, 0)
-        self.cr = [[[zero] * 12 for _ in range(2)] for _ in range(2)]
+        self.trial = trial
+        self.h = self.start()
+        self.cr = [[[(0, 0)] * 12 for _ in range(2)] for _ in range(2)]
+        self.offset = 0
+        self.cost = [0, 0]
+        self.switched = False
+        self.kept = None
+        self.changes = 0
+
+    def start(self):
+        h = [[[(0, 0)] * self.taps for _ in range(2)] for _ in range(2)]
+        h[0][0][self.c] = (65536, 0)
+        h[1][1][self.c] = (65536, 0)
+        return h
 
     def energy(self, o, k):
         total = 0
@@ -92,6 +101,7 @@ class Scalar:
         pending = []
         jobs = []
         k_count = 0
+        dropped_to = -1
         for n in range(-1, count + 18):
 
             # updates visible at n
@@ -116,12 +126,13 @@ class Scalar:
             t = n - 2
             if 0 <= t < count:
                 y = []
+                offset = self.offset
                 for o in range(2):
                     acc = (0, 0)
                     for r in range(2):
                         for k in range(self.taps):
                             hm = shr(self.h[o][r][k], 6)
-                            acc = add(acc, mul(hm, x.get((r, 2 * t + 1 - k), (0, 0))))
+                            acc = add(acc, mul(hm, x.get((r, 2 * t + 1 - offset - k), (0, 0))))
                     y.append(csat(shr(acc, 8), 10))
                 soft.append([[sat((v + 2) >> 2, 6) for v in yo] for yo in y])
                 if t % 4 == 0 and reg["adapt_on"]:
@@ -142,18 +153,32 @@ class Scalar:
                             else:
                                 comp.append(sat((v * (v * v - reg["r_mma"])) >> 13, 8))
                         e.append(tuple(comp))
-                    jobs.append((t + 8, t, e, mode))
+                    index = k_count - 1
+                    half = self.trial // 2
+                    if half <= index % self.trial and index < 2 * self.trial:
+                        self.cost[index // self.trial] += e[0][0] ** 2 + e[0][1] ** 2
+                    change = None
+                    if mode == 0 and index == self.trial - 1 and reg["release"] >= 2 * self.trial:
+                        self.switched = True
+                        change = "switch"
+                    elif mode == 0 and index == 2 * self.trial - 1 and self.switched \
+                            and self.offset and self.cost[0] < self.cost[1]:
+                        change = "restore"
+                    jobs.append((t + 8, t, e, mode, offset, change))
 
             for job in [j for j in jobs if j[0] == n]:
-                pending.append(self.prepare(job[1], job[2], job[3], x, s))
+                if job[1] > dropped_to:
+                    if job[5]:
+                        dropped_to = job[1] + 12
+                    pending.append(self.prepare(*job[1:], x, s))
             jobs = [j for j in jobs if j[0] != n]
         return np.array(soft)
 
-    def prepare(self, t, e, mode, x, s):
+    def prepare(self, t, e, mode, offset, change, x, s):
         c = self.c
         reg = self.reg
         mu = reg["mu_dd"] if mode == 2 else reg["mu_mma"]
-        d = [[[shr(mul(e[o], conj(x.get((r, 2 * t + 1 - k), (0, 0)), 8)), mu)
+        d = [[[shr(mul(e[o], conj(x.get((r, 2 * t + 1 - offset - k), (0, 0)), 8)), mu)
                for k in range(self.taps)] for r in range(2)] for o in range(2)]
 
         num = 0
@@ -169,7 +194,7 @@ class Scalar:
         j = [c + 1 if self.energy(o, c + 1) >= self.energy(o, c - 1) else c - 1 for o in range(2)]
 
         muc = reg["mu_canc"]
-        q_a = 2 * t + 1 - c
+        q_a = 2 * t + 1 - offset - c
         ph_a = q_a % 2
         dc = [[[(0, 0)] * 12 for _ in range(2)] for _ in range(2)]
         for r in range(2):
@@ -183,13 +208,13 @@ class Scalar:
                     dc[r][p][2 * k + ph_a] = shr_even(mul(e_a, conj(s(p, (q_a >> 1) - k), 3)), muc)
                     acc_b = (0, 0)
                     for o in range(2):
-                        u_b = (2 * t + 1 - j[o]) >> 1
+                        u_b = (2 * t + 1 - offset - j[o]) >> 1
                         acc_b = add(acc_b, mul(e_b[o], conj(s(p, u_b - k), 3)))
                     dc[r][p][2 * k + 1 - ph_a] = shr_even(acc_b, muc)
-        return (t + 17, d, mode, point, dc)
+        return (t + 17, d, mode, point, dc, change)
 
     def apply(self, update):
-        _, d, mode, point, dc = update
+        _, d, mode, point, dc, change = update
         for r in range(2):
             for k in range(self.taps):
                 old = self.h[0][r][k]
@@ -213,6 +238,15 @@ class Scalar:
             for p in range(2):
                 for k in range(12):
                     self.cr[r][p][k] = csat(add(self.cr[r][p][k], dc[r][p][k]), 16)
+        if change == "switch":
+            self.kept = [list(row) for row in self.h[0]]
+            self.h = self.start()
+        elif change == "restore":
+            self.h = self.start()
+            self.h[0] = self.kept
+        if change:
+            self.offset ^= 1
+            self.changes += 1
 
 
 def main():
@@ -223,6 +257,9 @@ def main():
     args = parser.parse_args()
 
     base = dict(chan_on=1, canc_on=1, adapt_on=1, mu_mma=2, mu_dd=3, r_mma=8397, release=120, dd_start=260)
+
+    # A short grid search, so that both grid changes fall inside the run
+    trial = 32
     failures = 0
     for taps, phase, seed, mu_canc in ((7, 0.3, 1, 0), (8, 0.6, 2, 2), (3, 0.1, 3, 2), (4, 0.9, 4, 1)):
         registers = dict(base, mu_canc=mu_canc)
@@ -231,14 +268,17 @@ def main():
         entries = paired(stream, args.symbols, 5)
         channel = Channel(seed=seed, phase=phase, echo_db=-6.0, snr_db=18.0, gain=1.1)
         adc, _ = channel.generate(args.symbols, entries)
-        fast = EqChannel(taps, registers).run(adc, entries)["soft"].astype(np.int64)
+        fast_model = EqChannel(taps, registers, grid_trial=trial)
+        fast = fast_model.run(adc, entries)["soft"].astype(np.int64)
         if args.corrupt:
             fast[args.symbols // 2, 1, 0] ^= 1
-        slow = Scalar(taps, registers).run(adc, entries)
+        scalar = Scalar(taps, registers, trial)
+        slow = scalar.run(adc, entries)
         mismatch = np.nonzero(np.any(fast != slow, axis=(1, 2)))[0]
         status = "ok" if len(mismatch) == 0 else "MISMATCH from symbol %d" % mismatch[0]
         failures += len(mismatch) > 0
-        print("TAPS=%d phase %.1f MU_CANC=%d: %d symbols, %s" % (taps, phase, mu_canc, args.symbols, status))
+        print("TAPS=%d phase %.1f MU_CANC=%d: %d symbols, %d grid changes, %s"
+              % (taps, phase, mu_canc, args.symbols, scalar.changes, status))
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 

@@ -37,6 +37,10 @@ MAP_READ = 8
 UPDATE_VISIBLE = 17
 SOFT_OUT = 8
 
+# sample grid search: updates per trial, and candidates not written after a change
+GRID_TRIAL = 512
+GRID_DROP = 3
+
 
 def symbol_levels(code):
     """Split an 8-bit window symbol into two complex levels, (X, Y)."""
@@ -138,7 +142,7 @@ def real_form(coef):
 
 class EqChannel:
     def __init__(self, taps=7, registers=None, exact=True, reflection="delay", phase_b="per_output",
-                 ideal=(), rounding=None):
+                 ideal=(), rounding=None, grid_search=True, grid_trial=GRID_TRIAL):
         if not 3 <= taps <= 8:
             raise ValueError("TAPS must be 3 to 8")
         self.taps = taps
@@ -158,17 +162,28 @@ class EqChannel:
             raise ValueError("phase_b must be per_output or shared")
         self.reflection = reflection
         self.phase_b = phase_b
+        self.grid_search = grid_search
+        self.grid_trial = grid_trial
         self.reset()
+
+    def start_taps(self):
+        h = np.zeros((2, 2, self.taps, 2), dtype=self.math.dtype)
+        h[0, 0, self.centre, 0] = 65536
+        h[1, 1, self.centre, 0] = 65536
+        return h
 
     def reset(self):
         m = self.math
-        c = self.centre
-        self.h_reg = np.zeros((2, 2, self.taps, 2), dtype=m.dtype)
-        self.h_reg[0, 0, c, 0] = 65536
-        self.h_reg[1, 1, c, 0] = 65536
+        self.h_reg = self.start_taps()
         self.c_reg = np.zeros((2, 2, CANC_TAPS, 2), dtype=m.dtype)
         self.update_count = 0
         self.update_log = []
+        self.offset = 0
+        self.cost = [0, 0]
+        self.switched = False
+        self.saved_row = None
+        self.drop_until = -1
+        self.grid_log = []
 
     # views and energies
 
@@ -266,9 +281,9 @@ class EqChannel:
             # s_p[u - k] for k = 0..5, zero before symbol 0
             return s_pad[:, u + pad - CANC_SPAN + 1:u + pad + 1][:, ::-1]
 
-        def x_back(t):
-            # x[r][2t + 1 - k] for k = 0..TAPS-1, zero before sample 0
-            top = 2 * t + 1 + pad
+        def x_back(t, offset):
+            # x[r][2t + 1 - offset - k] for k = 0..TAPS-1, zero before sample 0
+            top = 2 * t + 1 - offset + pad
             return x[:, top - taps + 1:top + 1][:, ::-1]
 
         canc_matrix, fir_matrix = self.matrices()
@@ -294,7 +309,8 @@ class EqChannel:
             # butterfly, slicer, error
             t = n - FIR_READ
             if 0 <= t < count:
-                acc = (fir_matrix @ x_back(t).reshape(-1)).reshape(2, 2)
+                offset = self.offset
+                acc = (fir_matrix @ x_back(t, offset).reshape(-1)).reshape(2, 2)
                 v = m.sat(m.shr(acc, 8, "y"), 10, "y")
                 y[t] = v
                 if reg["chan_on"]:
@@ -316,14 +332,20 @@ class EqChannel:
                     e_used[t] = e
                     mode_of[t] = mode
                     self.update_count = min(k + 1, 65535)
-                    candidates[t + MAP_READ] = (t, e, mu, mode, reg["mu_canc"])
+                    self.add_cost(k, e[0])
+                    event = self.grid_event(k, mode, reg["release"])
+                    candidates[t + MAP_READ] = (t, e, mu, mode, reg["mu_canc"], offset, event)
 
             # mapping, reflection point and update products
             job = candidates.pop(n, None)
             if job is not None:
-                t, e, mu, mode, mu_canc = job
-                pending[t + UPDATE_VISIBLE] = self.prepare_update(t, e, mu, mode, mu_canc,
-                                                                  x_back(t), s_back)
+                t, e, mu, mode, mu_canc, offset, event = job
+                if t > self.drop_until:
+                    if event:
+                        self.drop_until = t + 4 * GRID_DROP
+                    pending[t + UPDATE_VISIBLE] = self.prepare_update(t, e, mu, mode, mu_canc, offset,
+                                                                      x_back(t, offset), s_back)
+                    pending[t + UPDATE_VISIBLE]["grid"] = event
 
         x = x[:, pad:]
         result = {
@@ -333,12 +355,37 @@ class EqChannel:
             "mode": mode_of,
             "x": x,
             "updates": self.update_count,
+            "grid": list(self.grid_log),
         }
         if trace_taps:
             result["taps"] = tap_trace
         return result
 
-    def prepare_update(self, t, e, mu, mode, mu_canc, xs, s_back):
+    # sample grid search
+
+    def add_cost(self, k, e1):
+        """Error power of output 1 over the second half of each trial."""
+        trial = self.grid_trial
+        if not self.grid_search:
+            return
+        if trial // 2 <= k < trial:
+            self.cost[0] += int((e1 * e1).sum())
+        elif trial + trial // 2 <= k < 2 * trial:
+            self.cost[1] += int((e1 * e1).sum())
+
+    def grid_event(self, k, mode, release):
+        """Grid change carried by update k: 'switch', 'restore' or None."""
+        trial = self.grid_trial
+        if not self.grid_search or mode != SLAVED:
+            return None
+        if k == trial - 1 and release >= 2 * trial:
+            self.switched = True
+            return "switch"
+        if k == 2 * trial - 1 and self.switched and self.offset and self.cost[0] < self.cost[1]:
+            return "restore"
+        return None
+
+    def prepare_update(self, t, e, mu, mode, mu_canc, offset, xs, s_back):
         m = self.math
         c = self.centre
         hm = self.hm()
@@ -369,14 +416,14 @@ class EqChannel:
                         for o in range(2)])
 
         # canceller products
-        q_a = 2 * t + 1 - c
+        q_a = 2 * t + 1 - offset - c
         ph_a = q_a % 2
         ph_b = 1 - ph_a
         s_a = m.conj(s_back(q_a >> 1), 3)
         d_a = m.shr(cmul(e_a[:, None, None, :], s_a[None]), mu_canc, "canceller_update")
         acc_b = 0
         for o in range(2):
-            s_b = m.conj(s_back((2 * t + 1 - j[o]) >> 1), 3)
+            s_b = m.conj(s_back((2 * t + 1 - offset - j[o]) >> 1), 3)
             acc_b = acc_b + cmul(e_b[o][:, None, None, :], s_b[None])
         d_b = m.shr(acc_b, mu_canc, "canceller_update")
         dc = np.zeros_like(self.c_reg)
@@ -402,3 +449,18 @@ class EqChannel:
             h[1] = m.sat(h[1] - update["d"][1], 18, "h_reg")
         self.c_reg = m.sat(self.c_reg + update["dc"], 16, "c_reg")
         self.update_log.append((update["t"], update["mode"], update["reflect"], *update["j"]))
+
+        # Grid change: the butterfly reads the other sample of each pair from
+        # the next symbol on. A switch keeps output 1's taps and restarts both
+        # rows, and a restore brings the kept taps back.
+        event = update.get("grid")
+        if event == "switch":
+            self.saved_row = self.h_reg[0].copy()
+            self.h_reg = self.start_taps()
+        elif event == "restore":
+            kept = self.saved_row
+            self.h_reg = self.start_taps()
+            self.h_reg[0] = kept
+        if event:
+            self.offset ^= 1
+            self.grid_log.append((update["t"], event, self.offset, self.cost[0], self.cost[1]))

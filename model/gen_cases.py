@@ -23,7 +23,7 @@ CASES = {
     # rotation, ISI, echo and noise, converging to tracking
     "workload": dict(symbols=24000, count_from=16000, seed=11,
                      channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
-    # ADC phases at which output 1 settles with its delay centre beside c
+    # ADC phases at which output 1 settled beside c before the grid search
     "phase_c1": dict(symbols=16000, count_from=13000, seed=12,
                      channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.5)),
     "phase_cm1": dict(symbols=16000, count_from=13000, seed=12,
@@ -135,6 +135,7 @@ def channel_case(name, spec, taps, lag, root):
     params = {"symbols": count, "taps": taps, "window_lag": lag}
     params.update(register_params(REGISTERS))
     params["release_point"] = slaved[-1][2] if slaved else 2 * (taps // 2)
+    params["grid_offset"] = model.offset
     params["count_from"] = spec["count_from"]
     for o, (errors, pol, delay, turns) in enumerate(found):
         params["out%d_pol" % (o + 1)] = pol
@@ -142,7 +143,7 @@ def channel_case(name, spec, taps, lag, root):
         params["out%d_turns" % (o + 1)] = turns
         params["out%d_errors" % (o + 1)] = errors
     write_params(os.path.join(folder, "params.txt"), params)
-    return found, params["release_point"]
+    return found, params["release_point"], model.offset
 
 
 def top_case(name, spec, root, lags, taps):
@@ -198,9 +199,10 @@ def main():
             top_case(name, TOP_CASES[name], args.out, args.top_lag, args.taps)
             print("%s: written" % name)
             continue
-        found, point = channel_case(name, CASES[name], args.taps, args.lag, args.out)
-        summary = "S %d at release, " % point + ", ".join("output %d pol %d delay %d turns %d errors %d" % (o + 1, p, d, k, e)
-                            for o, (e, p, d, k) in enumerate(found))
+        found, point, offset = channel_case(name, CASES[name], args.taps, args.lag, args.out)
+        summary = "S %d at release, grid offset %d, " % (point, offset) + ", ".join(
+            "output %d pol %d delay %d turns %d errors %d" % (o + 1, p, d, k, e)
+            for o, (e, p, d, k) in enumerate(found))
         print("%s: %s" % (name, summary))
 
 

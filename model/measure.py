@@ -82,13 +82,13 @@ def residual_echo_db(c_reg, echo, gain):
     return 10 * np.log10(max(residual, 1e-12) / signal)
 
 
-def residual_echo_output_db(h_reg, c_reg, echo, symbols=4000, seed=5):
+def residual_echo_output_db(h_reg, c_reg, echo, symbols=4000, seed=5, offset=0):
     """Residual echo at the butterfly output, relative to the far-end signal, in dB.
 
     Echo left outside the signal band is removed by the butterfly and never
     reaches the slicer, so we pass the canceller error through the final
     butterfly taps with random transmit symbols and compare it with one 16QAM
-    level at the output (32).
+    level at the output (32). ``offset`` is the butterfly's sample grid.
     """
     rng = np.random.default_rng(seed)
     error = (true_canceller(echo) - (c_reg[..., 0] + 1j * c_reg[..., 1])) / 4096.0
@@ -105,7 +105,7 @@ def residual_echo_output_db(h_reg, c_reg, echo, symbols=4000, seed=5):
     for o in range(2):
         for r in range(2):
             for k in range(taps):
-                shifted = np.roll(samples[r], k)[1::2]
+                shifted = np.roll(samples[r], k + offset)[1::2]
                 out[o] += hm[o, r, k] / 256.0 * shifted
     residual = (np.abs(out[:, 20:]) ** 2).mean()
     return 10 * np.log10(max(residual, 1e-12) / (10 * 32.0 ** 2))
@@ -130,7 +130,7 @@ def simulate(channel_args, symbols, seed, taps=7, registers=None, lag=8, **model
     return model, result, channel, sent, adc, entries
 
 
-def residual_echo_by_input_db(h_reg, c_reg, echo):
+def residual_echo_by_input_db(h_reg, c_reg, echo, offset=0):
     """Output-referred residual echo of each receive polarization's canceller alone."""
     out = []
     for r in range(2):
@@ -139,5 +139,5 @@ def residual_echo_by_input_db(h_reg, c_reg, echo):
         other = 1 - r
         keep_c[other] = 0
         keep_echo[other] = 0
-        out.append(residual_echo_output_db(h_reg, keep_c, keep_echo))
+        out.append(residual_echo_output_db(h_reg, keep_c, keep_echo, offset=offset))
     return out

@@ -23,7 +23,7 @@ def run(job):
     model, _, chan, _, _, _ = simulate(channel, SYMBOLS, 41, taps, registers, phase_b=phase_b,
                                        rounding=rounding)
     js = {(entry[3], entry[4]) for entry in model.update_log[-200:]}
-    return phase, phase_b, residual_echo_by_input_db(model.h_reg, model.c_reg, chan.echo), sorted(js)
+    return phase, phase_b, residual_echo_by_input_db(model.h_reg, model.c_reg, chan.echo, model.offset), sorted(js)
 
 
 def main():

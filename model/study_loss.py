@@ -25,7 +25,7 @@ def run(job):
     tail = slice(SYMBOLS - 4000, SYMBOLS)
     at_y = slicer_snr_db(result["y"][tail], 4000)[0]
     at_soft = slicer_snr_db(4 * result["soft"][tail], 4000)[0]
-    echo = residual_echo_output_db(model.h_reg, model.c_reg, chan.echo)
+    echo = residual_echo_output_db(model.h_reg, model.c_reg, chan.echo, offset=model.offset)
     return name, phase, at_y, at_soft, echo
 
 

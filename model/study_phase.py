@@ -20,14 +20,15 @@ LAG = 8
 
 
 def run(job):
-    phase, reflection, phase_b, taps, seed, rounding, exact = job
+    phase, reflection, phase_b, taps, seed, rounding, exact, search, counts = job
     rng = np.random.default_rng(seed)
     stream = rng.integers(0, 256, size=SYMBOLS, dtype=np.int64) | 256
     entries = paired(stream, SYMBOLS, LAG)
     channel = Channel(seed=seed, theta=0.6, phi=0.9, common=0.3, phase=phase)
     adc, sent = channel.generate(SYMBOLS, entries)
-    model = EqChannel(taps, REGISTERS, exact=exact, reflection=reflection, phase_b=phase_b,
-                      rounding=rounding)
+    registers = dict(REGISTERS, **counts)
+    model = EqChannel(taps, registers, exact=exact, reflection=reflection, phase_b=phase_b,
+                      rounding=rounding, grid_search=search)
     result = model.run(adc, entries)
 
     decisions = decide_soft(result["soft"])
@@ -40,8 +41,9 @@ def run(job):
         "main": int(np.argmax(energy[0])),
         "slaved_s": released[2],
         "j": model.update_log[-1][3:],
+        "grid": model.offset,
         "found": found,
-        "echo_db": residual_echo_output_db(model.h_reg, model.c_reg, channel.echo),
+        "echo_db": residual_echo_output_db(model.h_reg, model.c_reg, channel.echo, offset=model.offset),
     }
 
 
@@ -55,15 +57,20 @@ def main():
     parser.add_argument("--truncate", action="store_true",
                         help="floor of the canceller step and the echo estimate instead of rounding")
     parser.add_argument("--float", action="store_true", help="the floating-point model")
+    parser.add_argument("--release", type=int, default=REGISTERS["release"])
+    parser.add_argument("--dd-start", type=int, default=REGISTERS["dd_start"])
+    parser.add_argument("--no-grid-search", action="store_true",
+                        help="keep the butterfly on the first sample grid, as before the search")
     parser.add_argument("--bound", type=float, default=-30.0,
                         help="residual echo bound in dB against the far-end signal")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     rounding = TRUNCATING if args.truncate else None
-    jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed, rounding, not args.float)
-            for k in range(args.steps)]
-    print("phase   main   S   j1 j2  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")
+    counts = {"release": args.release, "dd_start": args.dd_start}
+    jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed, rounding, not args.float,
+             not args.no_grid_search, counts) for k in range(args.steps)]
+    print("phase   grid  main   S   j1 j2  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")
     worst = -1e9
     misaligned = 0
     failed = 0
@@ -74,8 +81,8 @@ def main():
             misaligned += not same
             failed += max(e1, e2) > 40
             worst = max(worst, row["echo_db"])
-            print("%5.3f  %4d  %3d  %3d %2d  %d,%d,%d,%-5d            %d,%d,%d,%-5d            %-4s  %6.1f"
-                  % (row["phase"], row["main"], row["slaved_s"], row["j"][0],
+            print("%5.3f  %4d  %4d  %3d  %3d %2d  %d,%d,%d,%-5d            %d,%d,%d,%-5d            %-4s  %6.1f"
+                  % (row["phase"], row["grid"], row["main"], row["slaved_s"], row["j"][0],
                      row["j"][1], p1, d1, k1, e1, p2, d2, k2, e2, "yes" if same else "no",
                      row["echo_db"]), flush=True)
     print("worst residual echo %.1f dB (bound %.1f dB), outputs not aligned at %d of %d phases, "

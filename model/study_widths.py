@@ -36,7 +36,7 @@ def run(job):
             "h_reg": int(np.count_nonzero(np.abs(model.h_reg) >= 131071)),
             "c_reg": int(np.count_nonzero(np.abs(model.c_reg) >= 32767)),
         }
-    echo = residual_echo_output_db(model.h_reg, model.c_reg, chan.echo)
+    echo = residual_echo_output_db(model.h_reg, model.c_reg, chan.echo, offset=model.offset)
     return phase, exact, snr, errors, saturated, echo
 
 

@@ -2,7 +2,8 @@
 // Every fourth symbol is a candidate. It is used when adapt_on is set at its
 // error stage, and its step shifts and mode then travel through two stages
 // that load on the same phase, so each holds one update for four cycles. An
-// update is dropped if the butterfly gate closes while it is in flight.
+// update is dropped if the butterfly gate closes while it is in flight, and the
+// three updates that follow a change of the sample grid are never written.
 module adapt_control #(
   parameter int FLUSH = 26
 ) (
@@ -17,6 +18,8 @@ module adapt_control #(
   input  logic [3:0]  mu_canc,
   input  logic [15:0] release_count,
   input  logic [15:0] dd_start,
+  input  logic        grid_change_b,
+  input  logic        grid_restore_b,
   output logic [1:0]  phase,
   output logic        canceller_enable,
   output logic        update_enable,
@@ -27,6 +30,10 @@ module adapt_control #(
   output logic [3:0]  canceller_shift,
   output logic        canceller_update,
   output logic        slaved_write,
+  output logic        grid_write,
+  output logic        grid_restore,
+  output logic        used,
+  output logic        slaved,
   output logic [1:0]  mode,
   output logic [15:0] update_count
 );
@@ -41,8 +48,6 @@ module adapt_control #(
   logic [3:0] since_reset;
   logic [3:0] run_length;
   logic       ready;
-  logic       slaved;
-  logic       used;
   logic       used_a;
   logic       slaved_a;
   logic [3:0] step_shift_a;
@@ -50,6 +55,7 @@ module adapt_control #(
   logic       used_b;
   logic       slaved_b;
   logic [4:0] flush;
+  logic [1:0] dropping;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,7 +124,19 @@ module adapt_control #(
         used_a <= used_a && chan_on;
         used_b <= used_b && chan_on;
       end
-      update_enable <= load_error && used_b && chan_on;
+      update_enable <= load_error && used_b && chan_on && dropping == '0;
+    end
+  end
+
+  // The updates in flight at a grid change were formed on the old grid, so
+  // the tap-update gate stays shut for the next three.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropping <= '0;
+    end else if (update_enable && grid_write) begin
+      dropping <= 2'd3;
+    end else if (load_error && dropping != '0) begin
+      dropping <= dropping - 2'd1;
     end
   end
 
@@ -132,6 +150,8 @@ module adapt_control #(
       step_shift <= step_shift_a;
       canceller_shift <= canceller_shift_a;
       slaved_write <= slaved_b;
+      grid_write <= grid_change_b;
+      grid_restore <= grid_restore_b;
     end
   end
 

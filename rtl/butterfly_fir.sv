@@ -1,16 +1,18 @@
 // 2x2 complex butterfly FIR with TAPS half-symbol taps per filter.
-// The echo-free samples enter a line that shifts by two samples per cycle.
-// Its first TAPS entries feed the multipliers, and the rest of the line keeps
-// the regressors until the tap updaters take them. Each complex product is
+// The echo-free samples enter a line that shifts by two samples per cycle,
+// which keeps the regressors until the tap updaters take them. The multipliers
+// read their own copy of TAPS samples, loaded beside the line and one sample
+// further back when the grid offset is set. Each complex product is
 // reduced from its partial products to a sum and a carry word in the first
 // cycle, all products of one output component to one such pair in the second,
 // and the pair is added and shifted in the third. The saturation of y is left
 // to the error unit.
 module butterfly_fir #(
   parameter int TAPS = 3,
-  parameter int HISTORY = TAPS + 16
+  parameter int HISTORY = TAPS + 17
 ) (
   input  logic               clk,
+  input  logic               offset_next,
   input  logic signed [7:0]  x_i [2][2],
   input  logic signed [7:0]  x_q [2][2],
   input  logic signed [11:0] tap_i [2][2][TAPS],
@@ -42,6 +44,10 @@ module butterfly_fir #(
   logic [WIDTH-1:0] sum [2][2];
   logic [WIDTH-1:0] carry [2][2];
   logic [WIDTH-1:0] full [2][2];
+  logic signed [7:0] entering_i [2][TAPS+1];
+  logic signed [7:0] entering_q [2][TAPS+1];
+  logic signed [7:0] operand_i [2][TAPS];
+  logic signed [7:0] operand_q [2][TAPS];
 
   // tap times one sample bit, at weight 2^shift, sign bit inverted
   function automatic logic [WIDTH-1:0] row(input logic [11:0] tap, input logic bit_value, input int shift);
@@ -64,6 +70,31 @@ module butterfly_fir #(
     end
   end
 
+  // Multiplier samples, the line as it will be after this edge, or one entry
+  // further on. The select is decoded from flops a cycle ahead, so only the
+  // samples' own paths see the multiplexer.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      entering_i[r][0] = x_i[r][1];
+      entering_q[r][0] = x_q[r][1];
+      entering_i[r][1] = x_i[r][0];
+      entering_q[r][1] = x_q[r][0];
+      for (int m = 2; m <= TAPS; m++) begin
+        entering_i[r][m] = line_i[r][m-2];
+        entering_q[r][m] = line_q[r][m-2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < TAPS; k++) begin
+        operand_i[r][k] <= offset_next ? entering_i[r][k+1] : entering_i[r][k];
+        operand_q[r][k] <= offset_next ? entering_q[r][k+1] : entering_q[r][k];
+      end
+    end
+  end
+
   // Partial products, I = hI xI - hQ xQ and Q = hI xQ + hQ xI. The sample's
   // sign bit has weight -2^7, and -h is ~h + 1, so rows of ~h appear where a
   // product is negative and their +1s are gathered in the last row.
@@ -77,8 +108,8 @@ module butterfly_fir #(
           logic [7:0]  s_q;
           h_i = tap_i[o][r][k];
           h_q = tap_q[o][r][k];
-          s_i = line_i[r][k];
-          s_q = line_q[r][k];
+          s_i = operand_i[r][k];
+          s_q = operand_q[r][k];
           for (int n = 0; n < 7; n++) begin
             rows_i[o][r][k][n] = row(h_i, s_i[n], n);
             rows_i[o][r][k][n+8] = row(~h_q, s_q[n], n);

@@ -40,7 +40,7 @@ module eq_channel #(
 
   // Sample line length for the updaters' regressors, window line length for
   // the canceller steps, and the canceller gate's hold after canc_on falls.
-  localparam int HISTORY = TAPS + 16;
+  localparam int HISTORY = TAPS + 17;
   localparam int SYMBOLS = 19 + (TAPS / 2 + 1) / 2;
   localparam int FLUSH = SYMBOLS + 2;
 
@@ -78,6 +78,14 @@ module eq_channel #(
   logic [3:0]  canceller_shift;
   logic        canceller_update;
   logic        slaved_write;
+  logic        used;
+  logic        slaved;
+  logic        grid_change_b;
+  logic        grid_restore_b;
+  logic        grid_write;
+  logic        grid_restore;
+  logic        offset;
+  logic        offset_next;
 
   logic signed [5:0]  sample_i [2][2];
   logic signed [5:0]  sample_q [2][2];
@@ -196,6 +204,8 @@ module eq_channel #(
     .mu_canc          (mu_canc),
     .release_count    (release_count),
     .dd_start         (dd_start),
+    .grid_change_b    (grid_change_b),
+    .grid_restore_b   (grid_restore_b),
     .phase            (phase),
     .canceller_enable (canceller_enable),
     .update_enable    (update_enable),
@@ -206,9 +216,31 @@ module eq_channel #(
     .canceller_shift  (canceller_shift),
     .canceller_update (canceller_update),
     .slaved_write     (slaved_write),
+    .grid_write       (grid_write),
+    .grid_restore     (grid_restore),
+    .used             (used),
+    .slaved           (slaved),
     .mode             (mode),
     .update_count     (update_count)
   );
+
+  grid_search u_grid_search (
+    .clk           (clk_rx_root),
+    .reset         (rx_reset),
+    .phase         (phase),
+    .used          (used),
+    .slaved        (slaved),
+    .update_count  (update_count),
+    .release_count (release_count),
+    .offset        (offset),
+    .error_i       (error_i[0]),
+    .error_q       (error_q[0]),
+    .change_b      (grid_change_b),
+    .restore_b     (grid_restore_b)
+  );
+
+  // The grid offset that the multipliers read from the next edge on
+  assign offset_next = offset ^ (update_enable && grid_write);
 
   // data path
   chan_input u_chan_input (
@@ -243,15 +275,16 @@ module eq_channel #(
     .TAPS    (TAPS),
     .HISTORY (HISTORY)
   ) u_butterfly_fir (
-    .clk     (clk_butterfly),
-    .x_i     (x_i),
-    .x_q     (x_q),
-    .tap_i   (tap_i),
-    .tap_q   (tap_q),
-    .line_i  (line_i),
-    .line_q  (line_q),
-    .total_i (total_i),
-    .total_q (total_q)
+    .clk         (clk_butterfly),
+    .offset_next (offset_next),
+    .x_i         (x_i),
+    .x_q         (x_q),
+    .tap_i       (tap_i),
+    .tap_q       (tap_q),
+    .line_i      (line_i),
+    .line_q      (line_q),
+    .total_i     (total_i),
+    .total_q     (total_q)
   );
 
   error_unit u_error_unit (
@@ -289,13 +322,16 @@ module eq_channel #(
     .canceller_shift  (canceller_shift),
     .canceller_update (canceller_update),
     .slaved_write     (slaved_write),
+    .grid_write       (grid_write),
+    .grid_restore     (grid_restore),
     .line_i           (line_i),
     .line_q           (line_q),
     .symbol_line      (symbol_line),
     .tap_i            (tap_i),
     .tap_q            (tap_q),
     .canceller_tap_i  (canceller_tap_i),
-    .canceller_tap_q  (canceller_tap_q)
+    .canceller_tap_q  (canceller_tap_q),
+    .offset           (offset)
   );
 
 endmodule

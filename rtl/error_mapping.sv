@@ -4,7 +4,8 @@
 // with the transmit symbols of that tap's own sample. The taps and the error
 // are copied on the update phase, one multiplier set maps phase A and then
 // phase B, and the mapped errors are held three cycles after the copy for the
-// canceller step products.
+// canceller step products. The grid offset moves every mapped sample one
+// earlier, which swaps the phases and moves the window entries.
 module error_mapping #(
   parameter int TAPS = 3,
   parameter int SYMBOLS = 21
@@ -18,6 +19,7 @@ module error_mapping #(
   input  logic signed [11:0] tap_q [2][2][TAPS],
   input  logic               canceller_update,
   input  logic [3:0]         canceller_shift,
+  input  logic               offset,
   input  logic [8:0]         symbol_line [SYMBOLS],
   output logic signed [11:0] step_i [2][2][12],
   output logic signed [11:0] step_q [2][2][12],
@@ -30,10 +32,13 @@ module error_mapping #(
 
   // Window line index read by the updaters of lags 2 - g and 5 - g (the
   // latter 3 entries further), for phase A and for phase B through c - 1 (LOW)
-  // or c + 1 (HIGH).
+  // or c + 1 (HIGH), without and with the grid offset.
   localparam int BASE_A = 15 + CENTRE / 2;
   localparam int BASE_LOW = 15 + (CENTRE - 1) / 2;
   localparam int BASE_HIGH = 15 + (CENTRE + 1) / 2;
+  localparam int OFFSET_A = 15 + (CENTRE + 1) / 2;
+  localparam int OFFSET_LOW = 15 + CENTRE / 2;
+  localparam int OFFSET_HIGH = 15 + (CENTRE + 2) / 2;
 
   logic signed [11:0] side_i [2][2][2];
   logic signed [11:0] side_q [2][2][2];
@@ -60,6 +65,7 @@ module error_mapping #(
   logic signed [9:0]  triple_b_q [2][2];
   logic signed [7:0]  mapped_b_i [2][2];
   logic signed [7:0]  mapped_b_q [2][2];
+  logic [8:0]         entry_a [2];
   logic [8:0]         entry_b [2][2];
   logic signed [11:0] fresh_i [2][2][2][2];
   logic signed [11:0] fresh_q [2][2][2][2];
@@ -242,8 +248,14 @@ module error_mapping #(
     end
   end
 
-  // Phase B window entries, taken a cycle early from one index nearer so that
-  // the choice between c - 1 and c + 1 stays out of the step cycle.
+  // Window entries, taken a cycle early from one index nearer so that the grid
+  // offset and the choice between c - 1 and c + 1 stay out of the step cycle.
+  always_ff @(posedge clk) begin
+    for (int kk = 0; kk < 2; kk++) begin
+      entry_a[kk] <= offset ? symbol_line[OFFSET_A - 1 + 3 * kk] : symbol_line[BASE_A - 1 + 3 * kk];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
       held_high <= high;
@@ -254,9 +266,9 @@ module error_mapping #(
     for (int o = 0; o < 2; o++) begin
       for (int kk = 0; kk < 2; kk++) begin
         if (phase == 2'd0 ? high[o] : held_high[o]) begin
-          entry_b[o][kk] <= symbol_line[BASE_HIGH - 1 + 3 * kk];
+          entry_b[o][kk] <= offset ? symbol_line[OFFSET_HIGH - 1 + 3 * kk] : symbol_line[BASE_HIGH - 1 + 3 * kk];
         end else begin
-          entry_b[o][kk] <= symbol_line[BASE_LOW - 1 + 3 * kk];
+          entry_b[o][kk] <= offset ? symbol_line[OFFSET_LOW - 1 + 3 * kk] : symbol_line[BASE_LOW - 1 + 3 * kk];
         end
       end
     end
@@ -278,7 +290,7 @@ module error_mapping #(
           logic signed [11:0] sum_i;
           logic signed [11:0] sum_q;
 
-          entry = symbol_line[BASE_A + 3 * kk];
+          entry = entry_a[kk];
           code_i = entry[4*p +: 2];
           code_q = entry[4*p+2 +: 2];
           sum_i = row(scaled(held_a_i[r], triple_a_i[r], code_i), !code_i[1])
@@ -321,18 +333,25 @@ module error_mapping #(
     unshifted_q <= fresh_q;
   end
 
-  // The shifted step keeps its floor, and its rounding increment travels beside
-  // it down the chain to the canceller tap adder as a carry-in. An increment
-  // here would follow the shifter in the same cycle.
+  // Shifted steps, stored by the phase of the taps they update. Phase A is
+  // PHASE_A without the grid offset and the other phase with it. Each step
+  // keeps its floor, and its rounding increment travels beside it down the
+  // chain to the canceller tap adder as a carry-in. An increment here would
+  // follow the shifter in the same cycle.
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int p = 0; p < 2; p++) begin
         for (int kk = 0; kk < 2; kk++) begin
           for (int ph = 0; ph < 2; ph++) begin
-            chain_i[0][r][p][kk][ph] <= unshifted_i[r][p][kk][ph] >>> canceller_shift;
-            chain_q[0][r][p][kk][ph] <= unshifted_q[r][p][kk][ph] >>> canceller_shift;
-            round_i[0][r][p][kk][ph] <= round_up(unshifted_i[r][p][kk][ph], canceller_shift);
-            round_q[0][r][p][kk][ph] <= round_up(unshifted_q[r][p][kk][ph], canceller_shift);
+            logic signed [11:0] product_i;
+            logic signed [11:0] product_q;
+
+            product_i = unshifted_i[r][p][kk][(ph == PHASE_A) == offset ? 1 : 0];
+            product_q = unshifted_q[r][p][kk][(ph == PHASE_A) == offset ? 1 : 0];
+            chain_i[0][r][p][kk][ph] <= product_i >>> canceller_shift;
+            chain_q[0][r][p][kk][ph] <= product_q >>> canceller_shift;
+            round_i[0][r][p][kk][ph] <= round_up(product_i, canceller_shift);
+            round_q[0][r][p][kk][ph] <= round_up(product_q, canceller_shift);
           end
         end
       end
@@ -352,10 +371,10 @@ module error_mapping #(
     for (int r = 0; r < 2; r++) begin
       for (int p = 0; p < 2; p++) begin
         for (int j = 0; j < 12; j++) begin
-          step_i[r][p][j] = chain_i[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
-          step_q[r][p][j] = chain_q[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
-          step_round_i[r][p][j] = round_i[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
-          step_round_q[r][p][j] = round_q[(j / 2) % 3][r][p][j / 6][(j % 2) == PHASE_A ? 0 : 1];
+          step_i[r][p][j] = chain_i[(j / 2) % 3][r][p][j / 6][j % 2];
+          step_q[r][p][j] = chain_q[(j / 2) % 3][r][p][j / 6][j % 2];
+          step_round_i[r][p][j] = round_i[(j / 2) % 3][r][p][j / 6][j % 2];
+          step_round_q[r][p][j] = round_q[(j / 2) % 3][r][p][j / 6][j % 2];
         end
       end
     end

@@ -4,10 +4,12 @@
 // chain holds them until the gated edge that writes both tap sets. While
 // output 2 is slaved, its row is written from output 1's new taps reflected
 // about S / 2. The canceller steps come from the error mapping, each with a
-// rounding increment that enters its tap adder as a carry-in.
+// rounding increment that enters its tap adder as a carry-in. An update that
+// changes the sample grid restarts the butterfly taps and toggles the grid
+// offset, and keeps output 1's taps or brings back the kept ones.
 module tap_update #(
   parameter int TAPS = 3,
-  parameter int HISTORY = TAPS + 16,
+  parameter int HISTORY = TAPS + 17,
   parameter int SYMBOLS = 21
 ) (
   input  logic               clk_butterfly,
@@ -21,6 +23,8 @@ module tap_update #(
   input  logic [3:0]         canceller_shift,
   input  logic               canceller_update,
   input  logic               slaved_write,
+  input  logic               grid_write,
+  input  logic               grid_restore,
   /* verilator lint_off UNUSEDSIGNAL */
   // Only the far end of the line is read here.
   input  logic signed [7:0]  line_i [2][HISTORY],
@@ -30,13 +34,15 @@ module tap_update #(
   output logic signed [11:0] tap_i [2][2][TAPS],
   output logic signed [11:0] tap_q [2][2][TAPS],
   output logic signed [9:0]  canceller_tap_i [2][2][12],
-  output logic signed [9:0]  canceller_tap_q [2][2][12]
+  output logic signed [9:0]  canceller_tap_q [2][2][12],
+  output logic               offset
 );
 
   localparam int CENTRE = TAPS / 2;
 
   // The operands are copied 10 cycles after the error's symbol t was in the
-  // input register, when sample 2t + 1 - k sits at line index LINE_OFFSET + k.
+  // input register, when sample 2t + 1 - offset - k sits at line index
+  // LINE_OFFSET + offset + k.
   localparam int LINE_OFFSET = 16;
 
   logic signed [17:0] h_i [2][2][TAPS];
@@ -65,6 +71,8 @@ module tap_update #(
   logic signed [17:0] negated_q [2][TAPS];
   logic signed [17:0] next_i [2][2][TAPS];
   logic signed [17:0] next_q [2][2][TAPS];
+  logic signed [17:0] kept_i [2][TAPS];
+  logic signed [17:0] kept_q [2][TAPS];
 
   function automatic logic signed [17:0] saturate_18(input logic signed [18:0] value);
     if (value > 19'sd131071) begin
@@ -115,10 +123,10 @@ module tap_update #(
       error_next_i <= error_i[1];
       error_next_q <= error_q[1];
       for (int k = 0; k < TAPS; k++) begin
-        regressor_now_i[k] <= line_i[0][LINE_OFFSET + k];
-        regressor_now_q[k] <= negate_8(line_q[0][LINE_OFFSET + k]);
-        regressor_next_i[k] <= line_i[1][LINE_OFFSET + k];
-        regressor_next_q[k] <= negate_8(line_q[1][LINE_OFFSET + k]);
+        regressor_now_i[k] <= offset ? line_i[0][LINE_OFFSET + 1 + k] : line_i[0][LINE_OFFSET + k];
+        regressor_now_q[k] <= negate_8(offset ? line_q[0][LINE_OFFSET + 1 + k] : line_q[0][LINE_OFFSET + k]);
+        regressor_next_i[k] <= offset ? line_i[1][LINE_OFFSET + 1 + k] : line_i[1][LINE_OFFSET + k];
+        regressor_next_q[k] <= negate_8(offset ? line_q[1][LINE_OFFSET + 1 + k] : line_q[1][LINE_OFFSET + k]);
       end
     end else begin
       if (phase == 2'd1) begin
@@ -178,6 +186,7 @@ module tap_update #(
     .tap_q            (tap_q),
     .canceller_update (canceller_update),
     .canceller_shift  (canceller_shift),
+    .offset           (offset),
     .symbol_line      (symbol_line),
     .step_i           (step_i),
     .step_q           (step_q),
@@ -231,20 +240,42 @@ module tap_update #(
     end
   end
 
-  // tap registers, written only on the update gate's edges
+  // Tap registers, written only on the update gate's edges. A grid change
+  // loads the start taps, or output 1's kept taps on a restore.
   always_ff @(posedge clk_taps) begin
     for (int o = 0; o < 2; o++) begin
       for (int r = 0; r < 2; r++) begin
         for (int k = 0; k < TAPS; k++) begin
-          if (reset) begin
-            h_i[o][r][k] <= (o == r && k == CENTRE) ? 18'sd65536 : '0;
-            h_q[o][r][k] <= '0;
+          if (reset || grid_write) begin
+            if (!reset && grid_restore && o == 0) begin
+              h_i[o][r][k] <= kept_i[r][k];
+              h_q[o][r][k] <= kept_q[r][k];
+            end else begin
+              h_i[o][r][k] <= (o == r && k == CENTRE) ? 18'sd65536 : '0;
+              h_q[o][r][k] <= '0;
+            end
           end else begin
             h_i[o][r][k] <= next_i[o][r][k];
             h_q[o][r][k] <= next_q[o][r][k];
           end
         end
       end
+    end
+  end
+
+  // output 1's taps kept over the second trial
+  always_ff @(posedge clk_taps) begin
+    if (grid_write && !grid_restore) begin
+      kept_i <= next_i[0];
+      kept_q <= next_q[0];
+    end
+  end
+
+  always_ff @(posedge clk_taps) begin
+    if (reset) begin
+      offset <= 1'b0;
+    end else if (grid_write) begin
+      offset <= !offset;
     end
   end
 

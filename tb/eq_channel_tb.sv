@@ -5,6 +5,10 @@ module eq_channel_tb;
   localparam int HISTORY = 64;
   localparam int SOFT_LATENCY = 8;
 
+  // The sample grid search of the default registers ends with the update of
+  // symbol 4,092 and the three candidates dropped after it.
+  localparam int SEARCH_SYMBOLS = 4200;
+
   localparam int COMPARE_OFF = 0;
   localparam int COMPARE_EXACT = 1;
   localparam int COMPARE_CLOSE = 2;
@@ -727,7 +731,10 @@ module eq_channel_tb;
     fill_check = 1'b1;
     for (int address = 0; address <= 6; address++)
       reg_expect(8'(address), reset_value(8'(address)), 16'hffff, "after rst_rx_n");
-    wait_symbol(segment);
+
+    // The replay runs through the whole grid search, whose changes follow the
+    // update count and so cannot be compared after the later disturbances.
+    wait_symbol(segment > SEARCH_SYMBOLS ? segment : SEARCH_SYMBOLS);
     fill_check = 1'b0;
     check(exact_checked > 0 && exact_errors == 0, "replay after rst_rx_n differs from the model");
 
@@ -741,7 +748,8 @@ module eq_channel_tb;
     #(release_delta_ps * 1ps);
     release_edge = rx_edges + 3;
     rst_tx_n = 1'b1;
-    access_after_release(1'b0, REG_STATUS, 16'h0, 16'h0000, release_edge, "first access after rst_tx_n");
+    // output 2 was released during the replay, so the mode reads free
+    access_after_release(1'b0, REG_STATUS, 16'h0, 16'h0010, release_edge, "first access after rst_tx_n");
     symbol = rx_edges - rx_zero;
     close_from(symbol + 200, symbol + 200 + segment);
     reg_expect(REG_STATUS, 16'h0001, 16'h0003, "STATUS after the window restarted");
