@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=same_symbol +case=phase_c1",
       "+test=same_symbol +case=phase_cm1",
+      "+test=same_symbol +case=rotation_restore",
       "+test=same_symbol +case=rotation",
       "+test=registers",
       "+test=resets",

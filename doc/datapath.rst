@@ -137,10 +137,13 @@ Symbols with ``t mod 4 = 0`` are update candidates. A candidate is used when
 ================================  =============================================
 Condition                         Mode
 ================================  =============================================
-``k < RELEASE``                   acquisition, output 2 slaved, MMA error
-``RELEASE <= k < DD_START``       acquisition, both outputs free, MMA error
-``k >= DD_START``                 tracking, both outputs free, DD error
+``k < RELEASE + 1536``            acquisition, output 2 slaved, MMA error
+``k < DD_START + 1536``           acquisition, both outputs free, MMA error
+otherwise                         tracking, both outputs free, DD error
 ================================  =============================================
+
+The first row that holds applies. The 1536 updates are those of the sample
+grid search. The sums are formed 17 bits wide, so they never wrap.
 
 Register sampling
 -----------------
@@ -243,34 +246,37 @@ leaves. During slaved acquisition the butterfly therefore acquires once on
 each sample grid and keeps the grid on which output 1's error is smaller. A
 trial is 512 updates:
 
-1. Updates 0 to 511 run with ``g`` = 0. Update 511 is a switch when it is
-   slaved and ``RELEASE`` is at least 1024, both as sampled at its error
-   stage. Otherwise no search takes place and ``g`` stays 0.
-2. Updates 512 to 1023 run with ``g`` = 1 from the start taps.
-3. Update 1023 is a restore when it is slaved, ``g`` is 1 at its error stage
-   (so the switch has been written), and ``P[0] < P[1]``. Otherwise the
-   butterfly stays on the grid it is on.
+1. Updates 0 to 511 run with ``g`` = 0 while the canceller settles. Update
+   511 is a switch.
+2. Updates 512 to 1023 run with ``g`` = 1 from the start taps. Update 1023 is
+   a switch when ``g`` is 1 at its error stage (so the first switch has been
+   written).
+3. Updates 1024 to 1535 run with ``g`` = 0 from the start taps. Update 1535 is
+   a restore when ``g`` is 0 at its error stage, the second switch has been
+   written, and ``P[0] < P[1]``. Otherwise the butterfly stays on grid 0.
 
-``P[n]`` is the error power of output 1 in the second half of trial ``n``,
-summed over every used update ``k`` with ``k < 1024`` and
-``k mod 512 >= 256``, that is ``P[k >>> 9] += eI[1]^2 + eQ[1]^2``. Both sums
-start at 0, are 24 bits wide and cannot overflow. ``P[1]`` includes the error
-of update 1023 itself.
+``P[0]`` is the error power of output 1 over updates 768 to 1023 (grid 1) and
+``P[1]`` over updates 1280 to 1535 (grid 0), summed over every used update as
+``eI[1]^2 + eQ[1]^2``. Both sums start at 0, are 24 bits wide and cannot
+overflow. ``P[1]`` includes the error of update 1535 itself.
 
 A switch or a restore is written on the edge of its own update, which is
 otherwise applied as usual to both tap sets. A switch then keeps row 1's new
 values ``h_reg_new[1]`` and loads the start values into every butterfly tap. A
-restore loads the kept values into row 1 and the start values into row 2. The
-grid offset ``g`` toggles on the same edge. The next three update candidates
-(symbols ``t + 4``, ``t + 8`` and ``t + 12``) are not written, because their
-errors, regressors or taps come from the old grid. They still count in ``k``.
+restore loads the kept values into row 1 and the start values into row 2. Row
+2 is slaved throughout the search and for ``RELEASE`` updates after it, so the
+first written update after a change loads row 2 with the reflection of row 1.
+The grid offset ``g`` toggles on the same edge. The next three update
+candidates (symbols ``t + 4``, ``t + 8`` and ``t + 12``) are not written,
+because their errors, regressors or taps come from the old grid. They still
+count in ``k``.
 
-For example, in the workload case the switch is the update from symbol 2,044
-and the restore the update from symbol 4,092. In ``phase_c1`` the switch is
-kept, and every ``y[t]`` from ``t`` = 2,059 on is formed with ``g`` = 1. With
-``g`` = 1 the newest sample that ``y[t]`` reads is ``2t``, which enters the
-input register in cycle ``t`` like ``2t + 1``, so the search adds no cycle to
-the 18-cycle bound.
+For example, in the workload case the switches are the updates from symbols
+2,044 and 4,092, and grid 0 is kept. In ``phase_c1`` the restore is the update
+from symbol 6,140, and every ``y[t]`` from ``t`` = 6,155 on is formed with
+``g`` = 1. With ``g`` = 1 the newest sample that ``y[t]`` reads is ``2t``,
+which enters the input register in cycle ``t`` like ``2t + 1``, so the search
+adds no cycle to the 18-cycle bound.
 
 Start values
 ------------

@@ -408,8 +408,8 @@ a     Name          Bits   Reset    Description
 0x02  ``MU_DD``     3:0    4        step shift in tracking
 0x03  ``MU_CANC``   3:0    2        step shift of the canceller
 0x04  ``R_MMA``     15:0   8397     MMA constant, 1024 = 1.0
-0x05  ``RELEASE``   15:0   1024     updates until output 2 adapts on its own
-0x06  ``DD_START``  15:0   3072     updates until tracking
+0x05  ``RELEASE``   15:0   1024     updates after the grid search until output 2 adapts on its own
+0x06  ``DD_START``  15:0   3072     updates after the grid search until tracking
 0x08  ``STATUS``    0               FIFO started (read only)
                     1      0        FIFO error seen (write 1 to clear)
                     5:4    0        mode: 0 slaved, 1 free, 2 tracking (read only)
@@ -418,12 +418,12 @@ a     Name          Bits   Reset    Description
 
 With the reset values a channel that is only enabled acquires the test channel
 of the model page at each of the 32 ADC phases of the model's phase study, and
-the channel testbench runs its cases with them. ``RELEASE`` of 1024 or more lets the sample grid search of the data
-path page run during slaved acquisition. The search reads ``RELEASE`` at
-updates 511 and 1023. A value below 1024 at update 511 keeps the butterfly on
-its first grid, and a value of 1023 or less at update 1023 keeps it on the
-second. ``UPDATES`` also counts the three candidates after each grid change,
-which are not written to the taps.
+the channel testbench runs its cases with them. The sample grid search of the
+data path page takes the first 1536 updates, with output 2 slaved whatever
+``RELEASE`` holds, and ``RELEASE`` and ``DD_START`` count from its end.
+``UPDATES`` counts from reset, so the mode changes at ``UPDATES`` =
+``RELEASE`` + 1536 and ``DD_START`` + 1536. ``UPDATES`` also counts the three
+candidates after each grid change, which are not written to the taps.
 
 A register write takes effect in the clk_rx cycle after the partition takes the
 request. The data path samples the step shifts, ``R_MMA`` and the counts at the

@@ -143,28 +143,33 @@ Sample grid search
 
 The ADC samples at an unknown phase, so the butterfly does not know which
 sample of each pair lies nearer the symbol peaks. During slaved acquisition it
-therefore acquires twice. The first trial of 512 updates runs on the samples
-as they come. The taps then return to their start values and every tap reads
-the sample half a symbol earlier (the grid offset) for 512 more updates. At
-the end we compare output 1's error power over the second half of each trial
-and keep the grid with the smaller one. If that is the first grid, output 1's
-taps from the end of the first trial are brought back, so output 1 has 512
-updates on the chosen grid in either case. Output 2 is slaved throughout, and
-a restart or a restore loads its start values as a reset does.
+therefore tries both grids. The first 512 updates run on the samples as they
+come and let the echo canceller settle. The taps then return to their start
+values and every tap reads the sample half a symbol earlier (the grid offset)
+for 512 updates, and then return to their start values once more on the first
+grid for 512 updates. We compare output 1's error power over the second half
+of each of the two trials, which are both measured with a settled canceller,
+and keep the grid with the smaller one. If that is the offset grid, output 1's
+taps from the end of its trial are brought back. Output 2 is slaved
+throughout, and every change loads its start values, which the next written
+update replaces with the reflection of output 1.
 
-At the end of the search the default ``RELEASE`` of 1024 releases output 2
-at once, so after a restore it adapts freely from its start taps. Longer
-slaving after the search gave output 2 more errors in the phase sweep, not
-fewer (:doc:`model`, ADC phase).
+The search takes the first 1536 updates, and ``RELEASE`` and ``DD_START``
+count from its end. With the defaults, output 2 is slaved for 1024 more
+updates on the chosen grid, which the rotation sweep needs to keep the two
+outputs on different polarizations, and tracking starts at update 4608
+(symbol 18,432). An earlier version compared a first trial whose canceller
+started from zero with a second one whose canceller had 512 updates behind
+it, and released output 2 at the end of the search, straight after a restore.
+Both faults gave the same polarization on both outputs at some rotations
+(design review, F1 to F3).
 
 The grid offset only changes which samples the butterfly reads. The echo
 canceller still works on every sample with its own window pairing, so the
 window lag is unchanged, and only the canceller's error mapping follows the
 offset to find the samples that the centre and side taps multiply. The three
 updates in flight at a change were formed on the old grid and are not written.
-The search needs ``RELEASE`` of at least 1024, and a lower ``RELEASE`` keeps
-the butterfly on the first grid. The rules are in :doc:`datapath` (Sample
-grid search).
+The rules are in :doc:`datapath` (Sample grid search).
 
 We first tried a slip that moves the taps by one position and toggles the
 offset when output 1's energy or DC group delay sits beside the centre, so

@@ -69,6 +69,7 @@ class Scalar:
         self.offset = 0
         self.cost = [0, 0]
         self.switched = False
+        self.switched_back = False
         self.kept = None
         self.changes = 0
 
@@ -136,9 +137,9 @@ class Scalar:
                     y.append(csat(shr(acc, 8), 10))
                 soft.append([[sat((v + 2) >> 2, 6) for v in yo] for yo in y])
                 if t % 4 == 0 and reg["adapt_on"]:
-                    if k_count < reg["release"]:
+                    if k_count < reg["release"] + 3 * self.trial:
                         mode = 0
-                    elif k_count < reg["dd_start"]:
+                    elif k_count < reg["dd_start"] + 3 * self.trial:
                         mode = 1
                     else:
                         mode = 2
@@ -155,14 +156,17 @@ class Scalar:
                         e.append(tuple(comp))
                     index = k_count - 1
                     half = self.trial // 2
-                    if half <= index % self.trial and index < 2 * self.trial:
-                        self.cost[index // self.trial] += e[0][0] ** 2 + e[0][1] ** 2
+                    if half <= index % self.trial and self.trial <= index < 3 * self.trial:
+                        self.cost[index // self.trial - 1] += e[0][0] ** 2 + e[0][1] ** 2
                     change = None
-                    if mode == 0 and index == self.trial - 1 and reg["release"] >= 2 * self.trial:
+                    if index == self.trial - 1:
                         self.switched = True
                         change = "switch"
-                    elif mode == 0 and index == 2 * self.trial - 1 and self.switched \
-                            and self.offset and self.cost[0] < self.cost[1]:
+                    elif index == 2 * self.trial - 1 and self.switched and self.offset:
+                        self.switched_back = True
+                        change = "switch"
+                    elif index == 3 * self.trial - 1 and self.switched_back and not self.offset \
+                            and self.cost[0] < self.cost[1]:
                         change = "restore"
                     jobs.append((t + 8, t, e, mode, offset, change))
 

@@ -39,6 +39,7 @@ SOFT_OUT = 8
 
 # sample grid search: updates per trial, and candidates not written after a change
 GRID_TRIAL = 512
+GRID_TRIALS = 3
 GRID_DROP = 3
 
 
@@ -181,6 +182,7 @@ class EqChannel:
         self.offset = 0
         self.cost = [0, 0]
         self.switched = False
+        self.switched_back = False
         self.saved_row = None
         self.drop_until = -1
         self.grid_log = []
@@ -317,9 +319,10 @@ class EqChannel:
                     soft[t] = self.soft(v)
                 if t % 4 == 0 and reg["adapt_on"]:
                     k = self.update_count
-                    if k < reg["release"]:
+                    search = self.search_updates()
+                    if k < reg["release"] + search:
                         mode = SLAVED
-                    elif k < reg["dd_start"]:
+                    elif k < reg["dd_start"] + search:
                         mode = FREE
                     else:
                         mode = TRACKING
@@ -333,7 +336,7 @@ class EqChannel:
                     mode_of[t] = mode
                     self.update_count = min(k + 1, 65535)
                     self.add_cost(k, e[0])
-                    event = self.grid_event(k, mode, reg["release"])
+                    event = self.grid_event(k)
                     candidates[t + MAP_READ] = (t, e, mu, mode, reg["mu_canc"], offset, event)
 
             # mapping, reflection point and update products
@@ -363,25 +366,41 @@ class EqChannel:
 
     # sample grid search
 
+    def search_updates(self):
+        """Slaved updates that the search takes ahead of the RELEASE count."""
+        return GRID_TRIALS * self.grid_trial if self.grid_search else 0
+
     def add_cost(self, k, e1):
-        """Error power of output 1 over the second half of each trial."""
+        """Error power of output 1 over the second half of each trial.
+
+        The first block of updates only lets the canceller settle, so that
+        both trials are measured under a settled canceller. Grid 1 is tried
+        first, then grid 0.
+        """
         trial = self.grid_trial
         if not self.grid_search:
             return
-        if trial // 2 <= k < trial:
+        if trial + trial // 2 <= k < 2 * trial:
             self.cost[0] += int((e1 * e1).sum())
-        elif trial + trial // 2 <= k < 2 * trial:
+        elif 2 * trial + trial // 2 <= k < 3 * trial:
             self.cost[1] += int((e1 * e1).sum())
 
-    def grid_event(self, k, mode, release):
-        """Grid change carried by update k: 'switch', 'restore' or None."""
+    def grid_event(self, k):
+        """Grid change carried by update k: 'switch', 'restore' or None.
+
+        Each change needs the one before it to have been written, which the
+        grid offset shows.
+        """
         trial = self.grid_trial
-        if not self.grid_search or mode != SLAVED:
+        if not self.grid_search:
             return None
-        if k == trial - 1 and release >= 2 * trial:
+        if k == trial - 1:
             self.switched = True
             return "switch"
-        if k == 2 * trial - 1 and self.switched and self.offset and self.cost[0] < self.cost[1]:
+        if k == 2 * trial - 1 and self.switched and self.offset:
+            self.switched_back = True
+            return "switch"
+        if k == 3 * trial - 1 and self.switched_back and not self.offset and self.cost[0] < self.cost[1]:
             return "restore"
         return None
 
@@ -452,7 +471,8 @@ class EqChannel:
 
         # Grid change: the butterfly reads the other sample of each pair from
         # the next symbol on. A switch keeps output 1's taps and restarts both
-        # rows, and a restore brings the kept taps back.
+        # rows, and a restore brings the kept taps back into row 1. Row 2
+        # restarts either way and is slaved again by the next written update.
         event = update.get("grid")
         if event == "switch":
             self.saved_row = self.h_reg[0].copy()

@@ -15,7 +15,7 @@ from eq_model import TRUNCATING, EqChannel  # noqa: E402
 from gen_cases import REGISTERS, paired  # noqa: E402
 from measure import align, decide_soft, residual_echo_output_db  # noqa: E402
 
-SYMBOLS = 20000
+SYMBOLS = 26144
 LAG = 8
 
 

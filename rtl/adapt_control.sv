@@ -5,7 +5,8 @@
 // update is dropped if the butterfly gate closes while it is in flight, and the
 // three updates that follow a change of the sample grid are never written.
 module adapt_control #(
-  parameter int FLUSH = 26
+  parameter int FLUSH = 26,
+  parameter int SEARCH = 1536
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -33,7 +34,6 @@ module adapt_control #(
   output logic        grid_write,
   output logic        grid_restore,
   output logic        used,
-  output logic        slaved,
   output logic [1:0]  mode,
   output logic [15:0] update_count
 );
@@ -49,6 +49,7 @@ module adapt_control #(
   logic [3:0] run_length;
   logic       ready;
   logic       used_a;
+  logic       slaved;
   logic       slaved_a;
   logic [3:0] step_shift_a;
   logic [3:0] canceller_shift_a;
@@ -56,6 +57,8 @@ module adapt_control #(
   logic       slaved_b;
   logic [4:0] flush;
   logic [1:0] dropping;
+  logic [16:0] release_end;
+  logic [16:0] decision_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -89,8 +92,11 @@ module adapt_control #(
   // decision at the error stage
   assign load_error = phase == 2'd0;
   assign used = load_error && ready && adapt_on;
-  assign slaved = update_count < release_count;
-  assign use_decisions = !slaved && update_count >= dd_start;
+  // RELEASE and DD_START count from the end of the grid search
+  assign release_end = 17'(release_count) + 17'(SEARCH);
+  assign decision_start = 17'(dd_start) + 17'(SEARCH);
+  assign slaved = 17'(update_count) < release_end;
+  assign use_decisions = !slaved && 17'(update_count) >= decision_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -43,6 +43,7 @@ module eq_channel #(
   localparam int HISTORY = TAPS + 17;
   localparam int SYMBOLS = 19 + (TAPS / 2 + 1) / 2;
   localparam int FLUSH = SYMBOLS + 2;
+  localparam int GRID_TRIAL = 512;
 
   logic clk_rx_root;
   logic clk_tx_root;
@@ -79,7 +80,6 @@ module eq_channel #(
   logic        canceller_update;
   logic        slaved_write;
   logic        used;
-  logic        slaved;
   logic        grid_change_b;
   logic        grid_restore_b;
   logic        grid_write;
@@ -191,7 +191,8 @@ module eq_channel #(
   );
 
   adapt_control #(
-    .FLUSH (FLUSH)
+    .FLUSH  (FLUSH),
+    .SEARCH (3 * GRID_TRIAL)
   ) u_adapt_control (
     .clk              (clk_rx_root),
     .reset            (rx_reset),
@@ -219,24 +220,23 @@ module eq_channel #(
     .grid_write       (grid_write),
     .grid_restore     (grid_restore),
     .used             (used),
-    .slaved           (slaved),
     .mode             (mode),
     .update_count     (update_count)
   );
 
-  grid_search u_grid_search (
-    .clk           (clk_rx_root),
-    .reset         (rx_reset),
-    .phase         (phase),
-    .used          (used),
-    .slaved        (slaved),
-    .update_count  (update_count),
-    .release_count (release_count),
-    .offset        (offset),
-    .error_i       (error_i[0]),
-    .error_q       (error_q[0]),
-    .change_b      (grid_change_b),
-    .restore_b     (grid_restore_b)
+  grid_search #(
+    .TRIAL (GRID_TRIAL)
+  ) u_grid_search (
+    .clk          (clk_rx_root),
+    .reset        (rx_reset),
+    .phase        (phase),
+    .used         (used),
+    .update_count (update_count),
+    .offset       (offset),
+    .error_i      (error_i[0]),
+    .error_q      (error_q[0]),
+    .change_b     (grid_change_b),
+    .restore_b    (grid_restore_b)
   );
 
   // The grid offset that the multipliers read from the next edge on

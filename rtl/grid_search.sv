@@ -1,10 +1,10 @@
 // Sample grid search during slaved acquisition.
-// The butterfly first acquires for TRIAL updates, then starts again from the
-// start taps with every tap reading the sample half a symbol earlier, for
-// TRIAL more. Output 1's error power is summed over the second half of each
-// trial, and when the first trial's sum is the smaller one its taps and grid
-// are brought back at the end of the second. The search only runs when
-// RELEASE leaves room for both trials, and TRIAL must be a power of two.
+// The butterfly acquires on grid 0 for TRIAL updates while the canceller
+// settles, then starts again from the start taps on grid 1 for TRIAL updates,
+// and again on grid 0 for TRIAL more. Output 1's error power is summed over
+// the second half of each of the last two trials, and when grid 1 gave the
+// smaller sum its taps and grid are brought back at the end. TRIAL must be a
+// power of two.
 module grid_search #(
   parameter int TRIAL = 512
 ) (
@@ -12,9 +12,7 @@ module grid_search #(
   input  logic              reset,
   input  logic [1:0]        phase,
   input  logic              used,
-  input  logic              slaved,
   input  logic [15:0]       update_count,
-  input  logic [15:0]       release_count,
   input  logic              offset,
   input  logic signed [7:0] error_i,
   input  logic signed [7:0] error_q,
@@ -22,16 +20,19 @@ module grid_search #(
   output logic              restore_b
 );
 
-  localparam logic [15:0] FIRST_END = 16'(TRIAL - 1);
-  localparam logic [15:0] SECOND_END = 16'(2 * TRIAL - 1);
-  localparam logic [15:0] SEARCH_UPDATES = 16'(2 * TRIAL);
+  localparam logic [15:0] SETTLE_END = 16'(TRIAL - 1);
+  localparam logic [15:0] FIRST_END = 16'(2 * TRIAL - 1);
+  localparam logic [15:0] SECOND_END = 16'(3 * TRIAL - 1);
+  localparam logic [15:0] SEARCH_UPDATES = 16'(3 * TRIAL);
   localparam logic [15:0] TRIAL_MASK = 16'(TRIAL - 1);
   localparam logic [15:0] HALF_TRIAL = 16'(TRIAL / 2);
 
   logic        load;
+  logic        settle_end;
   logic        first_end;
   logic        second_end;
   logic        switched;
+  logic        switched_back;
   logic        switch_a;
   logic        end_a;
   logic        measure_a;
@@ -40,26 +41,31 @@ module grid_search #(
   logic [23:0] cost [2];
   logic        first_lower;
 
+  // The offset shows whether the change before was written, which a closed
+  // butterfly gate can prevent, so a restore never loads taps that were not
+  // kept.
   assign load = phase == 2'd0;
-  assign first_end = used && slaved && update_count == FIRST_END && release_count >= SEARCH_UPDATES;
-  // The offset shows that the switch was written, which a closed butterfly
-  // gate can prevent, so a restore never loads taps that were not kept.
-  assign second_end = used && slaved && update_count == SECOND_END && switched && offset;
+  assign settle_end = used && update_count == SETTLE_END;
+  assign first_end = used && update_count == FIRST_END && switched && offset;
+  assign second_end = used && update_count == SECOND_END && switched_back && !offset;
 
   // decision at the error stage
   always_ff @(posedge clk) begin
     if (reset) begin
       switched <= 1'b0;
+      switched_back <= 1'b0;
       switch_a <= 1'b0;
       end_a <= 1'b0;
       measure_a <= 1'b0;
       trial_a <= 1'b0;
     end else if (load) begin
-      switched <= switched || first_end;
-      switch_a <= first_end;
+      switched <= switched || settle_end;
+      switched_back <= switched_back || first_end;
+      switch_a <= settle_end || first_end;
       end_a <= second_end;
-      measure_a <= used && update_count < SEARCH_UPDATES && (update_count & TRIAL_MASK) >= HALF_TRIAL;
-      trial_a <= update_count >= 16'(TRIAL);
+      measure_a <= used && update_count >= 16'(TRIAL) && update_count < SEARCH_UPDATES
+                   && (update_count & TRIAL_MASK) >= HALF_TRIAL;
+      trial_a <= update_count >= 16'(2 * TRIAL);
     end
   end
 

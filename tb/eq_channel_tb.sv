@@ -5,9 +5,10 @@ module eq_channel_tb;
   localparam int HISTORY = 64;
   localparam int SOFT_LATENCY = 8;
 
-  // The sample grid search of the default registers ends with the update of
-  // symbol 4,092 and the three candidates dropped after it.
-  localparam int SEARCH_SYMBOLS = 4200;
+  // The sample grid search ends with the update of symbol 6,140 and the three
+  // candidates dropped after it. RELEASE and DD_START count from its end.
+  localparam int SEARCH_UPDATES = 1536;
+  localparam int SEARCH_SYMBOLS = 6200;
 
   localparam int COMPARE_OFF = 0;
   localparam int COMPARE_EXACT = 1;
@@ -748,8 +749,8 @@ module eq_channel_tb;
     #(release_delta_ps * 1ps);
     release_edge = rx_edges + 3;
     rst_tx_n = 1'b1;
-    // output 2 was released during the replay, so the mode reads free
-    access_after_release(1'b0, REG_STATUS, 16'h0, 16'h0010, release_edge, "first access after rst_tx_n");
+    // output 2 is still slaved after the replay, so the mode reads slaved
+    access_after_release(1'b0, REG_STATUS, 16'h0, 16'h0000, release_edge, "first access after rst_tx_n");
     symbol = rx_edges - rx_zero;
     close_from(symbol + 200, symbol + 200 + segment);
     reg_expect(REG_STATUS, 16'h0001, 16'h0003, "STATUS after the window restarted");
@@ -928,11 +929,12 @@ module eq_channel_tb;
     valid_check = 1'b1;
     wait_periods(50);
 
-    // mode follows RELEASE and DD_START
+    // mode follows RELEASE and DD_START once the grid search is over
+    wait_periods(4 * SEARCH_UPDATES);
     reg_write_check(REG_CTRL, 16'h0003);
     reg_read(REG_UPDATES, first);
-    reg_write_check(REG_RELEASE, first + 16'd20);
-    reg_write_check(REG_DD_START, first + 16'd60);
+    reg_write_check(REG_RELEASE, first + 16'd20 - 16'(SEARCH_UPDATES));
+    reg_write_check(REG_DD_START, first + 16'd60 - 16'(SEARCH_UPDATES));
     reg_expect(REG_STATUS, 16'h0000, 16'h0030, "mode before RELEASE");
     reg_write_check(REG_CTRL, 16'h0007);
     wait_periods(4 * 40);

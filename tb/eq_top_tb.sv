@@ -2,7 +2,8 @@
 module eq_top_tb;
 
   localparam int CHANNELS = 4;
-  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_SYMBOLS = 8192;
+  localparam int SEARCH_UPDATES = 1536;
   localparam int HISTORY = 64;
   localparam int ADC_EDGE = 3;
   localparam int SOFT_LATENCY = 10;
@@ -725,7 +726,8 @@ module eq_top_tb;
 
   // The tracking case with RELEASE and DD_START lowered over AXI after the
   // release. The model runs with the lowered counts from symbol 0, which holds
-  // as long as both writes land before UPDATES reaches RELEASE.
+  // as long as both writes land before UPDATES reaches the end of the grid
+  // search.
   task automatic test_tracking();
     logic [31:0] data;
     logic [1:0] response;
@@ -749,8 +751,8 @@ module eq_top_tb;
     end
     for (int n = 0; n < CHANNELS; n++) begin
       axi_read(partition_address(n, REG_UPDATES), data, response);
-      check(response === OKAY && data < param("release"),
-            $sformatf("channel %0d: UPDATES %0d after the count writes, RELEASE %0d", n, data, param("release")));
+      check(response === OKAY && data < SEARCH_UPDATES,
+            $sformatf("channel %0d: UPDATES %0d after the count writes, past the grid search", n, data));
     end
 
     repeat (case_symbols + SOFT_LATENCY + 40 - (tx_edges - txs_zero[0])) @(posedge clk_tx);
