@@ -303,3 +303,105 @@ first tap, where output 1 converges poorly (:doc:`model`, Test cases). That was
 the cause of the two bench misses under S1, which the sample grid search
 removed. The search changes the architecture after the review, so it has not
 had a review of its own.
+
+Review of the sample grid search
+--------------------------------
+
+The sample grid search had a review of its own once it was built. Its cases
+are model runs at ``TAPS`` = 3 with the default registers, scored like the
+phase sweep over the last 4,000 symbols. The rotation sweep is 36 channels:
+ADC phases 0, 0.125 and 0.9375, ``theta`` 0.7, 0.785 and 0.87, ``phi`` 0 and
+0.9, and common phase 0 and 0.3 (:doc:`model`, Rotation sweep). Rows F1 to F3
+and F5 are fixed, with one sweep channel left as a miss under F3. F4, F6 and
+F7 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - F1
+     - A restore loaded the start values into row 2, and with ``RELEASE``
+       1024 the updates after it were dropped, so output 2 was released from
+       its start taps. At (phase 0, ``theta`` 0.87, ``phi`` 0.9, no common
+       phase) both outputs ended on polarization 1 with 0 errors each, where
+       the run without the search ends on polarizations 1 and 0.
+     - high
+     - Output 2 stays slaved through the search and for ``RELEASE`` updates
+       after it, so the first written update after a restore loads row 2 with
+       the reflection of the kept row 1. Loading the reflection at the restore
+       itself was not needed for that and was not built.
+     - ``eq_channel_tb +test=same_symbol +case=rotation_restore``, the
+       channel of the case, on which the model of the first version ends on
+       one polarization. ``python3 model/study_grid.py``.
+     - pass. The sweep is under F2.
+   * - F2
+     - On the kept grid output 2 was slaved for about 509 updates, the
+       ``RELEASE`` 512 condition known to end on one polarization. The
+       rotation sweep failed 17 of 36 channels with the search (10 on one
+       polarization, 2 misaligned, 5 over 1%) against 5 of 36 without it
+       (all over 1%).
+     - high
+     - ``RELEASE`` and ``DD_START`` count from the end of the search
+       (update 1536), so the chosen grid always gets 1024 slaved updates and
+       2048 free ones with the defaults.
+     - ``python3 model/study_grid.py``, the 36 channels at 26,144 symbols
+       (20,000 plus the 6,144 that the search now adds), and with
+       ``--symbols 20000``. ``python3 model/study_phase.py --taps 3``.
+     - At 26,144 symbols 1 of 36 channels fails, on one polarization,
+       against 9 of 36 for the first version and 0 of 36 without the
+       search. At 20,000 none ends on one polarization or misaligned, and 13
+       end over 1% because tracking starts at symbol 18,432. The phase sweep
+       passes (32 of 32 aligned, none over 1%).
+   * - F3
+     - The first trial was measured while the canceller started from zero
+       and the second after 512 more canceller updates. At phase 0, where
+       grid 0 is the good grid, the search kept grid 1 in 8 of 12 rotations
+       with echo and in 2 of 12 without.
+     - high
+     - The first 512 updates run on grid 0 only to let the canceller settle.
+       Grid 1 is then tried, and grid 0 again from its start taps, so both
+       error powers are taken with a canceller that has had at least 768
+       updates.
+     - ``python3 model/study_grid.py``
+     - At 26,144 symbols grid 1 is kept at 2 of the 12 phase-0 channels, and
+       one of them (``theta`` 0.7, ``phi`` 0, common 0.3) ends on one
+       polarization. That is the one sweep failure, listed as a miss.
+   * - F4
+     - At ``TAPS`` = 8, which the RTL accepts, the search left the outputs a
+       symbol apart at phase 0.0625 on the study channel.
+     - medium
+     - None yet. The longer lengths were not run again with the new search.
+     - ``python3 model/study_phase.py --taps 8``
+     - not run, open
+   * - F5
+     - ``RELEASE`` from 512 to 1023 silently disabled the search, and the
+       two phase misses came back.
+     - medium
+     - Fixed with F2. Output 2 is slaved through the search whatever
+       ``RELEASE`` holds, and ``RELEASE`` no longer enters the search.
+     - ``eq_channel_tb +test=registers`` checks the mode changes at
+       ``RELEASE`` + 1536 and ``DD_START`` + 1536.
+     - pass
+   * - F6
+     - The bench does not reach the search's corner paths (a reset at update
+       511 or 1023, ``chan_on`` or ``adapt_on`` dropped during a change, a
+       ``RELEASE`` write during the search), and coverage and mutants were not
+       run again.
+     - medium
+     - None yet
+     - Directed runs of those cases, coverage and mutants
+     - not run, open
+   * - F7
+     - A ``chan_on`` clear while the first switch is in flight drops the
+       switch, and the channel then stays on grid 0 without trying grid 1.
+     - low
+     - None yet. Each change still needs the one before it to have been
+       written, so a dropped switch ends the search on the grid it is on.
+     - The ``chan_on`` run of F6
+     - not run, open

@@ -26,8 +26,8 @@ window entries, a strong echo and short acquisition counts so that all three
 modes and the saturations are reached. ``MU_CANC`` is 0, 2, 2 and 1 in the
 four runs, so the rounding of the canceller step is exercised in three. Its
 sample grid search uses trials of 32 updates instead of 512, so that switches
-and restores fall inside the run (it prints the number of grid changes, 1 at
-``TAPS`` = 7 and 2 at the other lengths). It passes, and it fails as expected
+and restores fall inside the run (it prints the number of grid changes, 3 at
+``TAPS`` = 7, two switches and a restore, and 2 at the other lengths). It passes, and it fails as expected
 with ``--corrupt``, which flips one soft bit. Before the grid search it also
 failed, from symbol 27 to 800 of each run, on the model run with
 ``TRUNCATING``, with only the step as a floor, and with the step rounded with
@@ -103,9 +103,9 @@ Register        Value  Effect
 ``MU_MMA``      3      acquisition within about 6,000 symbols
 ``MU_DD``       4
 ``MU_CANC``     2      canceller settles within the run
-``RELEASE``     1024   output 2 slaved for 4,096 symbols, long
-                       enough for the sample grid search
-``DD_START``    3072   tracking from symbol 12,288
+``RELEASE``     1024   output 2 slaved for 4,096 symbols after
+                       the sample grid search (symbol 10,240)
+``DD_START``    3072   tracking from symbol 18,432
 ==============  =====  =========================================
 
 The reset values were once 8, 6 and 8 for the step shifts and 1024 and 4096
@@ -119,28 +119,37 @@ released. With 1,024 free updates instead of 2,048, output 2 stayed near
 error described under Polarization rotation and tracking began before that
 error was gone.
 
-================  =======  =====================================  ===  ====  ==========
-Case              Symbols  Channel                                S    Grid  Errors
-================  =======  =====================================  ===  ====  ==========
-``workload``      24,000   rotation, line response, echo, noise,  2    0     0 and 0
-                           ADC phase 0.1
-``phase_c1``      16,000   as workload, ADC phase 0.5             2    1     0 and 0
-``phase_cm1``     16,000   as workload, ADC phase 0.594           2    1     0 and 0
-``rotation``      12,000   rotation only, no echo, 60 dB SNR      2    0     0 and 1
-``saturation``    3,000    far end at gain 0.15, ten times        2    1     411 and 385
-                           stronger from symbol 2,000
-``top``           3,000    four channels, bulk delays 32, 45,
-                           64 and 100
-``top_tracking``  4,000    as top, ``RELEASE`` 256 and
-                           ``DD_START`` 512
-================  =======  =====================================  ===  ====  ==========
+====================  =======  =====================================  ===  ====  ==========
+Case                  Symbols  Channel                                S    Grid  Errors
+====================  =======  =====================================  ===  ====  ==========
+``workload``          30,000   rotation, line response, echo, noise,  2    0     0 and 0
+                               ADC phase 0.1
+``phase_c1``          22,000   as workload, ADC phase 0.5             2    1     0 and 0
+``phase_cm1``         22,000   as workload, ADC phase 0.594           2    1     0 and 0
+``rotation_restore``  26,000   theta 0.87, phi 0.9, no common         2    0     0 and 0
+                               phase, ADC phase 0, seed 21
+``rotation``          18,000   rotation only, no echo, 60 dB SNR      2    0     0 and 0
+``saturation``        3,000    far end at gain 0.15, ten times        2    1     411 and 385
+                               stronger from symbol 2,000
+``top``               3,000    four channels, bulk delays 32, 45,
+                               64 and 100
+``top_tracking``      8,000    as top, ``RELEASE`` 64 and
+                               ``DD_START`` 256
+====================  =======  =====================================  ===  ====  ==========
 
 ``S`` is the reflection point at release, Grid the final grid offset
 (``grid_offset`` in ``params.txt``), and the errors are those of outputs 1
 and 2 in the counting window, all at ``TAPS`` = 3. The top cases are compared
-bit for bit only. The 3,000 symbols of ``top`` include the switch of the grid
-search at symbol 2,044 but not its end, and ``top_tracking`` releases output
-2 before the search could start.
+bit for bit only. The 3,000 symbols of ``top`` include the first switch of the
+grid search at symbol 2,044 but not its end. The ``saturation`` case ends in
+the grid-1 trial, hence its grid offset of 1.
+
+``rotation_restore`` is a channel of the rotation sweep (see Rotation sweep)
+on which the grid search as first built restored grid 0 and then released
+output 2 from its start taps, so that both outputs ended on polarization 1
+(model of that version on the same case data). With the present rules it
+ends on grid 0 with the two polarizations and no errors, and the testbench's
+``same_symbol`` test checks both.
 
 The ``saturation`` case is there for the saturating arithmetic. The weak far
 end lets the taps grow a little during acquisition, and the step then drives
@@ -154,23 +163,18 @@ and the echo from that symbol on.
 short run. Its counts differ from the reset values, so the testbench writes
 ``RELEASE`` and ``DD_START`` over AXI after the channels start. The model runs
 with the new counts from symbol 0, which matches the RTL as long as both
-writes land before ``UPDATES`` reaches 256 (the testbench reads ``UPDATES``
-to check this). Tracking starts at update 512, that is symbol 2,048.
+writes land before the grid search ends at ``UPDATES`` 1536 (the testbench
+reads ``UPDATES`` to check this). Tracking starts at update 1792, that is
+symbol 7,168.
 
 At ``TAPS`` = 3, while the butterfly stayed on one sample grid, output 1's
 main tap ended beside the centre in ``phase_c1`` and ``phase_cm1`` and output 1
 converged poorly. With floors in the canceller step and the estimate it made
 377 and 15 errors, and with the rounding alone 186 and 0, against the 1e-3
-rule. With the sample grid search both cases keep the second grid and make no
-errors on either output, and both outputs carry the same symbol (equal
-``outN_delay``).
-
-The workload's slicer SNR per 2,000 symbols (output 1) is 11.5 dB in the first
-trial of the grid search, 10.6 dB in the second, which restarts from the start
-taps, and 14.6 and 17.8 dB in the two blocks after the first grid was
-restored at symbol 4,092. Both outputs are above 23 dB from symbol 16,000 on
-and reach 25.1 and 24.7 dB at the end, and between symbols 16,000 and 24,000
-there are no symbol errors on either output (model run of the workload case).
+rule. With the sample grid search both cases end on the offset grid and make
+no errors on either output, and both outputs carry the same symbol (equal
+``outN_delay``). Between symbols 22,000 and 30,000 the workload makes no
+symbol errors on either output (``model/gen_cases.py``).
 
 Top-level case
 --------------
@@ -212,14 +216,18 @@ last is the present model, with both:
 Study                  Bound                            Floors, no grid search     Rounding, no grid search   ``--taps 3``, the design
 =====================  ===============================  =========================  =========================  ===========================
 Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS    0 of 7 misaligned, PASS    not run
-ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase          -30.1 dB, 1 phase          -32.1 dB, 32 of 32
+ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase          -30.1 dB, 1 phase          -31.8 dB, 32 of 32
                        aligned, at most 1% symbol       misaligned, 2 over 1%,     misaligned, 1 over 1%,     aligned, none over 1%,
                        errors, at every phase           FAIL                       FAIL                       PASS
+Rotation sweep         no channel on one polarization,  not run                    0 of 36, PASS              1 of 36 on one
+                       misaligned or over 1%                                                                  polarization, FAIL
 Canceller error        residual echo of each            -20.7 dB, PASS             -21.7 dB, PASS             not run
                        polarization under -20 dB
-Word widths            loss against floating point      2.82 dB, FAIL              0.35 dB, PASS              0.36 dB, PASS
+Word widths            loss against floating point      2.82 dB, FAIL              0.35 dB, PASS              0.46 dB, PASS
                        at most 1 dB
-Implementation loss    as word widths                   2.82 dB, FAIL              0.35 dB, PASS              0.36 dB, PASS
+Implementation loss    as word widths                   2.82 dB, FAIL              0.35 dB, PASS              0.36 dB, PASS, not
+                                                                                                                  run since the search
+                                                                                                                  changed
 =====================  ===============================  =========================  =========================  ===========================
 
 At the longer lengths the rotation study fails at ``TAPS`` = 8 and the
@@ -292,11 +300,52 @@ seven runs also passed with no run misaligned. The slaved error rates stayed
 within 0.005 of the table, and those after release within 0.017. Neither run
 has been repeated with the grid search at ``TAPS`` = 3.
 
+Rotation sweep
+~~~~~~~~~~~~~~
+
+``python3 model/study_grid.py`` runs 36 channels through the grid search at
+``TAPS`` = 3 with the default registers: ADC phases 0, 0.125 and 0.9375,
+``theta`` 0.785, 0.7 and 0.87, ``phi`` 0 and 0.9, and common phase 0 and 0.3,
+with echo and noise as in the workload. It scores the last 4,000 symbols as
+the phase sweep does and fails a channel whose outputs carry one polarization
+or different symbols, or make more than 40 errors. Its default length of
+26,144 symbols is the 20,000 of the phase sweep plus the 6,144 symbols that
+the search adds ahead of ``RELEASE``, so that each channel has as long after
+the search as the runs without it. ``--symbols`` and ``--no-grid-search``
+change the length and keep the butterfly on the first grid.
+
+====================================  =======  ================  ==========  =======  ========
+Run                                   Symbols  One polarization  Misaligned  Over 1%  Failed
+====================================  =======  ================  ==========  =======  ========
+first version of the search           20,000   10                2           5        17 of 36
+first version of the search           26,144   5                 1           3        9 of 36
+no search (``--no-grid-search``)      20,000   0                 0           5        5 of 36
+no search (``--no-grid-search``)      26,144   0                 0           0        0 of 36
+present search                        20,000   0                 0           13       13 of 36
+present search, the default           26,144   1                 0           0        1 of 36
+====================================  =======  ================  ==========  =======  ========
+
+The first version tried grid 0 and then grid 1, with the canceller starting
+from zero in the first trial, and released output 2 at the end of the search.
+Its rows come from that model with the same channels and scoring. The present
+search at 20,000 symbols puts no channel on one polarization, but tracking
+starts at symbol 18,432, inside the scoring window, and 13 channels end with
+41 to 267 errors on output 2. The one failure at the default length is phase
+0, ``theta`` 0.7, ``phi`` 0, common 0.3, where grid 1 is kept with error
+powers of 600,860 against 655,983 and both outputs end on polarization 0.
+Grid 1 is the poorer grid at phase 0, yet its power there is 8% lower, and
+on the phase-sweep channel the grid-1 phases win by 0.5 to 20%, so no
+threshold on the powers separates the two (costs of the 32 phase-sweep
+channels from the present model). The channel stays as a listed miss, and the
+study fails on it.
+
 ADC phase
 ~~~~~~~~~
 
 ``python3 model/study_phase.py --taps T`` sweeps the ADC phase over one symbol
-in 1/32 steps on the workload channel (20,000 symbols). The residual echo is
+in 1/32 steps on the workload channel (26,144 symbols, the 20,000 of the
+earlier runs plus the 6,144 that the grid search adds ahead of ``RELEASE``
+and ``DD_START``). The residual echo is
 taken at the butterfly output, on the grid that the butterfly ends on, where
 echo outside the signal band no longer counts, against one 16QAM level. The
 bound is -30 dB, 6 dB under the channel noise, so that the echo costs at most
@@ -307,17 +356,19 @@ the first grid, ``--float`` runs the floating-point form, and
 ``--reflection``, ``--release`` and ``--dd-start`` change the reflection rule
 and the two counts.
 
-The first row is the present model at the design's length. The rows with
-floors come from the model before the rounding, which ``--truncate`` now
-repeats, and those without the search from the model before the grid search,
-which ``--no-grid-search`` now repeats. Only the first row was run on the
-present model.
+The first row is the present model at the design's length. The second is the
+first version of the search (grid 0 tried first, output 2 released at the
+end of the search) at 20,000 symbols. The rows with floors come from the model
+before the rounding, and those without the search from the model before the
+grid search, all at 20,000 symbols. Only the first row was run on the present
+model.
 
 =====  ===========================================  ===========  ==========  ================  ==============
 TAPS   Run                                          Aligned      Worst echo  Phases over 1%    Echo under
                                                                                                -30 dB
 =====  ===========================================  ===========  ==========  ================  ==============
-3      rounding and grid search, the design         32 of 32     -32.1 dB    0                 32 phases
+3      rounding and grid search, the design         32 of 32     -31.8 dB    0                 32 phases
+3      rounding, first version of the search        32 of 32     -32.1 dB    0                 32 phases
 3      floors, grid search                          32 of 32     -25.6 dB    0                 17 phases
 3      rounding, no search                          31 of 32     -30.1 dB    1 (0.562)         32 phases
 3      floating point, no search                    31 of 32     -32.1 dB    0                 32 phases
@@ -338,16 +389,19 @@ a phase slope across taps ``c - 1`` to ``c + 1`` whose energy is symmetric
 about ``c``. Reflecting those taps about ``c`` reverses the slope, so output 2
 took the symbol on the other side. These runs were not repeated.
 
-In the design run the search keeps the first grid at 11 phases (0 to 0.219
-and 0.906 to 0.969) and the second at 21, and output 1's main tap ends on the
-centre at every phase. Without the search and with floors the main tap ended
+In the design run the search keeps the first grid at 12 phases (0 to 0.281
+and 0.812 to 0.969) and the second at 20, and output 1's main tap ends on the
+centre at every phase. The same model at 20,000 symbols also aligns all 32
+phases, but 9 phases end with 43 to 226 errors on output 2 and the worst
+echo is -27.4 dB, because tracking then starts at symbol 18,432. Without the search and with floors the main tap ended
 on tap 2 from phase 0.438 to 0.531 and on tap 0 from 0.562 to 0.656, and at
 0.562 the outputs were misaligned with 156 and 210 errors. With the rounding
 but no search, phase 0.562 still ended misaligned with 28 and 108 errors, and
 the floating-point form did the same with 38 and 16, so the misalignment is
-not a word-width effect. Longer slaving after the search (the floors row with
-``RELEASE`` 1536) leaves output 2 with more errors at three phases, which is
-why ``RELEASE`` stays at 1024. At ``TAPS`` = 8 one phase (0.062) ends with
+not a word-width effect. Longer slaving after the first version of the search
+(the floors row with ``RELEASE`` 1536) left output 2 with more errors at three
+phases. That row moved ``RELEASE`` alone, so the chosen grid had 512 slaved
+updates and 2048 free ones, where the present rule gives 1024 and 2048. At ``TAPS`` = 8 one phase (0.062) ends with
 output 2 a symbol after output 1. Before the search all 32 phases were aligned
 at that length, which is not the design's.
 
@@ -366,9 +420,8 @@ whose code was not kept.
 
 The two changes act on different misses. The rounding removes most of the
 residual echo, and the grid search removes the misaligned phase and the error
-rates over 1%. With both, the echo lies between -32.1 dB (phase 0.344) and
--42.4 dB (phase 0.062). It is highest from 0.25 to 0.41 and from 0.69 to
-0.84, where the two grids are about equally good. With floors the search alone
+rates over 1%. With both, the echo lies between -31.8 dB (phase 0.906) and
+-43.0 dB (phase 0) in the design run. With floors the search alone
 moved the worst echo from -22.7 to -25.6 dB, and the rounding alone moved it
 to -30.1 dB.
 
@@ -453,9 +506,15 @@ update, the ``hm`` view and ``y``, did not remove the loss (they were not kept
 as scripts). The loss study below finds the cause in the canceller.
 
 At ``TAPS`` = 3 the present model (``python3 model/study_widths.py --taps 3``)
-passes with a loss of 0.36 dB. The table gives outputs 1 and 2, and the
-residual echo at the butterfly output as in the phase sweep. No ``x``, ``y``,
-``h_reg`` or ``c_reg`` value saturates, and 2.3e-3 to 2.5e-3 of the errors do.
+passes with a loss of 0.46 dB. At 20,000 symbols output 2 has tracked for
+only 1,568 symbols, and it ends near 15.5 dB with up to 55 errors in the last
+4,000. With ``--symbols 26144``, as long after the search as the earlier
+runs, the loss is 0.68 dB (outputs 1 and 2 at 24.2 to 24.9 and 19.4 to 24.6
+dB, echo -35.5 to -41.4 dB, no symbol errors), and the study passes. The
+table below is from the first version of the search at 20,000 symbols, which
+passed with 0.36 dB. It gives outputs 1 and 2, and the residual echo at the
+butterfly output as in the phase sweep. No ``x``, ``y``, ``h_reg`` or
+``c_reg`` value saturates, and 2.3e-3 to 2.5e-3 of the errors do.
 
 ======  ==============  ==============  =======  ==========  ==========
 Phase   Integer SNR     Float SNR       Loss     Echo        Echo, float

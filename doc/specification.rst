@@ -600,7 +600,11 @@ in 3,000 against 1e-3, and 186 with the rounding) and with
 which had phases over 1% symbol errors and one with misaligned outputs. Every
 ADC phase is an operating point, so these are misses of the design. The
 search adds ``grid_search`` and touches ``adapt_control``, ``butterfly_fir``,
-``error_mapping``, ``tap_update`` and ``eq_channel``. The layout, sign-off
-and run records above and in ``runs/`` are those of the frozen RTL until the
-levels are built again.
+``error_mapping``, ``tap_update`` and ``eq_channel``. A review of the search
+then found faults F1 to F3 of :doc:`design_review`, whose fix changes the
+order of the trials and the counts in ``grid_search`` and ``adapt_control``.
+Placed at ``TAPS`` = 3 with that fix, the partition has 86,628 cells and a
+setup WNS of 8.8 ps (``make LEVEL=eq_channel report``, after detailed
+placement). The layout, sign-off and run records above and in ``runs/`` are
+those of the frozen RTL until the levels are built again.
 

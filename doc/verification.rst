@@ -95,15 +95,16 @@ The review rows are those of the design review page.
        from cycle 200 to the end, which must be 1.
      -
    * - ``+test=same_symbol +case=phase_c1``, ``+case=phase_cm1``,
-       ``+case=rotation``
+       ``+case=rotation_restore``, ``+case=rotation``
      - As the workload, on the two cases whose ADC phase left output 1's main
-       tap beside c before the sample grid search, and on a pure polarization
-       rotation. Both outputs must
+       tap beside c before the sample grid search, on a rotation near pi/4
+       that ended on one polarization with the first version of the search,
+       and on a pure polarization rotation. Both outputs must
        carry the two transmit polarizations of the same symbol in one clock,
        that is ``out1_pol`` differs from ``out2_pol`` and ``out1_delay``
        equals ``out2_delay``. The error counts show that the RTL's outputs
        really follow that alignment.
-     - P4, P11, S1
+     - P4, P11, S1, F1
    * - ``+test=registers``
      - A request held through reset is never acknowledged, before or 40
        cycles after the release. Reset values of every register, and reads of
@@ -111,8 +112,8 @@ The review rows are those of the design review page.
        symbols stay bit exact. ``UPDATES`` grows by one per four cycles.
        Writes at six phases, writable bits, ignored writes to unmapped
        addresses and read-only fields. ``adapt_on`` low stops ``UPDATES``,
-       ``chan_on`` low zeroes the outputs, and the mode follows ``RELEASE``
-       and ``DD_START``. A 40-cycle clk_tx stop sets the sticky FIFO error,
+       ``chan_on`` low zeroes the outputs, and after the grid search the mode
+       follows ``RELEASE`` and ``DD_START``, counted from its end. A 40-cycle clk_tx stop sets the sticky FIFO error,
        the FIFO starts again, and a write of one clears the bit. A reset
        while ``reg_ack`` is high drops it within two edges.
      - P3 (partition side)
@@ -122,10 +123,10 @@ The review rows are those of the design review page.
        ``reg_ack`` are low throughout. A read raised in the first cycle after
        the reset ends returns the reset value, and the case replayed from
        symbol 0 matches bit for bit through the end of the sample grid search
-       (symbol 4,200), so the window latency equals that of a joint reset and
+       (symbol 6,200), so the window latency equals that of a joint reset and
        the search starts again from its reset state. In both exact stretches the FIFO fill implied by the lag
        stays between 1 and 16. Then ``rst_tx_n`` alone for 150 cycles: a read right
-       after it shows the FIFO not yet started and output 2 free, and from 200 symbols on the
+       after it shows the FIFO not yet started and output 2 still slaved, and from 200 symbols on the
        soft symbols stay close to the model with the same lag. Last, clk_rx
        stops for 100 cycles. The ADC words of that time are skipped, as a
        real ADC would lose them. The FIFO error shows in a read raised six
@@ -257,10 +258,10 @@ Top runs
        to the largest delay.
      - P5
    * - ``+test=tracking``
-     - The ``top_tracking`` case on all four channels. ``RELEASE`` 256 and
-       ``DD_START`` 512 are written to every partition after the release, and
-       ``UPDATES`` read afterwards must be below 256 on every channel, which
-       shows that the writes landed before the first count was reached. Every
+     - The ``top_tracking`` case on all four channels. ``RELEASE`` 64 and
+       ``DD_START`` 256 are written to every partition after the release, and
+       ``UPDATES`` read afterwards must be below 1536 on every channel, which
+       shows that the writes landed before the grid search ended. Every
        soft symbol bit for bit, and at the end every partition's ``STATUS``
        shows the tracking mode with the FIFO running.
      -
@@ -303,18 +304,22 @@ not run on this RTL.
      - Figures
    * - ``eq_channel_tb +test=workload``
      - pass
-     - 24,000 symbols exact, 0 and 0 symbol errors, ``symbols_per_clock`` 1.0000
+     - 30,000 symbols exact, 0 and 0 symbol errors, ``symbols_per_clock`` 1.0000
    * - ``eq_channel_tb +test=same_symbol +case=phase_c1``
      - pass
-     - 16,000 symbols exact, 0 and 0 errors in 3,000 (186 and 0 with the
-       rounding alone, 377 and 0 with neither change)
+     - 22,000 symbols exact, 0 and 0 errors in 3,000 (186 and 0 with the
+       rounding alone, 377 and 0 with neither change, on the 16,000-symbol
+       case of that time)
    * - ``eq_channel_tb +test=same_symbol +case=phase_cm1``
      - pass
-     - 16,000 symbols exact, 0 and 0 errors in 3,000 (15 and 0 with neither
-       change)
+     - 22,000 symbols exact, 0 and 0 errors in 3,000 (15 and 0 with neither
+       change, on the 16,000-symbol case of that time)
+   * - ``eq_channel_tb +test=same_symbol +case=rotation_restore``
+     - pass
+     - 26,000 symbols exact, 0 and 0 errors in 4,000, polarizations 0 and 1
    * - ``eq_channel_tb +test=same_symbol +case=rotation``
      - pass
-     - 12,000 symbols exact, 0 and 1 errors in 4,000
+     - 18,000 symbols exact, 0 and 0 errors in 4,000
    * - ``eq_channel_tb +test=registers``
      - pass
      - 
@@ -559,11 +564,13 @@ below gives the kind of bad input used.
    * - Replay after ``rst_rx_n`` through the sample grid search, mode in the
        read right after ``rst_tx_n``
      - Cases written by the model without the grid search (first mismatch at
-       symbol 2,059), the slaved mode expected (the read gave 0x0010)
+       symbol 2,059), the free mode expected (the read gave 0x0000)
    * - Model error counts of the saturation run
      - A copy of the case with ``out1_errors`` raised by one
-   * - ``UPDATES`` below ``RELEASE`` after the count writes (tracking run)
-     - Bound tightened to 8
+   * - ``UPDATES`` below 1536 after the count writes (tracking run)
+     - Bound tightened to 8 (``UPDATES`` read 54 to 72)
+   * - Polarizations of the ``rotation_restore`` case
+     - A copy of the case with ``out2_pol`` set to ``out1_pol``
    * - Tracking mode at the end of the tracking run
      - Free mode expected
    * - Soft symbols of the tracking run

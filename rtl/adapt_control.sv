@@ -45,18 +45,18 @@ module adapt_control #(
   // symbols before the first.
   localparam logic [3:0] RUN_READY = 4'd9;
 
-  logic [3:0] since_reset;
-  logic [3:0] run_length;
-  logic       ready;
-  logic       used_a;
-  logic       slaved;
-  logic       slaved_a;
-  logic [3:0] step_shift_a;
-  logic [3:0] canceller_shift_a;
-  logic       used_b;
-  logic       slaved_b;
-  logic [4:0] flush;
-  logic [1:0] dropping;
+  logic [3:0]  since_reset;
+  logic [3:0]  run_length;
+  logic        ready;
+  logic        used_a;
+  logic        slaved;
+  logic        slaved_a;
+  logic [3:0]  step_shift_a;
+  logic [3:0]  canceller_shift_a;
+  logic        used_b;
+  logic        slaved_b;
+  logic [4:0]  flush;
+  logic [1:0]  dropping;
   logic [16:0] release_end;
   logic [16:0] decision_start;
 
