@@ -239,6 +239,7 @@ bumps: floorplan
 # corner, the routed netlist and its SPEF, and the constraints of each mode as the timer
 # read them on the routed layout
 HANDOFF_DIR := $(BUILD_ROOT)/handoff/$(LEVEL)
+HANDOFF_RUN ?=
 handoff: abstract
 	@mkdir -p $(HANDOFF_DIR)
 	for mode in func shift; do \
@@ -252,6 +253,7 @@ handoff: abstract
 	cp $(BUILD_DIR)/$(FINAL).v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(BUILD_DIR)/$(FINAL).spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
 	cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/
+	$(PYTHON) scripts/manifest.py --dir $(HANDOFF_DIR) --level $(LEVEL) --run "$(HANDOFF_RUN)"
 	@ls $(HANDOFF_DIR)
 
 early: place

@@ -726,35 +726,78 @@ left unconstrained (see Constraints below).
 Power grid
 ~~~~~~~~~~
 
-M5 and M7 both run north-south, so the top's own cells reach the M8 mesh from
-M5 through stacked vias, and M7 straps are drawn only over the partitions,
-where they pick up the partitions' M6 supply pins.
+The top's grid carries the whole die's current from the bumps to the
+partitions' M6 pins, and its share of the drop is 2% of 0.7 V, 14 mV a rail.
+The currents at the workload's power are 94.6 mA for each partition (66.2 mW
+in its own sign-off), 22 mA for the top's own cells and 128 mA for the sixteen
+SRAMs, 529 mA a rail in all. Sign-off adds the limits' 1.5 mW for each SRAM to
+the 4.1 mW that the SRAM's own view gives it, 5.6 mW where the requirements
+assume 1.5 mW (listed in signoff/pending). With 48 VDD bumps
+(42 for VSS) each bump feeds about 11 mA.
+
+We split the 14 mV into 5 mV for the spread from the bumps through M9 and M8,
+5 mV for the way down from M8 to the partitions' pins and the top's cells, and
+4 mV left for the local rails of the top's cells. Sign-off's sheet resistances
+are 0.401 ohm a square on M7 to M9, with 8.2 ohm a cut on V6 and V7 and 6.3 on
+V8.
+
+* M8 and M9, both rails, carry the spread. Straps of 1.6 um at 5.4 um a rail
+  give each layer 1.35 ohm a square a rail, and the two crossed layers about
+  0.7. Around a bump that draws 11 mA over a 54 um cell, that is about 3 mV
+  between the pad and the middle of the cell. The technology's spacing table
+  wants 1.0 um between straps of 1.0 um and wider, which 1.1 um gaps keep
+  (closure-1 broke it with 1.8 um straps).
+* M7 over the partitions takes each partition's 94.6 mA down to its 12 M6
+  straps a rail. At 0.544 um every 5.4 um there are 36 crossings a strap, 432
+  a rail, about 0.2 mA each; a 7 x 7 via array (0.17 ohm) and at most 2.7 um
+  of M7 (2 ohm) give under 1 mV.
+* M5 in the core at 5.4 um a rail keeps every cell within 2.7 um of a strap on
+  its M1 and M2 rails, whose 0.018 um width makes 46 to 70 ohm a um. At 10.8 um
+  the clock buffers and delay chains beside the clock muxes read up to 15 mV on
+  their rails alone (closure-4).
 
 ========  ===================================  ========  =======  ============================
 Layer     Where                                Width     Pitch    Joined to
 ========  ===================================  ========  =======  ============================
 M1, M2    rails on every row                   0.018     0.54     each other, M5
-M5        core                                 0.12      10.8     M8 (stacked, cut pitch 0.08)
-M5        over each SRAM                       0.12      2.16     SRAM M4 bars, M8
-M7        over each partition                  0.544     10.8     partition M6 pins (cut pitch
+M5        core                                 0.12      5.4      M8 (stacked, six cut rows)
+M5        over each SRAM                       0.12      2.16     SRAM M4 bars, M8 (six cut
+                                                                  rows)
+M7        over each partition                  0.544     5.4      partition M6 pins (cut pitch
                                                                   0.08), M8
-M8        whole die                            1.6       10.8     M9 (cut pitch 0.114)
-M9        whole die, the supply pins           1.6       10.8
+M8        whole die                            1.6       5.4      M9 (cut pitch 0.114)
+M9        whole die, the supply pins           1.6       5.4
 ========  ===================================  ========  =======  ============================
 
 Each pitch holds one VDD and one VSS strap. The cut pitches keep pdngen's via
-arrays within the V6 spacing rule and make the V8 arrays writable to GDS. The
-platform gives M8 and M9 no resistance, so a drop analysis of the top in the
-layout tool must first give them the extraction rules' values
+arrays within the V6 spacing rule and make the V8 arrays writable to GDS. A
+stack from an M5 strap to an M8 strap lands on M6 as tall as the M8 strap,
+and M6 may be at most 640 nm tall, so those stacks keep to six rows of cuts
+(454 nm). The platform gives M8 and M9 no resistance, so a drop analysis of
+the top in the layout tool must first give them the extraction rules' values
 (``set_layer_rc -resistance`` 8.4e-3 and 8.9e-3).
 
-Each rail has a bump every 54 um in x and y (five M9 periods), with VSS offset
-by 27 um in both directions from VDD. A bump's 16 um pad lands on the one M9
-strap of its net under it. ``bumps.tcl`` reads the grid of a floorplan database
-and writes three feed points on that strap for each bump, at the pad's centre
-and 6 um either side, into ``signoff/eq_top_bumps.toml``, which the sign-off
-configuration includes. ``make bumps LEVEL=eq_top`` reruns it, and must be run
-whenever the outline or the M9 straps move.
+Sign-off's drop analysis draws a hardened block's current at the centre of
+each of its supply pin shapes. With one shape for each of the partition's M6
+straps it drew each partition's 94.6 mA at 24 points in the middle of the
+partition, and read 2.2% there and 3.2% on the top cells under it (closure-4).
+The partition's abstract writes each supply strap in pieces of 5.4 um
+(``flow/common/abstract_pins.py``), the pitch at which its own M5 straps take
+current off it, with the same metal; the same analysis then reads 0.25% at the
+partitions. The partition's own sign-off counts the drop inside it (its 1%).
+
+Bumps
+~~~~~
+
+The feed is an assumption of ours, and the integration notes state it for the
+package: each rail has a bump every 54 um in x and y (ten M9 periods), with
+VSS offset by 27 um in both directions from VDD. A bump's 16 um pad lands on
+every M9 strap of its net under it. ``bumps.tcl`` reads the grid of a
+floorplan database and writes three feed points on each of those straps for
+each bump, at the pad's centre and 6 um either side, into
+``signoff/eq_top_bumps.toml``, which the sign-off configuration includes.
+``make bumps LEVEL=eq_top`` reruns it, and must be run whenever the outline or
+the M9 straps move.
 
 Constraints
 ~~~~~~~~~~~

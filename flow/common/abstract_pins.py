@@ -1,15 +1,22 @@
 #!/usr/bin/env python3
-"""Moves a block's own pin wires from the obstructions of its LEF abstract into the pins.
+"""Moves a block's own pin wires from the obstructions of its LEF abstract into the pins,
+and writes its supply pins in pieces.
 
 The abstract draws every wire of the block as an obstruction, the short stubs of the
 pins' own nets too. Where the level above ends a wire on such a pin, the stub behind it
-lies inside the wire's end-of-line keep-out and counts as another net. Shapes on the
-pin's layer that touch the pin, and those that touch them in turn, are the pin's own net,
-so they become part of the pin."""
+lies inside the wire's end-of-line keep-out and counts as another net. A shape on the
+pin's layer that overlaps the pin, and no other pin, can only be the pin's own net, so it
+becomes part of the pin.
+
+The supply pins are written in pieces of SUPPLY_PIECE_UM along their length, the pitch at
+which the block's own M5 straps take current off them. The level above draws a block's
+current at the centre of each of its supply pin shapes, and one shape per strap put all
+of it at the middle of the strap."""
 
 import re
 import sys
 
+SUPPLY_PIECE_UM = 5.4
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 BUCKET = 2.0
@@ -84,9 +91,23 @@ def main():
         if len(lines_of_pins) == 1:
             moved.setdefault(next(iter(lines_of_pins)), []).append(obstructions[layer][number])
     removed = {shape_line for shapes in moved.values() for shape_line, _ in shapes}
+    supply = {line_index: (layer, box) for line_index, name, layer, box in pins if name in ("VDD", "VSS")}
     output = []
+    pieces = 0
     for index, line in enumerate(lines):
         if index in removed:
+            continue
+        if index in supply:
+            indent = RECT.match(line).group(1)
+            x_low, y_low, x_high, y_high = supply[index][1]
+            horizontal = x_high - x_low >= y_high - y_low
+            start, end = (x_low, x_high) if horizontal else (y_low, y_high)
+            while start < end - 1e-6:
+                stop = min(start + SUPPLY_PIECE_UM, end)
+                box = (start, y_low, stop, y_high) if horizontal else (x_low, start, x_high, stop)
+                output.append(indent + "RECT  " + " ".join(f"{value:.3f}" for value in box) + " ;")
+                pieces += 1
+                start = stop
             continue
         output.append(line)
         for shape_line, _ in moved.get(index, ()):
@@ -94,7 +115,8 @@ def main():
             output.append(indent + lines[shape_line].strip())
     with open(target, "w") as handle:
         handle.write("\n".join(output))
-    print(f"abstract: {len(removed)} obstruction shapes moved into {len(moved)} pin shapes")
+    print(f"abstract: {len(removed)} obstruction shapes moved into {len(moved)} pin shapes, "
+          f"{len(supply)} supply shapes written as {pieces} pieces")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,191 @@
+Closure of both levels
+======================
+
+These runs took the routed levels of ``runs/eq_top-route.rst`` (route-12) and
+``runs/eq_channel-signoff.rst`` towards a clean sign-off: the tester's shift
+timing in the constraints, the top's grid and its via stacks, the partition's
+abstract and views, the clock trees of both levels in both modes, and the port
+buffers. Each is a full flow of both levels from synthesis to GDS in a trial
+build folder. Setup is at SS and hold at FF from the flow's routed timing
+(``make routed``), unless a row says otherwise.
+
+============  =========================================  ============  ============  ==========  ========
+Run           Change                                     Top setup,    Top shift     Partition   Router
+                                                         hold (func)   hold (SS,FF)  setup       markers
+============  =========================================  ============  ============  ==========  ========
+closure-1     shift inputs from 1.0 ns, port buffers     +4.9, +11.0   +32.6, +8.2   not read    272
+              dont_touch, clk_tx root registers on one
+              branch, functional trees held during the
+              scan_clk tree, M8 and M9 straps 1.8 um
+              at 5.4 um, partition pins without their
+              own obstructions
+closure-2     M8 and M9 straps 1.6 um with 1.1 um        -20.1, +5.2   -34.2, -28.7  +5.7        0
+              gaps, shift arcs of every partition pin
+              in its view
+closure-3     shift arcs of the scan and reset pins      +28.7, +11.5  +29.6, +9.0   -33.2       0
+              only, trims measured on a global route
+closure-4     partition's clk_tx mux trimmed in shift    +28.8, +8.4   +30.7, +9.3   +2.0        0
+              mode, clk_cfg tree in SLVT, partition
+              clock pins closed at 45 ps
+============  =========================================  ============  ============  ==========  ========
+
+Shift mode and the tester
+-------------------------
+
+The ADC inputs missed hold in shift mode by up to 61.6 ps at SS on route-12,
+because the constraints gave them a minimum of 0. The tester moves every input
+1.0 to 1.5 ns after the scan_clk edge (doc/integration.rst, Scan), so the top's
+shift constraints now start every input at 1.0 ns, and the partition's scan and
+reset inputs, which come straight from those ports, at 0.9 ns. The partition's
+other inputs leave the top's registers, and their minimum of 25 ps is the top
+flop's clock to output at FF less the skew between the levels.
+
+The top's shift stage builds scan_clk's own tree with the tree builder, and on
+route-12 that tree builder also resized the functional trees behind the clock
+muxes, to SLVT and larger cells. The clk_tx branches lost 65 ps after their
+trims had been set, which is where most of the clk_tx skew and the port skew of
+route-12 came from::
+
+    4_cts      estimate: tx_gated0=459.6 tx_ports=458.1 chan0_tx=293.7
+    4_2_shift  estimate: tx_gated0=394.9 tx_ports=452.3 chan0_tx=269.1
+
+From closure-1 on the functional trees are dont_touch while scan_clk's tree is
+built, and their arrivals stay where the clock stage set them.
+
+Top clock trees
+---------------
+
+The clk_tx root registers that were neither port registers nor gated (the reset
+synchronizer and the window control) clocked 120 ps ahead of the partitions'
+registers. All 56 ungated registers of the root now share the port branch,
+which is delayed to the gated registers' mean less 20 ps. The gated trees are
+mostly wire and came out 26 ps faster after routing than their estimate,
+relative to the branch of delay buffers (route-12). The clock report of
+closure-3 gives a clk_tx skew of 27.4 ps across both levels at SS, against
+138.7 ps on route-12 and a target of 120 ps.
+
+Holding the functional trees at their LVT cells made clk_cfg slower: its
+insertion from the clk_tx pin came to 485.9 ps at SS in closure-3 against
+450 ps. The clk_cfg tree is in SLVT from closure-4 on (46 cells).
+
+Partition views in shift mode
+-----------------------------
+
+The partition's Liberty views now also carry its shift-mode arcs, from a
+second model per corner written with the shift constraints and joined into the
+functional one (``flow/common/merge_views.py``). In closure-2 every pin's
+shift arcs went in, and the top's shift hold repair then buffered the register
+handshake into the partitions for a capture that never happens, since those
+inputs reach only D pins that the scan enable deselects::
+
+     1    0.9   15.8   39.6  106.7 v hold10878/Y (BUFx4_ASAP7_75t_R)
+     ...
+     1    2.1   18.3   34.9  355.3 v hold10884/Y (BUFx2_ASAP7_75t_R)
+                18.3    0.4  355.7 v u_chan0/reg_addr[5] (eq_channel)
+                             -20.1   slack (VIOLATED)
+
+From closure-3 the views carry the shift arcs of the scan and reset pins
+only, which are the ones that shift.
+
+The same run showed the partitions' scan_clk pins 205 ps earlier after
+routing than the placement estimate that trimmed them: their branches are long
+plain wires from the scan_clk port. The trims now measure on a global route
+(``estimate_global_route`` in ``flow/common/procs.tcl``), which put the same
+pin 21 ps from its extracted arrival.
+
+The partition's own shift mode
+------------------------------
+
+Closure-3 missed functional setup by 33.2 ps inside the partition, on the
+window FIFO's read path, which carried eight hold buffers of the shift repair::
+
+  412.7 ^ u_tx_window_fifo.read_pointer[1]$_SDFFE_PP0P_/CLK
+   ...
+ 1065.1 v u_tx_window_fifo.window_sym[6]$_SDFF_PP0_/D
+        -33.2   slack (VIOLATED)
+
+In shift mode scan_clk enters both of the partition's clock muxes, and the
+clk_tx tree is about 155 ps shorter than the gated clk_rx trees, so every path
+from a clk_tx register (the FIFO words) into clk_rx needed hold buffers on
+wires that its functional paths share. The partition's shift stage now delays
+scan_clk into the clk_tx mux to the clk_rx registers' mean
+(``flow/eq_channel/shift_clock.tcl``), 361 against 372 ps in closure-4, and
+the functional setup came back to +2.0 ps.
+
+Partition clock pins
+--------------------
+
+The partition was closed with the driving cell of its data inputs on its
+clock pins, about 19 ps of transition, while the top's tree reached them with
+up to 38.7 ps in closure-1. The partition's clock pins are now closed at a
+transition of 45 ps, the budget that the top's tree must meet at them
+(doc/integration.rst, Clocks).
+
+Grid and via stacks
+-------------------
+
+Route-11 had 596 markers of M6.W.2 (640 nm maximum height of M6) where stacked
+vias from M5 straps land on the M8 straps: the stack drew its M6 landing as
+tall as the 1.6 um M8 strap. The M5 to M8 stacks now keep to six rows of cuts,
+an M6 landing of 454 nm.
+
+The M8 and M9 straps went from 1.6 um at 10.8 um to 1.8 um at 5.4 um in
+closure-1, which broke the technology's spacing table (1.0 um between wires
+of 1.0 um and wider over a run of 1.8 um) between VDD and VSS: 272 router
+markers, each a whole strap. From closure-2 they are 1.6 um with 1.1 um gaps.
+
+Partition abstract
+------------------
+
+Route-11's 564 end-of-line keep-out markers lay where the top's wires end on
+the partitions' pins: the abstract drew the pin's own wire, a stub that
+overlaps the pin, as an obstruction. ``flow/common/abstract_pins.py`` moves
+each obstruction shape that overlaps one signal pin, and no other, into that
+pin; 79 shapes moved into 77 pins of the partition in closure-4.
+
+Port buffers
+------------
+
+Setup repair took out the port buffers of s_axi_awvalid and s_axi_wvalid on
+route-12. The clock stage now sets the buffer or inverter of every port other
+than a clock source dont_touch (520 at the top), and the routed report counts
+the ports that reach logic without one, which the route check fails on
+(``scripts/check_route.py``, key ``LEVEL.port_buffers``). On route-12 it finds
+the two lost buffers; closure-1 to closure-4 have none.
+
+Static drop
+-----------
+
+Route-11 read 5.5% on VDD and 7.0% on VSS against the top's 2%. The grid of
+closure-1 on (M8 and M9 at 5.4 um a rail, M7 over the partitions at 5.4 um)
+was judged on closure-4 by sign-off's ir group alone. A run of that group
+alone finds no whole run of the partition and counts the partitions at 0 W
+(105 mW in all), so these runs gave the partition its 66.2 mW through an own
+copy of the configuration (370 mW in all); the figures below are from those
+runs, not from a whole run.
+
+=====================================  ===========  ===========  ================================
+Layout and abstract                    VDD          VSS          Worst place
+=====================================  ===========  ===========  ================================
+route-11                               5.5%         7.0%         u_chan1's supply pins
+closure-4                              3.18%        3.01%        top cells under the partitions'
+                                                                 middles, u_chan1 (2.3%)
+closure-4, partition supply pins in    2.21%        not read     the south strip, 15.5 mV at
+5.4 um pieces                                                    rx2_north_root
+=====================================  ===========  ===========  ================================
+
+Sign-off's analysis draws a hardened block's current at the centre of each of
+its supply pin shapes. The partition's abstract had one shape for each of its
+twelve M6 straps a rail, so each partition's 94.6 mA went in at the middle of
+the partition, and the current ran along 97 um of M6 to get there::
+
+    M6,297.4800,12.6880,M6,305.9040,12.6880,2.331e-03
+    M6,305.9040,12.6880,M6,308.2800,12.6880,4.204e-03
+
+The abstract now writes each supply strap in pieces of 5.4 um, the pitch at
+which the partition's M5 straps take current off it. The metal is the same,
+and the top's floorplan draws the same M6 to M7 vias (compared in the DEF).
+The partitions then read 0.25%. The worst place became the top's own cells in
+the south strip, whose M1 and M2 rails run up to 5.4 um to an M5 strap at
+10.8 um: the clock buffers and delay chains beside the clk_rx muxes draw their
+current there. The core M5 straps are at 5.4 um from here on.
