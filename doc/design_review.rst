@@ -301,8 +301,8 @@ design's length of 3 the main tap of output 1 can only settle on index 0, 1 or
 2, so a phase that moves it off the centre puts it on the filter's last or
 first tap, where output 1 converges poorly (:doc:`model`, Test cases). That was
 the cause of the two bench misses under S1, which the sample grid search
-removed. The search changes the architecture after the review, so it has not
-had a review of its own.
+removed. The search changed the architecture after the plan's reviews, and it
+had a review of its own, below.
 
 Review of the sample grid search
 --------------------------------

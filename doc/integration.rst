@@ -8,21 +8,27 @@ timing of the die needs both levels' netlists and parasitics, and because the
 budgets below are split between the two levels.
 
 Neither level has passed sign-off, so the views are not yet fit for chip
-sign-off. The figures on this page come from the present layouts, the
-partition of run ``eq_channel-grid-3``, whose whole sign-off is
-``eq_channel-signoff-2``, and the top of run ``eq_top-route-12``, whose last
-whole sign-off ran on the layout before it (``eq_top-signoff-1``, on
-``eq_top-route-11``). A figure that misses its target stands in
-``signoff/pending`` and is marked as listed here. Where each item stands is
-given under Sign-off status at the end of this page.
+sign-off. The last whole sign-offs are ``eq_channel-signoff-2``, on the
+partition of run ``eq_channel-grid-3``, and ``eq_top-signoff-1``, on the top of
+run ``eq_top-route-11``. The closure runs that followed (``closure-1`` to
+``closure-4``, in the run record "Closure of both levels") took both levels
+through the present flow from synthesis to GDS in a trial build folder, and
+were judged by the flow's reports and by single sign-off groups. All of them
+precede the sample grid search, and ``closure-3`` and ``closure-4`` carry the
+canceller rounding. Each figure on this page
+names the run that gave it. The release run will replace the trial figures.
+A figure that misses its target stands in ``signoff/pending`` and is marked
+as listed here. Where each item stands is given under Sign-off status at the
+end of this page.
 
 Hand-off views
 --------------
 
-``make handoff LEVEL=eq_channel`` and ``make handoff LEVEL=eq_top`` build a
-level from a clean checkout to its GDS and write its views under
-``build/handoff/LEVEL/``. The top's call builds the partition first, because
-the top reads its views. Every view comes from the routed database:
+``make handoff LEVEL=eq_channel HANDOFF_RUN=name`` and ``make handoff
+LEVEL=eq_top HANDOFF_RUN=name`` build a level from a clean checkout to its GDS
+and write its views under ``build/handoff/LEVEL/``. The top's call builds the
+partition first, because the top reads its views. Every view comes from the
+routed database:
 
 =============  ==============================================================
 View           Contents
@@ -32,9 +38,12 @@ GDS            ``LEVEL.gds``, the routed layout, for ``eq_top`` with the
                the name ``fakeram_256x64``, because the kit's SRAM is an
                abstract with no layout.
 LEF            ``LEVEL.lef``, the abstract, with pins, obstructions and the
-               supply pins
-Liberty        ``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and
-               ``LEVEL_fast.lib`` (SS, TT, FF)
+               supply pins. Each signal pin includes the stub of its own wire,
+               and each supply strap is written in pieces of 5.4 um.
+Liberty        ``LEVEL_CORNER.lib`` for CORNER ``slow``, ``typical`` and
+               ``fast`` (SS, TT, FF), the view that the level above reads, and
+               the two models it is joined from, ``LEVEL_CORNER_func.lib``
+               and ``LEVEL_CORNER_shift.lib``
 Netlist        ``LEVEL.v``, the routed Verilog netlist, with scan stitched and
                the clock tree, hold buffers and fillers in it
 SPEF           ``LEVEL.spef``, extracted from the routed layout with the
@@ -42,33 +51,56 @@ SPEF           ``LEVEL.spef``, extracted from the routed layout with the
                corner.
 SDC            ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints of
                each mode as the timer read them on the routed layout, with
-               propagated clocks and the ``BUFx4`` input drivers of the
-               constraints
+               propagated clocks, the ``BUFx4`` input drivers of the
+               constraints and, at ``eq_channel``, a transition of 45 ps at
+               the clock pins
+Manifest       ``MANIFEST.txt``, every file with its size and SHA-256, the run
+               named by ``HANDOFF_RUN`` and the commit that built it
 =============  ==============================================================
 
-Each Liberty view is written from the routed database with its SPEF, in a
+``scripts/manifest.py`` writes the manifest, and it refuses a checkout with
+uncommitted changes or a call without a run name, since the views would then
+name a commit or run that did not make them.
+
+Each Liberty model is written from the routed database with its SPEF, in a
 session that has loaded only its own corner's cell libraries, because with
-several corners loaded every model took the slow clock-to-output. The views of
-both levels are written without input driving cells, so that a clock port's
-driver is not counted into every arc. The functional constraints are the ones
-behind the views, so a view has no arcs on scan_clk. Each view holds its
-level's clock tree, and a clock pin's insertion is in its
+several corners loaded every model took the slow clock-to-output. The models
+of both levels are written without input driving cells or input transitions,
+so that a clock port's driver is not counted into every arc. Each corner has a
+functional model, written with the functional constraints, and a shift model,
+written with the shift constraints. ``flow/common/merge_views.py`` then joins
+the shift arcs of ``scan_clk``, the ``scan_in`` and ``scan_out`` pins and the
+reset pins into the functional model, and the result is the level's view. The
+other pins keep their functional arcs only. In shift mode every scan flop
+takes its scan input, so what those pins carry is never captured, and with
+their shift arcs in the view the top's shift hold repair had buffered the
+register handshake into the partitions for nothing (``closure-2``). Each view
+holds its level's clock tree, and a clock pin's insertion is in its
 ``max_clock_tree_path`` and ``min_clock_tree_path`` as a function of the
 transition at the pin. Paths that start and end inside a level are closed in
 that level and do not appear in its view.
+
+The LEF draws every wire of the level as an obstruction, the short stubs of
+the pins' own nets included. Where the top ended a wire on such a pin, the
+stub lay inside the wire's end-of-line keep-out as another net, which gave
+564 markers at the partitions' pins in ``eq_top-signoff-1``.
+``flow/common/abstract_pins.py`` therefore moves each obstruction shape that
+overlaps one signal pin, and no other, into that pin (79 shapes into 77 pins
+of the partition in ``closure-4``). The same script writes the supply pins in
+pieces, for the reason given under Power.
 
 The top uses the partition's LEF, its three Liberty views and its GDS from
 ``build/eq_channel/abstract`` (``EQ_CHANNEL_VIEWS``). Synthesis finds the
 Liberty cell ``eq_channel`` and keeps the four copies as instances. Placement
 and routing see the LEF, in which the partition's M6 bands are open. The top's
-clock tree balances its clk_rxN port strips to the partition's registers as the
-slow view places them, 305 ps after the partition's clk_rx pin
-(``PARTITION_RX_INSERTION_PS``). The view gives 304 to 314 ps there for
-transitions of 5 to 20 ps at the pin, which covers what the top delivers. Sign-off of the top times the
-copies from these views, and the GDS merge takes the partition's layout. For
-the paths that cross the partition boundary, flat timing with both netlists
-and both sets of parasitics is the reference (``make LEVEL=eq_top
-flat-timing``, see :doc:`flow`).
+clock tree balances its clk_rxN port strips to the partition's registers as
+the slow view places them, 305 ps after the partition's clk_rx pin
+(``PARTITION_RX_INSERTION_PS``). The slow view of ``closure-4`` gives 301.5 to
+310.1 ps there (rising clock) for transitions of 5 to 40 ps at the pin.
+Sign-off of the top times the copies from these views in both modes, and the
+GDS merge takes the partition's layout. For the paths that cross the partition
+boundary, flat timing with both netlists and both sets of parasitics is the
+reference (``make LEVEL=eq_top flat-timing``, see :doc:`flow`).
 
 Pins
 ----
@@ -131,10 +163,19 @@ east (inner)  M4     ``clk_tx`` at mid-height (y = 46.43 um). ``reg_*``, ``rst_t
                      to 69.6 um
 ============  =====  =================================================================
 
-The supply pins of the partition are its M6 straps (12 shapes per net). Over
-each partition the top keeps a third of the M6 tracks, in six horizontal
-bands, for its own crossing buses. The bands are open in the partition's LEF
-and blocked in its routing, and their positions are set in :doc:`flow`.
+The supply pins of the partition are its M6 straps (12 per net), which its LEF
+writes in pieces of 5.4 um. Over each partition the top keeps a third of the
+M6 tracks, in six horizontal bands, for its own crossing buses. The bands are
+open in the partition's LEF and blocked in its routing, and their positions
+are set in :doc:`flow`.
+
+Every port other than a clock source has a buffer or inverter of its own, at
+both levels. The clock stage sets these cells dont_touch,
+because setup repair took out the port buffers of ``s_axi_awvalid`` and
+``s_axi_wvalid`` on ``eq_top-route-12``. The route check fails on a port that
+reaches logic without one (key ``LEVEL.port_buffers``), and ``closure-1`` to
+``closure-4`` have none. The clock ports have the ``BUFx12f`` of Entry points
+and budgets below.
 
 Clocks
 ------
@@ -157,10 +198,11 @@ keep its ``rst_rxN_n`` asserted and its ``CHAN_EN`` bit low. Its clk_rxN must
 run through the start-up reset so that the partition reaches its reset state,
 and may be stopped after that. Accesses to its registers then end with SLVERR.
 
-The clock figures of both levels are in :doc:`clock_report`, which the clock
-report writes from the routed layouts: insertion from each clock pin, skew,
-every clock gate's arrival and enable slack, and the gated share of each
-partition at SS, TT and FF, with scan_clk in shift mode for information.
+The clock report writes the clock figures of both levels from the routed
+layouts: insertion from each clock pin, skew, every clock gate's arrival and
+enable slack, and the gated share of each partition at SS, TT and FF, with
+scan_clk in shift mode for information. :doc:`clock_report` is its document
+for ``eq_top-route-12``.
 
 clk_cfg is internal, and there is no clk_cfg port. An AXI4-Lite master on
 clk_tx finds the clk_cfg edge from ``cfg_phase``, and its paths to and from the
@@ -173,57 +215,72 @@ Entry points and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every clock input has a ``BUFx12f`` port buffer beside its pin and then its
-clock mux, and all clock cells are LVT. Insertion counts from the block's pin
-and includes the 5% derates. The figures are at SS from the clock report of
-``eq_top-route-12``, which adds the partition's own report (layout
-``eq_channel-grid-3``) to the arrival at each copy's pin.
+clock mux. The clock cells are LVT, except the clk_cfg tree, which is SLVT
+from ``closure-4`` on. Insertion counts from the block's pin and includes the
+5% derates. The figures are at SS from the clock report of ``closure-3``,
+the last closure run that it measured, which adds the partition's own report
+to the arrival at each copy's pin.
 
 ==========================================  ==========  ==============  ===================
 Path                                        Budget      Measured (SS)   State
 ==========================================  ==========  ==============  ===================
-clk_rxN pin to partition clk_rx pin         270 ps      76 to 174 ps    met
-clk_rx pin to every partition clk_rx flop   380 ps      255 to 331 ps   met
-clk_rx skew within a partition              60 ps       24.9 ps         met
-clk_rx pin to regional gate clock pin       150 ps      94 to 135 ps    met
-clk_rxN pin to every clk_rxN flop, both     650 ps      320 to 525 ps   met
+clk_rxN pin to partition clk_rx pin         270 ps      83 to 193 ps    met
+clk_rx pin to every partition clk_rx flop   380 ps      249 to 321 ps   met
+clk_rx skew within a partition              60 ps       20.3 ps         met
+clk_rx pin to regional gate clock pin       150 ps      115 to 130 ps   met
+clk_rxN pin to every clk_rxN flop, both     650 ps      326 to 514 ps   met
 levels
-clk_tx pin to channel gate clock pin        150 ps      79 to 101 ps    met
-clk_tx pin to partition clk_tx pin                      194 to 247 ps
-partition clk_tx pin to its clk_tx flops                143 to 177 ps
-clk_tx pin to every clk_tx flop, both       650 ps      245 to 436 ps   met
+clk_tx pin to channel gate clock pin        150 ps      80 to 111 ps    met
+clk_tx pin to partition clk_tx pin                      218 to 274 ps
+partition clk_tx pin to its clk_tx flops                125 to 155 ps
+clk_tx pin to every clk_tx flop, both       650 ps      332 to 429 ps   met
 levels
-clk_tx skew across both levels              120 ps      138.7 ps        open, listed
-clk_tx pin to every clk_cfg flop            450 ps      332 to 409 ps   met
+clk_tx skew across both levels              120 ps      27.4 ps         met
+clk_tx pin to every clk_cfg flop            450 ps      397 to 486 ps   missed with the
+                                                                        LVT tree
 ==========================================  ==========  ==============  ===================
 
-The clk_tx skew comes from the top's own registers, which spread from 245 to
-436 ps, while the partitions' clk_tx registers lie at 337 to 424 ps.
+On ``eq_top-route-12`` the clk_tx skew across both levels was 138.7 ps. The
+ungated registers at the clk_tx root (the reset synchronizer and the window
+control) clocked 120 ps ahead of the partitions' registers, and the tree
+builder of the shift stage had resized the functional trees behind the clock
+muxes, which took 65 ps from the clk_tx branches after their trims. The
+functional trees are now held while scan_clk's tree is built, and all 56
+ungated registers of the clk_tx root, the 37 port registers (``txsN`` and
+``cfg_phase``) among them, share one branch, delayed to the mean of the gated
+registers less 20 ps (``TX_ROOT_AHEAD_PS``). The 20 ps allow for the gated
+trees, which are mostly wire and came out 26 ps faster after routing than
+their estimate. With the functional trees held, clk_cfg kept its LVT tree and
+came to 485.9 ps at SS in ``closure-3``, against 450 ps. Its tree is SLVT from
+``closure-4`` on (46 cells), and the release run gives its insertion with that
+tree.
 
-The partition's clock-input transition budget is new with this page. The
-partition's own clock report and its views were made with a ``BUFx4`` driving
-each clock pin, which gives 19.1 ps at clk_rx and 19.4 ps at clk_tx at SS, so
-its clock figures hold up to that transition. We set the budget at 20 ps at SS
-for clk_rx and clk_tx. The top's tree meets it with room to spare:
+Sign-off also requires the registers at a port to lie within 33.3 ps of the
+mean arrival of their clock. The clk_tx port registers missed that on
+``eq_top-route-12`` (79.5 ps at SS), and sign-off's clocks group passes on
+``closure-4`` (``signoff run signoff/eq_top.toml --only
+slack,electrical,clocks`` on that layout).
 
-==============================  =========  =================  =================
-Partition pin                   Budget     Top delivers (SS)  Top delivers (FF)
-==============================  =========  =================  =================
-``clk_rx``                      20 ps      8.5 to 11.8 ps     5.6 to 7.6 ps
-``clk_tx``                      20 ps      8.6 to 8.7 ps      5.6 to 5.7 ps
-``scan_clk`` (shift mode)       250 ps     188 to 205 ps      182 to 198 ps
-==============================  =========  =================  =================
+The partition's clock pins have a transition budget of 45 ps at SS. Its
+constraints give clk_rx, clk_tx and scan_clk a transition of 45 ps in both
+modes, in place of the ``BUFx4`` driver of its data inputs, so its timing, its
+clock tree and its views are closed at that edge. Until ``closure-4`` the
+partition was closed with the ``BUFx4`` on its clock pins, about 19 ps, while
+the top delivered up to 38.7 ps on clk_rx (``closure-1``).
 
-The clk_rx and clk_tx figures are from the clock report of ``eq_top-route-12``.
-scan_clk reaches each partition over a long wire from its branch buffer beside
-the scan_clk port buffer, so its edge is slow. Its figures were read from a
-flat shift-mode session of ``eq_top-route-12`` (the same netlists, parasitics
-and constraints as ``make LEVEL=eq_top flat-timing``), which the flat timing
-script does not report. The partition buffers scan_clk at its pin, and with
-this edge the same session meets shift setup and hold at every endpoint inside
-the copies (worst hold +28.4 ps at SS and +13.1 ps at FF). The 250 ps budget
-keeps 70 ps below the pin's 320 ps slew limit. It is to be confirmed by the
-next run, because the partition's own shift timing still assumes the ``BUFx4``
-driver.
+==============================  =========  ====================================
+Partition pin                   Budget     Top delivers (SS)
+==============================  =========  ====================================
+``clk_rx``                      45 ps      10.5 to 20.2 ps (``closure-3``)
+``clk_tx``                      45 ps      11.0 to 18.0 ps (``closure-3``)
+``scan_clk`` (shift mode)       45 ps      17.0 to 17.6 ps (``closure-3``)
+==============================  =========  ====================================
+
+scan_clk reaches each partition over a long wire from a branch buffer beside
+the scan_clk port buffer. On ``eq_top-route-12`` that wire drove the pin
+itself, at 188 to 205 ps at SS. A ``BUFx12f`` beside each partition's
+scan_clk pin now drives the pin from the end of that wire
+(``flow/eq_top/shift_clock.tcl``).
 
 Clock muxes and case analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,6 +320,18 @@ In shift mode the divider flop shifts like any other flop, so the divided
 clock still toggles at the clk_cfg mux. The top's shift constraints therefore
 disable clock-gating inference on that mux, whose output follows scan_clk
 whatever the divided clock does.
+
+In shift mode scan_clk enters every clock mux of a level, and the trees behind
+them differ in depth. Each level therefore delays scan_clk into some of its
+muxes, with delay buffers on the mux's scan_clk input that the functional mode
+does not see. At the top these are the four clk_rx muxes, brought to the mean
+of the top's other registers, and the clk_cfg mux, brought to the arrival of
+the divided clock, so that clk_cfg keeps its functional offset from clk_tx. In
+the partition scan_clk is delayed into the clk_tx mux to the mean of the
+clk_rx registers (361 against 372 ps at SS in ``closure-4``). The clk_tx tree
+is about 155 ps shorter than the gated clk_rx trees. Without the delay, the
+shift-mode hold repair put buffers on the window FIFO's read path, and the
+partition's functional setup came to -33.2 ps in ``closure-3``.
 
 Modes and port timing
 ---------------------
@@ -310,20 +379,19 @@ Shift mode and the tester
 The tester moves every input 1.0 to 1.5 ns after the scan_clk edge, and
 samples every output with 1.5 ns of setup before the next edge and no hold
 after it. The limits of the top hold this as ``input_ns = [1.0, 1.5]`` and
-``output_ns = [0.0, 1.5]`` for every port in shift mode, so the shift SDC may
-give each input ``-min 1000 -max 1500`` and each output ``-min 0 -max 1500``.
-As in the functional mode, these count from the mean scan_clk arrival at the
-top's registers, which in ``eq_top-route-12`` lies 0.73 ns (early) to 0.86 ns
-(late) after the scan_clk pin at SS, and 0.47 to 0.54 ns at FF (read from the
-flat shift-mode session above). A tester program that counts from the edge at
-the pin must add that insertion.
+``output_ns = [0.0, 1.5]`` for every port in shift mode, and the top's shift
+constraints give every input ``-min 1000 -max 1500`` and every output
+``-min 0 -max 1500``. As in the functional mode, these count from the mean
+scan_clk arrival at the top's registers, which in ``eq_top-route-12`` lies
+0.73 ns (early) to 0.86 ns (late) after the scan_clk pin at SS, and 0.47 to
+0.54 ns at FF (read from a flat shift-mode session of that layout, with the same
+netlists, parasitics and constraints as ``make LEVEL=eq_top flat-timing``). A
+tester program that counts from the edge at the pin must add that insertion.
 
-The shift constraints of both levels still take 0 as the minimum input delay,
-which is stricter than the tester needs. The top's shift hold misses on the
-ADC inputs of channel 3 (-61.6 ps at SS in sign-off of ``eq_top-route-12``,
-listed) exist only because of it. With 1.0 ns they would keep about 940 ps of
-slack on the same layout, and the hold buffers that these paths carry would no
-longer be needed.
+On ``eq_top-route-12`` the shift constraints still gave every input a minimum
+of 0, and the ADC inputs of channel 3 missed shift hold by up to 61.6 ps at
+SS. With the tester's 1.0 ns the top meets shift hold in its flow (+30.7 ps
+at SS and +9.3 ps at FF in ``closure-4``).
 
 The partition's scan and reset inputs (``scan_in``, ``rst_rx_n`` and
 ``rst_tx_n``) are driven straight from the top's ports, through buffers only.
@@ -348,15 +416,23 @@ at 1.5 ns
 
 Both changes are counted from the partition's own mean arrival. Of the 1.0 ns
 minimum, all of it remains at the partition pin, and the top's path adds 101
-ps or more. We do not count on that path, because it is made mostly of hold
-buffers that the top's repair put in for the present 0 ns minimum. The
+ps or more. We do not count on that path, because on ``eq_top-route-12`` it
+was made mostly of hold buffers for the top's minimum of 0 at that time. The
 partition's shift budget for these inputs is therefore ``-min 900`` and
-``-max 2000`` against its mean scan_clk arrival. The minimum keeps 100 ps for
-the partition's registers arriving later than the top's (at most 4.3 ps now),
-and the maximum is the partition's present figure, which leaves the top 500 ps
-for its path and the clock offset (454 ps used at SS, on ``rst_tx_n`` of
-``u_chan3``). The partition's shift constraints give these inputs 0 and
-2,000 ps today, so the minimum is still to be taken up there.
+``-max 2000`` against its mean scan_clk arrival, as its shift constraints and
+its sign-off configuration give them (``input_ns = [0.9, 2.0]``). The minimum
+keeps 100 ps for the partition's registers arriving later than the top's (at
+most 4.3 ps on ``eq_top-route-12``), and the maximum leaves the top 500 ps for
+its path and the clock offset (454 ps used at SS on that layout, on
+``rst_tx_n`` of ``u_chan3``).
+
+The partition's other inputs (``adc_*``, ``txw_*``, ``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata``) come from the top's registers.
+Their shift budget is ``-min 25 -max 2000`` (``input_ns = [0.025, 2.0]``). The
+minimum is the clock to output of the top's flop at FF, about 40 ps, less
+15 ps of skew between the levels. These inputs reach only D inputs that high
+``scan_en`` deselects, so the partition's view carries no shift arcs for them,
+and the flat timing cuts hold through them in shift mode.
 
 Resets and start-up
 -------------------
@@ -435,7 +511,8 @@ reflection then sits one lag lower in the span than with 9. ``BULK_DELAY`` (17 t
 8191) should therefore put the reflections that matter at lags 1 to 5 in the
 benches' convention, so that they stay at lags 0 to 4 with the other lag. One
 symbol of delay is 0.667 ns of round trip, or about 7 cm of fiber to the
-reflection.
+reflection. The sample grid search changes only the samples that the
+butterfly reads, so it leaves ``L`` as it is.
 
 Registers
 ---------
@@ -452,6 +529,15 @@ Byte address                         Contents
 0x1000 x (N + 1) + 4 x a             register ``a`` (0 to 255) of channel N's
                                      partition, 16 bits in [15:0]
 ===================================  =============================================
+
+A channel acquires on its own with the partition registers at their reset
+values. It first runs the sample grid search, which takes the first 1,536
+updates (an update every fourth symbol) with output 2 slaved, and ``RELEASE``
+and ``DD_START`` count from the end of the search. With the defaults, output
+2 adapts on its own from update 2,560 and tracking starts at update 4,608,
+that is at symbol 18,432. Software that programs these counts, or reads
+``UPDATES``, which counts from reset, should allow for the search
+(:doc:`interface`, Partition registers).
 
 Scan
 ----
@@ -502,40 +588,60 @@ pins and the SRAMs' M4 pins.
 ==========  ==========================================================  =====================
 Level       Grid                                                        Supply pins
 ==========  ==========================================================  =====================
-eq_channel  M1 and M2 rails on every row. M5 straps 0.12 um wide every  M6 straps, 12 per net
-            5.4 um. M6 pairs of 0.576 um straps, two in every band
-            period (one under each band and one over the band below),
+eq_channel  M1 and M2 rails on every row. M5 straps 0.12 um wide every  M6 straps, 12 per
+            5.4 um. M6 pairs of 0.576 um straps, two in every band      net, in the LEF in
+            period (one under each band and one over the band below),   pieces of 5.4 um
             none inside a band.
-eq_top      M1 and M2 rails. M5 straps 0.12 um every 10.8 um, every     M9 straps
-            2.16 um over the SRAMs. M7 straps 0.544 um every 10.8 um
+eq_top      M1 and M2 rails. M5 straps 0.12 um every 5.4 um, every      M9 straps
+            2.16 um over the SRAMs. M7 straps 0.544 um every 5.4 um
             over the partitions, down to their M6 pins. M8 and M9
-            straps 1.6 um every 10.8 um over the whole die.
+            straps 1.6 um every 5.4 um over the whole die, with 1.1 um
+            between VDD and VSS.
 ==========  ==========================================================  =====================
 
-The supply enters at bumps over the block. Each rail has a bump every 54 um in
-x and y (five M9 periods), with VSS offset by 27 um in both directions, and a
-bump's 16 um pad lands on the one M9 strap of its net below it.
-``flow/eq_top/bumps.tcl`` writes three feed points for each bump, at the pad's
-centre and 6 um either side, into ``signoff/eq_top_bumps.toml`` (144 points on
-VDD, 126 on VSS), which the top's sign-off reads as its sources. It must be
-run again (``make bumps LEVEL=eq_top``) whenever the outline or the M9 straps
-move, and the chip's bump map must match it. Any drop in the package and the
-chip's own distribution above the bumps is outside the block's budget.
+The currents and the share of the drop that size each layer of the top's grid
+are in :doc:`flow` (The top eq_top, Power grid). Sign-off's drop analysis
+draws a hardened block's current at the centre of each of its supply pin
+shapes. With one shape for each M6 strap it drew each partition's current in
+the middle of the partition, and read 2.2% at the partitions (``closure-4``).
+The partition's LEF therefore writes each supply strap in pieces of 5.4 um,
+the pitch at which its own M5 straps take current off it. The metal is the
+same, and the analysis then reads 0.25% at the partitions.
+
+The supply enters at bumps over the block, and their places are an
+assumption that the chip's bump map must match. Each rail has a bump every 54
+um in x and y (ten M9 periods), with VSS offset by 27 um in both directions,
+48 bumps on VDD and 42 on VSS. A bump's 16 um pad lands on every M9 strap of
+its net under it. ``flow/eq_top/bumps.tcl`` writes three feed points on each
+of those straps for each bump, at the pad's centre and 6 um either side, into
+``signoff/eq_top_bumps.toml`` (288 points on VDD, 252 on VSS), which the top's
+sign-off reads as its sources. It must be run again (``make bumps
+LEVEL=eq_top``) whenever the outline or the M9 straps move. Any drop in the
+package and the chip's own distribution above the bumps is outside the
+block's budget.
 
 The static IR drop limit is 3% per rail from the bumps down. Since the drops
 of the two levels add, it is shared as 1% in the partition, fed at its own M6
 pins, and 2% in the top, from the bumps to the partitions' pins.
 
-==========  =====  =================  =================  ================================
+==========  =====  =================  =================  ==================================
 Level       Share  VDD                VSS                Run
-==========  =====  =================  =================  ================================
+==========  =====  =================  =================  ==================================
 eq_channel  1%     0.54% (3.8 mV)     0.68% (4.7 mV)     ``eq_channel-signoff-2``
-eq_top      2%     5.48% (38.4 mV)    6.97% (48.8 mV)    ``eq_top-signoff-1``, open
-==========  =====  =================  =================  ================================
+eq_top      2%     5.48% (38.4 mV)    6.97% (48.8 mV)    ``eq_top-signoff-1``
+eq_top      2%     3.18%              3.01%              ``closure-4``, a shape per strap
+eq_top      2%     2.21%              not read           ``closure-4``, supply pins in
+                                                         pieces
+==========  =====  =================  =================  ==================================
 
-The top's worst drop is at ``u_chan1``'s supply pins. Its grid from the M9
-bumps to the partitions' pins has not yet been sized from this run, so the top's
-figures are open and the bump pitch is not settled.
+The ``closure-4`` figures are trial figures from sign-off's ir group alone,
+with the partitions counted at their 66.2 mW through a copy of the top's
+configuration, because that group alone finds no whole run of the partition
+and counts the partitions at 0 W. The last reading, 2.21%, lay on the top's
+own cells in the south strip, whose M1 and M2 rails then ran up to 5.4 um to
+an M5 strap at 10.8 um. The core M5 straps went to 5.4 um after it, and the
+present grid has not been measured. The figures of the release run will
+replace these.
 
 Power is from sign-off's power check, on each level's workload run at TT with
 the parasitics of the routed layout and without glitches:
@@ -555,20 +661,23 @@ The partition's 66.2 mW splits into 39.3 mW internal, 26.6 mW switching and
 0.3 mW leakage, with 6.8 mW in its clock tree. The top counts each copy at the
 partition's own figure. Each SRAM is counted at 4.09 to 4.13 mW from its
 typical-only Liberty view, plus the 1.5 mW per SRAM that the limits state,
-which sign-off adds to every instance, so each counts at nearly four times the
-requirements' planning figure of 1.5 mW. The SRAM figures, and the top's
-total, are estimates.
+which sign-off adds to every instance. Each SRAM therefore counts at 5.6 mW,
+where the requirements assume 1.5 mW, and the top's power and drop figures
+carry about 66 mW more than that assumption. This stands in
+``signoff/pending`` as ``eq_top.limits_macro_mw``. The SRAM figures, and the
+top's total, are estimates.
 
 Sign-off status
 ---------------
 
 ``make signoff`` runs the whole sign-off of both levels from a clean checkout
 (:doc:`flow`, Sign-off of a routed build), and no run of it has passed yet.
-The partition's whole run ends ``SIGNOFF OPEN`` and the top's ``SIGNOFF FAIL``
-(``runs/eq_channel-signoff.rst``, ``runs/eq_top-route.rst``). The table gives
-the present state of each item that the hand-off needs, with the run or
-command that gave it. Every open item stands in ``signoff/pending`` with its
-figure.
+The partition's last whole run ends ``SIGNOFF OPEN`` and the top's ``SIGNOFF
+FAIL`` (run records "eq_channel whole sign-off" and "eq_top routes"). The
+closure runs that followed are trials and were judged by the flow's reports
+and by sign-off groups one at a time. The table gives the present state of
+each item that the hand-off needs, with the run or command that gave it. Every
+open item stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +689,7 @@ figure.
      - Run or command
    * - Testbench on RTL
      - ``eq_channel``
-     - 9 of 9 runs pass on the RTL with the canceller rounding and the
+     - Every run passes on the RTL with the canceller rounding and the
        sample grid search. Before the grid search, ``same_symbol`` on
        ``phase_c1`` and ``phase_cm1`` missed the error-rate bound at
        ``TAPS`` = 3.
@@ -590,6 +699,11 @@ figure.
      - 7 of 7 runs pass on the present RTL. Coverage and mutants passed in
        ``eq_top-signoff-1``, before the rounding and the grid search.
      - ``signoff run signoff/eq_top.toml --only bench``
+   * - Rotation sweep of the model
+     - ``eq_channel``
+     - 35 of 36 channels at ``TAPS`` = 3. At one rotation the grid search
+       keeps the offset grid and both outputs end on polarization 0 (listed).
+     - ``python3 model/study_grid.py``
    * - Throughput (``symbols_per_clock``)
      - both
      - 1 symbol per clock
@@ -605,45 +719,33 @@ figure.
      - ``tools/reset_sim.sh``
    * - Setup and hold, both modes
      - ``eq_channel``
-     - +8.7 ps setup, +4.8 ps hold, every mode and corner
-     - ``eq_channel-signoff-2``
-   * - Setup and hold, functional mode
+     - +8.7 ps setup, +4.8 ps hold, every mode and corner, on the frozen RTL.
+       Setup +2.0 ps in the flow of ``closure-4``.
+     - ``eq_channel-signoff-2``, ``closure-4``
+   * - Setup and hold, both modes
      - ``eq_top``
-     - met at every corner, +11.9 ps setup and +10.8 ps hold in the flow
-     - ``eq_top-route-12``
-   * - Hold, shift mode
-     - ``eq_top``
-     - -61.6 ps at SS on the ADC inputs of channel 3 (listed, see Shift mode
-       and the tester)
-     - ``eq_top-route-12``
+     - functional +28.8 ps setup and +8.4 ps hold, shift hold +30.7 ps at SS
+       and +9.3 ps at FF, in the flow
+     - ``closure-4``
    * - Flat timing of the die
      - ``eq_top``
-     - Functional hold met, and setup -0.4 ps on one path in a partition's
-       error unit. Shift hold -83.3 ps at SS on the ADC inputs of channel 3.
-       Both listed.
-     - ``make LEVEL=eq_top flat-timing``, ``eq_top-route-12``
+     - Setup -6.5 ps on six endpoints in ``u_chan0``'s error unit (TNS -30
+       ps, listed), where the partition alone meets setup. Hold met in both
+       modes. The partition's repair now keeps 10 ps of setup margin for the
+       flat timing, which no run has checked yet.
+     - ``make LEVEL=eq_top flat-timing``, ``closure-4``
    * - Clock insertion, skew, gated-flop share
      - ``eq_channel``
-     - every target met on the routed layout at SS, TT and FF, 95.1% of
+     - every target met on the routed layout at SS, TT and FF, 95.2% of
        flops gated, every gate enable with positive slack
-     - ``make clock-report``, :doc:`clock_report`
+     - ``make clock-report``, ``closure-3``
    * - Clock insertion and skew
      - ``eq_top``
-     - every target met across both levels on the routed layout at SS, TT
-       and FF but the clk_tx skew at SS, 138.7 ps against 120 ps (95.4 ps at
-       TT, run ``eq_top-route-12``, listed)
-     - ``make LEVEL=eq_top clock-report``, :doc:`clock_report`
-   * - Port-register skew
-     - ``eq_top``
-     - The 37 clk_tx port registers (``txsN`` and ``cfg_phase``) lie 79.5 ps
-       after the mean clk_tx arrival at SS and 43.9 ps at TT, against 33.3 ps.
-       Not yet in ``signoff/pending``.
-     - sign-off's clocks group on ``eq_top-route-12``
-   * - Port buffers
-     - ``eq_top``
-     - ``s_axi_awvalid`` and ``s_axi_wvalid`` reach logic without a port
-       buffer (listed)
-     - ``eq_top-route-12``
+     - every target met across both levels at SS, TT and FF, clk_tx skew
+       27.4 ps at SS, but clk_cfg insertion at SS, 485.9 ps against 450 ps
+       with the LVT tree. The SLVT tree of ``closure-4`` has not been
+       measured.
+     - ``make LEVEL=eq_top clock-report``, ``closure-3``
    * - Scan shift simulation
      - both
      - the partition's eight chains and the top's own four pass on the routed
@@ -651,19 +753,32 @@ figure.
      - ``make scan-sim``
    * - Static IR drop
      - both
-     - the partition within its share, the top at 5.48% and 6.97% against 2%
-       (listed)
-     - ``eq_channel-signoff-2``, ``eq_top-signoff-1``
+     - the partition within its share. The top read 2.21% on VDD before its
+       core M5 straps went to 5.4 um, and the present grid has not been
+       measured.
+     - ``eq_channel-signoff-2``, ``closure-4``
    * - DRC, LVS and routing
      - ``eq_channel``
      - pass
      - ``eq_channel-signoff-2``
    * - DRC, LVS and routing
      - ``eq_top``
-     - LVS passes. DRC has 596 markers of M6.W.2 in the spine, and sign-off's
-       routing check 564 end-of-line markers at the partitions' pins (both
-       listed).
+     - LVS passed on ``eq_top-route-11``. No router marker in ``closure-2`` to
+       ``closure-4``. The M6.W.2 markers and the end-of-line markers at the
+       partitions' pins of that layout have their causes removed (six rows of
+       cuts in the M5 to M8 stacks, the pins' own stubs in the pins). The
+       run record gives no result of sign-off's DRC or routing group on a
+       closure layout.
+     - ``eq_top-signoff-1``, ``closure-4``
+   * - SRAM power in the limits
+     - ``eq_top``
+     - sign-off counts 5.6 mW for each SRAM against the requirements' 1.5
+       mW (listed, see Power)
      - ``eq_top-signoff-1``
+   * - Both levels signed off
+     - ``eq_top``
+     - the partition's whole run ends ``SIGNOFF OPEN`` (listed)
+     - ``eq_channel-signoff-2``
    * - SLVT share, routed
      - both, die
      - 32.6% in the partition, 6.9% of the top's own cells, 31.2% of the die

@@ -605,6 +605,8 @@ then found faults F1 to F3 of :doc:`design_review`, whose fix changes the
 order of the trials and the counts in ``grid_search`` and ``adapt_control``.
 Placed at ``TAPS`` = 3 with that fix, the partition has 86,628 cells and a
 setup WNS of 8.8 ps (``make LEVEL=eq_channel report``, after detailed
-placement). The layout, sign-off and run records above and in ``runs/`` are
-those of the frozen RTL until the levels are built again.
+placement). The layout and sign-off figures above are those of the frozen
+RTL. Of the closure runs of both levels (run record "Closure of both
+levels"), the last two were built with the rounding. Neither level has been
+routed with the grid search yet.
 
