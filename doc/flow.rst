@@ -951,7 +951,10 @@ the ``4_2_shift`` stage, before its hold repair:
 #. Repair's buffers on scan_clk are removed, because the tree builder keeps
    what lies behind a buffer.
 #. The tree builder builds a tree from the scan_clk port buffer into the six
-   muxes and balances it against the trees behind them.
+   muxes and balances it against the trees behind them. The functional trees
+   behind the muxes are dont_touch while it runs: left free, it resized them to
+   SLVT and larger cells after their trims, and the clk_tx branches lost 65 ps
+   (``runs/eq_top-closure.rst``).
 #. Each clk_rx mux gets ``BUFx4`` delay buffers ahead of its scan_clk pins,
    until its strip registers meet the mean of the top's other registers. The
    builder balances the strips to the partitions' registers, whose insertion it
@@ -967,20 +970,30 @@ the ``4_2_shift`` stage, before its hold repair:
    functional mode. clk_cfg then keeps the same offset from clk_tx in both
    modes, so the hold repair of either mode serves the other.
 #. Each partition's scan_clk pin gets a ``BUFx12f`` beside the scan_clk port
-   buffer, which drives the long wire to the pin, trimmed by delay buffers
-   there to arrive ``PARTITION_RX_INSERTION_PS``
-   ahead of the mean of the top's registers. The partition's registers take
-   scan_clk through its own trees, about its clk_rx insertion after the pin,
-   which the top's timing views can't show, so the partition then shifts with
-   the top.
+   buffer, which drives the long wire to the pin, and a second ``BUFx12f``
+   beside the pin, so that the pin sees a short wire (it saw 190 to 204 ps of
+   transition from the long one, against the partition's budget of 45 ps).
+   Delay buffers beside the first one trim the pin to arrive
+   ``PARTITION_RX_INSERTION_PS`` ahead of the mean of the top's registers. The
+   partition's registers take scan_clk through its own trees, about its clk_rx
+   insertion after the pin, so the partition then shifts with the top.
 #. Every cell and net of the distribution, up to the muxes and the partition
    pins, is set dont_touch. The functional mode does not time scan_clk, so the
    repairs after this stage would buffer and resize its long nets as data and
    undo the trims.
 
-Each trim is measured on placement parasitics and goes in up to five rounds,
-like the strip branches. The delay buffers sit on the muxes' scan_clk pins, so
-the functional mode does not see them.
+Each trim is measured on a global route of the present placement
+(``estimate_global_route``) and goes in up to five rounds. From the placement
+alone the partitions' long branches were estimated 205 ps late, from a global
+route 21 ps. The delay buffers sit on the muxes' scan_clk pins, so the
+functional mode does not see them.
+
+The partition does the same for its own two muxes (``flow/eq_channel/shift_clock.tcl``):
+its clk_tx tree is about 155 ps shorter than the gated clk_rx trees, and in
+shift mode the paths from clk_tx registers into clk_rx got hold buffers on
+wires that their functional paths share. scan_clk is delayed into the clk_tx
+mux until the clk_tx registers meet the clk_rx registers' mean. The
+procedures of both levels are in ``flow/common/scan_clock.tcl``.
 
 Clock tree and routing
 ----------------------
