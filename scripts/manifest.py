@@ -2,7 +2,7 @@
 """Writes MANIFEST.txt into a hand-off folder: every file with its size, its SHA-256, the
 commit of the checkout that built it and the run it belongs to. A checkout with changes
 that are not committed is refused, since its views would name a commit that did not make
-them."""
+them; the run records under runs/, which sign-off itself writes, are the exception."""
 
 import argparse
 import datetime
@@ -24,7 +24,8 @@ def main():
     args = parser.parse_args()
 
     commit = git("rev-parse", "HEAD")
-    changed = git("status", "--porcelain", "--untracked-files=no")
+    changed = "\n".join(line for line in git("status", "--porcelain", "--untracked-files=no").splitlines()
+                         if not line[3:].startswith("runs/"))
     if changed:
         sys.exit("manifest: the checkout has uncommitted changes:\n" + changed)
     if not args.run:
