@@ -972,7 +972,7 @@ the ``4_2_shift`` stage, before its hold repair:
 #. Each partition's scan_clk pin gets a ``BUFx12f`` beside the scan_clk port
    buffer, which drives the long wire to the pin, and a second ``BUFx12f``
    beside the pin, so that the pin sees a short wire (it saw 190 to 204 ps of
-   transition from the long one, against the partition's budget of 45 ps).
+   transition from the long one, against the partition's budget of 54 ps).
    Delay buffers beside the first one trim the pin to arrive
    ``PARTITION_RX_INSERTION_PS`` ahead of the mean of the top's registers. The
    partition's registers take scan_clk through its own trees, about its clk_rx

@@ -52,8 +52,8 @@ SPEF           ``LEVEL.spef``, extracted from the routed layout with the
 SDC            ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints of
                each mode as the timer read them on the routed layout, with
                propagated clocks, the ``BUFx4`` input drivers of the
-               constraints and, at ``eq_channel``, a transition of 45 ps at
-               the clock pins
+               constraints and, at ``eq_channel``, the weaker ``HB1xp67``
+               driver on the clock pins
 Manifest       ``MANIFEST.txt``, every file with its size and SHA-256, the run
                named by ``HANDOFF_RUN`` and the commit that built it
 =============  ==============================================================
@@ -261,19 +261,22 @@ mean arrival of their clock. The clk_tx port registers missed that on
 ``closure-4`` (``signoff run signoff/eq_top.toml --only
 slack,electrical,clocks`` on that layout).
 
-The partition's clock pins have a transition budget of 45 ps at SS. Its
-constraints give clk_rx, clk_tx and scan_clk a transition of 45 ps in both
-modes, in place of the ``BUFx4`` driver of its data inputs, so its timing, its
-clock tree and its views are closed at that edge. Until ``closure-4`` the
-partition was closed with the ``BUFx4`` on its clock pins, about 19 ps, while
-the top delivered up to 38.7 ps on clk_rx (``closure-1``).
+The partition's clock pins have a transition budget of 54 ps at SS. Its
+constraints drive clk_rx, clk_tx and scan_clk with an ``HB1xp67`` in both
+modes, in place of the ``BUFx4`` driver of its data inputs, which gives 54 ps
+rising and 40 ps falling at the pins at SS, so its timing, its clock tree and
+its views are closed at that edge. Until ``closure-4`` the partition was closed
+with the ``BUFx4`` on its clock pins, about 19 ps, while the top delivered up
+to 38.7 ps on clk_rx (``closure-1``). ``closure-4`` closed it at a transition
+of 45 ps set on the pins, which sign-off's constraint check refuses, since it
+wants a driving cell on every input.
 
 ==============================  =========  ====================================
 Partition pin                   Budget     Top delivers (SS)
 ==============================  =========  ====================================
-``clk_rx``                      45 ps      10.5 to 20.2 ps (``closure-3``)
-``clk_tx``                      45 ps      11.0 to 18.0 ps (``closure-3``)
-``scan_clk`` (shift mode)       45 ps      17.0 to 17.6 ps (``closure-3``)
+``clk_rx``                      54 ps      10.5 to 20.2 ps (``closure-3``)
+``clk_tx``                      54 ps      11.0 to 18.0 ps (``closure-3``)
+``scan_clk`` (shift mode)       54 ps      17.0 to 17.6 ps (``closure-3``)
 ==============================  =========  ====================================
 
 scan_clk reaches each partition over a long wire from a branch buffer beside

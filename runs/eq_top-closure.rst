@@ -117,9 +117,11 @@ Partition clock pins
 
 The partition was closed with the driving cell of its data inputs on its
 clock pins, about 19 ps of transition, while the top's tree reached them with
-up to 38.7 ps in closure-1. The partition's clock pins are now closed at a
-transition of 45 ps, the budget that the top's tree must meet at them
-(doc/integration.rst, Clocks).
+up to 38.7 ps in closure-1. Closure-4 closed the clock pins at a transition
+of 45 ps set on them, which sign-off's constraint check refused in the
+whole run of eq_channel-signoff-3 (every input needs a driving cell). They are now driven by an
+``HB1xp67``, 54 ps rising at SS, the budget that the top's tree must meet at
+them (doc/integration.rst, Clocks).
 
 Grid and via stacks
 -------------------

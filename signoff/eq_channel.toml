@@ -63,6 +63,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The clock pins are closed at the transition of a weaker driver, 54 ps at SS, the
+# budget that the top's tree meets at them
+[[timing.port]]
+name = ["clk_rx", "clk_tx", "scan_clk"]
+driver = "HB1xp67_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

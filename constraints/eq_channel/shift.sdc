@@ -24,7 +24,8 @@ set_timing_derate -late 1.05 -net_delay
 # Drivers and loads
 # Timing views for the level above are written without input drivers, so that the clock
 # port's driver is not counted into every arc.
-# The clock pins are closed at the transition that the top's tree must meet at them.
+# The clock pins are closed with a weaker driver, whose 54 ps of transition at SS is the
+# budget that the top's tree must meet at them.
 if {![info exists ::timing_view]} {
   set data_inputs {}
   foreach port [all_inputs] {
@@ -33,7 +34,7 @@ if {![info exists ::timing_view]} {
     }
   }
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-  set_input_transition 45 [get_ports {clk_rx clk_tx scan_clk}]
+  set_driving_cell -lib_cell HB1xp67_ASAP7_75t_R -pin Y [get_ports {clk_rx clk_tx scan_clk}]
 }
 set_load 10 [all_outputs]
 
