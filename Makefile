@@ -43,10 +43,13 @@ export CTS_MAX_SKEW := 40
 export CTS_CLUSTER_SIZE := 24
 export CTS_LEVEL_ARGS :=
 export PARTITION_RX_INSERTION_PS := 0
+export CORE_SIZE :=
 export TX_ROOT_AHEAD_PS := 0
 export CTS_TRUNK_LAYERS := M5-M6
 export HOLD_SLACK_MARGIN := 10
 export SETUP_SLACK_MARGIN := 0
+export SHIFT_HOLD_SLACK_MARGIN := 10
+export SYNC_HOLD_MARGIN := 30
 export SLEW_MARGIN := 10
 export ROUTING_LAYER_ADJUSTMENT := 0.25
 README_PICTURE_RESOLUTION := 0.3
@@ -325,7 +328,7 @@ shift-hold: cts
 	STAGE_IN=$(BUILD_DIR)/4_cts.odb SDC_FILE=$(SDC_SHIFT) $(STAGE) 4_2_shift --dir $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_SHIFT) $(FLOW_COMMON)/shift_hold.tcl $(FLOW_COMMON)/scan_clock.tcl \
 	    $(wildcard $(LEVEL_DIR)/shift_clock.tcl) \
-	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW ROUTING_LAYER_ADJUSTMENT \
+	  --vars $(ROUTE_VARS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW ROUTING_LAYER_ADJUSTMENT SHIFT_HOLD_SLACK_MARGIN SYNC_HOLD_MARGIN \
 	  --outputs $(BUILD_DIR)/4_2_shift.odb $(BUILD_DIR)/4_2_shift.def \
 	  -- $(PNR) $(FLOW_COMMON)/shift_hold.tcl
 

@@ -20,14 +20,41 @@ if {[file exists $::env(LEVEL_DIR)/cts.tcl]} {
   source $::env(LEVEL_DIR)/cts.tcl
 }
 
-# The buffer or inverter at each port other than a clock source is dont_touch from here
-# on, since setup repair takes one out where the path gains by it.
+# Clock sources
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_sources [get_full_name $source]
   }
 }
+
+# An input that placement's repair had already split between several buffers gets one
+# buffer of its own ahead of them, which the port buffering leaves out.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[lsearch -exact $clock_sources [$bterm getName]] >= 0} continue
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] < 2} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_$name]
+  set buffered [odb::dbNet_create $block ${name}_port_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  place_on_row $buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] PLACED
+  puts "ports: [$bterm getName] buffered ahead of [llength $loads] loads"
+}
+detailed_placement
+
+# The buffer or inverter at each port other than a clock source is dont_touch from here
+# on, since setup repair takes one out where the path gains by it.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue

@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # The height is a whole multiple of eight rows (2.16 um) and the width of eight sites
-# (0.432 um), both whole numbers of M4 and M5 tracks.
+# (0.432 um), both whole numbers of M4 and M5 tracks. Once the outline is fixed
+# (CORE_SIZE, width and height), it stays whatever the netlist's area.
 set core_height [expr {2.16 * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / 2.16)}]
 set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

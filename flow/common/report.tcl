@@ -31,11 +31,39 @@ proc unbounded_endpoints {path} {
   return $unbounded
 }
 
+# A register clock pin that a port held by case analysis drives through buffers (a
+# partition's scan_clk pin in the functional mode, whose view carries its shift arcs) is
+# unclocked on purpose.
+proc held_by_case {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return 0 }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      return [expr {$port ne "" && [sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"}]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} { return 0 }
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return 0
+}
+
 proc count_warnings {path} {
   set total 0
+  set unclocked 0
   set channel [open $path]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {There (?:are|is) (\d+)} $line -> count]} { incr total $count }
+    if {[regexp {There (?:are|is) (\d+) unclocked register} $line]} {
+      set unclocked 1
+    } elseif {[regexp {There (?:are|is) (\d+)} $line -> count]} {
+      set unclocked 0
+      incr total $count
+    } elseif {$unclocked && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0 || ![held_by_case $pin]} { incr total }
+    }
   }
   close $channel
   return $total

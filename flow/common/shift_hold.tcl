@@ -18,7 +18,24 @@ foreach inst [$block getInsts] {
 }
 
 # The resets' removal checks are repaired with hold.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+
+# Synchronizer first stages
+# They are plain flops, so they capture in this mode too, from registers of the other
+# tree, and one came out 1.6 ps short at FF after routing with 18 ps of estimated slack
+# here (trial t8). Each that has less than SYNC_HOLD_MARGIN gets a delay cell ahead of
+# its D pin. In the functional mode these are crossings, bounded by set_max_delay with
+# hundreds of picoseconds to spare.
+estimate_parasitics -placement
+set sync_delays 0
+foreach pin [get_pins -quiet {*first_stage*/D}] {
+  if {[get_property $pin slack_min] < $::env(SYNC_HOLD_MARGIN)} {
+    incr sync_delays
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name sync_hold_$sync_delays -net_name sync_hold_net_$sync_delays
+  }
+}
+puts "shift: $sync_delays synchronizer first stages delayed"
 
 # The new buffers are dont_touch. The functional constraints cut hold on most of these
 # paths (the FIFO words and pointers, the resets), so a later setup repair in that mode

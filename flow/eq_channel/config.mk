@@ -14,6 +14,9 @@ export SYNTH_KEEP_MODULES = chan_input echo_canceller butterfly_fir error_unit t
 export CORE_UTILIZATION = 66
 export CORE_ASPECT_RATIO = 0.477
 export CORE_MARGIN = 1.08
+# The outline is fixed at RTL freeze (193.968 x 92.880 um die), and the RTL changes after it
+# fill it more.
+export CORE_SIZE = 191.808 90.72
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export M6_BANDS = 6
