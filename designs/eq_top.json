@@ -103,12 +103,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=window",
-      "+test=resets",
-      "+test=handshake",
-      "+test=long_delay",
-      "+test=tracking"
+      "+test=registers,same_address,update_write",
+      "+test=window,long_delay,gap_clear,gap_enable",
+      "+test=handshake,error_clear",
+      "+test=access_reset",
+      "+test=tracking",
+      "+test=resets +reset=rst_tx_n",
+      "+test=resets +reset=rst_cfg_n",
+      "+test=resets +reset=rst_rx0_n",
+      "+test=resets +reset=rst_rx1_n",
+      "+test=resets +reset=rst_rx2_n",
+      "+test=resets +reset=rst_rx3_n"
     ]
   },
   "spec": "doc/specification.rst",

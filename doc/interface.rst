@@ -32,25 +32,34 @@ Reset          What a reset of this domain alone does
                ``reg_ready`` low, ``soft_valid`` low, the FIFO read side in reset. The
                FIFO write side is held in reset too (it sees the read side's reset
                through a ``reset_sync``) and discards window symbols. Other channels,
-               the history and the AXI4-Lite slave keep running. An access to the
-               channel's registers ends with SLVERR while ``reg_ready`` is low.
+               the history and the AXI4-Lite slave keep running. ``softN_valid`` is low
+               from the third rising edge of clk_rxN after ``rst_rxN_n`` falls. An
+               access to the channel's registers ends with SLVERR while the bridge
+               sees ``reg_ready`` low, and the first access that completes after the
+               release finds the reset values.
 ``rst_tx_n``   The history pointers, the window readers, the ``txsN`` port registers and
                every partition's FIFO write side are reset. Every FIFO read side is then
                held in reset as well, so each canceller holds zero until its FIFO
-               restarts. ``txw_valid`` is low until each enabled channel's history holds
-               its window again. ``clock_div2`` is not reset (it is reset only while
-               ``rst_tx_n`` and ``rst_cfg_n`` are both low), so clk_cfg and the AXI4-Lite
-               slave keep running.
+               restarts. ``STATUS.started`` of every partition reads 0 meanwhile, and the
+               reset sets no FIFO error. ``txw_valid`` is low until each enabled
+               channel's history holds its window again. No ``txsN_valid`` is taken
+               before port cycle 0, so a low cycle during the reset sets no gap bit.
+               ``clock_div2`` is not reset (it is reset only while ``rst_tx_n`` and
+               ``rst_cfg_n`` are both low), so clk_cfg and the AXI4-Lite slave keep
+               running.
 ``rst_cfg_n``  The AXI4-Lite slave, the top registers and the register bridges are
                reset. ``CHAN_EN`` returns to 0, which closes every channel gate, so the
-               channels' histories stop and their windows become invalid. Partition
-               registers keep their values.
+               channels' histories stop and their windows become invalid. Every
+               partition then sees its FIFO writer stop and sets ``STATUS.fifo_error``.
+               The gap bits return to 0. Partition registers keep their values.
 =============  ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
-ready outputs are low from the second clk_cfg edge after ``rst_cfg_n`` falls
-until the slave leaves reset, and a partition never raises ``reg_ack`` while
-its clk_rx domain is in reset.
+ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second
+clk_cfg edge after ``rst_cfg_n`` falls until the slave leaves reset at the third
+clk_cfg edge after ``rst_cfg_n`` rises. A transfer that waits at the release is
+therefore accepted at the fourth. A partition never raises ``reg_ack`` while its
+clk_rx domain is in reset.
 
 The first transmit symbol taken after a clk_tx reset is the one on
 ``txsN_sym`` at the fourth rising edge of clk_tx after ``rst_tx_n`` rises. It
@@ -304,19 +313,35 @@ Rules that keep a stale request or acknowledge from completing an access:
 
 A partition access that ends with SLVERR reads 0.
 
+A channel reset can meet an access in flight. A write that meets it ends with
+OKAY or SLVERR, and the register holds its reset value after the reset either
+way. A read that meets it ends with OKAY and the register's value, or with
+SLVERR and 0, and never returns a value that the register did not hold.
+
 AXI4-Lite slave
 ---------------
 
-The slave handles one transfer at a time. It accepts a write when
-``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, raising both ready
-outputs for one cycle, and a read when ``s_axi_arvalid`` is high. A write and a
-read offered in the same cycle are taken write first, so the read returns the
-written value. No new transfer is accepted until the response of the last one
-has been taken. Byte strobes are not supported: a write with any
+The slave handles one transfer at a time, in the order in which they are
+offered. It accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+both high, raising both ready outputs for one cycle, and a read when
+``s_axi_arvalid`` is high. A write counts as offered only once its data is
+valid too, so a read offered while a write waits for its data is taken first. A
+write and a read offered in the same cycle are taken write first, so the read
+returns the written value. No new transfer is accepted until the response of
+the last one has been taken. Byte strobes are not supported: a write with any
 ``s_axi_wstrb`` bit low has no effect and is answered with SLVERR. An address
 that maps to nothing reads 0 and is answered with SLVERR. Address bits [1:0]
 are ignored. A write to a read-only register or field has no effect and is
 answered with OKAY.
+
+A top register is read, and a write to it is stored, at the first clk_cfg edge
+after the transfer's handshake (the edge at which its valid and ready signals
+are both high). A partition register is read or written at the clk_rx edge at
+which the partition takes the request, and reads and writes take the same
+number of cycles to get there. A read offered in place of a write therefore
+sees the register as it stands just before the edge at which the write lands.
+The rules for a status bit that hardware sets in the cycle of its clearing
+write are given that way below.
 
 Top registers
 -------------
@@ -373,7 +398,19 @@ is 0.
 
 ``txsN_valid`` must stay high while channel N is enabled. A low cycle sets the
 channel's gap bit in ``STATUS`` and invalidates the window (design review, S6).
-A gap seen in the same cycle as a write that clears its bit leaves the bit set.
+A low cycle while ``CHAN_EN[N]`` is 0, or before port cycle 0 of a clk_tx reset,
+sets no gap bit. Port cycles are numbered by the clk_tx edge that takes them,
+and ``C`` below is the clk_tx edge that coincides with the clk_cfg edge storing
+a write. The gap bits meet two kinds of write:
+
+* A write of 1 to a gap bit clears exactly the gaps that a read of ``STATUS``
+  in its place would return. A gap that such a read would not show yet, for
+  example one that reaches the register at the clk_cfg edge of the write
+  itself, leaves the bit set, so no gap is lost.
+* After a write that sets ``CHAN_EN[N]``, a low port cycle ``g >= C`` sets the
+  bit and one before ``C`` does not. After a write that clears it, a low cycle
+  ``g <= C - 2`` sets the bit and one from ``C`` on does not. For
+  ``g = C - 1`` the order is free.
 
 ``txw_valid`` follows these rules, with ``D`` the stored delay:
 
@@ -427,8 +464,18 @@ candidates after each grid change, which are not written to the taps.
 
 A register write takes effect in the clk_rx cycle after the partition takes the
 request. The data path samples the step shifts, ``R_MMA`` and the counts at the
-error stage of each update. A FIFO error in the same cycle as a write that
-clears ``STATUS.fifo_error`` leaves the bit set.
+error stage of each update.
+
+A write of 1 to ``STATUS.fifo_error`` clears exactly the errors that a read in
+its place would return. An error flagged at the clk_rx edge of the write itself,
+which that read would not show yet, leaves the bit set. Writes to ``UPDATES``
+and to the read-only fields of ``STATUS`` have no effect, and the count goes on
+through them. The mode is decided at every update from ``UPDATES``,
+``RELEASE`` and ``DD_START`` as they stand (data path page, Selection of
+updates), and ``STATUS`` shows the mode of the next update. A write that moves
+``RELEASE`` or ``DD_START`` past the present count therefore changes the mode
+at once, in either direction. For example, ``RELEASE`` written above
+``UPDATES`` slaves output 2 again.
 
 Transmit history
 ----------------

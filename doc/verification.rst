@@ -28,7 +28,14 @@ level, because gate-level and mutant runs repeat them many times.
 Extra plusargs are ``+case=NAME`` (a case folder under ``tests/cases/``),
 ``+seed=N`` (random phases and stimulus), ``+segment=N`` (symbols per step of
 the reset and FIFO runs, 1,500 by default) and ``+capture_edge=4`` (the other
-release convention below).
+release convention below). The top bench also takes ``+reset=NAME`` for its
+reset test (below).
+
+The sign-off allows twelve runs per bench. The top bench therefore takes a
+list of tests in one plusarg, such as ``+test=window,long_delay``. The tests
+of a list follow one another in one simulation, each from its own joint reset,
+and every ``ERROR`` line names the test it comes from. Each test also runs on
+its own with ``+test=NAME``.
 
 How the channel bench drives the partition
 ------------------------------------------
@@ -179,6 +186,18 @@ partition sees exactly the same window, so the model's soft symbols still
 apply. For example, channel 0 of the top case has ``D`` = 32, and with ``K`` =
 8159 its window is read from 8191 symbols back.
 
+Where a status bit set by hardware meets its clearing write, the bench cannot
+see the cycle in which either lands. It runs each timing twice instead, once
+with a read of the register and once with the clearing write offered at
+exactly the same time, which the interface page makes equivalent (AXI4-Lite
+slave). The hardware event is moved one clk_tx or clk_rx cycle per step across
+the access. At every step the write must leave the bit set exactly when the
+read did not show it yet, and over the steps the read must show it at some and
+not at others. Since each event reaches the register at exactly one edge, one
+of the steps then puts it at the edge of the write itself. For example, in
+``gap_clear`` the read of ``STATUS`` showed the gap at the first 5 of 12 gap
+positions, and the clearing write left the bit set at the other 7.
+
 Top runs
 --------
 
@@ -186,7 +205,7 @@ Top runs
    :header-rows: 1
    :widths: 24 60 16
 
-   * - Run
+   * - Test
      - Checks
      - Review rows
    * - ``+test=workload``
@@ -223,19 +242,48 @@ Top runs
        on a write of one. Each ``STATUS`` read is judged against the clk_tx
        counts at its address and data handshakes.
      - P5, S6
-   * - ``+test=resets``
-     - The top case in traffic, then ``rst_rx1_n`` alone: the other three
-       channels stay bit exact, channel 1 answers SLVERR at once and reads
-       ``reg_ready`` low. The first OKAY access after the release returns the
-       reset value, and channel 1 matches the model again from its restart.
-       Then ``rst_tx_n`` alone with reads and writes of top and partition
-       registers during it and right after it. Every window returns ``D``
-       cycles after the first transmit symbol and every FIFO restarts. Last,
-       ``rst_cfg_n`` alone: the ready outputs stay low, a read waiting at the
-       release is served, ``CHAN_EN`` and ``BULK_DELAY`` return to reset
-       values, and partition registers keep theirs. Soft outputs stay valid
-       throughout.
+   * - ``+test=resets +reset=rst_rxN_n``
+     - The top case in traffic, two registers of channel N moved off their
+       reset values, then ``rst_rxN_n`` alone for 150 cycles. The other three
+       channels stay bit exact throughout. During the reset ``softN_valid`` is
+       low from the third clk_rxN edge on, ``STATUS`` shows ``reg_ready`` low
+       for channel N alone with every window still valid, and a read and a
+       write of channel N end with SLVERR at once while the next channel
+       answers. At the release the case starts again from its first ADC
+       sample, and a write is offered in the first clk_cfg cycle. It ends with
+       OKAY and lands, or with SLVERR and has no effect, and every other
+       register reads its reset value. Channel N then matches the model bit for
+       bit from its restart, so the ADC words during the reset were ignored and
+       the window latency equals that of a joint reset, and its FIFO runs
+       without an error.
+     - P1, S5
+   * - ``+test=resets +reset=rst_tx_n``
+     - The top case in traffic, then ``rst_tx_n`` alone for 300 cycles with
+       ``txs2_valid`` low for most of it. During the reset top and partition
+       registers answer, a ``BULK_DELAY`` write lands, ``STATUS`` shows every
+       window invalid and no gap bit, every partition's ``STATUS.started``
+       reads 0, and ``cfg_phase`` goes on alternating. ``txs0_valid`` is low
+       at the third clk_tx edge after the release and ``txs1_valid`` at the
+       fourth (port cycle 0), and a ``BULK_DELAY`` write is offered in the
+       first clk_cfg cycle. Every window returns ``D`` cycles after port cycle
+       0 or after that write, only channel 1's gap bit is set, and every FIFO
+       starts again without an error. Soft outputs stay valid throughout.
      - P1, P6, S5
+   * - ``+test=resets +reset=rst_cfg_n``
+     - The top case in traffic, a partition register and a gap bit set, then
+       ``rst_cfg_n`` alone for 40 clk_cfg cycles with a write of ``CHAN_EN``
+       and a read of it offered from the second cycle on. The ready outputs,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` stay low, and ``cfg_phase`` goes
+       on alternating. At the release the write is accepted at the fourth
+       clk_cfg edge and the read after it, which returns the written value.
+       ``BULK_DELAY`` and the gap bits are back at their reset values, the
+       partition register kept its value, every partition shows the FIFO error
+       of the closed gate, and every window returns ``D`` cycles after the
+       write. Soft outputs stay valid throughout.
+     - P1, S5
+   * - ``+test=resets``
+     - All six reset tests above, one after another.
+     -
    * - ``+test=handshake``
      - ``rst_cfg_n`` at six clk_rx0 phases while a write to ``R_MMA`` of
        channel 0 is under way. Afterwards ``R_MMA`` holds the old or the new
@@ -265,6 +313,79 @@ Top runs
        soft symbol bit for bit, and at the end every partition's ``STATUS``
        shows the tracking mode with the FIFO running.
      -
+   * - ``+test=same_address``
+     - A write and a read of one address offered in the same clk_cfg cycle
+       (``BULK_DELAY``, ``ID``, the ``STATUS`` gap bit, ``R_MMA`` and the
+       partition's ``STATUS.fifo_error``) are taken write first, so the read
+       returns the written or cleared value. A read offered one cycle ahead of
+       a write is taken first and returns the old value, a write one cycle
+       ahead is taken first, and a write whose data comes two cycles after its
+       address is taken after a read offered with the address.
+     -
+   * - ``+test=update_write``
+     - Writes of 0 and 0xFFFF to ``UPDATES`` while it counts: it goes on at
+       one count per four cycles (within 4 counts of the time between the
+       reads). ``RELEASE`` and ``DD_START`` written below the count give the
+       free and then the tracking mode at once, a write of the mode bits
+       changes nothing, and ``RELEASE`` written above the count slaves output
+       2 again.
+     -
+   * - ``+test=gap_clear``
+     - A single low ``txs2_valid`` cycle at 12 positions, one clk_tx cycle
+       apart, across a read of ``STATUS`` and, in a second pass, across the
+       clearing write in the read's place. At every position the write leaves
+       the bit set exactly when the read did not show the gap, and the read
+       showed it at some positions and not at others.
+     - S6
+   * - ``+test=gap_enable``
+     - A single low ``txs2_valid`` cycle at 12 positions across a write that
+       sets ``CHAN_EN[2]`` and across one that clears it, judged against the
+       clk_tx edge of the storing clk_cfg edge (``C``, from the write's
+       handshake). The bit is set for ``g >= C`` after the enable and for
+       ``g <= C - 2`` after the disable, and is not set otherwise. ``g = C -
+       1`` after the disable is not judged.
+     - S6
+   * - ``+test=error_clear``
+     - clk_rx0 stopped for 30 cycles, so that the FIFO writer overflows and
+       the partition flags an error a few cycles after the clock returns. The
+       return moves one clk_rx cycle per step over 12 steps across a partition
+       access offered at a fixed time, a read of ``STATUS`` in one pass and
+       the clearing write in the other. At every step the write leaves
+       ``fifo_error`` set exactly when the read did not show it, and the read
+       showed it at some steps and not at others. The FIFO restarts after
+       every step.
+     -
+   * - ``+test=access_reset``
+     - ``rst_rx3_n`` falling at 14 points, 2.6 clk_tx cycles apart, across a
+       write and across a read of ``MU_DD`` of channel 3. Every access ends
+       within 80 clk_tx cycles. The write ends with OKAY or SLVERR, the read
+       with the old value and OKAY or with 0 and SLVERR, and after the release
+       ``MU_DD`` reads its reset value. Both answers occur over the 14 points.
+     - P3
+
+The sign-off runs these twelve entries of ``designs/eq_top.json``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Tests
+   * - ``+test=workload``
+     - workload
+   * - ``+test=registers,same_address,update_write``
+     - AXI4-Lite rules and register map
+   * - ``+test=window,long_delay,gap_clear,gap_enable``
+     - history window and gap bits
+   * - ``+test=handshake,error_clear``
+     - register handshake and the partition's FIFO error
+   * - ``+test=access_reset``
+     - partition access against a channel reset
+   * - ``+test=tracking``
+     - tracking
+   * - ``+test=resets +reset=rst_tx_n``, ``rst_cfg_n``, ``rst_rx0_n``,
+       ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``
+     - one run for each reset alone
 
 Pass rules
 ----------
@@ -291,9 +412,11 @@ Results
 
 These are the results of the present RTL (``TAPS`` = 3, with the rounded
 canceller step and echo estimate and the sample grid search) with the present
-cases, from the sign-off bench check, where the nine channel runs took 2.8 s
-of simulation and the seven top runs 7.2 s. The four-state simulator was
-not run on this RTL.
+cases, from the sign-off bench check. The channel runs took 2.8 s of
+simulation, and the twelve top runs 13.3 s (the longest,
+``window,long_delay,gap_clear,gap_enable``, 24 us of simulated time). The
+four-state simulator gave the same top results; it was not run on the channel
+bench with this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -338,24 +461,35 @@ not run on this RTL.
    * - ``eq_top_tb +test=workload``
      - pass
      - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
-   * - ``eq_top_tb +test=registers``
+   * - ``eq_top_tb +test=registers,same_address,update_write``
      - pass
-     - 
-   * - ``eq_top_tb +test=window``
+     - ``UPDATES`` 16, 29 and 42 at reads 52 clk_tx cycles apart, across writes of 0 and 0xFFFF
+   * - ``eq_top_tb +test=window,long_delay,gap_clear,gap_enable``
      - pass
-     - 
-   * - ``eq_top_tb +test=resets``
+     - 4 x 3,000 symbols exact at the long delays. The read showed the gap at
+       5 of 12 positions, the bit was set at 5 of 12 positions after the
+       enable and at 7 after the disable
+   * - ``eq_top_tb +test=handshake,error_clear``
      - pass
-     - 
-   * - ``eq_top_tb +test=handshake``
-     - pass
-     - 
-   * - ``eq_top_tb +test=long_delay``
-     - pass
-     - 4 x 3,000 symbols exact
+     - the read showed the FIFO error at 3 of 12 clock returns
+   * - ``eq_top_tb +test=access_reset``
+     - fail
+     - 8 of 14 writes and 8 of 14 reads answered OKAY, and 2 of those reads
+       returned 0 (resets 10,386 and 12,117 ps after the read was offered)
    * - ``eq_top_tb +test=tracking``
      - pass
-     - 4 x 4,000 symbols exact, every channel tracking at the end
+     - 4 x 4,000 symbols exact, ``UPDATES`` 54 to 72 after the count
+       writes, every channel tracking at the end
+   * - ``eq_top_tb +test=resets +reset=rst_tx_n``
+     - pass
+     -
+   * - ``eq_top_tb +test=resets +reset=rst_cfg_n``
+     - pass
+     - write waiting at the release accepted at the fourth clk_cfg edge
+   * - ``eq_top_tb +test=resets +reset=rst_rx0_n`` to ``rst_rx3_n``
+     - pass
+     - the write in the first clk_cfg cycle after the release answered OKAY
+       on every channel
 
 At ``TAPS`` = 3 output 1's main tap ended on the last tap of the filter in
 ``phase_c1`` and on the first in ``phase_cm1`` while the butterfly stayed on
@@ -363,9 +497,23 @@ one sample grid, and both cases failed the convergence rule, not the
 comparison, with the model's own counts. With the sample grid search both keep
 the second grid and make no errors, and both meet the same-symbol rule.
 
-The runs from a random start of all flops and bench variables and from all
-ones, as gate-level runs start, passed before the rounding and the grid
-search and were not repeated on this RTL.
+The ``access_reset`` run fails on the RTL. When ``rst_rx3_n`` falls about one
+clk_rx cycle after the partition has acknowledged a read, ``chan_regs`` clears
+``reg_ack`` and ``reg_rdata`` together. The bridge sees the synchronized
+acknowledge at its next clk_cfg edges, before it sees ``reg_ready`` fall, and
+takes the cleared ``reg_rdata`` as the read data. The read then ends with OKAY
+and 0, a value that ``MU_DD`` never held, where the interface page allows only
+OKAY with the register's value or SLVERR with 0 (Register handshake). The
+RTL is frozen, so the run stands as an open item in ``signoff/pending``, and
+the top's coverage and mutant checks, which need every run to pass, cannot run
+until it is mended.
+
+The channel runs passed from a random start of all flops and bench variables
+and from all ones, as gate-level runs start, before the rounding and the grid
+search, and were not repeated on this RTL. The twelve top runs were repeated
+so in the Verilator build (three random starts and all ones), where
+``access_reset`` fails with the same two reads from every start and the other
+eleven pass.
 
 Coverage and mutants
 --------------------
@@ -377,8 +525,10 @@ need every run to pass with no mutant on. With the full run list of
 channel level, because of the two phase runs, which now pass. The channel
 figures below therefore come from the same sign-off configuration with a run
 list that leaves out those two runs (seven runs). The top figures come from
-the project's own configuration with all seven runs. Both used the default
-seed, as CI does.
+the project's own configuration with the seven top runs that it had before the
+reset and same-cycle tests were added. Both used the default seed, as CI does.
+With the ``access_reset`` run failing, neither check can run at the top now,
+and they were not run again with the twelve present runs.
 
 .. list-table::
    :header-rows: 1
@@ -502,16 +652,6 @@ window count in ``tx_history``. These are the survivors that remain.
        register that changes during a read (``UPDATES``, ``STATUS``) shows
        it, and the top bench cannot know the value such a read should return.
 
-Not yet tested
---------------
-
-Two same-cycle rules of the interface page have no test: a transmit gap seen
-in the same cycle as the write that clears its ``STATUS`` bit, and a FIFO
-error in the same cycle as the write that clears ``STATUS.fifo_error``. In
-both cases the bit must stay set. The benches cannot place the event and the
-write in one cycle from the ports without depending on internal latencies
-that the interface page does not give.
-
 Checks seen to fail
 -------------------
 
@@ -577,6 +717,26 @@ below gives the kind of bad input used.
      - The RTL with bit 0 of channel 2's decision-directed error stuck at 0 (a sign-off mutant)
    * - ``txw_valid`` timing at delay 500, every channel
      - The RTL with the carry of channel 2's window count taken at 14 instead of 15 (a sign-off mutant)
+   * - Same-cycle rules of the gap bit and of ``STATUS.fifo_error`` (``gap_clear``, ``error_clear``)
+     - The RTL with the clearing write taking priority over the hardware set in the same cycle (``top_regs``,
+       ``chan_regs``), the gap put on a disabled channel, clk_rx0 stopped too briefly to overflow the FIFO
+   * - Order of a write and a read of one address (``same_address``)
+     - The RTL taking reads ahead of writes, and taking a write on its address alone, the order with late data
+       expected the other way
+   * - ``UPDATES`` through writes, mode against the counts (``update_write``)
+     - Count window moved by 8, free mode expected with ``RELEASE`` above ``UPDATES``
+   * - Gap bit against an enable and a disable (``gap_enable``)
+     - Storing edge taken two clk_tx cycles early
+   * - Access against a channel reset (``access_reset``)
+     - Resets moved 200 cycles later, so that no access meets one, ``MU_DD`` expected unchanged after the reset.
+       The read check fails on the present RTL
+   * - ``softN_valid`` in a channel reset, refused accesses, the first write after the release
+     - Low expected from the second edge, the channel reset left out, the write's outcome expected the other way
+   * - Transmit port in and right after ``rst_tx_n``, FIFO read side held
+     - ``txs1_valid`` low one edge before port cycle 0, ``txs2_valid`` held low past the release,
+       ``STATUS.started`` expected 1 during the reset
+   * - AXI4-Lite port in and after ``rst_cfg_n``, FIFO error of the closed gate
+     - ``rst_cfg_n`` left out, acceptance expected one cycle earlier, the FIFO error expected clear
 
 Scan shift simulation
 ---------------------

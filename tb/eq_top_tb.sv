@@ -35,6 +35,8 @@ module eq_top_tb;
   localparam logic [7:0] REG_UPDATES = 8'h09;
 
   string test_name;
+  string current_test;
+  string reset_name;
   string case_root;
   real period_ns;
   int period_ps;
@@ -53,6 +55,8 @@ module eq_top_tb;
   bit clocks_running = 1'b0;
   int rx_phase_ps [CHANNELS] = '{default: 0};
   bit rx_stopped [CHANNELS] = '{default: 1'b0};
+  int rx_resume_edge [CHANNELS] = '{default: 0};
+  int rx_fall_edge [CHANNELS] = '{default: 1 << 30};
 
   // Ports
   logic [11:0] adc_x_i [CHANNELS];
@@ -188,7 +192,8 @@ module eq_top_tb;
   int txs_zero [CHANNELS] = '{default: 1 << 30};
   bit streams_on [CHANNELS] = '{default: 1'b0};
   bit txs_hold [CHANNELS] = '{default: 1'b0};
-  int gap_edge [CHANNELS] = '{default: -1};
+  int gap_first [CHANNELS] = '{default: -1};
+  int gap_last [CHANNELS] = '{default: -1};
   int compare_mode [CHANNELS] = '{default: COMPARE_OFF};
   bit valid_check [CHANNELS] = '{default: 1'b0};
   int exact_checked [CHANNELS] = '{default: 0};
@@ -208,7 +213,7 @@ module eq_top_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 40) $display("ERROR at %0d ps: %s", now_ps(), message);
+    if (errors <= 40) $display("ERROR at %0d ps in %s: %s", now_ps(), current_test, message);
   endfunction
 
   function automatic void check(input bit condition, input string message);
@@ -254,7 +259,8 @@ module eq_top_tb;
 
     int sampled_index [HISTORY];
 
-    // clk_rxN starts rx_phase_ps after a clk_tx edge and can be held low
+    // clk_rxN starts rx_phase_ps after a clk_tx edge and can be held low,
+    // also until clk_tx has counted rx_resume_edge edges
     initial begin
       wait (clocks_running);
       @(posedge clk_tx);
@@ -264,7 +270,7 @@ module eq_top_tb;
         #(half_ps * 1ps);
         clk_rx[n] = 1'b0;
         #(half_ps * 1ps);
-        while (rx_stopped[n]) #(period_ps * 1ps);
+        while (rx_stopped[n] || tx_edges < rx_resume_edge[n]) #(period_ps * 1ps);
       end
     end
 
@@ -297,6 +303,9 @@ module eq_top_tb;
       cycle = rx_edges[n] - rx_zero[n];
       symbol = cycle - SOFT_LATENCY;
       seen = {soft_y_q[n], soft_y_i[n], soft_x_q[n], soft_x_i[n]};
+      if (!rst_rx_n[n] && rx_edges[n] >= rx_fall_edge[n] + 3 && soft_valid[n] !== 1'b0)
+        fail($sformatf("channel %0d: soft_valid high %0d clk_rx edges into its reset", n,
+                       rx_edges[n] - rx_fall_edge[n]));
       if (rst_rx_n[n] && cycle >= 0 && streams_on[n]) begin
         if ($isunknown({seen, soft_valid[n]}))
           fail($sformatf("channel %0d: unknown soft output in cycle %0d", n, cycle));
@@ -339,10 +348,17 @@ module eq_top_tb;
         txs_valid[n] = 1'b0;
       end else begin
         txs_sym[n] = 8'($urandom);
-        txs_valid[n] = tx_edges + 1 != gap_edge[n];
+        txs_valid[n] = 1'b1;
       end
+      if (tx_edges + 1 >= gap_first[n] && tx_edges + 1 <= gap_last[n]) txs_valid[n] = 1'b0;
     end
   end
+
+  // Low txsN_valid taken at clk_tx edges first to last
+  function automatic void set_gap(input int channel, input int first, input int last);
+    gap_first[channel] = first;
+    gap_last[channel] = last;
+  endfunction
 
   // AXI4-Lite master on clk_tx, stepping once per clk_cfg cycle. cfg_phase
   // high after a clk_tx edge marks a clk_cfg rising edge, so inputs change and
@@ -608,7 +624,34 @@ module eq_top_tb;
     rst_rx_n[channel] = 1'b1;
   endtask
 
+  // Stream, compare and stop settings back to idle, so that tests can follow one another in a run
+  task automatic clear_bench_state();
+    for (int n = 0; n < CHANNELS; n++) begin
+      streams_on[n] = 1'b0;
+      txs_hold[n] = 1'b0;
+      compare_mode[n] = COMPARE_OFF;
+      valid_check[n] = 1'b0;
+      exact_checked[n] = 0;
+      exact_errors[n] = 0;
+      valid_cycles[n] = 0;
+      counted_cycles[n] = 0;
+      rx_zero[n] = 1 << 30;
+      txs_zero[n] = 1 << 30;
+      rx_stopped[n] = 1'b0;
+      rx_resume_edge[n] = 0;
+      rx_fall_edge[n] = 1 << 30;
+      set_gap(n, -1, -1);
+    end
+    count_throughput = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
   task automatic start_top();
+    clear_bench_state();
     rst_tx_n = 1'b0;
     rst_cfg_n = 1'b0;
     for (int n = 0; n < CHANNELS; n++) rst_rx_n[n] = 1'b0;
@@ -824,6 +867,92 @@ module eq_top_tb;
       end
     end
     check(write_seen && read_seen, "write and read offered together did not both complete");
+    cfg_cycle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Offers a write (address from clk_cfg cycle aw_cycle on, data from w_cycle on)
+  // and a read (from ar_cycle on), counted from the call, and takes both
+  // responses. write_edge is the clk_tx count at the cycle in which the write's
+  // ready outputs were seen, and cycles the clk_cfg cycles until then.
+  task automatic axi_offer(input logic [15:0] write_address, input logic [31:0] data,
+                           input logic [15:0] read_address, input int aw_cycle, input int w_cycle,
+                           input int ar_cycle, output logic [1:0] write_response, output logic [31:0] read_data,
+                           output logic [1:0] read_response, output bit write_first, output int write_edge,
+                           output int cycles);
+    int count;
+    int write_at;
+    int read_at;
+    bit write_seen;
+    bit read_seen;
+    bit drop_write;
+    bit drop_read;
+    cfg_cycle();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    write_at = -1;
+    read_at = -1;
+    write_seen = 1'b0;
+    read_seen = 1'b0;
+    drop_write = 1'b0;
+    drop_read = 1'b0;
+    write_edge = -1;
+    write_response = 2'bxx;
+    read_response = 2'bxx;
+    read_data = 'x;
+    count = 0;
+    while (!(write_seen && read_seen) && count < 600) begin
+      if (count == aw_cycle) begin
+        s_axi_awaddr = write_address;
+        s_axi_awvalid = 1'b1;
+      end
+      if (count == w_cycle) begin
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hf;
+        s_axi_wvalid = 1'b1;
+      end
+      if (count == ar_cycle) begin
+        s_axi_araddr = read_address;
+        s_axi_arvalid = 1'b1;
+      end
+      cfg_cycle();
+      count++;
+      if (drop_write) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        drop_write = 1'b0;
+      end
+      if (drop_read) begin
+        s_axi_arvalid = 1'b0;
+        drop_read = 1'b0;
+      end
+      if (write_at < 0 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        write_at = count;
+        write_edge = tx_edges;
+        drop_write = 1'b1;
+      end
+      if (read_at < 0 && s_axi_arready === 1'b1) begin
+        read_at = count;
+        drop_read = 1'b1;
+      end
+      if (!write_seen && s_axi_bvalid === 1'b1) begin
+        write_seen = 1'b1;
+        write_response = s_axi_bresp;
+      end
+      if (!read_seen && s_axi_rvalid === 1'b1) begin
+        read_seen = 1'b1;
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+      end
+    end
+    check(write_seen && read_seen, $sformatf("write to %h and read of %h did not both complete", write_address,
+                                             read_address));
+    write_first = write_at >= 0 && (read_at < 0 || write_at < read_at);
+    cycles = write_at;
     cfg_cycle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -1109,7 +1238,7 @@ module eq_top_tb;
     // one low transmit cycle g hides the window in cycles g + 4 to g + 300
     read_expect(ADDR_STATUS, 32'h00000400, 32'h000004f0, OKAY, "STATUS before the gap");
     gap = tx_edges + 8;
-    gap_edge[2] = gap;
+    set_gap(2, gap, gap);
     cfg_cycles(20);
     read_expect(ADDR_STATUS, 32'h00000040, 32'h00000440, OKAY, "gap bit set, window invalid");
     watch_window(2, gap, 300, "transmit gap");
@@ -1160,94 +1289,211 @@ module eq_top_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // Each reset alone in traffic, named with +reset=; without it all six follow one another
   task automatic test_resets();
+    string names [6] = '{"rst_tx_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"};
+    if (reset_name == "") begin
+      foreach (names[i]) run_reset(names[i]);
+    end else begin
+      run_reset(reset_name);
+    end
+  endtask
+
+  task automatic run_reset(input string name);
+    $display("reset %s", name);
+    case (name)
+      "rst_tx_n": test_reset_tx();
+      "rst_cfg_n": test_reset_cfg();
+      "rst_rx0_n": test_reset_channel(0);
+      "rst_rx1_n": test_reset_channel(1);
+      "rst_rx2_n": test_reset_channel(2);
+      "rst_rx3_n": test_reset_channel(3);
+      default: fail({"unknown reset ", name});
+    endcase
+  endtask
+
+  // rst_rxN_n alone. The other channels stay bit exact, and channel N refuses
+  // register accesses and drops soft_valid until the release. From the release
+  // on it replays the case as after a joint reset.
+  task automatic test_reset_channel(input int channel);
     logic [31:0] data;
     logic [1:0] response;
+    logic [1:0] first_response;
     int cycles;
-    int release_edge;
+    int neighbour;
 
+    neighbour = (channel + 1) % CHANNELS;
     start_traffic();
     repeat (600) @(posedge clk_tx);
 
-    // rst_rx1_n alone; the other channels stay bit exact
-    compare_mode[1] = COMPARE_OFF;
-    valid_check[1] = 1'b0;
-    write_expect(partition_address(1, REG_RELEASE), 32'h0123, OKAY, "RELEASE before the channel reset");
+    // registers moved off their reset values
+    compare_mode[channel] = COMPARE_OFF;
+    valid_check[channel] = 1'b0;
+    write_expect(partition_address(channel, REG_RELEASE), 32'h0123, OKAY, "RELEASE before the channel reset");
+    write_expect(partition_address(channel, REG_MU_CANC), 32'h5, OKAY, "MU_CANC before the channel reset");
+
     #($urandom_range(period_ps - 1, 1) * 1ps);
-    rst_rx_n[1] = 1'b0;
-    repeat (4) @(posedge clk_rx[1]);
-    read_expect(ADDR_STATUS, 32'h0000000d, 32'h0000000f, OKAY, "reg_ready with channel 1 in reset");
-    timed_read(partition_address(1, REG_CTRL), data, response, cycles);
+    rx_fall_edge[channel] = rx_edges[channel];
+    rst_rx_n[channel] = 1'b0;
+    repeat (4) @(posedge clk_rx[channel]);
+
+    // during the reset
+    read_expect(ADDR_STATUS, 32'h00000f0f & ~(32'd1 << channel), 32'h00000f0f, OKAY,
+                "reg_ready and txw_valid during the channel reset");
+    timed_read(partition_address(channel, REG_CTRL), data, response, cycles);
     check(response === SLVERR && data === 32'd0 && cycles < 20,
-          $sformatf("access to channel 1 in reset: %b, %h after %0d cycles", response, data, cycles));
-    repeat (4) begin
-      @(negedge clk_rx[1]);
-      check(soft_valid[1] === 1'b0, "soft1_valid high during rst_rx1_n");
-    end
-    repeat (140) @(posedge clk_rx[1]);
-    release_channel(1, 1'b1);
-    partition_read_retry(1, REG_RELEASE, data, "first access after rst_rx1_n");
-    check(data === 32'(partition_reset_value(REG_RELEASE)),
-          $sformatf("RELEASE reads %h after rst_rx1_n", data));
-    compare_mode[1] = COMPARE_EXACT;
-    valid_check[1] = 1'b1;
+          $sformatf("read of channel %0d in reset: %b, %h after %0d cycles", channel, response, data, cycles));
+    axi_write(partition_address(channel, REG_MU_MMA), 32'h9, 4'hf, response);
+    check(response === SLVERR, $sformatf("write to channel %0d in reset answered %b", channel, response));
+    read_expect(partition_address(neighbour, REG_CTRL), 32'h7, 32'hffffffff, OKAY, "other channel during the reset");
+    check(rx_edges[channel] < rx_fall_edge[channel] + 150, "register accesses outlasted the channel reset");
+    while (rx_edges[channel] < rx_fall_edge[channel] + 150) @(posedge clk_rx[channel]);
+
+    // release with the case from its first sample, and a write in the first clk_cfg cycle after it
+    release_channel(channel, 1'b1);
+    rx_fall_edge[channel] = 1 << 30;
+    axi_write(partition_address(channel, REG_MU_DD), 32'h9, 4'hf, first_response);
+    $display("rst_rx%0d_n: the write in the first clk_cfg cycle after the release answered %b", channel,
+             first_response);
+    check(first_response === OKAY || first_response === SLVERR,
+          $sformatf("write right after the channel reset answered %b", first_response));
+    partition_read_retry(channel, REG_MU_DD, data, "first read after the channel reset");
+    check(data === (first_response === OKAY ? 32'h9 : 32'(partition_reset_value(REG_MU_DD))),
+          $sformatf("MU_DD reads %h after a write answered %b right after the channel reset", data, first_response));
+    for (int register = 0; register <= 6; register++)
+      if (register != REG_MU_DD)
+        read_expect(partition_address(channel, 8'(register)), partition_reset_value(8'(register)), 32'hffffffff,
+                    OKAY, "reset value after the channel reset");
+    write_expect(partition_address(channel, REG_MU_DD), partition_reset_value(REG_MU_DD), OKAY, "MU_DD restored");
+    compare_mode[channel] = COMPARE_EXACT;
+    valid_check[channel] = 1'b1;
     repeat (600) @(posedge clk_tx);
     for (int n = 0; n < CHANNELS; n++)
-      check(exact_errors[n] == 0 && exact_checked[n] > 0, $sformatf("channel %0d differs around rst_rx1_n", n));
+      check(exact_errors[n] == 0 && exact_checked[n] > 0,
+            $sformatf("channel %0d differs around rst_rx%0d_n (%0d of %0d)", n, channel, exact_errors[n], exact_checked[n]));
+    read_expect(partition_address(channel, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running after the channel reset");
+  endtask
 
-    // rst_tx_n alone, with register traffic during and right after it
+  // rst_tx_n alone. The registers stay in reach, no transmit symbol is taken
+  // before port cycle 0, and every window and FIFO starts again.
+  task automatic test_reset_tx();
+    int fall_edge;
+    int release_edge;
+    int store_edge;
+
+    start_traffic();
+    repeat (600) @(posedge clk_tx);
     for (int n = 0; n < CHANNELS; n++) compare_mode[n] = COMPARE_OFF;
+    write_expect(ADDR_STATUS, 32'hf0, OKAY, "clear the gap bits of the start");
+    read_expect(ADDR_STATUS, 32'h00000f0f, 32'h00000fff, OKAY, "STATUS before rst_tx_n");
+
     #($urandom_range(period_ps - 1, 1) * 1ps);
+    fall_edge = tx_edges;
     rst_tx_n = 1'b0;
+
+    // a low txs2_valid during the reset is not taken
+    set_gap(2, fall_edge + 2, fall_edge + 280);
     read_expect(ADDR_ID, ID_VALUE, 32'hffffffff, OKAY, "ID during rst_tx_n");
     write_expect(delay_address(3), 200, OKAY, "BULK_DELAY during rst_tx_n");
     read_expect(delay_address(3), 200, 32'hffffffff, OKAY, "BULK_DELAY during rst_tx_n");
     read_expect(partition_address(2, REG_R_MMA), partition_reset_value(REG_R_MMA), 32'hffffffff, OKAY,
                 "partition read during rst_tx_n");
-    read_expect(ADDR_STATUS, 32'h0000000f, 32'h00000f0f, OKAY, "STATUS during rst_tx_n");
-    repeat (150 - (tx_edges % 150)) @(posedge clk_tx);
+    for (int n = 0; n < CHANNELS; n++)
+      read_expect(partition_address(n, REG_STATUS), 32'h0, 32'h3, OKAY, "FIFO read side held by rst_tx_n");
+    read_expect(ADDR_STATUS, 32'h0000000f, 32'h00000fff, OKAY, "STATUS during rst_tx_n");
+    check(tx_edges < fall_edge + 300, "register accesses outlasted rst_tx_n");
+    while (tx_edges < fall_edge + 300) @(posedge clk_tx);
+
+    // txs0_valid low at the last edge before port cycle 0, txs1_valid low in port cycle 0
     #(period_ps * 1ps / 3);
     release_edge = tx_edges;
+    set_gap(0, release_edge + 3, release_edge + 3);
+    set_gap(1, release_edge + 4, release_edge + 4);
     rst_tx_n = 1'b1;
-    read_expect(delay_address(3), 200, 32'hffffffff, OKAY, "BULK_DELAY right after rst_tx_n");
-    read_expect(partition_address(3, REG_CTRL), 32'h7, 32'hffffffff, OKAY, "partition read right after rst_tx_n");
-    watch_window(0, release_edge + 4, case_delay[0], "window after rst_tx_n");
-    watch_window(3, release_edge + 4, 200, "window after rst_tx_n");
-    cfg_cycles(10);
-    read_expect(ADDR_STATUS, 32'h00000f0f, 32'h00000f0f, OKAY, "every window valid again");
-    for (int n = 0; n < CHANNELS; n++)
-      read_expect(partition_address(n, REG_STATUS), 32'h1, 32'h1, OKAY, "FIFO started after rst_tx_n");
 
-    // rst_cfg_n alone: ready low in reset, a request waiting at the release is served
+    // a write in the first clk_cfg cycle after the release
+    timed_write(delay_address(2), 150, store_edge);
+    read_expect(partition_address(3, REG_CTRL), 32'h7, 32'hffffffff, OKAY, "partition read right after rst_tx_n");
+    watch_window(0, release_edge + 4, case_delay[0], "channel 0 window after rst_tx_n");
+    watch_window(1, release_edge + 5, case_delay[1], "channel 1 window after rst_tx_n");
+    watch_window(2, store_edge, 150, "channel 2 window after a write right after rst_tx_n");
+    watch_window(3, release_edge + 4, 200, "channel 3 window after rst_tx_n");
+    cfg_cycles(10);
+    read_expect(ADDR_STATUS, 32'h00000f2f, 32'h00000fff, OKAY, "windows and the gap bit of port cycle 0 after rst_tx_n");
+    write_expect(ADDR_STATUS, 32'h00000020, OKAY, "clear gap bit");
+    read_expect(ADDR_STATUS, 32'h00000f0f, 32'h00000fff, OKAY, "gap bit cleared");
+    for (int n = 0; n < CHANNELS; n++)
+      read_expect(partition_address(n, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO started again after rst_tx_n, no error");
+  endtask
+
+  // rst_cfg_n alone. The AXI4-Lite port takes nothing during it, a write and a
+  // read waiting at the release are served in that order, the top registers
+  // return to their reset values and the partition registers keep theirs.
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_first;
+    int write_edge;
+    int cycles;
+
+    start_traffic();
+    repeat (600) @(posedge clk_tx);
     write_expect(partition_address(2, REG_MU_DD), 32'h9, OKAY, "MU_DD before rst_cfg_n");
+
+    // a gap bit set before the reset; the window it stops ends the exact comparison
+    for (int n = 0; n < CHANNELS; n++) compare_mode[n] = COMPARE_OFF;
+    write_expect(ADDR_STATUS, 32'hf0, OKAY, "clear the gap bits of the start");
+    set_gap(0, tx_edges + 4, tx_edges + 4);
+    cfg_cycles(10);
+    read_expect(ADDR_STATUS, 32'h00000010, 32'h000000f0, OKAY, "gap bit before rst_cfg_n");
+
     cfg_cycle();
+    #($urandom_range(period_ps - 1, 1) * 1ps);
     rst_cfg_n = 1'b0;
-    cfg_cycles(2);
-    s_axi_araddr = ADDR_ID;
-    s_axi_arvalid = 1'b1;
+    cfg_cycle();
     s_axi_awaddr = ADDR_CHAN_EN;
     s_axi_wdata = 32'hf;
     s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDR_CHAN_EN;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
     repeat (40) begin
       cfg_cycle();
-      check(s_axi_arready === 1'b0 && s_axi_awready === 1'b0 && s_axi_wready === 1'b0,
-            "AXI4-Lite ready high during rst_cfg_n");
+      check({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'd0,
+            "AXI4-Lite ready or response valid high during rst_cfg_n");
     end
-    #(period_ps * 1ps / 2);
+    #(period_ps * 1ps / 3);
     rst_cfg_n = 1'b1;
-    do cfg_cycle(); while (s_axi_arready !== 1'b1);
-    cfg_cycle();
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b1;
-    do cfg_cycle(); while (s_axi_rvalid !== 1'b1);
-    check(s_axi_rresp === OKAY && s_axi_rdata === ID_VALUE, "read waiting at the end of rst_cfg_n");
-    cfg_cycle();
-    s_axi_rready = 1'b0;
-    read_expect(ADDR_CHAN_EN, 32'h0, 32'hffffffff, OKAY, "CHAN_EN after rst_cfg_n");
-    read_expect(delay_address(3), DELAY_RESET, 32'hffffffff, OKAY, "BULK_DELAY after rst_cfg_n");
+    axi_offer(ADDR_CHAN_EN, 32'hf, ADDR_CHAN_EN, 0, 0, 0, write_response, read_data, read_response, write_first,
+              write_edge, cycles);
+    check(write_first && write_response === OKAY && read_response === OKAY && read_data === 32'hf,
+          $sformatf("write and read waiting at the end of rst_cfg_n: first %b, %b, %b, %h",
+                    write_first, write_response, read_response, read_data));
+    $display("rst_cfg_n: the write waiting at the release was taken after %0d clk_cfg cycles", cycles);
+    check(cycles == 3, $sformatf("write waiting at the end of rst_cfg_n taken after %0d clk_cfg cycles", cycles));
+
+    for (int n = 0; n < CHANNELS; n++)
+      read_expect(delay_address(n), DELAY_RESET, 32'hffffffff, OKAY, "BULK_DELAY after rst_cfg_n");
+    read_expect(ADDR_STATUS, 32'h0000000f, 32'h000000ff, OKAY, "gap bits after rst_cfg_n");
     partition_read_retry(2, REG_MU_DD, data, "partition register after rst_cfg_n");
     check(data === 32'h9, $sformatf("MU_DD of channel 2 reads %h after rst_cfg_n, wanted 9", data));
-    for (int n = 0; n < CHANNELS; n++) check(soft_valid[n] === 1'b1, "soft_valid low after rst_cfg_n");
+
+    // CHAN_EN was 0 during the reset, so every FIFO writer stopped
+    for (int n = 0; n < CHANNELS; n++) begin
+      read_expect(partition_address(n, REG_STATUS), 32'h2, 32'h2, OKAY, "FIFO error from the closed gate");
+      write_expect(partition_address(n, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
+    end
+    for (int n = 0; n < CHANNELS; n++)
+      watch_window(n, write_edge, DELAY_RESET, "window after CHAN_EN written at the end of rst_cfg_n");
+    for (int n = 0; n < CHANNELS; n++) begin
+      read_expect(partition_address(n, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running after rst_cfg_n");
+      check(soft_valid[n] === 1'b1, "soft_valid low after rst_cfg_n");
+    end
   endtask
 
   // rst_cfg_n across a partition write, and a stopped clk_rx0 across reads
@@ -1412,6 +1658,374 @@ module eq_top_tb;
     check(data === 32'(partition_reset_value(REG_MU_DD)), $sformatf("MU_DD reads %h after rst_rx0_n", data));
   endtask
 
+  // Requests that meet on one register
+
+  // rst_rxN_n falling after a delay, so that it can meet an access in flight
+  bit fall_pending = 1'b0;
+  int fall_delay_ps;
+  int fall_channel;
+
+  initial forever begin
+    wait (fall_pending);
+    #(fall_delay_ps * 1ps);
+    rx_fall_edge[fall_channel] = rx_edges[fall_channel];
+    rst_rx_n[fall_channel] = 1'b0;
+    fall_pending = 1'b0;
+  end
+
+  // A write and a read of one address, offered in the same clk_cfg cycle or
+  // one cycle apart, are taken in the order offered, the write first on a tie.
+  // A write whose data comes later than its address counts as offered with its data.
+  task automatic test_same_address();
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_first;
+    int write_edge;
+    int cycles;
+
+    start_top();
+    release_all_channels();
+
+    // top register
+    write_expect(delay_address(1), 100, OKAY, "BULK_DELAY");
+    axi_offer(delay_address(1), 200, delay_address(1), 0, 0, 0, write_response, data, read_response, write_first,
+              write_edge, cycles);
+    check(write_first && write_response === OKAY && read_response === OKAY && data === 32'd200,
+          $sformatf("BULK_DELAY, same cycle: write first %b, %b, %b, %0d", write_first, write_response,
+                    read_response, data));
+    axi_offer(delay_address(1), 300, delay_address(1), 1, 1, 0, write_response, data, read_response, write_first,
+              write_edge, cycles);
+    check(!write_first && read_response === OKAY && data === 32'd200,
+          $sformatf("BULK_DELAY, read a cycle ahead: write first %b, read %0d", write_first, data));
+    read_expect(delay_address(1), 300, 32'hffffffff, OKAY, "BULK_DELAY after the read taken first");
+    axi_offer(delay_address(1), 400, delay_address(1), 0, 0, 1, write_response, data, read_response, write_first,
+              write_edge, cycles);
+    check(write_first && read_response === OKAY && data === 32'd400,
+          $sformatf("BULK_DELAY, write a cycle ahead: write first %b, read %0d", write_first, data));
+    axi_offer(delay_address(1), 500, delay_address(1), 0, 2, 0, write_response, data, read_response, write_first,
+              write_edge, cycles);
+    check(!write_first && read_response === OKAY && data === 32'd400,
+          $sformatf("BULK_DELAY, data two cycles after the address: write first %b, read %0d", write_first, data));
+    read_expect(delay_address(1), 500, 32'hffffffff, OKAY, "BULK_DELAY after its late data");
+
+    // read-only register
+    axi_offer(ADDR_ID, 32'h12345678, ADDR_ID, 0, 0, 0, write_response, data, read_response, write_first,
+              write_edge, cycles);
+    check(write_first && write_response === OKAY && read_response === OKAY && data === ID_VALUE,
+          $sformatf("ID, same cycle: write first %b, %b, %h", write_first, write_response, data));
+
+    // gap bit, write one to clear
+    enable_channels(4'h1);
+    cfg_cycles(10);
+    set_gap(0, tx_edges + 4, tx_edges + 4);
+    cfg_cycles(10);
+    read_expect(ADDR_STATUS, 32'h00000010, 32'h000000f0, OKAY, "gap bit set");
+    axi_offer(ADDR_STATUS, 32'h10, ADDR_STATUS, 0, 0, 0, write_response, data, read_response, write_first,
+              write_edge, cycles);
+    check(write_first && write_response === OKAY && data[7:4] === 4'd0,
+          $sformatf("STATUS gap bit, same cycle: write first %b, %b, read %h", write_first, write_response, data));
+
+    // partition register
+    axi_offer(partition_address(2, REG_R_MMA), 32'h1111, partition_address(2, REG_R_MMA), 0, 0, 0, write_response,
+              data, read_response, write_first, write_edge, cycles);
+    check(write_first && write_response === OKAY && read_response === OKAY && data === 32'h1111,
+          $sformatf("R_MMA, same cycle: write first %b, %b, %b, %h", write_first, write_response, read_response, data));
+    axi_offer(partition_address(2, REG_R_MMA), 32'h2222, partition_address(2, REG_R_MMA), 1, 1, 0, write_response,
+              data, read_response, write_first, write_edge, cycles);
+    check(!write_first && read_response === OKAY && data === 32'h1111,
+          $sformatf("R_MMA, read a cycle ahead: write first %b, read %h", write_first, data));
+    read_expect(partition_address(2, REG_R_MMA), 32'h2222, 32'hffffffff, OKAY, "R_MMA after the read taken first");
+
+    // partition FIFO error, write one to clear; the disable stops channel 0's FIFO writer
+    cfg_cycles(30);
+    enable_channels(4'h0);
+    cfg_cycles(40);
+    read_expect(partition_address(0, REG_STATUS), 32'h2, 32'h2, OKAY, "FIFO error after the disable");
+    axi_offer(partition_address(0, REG_STATUS), 32'h2, partition_address(0, REG_STATUS), 0, 0, 0, write_response,
+              data, read_response, write_first, write_edge, cycles);
+    check(write_first && write_response === OKAY && read_response === OKAY && data[1] === 1'b0,
+          $sformatf("partition STATUS, same cycle: write first %b, %b, read %h", write_first, write_response, data));
+  endtask
+
+  // Hardware updates against writes. UPDATES counts on through writes to it,
+  // and the mode follows RELEASE and DD_START on either side of the count.
+  task automatic test_update_write();
+    logic [31:0] count [3];
+    int edge_seen [3];
+    logic [1:0] response;
+    int rate;
+
+    start_top();
+    release_all_channels();
+    cfg_cycles(20);
+
+    for (int i = 0; i < 3; i++) begin
+      axi_read(partition_address(1, REG_UPDATES), count[i], response);
+      edge_seen[i] = tx_edges;
+      check(response === OKAY, "UPDATES read refused");
+      if (i < 2) write_expect(partition_address(1, REG_UPDATES), i == 0 ? 32'h0 : 32'hffff, OKAY, "UPDATES write");
+    end
+    for (int i = 0; i < 2; i++) begin
+      rate = (edge_seen[i + 1] - edge_seen[i]) / 4;
+      check(count[i + 1] >= count[i] && int'(count[i + 1] - count[i]) >= rate - 4
+            && int'(count[i + 1] - count[i]) <= rate + 4,
+            $sformatf("UPDATES went from %0d to %0d across a write in %0d clk_tx cycles", count[i], count[i + 1],
+                      edge_seen[i + 1] - edge_seen[i]));
+    end
+
+    check(count[2] < 1000, $sformatf("UPDATES %0d already near RELEASE", count[2]));
+    write_expect(partition_address(1, REG_RELEASE), 32'h0, OKAY, "RELEASE below UPDATES");
+    read_expect(partition_address(1, REG_STATUS), 32'h10, 32'h30, OKAY, "free mode with RELEASE below UPDATES");
+    write_expect(partition_address(1, REG_DD_START), 32'h0, OKAY, "DD_START below UPDATES");
+    read_expect(partition_address(1, REG_STATUS), 32'h20, 32'h30, OKAY, "tracking with DD_START below UPDATES");
+    write_expect(partition_address(1, REG_STATUS), 32'hfffd, OKAY, "STATUS read-only bits");
+    read_expect(partition_address(1, REG_STATUS), 32'h20, 32'h30, OKAY, "tracking after a write of the mode bits");
+    write_expect(partition_address(1, REG_RELEASE), 32'hffff, OKAY, "RELEASE above UPDATES");
+    read_expect(partition_address(1, REG_STATUS), 32'h00, 32'h30, OKAY, "slaved again with RELEASE above UPDATES");
+    write_expect(partition_address(1, REG_DD_START), partition_reset_value(REG_DD_START), OKAY, "DD_START restored");
+    write_expect(partition_address(1, REG_RELEASE), partition_reset_value(REG_RELEASE), OKAY, "RELEASE restored");
+    read_expect(partition_address(1, REG_STATUS), 32'h00, 32'h30, OKAY, "slaved with the reset counts");
+  endtask
+
+  // A gap against the write that clears its bit. Each offset of the gap runs
+  // twice, once with a read of STATUS and once with the clearing write in the
+  // read's place. The write must leave the bit set exactly when the read did
+  // not show the gap yet, and the offsets must span both answers.
+  task automatic test_gap_clear();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit shown [12];
+    bit kept [12];
+    int base;
+    int shown_count;
+
+    start_top();
+    release_all_channels();
+    enable_channels(4'h4);
+    cfg_cycles(20);
+    write_expect(ADDR_STATUS, 32'hf0, OKAY, "clear gap bits");
+    shown_count = 0;
+    foreach (shown[offset]) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        cfg_cycle();
+        base = tx_edges;
+        set_gap(2, base + 1 + offset, base + 1 + offset);
+        if (pass == 0) begin
+          axi_read(ADDR_STATUS, data, response);
+          shown[offset] = data[6];
+        end else begin
+          axi_write(ADDR_STATUS, 32'h40, 4'hf, response);
+          cfg_cycles(8);
+          axi_read(ADDR_STATUS, data, response);
+          kept[offset] = data[6];
+        end
+        check(response === OKAY, "STATUS access refused");
+        cfg_cycles(8);
+        write_expect(ADDR_STATUS, 32'h40, OKAY, "clear gap bit");
+        read_expect(ADDR_STATUS, 32'h0, 32'h40, OKAY, "gap bit clear before the next offset");
+      end
+      check(kept[offset] == !shown[offset],
+            $sformatf("gap %0d clk_tx cycles after the access began: read showed %b, clearing write left %b",
+                      offset + 1, shown[offset], kept[offset]));
+      if (offset > 0) check(shown[offset] <= shown[offset - 1], "read showed a later gap but not an earlier one");
+      shown_count += shown[offset];
+    end
+    $display("gap_clear: the read showed the gap at %0d of %0d offsets", shown_count, $size(shown));
+    check(shown_count > 0 && shown_count < $size(shown),
+          $sformatf("gap offsets do not span the access (%0d of %0d shown)", shown_count, $size(shown)));
+  endtask
+
+  // A gap against the write that enables or disables its channel. The write
+  // is stored at the second clk_cfg edge after the one at which its ready
+  // outputs rose. A low port cycle taken at or after that edge of an enabling
+  // write sets the bit, and one taken before it does not. With a disabling
+  // write a low cycle taken two or more clk_tx edges before the storing edge
+  // sets the bit, and one taken at the edge just before it may or may not.
+  task automatic test_gap_enable();
+    logic [31:0] data;
+    logic [1:0] response;
+    int base;
+    int gap;
+    int write_edge;
+    int store;
+    int set_count [2];
+
+    start_top();
+    release_all_channels();
+    set_count = '{0, 0};
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        write_expect(ADDR_CHAN_EN, pass == 0 ? 32'h0 : 32'h4, OKAY, "CHAN_EN before the gap");
+        cfg_cycles(8);
+        write_expect(ADDR_STATUS, 32'hf0, OKAY, "clear gap bits");
+        cfg_cycle();
+        base = tx_edges;
+        gap = base + 1 + offset;
+        set_gap(2, gap, gap);
+        timed_write(ADDR_CHAN_EN, pass == 0 ? 32'h4 : 32'h0, write_edge);
+        store = write_edge + 4;
+        cfg_cycles(8);
+        axi_read(ADDR_STATUS, data, response);
+        check(response === OKAY, "STATUS read refused");
+        set_count[pass] += data[6];
+        if (pass == 0) begin
+          check(data[6] === (gap >= store),
+                $sformatf("low port cycle %0d clk_tx edges after an enabling write is stored: gap bit %b",
+                          gap - store, data[6]));
+        end else if (gap != store - 1) begin
+          check(data[6] === (gap <= store - 2),
+                $sformatf("low port cycle %0d clk_tx edges after a disabling write is stored: gap bit %b",
+                          gap - store, data[6]));
+        end
+      end
+    end
+    $display("gap_enable: the bit was set at %0d of 12 offsets with the enable and %0d with the disable",
+             set_count[0], set_count[1]);
+    check(set_count[0] > 0 && set_count[0] < 12 && set_count[1] > 0 && set_count[1] < 12,
+          $sformatf("gap offsets do not span the enable and disable (%0d and %0d of 12 set)", set_count[0],
+                    set_count[1]));
+  endtask
+
+  // A FIFO error against the write that clears STATUS.fifo_error. clk_rx0
+  // stops long enough for the writer to fill the FIFO, and the error is
+  // flagged a few cycles after the clock returns. The return is moved one
+  // clk_rx cycle at a time across a partition access offered at a fixed time,
+  // which is a read of STATUS in one pass and the clearing write in the other.
+  // The write must leave the bit set exactly when the read did not show the
+  // error yet, and the offsets must span both answers.
+  task automatic test_error_clear();
+    localparam int STOP = 30;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit shown [12];
+    bit kept [12];
+    int base;
+    int shown_count;
+
+    start_top();
+    release_all_channels();
+    enable_channels(4'h1);
+    cfg_cycles(40);
+    write_expect(partition_address(0, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
+    read_expect(partition_address(0, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running");
+    shown_count = 0;
+    foreach (shown[offset]) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        cfg_cycle();
+        base = tx_edges;
+        rx_resume_edge[0] = base + STOP + offset;
+        cfg_cycles((STOP - 6) / 2 - 1);
+        if (pass == 0) begin
+          axi_read(partition_address(0, REG_STATUS), data, response);
+          shown[offset] = data[1];
+        end else begin
+          axi_write(partition_address(0, REG_STATUS), 32'h2, 4'hf, response);
+          cfg_cycles(10);
+          axi_read(partition_address(0, REG_STATUS), data, response);
+          kept[offset] = data[1];
+        end
+        check(response === OKAY, $sformatf("partition STATUS access answered %b", response));
+        wait_fifo_started(0);
+        write_expect(partition_address(0, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
+        read_expect(partition_address(0, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running before the next offset");
+      end
+      check(kept[offset] == !shown[offset],
+            $sformatf("clk_rx0 back %0d cycles later: read showed %b, clearing write left %b", offset, shown[offset],
+                      kept[offset]));
+      if (offset > 0) check(shown[offset] <= shown[offset - 1], "read showed an earlier error but not a later one");
+      shown_count += shown[offset];
+    end
+    $display("error_clear: the read showed the error at %0d of %0d offsets", shown_count, $size(shown));
+    check(shown_count > 0 && shown_count < $size(shown),
+          $sformatf("clock returns do not span the access (%0d of %0d shown)", shown_count, $size(shown)));
+  endtask
+
+  task automatic wait_fifo_started(input int channel);
+    logic [31:0] data;
+    logic [1:0] response;
+    int tries;
+    tries = 0;
+    do begin
+      cfg_cycles(10);
+      axi_read(partition_address(channel, REG_STATUS), data, response);
+      tries++;
+    end while (!(response === OKAY && data[0] === 1'b1) && tries < 10);
+    check(response === OKAY && data[0] === 1'b1, $sformatf("FIFO of channel %0d did not start again", channel));
+  endtask
+
+  // A partition access against a channel reset. rst_rx3_n falls at steps of
+  // 2.6 clk_tx cycles across a write and across a read of MU_DD. Each access
+  // ends within 40 clk_cfg cycles, a write with OKAY or SLVERR and a read with
+  // the old value and OKAY or with 0 and SLVERR. After the release MU_DD holds
+  // its reset value either way.
+  task automatic test_access_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    int asked;
+    int okay_count [2];
+
+    start_top();
+    release_all_channels();
+    okay_count = '{0, 0};
+    for (int step = 0; step < 14; step++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        write_expect(partition_address(3, REG_MU_DD), 32'h9, OKAY, "MU_DD before the reset");
+        cfg_cycle();
+        fall_channel = 3;
+        fall_delay_ps = step * (period_ps * 13 / 5);
+        fall_pending = 1'b1;
+        asked = tx_edges;
+        if (pass == 0) begin
+          axi_write(partition_address(3, REG_MU_DD), 32'ha, 4'hf, response);
+          check(response === OKAY || response === SLVERR,
+                $sformatf("write with rst_rx3_n falling %0d ps after it was offered answered %b", fall_delay_ps,
+                          response));
+        end else begin
+          axi_read(partition_address(3, REG_MU_DD), data, response);
+          check((response === OKAY && data === 32'h9) || (response === SLVERR && data === 32'h0),
+                $sformatf("read with rst_rx3_n falling %0d ps after it was offered gave %h, %b", fall_delay_ps,
+                          data, response));
+        end
+        check(tx_edges - asked <= 80, $sformatf("access against the reset took %0d clk_tx cycles", tx_edges - asked));
+        okay_count[pass] += response === OKAY;
+        wait (!fall_pending);
+        while (rx_edges[3] < rx_fall_edge[3] + 20) @(posedge clk_rx[3]);
+        release_channel(3, 1'b0);
+        rx_fall_edge[3] = 1 << 30;
+        partition_read_retry(3, REG_MU_DD, data, "first read after the reset");
+        check(data === 32'(partition_reset_value(REG_MU_DD)),
+              $sformatf("MU_DD reads %h after a reset %0d ps into access %0d (0 write, 1 read)", data,
+                        fall_delay_ps, pass));
+      end
+    end
+    $display("access_reset: %0d writes and %0d reads of 14 answered OKAY", okay_count[0], okay_count[1]);
+    check(okay_count[0] > 0 && okay_count[0] < 14 && okay_count[1] > 0 && okay_count[1] < 14,
+          $sformatf("resets do not span the accesses (%0d and %0d of 14 answered OKAY)", okay_count[0],
+                    okay_count[1]));
+  endtask
+
+  task automatic run_test(input string name);
+    current_test = name;
+    $display("test %s", name);
+    case (name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "window": test_window();
+      "resets": test_resets();
+      "handshake": test_handshake();
+      "long_delay": test_long_delay();
+      "tracking": test_tracking();
+      "same_address": test_same_address();
+      "update_write": test_update_write();
+      "gap_clear": test_gap_clear();
+      "gap_enable": test_gap_enable();
+      "error_clear": test_error_clear();
+      "access_reset": test_access_reset();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // Bench settings
 
   // Resets start high and fall after time 0, so that their asynchronous assertion is an event
@@ -1442,6 +2056,8 @@ module eq_top_tb;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("reset=%s", reset_name)) reset_name = "";
+    current_test = test_name;
     if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases/";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.66667;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1457,16 +2073,17 @@ module eq_top_tb;
     watchdog_us = 200;
     clocks_running = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "window": test_window();
-      "resets": test_resets();
-      "handshake": test_handshake();
-      "long_delay": test_long_delay();
-      "tracking": test_tracking();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, separated by commas, which follow one another
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
     finish_bench();
   end
 

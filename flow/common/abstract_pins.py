@@ -5,8 +5,8 @@ and writes its supply pins in pieces.
 The abstract draws every wire of the block as an obstruction, the short stubs of the
 pins' own nets too. Where the level above ends a wire on such a pin, the stub behind it
 lies inside the wire's end-of-line keep-out and counts as another net. A shape on the
-pin's layer that overlaps the pin, and no other pin, can only be the pin's own net, so it
-becomes part of the pin.
+pin's layer that overlaps the pin, and no other pin, on the pin's own track, can only be
+the pin's own stub, so it becomes part of the pin.
 
 The supply pins are written in pieces of SUPPLY_PIECE_UM along their length, the pitch at
 which the block's own M5 straps take current off them. The level above draws a block's
@@ -86,10 +86,22 @@ def main():
             for number in index_of[layer].get(key, ()):
                 if overlaps(box, shapes[number][1]):
                     owners.setdefault((layer, number), set()).add(line_index)
+    # Only a straight stub on the pin's own track is taken: its extent across the pin's
+    # direction is the pin's. A jog or a merged region beside the pin may hold other nets'
+    # metal, and a top wire that the router lets onto it shorted them (run eq_top-signoff-2).
+    pin_boxes = {line_index: box for line_index, name, layer, box in pins}
     moved = {}
     for (layer, number), lines_of_pins in sorted(owners.items()):
-        if len(lines_of_pins) == 1:
-            moved.setdefault(next(iter(lines_of_pins)), []).append(obstructions[layer][number])
+        if len(lines_of_pins) != 1:
+            continue
+        line_index = next(iter(lines_of_pins))
+        pin = pin_boxes[line_index]
+        shape = obstructions[layer][number][1]
+        vertical = pin[3] - pin[1] >= pin[2] - pin[0]
+        across_pin = (pin[0], pin[2]) if vertical else (pin[1], pin[3])
+        across_shape = (shape[0], shape[2]) if vertical else (shape[1], shape[3])
+        if all(abs(a - b) < 1e-4 for a, b in zip(across_pin, across_shape)):
+            moved.setdefault(line_index, []).append(obstructions[layer][number])
     removed = {shape_line for shapes in moved.values() for shape_line, _ in shapes}
     supply = {line_index: (layer, box) for line_index, name, layer, box in pins if name in ("VDD", "VSS")}
     output = []

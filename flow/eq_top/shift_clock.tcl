@@ -99,22 +99,25 @@ foreach channel {0 1 2 3} {
 }
 
 # clk_cfg mux
-# In the functional mode clk_cfg leaves the divider flop, whose clock to output and
-# inverter put it about 95 ps behind the clk_tx root. Its scan_clk pins are trimmed to the
-# arrival of that divided clock at the mux, so that clk_cfg keeps the same offset from
-# clk_tx in both modes and the hold repair of either mode serves the other.
+# The clk_cfg registers are brought to the mean of the others in this mode too. Trimmed
+# to the divided clock's arrival, the functional offset, they came 120 ps ahead of that
+# mean once their tree was SLVT, and the AXI4-Lite outputs, which count from it, needed
+# that much hold delay and still missed by 7 ps at FF (trial closure-9).
 set cfg_mux [$block findInst u_cfg_clock_mux._03_]
-set divided_pin ""
-foreach iterm [$cfg_mux getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [traces_to [$iterm getNet] u_clock_div2.divided_clk*]} {
-    set divided_pin [get_pins u_cfg_clock_mux._03_/[[$iterm getMTerm] getName]]
+set cfg_pins {}
+set non_cfg_pins {}
+foreach pin $other_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[traces_to [$iterm getNet] u_cfg_clock_mux._03_]} {
+    lappend cfg_pins $pin
+  } else {
+    lappend non_cfg_pins $pin
   }
 }
-if {$divided_pin eq ""} {
-  error "clock: no divided clock pin on [$cfg_mux getName]"
+if {![llength $cfg_pins]} {
+  error "clock: no register behind [$cfg_mux getName]"
 }
-set cfg_scan_pin [get_pins u_cfg_clock_mux._03_/[[[lindex [scan_pins_of $cfg_mux] 0] getMTerm] getName]]
-trim_scan_clock $cfg_mux cfg [list get_property $cfg_scan_pin arrival_max_rise] [list get_property $divided_pin arrival_max_rise]
+trim_scan_clock $cfg_mux cfg [list mean_of $cfg_pins] [list mean_of $non_cfg_pins]
 
 # Partition scan_clk branches
 # Each partition pin gets a buffer of its own beside the scan_clk port buffer, trimmed
