@@ -1749,7 +1749,8 @@ module eq_top_tb;
   endtask
 
   // Hardware updates against writes. UPDATES counts on through writes to it,
-  // and the mode follows RELEASE and DD_START on either side of the count.
+  // and once the grid search has ended the mode follows RELEASE and DD_START on
+  // either side of the count.
   task automatic test_update_write();
     logic [31:0] count [3];
     int edge_seen [3];
@@ -1774,7 +1775,12 @@ module eq_top_tb;
                       edge_seen[i + 1] - edge_seen[i]));
     end
 
-    check(count[2] < 1000, $sformatf("UPDATES %0d already near RELEASE", count[2]));
+    // RELEASE and DD_START count from the end of the grid search, 1,536 updates.
+    do begin
+      cfg_cycles(200);
+      axi_read(partition_address(1, REG_UPDATES), count[2], response);
+      check(response === OKAY, "UPDATES read refused");
+    end while (count[2] < 1600 && response === OKAY);
     write_expect(partition_address(1, REG_RELEASE), 32'h0, OKAY, "RELEASE below UPDATES");
     read_expect(partition_address(1, REG_STATUS), 32'h10, 32'h30, OKAY, "free mode with RELEASE below UPDATES");
     write_expect(partition_address(1, REG_DD_START), 32'h0, OKAY, "DD_START below UPDATES");
