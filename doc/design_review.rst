@@ -12,8 +12,9 @@ Bench runs are named by testbench and plusargs, as listed in
 (``signoff run signoff/LEVEL.toml --only bench``) on the present RTL at
 ``TAPS`` = 3. The model studies are the scripts in ``model/`` (see
 :doc:`model`, Studies), and layout figures are from the runs in ``runs/``.
-Sign-off has not yet been run in full at either level, so every row that
-depends on it is still open.
+Sign-off ran in full at both levels from a clean clone in the release run
+(``eq_channel-signoff-3`` and ``eq_top-signoff-2``, ``runs/eq_top-closure.rst``),
+and the rows that depend on it give that run's result.
 
 First review of the plan
 ------------------------
@@ -117,13 +118,12 @@ First review of the plan
        the soft outputs along the north edge, on clk_rxN. The partition's port
        budgets are derived from those registers.
      - Sign-off timing of the routed top with the partition's views
-       (``eq_top-route-12``, ``--only slack``), and the flat timing of both
-       levels (``make LEVEL=eq_top flat-timing``). The strips are balanced to
-       the partitions' registers (``runs/eq_top-clock-tree.rst``).
-     - Functional setup and hold met at every corner on the routed top. Flat,
-       the soft outputs and ADC inputs meet both, and one path inside a
-       partition misses setup by 0.4 ps. In scan shift mode the ADC inputs
-       miss hold (-61.6 ps, listed).
+       (``eq_top-signoff-2``), and the flat timing of both levels
+       (``make LEVEL=eq_top flat-timing``, release run). The strips are
+       balanced to the partitions' registers (``runs/eq_top-clock-tree.rst``).
+     - Setup and hold met at every corner in both modes on the routed top
+       (+34.7 and +8.8 ps), and in the flat timing of the die (+16.5 and
+       +8.2 ps, shift hold +7.2 ps).
    * - P8
      - ``cfg_phase`` is a clk_tx output but had the AXI4-Lite output budget of
        530 ps, which leaves 117 ps. A flop and a buffer miss it by 8 to 11 ps
@@ -131,8 +131,8 @@ First review of the plan
      - medium
      - ``cfg_phase`` has the 270 ps budget of the other 1.5 GHz outputs, in
        the specification's limits.
-     - Sign-off timing of the routed top (``eq_top-route-12``, ``--only
-       slack``), with ``cfg_phase`` on the clk_tx port branch
+     - Sign-off timing of the routed top (``eq_top-signoff-2``), with
+       ``cfg_phase`` on the clk_tx root branch
      - met at every corner
    * - P9
      - A partition near 50 mW over about 14,100 um2 puts the top's drop from
@@ -144,10 +144,10 @@ First review of the plan
        top.
      - Sign-off IR drop of ``eq_top`` with the bump positions that
        ``make LEVEL=eq_top bumps`` writes, and of ``eq_channel``
-     - The partition drops 0.54% and 0.68% at 66.2 mW
-       (``eq_channel-signoff-2``). The top drops 5.5% and 7.0% against its
-       2% (``eq_top-signoff-1``, listed): the grid from the bumps to the
-       partitions is not yet sized from this run.
+     - The partition drops 0.62% and 0.66% at 70.5 mW
+       (``eq_channel-signoff-3``). The top drops 1.65% and 1.64% against its
+       2% (``eq_top-signoff-2``), with the grid sized from the currents
+       (:doc:`flow`, Power grid).
    * - P10
      - All 28 butterfly update products at once (84 to 112 real products)
        with the mapping and delay lines put ``tap_update`` near 20,000 to

@@ -27,7 +27,28 @@ closure-3     shift arcs of the scan and reset pins      +28.7, +11.5  +29.6, +9
 closure-4     partition's clk_tx mux trimmed in shift    +28.8, +8.4   +30.7, +9.3   +2.0        0
               mode, clk_cfg tree in SLVT, partition
               clock pins closed at 45 ps
+signoff-3,    the release run, ``make signoff`` from a   +34.7, +8.8   met           +22.2       0
+signoff-2     clean clone of 192561c: core M5 at 5.4     (sign-off)    (sign-off)    (sign-off)
+              um, partition supply pins in pieces,
+              partition repair margin of 10 ps, the
+              rounding and the grid search
+closure-5     partition only: clock pins driven by an    not run       not run       +19.0       0
+              HB1xp67
+closure-6     outlines fixed at RTL freeze, shift hold   +22.7, +8.5   +27.9, +6.0   -3.9        0
+              margin 20 ps in the partition
+closure-7     partition only: shift hold margin 10 ps    not run       not run       +14.7       0
+closure-8     partition only: delayed synchronizer       not run       not run       +11.0       0
+              first stages
+closure-9     top on closure-8's partition               +30.5, +9.7   +4.7, -10.4   +11.0       0
+closure-10    top's shift hold margin 25 ps              +27.5, +11.3  +8.8, -7.2    +11.0       0
+closure-11    clk_cfg registers at the mean in shift     +22.4, +7.7   +30.8, +9.6   +11.0       0
+              mode, top's shift margin back at 10 ps
 ============  =========================================  ============  ============  ==========  ========
+
+The release run is named eq_channel-signoff-3 for the partition and
+eq_top-signoff-2 for the top. The partition's shift hold in closure-5 to
+closure-7 missed at FF by 1.5 to 1.6 ps (a synchronizer's first stage), and
+closure-6's wider shift margin met it at 18 ps of functional setup.
 
 Shift mode and the tester
 -------------------------
@@ -191,3 +212,49 @@ The partitions then read 0.25%. The worst place became the top's own cells in
 the south strip, whose M1 and M2 rails run up to 5.4 um to an M5 strap at
 10.8 um: the clock buffers and delay chains beside the clk_rx muxes draw their
 current there. The core M5 straps are at 5.4 um from here on.
+
+The release run
+---------------
+
+``make signoff`` from a clean clone of commit 192561c took 127 minutes and
+ended with exit 2. The partition's whole run (eq_channel-signoff-3) passed 25
+groups and failed three:
+
+* ``sdc``: no driving cell on clk_rx, clk_tx and scan_clk, where closure-4's
+  set transition had replaced it. Mended by the ``HB1xp67`` driver (closure-5).
+* ``goals``: the die had grown to 198.72 x 95.04 um (18,886 um2) from the
+  netlist's area, against the outline of the RTL freeze. Both levels now keep
+  that outline (closure-6 on).
+* ``record``: the figures moved with the RTL changes (83,510 synthesized cells
+  against 80,221, 70.5 mW against 66.2). They are recorded by the next whole
+  run.
+
+The top's whole run (eq_top-signoff-2) passed 24 groups, among them slack in
+both modes (+34.7 ps setup, +8.8 ps hold), clocks, electrical, ir (1.65% and
+1.64% against 2%) and routing, with no end-of-line marker left. It failed:
+
+* ``lvs``: four shorts, rst_rx_n to adc_y_i[8] of every partition. The
+  partition's abstract had moved an obstruction shape into adc_y_i[8]'s pin
+  that also held the reset net's own wire beside it, and the top's wire
+  landed on it::
+
+      fail shorts: 4 shorts: net4061 to net4763, net506 to net5466, ...
+      - net4061 ( rebuffer4061 Y ) ( u_chan2 rst_rx_n )
+      - net4763 ( rebuffer4763 Y ) ( u_chan2 adc_y_i[8] )
+
+  Only straight stubs on the pin's own track are moved from closure-9 on.
+* ``drc``: 17 markers of V4.S.1-2-3 in the 294 of 1,470 windows that the
+  deck ran, along the south edge of u_chan0 and the spine beside it; M6.W.2 is
+  gone. Not yet diagnosed, listed.
+* ``mutants``: 25 of 30 caught (83.3% against 85%), with survivors in the grid
+  search, the adaptation control and the register read path.
+* ``goals`` and ``record``, as at the partition (die 143,477 um2 against
+  138,400), and ``levels`` open on the partition's run.
+
+The route check of the top failed on rst_cfg_n, whose net placement's repair
+had split between two buffers, so that the port buffering passed it by
+(mended in closure-6). The flat timing met every check (setup +16.5 ps at SS,
+shift hold +7.2 ps at FF), so its listed row had nothing under it; the
+partition's 10 ps repair margin had closed it. The clock report, the SLVT
+share (32.5% of the die), the scan shift simulations and the four-state reset
+check passed.

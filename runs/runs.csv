@@ -42,3 +42,19 @@ eq_channel-signoff-1,eq_channel,sign-off,10.6,,7.1,,,,,
 eq_channel-signoff-2,eq_channel,sign-off,8.7,,4.8,,0,12312,,
 eq_top-route-12,eq_top,detailed route,11.9,0,10.8,0,0,,,
 eq_top-signoff-1,eq_top,sign-off,-19.6,,-70.2,,596,2371,,
+closure-1,eq_top,detailed route,4.9,0,11.0,,272,,,
+closure-2,eq_top,detailed route,-20.1,,5.2,,0,,,
+closure-3,eq_channel,detailed route,-33.2,-2887,11.9,,0,,,
+closure-3,eq_top,detailed route,28.7,0,11.5,,0,,,
+closure-4,eq_channel,detailed route,2.0,0,6.5,,0,,,
+closure-4,eq_top,detailed route,28.8,0,8.4,,0,,,
+eq_channel-signoff-3,eq_channel,sign-off,22.2,,7.7,,0,13025,71.6,92950
+eq_top-signoff-2,eq_top,sign-off,34.7,,8.8,,17,2256,62.9,17536
+closure-5,eq_channel,detailed route,19.0,0,5.8,,0,,,
+closure-6,eq_channel,detailed route,-3.9,-4,10.4,,0,,,
+closure-6,eq_top,detailed route,22.7,0,8.5,,0,,,
+closure-7,eq_channel,detailed route,14.7,0,4.9,,0,,,
+closure-8,eq_channel,detailed route,11.0,0,9.5,,0,,,
+closure-9,eq_top,detailed route,30.5,0,9.7,,0,,,
+closure-10,eq_top,detailed route,27.5,0,11.3,,0,,,
+closure-11,eq_top,detailed route,22.4,0,7.7,,0,,,
