@@ -8,18 +8,17 @@ timing of the die needs both levels' netlists and parasitics, and because the
 budgets below are split between the two levels.
 
 Neither level has passed sign-off, so the views are not yet fit for chip
-sign-off. The last whole sign-offs are ``eq_channel-signoff-2``, on the
-partition of run ``eq_channel-grid-3``, and ``eq_top-signoff-1``, on the top of
-run ``eq_top-route-11``. The closure runs that followed (``closure-1`` to
-``closure-4``, in the run record "Closure of both levels") took both levels
-through the present flow from synthesis to GDS in a trial build folder, and
-were judged by the flow's reports and by single sign-off groups. All of them
-precede the sample grid search, and ``closure-3`` and ``closure-4`` carry the
-canceller rounding. Each figure on this page
-names the run that gave it. The release run will replace the trial figures.
-A figure that misses its target stands in ``signoff/pending`` and is marked
-as listed here. Where each item stands is given under Sign-off status at the
-end of this page.
+sign-off. The release run, ``make signoff`` from a clean clone of commit
+192561c, is the last whole sign-off of both levels. Its runs are
+``eq_channel-signoff-3`` for the partition and ``eq_top-signoff-2`` for the
+top, and both end ``SIGNOFF FAIL``. The trials that followed it
+(``closure-5`` to ``closure-11``, in the run record "Closure of both levels")
+mend some of its failures. They took one or both levels through the flow from
+synthesis to GDS in a trial build folder, and were judged by the flow's
+reports and by single sign-off groups, not by a whole run. Each figure on this
+page names the run that gave it. A figure that misses its target stands in
+``signoff/pending`` and is marked as listed here. Where each item stands is
+given under Sign-off status at the end of this page.
 
 Hand-off views
 --------------
@@ -62,6 +61,11 @@ Manifest       ``MANIFEST.txt``, every file with its size and SHA-256, the run
 uncommitted changes or a call without a run name, since the views would then
 name a commit or run that did not make them.
 
+The views of the release run were written by ``make handoff`` in the release
+clone, with ``HANDOFF_RUN=eq_channel-signoff-3`` and
+``HANDOFF_RUN=eq_top-signoff-2``. They are for trial integration only, because
+the design is not signed off.
+
 Each Liberty model is written from the routed database with its SPEF, in a
 session that has loaded only its own corner's cell libraries, because with
 several corners loaded every model took the slow clock-to-output. The models
@@ -86,8 +90,13 @@ stub lay inside the wire's end-of-line keep-out as another net, which gave
 564 markers at the partitions' pins in ``eq_top-signoff-1``.
 ``flow/common/abstract_pins.py`` therefore moves each obstruction shape that
 overlaps one signal pin, and no other, into that pin (79 shapes into 77 pins
-of the partition in ``closure-4``). The same script writes the supply pins in
-pieces, for the reason given under Power.
+of the partition in ``closure-4``). The release run's routing group found no
+end-of-line marker left, but its LVS found four shorts, ``rst_rx_n`` to
+``adc_y_i[8]`` in every partition. The shape moved into ``adc_y_i[8]``'s pin
+also held the reset net's own wire beside it, and the top's wire landed on it.
+From ``closure-9`` on only straight stubs on the pin's own track are moved.
+The same script writes the supply pins in pieces, for the reason given under
+Power.
 
 The top uses the partition's LEF, its three Liberty views and its GDS from
 ``build/eq_channel/abstract`` (``EQ_CHANNEL_VIEWS``). Synthesis finds the
@@ -110,10 +119,14 @@ soft symbols leave to the north, the transmit side and AXI4-Lite enter from
 the east and scan from the west. The edge of every top port is also in the
 port table of :doc:`interface`.
 
-The top's die is 406.08 x 339.12 um. Its partitions lie at the corners,
-``u_chan0`` and ``u_chan2`` in R0 on the west side and ``u_chan1`` and
-``u_chan3`` mirrored (MY) on the east side, around a spine from y = 99.4 to
-239.6 um.
+The top's die is 406.08 x 339.12 um (137,710 um2) and the partition's
+193.968 x 92.880 um (18,016 um2). These are the outlines of the RTL freeze,
+which both levels keep from ``closure-6`` on (``CORE_SIZE``). In the release
+run both outlines still followed the netlist's area and had grown to 143,477
+and 18,886 um2, and sign-off's goals group failed on them. The top's
+partitions lie at the corners, ``u_chan0`` and ``u_chan2`` in R0 on the west
+side and ``u_chan1`` and ``u_chan3`` mirrored (MY) on the east side, around a
+spine from y = 99.4 to 239.6 um.
 
 =====  =====  =======================================================================
 Edge   Layer  Ports and order at ``eq_top``
@@ -142,10 +155,9 @@ channels' soft buses across the north partitions, on M7 with M6 jogs. The top
 routes signals on M2 to M7 and its power mesh on M8 and M9. That is every
 routing layer of ASAP7, so no chip-level signal can cross the block.
 
-The partition's die is 193.968 x 92.880 um. Pins are placed by the
-partition's floorplan script in the master orientation below, and the MY
-copies mirror them, so that the inner edge faces the central channel in every
-copy.
+The partition's pins are placed by its floorplan script in the master
+orientation below, and the MY copies mirror them, so that the inner edge faces
+the central channel in every copy.
 
 ============  =====  =================================================================
 Edge          Layer  Ports and order at ``eq_channel``
@@ -170,12 +182,14 @@ open in the partition's LEF and blocked in its routing, and their positions
 are set in :doc:`flow`.
 
 Every port other than a clock source has a buffer or inverter of its own, at
-both levels. The clock stage sets these cells dont_touch,
-because setup repair took out the port buffers of ``s_axi_awvalid`` and
-``s_axi_wvalid`` on ``eq_top-route-12``. The route check fails on a port that
-reaches logic without one (key ``LEVEL.port_buffers``), and ``closure-1`` to
-``closure-4`` have none. The clock ports have the ``BUFx12f`` of Entry points
-and budgets below.
+both levels. The clock stage sets these cells dont_touch, because setup repair
+took out the port buffers of ``s_axi_awvalid`` and ``s_axi_wvalid`` on
+``eq_top-route-12``. The route check fails on a port that reaches logic
+without one (key ``LEVEL.port_buffers``). In the release run it failed on
+``rst_cfg_n``, whose net the placement's repair had split between two buffers,
+so that it was left without a port buffer of its own. A split input gets a
+port buffer of its own from ``closure-6`` on. The clock ports have the
+``BUFx12f`` of Entry points and budgets below.
 
 Clocks
 ------
@@ -202,7 +216,8 @@ The clock report writes the clock figures of both levels from the routed
 layouts: insertion from each clock pin, skew, every clock gate's arrival and
 enable slack, and the gated share of each partition at SS, TT and FF, with
 scan_clk in shift mode for information. :doc:`clock_report` is its document
-for ``eq_top-route-12``.
+for the release run (``eq_top-signoff-2`` on the partition of
+``eq_channel-signoff-3``).
 
 clk_cfg is internal, and there is no clk_cfg port. An AXI4-Lite master on
 clk_tx finds the clk_cfg edge from ``cfg_phase``, and its paths to and from the
@@ -217,28 +232,35 @@ Entry points and budgets
 Every clock input has a ``BUFx12f`` port buffer beside its pin and then its
 clock mux. The clock cells are LVT, except the clk_cfg tree, which is SLVT
 from ``closure-4`` on. Insertion counts from the block's pin and includes the
-5% derates. The figures are at SS from the clock report of ``closure-3``,
-the last closure run that it measured, which adds the partition's own report
-to the arrival at each copy's pin.
+5% derates. The figures are at SS from the clock report of the release run,
+which adds the partition's own report (``eq_channel-signoff-3``) to the
+arrival at each copy's pin (``eq_top-signoff-2``).
 
-==========================================  ==========  ==============  ===================
-Path                                        Budget      Measured (SS)   State
-==========================================  ==========  ==============  ===================
-clk_rxN pin to partition clk_rx pin         270 ps      83 to 193 ps    met
-clk_rx pin to every partition clk_rx flop   380 ps      249 to 321 ps   met
-clk_rx skew within a partition              60 ps       20.3 ps         met
-clk_rx pin to regional gate clock pin       150 ps      115 to 130 ps   met
-clk_rxN pin to every clk_rxN flop, both     650 ps      326 to 514 ps   met
+==========================================  ==========  ================  ==========
+Path                                        Budget      Measured (SS)     State
+==========================================  ==========  ================  ==========
+clk_rxN pin to partition clk_rx pin         270 ps      75.4 to 195.7 ps  met
+clk_rx pin to every partition clk_rx flop   380 ps      261.2 to 335.7    met
+clk_rx skew within a partition              60 ps       25.7 ps           met
+clk_rx pin to regional gate clock pin       150 ps      124.8 to 140.2    met
+clk_rxN pin to every clk_rxN flop, both     650 ps      322.4 to 531.4    met
 levels
-clk_tx pin to channel gate clock pin        150 ps      80 to 111 ps    met
-clk_tx pin to partition clk_tx pin                      218 to 274 ps
-partition clk_tx pin to its clk_tx flops                125 to 155 ps
-clk_tx pin to every clk_tx flop, both       650 ps      332 to 429 ps   met
+clk_tx pin to channel gate clock pin        150 ps      103.1 to 104.3    met
+clk_tx pin to partition clk_tx pin                      216.7 to 270.2
+partition clk_tx pin to its clk_tx flops                122.1 to 150.3
+clk_tx pin to every clk_tx flop, both       650 ps      321.4 to 420.4    met
 levels
-clk_tx skew across both levels              120 ps      27.4 ps         met
-clk_tx pin to every clk_cfg flop            450 ps      397 to 486 ps   missed with the
-                                                                        LVT tree
-==========================================  ==========  ==============  ===================
+clk_tx skew across both levels              120 ps      37.3 ps           met
+clk_tx pin to every clk_cfg flop            450 ps      340.6 to 416.4    met
+==========================================  ==========  ================  ==========
+
+A gate's figure is the latest arrival at its clock pin. Every gate enable has
+positive slack at SS, TT and FF, at worst 58.6 ps of setup
+(``g_channel[2].u_tx_gate`` at SS) and 174.7 ps of hold (``u_update_gate`` at
+FF), and 94.6% of each partition's flops are gated. The partition's report was
+measured with 45.5 to 45.7 ps of transition at its clock pins. The top
+delivers less than that at every copy (see the pin budgets below), so a copy's
+registers arrive no later than the figures above.
 
 On ``eq_top-route-12`` the clk_tx skew across both levels was 138.7 ps. The
 ungated registers at the clk_tx root (the reset synchronizer and the window
@@ -252,31 +274,31 @@ registers less 20 ps (``TX_ROOT_AHEAD_PS``). The 20 ps allow for the gated
 trees, which are mostly wire and came out 26 ps faster after routing than
 their estimate. With the functional trees held, clk_cfg kept its LVT tree and
 came to 485.9 ps at SS in ``closure-3``, against 450 ps. Its tree is SLVT from
-``closure-4`` on (46 cells), and the release run gives its insertion with that
-tree.
+``closure-4`` on (46 cells), and with it the release run gives 416.4 ps.
 
 Sign-off also requires the registers at a port to lie within 33.3 ps of the
 mean arrival of their clock. The clk_tx port registers missed that on
-``eq_top-route-12`` (79.5 ps at SS), and sign-off's clocks group passes on
-``closure-4`` (``signoff run signoff/eq_top.toml --only
-slack,electrical,clocks`` on that layout).
+``eq_top-route-12`` (79.5 ps at SS), and sign-off's clocks group passes in
+``eq_top-signoff-2``.
 
-The partition's clock pins have a transition budget of 54 ps at SS. Its
-constraints drive clk_rx, clk_tx and scan_clk with an ``HB1xp67`` in both
-modes, in place of the ``BUFx4`` driver of its data inputs, which gives 54 ps
-rising and 40 ps falling at the pins at SS, so its timing, its clock tree and
-its views are closed at that edge. Until ``closure-4`` the partition was closed
-with the ``BUFx4`` on its clock pins, about 19 ps, while the top delivered up
-to 38.7 ps on clk_rx (``closure-1``). ``closure-4`` closed it at a transition
-of 45 ps set on the pins, which sign-off's constraint check refuses, since it
-wants a driving cell on every input.
+The partition's clock pins have a transition budget of 54 ps at SS. From
+``closure-5`` on its constraints drive clk_rx, clk_tx and scan_clk with an
+``HB1xp67`` in both modes, in place of the ``BUFx4`` driver of its data inputs,
+which gives 54 ps rising and 40 ps falling at the pins at SS, so its timing,
+its clock tree and its views are closed at that edge. Until ``closure-4`` the
+partition was closed with the ``BUFx4`` on its clock pins, about 19 ps, while
+the top delivered up to 38.7 ps on clk_rx (``closure-1``). ``closure-4``
+closed it at a transition of 45 ps set on the pins, and the release run's
+constraint check failed on that (``eq_channel-signoff-3``), because sign-off
+wants a driving cell on every input. The top delivers the following at the
+copies' pins in the release run:
 
 ==============================  =========  ====================================
 Partition pin                   Budget     Top delivers (SS)
 ==============================  =========  ====================================
-``clk_rx``                      54 ps      10.5 to 20.2 ps (``closure-3``)
-``clk_tx``                      54 ps      11.0 to 18.0 ps (``closure-3``)
-``scan_clk`` (shift mode)       54 ps      17.0 to 17.6 ps (``closure-3``)
+``clk_rx``                      54 ps      10.8 to 14.7 ps
+``clk_tx``                      54 ps      14.2 to 25.7 ps
+``scan_clk`` (shift mode)       54 ps      17.5 to 17.9 ps
 ==============================  =========  ====================================
 
 scan_clk reaches each partition over a long wire from a branch buffer beside
@@ -327,14 +349,27 @@ whatever the divided clock does.
 In shift mode scan_clk enters every clock mux of a level, and the trees behind
 them differ in depth. Each level therefore delays scan_clk into some of its
 muxes, with delay buffers on the mux's scan_clk input that the functional mode
-does not see. At the top these are the four clk_rx muxes, brought to the mean
-of the top's other registers, and the clk_cfg mux, brought to the arrival of
-the divided clock, so that clk_cfg keeps its functional offset from clk_tx. In
-the partition scan_clk is delayed into the clk_tx mux to the mean of the
-clk_rx registers (361 against 372 ps at SS in ``closure-4``). The clk_tx tree
-is about 155 ps shorter than the gated clk_rx trees. Without the delay, the
-shift-mode hold repair put buffers on the window FIFO's read path, and the
-partition's functional setup came to -33.2 ps in ``closure-3``.
+does not see. At the top these are the four clk_rx muxes and the clk_cfg mux,
+each brought to the mean of the top's other registers. Until ``closure-11``
+the clk_cfg mux was brought to the divided clock's functional arrival instead.
+With the SLVT tree that put the clk_cfg registers 120 ps ahead of the mean,
+and the ``s_axi_*`` outputs, which count from it, needed that much hold delay.
+The top's shift hold at FF still missed by 10.4 ps in ``closure-9`` and by 7.2
+ps in ``closure-10``, and came to +9.6 ps in ``closure-11``. In the partition
+scan_clk is delayed into the clk_tx mux to the mean of the clk_rx registers
+(361 against 372 ps at SS in ``closure-4``). The clk_tx tree is about 155 ps
+shorter than the gated clk_rx trees. Without the delay, the shift-mode hold
+repair put buffers on the window FIFO's read path, and the partition's
+functional setup came to -33.2 ps in ``closure-3``.
+
+The first stages of synchronizers are plain flops, so they also capture in
+shift mode, from registers of another tree. From ``closure-8`` on, the shift
+stage of each level puts a delay cell (``HB1xp67``) ahead of the D pin of
+every first stage with less than 30 ps of hold slack in that mode
+(``SYNC_HOLD_MARGIN``). In the partition one had missed shift hold by 1.5 to
+1.6 ps at FF in ``closure-5`` to ``closure-7``. In the functional mode these
+paths are crossings with a maximum delay bound, and the cells use little of
+it.
 
 Modes and port timing
 ---------------------
@@ -393,8 +428,9 @@ tester program that counts from the edge at the pin must add that insertion.
 
 On ``eq_top-route-12`` the shift constraints still gave every input a minimum
 of 0, and the ADC inputs of channel 3 missed shift hold by up to 61.6 ps at
-SS. With the tester's 1.0 ns the top meets shift hold in its flow (+30.7 ps
-at SS and +9.3 ps at FF in ``closure-4``).
+SS. With the tester's 1.0 ns the top meets hold in both modes in the release
+run (+8.8 ps at worst, ``eq_top-signoff-2``), and its flow gives +30.8 ps of
+shift hold at SS and +9.6 ps at FF in ``closure-11``.
 
 The partition's scan and reset inputs (``scan_in``, ``rst_rx_n`` and
 ``rst_tx_n``) are driven straight from the top's ports, through buffers only.
@@ -627,24 +663,21 @@ The static IR drop limit is 3% per rail from the bumps down. Since the drops
 of the two levels add, it is shared as 1% in the partition, fed at its own M6
 pins, and 2% in the top, from the bumps to the partitions' pins.
 
-==========  =====  =================  =================  ==================================
-Level       Share  VDD                VSS                Run
-==========  =====  =================  =================  ==================================
-eq_channel  1%     0.54% (3.8 mV)     0.68% (4.7 mV)     ``eq_channel-signoff-2``
-eq_top      2%     5.48% (38.4 mV)    6.97% (48.8 mV)    ``eq_top-signoff-1``
-eq_top      2%     3.18%              3.01%              ``closure-4``, a shape per strap
-eq_top      2%     2.21%              not read           ``closure-4``, supply pins in
-                                                         pieces
-==========  =====  =================  =================  ==================================
+==========  =====  ==========  ==========  ==========================
+Level       Share  VDD         VSS         Run
+==========  =====  ==========  ==========  ==========================
+eq_channel  1%     0.62%       0.66%       ``eq_channel-signoff-3``
+eq_top      2%     1.65%       1.64%       ``eq_top-signoff-2``
+==========  =====  ==========  ==========  ==========================
 
-The ``closure-4`` figures are trial figures from sign-off's ir group alone,
-with the partitions counted at their 66.2 mW through a copy of the top's
-configuration, because that group alone finds no whole run of the partition
-and counts the partitions at 0 W. The last reading, 2.21%, lay on the top's
+Both figures are from the whole runs of the release run, with the partition's
+supply pins in pieces of 5.4 um and the top's core M5 straps at 5.4 um, and
+the top counts each partition at the 70.5 mW of the partition's own run.
+Before those two changes the top read 5.48% on VDD and 6.97% on VSS in
+``eq_top-signoff-1``, and 3.18% and then 2.21% on VDD in ``closure-4``, a
+trial judged by sign-off's ir group alone. That last reading lay on the top's
 own cells in the south strip, whose M1 and M2 rails then ran up to 5.4 um to
-an M5 strap at 10.8 um. The core M5 straps went to 5.4 um after it, and the
-present grid has not been measured. The figures of the release run will
-replace these.
+an M5 strap at 10.8 um, which is why the core M5 straps went to 5.4 um.
 
 Power is from sign-off's power check, on each level's workload run at TT with
 the parasitics of the routed layout and without glitches:
@@ -652,35 +685,41 @@ the parasitics of the routed layout and without glitches:
 ====================================  ==============  ==========================
 Part                                  Power           Run
 ====================================  ==============  ==========================
-``eq_channel``, each copy             66.2 mW         ``eq_channel-signoff-2``
-Four partitions                       264.9 mW        ``eq_top-signoff-1``
+``eq_channel``, each copy             70.5 mW         ``eq_channel-signoff-3``
 One history SRAM (estimate)           5.6 mW          ``eq_top-signoff-1``
 Sixteen history SRAMs (estimate)      89.7 mW         ``eq_top-signoff-1``
-Top's own cells                       17.8 mW         ``eq_top-signoff-1``
-``eq_top`` in all                     372.3 mW        ``eq_top-signoff-1``
+``eq_top`` in all                     388.9 mW        ``eq_top-signoff-2``
 ====================================  ==============  ==========================
 
-The partition's 66.2 mW splits into 39.3 mW internal, 26.6 mW switching and
-0.3 mW leakage, with 6.8 mW in its clock tree. The top counts each copy at the
-partition's own figure. Each SRAM is counted at 4.09 to 4.13 mW from its
-typical-only Liberty view, plus the 1.5 mW per SRAM that the limits state,
-which sign-off adds to every instance. Each SRAM therefore counts at 5.6 mW,
-where the requirements assume 1.5 mW, and the top's power and drop figures
-carry about 66 mW more than that assumption. This stands in
-``signoff/pending`` as ``eq_top.limits_macro_mw``. The SRAM figures, and the
-top's total, are estimates.
+The partition's power rose from the 66.2 mW of ``eq_channel-signoff-2`` with
+the RTL changes after the freeze (the rounding and the grid search). The top
+counts each copy at the partition's own figure. The release run's record gives
+the top's total only. In ``eq_top-signoff-1`` its 372.3 mW split into 264.9 mW
+for the four partitions, 89.7 mW for the SRAMs and 17.8 mW for the top's own
+cells.
+
+Each SRAM is counted at 4.09 to 4.13 mW from its typical-only Liberty view,
+plus the 1.5 mW per SRAM that the limits state, which sign-off adds to every
+instance. Each SRAM therefore counts at 5.6 mW, where the requirements assume
+1.5 mW, and the top's power and drop figures carry about 66 mW more than that
+assumption. This stands in ``signoff/pending`` as ``eq_top.limits_macro_mw``.
+The SRAM figures, and the top's total, are estimates.
 
 Sign-off status
 ---------------
 
 ``make signoff`` runs the whole sign-off of both levels from a clean checkout
 (:doc:`flow`, Sign-off of a routed build), and no run of it has passed yet.
-The partition's last whole run ends ``SIGNOFF OPEN`` and the top's ``SIGNOFF
-FAIL`` (run records "eq_channel whole sign-off" and "eq_top routes"). The
-closure runs that followed are trials and were judged by the flow's reports
-and by sign-off groups one at a time. The table gives the present state of
-each item that the hand-off needs, with the run or command that gave it. Every
-open item stands in ``signoff/pending`` with its figure.
+In the release run the partition (``eq_channel-signoff-3``) passed 25 groups
+and failed its constraint check, its outline and its record. The top
+(``eq_top-signoff-2``) passed 24 and failed LVS, DRC, mutants, its outline,
+its record and its levels check (run record "Closure of both levels", The
+release run). The trials after it mend the constraint check, the outlines,
+the LVS shorts and a failure of the top's route check. They were judged by
+the flow's reports and by sign-off groups one at a time. No whole run has
+been made since. The table gives the present state of each item that the
+hand-off needs, with the run or command that gave it. Every open item stands
+in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -692,16 +731,14 @@ open item stands in ``signoff/pending`` with its figure.
      - Run or command
    * - Testbench on RTL
      - ``eq_channel``
-     - Every run passes on the RTL with the canceller rounding and the
-       sample grid search. Before the grid search, ``same_symbol`` on
-       ``phase_c1`` and ``phase_cm1`` missed the error-rate bound at
-       ``TAPS`` = 3.
-     - ``signoff run signoff/eq_channel.toml --only bench``
+     - all ten runs pass, the sampling-phase cases included
+     - ``eq_channel-signoff-3``
    * - Testbench on RTL
      - ``eq_top``
-     - 7 of 7 runs pass on the present RTL. Coverage and mutants passed in
-       ``eq_top-signoff-1``, before the rounding and the grid search.
-     - ``signoff run signoff/eq_top.toml --only bench``
+     - 11 of 12 runs pass. ``access_reset``, added after the release run,
+       fails on the frozen RTL (listed). A read of ``MU_DD`` whose acknowledge
+       meets ``rst_rx3_n`` ends with OKAY and 0 at 2 of 14 reset points.
+     - ``signoff run signoff/eq_top.toml --only bench`` on main
    * - Rotation sweep of the model
      - ``eq_channel``
      - 35 of 36 channels at ``TAPS`` = 3. At one rotation the grid search
@@ -710,89 +747,120 @@ open item stands in ``signoff/pending`` with its figure.
    * - Throughput (``symbols_per_clock``)
      - both
      - 1 symbol per clock
-     - workload runs, ``eq_channel-signoff-2``, ``eq_top-signoff-1``
+     - workload runs, ``eq_channel-signoff-3``, ``eq_top-signoff-2``
    * - Coverage and mutants
      - ``eq_channel``
-     - not run on the present RTL. They could not run while the two
-       sampling-phase runs failed, and can now that every bench run passes
-     - sign-off coverage and mutants checks
+     - 99.5% of lines and 98.2% of branches, 90% of mutants caught
+     - ``eq_channel-signoff-3``
+   * - Coverage and mutants
+     - ``eq_top``
+     - 98.7% of lines and 97.1% of branches. 25 of 30 mutants caught (83.3%
+       against 85%), with survivors in the grid search, the adaptation
+       control and the register read path (listed). Neither can run now
+       while ``access_reset`` fails (listed).
+     - ``eq_top-signoff-2``
    * - Four-state reset check
      - ``eq_top``
      - pass
-     - ``tools/reset_sim.sh``
+     - ``tools/reset_sim.sh``, release run
+   * - Constraint check
+     - ``eq_channel``
+     - failed in the release run, with no driving cell on the clock pins.
+       Mended by the ``HB1xp67`` driver.
+     - ``eq_channel-signoff-3``, ``closure-5``
+   * - Outline
+     - both
+     - the release run had grown both outlines to 18,886 and 143,477 um2.
+       Both keep the outlines of the RTL freeze from ``closure-6`` on
+       (18,016 and 137,710 um2).
+     - ``eq_channel-signoff-3``, ``eq_top-signoff-2``, ``closure-8``,
+       ``closure-11``
    * - Setup and hold, both modes
      - ``eq_channel``
-     - +8.7 ps setup, +4.8 ps hold, every mode and corner, on the frozen RTL.
-       Setup +2.0 ps in the flow of ``closure-4``.
-     - ``eq_channel-signoff-2``, ``closure-4``
+     - +22.2 ps setup and +7.7 ps hold, shift hold +9.4 ps, every mode and
+       corner. In the flow of the trials after it, setup +11.0 ps, and shift
+       hold +8.7 ps at FF in ``closure-11``.
+     - ``eq_channel-signoff-3``, ``closure-8`` to ``closure-11``
    * - Setup and hold, both modes
      - ``eq_top``
-     - functional +28.8 ps setup and +8.4 ps hold, shift hold +30.7 ps at SS
-       and +9.3 ps at FF, in the flow
-     - ``closure-4``
+     - +34.7 ps setup and +8.8 ps hold in both modes. In the flow of the
+       last trial, functional setup +22.4 ps and hold +7.7 ps, shift hold
+       +30.8 ps at SS and +9.6 ps at FF.
+     - ``eq_top-signoff-2``, ``closure-11``
    * - Flat timing of the die
      - ``eq_top``
-     - Setup -6.5 ps on six endpoints in ``u_chan0``'s error unit (TNS -30
-       ps, listed), where the partition alone meets setup. Hold met in both
-       modes. The partition's repair now keeps 10 ps of setup margin for the
-       flat timing, which no run has checked yet.
-     - ``make LEVEL=eq_top flat-timing``, ``closure-4``
+     - setup +16.5 ps at SS, hold +8.2 ps, shift hold +7.2 ps at FF. The
+       partition's repair margin of 10 ps closed the setup that
+       ``closure-4`` missed in ``u_chan0``.
+     - ``make LEVEL=eq_top flat-timing``, release run
    * - Clock insertion, skew, gated-flop share
      - ``eq_channel``
-     - every target met on the routed layout at SS, TT and FF, 95.2% of
+     - every target met on the routed layout at SS, TT and FF, 94.6% of
        flops gated, every gate enable with positive slack
-     - ``make clock-report``, ``closure-3``
+     - ``make clock-report``, ``eq_channel-signoff-3``
    * - Clock insertion and skew
      - ``eq_top``
      - every target met across both levels at SS, TT and FF, clk_tx skew
-       27.4 ps at SS, but clk_cfg insertion at SS, 485.9 ps against 450 ps
-       with the LVT tree. The SLVT tree of ``closure-4`` has not been
-       measured.
-     - ``make LEVEL=eq_top clock-report``, ``closure-3``
+       37.3 ps and clk_cfg insertion 416.4 ps at SS. Sign-off's clocks group
+       passes.
+     - ``make LEVEL=eq_top clock-report``, ``eq_top-signoff-2``
    * - Scan shift simulation
      - both
      - the partition's eight chains and the top's own four pass on the routed
        netlists
-     - ``make scan-sim``
+     - ``make scan-sim``, release run
    * - Static IR drop
      - both
-     - the partition within its share. The top read 2.21% on VDD before its
-       core M5 straps went to 5.4 um, and the present grid has not been
-       measured.
-     - ``eq_channel-signoff-2``, ``closure-4``
+     - within each share, 0.62% VDD and 0.66% VSS in the partition, 1.65%
+       VDD and 1.64% VSS at the top
+     - ``eq_channel-signoff-3``, ``eq_top-signoff-2``
    * - DRC, LVS and routing
      - ``eq_channel``
      - pass
-     - ``eq_channel-signoff-2``
-   * - DRC, LVS and routing
+     - ``eq_channel-signoff-3``
+   * - Routing and route check
      - ``eq_top``
-     - LVS passed on ``eq_top-route-11``. No router marker in ``closure-2`` to
-       ``closure-4``. The M6.W.2 markers and the end-of-line markers at the
-       partitions' pins of that layout have their causes removed (six rows of
-       cuts in the M5 to M8 stacks, the pins' own stubs in the pins). The
-       run record gives no result of sign-off's DRC or routing group on a
-       closure layout.
-     - ``eq_top-signoff-1``, ``closure-4``
+     - sign-off's routing group passes with no end-of-line marker left. The
+       route check failed on ``rst_cfg_n``, whose net the placement's repair
+       had split between two buffers. A split input has a port buffer of its
+       own from ``closure-6`` on. No router marker in ``closure-5`` to
+       ``closure-11``.
+     - ``eq_top-signoff-2``, ``closure-11``
+   * - LVS
+     - ``eq_top``
+     - four shorts, ``rst_rx_n`` to ``adc_y_i[8]`` of every partition, from
+       a stub moved into the wrong pin (see Hand-off views). Only straight
+       stubs on the pin's own track are moved from ``closure-9`` on.
+     - ``eq_top-signoff-2``, ``closure-11``
+   * - DRC
+     - ``eq_top``
+     - 17 markers of V4.S.1-2-3 in the 294 of 1,470 windows that the deck
+       ran, along the south edge of ``u_chan0`` and the spine beside it, with
+       the cause not yet found (listed). The M6.W.2 markers are gone.
+     - ``eq_top-signoff-2``
    * - SRAM power in the limits
      - ``eq_top``
      - sign-off counts 5.6 mW for each SRAM against the requirements' 1.5
        mW (listed, see Power)
-     - ``eq_top-signoff-1``
-   * - Both levels signed off
-     - ``eq_top``
-     - the partition's whole run ends ``SIGNOFF OPEN`` (listed)
-     - ``eq_channel-signoff-2``
+     - ``eq_top-signoff-2``
+   * - Records and levels
+     - both
+     - the figures moved with the RTL changes and the outlines, and
+       ``runs/signoff.csv`` holds those of ``eq_channel-signoff-2`` and
+       ``eq_top-signoff-1`` until a whole run records the present layouts
+       (listed). The top's levels check waits on a partition whose whole run
+       passes (listed).
+     - ``eq_channel-signoff-3``, ``eq_top-signoff-2``
    * - SLVT share, routed
      - both, die
-     - 32.6% in the partition, 6.9% of the top's own cells, 31.2% of the die
-     - ``make LEVEL=eq_top slvt-share``, ``eq_top-route-12``
+     - 33.6% in the partition, 32.5% of the die
+     - ``make LEVEL=eq_top slvt-share``, release run
    * - Cells
      - ``eq_channel``
-     - 80,221 after synthesis, 88,510 routed without fillers and taps
-     - ``runs/rtl_timing.rst``, ``eq_channel-signoff-2``
+     - 83,510 after synthesis, 92,950 placed
+     - ``eq_channel-signoff-3``
    * - Cells
      - ``eq_top``
-     - 6,495 after synthesis, the 4 partitions and 16 SRAMs counted as one
-       cell each. 19,176 of its own routed, with the SRAM and shift hold
-       buffers.
-     - ``eq_top-route-12``
+     - 6,485 after synthesis, the 4 partitions and 16 SRAMs counted as one
+       cell each. 17,536 of its own placed.
+     - ``eq_top-signoff-2``

@@ -102,7 +102,7 @@ foreach channel {0 1 2 3} {
 # The clk_cfg registers are brought to the mean of the others in this mode too. Trimmed
 # to the divided clock's arrival, the functional offset, they came 120 ps ahead of that
 # mean once their tree was SLVT, and the AXI4-Lite outputs, which count from it, needed
-# that much hold delay and still missed by 7 ps at FF (trial closure-9).
+# that much hold delay and still missed by 7 to 10 ps at FF (trials closure-9, -10).
 set cfg_mux [$block findInst u_cfg_clock_mux._03_]
 set cfg_pins {}
 set non_cfg_pins {}
