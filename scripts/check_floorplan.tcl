@@ -33,6 +33,17 @@ set tech [ord::get_db_tech]
 set stage $::env(CHECK_STAGE)
 puts "floorplan check of $::env(CHECK_DEF) ($stage)"
 
+# A miss that signoff/pending lists under the key
+proc pending_lists {key} {
+  set channel [open signoff/pending]
+  set found 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)} $line -> first] && $first eq $key} { set found 1 }
+  }
+  close $channel
+  return $found
+}
+
 # Utilization
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -44,9 +55,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
+# With the outline fixed (CORE_SIZE) the starting utilization follows from the netlist,
+# and a miss of the target is listed under LEVEL.start_utilization.
 if {$stage eq "floorplan"} {
-  verdict [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
-    [format "utilization %.1f%% of the scan netlist, target %s%% within 1 point" $utilization $::env(CORE_UTILIZATION)]
+  set met [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}]
+  set key $::env(DESIGN_NAME).start_utilization
+  set text [format "utilization %.1f%% of the scan netlist, target %s%% within 1 point" $utilization $::env(CORE_UTILIZATION)]
+  if {[pending_lists $key]} {
+    verdict [expr {!$met}] "$text, listed in signoff/pending as $key"
+  } else {
+    verdict $met $text
+  }
 } else {
   verdict [expr {$utilization <= $::env(PLACED_UTILIZATION_MAX)}] \
     [format "utilization %.1f%% after placement, at most %s%%" $utilization $::env(PLACED_UTILIZATION_MAX)]
@@ -233,17 +252,8 @@ proc fanout_through_buffers {net {inverted 0}} {
   return $found
 }
 
-# A level that leaves its chains unstitched must list that in signoff/pending.
-proc pending_lists {key} {
-  set channel [open signoff/pending]
-  set found 0
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)} $line -> first] && $first eq $key} { set found 1 }
-  }
-  close $channel
-  return $found
-}
 
+# A level that leaves its chains unstitched must list that in signoff/pending.
 if {$stage eq "placed" && $::env(SCAN_CHAINS) == 0} {
   set key $::env(DESIGN_NAME).scan_chains
   verdict [pending_lists $key] "no chain stitched at this level, and signoff/pending lists $key"
