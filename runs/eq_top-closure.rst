@@ -47,8 +47,12 @@ closure-11    clk_cfg registers at the mean in shift     +22.4, +7.7   +30.8, +9
 
 The release run is named eq_channel-signoff-3 for the partition and
 eq_top-signoff-2 for the top. The partition's shift hold in closure-5 to
-closure-7 missed at FF by 1.5 to 1.6 ps (a synchronizer's first stage), and
-closure-6's wider shift margin met it at 18 ps of functional setup.
+closure-7 missed at FF by 1.5 to 1.6 ps in the flow (a synchronizer's first
+stage), and closure-6's wider shift margin met it at 18 ps of functional
+setup. On closure-5, sign-off's sdc, electrical and clocks groups pass, and
+its slack group finds the same shift hold short by 2.9 ps at TT and 6.2 ps at
+FF; closure-8 gives those stages delay cells. On closure-11 the top's lvs
+group, run alone, passes.
 
 Shift mode and the tester
 -------------------------
