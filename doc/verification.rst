@@ -473,9 +473,10 @@ bench with this RTL.
      - pass
      - the read showed the FIFO error at 3 of 12 clock returns
    * - ``eq_top_tb +test=access_reset``
-     - fail
-     - 8 of 14 writes and 8 of 14 reads answered OKAY, and 2 of those reads
-       returned 0 (resets 10,386 and 12,117 ps after the read was offered)
+     - pass
+     - 8 of 14 writes and 8 of 14 reads answered OKAY, every OKAY read with
+       the old value (before the mend of ``reg_rdata``, 2 of those reads
+       returned 0)
    * - ``eq_top_tb +test=tracking``
      - pass
      - 4 x 4,000 symbols exact, ``UPDATES`` 54 to 72 after the count
@@ -497,16 +498,14 @@ one sample grid, and both cases failed the convergence rule, not the
 comparison, with the model's own counts. With the sample grid search both keep
 the second grid and make no errors, and both meet the same-symbol rule.
 
-The ``access_reset`` run fails on the RTL. When ``rst_rx3_n`` falls about one
-clk_rx cycle after the partition has acknowledged a read, ``chan_regs`` clears
-``reg_ack`` and ``reg_rdata`` together. The bridge sees the synchronized
-acknowledge at its next clk_cfg edges, before it sees ``reg_ready`` fall, and
-takes the cleared ``reg_rdata`` as the read data. The read then ends with OKAY
-and 0, a value that ``MU_DD`` never held, where the interface page allows only
-OKAY with the register's value or SLVERR with 0 (Register handshake). The
-RTL is frozen, so the run stands as an open item in ``signoff/pending``, and
-the top's coverage and mutant checks, which need every run to pass, cannot run
-until it is mended.
+The ``access_reset`` run failed on the RTL as frozen. When ``rst_rx3_n`` fell
+about one clk_rx cycle after the partition had acknowledged a read,
+``chan_regs`` cleared ``reg_ack`` and ``reg_rdata`` together. The bridge saw
+the synchronized acknowledge at its next clk_cfg edges, before it saw
+``reg_ready`` fall, and took the cleared ``reg_rdata`` as the read data, so
+the read ended with OKAY and 0, which the interface page does not allow
+(Register handshake). ``reg_rdata`` now has no reset and keeps the value that
+was read, and the run passes (bench run on commit 45cc36e with that change).
 
 The channel runs passed from a random start of all flops and bench variables
 and from all ones, as gate-level runs start, before the rounding and the grid

@@ -133,10 +133,10 @@ module chan_regs (
     endcase
   end
 
+  // reg_rdata has no reset. The bridge can take it on an acknowledge that a channel
+  // reset has already cleared, and it must then still hold the value that was read.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reg_rdata <= 16'd0;
-    end else if (take && !reg_write) begin
+    if (take && !reg_write) begin
       reg_rdata <= read_value;
     end
   end
