@@ -239,11 +239,18 @@ bumps: floorplan
 	  -- $(PNR) $(LEVEL_DIR)/bumps.tcl
 
 # Hand-off views of a routed level: the GDS, the LEF abstract and a Liberty model per
-# corner, the routed netlist and its SPEF, and the constraints of each mode as the timer
-# read them on the routed layout
+# corner and mode, the routed netlist, the SPEF of each corner and the constraints of each
+# mode as the timer read them on the routed layout. The SPEF are sign-off's own extraction
+# of the same layout, so the level's sign-off run must come first. The kit has one set of
+# extraction rules, so the three corners' SPEF hold the same values.
 HANDOFF_DIR := $(BUILD_ROOT)/handoff/$(LEVEL)
 HANDOFF_RUN ?=
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/$(LEVEL)
 handoff: abstract
+	@for corner in SS TT FF; do \
+	  test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "handoff: no $$corner SPEF from sign-off in $(SIGNOFF_OUT)"; exit 1; }; \
+	  test $(SIGNOFF_OUT)/parasitics/$$corner.spef -nt $(BUILD_DIR)/6_final.gds || { echo "handoff: the $$corner SPEF is older than the GDS"; exit 1; }; \
+	done
 	@mkdir -p $(HANDOFF_DIR)
 	for mode in func shift; do \
 	  STAGE_IN=$(BUILD_DIR)/$(FINAL).odb SDC_FILE=constraints/$(LEVEL)/$$mode.sdc SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
@@ -254,7 +261,7 @@ handoff: abstract
 	done
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(BUILD_DIR)/$(FINAL).v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp $(BUILD_DIR)/$(FINAL).spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; done
 	cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/abstract/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/
 	$(PYTHON) scripts/manifest.py --dir $(HANDOFF_DIR) --level $(LEVEL) --run "$(HANDOFF_RUN)"
 	@ls $(HANDOFF_DIR)

@@ -45,9 +45,11 @@ Liberty        ``LEVEL_CORNER.lib`` for CORNER ``slow``, ``typical`` and
                and ``LEVEL_CORNER_shift.lib``
 Netlist        ``LEVEL.v``, the routed Verilog netlist, with scan stitched and
                the clock tree, hold buffers and fillers in it
-SPEF           ``LEVEL.spef``, extracted from the routed layout with the
-               platform's extraction rules. The same file is read at every
-               corner.
+SPEF           ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef``,
+               sign-off's own extraction of the routed layout at each corner,
+               copied from the level's sign-off run, which must come first.
+               The kit has one set of extraction rules, so the three files
+               hold the same values.
 SDC            ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints of
                each mode as the timer read them on the routed layout, with
                propagated clocks, the ``BUFx4`` input drivers of the
