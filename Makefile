@@ -207,6 +207,7 @@ abstract: gds
 	$(call view_stages,typical)
 	$(call view_stages,fast)
 	cmp -s $(BUILD_DIR)/6_final.gds $(VIEW_OUT).gds || cp $(BUILD_DIR)/6_final.gds $(VIEW_OUT).gds
+	$(PYTHON) scripts/check_abstract_cuts.py $(VIEW_OUT).lef $(BUILD_DIR)/6_final.gds
 
 equiv: place
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
@@ -485,13 +486,15 @@ slvt-share:
 # project's own scripts: the floorplan and scan check, the route check, the scan shift
 # simulation and the clock report of each level, then the flat timing of the die in both
 # modes, the SLVT share and the four-state reset check. Every step runs, and the target
-# fails if any of them failed.
+# fails if any of them failed. SIGNOFF_FLAGS=--record makes the runs write their figures
+# to runs/signoff.csv, for a run whose layouts are to become the recorded ones.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: check-tools
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level gds || failed=1; \
-	  signoff run signoff/$$level.toml || failed=1; \
+	  signoff run $(SIGNOFF_FLAGS) signoff/$$level.toml || failed=1; \
 	  $(MAKE) --no-print-directory -k LEVEL=$$level fpcheck route-check scan-sim clock-report || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory -k LEVEL=eq_top flat-timing slvt-share || failed=1; \

@@ -38,7 +38,8 @@ GDS            ``LEVEL.gds``, the routed layout, for ``eq_top`` with the
                abstract with no layout.
 LEF            ``LEVEL.lef``, the abstract, with pins, obstructions and the
                supply pins. Each signal pin includes the stub of its own wire,
-               and each supply strap is written in pieces of 5.4 um.
+               the cuts beside the pins and the edge are cut obstructions, and
+               each supply strap is written in pieces of 5.4 um.
 Liberty        ``LEVEL_CORNER.lib`` for CORNER ``slow``, ``typical`` and
                ``fast`` (SS, TT, FF), the view that the level above reads, and
                the two models it is joined from, ``LEVEL_CORNER_func.lib``
@@ -99,6 +100,17 @@ also held the reset net's own wire beside it, and the top's wire landed on it.
 From ``closure-9`` on only straight stubs on the pin's own track are moved.
 The same script writes the supply pins in pieces, for the reason given under
 Power.
+
+The LEF that the layout tool writes has no cut layers. At a pin the top's
+router could therefore drop its own via 24 nm from the partition's via under
+the pin, where V4 needs 33 nm. Every V4.S.1-2-3 marker of ``eq_top-signoff-2``
+is such a pair, 16 on the M5 pins of the ADC and soft-symbol buses and one on
+the M4 pin ``scan_in[5]``. ``flow/common/abstract.tcl`` now lists the
+partition's cuts near its edge, and ``abstract_pins.py`` keeps every cut within
+0.1 um of a signal pin or of the edge as a cut obstruction of the LEF.
+``scripts/check_abstract_cuts.py``, run by ``make abstract``, compares the
+partition's GDS with its LEF and fails where a cut within a cut width and
+spacing of a pin or the edge is missing from the obstructions.
 
 The top uses the partition's LEF, its three Liberty views and its GDS from
 ``build/eq_channel/abstract`` (``EQ_CHANNEL_VIEWS``). Synthesis finds the
@@ -837,8 +849,9 @@ in ``signoff/pending`` with its figure.
    * - DRC
      - ``eq_top``
      - 17 markers of V4.S.1-2-3 in the 294 of 1,470 windows that the deck
-       ran, along the south edge of ``u_chan0`` and the spine beside it, with
-       the cause not yet found (listed). The M6.W.2 markers are gone.
+       ran, each a top via beside the partition's own via on a partition pin
+       (see Hand-off views). They stay listed until a run checks the cut
+       obstructions of the abstract. The M6.W.2 markers are gone.
      - ``eq_top-signoff-2``
    * - SRAM power in the limits
      - ``eq_top``

@@ -28,7 +28,59 @@ if {$::env(VIEW_CORNER) eq "slow" && $::env(VIEW_MODE) eq "func"} {
     }
   }
   write_abstract_lef $out/$::env(DESIGN_NAME)_drawn.lef
+
+  # The abstract draws no cut layers, so the level above could land a via on a pin within
+  # cut spacing of the block's own via under it (run eq_top-signoff-2, V4.S.1-2-3). The
+  # cuts in a band along the edge, where every pin lies, go to abstract_pins.py, which
+  # keeps those beside the pins and the edge as obstructions.
+  set band_um 10.0
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set band [expr {round($band_um * $dbu)}]
+  set cuts [open $out/$::env(DESIGN_NAME)_cuts.txt w]
+  puts $cuts "band $band_um"
+  set shape [odb::dbShape]
+  set wire_shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set placed {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire_shapes begin $wire
+      while {[$wire_shapes next $shape]} {
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set frame [$via getBBox]
+        lappend placed $via [expr {[$shape xMin] - [$frame xMin]}] [expr {[$shape yMin] - [$frame yMin]}]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        lappend placed $via {*}[$box getViaXY]
+      }
+    }
+    foreach {via x y} $placed {
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "CUT"} continue
+        set x_low [expr {$x + [$box xMin]}]
+        set y_low [expr {$y + [$box yMin]}]
+        set x_high [expr {$x + [$box xMax]}]
+        set y_high [expr {$y + [$box yMax]}]
+        if {$x_low - [$die xMin] > $band && [$die xMax] - $x_high > $band
+            && $y_low - [$die yMin] > $band && [$die yMax] - $y_high > $band} continue
+        puts $cuts [format "%s %.4f %.4f %.4f %.4f" [$layer getName] \
+          [expr {double($x_low - [$die xMin]) / $dbu}] [expr {double($y_low - [$die yMin]) / $dbu}] \
+          [expr {double($x_high - [$die xMin]) / $dbu}] [expr {double($y_high - [$die yMin]) / $dbu}]]
+      }
+    }
+  }
+  close $cuts
+
   exec $::env(PYTHON) $::env(FLOW_COMMON)/abstract_pins.py $out/$::env(DESIGN_NAME)_drawn.lef \
-    $out/$::env(DESIGN_NAME).lef >@ stdout
-  file delete $out/$::env(DESIGN_NAME)_drawn.lef
+    $out/$::env(DESIGN_NAME)_cuts.txt $out/$::env(DESIGN_NAME).lef >@ stdout
+  file delete $out/$::env(DESIGN_NAME)_drawn.lef $out/$::env(DESIGN_NAME)_cuts.txt
 }

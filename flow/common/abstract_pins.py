@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Moves a block's own pin wires from the obstructions of its LEF abstract into the pins,
-and writes its supply pins in pieces.
+writes its supply pins in pieces and adds its cuts beside the pins as obstructions.
 
 The abstract draws every wire of the block as an obstruction, the short stubs of the
 pins' own nets too. Where the level above ends a wire on such a pin, the stub behind it
@@ -11,12 +11,21 @@ the pin's own stub, so it becomes part of the pin.
 The supply pins are written in pieces of SUPPLY_PIECE_UM along their length, the pitch at
 which the block's own M5 straps take current off them. The level above draws a block's
 current at the centre of each of its supply pin shapes, and one shape per strap put all
-of it at the middle of the strap."""
+of it at the middle of the strap.
+
+The abstract has no cut layers. The block's own cuts within CUT_REACH_UM of a signal pin
+or of the edge are added as cut obstructions, from the list that abstract.tcl writes of
+the cuts in a band along the edge. Without them the level above put its via on a pin
+24 nm from the block's via under the pin (run eq_top-signoff-2, V4.S.1-2-3)."""
 
 import re
 import sys
 
 SUPPLY_PIECE_UM = 5.4
+# A via of the level above on a pin or beside the edge reaches a cut width plus the cut
+# spacing (24 + 34 nm on V4), and the first track inside the edge, which the abstract
+# leaves open, adds one more cut width.
+CUT_REACH_UM = 0.1
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 BUCKET = 2.0
@@ -32,10 +41,28 @@ def buckets(box):
             yield bx, by
 
 
+def near(box, other, reach):
+    return (box[0] - reach < other[2] and other[0] - reach < box[2]
+            and box[1] - reach < other[3] and other[1] - reach < box[3])
+
+
+def read_cuts(path):
+    with open(path) as handle:
+        header = handle.readline().split()
+        if len(header) != 2 or header[0] != "band":
+            sys.exit(f"abstract: {path} does not begin with the band line")
+        cuts = []
+        for line in handle:
+            layer, *values = line.split()
+            cuts.append((layer, tuple(float(value) for value in values)))
+    return float(header[1]), cuts
+
+
 def main():
-    source, target = sys.argv[1:3]
+    source, cut_list, target = sys.argv[1:4]
     with open(source) as handle:
         lines = handle.read().split("\n")
+    band, cuts = read_cuts(cut_list)
 
     # Pin shapes (line index of the RECT, layer, box) and obstruction shapes by layer
     pins = []
@@ -103,6 +130,29 @@ def main():
         if all(abs(a - b) < 1e-4 for a, b in zip(across_pin, across_shape)):
             moved.setdefault(line_index, []).append(obstructions[layer][number])
     removed = {shape_line for shapes in moved.values() for shape_line, _ in shapes}
+
+    # Cuts beside the signal pins, stubs included, and beside the edge
+    size = next(line.split() for line in lines if line.strip().startswith("SIZE "))
+    width, height = float(size[1]), float(size[3])
+    signal_shapes = [box for line_index, name, layer, box in pins if name not in ("VDD", "VSS")]
+    signal_shapes += [box for shapes in moved.values() for _, box in shapes]
+    for box in signal_shapes:
+        if min(box[2], box[3], width - box[0], height - box[1]) > band - CUT_REACH_UM:
+            sys.exit(f"abstract: a pin shape at {box} lies deeper than the {band} um band of the cut list")
+    pin_grid = {}
+    for number, box in enumerate(signal_shapes):
+        reach = (box[0] - CUT_REACH_UM, box[1] - CUT_REACH_UM, box[2] + CUT_REACH_UM, box[3] + CUT_REACH_UM)
+        for key in buckets(reach):
+            pin_grid.setdefault(key, []).append(number)
+    kept_cuts = {}
+    for layer, box in cuts:
+        beside_edge = min(box[0], box[1], width - box[2], height - box[3]) < CUT_REACH_UM
+        beside_pin = any(near(box, signal_shapes[number], CUT_REACH_UM)
+                         for key in buckets(box) for number in pin_grid.get(key, ()))
+        if beside_edge or beside_pin:
+            kept_cuts.setdefault(layer, set()).add(box)
+    obstruction_start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
+    obstruction_end = next(index for index in range(obstruction_start, len(lines)) if lines[index].strip() == "END")
     supply = {line_index: (layer, box) for line_index, name, layer, box in pins if name in ("VDD", "VSS")}
     output = []
     pieces = 0
@@ -121,6 +171,11 @@ def main():
                 pieces += 1
                 start = stop
             continue
+        if index == obstruction_end:
+            for layer, boxes in sorted(kept_cuts.items()):
+                output.append(f"    LAYER {layer} ;")
+                for box in sorted(boxes):
+                    output.append("     RECT  " + " ".join(f"{value:.3f}" for value in box) + " ;")
         output.append(line)
         for shape_line, _ in moved.get(index, ()):
             indent = RECT.match(line).group(1)
@@ -128,7 +183,8 @@ def main():
     with open(target, "w") as handle:
         handle.write("\n".join(output))
     print(f"abstract: {len(removed)} obstruction shapes moved into {len(moved)} pin shapes, "
-          f"{len(supply)} supply shapes written as {pieces} pieces")
+          f"{len(supply)} supply shapes written as {pieces} pieces, "
+          f"{sum(len(boxes) for boxes in kept_cuts.values())} of {len(cuts)} edge-band cuts kept as obstructions")
 
 
 if __name__ == "__main__":
