@@ -245,6 +245,7 @@ class Scalar:
         if change == "switch":
             self.kept = [list(row) for row in self.h[0]]
             self.h = self.start()
+            self.h[0] = [list(row) for row in self.kept]
         elif change == "restore":
             self.h = self.start()
             self.h[0] = self.kept

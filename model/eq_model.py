@@ -375,7 +375,8 @@ class EqChannel:
 
         The first block of updates only lets the canceller settle, so that
         both trials are measured under a settled canceller. Grid 1 is tried
-        first, then grid 0.
+        first, then grid 0, each from output 1's taps at the end of the block
+        before.
         """
         trial = self.grid_trial
         if not self.grid_search:
@@ -470,13 +471,16 @@ class EqChannel:
         self.update_log.append((update["t"], update["mode"], update["reflect"], *update["j"]))
 
         # Grid change: the butterfly reads the other sample of each pair from
-        # the next symbol on. A switch keeps output 1's taps and restarts both
-        # rows, and a restore brings the kept taps back into row 1. Row 2
-        # restarts either way and is slaved again by the next written update.
+        # the next symbol on. A switch keeps output 1's taps and goes on from
+        # them on the new grid, because a trial from the start taps often ends
+        # before output 1 has separated the polarizations near theta = pi / 4.
+        # A restore brings the kept taps back into row 1. Row 2 restarts
+        # either way and is slaved again by the next written update.
         event = update.get("grid")
         if event == "switch":
             self.saved_row = self.h_reg[0].copy()
             self.h_reg = self.start_taps()
+            self.h_reg[0] = self.saved_row
         elif event == "restore":
             kept = self.saved_row
             self.h_reg = self.start_taps()

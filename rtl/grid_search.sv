@@ -1,7 +1,7 @@
 // Sample grid search during slaved acquisition.
 // The butterfly acquires on grid 0 for TRIAL updates while the canceller
-// settles, then starts again from the start taps on grid 1 for TRIAL updates,
-// and again on grid 0 for TRIAL more. Output 1's error power is summed over
+// settles, then goes on from output 1's taps on grid 1 for TRIAL updates, and
+// again on grid 0 for TRIAL more. Output 1's error power is summed over
 // the second half of each of the last two trials, and when grid 1 gave the
 // smaller sum its taps and grid are brought back at the end. TRIAL must be a
 // power of two.

@@ -5,8 +5,9 @@
 // output 2 is slaved, its row is written from output 1's new taps reflected
 // about S / 2. The canceller steps come from the error mapping, each with a
 // rounding increment that enters its tap adder as a carry-in. An update that
-// changes the sample grid restarts the butterfly taps and toggles the grid
-// offset, and keeps output 1's taps or brings back the kept ones.
+// changes the sample grid toggles the grid offset and restarts row 2. Row 1
+// goes on from its own taps after a switch and takes the kept ones back on a
+// restore.
 module tap_update #(
   parameter int TAPS = 3,
   parameter int HISTORY = TAPS + 17,
@@ -240,20 +241,19 @@ module tap_update #(
     end
   end
 
-  // Tap registers, written only on the update gate's edges. A grid change
-  // loads the start taps, or output 1's kept taps on a restore.
+  // Tap registers, written only on the update gate's edges. A switch keeps
+  // row 1 going on the new grid, because a trial from the start taps often
+  // ends before output 1 has separated the polarizations near theta = pi / 4.
   always_ff @(posedge clk_taps) begin
     for (int o = 0; o < 2; o++) begin
       for (int r = 0; r < 2; r++) begin
         for (int k = 0; k < TAPS; k++) begin
-          if (reset || grid_write) begin
-            if (!reset && grid_restore && o == 0) begin
-              h_i[o][r][k] <= kept_i[r][k];
-              h_q[o][r][k] <= kept_q[r][k];
-            end else begin
-              h_i[o][r][k] <= (o == r && k == CENTRE) ? 18'sd65536 : '0;
-              h_q[o][r][k] <= '0;
-            end
+          if (!reset && grid_write && grid_restore && o == 0) begin
+            h_i[o][r][k] <= kept_i[r][k];
+            h_q[o][r][k] <= kept_q[r][k];
+          end else if (reset || (grid_write && o == 1)) begin
+            h_i[o][r][k] <= (o == r && k == CENTRE) ? 18'sd65536 : '0;
+            h_q[o][r][k] <= '0;
           end else begin
             h_i[o][r][k] <= next_i[o][r][k];
             h_q[o][r][k] <= next_q[o][r][k];
