@@ -248,12 +248,13 @@ trial is 512 updates:
 
 1. Updates 0 to 511 run with ``g`` = 0 while the canceller settles. Update
    511 is a switch.
-2. Updates 512 to 1023 run with ``g`` = 1 from the start taps. Update 1023 is
-   a switch when ``g`` is 1 at its error stage (so the first switch has been
-   written).
-3. Updates 1024 to 1535 run with ``g`` = 0 from the start taps. Update 1535 is
-   a restore when ``g`` is 0 at its error stage, the second switch has been
-   written, and ``P[0] < P[1]``. Otherwise the butterfly stays on grid 0.
+2. Updates 512 to 1023 run with ``g`` = 1, with row 1 going on from its taps
+   of update 511. Update 1023 is a switch when ``g`` is 1 at its error stage
+   (so the first switch has been written).
+3. Updates 1024 to 1535 run with ``g`` = 0, with row 1 going on from its taps
+   of update 1023. Update 1535 is a restore when ``g`` is 0 at its error
+   stage, the second switch has been written, and ``P[0] < P[1]``. Otherwise
+   the butterfly stays on grid 0.
 
 ``P[0]`` is the error power of output 1 over updates 768 to 1023 (grid 1) and
 ``P[1]`` over updates 1280 to 1535 (grid 0), summed over every used update as
@@ -262,10 +263,13 @@ overflow. ``P[1]`` includes the error of update 1535 itself.
 
 A switch or a restore is written on the edge of its own update, which is
 otherwise applied as usual to both tap sets. A switch then keeps row 1's new
-values ``h_reg_new[1]`` and loads the start values into every butterfly tap. A
-restore loads the kept values into row 1 and the start values into row 2. Row
-2 is slaved throughout the search and for ``RELEASE`` updates after it, so the
-first written update after a change loads row 2 with the reflection of row 1.
+values ``h_reg_new[1]`` both in row 1 and as the kept values, and loads the
+start values into row 2. A restore loads the kept values into row 1 and the
+start values into row 2. Row 1 therefore goes on across a switch, because a
+trial from the start taps can end before output 1 has separated the two
+polarizations (design review, F8). Row 2 is slaved throughout the search
+and for ``RELEASE`` updates after it, so the first written update after a
+change loads row 2 with the reflection of row 1.
 The grid offset ``g`` toggles on the same edge. The next three update
 candidates (symbols ``t + 4``, ``t + 8`` and ``t + 12``) are not written,
 because their errors, regressors or taps come from the old grid. They still

@@ -311,9 +311,9 @@ The sample grid search had a review of its own once it was built. Its cases
 are model runs at ``TAPS`` = 3 with the default registers, scored like the
 phase sweep over the last 4,000 symbols. The rotation sweep is 36 channels:
 ADC phases 0, 0.125 and 0.9375, ``theta`` 0.7, 0.785 and 0.87, ``phi`` 0 and
-0.9, and common phase 0 and 0.3 (:doc:`model`, Rotation sweep). Rows F1 to F3
-and F5 are fixed, with one sweep channel left as a miss under F3. F4, F6 and
-F7 are open.
+0.9, and common phase 0 and 0.3 (:doc:`model`, Rotation sweep). Rows F1 to F3,
+F5 and F8 are fixed. F4, F6 and F7 are open. The model runs of F2, F3, F4
+and F8 were made on commit 2edf605.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +353,10 @@ F7 are open.
      - ``python3 model/study_grid.py``, the 36 channels at 26,144 symbols
        (20,000 plus the 6,144 that the search now adds), and with
        ``--symbols 20000``. ``python3 model/study_phase.py --taps 3``.
-     - At 26,144 symbols 1 of 36 channels fails, on one polarization,
-       against 9 of 36 for the first version and 0 of 36 without the
-       search. At 20,000 none ends on one polarization or misaligned, and 13
-       end over 1% because tracking starts at symbol 18,432. The phase sweep
-       passes (32 of 32 aligned, none over 1%).
+     - At 26,144 symbols 0 of 36 channels fail, against 9 of 36 for the
+       first version. At 20,000 none ends on one polarization or misaligned,
+       and 13 end over 1% because tracking starts at symbol 18,432. The
+       phase sweep passes (32 of 32 aligned, none over 1%).
    * - F3
      - The first trial was measured while the canceller started from zero
        and the second after 512 more canceller updates. At phase 0, where
@@ -365,20 +364,25 @@ F7 are open.
        with echo and in 2 of 12 without.
      - high
      - The first 512 updates run on grid 0 only to let the canceller settle.
-       Grid 1 is then tried, and grid 0 again from its start taps, so both
-       error powers are taken with a canceller that has had at least 768
-       updates.
+       Grid 1 is then tried, and then grid 0 again, so both error powers are
+       taken with a canceller that has had at least 768 updates.
      - ``python3 model/study_grid.py``
-     - At 26,144 symbols grid 1 is kept at 2 of the 12 phase-0 channels, and
-       one of them (``theta`` 0.7, ``phi`` 0, common 0.3) ends on one
-       polarization. That is the one sweep failure, listed as a miss.
+     - pass. Grid 0 is kept at all 12 phase-0 channels. With trials from
+       the start taps grid 1 was kept at 2 of them, and one ended on one
+       polarization, which F8 fixed.
    * - F4
      - At ``TAPS`` = 8, which the RTL accepts, the search left the outputs a
        symbol apart at phase 0.0625 on the study channel.
      - medium
-     - None yet. The longer lengths were not run again with the new search.
-     - ``python3 model/study_phase.py --taps 8``
-     - not run, open
+     - None yet. Neither trials from the start taps nor the margin or the
+       kept taps of F8 align phase 0.781, and the run without the search
+       fails the echo bound too.
+     - ``python3 model/study_phase.py --taps 8``, and with
+       ``--no-grid-search``
+     - fail, open. Phase 0.781 ends with output 2 a symbol early (``S`` 8
+       at release against 9 without the search), and the worst echo is
+       -29.2 dB at 0.750 against -30 dB. Without the search 32 of 32 are
+       aligned, with -29.8 dB at 0.062.
    * - F5
      - ``RELEASE`` from 512 to 1023 silently disabled the search, and the
        two phase misses came back.
@@ -405,3 +409,26 @@ F7 are open.
        written, so a dropped switch ends the search on the grid it is on.
      - The ``chan_on`` run of F6
      - not run, open
+   * - F8
+     - At phase 0, ``theta`` 0.7, ``phi`` 0, common phase 0.3 the search kept
+       grid 1 (error powers 600,860 against 655,983) and both outputs ended
+       on polarization 0. Each trial started from the start taps, and output
+       1 had not separated the polarizations by its end (its share of
+       polarization 0 went between 0.35 and 0.78 in both trials), so the
+       powers measured that separation, not the grid. Grid 1 is the poorer
+       grid there, and forced to grid 0 the channel passes.
+     - high
+     - Tried on both sweeps: the power over the last quarter of each trial
+       (1 of 36 fail), grid 0 kept unless grid 1 is lower by 1/8 (0 of 36,
+       but the main tap off centre at 7 phases of the phase sweep), and a
+       switch that keeps output 1's taps and restarts row 2 (0 of 36). The
+       last is built, in ``tap_update`` and the model, and a restore still
+       brings back the kept taps.
+     - ``python3 model/study_grid.py``, ``python3 model/study_phase.py
+       --taps 3``, and ``eq_channel_tb +test=same_symbol
+       +case=rotation_restore``
+     - pass. 0 of 36 fail, the failing channel's ratio ``P[0] / P[1]`` is
+       1.405 and the lowest of the 36 is 1.025. The phase sweep gives
+       -33.2 dB, 32 of 32 aligned, no errors. The regenerated
+       ``rotation_restore`` ends with the outputs on polarizations 1 and 0
+       and no errors, and the channel bench passes it.

@@ -755,8 +755,9 @@ in ``signoff/pending`` with its figure.
      - ``signoff run signoff/eq_top.toml --only bench`` on main
    * - Rotation sweep of the model
      - ``eq_channel``
-     - 35 of 36 channels at ``TAPS`` = 3. At one rotation the grid search
-       keeps the offset grid and both outputs end on polarization 0 (listed).
+     - 36 of 36 channels at ``TAPS`` = 3 on commit 2edf605, where a switch
+       keeps output 1's taps. Before it, one rotation kept the offset grid
+       and ended with both outputs on polarization 0.
      - ``python3 model/study_grid.py``
    * - Throughput (``symbols_per_clock``)
      - both

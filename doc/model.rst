@@ -26,10 +26,11 @@ window entries, a strong echo and short acquisition counts so that all three
 modes and the saturations are reached. ``MU_CANC`` is 0, 2, 2 and 1 in the
 four runs, so the rounding of the canceller step is exercised in three. Its
 sample grid search uses trials of 32 updates instead of 512, so that switches
-and restores fall inside the run (it prints the number of grid changes, 3 at
-``TAPS`` = 7, two switches and a restore, and 2 at the other lengths). It passes, and it fails as expected
-with ``--corrupt``, which flips one soft bit. Before the grid search it also
-failed, from symbol 27 to 800 of each run, on the model run with
+and restores fall inside the run. It prints the number of grid changes, 3
+at ``TAPS`` = 3 (two switches and a restore) and 2 at the other lengths. On
+commit 2edf605 it passes, and it fails as expected with ``--corrupt``, which
+flips one soft bit. Before the grid search it also failed, from symbol 27 to
+800 of each run, on the model run with
 ``TRUNCATING``, with only the step as a floor, and with the step rounded with
 ties up. Note that both were written
 from the same reading of the page, so the check catches coding slips but not a
@@ -129,7 +130,7 @@ Case                  Symbols  Channel                                S    Grid 
 ``rotation_restore``  26,000   theta 0.87, phi 0.9, no common         2    0     0 and 0
                                phase, ADC phase 0, seed 21
 ``rotation``          18,000   rotation only, no echo, 60 dB SNR      2    0     0 and 0
-``saturation``        3,000    far end at gain 0.15, ten times        2    1     411 and 385
+``saturation``        3,000    far end at gain 0.15, ten times        3    1     399 and 377
                                stronger from symbol 2,000
 ``top``               3,000    four channels, bulk delays 32, 45,
                                64 and 100
@@ -137,7 +138,8 @@ Case                  Symbols  Channel                                S    Grid 
                                ``DD_START`` 256
 ====================  =======  =====================================  ===  ====  ==========
 
-``S`` is the reflection point at release, Grid the final grid offset
+``S`` is the reflection point at release (for ``saturation``, which ends
+before release, that of its last update), Grid the final grid offset
 (``grid_offset`` in ``params.txt``), and the errors are those of outputs 1
 and 2 in the counting window, all at ``TAPS`` = 3. The top cases are compared
 bit for bit only. The 3,000 symbols of ``top`` include the first switch of the
@@ -148,8 +150,11 @@ the grid-1 trial, hence its grid offset of 1.
 on which the grid search as first built restored grid 0 and then released
 output 2 from its start taps, so that both outputs ended on polarization 1
 (model of that version on the same case data). With the present rules it
-ends on grid 0 with the two polarizations and no errors, and the testbench's
-``same_symbol`` test checks both.
+ends on grid 0 with output 1 on polarization 1 and output 2 on polarization
+0, both turned by 90 degrees (``outN_turns`` 1), and with no errors. The
+testbench's ``same_symbol`` test checks both. Before a switch kept output 1's
+taps (design review, F8) the case ended with output 1 on polarization 0 and
+no turn.
 
 The ``saturation`` case is there for the saturating arithmetic. The weak far
 end lets the taps grow a little during acquisition, and the step then drives
@@ -210,17 +215,19 @@ the options named. All runs used the default 4 worker processes.
 
 At the design's length the results are these. The first two columns are from
 the model before the grid search, with floors and with the rounding, and the
-last is the present model, with both:
+last is the present model, with both. Its rotation and phase sweeps ran on
+commit 2edf605, and its width and loss figures come from the search before a
+switch kept output 1's taps (design review, F8):
 
 =====================  ===============================  =========================  =========================  ===========================
 Study                  Bound                            Floors, no grid search     Rounding, no grid search   ``--taps 3``, the design
 =====================  ===============================  =========================  =========================  ===========================
 Polarization rotation  no run with misaligned outputs   0 of 7 misaligned, PASS    0 of 7 misaligned, PASS    not run
-ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase          -30.1 dB, 1 phase          -31.8 dB, 32 of 32
+ADC phase              echo under -30 dB, outputs       -22.7 dB, 1 phase          -30.1 dB, 1 phase          -33.2 dB, 32 of 32
                        aligned, at most 1% symbol       misaligned, 2 over 1%,     misaligned, 1 over 1%,     aligned, none over 1%,
                        errors, at every phase           FAIL                       FAIL                       PASS
-Rotation sweep         no channel on one polarization,  not run                    0 of 36, PASS              1 of 36 on one
-                       misaligned or over 1%                                                                  polarization, FAIL
+Rotation sweep         no channel on one polarization,  not run                    0 of 36, PASS              0 of 36, PASS
+                       misaligned or over 1%
 Canceller error        residual echo of each            -20.7 dB, PASS             -21.7 dB, PASS             not run
                        polarization under -20 dB
 Word widths            loss against floating point      2.82 dB, FAIL              0.35 dB, PASS              0.46 dB, PASS
@@ -321,23 +328,54 @@ first version of the search           20,000   10                2           5  
 first version of the search           26,144   5                 1           3        9 of 36
 no search (``--no-grid-search``)      20,000   0                 0           5        5 of 36
 no search (``--no-grid-search``)      26,144   0                 0           0        0 of 36
+trials from the start taps            26,144   1                 0           0        1 of 36
 present search                        20,000   0                 0           13       13 of 36
-present search, the default           26,144   1                 0           0        1 of 36
+present search, the default           26,144   0                 0           0        0 of 36
 ====================================  =======  ================  ==========  =======  ========
 
 The first version tried grid 0 and then grid 1, with the canceller starting
 from zero in the first trial, and released output 2 at the end of the search.
-Its rows come from that model with the same channels and scoring. The present
-search at 20,000 symbols puts no channel on one polarization, but tracking
-starts at symbol 18,432, inside the scoring window, and 13 channels end with
-41 to 267 errors on output 2. The one failure at the default length is phase
-0, ``theta`` 0.7, ``phi`` 0, common 0.3, where grid 1 is kept with error
-powers of 600,860 against 655,983 and both outputs end on polarization 0.
-Grid 1 is the poorer grid at phase 0, yet its power there is 8% lower, and
-on the phase-sweep channel the grid-1 phases win by 0.5 to 20%, so no
-threshold on the powers separates the two (costs of the 32 phase-sweep
-channels from the present model). The channel stays as a listed miss, and the
-study fails on it.
+Its rows come from that model with the same channels and scoring. The next
+version had the present order and counts but started each trial from the
+start taps. Its one failure was phase 0, ``theta`` 0.7, ``phi`` 0, common
+0.3, where grid 1 was kept with error powers of 600,860 against 655,983 and
+both outputs ended on polarization 0. The two rows of the present search ran
+on commit 2edf605. At 20,000 symbols it puts no channel on one polarization
+or misaligned, but tracking starts at symbol 18,432, inside the scoring
+window, and 13 channels end with 43 to 320 errors on output 2. At the default
+length every channel passes and keeps grid 0.
+
+The miss came from the trials, not from the grids. Near ``theta`` = pi/4 a
+trial of 512 updates from the start taps can end before output 1 has
+separated the two polarizations. On the failing channel the share of
+polarization 0 in output 1 wandered between 0.35 and 0.78 in both trials, so
+the error powers measured how far the separation had got. Grid 1 is the
+poorer grid there (a decision-directed error power of about 150 to 280 on
+output 1, against 33 to 45 on grid 0), and with the search forced to grid 0
+the channel passes. Three changes were tried on both sweeps:
+
+================================================  ==============  =====================================
+Change                                            Rotation sweep  Phase sweep at ``TAPS`` = 3
+================================================  ==============  =====================================
+none (trials from the start taps)                 1 of 36         PASS, -31.8 dB
+power over the last quarter of each trial         1 of 36         PASS
+grid 0 kept unless grid 1 is lower by 1/8         0 of 36         PASS, but grid 1 at only 4 phases,
+                                                                  main tap off centre at 7, and 4 and
+                                                                  10 errors at phase 0.5
+a switch keeps output 1's taps, row 2 restarts    0 of 36         PASS, -33.2 dB, grid 1 at 14 phases,
+                                                                  main tap on centre at every phase
+================================================  ==============  =====================================
+
+With the last quarter the failing channel's ratio ``P[0] / P[1]`` only rose
+to 0.963. The margin passed the sweep only narrowly, with the failing
+channel's ratio at 0.916 against a threshold of 0.889, and it moved the phase
+sweep's main tap off the centre.
+With output 1 going on from its own taps the failing channel's ratio is
+1.405, and the lowest of the 36 is 1.025 (phase 0.125, ``theta`` 0.87,
+``phi`` 0.9, no common phase), so the design takes that change. The rows of
+the three changes are model trials on the search before it. The search
+before it, the margin and the kept taps also passed all 36 channels with
+channel seed 22 instead of 21.
 
 ADC phase
 ~~~~~~~~~
@@ -356,18 +394,20 @@ the first grid, ``--float`` runs the floating-point form, and
 ``--reflection``, ``--release`` and ``--dd-start`` change the reflection rule
 and the two counts.
 
-The first row is the present model at the design's length. The second is the
-first version of the search (grid 0 tried first, output 2 released at the
-end of the search) at 20,000 symbols. The rows with floors come from the model
-before the rounding, and those without the search from the model before the
-grid search, all at 20,000 symbols. Only the first row was run on the present
-model.
+The first row is the present model at the design's length, run on commit
+2edf605. The second is the search with trials from the start taps, and the
+third the first version of the search (grid 0 tried first, output 2 released
+at the end of the search) at 20,000 symbols. The rows with floors come from
+the model before the rounding, and those without the search from the model
+before the grid search, all at 20,000 symbols. Only the first row and the
+``TAPS`` = 8 rows with the rounding were run on the present model.
 
 =====  ===========================================  ===========  ==========  ================  ==============
 TAPS   Run                                          Aligned      Worst echo  Phases over 1%    Echo under
                                                                                                -30 dB
 =====  ===========================================  ===========  ==========  ================  ==============
-3      rounding and grid search, the design         32 of 32     -31.8 dB    0                 32 phases
+3      rounding and grid search, the design         32 of 32     -33.2 dB    0                 32 phases
+3      rounding, trials from the start taps         32 of 32     -31.8 dB    0                 32 phases
 3      rounding, first version of the search        32 of 32     -32.1 dB    0                 32 phases
 3      floors, grid search                          32 of 32     -25.6 dB    0                 17 phases
 3      rounding, no search                          31 of 32     -30.1 dB    1 (0.562)         32 phases
@@ -376,6 +416,8 @@ TAPS   Run                                          Aligned      Worst echo  Pha
 3      floors, search, ``RELEASE`` 1536,            32 of 32     -24.7 dB    3 (0.156, 0.188,  13 phases
        ``DD_START`` 3584                                                     0.688)
 7      floors, grid search                          32 of 32     -27.2 dB    0                 9 phases
+8      rounding and grid search, the design         31 of 32     -29.2 dB    0                 29 phases
+8      rounding, no search                          32 of 32     -29.8 dB    0                 30 phases
 8      floors, grid search                          31 of 32     -24.3 dB    1 (0.375)         5 phases
 =====  ===========================================  ===========  ==========  ================  ==============
 
@@ -389,11 +431,15 @@ a phase slope across taps ``c - 1`` to ``c + 1`` whose energy is symmetric
 about ``c``. Reflecting those taps about ``c`` reverses the slope, so output 2
 took the symbol on the other side. These runs were not repeated.
 
-In the design run the search keeps the first grid at 12 phases (0 to 0.281
-and 0.812 to 0.969) and the second at 20, and output 1's main tap ends on the
-centre at every phase. The same model at 20,000 symbols also aligns all 32
-phases, but 9 phases end with 43 to 226 errors on output 2 and the worst
-echo is -27.4 dB, because tracking then starts at symbol 18,432. Without the search and with floors the main tap ended
+In the design run the search keeps the first grid at 18 phases (0 to 0.312
+and 0.781 to 0.969) and the second at 14, output 1's main tap ends on the
+centre at every phase, and no output makes a symbol error in the last 4,000
+symbols. The worst echo is at phase 0.375. With trials from the start taps
+the search kept the first grid at 16 phases, and phase 0.906 ended with 12
+errors on output 2 and the worst echo of -31.8 dB. That model at 20,000
+symbols also aligned all 32 phases, but 9 phases ended with 43 to 226 errors
+on output 2 and the worst echo was -27.4 dB, because tracking then starts at
+symbol 18,432. Without the search and with floors the main tap ended
 on tap 2 from phase 0.438 to 0.531 and on tap 0 from 0.562 to 0.656, and at
 0.562 the outputs were misaligned with 156 and 210 errors. With the rounding
 but no search, phase 0.562 still ended misaligned with 28 and 108 errors, and
@@ -401,9 +447,19 @@ the floating-point form did the same with 38 and 16, so the misalignment is
 not a word-width effect. Longer slaving after the first version of the search
 (the floors row with ``RELEASE`` 1536) left output 2 with more errors at three
 phases. That row moved ``RELEASE`` alone, so the chosen grid had 512 slaved
-updates and 2048 free ones, where the present rule gives 1024 and 2048. At ``TAPS`` = 8 one phase (0.062) ends with
-output 2 a symbol after output 1. Before the search all 32 phases were aligned
-at that length, which is not the design's.
+updates and 2048 free ones, where the present rule gives 1024 and 2048.
+
+At ``TAPS`` = 8, which the RTL accepts but the design does not use, the
+present model fails the sweep (commit 2edf605). Phase 0.781 ends with output
+2 a symbol before output 1 (``S`` 8 at release, where the run without the
+search has 9), and the echo is over -30 dB at phases 0.719, 0.750 and 0.781,
+the worst -29.2 dB at 0.750. The search keeps grid 1 at 10 phases. Without
+the search (``--no-grid-search``) all 32 phases are aligned, but the echo
+is -29.8 dB at 0.062 and -29.9 dB at 0.906, so that run fails the bound
+as well. With trials from the start taps the search failed in the same way
+(0.781 misaligned, -29.0 dB at 0.750), and so did the margin of 1/8 under
+Rotation sweep (-29.2 dB). Neither the search nor the bound has been
+changed for this length (design review, F4).
 
 We chose the search over a slip that moves the taps when output 1's energy or
 DC group delay sits beside the centre. Runs of a slip on the side-tap energy

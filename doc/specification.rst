@@ -144,15 +144,22 @@ Sample grid search
 The ADC samples at an unknown phase, so the butterfly does not know which
 sample of each pair lies nearer the symbol peaks. During slaved acquisition it
 therefore tries both grids. The first 512 updates run on the samples as they
-come and let the echo canceller settle. The taps then return to their start
-values and every tap reads the sample half a symbol earlier (the grid offset)
-for 512 updates, and then return to their start values once more on the first
-grid for 512 updates. We compare output 1's error power over the second half
-of each of the two trials, which are both measured with a settled canceller,
-and keep the grid with the smaller one. If that is the offset grid, output 1's
-taps from the end of its trial are brought back. Output 2 is slaved
-throughout, and every change loads its start values, which the next written
-update replaces with the reflection of output 1.
+come and let the echo canceller settle. Every tap then reads the sample half
+a symbol earlier (the grid offset) for 512 updates, and then the first grid
+again for 512 updates. Output 1 goes on from its own taps at each switch. We
+compare output 1's error power over the second half of each of the two
+trials, which are both measured with a settled canceller, and keep the grid
+with the smaller one. If that is the offset grid, output 1's taps from the
+end of its trial are brought back. Output 2 is slaved throughout, and every
+change loads its start values, which the next written update replaces with
+the reflection of output 1.
+
+Output 1 keeps its taps across a switch because a trial of 512 updates from
+the start taps can end before output 1 has separated the two polarizations
+when the rotation is near pi/4. Its error power then measures how far that
+separation has got rather than the grid. In the model this kept the poorer
+grid at one channel of the rotation sweep, and both outputs ended on one
+polarization (design review, F8).
 
 The search takes the first 1536 updates, and ``RELEASE`` and ``DD_START``
 count from its end. With the defaults, output 2 is slaved for 1024 more
@@ -605,8 +612,10 @@ then found faults F1 to F3 of :doc:`design_review`, whose fix changes the
 order of the trials and the counts in ``grid_search`` and ``adapt_control``.
 Placed at ``TAPS`` = 3 with that fix, the partition has 86,628 cells and a
 setup WNS of 8.8 ps (``make LEVEL=eq_channel report``, after detailed
-placement). The layout and sign-off figures above are those of the frozen
-RTL. Of the closure runs of both levels (run record "Closure of both
-levels"), the last two were built with the rounding. Neither level has been
-routed with the grid search yet.
+placement). The rotation sweep's one remaining miss (F8) then changed what a
+switch writes into the butterfly taps in ``tap_update``, so that row 1 goes
+on from its own taps. That change has not been placed yet. The layout and
+sign-off figures above are those of the frozen RTL. Of the closure runs of
+both levels (run record "Closure of both levels"), the last two were built
+with the rounding. Neither level has been routed with the grid search yet.
 

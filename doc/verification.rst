@@ -439,7 +439,7 @@ bench with this RTL.
        change, on the 16,000-symbol case of that time)
    * - ``eq_channel_tb +test=same_symbol +case=rotation_restore``
      - pass
-     - 26,000 symbols exact, 0 and 0 errors in 4,000, polarizations 0 and 1
+     - 26,000 symbols exact, 0 and 0 errors in 4,000, polarizations 1 and 0
    * - ``eq_channel_tb +test=same_symbol +case=rotation``
      - pass
      - 18,000 symbols exact, 0 and 0 errors in 4,000
@@ -457,7 +457,7 @@ bench with this RTL.
      - 
    * - ``eq_channel_tb +test=saturation +case=saturation``
      - pass
-     - 3,000 symbols exact, 411 and 385 errors in 500 (the model's counts)
+     - 3,000 symbols exact, 399 and 377 errors in 500 (the model's counts)
    * - ``eq_top_tb +test=workload``
      - pass
      - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
