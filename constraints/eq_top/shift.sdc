@@ -48,3 +48,15 @@ set_input_delay {*}$shift_arrival -max 1500 $shift_inputs
 set_input_delay {*}$shift_arrival -min 1000 $shift_inputs
 set_output_delay {*}$shift_arrival -max 1500 [all_outputs]
 set_output_delay {*}$shift_arrival -min 0 [all_outputs]
+
+# Data pins between the clk_cfg and clk_tx registers
+# With scan_en at 1 every scan flop loads SI, and its D pin reaches nothing (the cell's
+# function is (SE & SI) | (!SE & D)). Hold on these D pins is therefore not checked here.
+# The clk_cfg registers sit on a SLVT tree and the transmit history on LVT gated trees,
+# which scale apart between SS and FF, so hold repair for these pins in this mode put up
+# to 20 buffers on paths that have one clk_tx cycle in the functional mode (trial
+# closure-12, 360 ps of functional setup). Their functional hold is checked in that mode.
+set cfg_registers [get_cells -filter "is_sequential == 1" {u_top_regs.* u_axi_lite_slave.* g_channel*.u_reg_bridge.*}]
+set tx_registers [get_cells -filter "is_sequential == 1" {g_channel*.u_tx_history.* gap_before* gap_now* gate_enable* port_live* txs_sym* txs_valid*}]
+set_false_path -hold -from $cfg_registers -to [get_pins -of_objects $tx_registers -filter "lib_pin_name == D"]
+set_false_path -hold -from $tx_registers -to [get_pins -of_objects $cfg_registers -filter "lib_pin_name == D"]
