@@ -51,7 +51,9 @@ set_output_delay {*}$shift_arrival -min 0 [all_outputs]
 
 # Data pins between the clk_cfg and clk_tx registers
 # With scan_en at 1 every scan flop loads SI, and its D pin reaches nothing (the cell's
-# function is (SE & SI) | (!SE & D)). Hold on these D pins is therefore not checked here.
+# function is (SE & SI) | (!SE & D)). The scan shift testbench asserts it on the cell
+# models (SE high with D unknown) and shifts every chain while the D pins change under it.
+# Hold on these D pins is therefore not checked here.
 # The clk_cfg registers sit on a SLVT tree and the transmit history on LVT gated trees,
 # which scale apart between SS and FF, so hold repair for these pins in this mode put up
 # to 20 buffers on paths that have one clk_tx cycle in the functional mode (trial
