@@ -311,7 +311,9 @@ Top runs
        ``UPDATES`` read afterwards must be below 1536 on every channel, which
        shows that the writes landed before the grid search ended. Every
        soft symbol bit for bit, and at the end every partition's ``STATUS``
-       shows the tracking mode with the FIFO running.
+       shows the tracking mode with the FIFO running. Channels 2 and 3 end
+       the sample grid search by bringing back grid 1, and channels 0 and 1
+       stay on grid 0.
      -
    * - ``+test=same_address``
      - A write and a read of one address offered in the same clk_cfg cycle
@@ -346,8 +348,9 @@ Top runs
        1`` after the disable is not judged.
      - S6
    * - ``+test=error_clear``
-     - clk_rx0 stopped for 30 cycles, so that the FIFO writer overflows and
-       the partition flags an error a few cycles after the clock returns. The
+     - On each channel in turn, its clk_rx stopped for 30 cycles, so that the
+       FIFO writer overflows and the partition flags an error a few cycles
+       after the clock returns. The
        return moves one clk_rx cycle per step over 12 steps across a partition
        access offered at a fixed time, a read of ``STATUS`` in one pass and
        the clearing write in the other. At every step the write leaves
@@ -362,6 +365,18 @@ Top runs
        with the old value and OKAY or with 0 and SLVERR, and after the release
        ``MU_DD`` reads its reset value. Both answers occur over the 14 points.
      - P3
+   * - ``+test=twins``
+     - Channels 0 and 1 run channel 0's part of the top case and channels 2
+       and 3 channel 3's part, with the same bulk delay. Channels 1 and 3 are
+       released 200 clk_tx cycles after their twin, and every register write
+       to channel 0 or 2 is repeated to its twin 200 cycles later:
+       ``MU_MMA`` 0, ``MU_CANC`` 0 and then 5, ``canc_on`` cleared and set
+       again, ``MU_MMA`` 3. Channels 1 and 3 must repeat the soft symbols and
+       ``soft_valid`` of their twin bit for bit over all 3,000 symbols. The
+       model does not follow register writes in traffic, so the twin stands in
+       for it. Both partitions are the same design, and their outputs depend on
+       their own inputs alone.
+     -
 
 The sign-off runs these twelve entries of ``designs/eq_top.json``:
 
@@ -381,8 +396,8 @@ The sign-off runs these twelve entries of ``designs/eq_top.json``:
      - register handshake and the partition's FIFO error
    * - ``+test=access_reset``
      - partition access against a channel reset
-   * - ``+test=tracking``
-     - tracking
+   * - ``+test=tracking,twins``
+     - tracking, and register writes in traffic on twin channels
    * - ``+test=resets +reset=rst_tx_n``, ``rst_cfg_n``, ``rst_rx0_n``,
        ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``
      - one run for each reset alone
@@ -413,8 +428,10 @@ Results
 These are the results of the present RTL (``TAPS`` = 3, with the rounded
 canceller step and echo estimate and the sample grid search) with the present
 cases, from the sign-off bench check. The channel runs took 2.8 s of
-simulation, and the twelve top runs 13.3 s (the longest,
-``window,long_delay,gap_clear,gap_enable``, 24 us of simulated time). The
+simulation. The twelve top runs took 17.1 s in the sign-off run of the design,
+bench, coverage and mutant checks after the twin test was added (the longest,
+``window,long_delay,gap_clear,gap_enable``, 6.2 s for 24 us of simulated
+time). The
 four-state simulator gave the same top results; it was not run on the channel
 bench with this RTL.
 
@@ -471,16 +488,18 @@ bench with this RTL.
        enable and at 7 after the disable
    * - ``eq_top_tb +test=handshake,error_clear``
      - pass
-     - the read showed the FIFO error at 3 of 12 clock returns
+     - the read showed the FIFO error at 3 of 12 clock returns on every
+       channel
    * - ``eq_top_tb +test=access_reset``
      - pass
      - 8 of 14 writes and 8 of 14 reads answered OKAY, every OKAY read with
        the old value (before the mend of ``reg_rdata``, 2 of those reads
        returned 0)
-   * - ``eq_top_tb +test=tracking``
+   * - ``eq_top_tb +test=tracking,twins``
      - pass
-     - 4 x 4,000 symbols exact, ``UPDATES`` 54 to 72 after the count
-       writes, every channel tracking at the end
+     - 4 x 8,000 symbols exact, every channel tracking at the end, channels
+       2 and 3 back on grid 1. Channels 1 and 3 equal to their twins over
+       3,000 symbols
    * - ``eq_top_tb +test=resets +reset=rst_tx_n``
      - pass
      -
@@ -498,36 +517,34 @@ one sample grid, and both cases failed the convergence rule, not the
 comparison, with the model's own counts. With the sample grid search both keep
 the second grid and make no errors, and both meet the same-symbol rule.
 
-The ``access_reset`` run failed on the RTL as frozen. When ``rst_rx3_n`` fell
-about one clk_rx cycle after the partition had acknowledged a read,
-``chan_regs`` cleared ``reg_ack`` and ``reg_rdata`` together. The bridge saw
-the synchronized acknowledge at its next clk_cfg edges, before it saw
-``reg_ready`` fall, and took the cleared ``reg_rdata`` as the read data, so
-the read ended with OKAY and 0, which the interface page does not allow
-(Register handshake). ``reg_rdata`` now has no reset and keeps the value that
-was read, and the run passes (bench run on commit 45cc36e with that change).
+The ``access_reset`` run failed on the RTL before ``reg_rdata`` lost its reset.
+When ``rst_rx3_n`` fell about one clk_rx cycle after the partition had
+acknowledged a read, ``chan_regs`` cleared ``reg_ack`` and ``reg_rdata``
+together. The bridge saw the synchronized acknowledge at its next clk_cfg
+edges, before it saw ``reg_ready`` fall, and took the cleared ``reg_rdata`` as
+the read data, so 2 of the 14 reads ended with OKAY and 0. ``reg_rdata`` now
+keeps the value that was read through a channel reset, and the run passes.
 
 The channel runs passed from a random start of all flops and bench variables
 and from all ones, as gate-level runs start, before the rounding and the grid
 search, and were not repeated on this RTL. The twelve top runs were repeated
-so in the Verilator build (three random starts and all ones), where
-``access_reset`` fails with the same two reads from every start and the other
-eleven pass.
+so in the Verilator build (three random starts and all ones) while
+``access_reset`` still failed. The twin test passed from all ones and from a
+random start in a build of the bench alone.
 
 Coverage and mutants
 --------------------
 
-The figures in this section are from the RTL before the canceller rounding and
-the sample grid search and were not repeated. The coverage and mutant checks
-need every run to pass with no mutant on. With the full run list of
+The coverage and mutant checks need every run to pass with no mutant on. The
+channel figures below are from the RTL before the canceller rounding and the
+sample grid search and were not repeated. With the full run list of
 ``designs/eq_channel.json`` both checks then stopped with an error at the
-channel level, because of the two phase runs, which now pass. The channel
-figures below therefore come from the same sign-off configuration with a run
-list that leaves out those two runs (seven runs). The top figures come from
-the project's own configuration with the seven top runs that it had before the
-reset and same-cycle tests were added. Both used the default seed, as CI does.
-With the ``access_reset`` run failing, neither check can run at the top now,
-and they were not run again with the twelve present runs.
+channel level, because of the two phase runs, which now pass, so these figures
+come from the same sign-off configuration with a run list that leaves out
+those two runs (seven runs). The top figures are from the present RTL and the
+twelve present runs, in two sign-off runs of the design, bench, coverage and
+mutant checks: one before the twin test and the other changes below were
+added, and one after. Both used the default seed, as CI does.
 
 .. list-table::
    :header-rows: 1
@@ -544,10 +561,9 @@ and they were not run again with the twelve present runs.
        ``error_unit`` (both signs), -128 in the saturating negation of
        ``tap_update``, the scan clock select of ``clock_mux``
    * - top
-     - 1079 of 1094 (98.6%)
-     - 302 of 312 (96.8%)
-     - as the channel, the FIFO overflow and drain paths, which only the
-       channel bench drives, and the default state of ``axi_lite_slave``
+     - 1176 of 1182 (99.5%)
+     - 341 of 346 (98.6%)
+     - as the channel, and the default state of ``axi_lite_slave``
 
 The saturation case takes the butterfly output past 256 in magnitude but not
 past 511, which the two ``error_unit`` branches need. On a full-scale ADC
@@ -571,16 +587,23 @@ below).
      - 18 of 20
      - 18 of 20
    * - top
-     - 24 of 30
+     - 25 of 30
      - 26 of 30
-     - 16 of 20
-     - 16 of 20
+     - 15 of 20
+     - 19 of 20
 
 The bars are 26 of 30 and 14 of 20, so both levels pass. The saturation run
 catches the tap-energy bit in ``reflection_point`` on the channel. At the top,
-the tracking run catches the decision-directed error bit in ``error_unit``,
-and the delay-500 step of the window run catches the wrong carry of the
-window count in ``tx_history``. These are the survivors that remain.
+the twin test catches the ``s = 4`` comparison of ``reflection_point`` stuck
+at 0 in channel 3, because its largest butterfly step drives the reflection
+point of output 1 to 4. It also catches the canceller's update flag held at
+its start value in channel 1, through the canceller switched off and on, and
+the canceller step shift taken every cycle in channel 3, through the
+``MU_CANC`` writes. The tracking run, in which channel 2 now brings back grid
+1 at the end of the search, catches the end of the search never flagged in
+channel 2. The error_clear test, now on every channel, catches the read data
+of channel 1 following the register after the request was taken. These are
+the survivors that remain.
 
 .. list-table::
    :header-rows: 1
@@ -611,45 +634,30 @@ window count in ``tx_history``. These are the survivors that remain.
      - the phase-0 load of ``held_b_q`` in ``error_mapping`` stuck at 1
      - Not analysed further.
    * - top
-     - bit 4 of the -131072 limit of the free taps in ``tap_update``
-     - Needs an 18-bit tap at its negative limit, twice the reset value of
-       the centre tap in magnitude. In the model no tap of a channel case
-       leaves -29,200 to 83,000.
+     - bit 4 of the 131071 limit of the free taps in ``tap_update``, as it
+       reaches ``h_q`` of row 1, input Y, tap 2 in channel 3 (131055 stored)
+     - The tap must reach its positive limit, twice the reset value of the
+       centre tap, and the two values give the same 12-bit tap. Model runs of
+       the top case with ``MU_MMA`` 0 to 3 and ``R_MMA`` up to 65,535 kept
+       that tap within -70,000 to 78,000, because the sample grid search
+       starts the taps again every 512 updates.
    * - top
-     - the -128 limit of ``x`` in ``echo_canceller``
-     - ``x`` is twice the ADC sample (at most 64 in magnitude) less the echo
-       estimate. In model runs of 3,000 symbols with echo levels up to +12 dB,
-       a tenfold step of the far end and an echo path that changes sign, ``x``
-       stayed within -92 to 92.
+     - the condition of the -131071 limit of ``negated_i`` inverted in
+       channel 0
+     - The element drawn feeds the slaved copy of row 2, and the mutant gives
+       it +131071 where the new real part of row 1's input-Y tap exceeds
+       131071. That needs the same positive tap limit as the survivor above.
    * - top
-     - the inverted limit of the symmetric saturation of ``negated_i``
-     - Only ``negated_i`` of input 1 and ``negated_q`` of input 0 feed the
-       slaved copy of row 2. The workload, which runs in the slaved mode
-       throughout, would show a change in those, so we take the mutant to be
-       in the unread element. We did not confirm which element was drawn.
+     - reset value of ``switch_a`` (channel 2) and of ``end_a`` (channel 3,
+       control) in ``grid_search`` set to 1
+     - The first update after a channel reset then carries a grid change or a
+       restore, which reaches the tap registers in cycles 5 to 8 after the
+       release. The tap-update gate first opens in cycle 17, for the first
+       used update, so no tap or offset changes.
    * - top
-     - the read bank of ``tx_history`` reset to 2
-     - The first read slot after a reset loads the bank. Until then the window
-       is invalid and ``txw_sym`` is forced to 0, so no port sees the bank.
-   * - top (control)
-     - ``load_error`` stuck at 0 for ``canceller_update``
-     - The flop then keeps its start value, 1 in the all-ones start. Before
-       the FIFO starts every window entry is invalid and the canceller steps
-       are zero either way, and no top run clears ``canc_on`` in traffic.
-   * - top (control)
-     - ``load_error`` stuck at 1 for ``canceller_shift_a``
-     - It differs only when ``MU_CANC`` changes in the three clk_rx cycles
-       before a phase-0 load, which a test at the AXI port cannot place.
-   * - top (control)
-     - bit 2 of the ``flush`` count stuck at 1
-     - The canceller gate then stays open after ``canc_on`` falls. We expect
-       no port to see it, because the line then takes only zero symbols and no
-       update runs, but this was not simulated.
-   * - top (control)
-     - the read-data load condition of ``chan_regs`` inverted
-     - ``reg_rdata`` then follows the register during the handshake. Only a
-       register that changes during a read (``UPDATES``, ``STATUS``) shows
-       it, and the top bench cannot know the value such a read should return.
+     - reset value of one ``held_a_i`` in ``error_mapping`` set to 1 (channel 2)
+     - ``held_a_i`` is loaded in the first cycle after the release, and the
+       first canceller update is written in cycle 17, so no port sees it.
 
 Checks seen to fail
 -------------------
@@ -728,7 +736,7 @@ below gives the kind of bad input used.
      - Storing edge taken two clk_tx cycles early
    * - Access against a channel reset (``access_reset``)
      - Resets moved 200 cycles later, so that no access meets one, ``MU_DD`` expected unchanged after the reset.
-       The read check fails on the present RTL
+       The read check failed on the RTL before ``reg_rdata`` lost its reset
    * - ``softN_valid`` in a channel reset, refused accesses, the first write after the release
      - Low expected from the second edge, the channel reset left out, the write's outcome expected the other way
    * - Transmit port in and right after ``rst_tx_n``, FIFO read side held
@@ -736,6 +744,16 @@ below gives the kind of bad input used.
        ``STATUS.started`` expected 1 during the reset
    * - AXI4-Lite port in and after ``rst_cfg_n``, FIFO error of the closed gate
      - ``rst_cfg_n`` left out, acceptance expected one cycle earlier, the FIFO error expected clear
+   * - Soft symbols of the twin channels (``twins``)
+     - The RTL with the ``s = 4`` comparison of ``reflection_point`` stuck at 0 in channel 3, with the canceller's
+       update flag held at its start value in channel 1, and with the canceller step shift taken every cycle in
+       channel 3 (sign-off mutants)
+   * - Twin writes on time (``twins``)
+     - Write times that fell before the twins' release
+   * - Grid restore of the tracking run
+     - The RTL with the end of channel 2's grid search never flagged (a sign-off mutant)
+   * - ``fifo_error`` against its clearing write on every channel (``error_clear``)
+     - The RTL with channel 1's read data following the register after the request was taken (a sign-off mutant)
 
 Scan shift simulation
 ---------------------

@@ -48,9 +48,10 @@ CASES = {
 TOP_CASES = {
     "top": dict(symbols=3000, delays=(32, 45, 64, 100), registers={}),
     # RELEASE and DD_START lowered over AXI, so that every channel reaches
-    # tracking soon after the grid search
+    # tracking soon after the grid search. Channels 2 and 3 end the search on
+    # grid 1, and channels 0 and 1 stay on grid 0.
     "top_tracking": dict(symbols=8000, delays=(32, 45, 64, 100),
-                         registers=dict(release=64, dd_start=256)),
+                         registers=dict(release=64, dd_start=256), phases=(0.0, 0.125, 0.5, 0.375)),
 }
 
 
@@ -169,8 +170,8 @@ def top_case(name, spec, root, lags, taps):
         history.enable()
         window_stream = np.array([history.step(symbol, True) for symbol in transmit])
         entries = paired(window_stream, count, lags[chan])
-        channel = Channel(seed=seed, theta=0.3 * (chan + 1), phi=0.5, common=0.1 * chan,
-                          phase=chan / 8.0)
+        phase = spec["phases"][chan] if "phases" in spec else chan / 8.0
+        channel = Channel(seed=seed, theta=0.3 * (chan + 1), phi=0.5, common=0.1 * chan, phase=phase)
         adc, _ = channel.generate(count, entries)
         result = EqChannel(taps, registers).run(adc, entries)
 

@@ -10,6 +10,7 @@ module eq_top_tb;
 
   localparam int COMPARE_OFF = 0;
   localparam int COMPARE_EXACT = 1;
+  localparam int COMPARE_TWIN = 2;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -202,6 +203,10 @@ module eq_top_tb;
   int valid_cycles [CHANNELS] = '{default: 0};
   int counted_cycles [CHANNELS] = '{default: 0};
 
+  // Soft outputs of channels 0 and 2, which channels 1 and 3 must repeat
+  logic [24:0] twin_mem [2][MAX_SYMBOLS];
+  int twin_stored [CHANNELS] = '{default: 0};
+
   // Errors and finish
 
   // $realtime is copied before the multiply, which Verilator otherwise scales wrongly
@@ -324,6 +329,19 @@ module eq_top_tb;
         if (seen !== wanted) begin
           exact_errors[n]++;
           fail($sformatf("channel %0d symbol %0d: soft %h, model %h", n, index, seen, wanted));
+        end
+      end
+      if (compare_mode[n] == COMPARE_TWIN && index >= 0) begin
+        if (n % 2 == 0) begin
+          twin_mem[n / 2][index] = {soft_valid[n], seen};
+          twin_stored[n] = index + 1;
+        end else begin
+          exact_checked[n]++;
+          if (index >= twin_stored[n - 1] || {soft_valid[n], seen} !== twin_mem[n / 2][index]) begin
+            exact_errors[n]++;
+            fail($sformatf("channel %0d symbol %0d: soft %b %h, channel %0d gave %b %h", n, index, soft_valid[n],
+                           seen, n - 1, twin_mem[n / 2][index][24], twin_mem[n / 2][index][23:0]));
+          end
         end
       end
     end
@@ -635,6 +653,7 @@ module eq_top_tb;
       exact_errors[n] = 0;
       valid_cycles[n] = 0;
       counted_cycles[n] = 0;
+      twin_stored[n] = 0;
       rx_zero[n] = 1 << 30;
       txs_zero[n] = 1 << 30;
       rx_stopped[n] = 1'b0;
@@ -1893,13 +1912,14 @@ module eq_top_tb;
                     set_count[1]));
   endtask
 
-  // A FIFO error against the write that clears STATUS.fifo_error. clk_rx0
-  // stops long enough for the writer to fill the FIFO, and the error is
-  // flagged a few cycles after the clock returns. The return is moved one
-  // clk_rx cycle at a time across a partition access offered at a fixed time,
-  // which is a read of STATUS in one pass and the clearing write in the other.
-  // The write must leave the bit set exactly when the read did not show the
-  // error yet, and the offsets must span both answers.
+  // A FIFO error against the write that clears STATUS.fifo_error, on each
+  // channel in turn. Its clk_rx stops long enough for the writer to fill the
+  // FIFO, and the error is flagged a few cycles after the clock returns. The
+  // return is moved one clk_rx cycle at a time across a partition access
+  // offered at a fixed time, which is a read of STATUS in one pass and the
+  // clearing write in the other. The write must leave the bit set exactly when
+  // the read did not show the error yet, and the offsets must span both
+  // answers.
   task automatic test_error_clear();
     localparam int STOP = 30;
     logic [31:0] data;
@@ -1911,40 +1931,44 @@ module eq_top_tb;
 
     start_top();
     release_all_channels();
-    enable_channels(4'h1);
-    cfg_cycles(40);
-    write_expect(partition_address(0, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
-    read_expect(partition_address(0, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running");
-    shown_count = 0;
-    foreach (shown[offset]) begin
-      for (int pass = 0; pass < 2; pass++) begin
-        cfg_cycle();
-        base = tx_edges;
-        rx_resume_edge[0] = base + STOP + offset;
-        cfg_cycles((STOP - 6) / 2 - 1);
-        if (pass == 0) begin
-          axi_read(partition_address(0, REG_STATUS), data, response);
-          shown[offset] = data[1];
-        end else begin
-          axi_write(partition_address(0, REG_STATUS), 32'h2, 4'hf, response);
-          cfg_cycles(10);
-          axi_read(partition_address(0, REG_STATUS), data, response);
-          kept[offset] = data[1];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      enable_channels(4'(1 << channel));
+      cfg_cycles(40);
+      write_expect(partition_address(channel, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
+      read_expect(partition_address(channel, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running");
+      shown_count = 0;
+      foreach (shown[offset]) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          cfg_cycle();
+          base = tx_edges;
+          rx_resume_edge[channel] = base + STOP + offset;
+          cfg_cycles((STOP - 6) / 2 - 1);
+          if (pass == 0) begin
+            axi_read(partition_address(channel, REG_STATUS), data, response);
+            shown[offset] = data[1];
+          end else begin
+            axi_write(partition_address(channel, REG_STATUS), 32'h2, 4'hf, response);
+            cfg_cycles(10);
+            axi_read(partition_address(channel, REG_STATUS), data, response);
+            kept[offset] = data[1];
+          end
+          check(response === OKAY, $sformatf("channel %0d STATUS access answered %b", channel, response));
+          wait_fifo_started(channel);
+          write_expect(partition_address(channel, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
+          read_expect(partition_address(channel, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running before the next offset");
         end
-        check(response === OKAY, $sformatf("partition STATUS access answered %b", response));
-        wait_fifo_started(0);
-        write_expect(partition_address(0, REG_STATUS), 32'h2, OKAY, "clear FIFO error");
-        read_expect(partition_address(0, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running before the next offset");
+        check(kept[offset] == !shown[offset],
+              $sformatf("clk_rx%0d back %0d cycles later: read showed %b, clearing write left %b", channel, offset,
+                        shown[offset], kept[offset]));
+        if (offset > 0) check(shown[offset] <= shown[offset - 1], "read showed an earlier error but not a later one");
+        shown_count += shown[offset];
       end
-      check(kept[offset] == !shown[offset],
-            $sformatf("clk_rx0 back %0d cycles later: read showed %b, clearing write left %b", offset, shown[offset],
-                      kept[offset]));
-      if (offset > 0) check(shown[offset] <= shown[offset - 1], "read showed an earlier error but not a later one");
-      shown_count += shown[offset];
+      $display("error_clear: channel %0d showed the error at %0d of %0d offsets", channel, shown_count,
+               $size(shown));
+      check(shown_count > 0 && shown_count < $size(shown),
+            $sformatf("channel %0d: clock returns do not span the access (%0d of %0d shown)", channel, shown_count,
+                      $size(shown)));
     end
-    $display("error_clear: the read showed the error at %0d of %0d offsets", shown_count, $size(shown));
-    check(shown_count > 0 && shown_count < $size(shown),
-          $sformatf("clock returns do not span the access (%0d of %0d shown)", shown_count, $size(shown)));
   endtask
 
   task automatic wait_fifo_started(input int channel);
@@ -2011,6 +2035,102 @@ module eq_top_tb;
                     okay_count[1]));
   endtask
 
+  // Twin channels. Channels 0 and 1 run channel 0's part of the top case,
+  // and channels 2 and 3 channel 3's part. Channels 1 and 3 get the ADC words,
+  // transmit symbols and register writes of their twin exactly LAG clk_tx
+  // cycles later, so their soft outputs must repeat those of the twin bit for
+  // bit. LAG is a whole number of history frames, so the clk_cfg
+  // phase and the history slots meet both twins alike. The writes set the
+  // largest butterfly step, which keeps the taps moving, then move the
+  // canceller step and switch the canceller off and on again. The model does
+  // not follow register writes in traffic, but the twin must.
+  localparam int LAG = 200;
+  localparam int TWIN_SPACING = 100;
+
+  // waits for clk_tx edge number target, failing when it has passed
+  task automatic wait_tx_edge(input int target, input string label);
+    check(tx_edges < target, $sformatf("%s: clk_tx edge %0d already passed (%0d)", label, target, tx_edges));
+    while (tx_edges < target) @(posedge clk_tx);
+    #1ps;
+  endtask
+
+  task automatic twin_write(input int start, input int at, input logic [7:0] register, input logic [15:0] value);
+    logic [1:0] response;
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        wait_tx_edge(start + at + copy * LAG + pair * TWIN_SPACING,
+                     $sformatf("twin write of %h to register %h", value, register));
+        axi_write(partition_address(2 * pair + copy, register), {16'd0, value}, 4'hf, response);
+        check(response === OKAY, $sformatf("channel %0d: write of %h to register %h answered %b", 2 * pair + copy,
+                                           value, register, response));
+      end
+    end
+  endtask
+
+  task automatic release_twin(input int channel);
+    wait (clk_rx[channel] === 1'b0);
+    wait (clk_rx[channel] === 1'b1);
+    #(release_delay(channel) * 1ps);
+    rx_zero[channel] = rx_edges[channel] + ADC_EDGE;
+    rst_rx_n[channel] = 1'b1;
+    compare_mode[channel] = COMPARE_TWIN;
+    valid_check[channel] = 1'b1;
+  endtask
+
+  task automatic test_twins();
+    int start;
+    logic [1:0] response;
+
+    load_case("top");
+    for (int i = 0; i < case_symbols; i++) begin
+      adc_mem[MAX_SYMBOLS + i] = adc_mem[i];
+      adc_mem[2 * MAX_SYMBOLS + i] = adc_mem[3 * MAX_SYMBOLS + i];
+      txs_mem[MAX_SYMBOLS + i] = txs_mem[i];
+      txs_mem[2 * MAX_SYMBOLS + i] = txs_mem[3 * MAX_SYMBOLS + i];
+    end
+    case_delay[1] = case_delay[0];
+    case_delay[2] = case_delay[3];
+    start_top();
+    for (int n = 0; n < CHANNELS; n++) begin
+      axi_write(delay_address(n), case_delay[n], 4'hf, response);
+      check(response === OKAY, "BULK_DELAY write refused");
+    end
+    enable_channels(4'hf);
+    cfg_cycles(20);
+
+    // each channel released as in release_channel, its twin LAG cycles later
+    for (int n = 0; n < CHANNELS; n++) begin
+      streams_on[n] = 1'b0;
+      txs_hold[n] = 1'b1;
+    end
+    repeat (2) @(posedge clk_tx);
+    start = (tx_edges / 8 + 2) * 8;
+    for (int n = 0; n < CHANNELS; n++) begin
+      txs_zero[n] = start + (n % 2) * LAG + 4;
+      streams_on[n] = 1'b1;
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      wait_tx_edge(start + copy * LAG, "twin release");
+      fork
+        release_twin(copy);
+        release_twin(copy + 2);
+      join
+    end
+
+    twin_write(start, 300, REG_MU_MMA, 16'd0);
+    twin_write(start, 700, REG_MU_CANC, 16'd0);
+    twin_write(start, 1100, REG_MU_CANC, 16'd5);
+    twin_write(start, 1500, REG_CTRL, 16'h5);
+    twin_write(start, 1900, REG_CTRL, 16'h7);
+    twin_write(start, 2300, REG_MU_MMA, 16'd3);
+
+    wait_tx_edge(start + LAG + case_symbols + SOFT_LATENCY + 40, "end of the twin case");
+    for (int n = 1; n < CHANNELS; n += 2)
+      check(exact_checked[n] == case_symbols && exact_errors[n] == 0,
+            $sformatf("channel %0d: %0d of %0d soft symbols compared with its twin, %0d differ", n, exact_checked[n],
+                      case_symbols, exact_errors[n]));
+  endtask
+
   task automatic run_test(input string name);
     current_test = name;
     $display("test %s", name);
@@ -2028,6 +2148,7 @@ module eq_top_tb;
       "gap_enable": test_gap_enable();
       "error_clear": test_error_clear();
       "access_reset": test_access_reset();
+      "twins": test_twins();
       default: fail({"unknown test ", name});
     endcase
   endtask

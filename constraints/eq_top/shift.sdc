@@ -58,7 +58,27 @@ set_output_delay {*}$shift_arrival -min 0 [all_outputs]
 # which scale apart between SS and FF, so hold repair for these pins in this mode put up
 # to 20 buffers on paths that have one clk_tx cycle in the functional mode (trial
 # closure-12, 360 ps of functional setup). Their functional hold is checked in that mode.
-set cfg_registers [get_cells -filter "is_sequential == 1" {u_top_regs.* u_axi_lite_slave.* g_channel*.u_reg_bridge.*}]
-set tx_registers [get_cells -filter "is_sequential == 1" {g_channel*.u_tx_history.* gap_before* gap_now* gate_enable* port_live* txs_sym* txs_valid*}]
-set_false_path -hold -from $cfg_registers -to [get_pins -of_objects $tx_registers -filter "lib_pin_name == D"]
-set_false_path -hold -from $tx_registers -to [get_pins -of_objects $cfg_registers -filter "lib_pin_name == D"]
+set cfg_registers {}
+set tx_registers {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[string match {u_top_regs.*} $name] || [string match {u_axi_lite_slave.*} $name]
+      || [string match {g_channel*.u_reg_bridge.*} $name]} {
+    lappend cfg_registers $cell
+  } elseif {[string match {g_channel*.u_tx_history.*} $name] || [regexp {^(gap_before|gap_now|gate_enable|port_live|txs_sym|txs_valid)} $name]} {
+    lappend tx_registers $cell
+  }
+}
+proc data_pins_of {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match */D [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set_false_path -hold -from $cfg_registers -to [data_pins_of $tx_registers]
+set_false_path -hold -from $tx_registers -to [data_pins_of $cfg_registers]
