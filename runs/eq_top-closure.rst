@@ -43,6 +43,14 @@ closure-9     top on closure-8's partition               +30.5, +9.7   +4.7, -10
 closure-10    top's shift hold margin 25 ps              +27.5, +11.3  +8.8, -7.2    +11.0       0
 closure-11    clk_cfg registers at the mean in shift     +22.4, +7.7   +30.8, +9.6   +11.0       0
               mode, top's shift margin back at 10 ps
+abstract-1    reg_rdata without reset, partition         +6.1, +3.7    +24.3, +10.1  +11.8       0
+              abstract with cut obstructions
+closure-12    grid search keeps output 1's taps          -360.6, +6.0  +32.0, +10.8  +10.1       0
+              (partition RTL)
+closure-13    clk_cfg shift trim measured at FF          -121.2, +9.9  +27.6, +9.9   +10.1       0
+closure-14    clk_cfg to clk_tx D pins without shift     +26.7, +7.8   +28.0, +10.4  +10.1       0
+              hold (trim at SS again)
+closure-15    partition repair margin 30 ps              +14.5, +9.5   +30.7, +9.5   +20.1       0
 ============  =========================================  ============  ============  ==========  ========
 
 The release run is named eq_channel-signoff-3 for the partition and
@@ -262,3 +270,54 @@ shift hold +7.2 ps at FF), so its listed row had nothing under it; the
 partition's 10 ps repair margin had closed it. The clock report, the SLVT
 share (32.5% of the die), the scan shift simulations and the four-state reset
 check passed.
+
+After the release run
+---------------------
+
+The trials after the release run change the partition's RTL twice and its
+abstract once, and they were read in the flow's routed timing, in the flat
+timing and in sign-off groups run alone.
+
+``abstract-1`` mends the top bench's ``access_reset`` run (``reg_rdata`` keeps
+the value read through a channel reset) and draws the partition's cuts beside
+its pins and its edge as cut obstructions of the abstract. Every V4.S.1-2-3
+marker of eq_top-signoff-2 was a top via 24 nm from the partition's own via on
+the same pin, which the abstract had not shown. The top's GDS of
+``abstract-1`` has no pair of V4 cuts under 33 nm (69 on closure-11), and
+sign-off's drc group on it, run alone, finds no V4.S.1-2-3 marker in its 279
+windows. Its flat timing met every check (setup +5.7 ps, hold +3.1 ps at FF,
+shift hold +5.2 ps at FF).
+
+``closure-12`` builds the partition with the grid search that keeps output
+1's taps at a switch (review row F8). The top's functional setup fell to
+-360.6 ps on paths from ``u_top_regs.bulk_delay`` (clk_cfg) to
+``u_tx_history.delay_offset`` (clk_tx), each with up to 20 hold buffers::
+
+    u_top_regs.bulk_delay[18]   launch 413.0 ps (clk_cfg)
+    hold10306 ... hold10312     7 buffers, 43 ps each
+    hold9464 ... hold9469       6 buffers, 41 ps each
+    g_channel[1].u_tx_history.delay_offset[7]/D   slack -360.6 ps
+
+The shift stage had found 271 endpoints with hold violations and inserted
+1,527 hold buffers (19 endpoints and 689 buffers on ``abstract-1``). In shift
+mode at FF the clk_cfg registers, on their SLVT tree, came about 120 ps ahead
+of the transmit history on its LVT gated trees, although the trim had put both
+at the same mean at SS. ``closure-13`` measured the clk_cfg trim at FF, which
+moved the misses to the paths the other way (``gap_before`` to ``gap_seen``,
+-121.2 ps). In shift mode every scan flop loads SI, so these D pins capture
+nothing: ``closure-14`` keeps the trim at SS and takes the D pins between the
+clk_cfg and clk_tx registers out of shift hold
+(``constraints/eq_top/shift.sdc``, with the scan shift testbench's cell check
+as its evidence). The top then met +26.7 ps setup with 856 shift hold
+buffers, and sign-off's slack, sdc, exceptions and constrained groups on it,
+run alone, pass (setup +23.1 ps, hold +10.4 ps).
+
+The flat timing of ``closure-14`` missed setup by 10.0 ps on three paths in
+u_chan3's error unit that the partition alone meets by 15.8 ps. The clock
+sides agree to the picosecond, and three cells of the data path
+(``_4804_`` OA33x2, ``_4809_`` OA222x2, ``_4813_`` AO32x1) read 8 to 9 ps slower
+in the flat session with the same input slew and load. The cause was not
+found. ``closure-15`` gives the partition a repair margin of 30 ps, and its
+flat timing meets every check (setup +14.5 ps, hold +9.5 ps at FF, shift hold
++9.5 ps at FF).
+

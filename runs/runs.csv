@@ -58,3 +58,9 @@ closure-8,eq_channel,detailed route,11.0,0,9.5,,0,,,
 closure-9,eq_top,detailed route,30.5,0,9.7,,0,,,
 closure-10,eq_top,detailed route,27.5,0,11.3,,0,,,
 closure-11,eq_top,detailed route,22.4,0,7.7,,0,,,
+abstract-1,eq_top,detailed route,6.1,0,3.7,,0,,,
+closure-12,eq_top,detailed route,-360.6,-11752.4,6.0,,0,,,
+closure-13,eq_top,detailed route,-121.2,-600.3,9.9,,0,,,
+closure-14,eq_top,detailed route,26.7,0,7.8,,0,,,
+closure-15,eq_channel,detailed route,20.1,0,0.1,,0,,,
+closure-15,eq_top,detailed route,14.5,0,9.5,,0,,,
