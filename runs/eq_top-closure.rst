@@ -51,6 +51,9 @@ closure-13    clk_cfg shift trim measured at FF          -121.2, +9.9  +27.6, +9
 closure-14    clk_cfg to clk_tx D pins without shift     +26.7, +7.8   +28.0, +10.4  +10.1       0
               hold (trim at SS again)
 closure-15    partition repair margin 30 ps              +14.5, +9.5   +30.7, +9.5   +20.1       0
+closure-16    partition repair margin 25 ps, gates'      +8.2, +0.5    +25.8, +10.4  +16.5       0
+              clock path in SLVT
+closure-17    partition repair margin 20 ps              +19.7, +2.8   +29.3, +11.4  +20.1       0
 ============  =========================================  ============  ============  ==========  ========
 
 The release run is named eq_channel-signoff-3 for the partition and
@@ -319,5 +322,26 @@ sides agree to the picosecond, and three cells of the data path
 in the flat session with the same input slew and load. The cause was not
 found. ``closure-15`` gives the partition a repair margin of 30 ps, and its
 flat timing meets every check (setup +14.5 ps, hold +9.5 ps at FF, shift hold
-+9.5 ps at FF).
++9.5 ps at FF). Sign-off's slack, sdc and clocks groups on its partition, run
+alone, pass (setup +18.0 ps, hold +2.2 ps). But the SLVT share of the
+partition rose to 35.6% (27.6% on closure-14) against 35%, and the clock
+report found the partition's three regional gates clocked 157.7 to 161.4 ps
+after the clk_rx pin at SS, against 150 ps. closure-14 gives the same 157.6
+to 161.2 ps, and the release run gave 140 ps: the gates moved with the
+``HB1xp67`` driver on the clk_rx pin (closure-5 on), whose 58 ps of slew slows
+the clk_rx buffer and the path behind it.
+
+``closure-16`` puts every cell from the clk_rx buffer to each gate (the buffer,
+the clock mux and three tree buffers) in SLVT after the tree is built
+(``flow/eq_channel/cts_tree_built.tcl``), with a 25 ps repair margin. The
+gates then arrive at 132 to 135 ps, but the SLVT share rose to 37.1%, and the
+flat timing missed hold at FF by 2.1 ps on one AXI4-Lite input of the top.
+``closure-17`` keeps the SLVT gate path with a 20 ps margin and meets every
+check of the project's scripts: flat setup +9.7 ps, hold +2.6 ps at FF, shift
+hold met; SLVT 29.8% in the partition and 28.8% over the die; clock report
+met at both levels (gates at 131.8 to 134.8 ps). Its flow timing is in the
+table; no sign-off group was run on it.
+
+The ~26 ps difference between the flat and the partition's own timing on the
+error-unit paths is not explained, and the margins above only cover it.
 

@@ -64,3 +64,7 @@ closure-13,eq_top,detailed route,-121.2,-600.3,9.9,,0,,,
 closure-14,eq_top,detailed route,26.7,0,7.8,,0,,,
 closure-15,eq_channel,detailed route,20.1,0,0.1,,0,,,
 closure-15,eq_top,detailed route,14.5,0,9.5,,0,,,
+closure-16,eq_channel,detailed route,16.5,0,4.8,,0,,,
+closure-16,eq_top,detailed route,8.2,0,0.5,,0,,,
+closure-17,eq_channel,detailed route,20.1,0,2.8,,0,,,
+closure-17,eq_top,detailed route,19.7,0,2.8,,0,,,

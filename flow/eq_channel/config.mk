@@ -45,5 +45,6 @@ export PLACED_UTILIZATION_MAX = 75
 # Repair
 # The flat timing of the die read setup inside a partition about 8 ps worse than the
 # partition alone (run closure-4), and 26 ps worse on one error-unit path in closure-14,
-# where the clock sides agree and three cells of the data path read slower.
-export SETUP_SLACK_MARGIN = 30
+# where the clock sides agree and three cells of the data path read slower. Margins of
+# 25 and 30 ps took the SLVT share over 35% (closure-15, closure-16).
+export SETUP_SLACK_MARGIN = 20
