@@ -487,6 +487,17 @@ minimum is the clock to output of the top's flop at FF, about 40 ps, less
 ``scan_en`` deselects, so the partition's view carries no shift arcs for them,
 and the flat timing cuts hold through them in shift mode.
 
+Inside the top, the D pins between the clk_cfg registers (``u_top_regs``,
+``u_axi_lite_slave``, the register bridges) and the clk_tx registers (the
+transmit history, the gap, gate-enable and transmit-port registers) have no
+hold check in shift mode, in both directions. High ``scan_en`` makes every
+scan flop load SI, so those D pins capture nothing, which the scan shift
+testbench asserts on the cell models. Their functional hold is checked as
+usual. Checked in shift mode, they took up to 20 hold buffers on paths with one
+clk_tx cycle of functional setup (``closure-12`` in ``runs/eq_top-closure.rst``). A parent that
+times the block flat in shift mode needs the same exception, which
+``constraints/flat/shift.sdc`` takes from the top's shift constraints.
+
 Resets and start-up
 -------------------
 
