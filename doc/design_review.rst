@@ -14,7 +14,10 @@ Bench runs are named by testbench and plusargs, as listed in
 :doc:`model`, Studies), and layout figures are from the runs in ``runs/``.
 Sign-off ran in full at both levels from a clean clone in the release run
 (``eq_channel-signoff-3`` and ``eq_top-signoff-2``, ``runs/eq_top-closure.rst``),
-and the rows that depend on it give that run's result.
+and the rows that depend on it give that run's result. Since the grid search
+change of F8, the partition had a whole sign-off run from a clean clone of
+be177a4, which passed (``eq_channel-signoff-4``), and the top only some
+groups (``eq_top-groups-1``); the README gives their results.
 
 First review of the plan
 ------------------------

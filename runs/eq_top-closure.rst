@@ -345,3 +345,34 @@ table; no sign-off group was run on it.
 The ~26 ps difference between the flat and the partition's own timing on the
 error-unit paths is not explained, and the margins above only cover it.
 
+Clean clone of be177a4
+----------------------
+
+Both levels were built from a clean clone of commit be177a4 (the flow of
+closure-17) and judged there, beside a CI run of 316beca.
+
+The partition's whole sign-off run, ``eq_channel-signoff-4`` (``signoff run
+--record``), ends ``SIGNOFF PASS`` with 27 groups passed and the rest not
+applicable::
+
+    figures: synth_cells=83867 die_area_um2=18016 power_mw=70.871
+             setup_slack_ns=0.022424 hold_slack_ns=0.004592
+    SIGNOFF PASS eq_channel: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+Its IR drop is 0.64%, coverage 99.5% of lines and 98.2% of branches, and
+mutants 90% over all modules and 85% in control logic. Its recorded figures
+are in ``runs/signoff.csv``. The partition's floorplan and scan checks, route
+check, scan shift simulation and clock report pass on the same layout.
+
+A run of every top group but DRC was started beside it and was killed by the
+machine's out-of-memory killer after lock, size, structure, design, rtl, equiv
+and crossings had passed. The top's timing, constraint, clock, electrical and
+routing groups were then run alone (``eq_top-groups-1``). The top's flow
+leaves 2 router markers, listed: an end-of-line keep-out and a spacing on M5
+between VDD and the wire into ``u_chan0``'s ``adc_y_q[4]``. The flat timing
+(setup +9.7 ps, hold +2.6 ps at FF), the SLVT share (29.8% and 28.8%), the
+top's clock report (every target met), its scan shift simulation and its
+floorplan and scan checks pass. The top's DRC, LVS and IR groups were not run
+on this layout.
+

@@ -68,3 +68,4 @@ closure-16,eq_channel,detailed route,16.5,0,4.8,,0,,,
 closure-16,eq_top,detailed route,8.2,0,0.5,,0,,,
 closure-17,eq_channel,detailed route,20.1,0,2.8,,0,,,
 closure-17,eq_top,detailed route,19.7,0,2.8,,0,,,
+eq_channel-signoff-4,eq_channel,sign-off,22.4,,4.6,,0,18016,74.9,92116

@@ -1,18 +1,18 @@
 name,figure,value
 eq_channel,bench_symbols_per_clock,1
-eq_channel,cell_area_um2,12312.3
+eq_channel,cell_area_um2,12997.4
 eq_channel,core_area_um2,17400.8
 eq_channel,die_area_um2,18015.7
 eq_channel,excepted_endpoints,282
 eq_channel,exceptions,20
-eq_channel,hold_slack_ns,0.004757
+eq_channel,hold_slack_ns,0.004592
 eq_channel,max_delays_ns,1.59967
 eq_channel,period_ns,0.66667
-eq_channel,power_mw,66.2172
-eq_channel,setup_slack_ns,0.008668
-eq_channel,synth_cells,80221
-eq_channel,timed_endpoints,38674
-eq_channel,wire_length_um,360614
+eq_channel,power_mw,70.8714
+eq_channel,setup_slack_ns,0.022424
+eq_channel,synth_cells,83867
+eq_channel,timed_endpoints,40818
+eq_channel,wire_length_um,368323
 eq_top,bench_symbols_per_clock,1
 eq_top,cell_area_um2,2370.88
 eq_top,core_area_um2,136105
