@@ -1,5 +1,38 @@
 # eq_top power grid: M1/M2 rails, M5 straps, M8/M9 mesh, M7 over the partitions
 
+# Partition pins on the south and north edges are M5 wires, and the top's M5 straps run
+# along the same columns. Where a strap ended just short of a pin in its column, the router
+# could reach that pin only from the side, beside the strap's end, and left an end-of-line
+# and a spacing marker there (runs/eq_top-closure.rst, closure-17). An M5 obstruction of
+# 1.5 um in front of each such pin, 0.3 um wider on each side, cuts the straps back from it
+# while pdngen builds the grid; eq_top's placement set-up removes the obstructions again,
+# so that the router reaches each pin straight from outside.
+set pin_keepout_depth 1500
+set pin_keepout_side 300
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_keepouts 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "eq_channel"} continue
+  set outline [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] == [$outline yMin]} {
+      set y0 [expr {[$outline yMin] - $pin_keepout_depth}]
+      set y1 [$outline yMin]
+    } elseif {[$pin yMax] == [$outline yMax]} {
+      set y0 [$outline yMax]
+      set y1 [expr {[$outline yMax] + $pin_keepout_depth}]
+    } else {
+      continue
+    }
+    odb::dbObstruction_create $block $m5 [expr {[$pin xMin] - $pin_keepout_side}] $y0 \
+      [expr {[$pin xMax] + $pin_keepout_side}] $y1
+    incr pin_keepouts
+  }
+}
+puts "pdn: $pin_keepouts M5 keep-outs in front of partition pins"
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -7,6 +7,17 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
+# The M5 keep-outs in front of the partition pins served only the power grid (pdn.tcl).
+set m5 [[ord::get_db_tech] findLayer M5]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m5} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "place: $removed M5 keep-outs of the power grid removed"
+
 # Keeps instances inside one or more boxes (microns) through global and detailed placement.
 # Regions must not overlap, because the legality check takes a cell's region from its place.
 proc keep_in_box {block name insts boxes} {
