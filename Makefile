@@ -486,17 +486,18 @@ slvt-share:
 # project's own scripts: the floorplan and scan check, the route check, the scan shift
 # simulation and the clock report of each level, then the flat timing of the die in both
 # modes, the SLVT share and the four-state reset check. Every step runs, and the target
-# fails if any of them failed. SIGNOFF_FLAGS=--record makes the runs write their figures
-# to runs/signoff.csv, for a run whose layouts are to become the recorded ones.
+# fails if any of them failed. SIGNOFF_FLAGS go to every level's run, SIGNOFF_FLAGS_LEVEL
+# to that level's alone: --record makes a run write its figures to runs/signoff.csv, for
+# layouts that are to become the recorded ones, and --release applies the release bars,
+# which compare the figures with that record (the two can't go together).
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: check-tools
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level gds || failed=1; \
-	  signoff run $(SIGNOFF_FLAGS) signoff/$$level.toml || failed=1; \
-	  $(MAKE) --no-print-directory -k LEVEL=$$level fpcheck route-check scan-sim clock-report || failed=1; \
-	done; \
+	$(foreach level,$(LEVELS), \
+	  $(MAKE) --no-print-directory LEVEL=$(level) gds || failed=1; \
+	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(level)) signoff/$(level).toml || failed=1; \
+	  $(MAKE) --no-print-directory -k LEVEL=$(level) fpcheck route-check scan-sim clock-report || failed=1;) \
 	$(MAKE) --no-print-directory -k LEVEL=eq_top flat-timing slvt-share || failed=1; \
 	sh tools/reset_sim.sh || failed=1; \
 	test $$failed -eq 0

@@ -51,9 +51,11 @@ closure-13    clk_cfg shift trim measured at FF          -121.2, +9.9  +27.6, +9
 closure-14    clk_cfg to clk_tx D pins without shift     +26.7, +7.8   +28.0, +10.4  +10.1       0
               hold (trim at SS again)
 closure-15    partition repair margin 30 ps              +14.5, +9.5   +30.7, +9.5   +20.1       0
-closure-16    partition repair margin 25 ps, gates'      +8.2, +0.5    +25.8, +10.4  +16.5       0
+closure-16    partition repair margin 25 ps, gates'      +8.2, +0.5    +25.8, +10.4  +16.5       6
               clock path in SLVT
-closure-17    partition repair margin 20 ps              +19.7, +2.8   +29.3, +11.4  +20.1       0
+closure-17    partition repair margin 20 ps              +19.7, +2.8   +29.3, +11.4  +20.1       2
+closure-18    top's M5 straps cut back from the          +20.1, +8.3   +34.1, +11.7  +20.1       0
+              partition pins' columns
 ============  =========================================  ============  ============  ==========  ========
 
 The release run is named eq_channel-signoff-3 for the partition and
@@ -376,3 +378,28 @@ top's clock report (every target met), its scan shift simulation and its
 floorplan and scan checks pass. The top's DRC, LVS and IR groups were not run
 on this layout.
 
+closure-18: the top's M5 straps and the partition pins
+------------------------------------------------------
+
+The 2 router markers of closure-17 (and of the clean-clone build of be177a4)
+lay on M5 between VDD and the wire into ``u_chan0``'s ``adc_y_q[4]``, at
+(166.0, 6.43) um. A read of the routed database showed why: the pin is an M5
+wire at x = 165.984 to 166.008 um on the partition's south edge, and one of
+the top's M5 VDD straps, at x = 165.900 to 166.020 um, ran in the same
+column up to y = 6.432 um, 96 nm short of the partition's edge at 6.528 um,
+where the others end near 4.07 um. The router could then reach the pin only
+from the side, beside the strap's end. Of the 300 signal pins on the
+partitions' south and north edges, 86 had a top M5 strap within 0.3 um of
+their column and 3 um of the pin, so the markers came and went with small
+changes of the routing (6 on closure-16, 2 on closure-17, 0 on closure-15).
+
+``flow/eq_top/pdn.tcl`` now puts an M5 obstruction 1.5 um deep and 0.3 um
+wider on each side in front of each of those 300 pins before pdngen builds
+the grid, which cuts the straps back from the pins' columns, and
+``flow/eq_top/place.tcl`` removes the obstructions before placement, so that
+the router reaches each pin straight from outside. After pdngen no M5 strap
+comes within 1.4 um of a pin column. closure-18 (the partition of closure-17,
+the top rebuilt) leaves 0 router markers before and after fill, with the
+top's routed timing in the table; the flat timing gives setup +9.7 ps at SS
+and hold +5.7 ps at FF in functional mode, and shift hold +14.9 ps at SS and
++9.9 ps at FF. No sign-off group was run on closure-18 itself.

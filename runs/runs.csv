@@ -65,7 +65,8 @@ closure-14,eq_top,detailed route,26.7,0,7.8,,0,,,
 closure-15,eq_channel,detailed route,20.1,0,0.1,,0,,,
 closure-15,eq_top,detailed route,14.5,0,9.5,,0,,,
 closure-16,eq_channel,detailed route,16.5,0,4.8,,0,,,
-closure-16,eq_top,detailed route,8.2,0,0.5,,0,,,
+closure-16,eq_top,detailed route,8.2,0,0.5,,6,,,
 closure-17,eq_channel,detailed route,20.1,0,2.8,,0,,,
-closure-17,eq_top,detailed route,19.7,0,2.8,,0,,,
+closure-17,eq_top,detailed route,19.7,0,2.8,,2,,,
+closure-18,eq_top,detailed route,20.1,0,8.3,,0,,,
 eq_channel-signoff-4,eq_channel,sign-off,22.4,,4.6,,0,18016,74.9,92116
