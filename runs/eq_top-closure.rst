@@ -403,3 +403,37 @@ the top rebuilt) leaves 0 router markers before and after fill, with the
 top's routed timing in the table; the flat timing gives setup +9.7 ps at SS
 and hold +5.7 ps at FF in functional mode, and shift hold +14.9 ps at SS and
 +9.9 ps at FF. No sign-off group was run on closure-18 itself.
+
+The release run of 6735754
+--------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8" SIGNOFF_FLAGS_eq_channel=--release
+SIGNOFF_FLAGS_eq_top=--record`` from a clean clone of commit 6735754 took 82
+minutes. The partition's layout is the one recorded by ``eq_channel-signoff-4``
+(``5_route.def`` with the same MD5, a4f91353), and its run with the release bars,
+``eq_channel-signoff-5``, ends ``SIGNOFF PASS`` (28 groups passed, record 16 of
+16). The top's run, ``eq_top-signoff-3``, passed 28 groups, DRC, IR drop
+(1.44%), levels and routing among them, and failed LVS on one open::
+
+  FAIL  lvs          6 of 7 items passed, 565 s
+        fail opens: 1 of 18819 nets open: net6587 (u_chan0/adc_y_q[3] on M5
+        at 162.108 6.570 um does not reach rebuffer6611/Y)
+
+Its figures were written to ``runs/signoff.csv``. The project's own scripts all
+passed on the same layouts: route checks (0 router markers at both levels),
+flat timing (func setup +9.7 ps at SS, hold +5.7 ps at FF, shift hold +14.9
+ps at SS and +9.9 ps at FF), SLVT share (29.8% partition, 28.9% die), clock
+reports, scan shift simulations, floorplan and scan checks and the four-state
+reset check.
+
+The open comes from the partition's abstract. Its pin ``adc_y_q[3]`` is drawn
+on M5 from y = 0 to 0.997 um, but the partition's own M5 wire there ends at
+0.084 um, where a via takes the net down to M4. The abstract writer bloats and
+merges the obstruction shapes of each layer, so the stub and another net's M5
+wire on the same track from 1.012 um became one shape, and
+``flow/common/abstract_pins.py`` moved all of it into the pin. The top's router
+then landed its via on the pin at y = 0.492 um, on no metal. Of the 149
+signal pins this is the only one whose moved stub is longer than its own
+metal (an abstract written without bloat, compared pin by pin). The fix, to
+clip each moved stub to the net's own wire shapes that the database gives,
+is not made yet, so the top's LVS stays open.

@@ -70,3 +70,5 @@ closure-17,eq_channel,detailed route,20.1,0,2.8,,0,,,
 closure-17,eq_top,detailed route,19.7,0,2.8,,2,,,
 closure-18,eq_top,detailed route,20.1,0,8.3,,0,,,
 eq_channel-signoff-4,eq_channel,sign-off,22.4,,4.6,,0,18016,74.9,92116
+eq_channel-signoff-5,eq_channel,sign-off,22.4,,4.6,,0,18016,74.9,92116
+eq_top-signoff-3,eq_top,sign-off,26.9,,11.9,,0,137710,,

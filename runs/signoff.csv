@@ -14,16 +14,16 @@ eq_channel,synth_cells,83867
 eq_channel,timed_endpoints,40818
 eq_channel,wire_length_um,368323
 eq_top,bench_symbols_per_clock,1
-eq_top,cell_area_um2,2370.88
+eq_top,cell_area_um2,2219.25
 eq_top,core_area_um2,136105
 eq_top,die_area_um2,137710
-eq_top,excepted_endpoints,512
-eq_top,exceptions,18
-eq_top,hold_slack_ns,-0.070219
+eq_top,excepted_endpoints,732
+eq_top,exceptions,20
+eq_top,hold_slack_ns,0.011894
 eq_top,max_delays_ns,3.5
 eq_top,period_ns,0.66667
-eq_top,power_mw,372.329
-eq_top,setup_slack_ns,-0.01957
-eq_top,synth_cells,6485
+eq_top,power_mw,389.909
+eq_top,setup_slack_ns,0.026892
+eq_top,synth_cells,6474
 eq_top,timed_endpoints,11580
-eq_top,wire_length_um,234537
+eq_top,wire_length_um,261136
