@@ -44,6 +44,26 @@ def main():
     layout.read(routed_def, options)
     top = layout.top_cell()
 
+    # The DEF's pin shapes are metal, but the layer map streams them to the pin datatype
+    # alone. Where a wire covers the pin that is enough; a port that nothing inside uses
+    # (the top's low AXI address bits) has no wire, and its LEF pin would then lie on no
+    # metal of the GDS. Each part of a pin shape that no wire of the top cell covers is
+    # drawn on its layer's drawing datatype too.
+    drawn_pins = 0
+    for name, (number, datatype) in layers.items():
+        if not name.endswith(".PIN") or name[:-4] not in layers:
+            continue
+        pin_index = layout.find_layer(number, datatype)
+        if pin_index is None:
+            continue
+        pin_shapes = db.Region(top.shapes(pin_index))
+        if pin_shapes.is_empty():
+            continue
+        metal = layout.layer(*layers[name[:-4]])
+        bare = pin_shapes - db.Region(top.shapes(metal))
+        drawn_pins += bare.count()
+        top.shapes(metal).insert(bare)
+
     # Checks
     # Macros that have no layout in the kit (GDS_EMPTY_CELLS, such as fakeram_*) stay empty
     # cells, which sign-off fills from the kit by name.
@@ -75,6 +95,7 @@ def main():
     print(f"gds: {gds_out} written, top cell {top.name}, {children} instances of "
           f"{len(list(top.each_child_cell()))} cells")
     print("gds: shapes " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+    print(f"gds: pin shapes drawn in metal, {drawn_pins} parts of them on no wire")
 
 
 if __name__ == "__main__":
