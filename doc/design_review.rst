@@ -12,9 +12,9 @@ Bench runs are named by testbench and plusargs, as listed in
 (``signoff run signoff/LEVEL.toml --only bench``) on the present RTL at
 ``TAPS`` = 3. The model studies are the scripts in ``model/`` (see
 :doc:`model`, Studies), and layout figures are from the runs in ``runs/``.
-Sign-off ran in full at both levels from a clean clone of 63de8e7 in the
-release run, and both levels passed (``eq_channel-signoff-7`` and
-``eq_top-signoff-4``, ``runs/eq_top-closure.rst``). The rows that depend on
+Sign-off ran in full at both levels from a clean clone of 0f6977d in the
+release run, and both levels passed (``eq_channel-signoff-9`` and
+``eq_top-signoff-6``, ``runs/eq_top-closure.rst``). The rows that depend on
 sign-off give that run's result.
 
 First review of the plan
@@ -119,7 +119,7 @@ First review of the plan
        the soft outputs along the north edge, on clk_rxN. The partition's port
        budgets are derived from those registers.
      - Sign-off timing of the routed top with the partition's views
-       (``eq_top-signoff-4``), and the flat timing of both levels
+       (``eq_top-signoff-6``), and the flat timing of both levels
        (``make LEVEL=eq_top flat-timing``, release run). The strips are
        balanced to the partitions' registers (``runs/eq_top-clock-tree.rst``).
      - Setup and hold met at every corner in both modes on the routed top
@@ -132,7 +132,7 @@ First review of the plan
      - medium
      - ``cfg_phase`` has the 270 ps budget of the other 1.5 GHz outputs, in
        the specification's limits.
-     - Sign-off timing of the routed top (``eq_top-signoff-4``), with
+     - Sign-off timing of the routed top (``eq_top-signoff-6``), with
        ``cfg_phase`` on the clk_tx root branch
      - met at every corner
    * - P9
@@ -146,8 +146,8 @@ First review of the plan
      - Sign-off IR drop of ``eq_top`` with the bump positions that
        ``make LEVEL=eq_top bumps`` writes, and of ``eq_channel``
      - The partition drops 0.60% and 0.69% at 70.2 mW
-       (``eq_channel-signoff-7``). The top drops 1.50% and 1.25% against its
-       2% (``eq_top-signoff-4``), with the grid sized from the currents
+       (``eq_channel-signoff-9``). The top drops 1.50% and 1.25% against its
+       2% (``eq_top-signoff-6``), with the grid sized from the currents
        (:doc:`flow`, Power grid).
    * - P10
      - All 28 butterfly update products at once (84 to 112 real products)

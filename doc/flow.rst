@@ -1139,6 +1139,21 @@ absolute. Relative paths, and those of the platform's technology file, count
 from the DEF's folder, and a DEF read from elsewhere then loses its vias or
 blocks with only a warning.
 
+The platform's layer map streams the DEF's pin shapes to each layer's pin
+datatype alone. A pin that a wire covers lies on metal all the same, but a
+port that nothing inside uses has no wire: at the top, ``s_axi_araddr[1:0]``
+and ``s_axi_awaddr[1:0]``, which the AXI4-Lite slave ignores. Their LEF pins
+then lay on no metal of the GDS, and ``scripts/check_abstract.py`` stopped the
+top's hand-off on them. The script therefore draws every part of a pin shape
+that no wire of the level's own cell covers on the layer's drawing datatype
+too, and prints how many parts it drew: 4 at the top (the four unused ports)
+and none in the partition, whose GDS keeps the same shapes. The router routes
+around the DEF's pin shapes as fixed metal of their nets, so the drawn parts
+add no shape that it had not kept clear of. Before the change landed, the
+top's drc and lvs groups were run on the layout of the release run of 63de8e7
+with the four parts drawn, and both passed (the deck read 279 of the die's
+1394 windows).
+
 At the top the partition's GDS from its abstract folder is merged as the cell
 ``eq_channel``. The kit's SRAM (``fakeram_256x64``) is an abstract with no
 layout, so it stays an empty cell under its own name (``GDS_EMPTY_CELLS``),

@@ -8,10 +8,10 @@ timing of the die needs both levels' netlists and parasitics, and because the
 budgets below are split between the two levels.
 
 Both levels pass their whole sign-off. The release run, ``make signoff`` from
-a clean clone of commit 63de8e7, ends ``SIGNOFF PASS`` for the partition
-(``eq_channel-signoff-7``) and the top (``eq_top-signoff-4``), and the
+a clean clone of commit 0f6977d, ends ``SIGNOFF PASS`` for the partition
+(``eq_channel-signoff-9``) and the top (``eq_top-signoff-6``), and the
 runs with the release bars on the same layouts pass as well
-(``eq_channel-signoff-8``, ``eq_top-signoff-5``). Figures on this page without a run name come from
+(``eq_channel-signoff-10``, ``eq_top-signoff-7``). Figures on this page without a run name come from
 that run. Older figures name the run that gave them. A figure that misses its
 target stands in ``signoff/pending`` and is marked as listed here. Where each
 item stands is given under Sign-off status at the end of this page.
@@ -60,16 +60,22 @@ Manifest       ``MANIFEST.txt``, every file with its size and SHA-256, the run
 uncommitted changes or a call without a run name, since the views would then
 name a commit or run that did not make them.
 
-The partition's views of the release run were written by ``make handoff`` in
-the release clone of 63de8e7, with ``HANDOFF_RUN=eq_channel-signoff-7``, whose
-SPEF they carry. The top's call with ``HANDOFF_RUN=eq_top-signoff-4`` stopped
-at the abstract check, which fails on four of the top's M4 pins
-(``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``). The slave ignores the two
-low address bits, so those ports have no wire, and their pin shapes have no
-metal in the GDS. A level above that ends a wire on them meets no metal. The
-top's views are therefore not written yet. Either the pins get metal of their
-own in the GDS, or the check must tell an unused port from a pin drawn past
-its metal. Neither is done.
+The views of release 1.0 were written by ``make handoff`` in the release
+clone of 0f6977d, after its ``make signoff``: the partition's with
+``HANDOFF_RUN=eq_channel-signoff-9`` and the top's with
+``HANDOFF_RUN=eq_top-signoff-6``, whose SPEF they carry. Each manifest lists 17
+files and names commit 0f6977d. The top's views hold the partition's views
+that the top was closed with, since the top's call reads them from the same
+build.
+
+The top's ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are ports that the
+AXI4-Lite slave ignores (``doc/interface.rst``). They have no wire inside the
+top, and each has only its M4 pin shape as metal in the GDS, which
+``flow/common/gds.py`` draws there so that the LEF pin lies on metal. A wire
+of the level above may end on them, and they connect to nothing inside.
+``scripts/check_abstract.py`` checks every signal pin of both levels' LEF
+against its GDS metal; it failed on these four before the metal was drawn and
+passes on the release views.
 
 Each Liberty model is written from the routed database with its SPEF, in a
 session that has loaded only its own corner's cell libraries, because with
@@ -239,8 +245,8 @@ The clock report writes the clock figures of both levels from the routed
 layouts: insertion from each clock pin, skew, every clock gate's arrival and
 enable slack, and the gated share of each partition at SS, TT and FF, with
 scan_clk in shift mode for information. :doc:`clock_report` is its document
-for the release run (``eq_top-signoff-4`` on the partition of
-``eq_channel-signoff-7``).
+for the release run (``eq_top-signoff-6`` on the partition of
+``eq_channel-signoff-9``).
 
 clk_cfg is internal, and there is no clk_cfg port. An AXI4-Lite master on
 clk_tx finds the clk_cfg edge from ``cfg_phase``, and its paths to and from the
@@ -256,8 +262,8 @@ Every clock input has a ``BUFx12f`` port buffer beside its pin and then its
 clock mux. The clock cells are LVT, except the clk_cfg tree, which is SLVT
 from ``closure-4`` on. Insertion counts from the block's pin and includes the
 5% derates. The figures are at SS from the clock report of the release run,
-which adds the partition's own report (``eq_channel-signoff-7``) to the
-arrival at each copy's pin (``eq_top-signoff-4``).
+which adds the partition's own report (``eq_channel-signoff-9``) to the
+arrival at each copy's pin (``eq_top-signoff-6``).
 
 ==========================================  ==========  ================  ==========
 Path                                        Budget      Measured (SS)     State
@@ -302,7 +308,7 @@ came to 485.9 ps at SS in ``closure-3``, against 450 ps. Its tree is SLVT from
 Sign-off also requires the registers at a port to lie within 33.3 ps of the
 mean arrival of their clock. The clk_tx port registers missed that on
 ``eq_top-route-12`` (79.5 ps at SS), and sign-off's clocks group passes in
-``eq_top-signoff-4``.
+``eq_top-signoff-6``.
 
 The partition's clock pins have a transition budget of 54 ps at SS. From
 ``closure-5`` on its constraints drive clk_rx, clk_tx and scan_clk with an
@@ -452,7 +458,7 @@ tester program that counts from the edge at the pin must add that insertion.
 On ``eq_top-route-12`` the shift constraints still gave every input a minimum
 of 0, and the ADC inputs of channel 3 missed shift hold by up to 61.6 ps at
 SS. With the tester's 1.0 ns the top meets hold in both modes in the release
-run (+10.7 ps at worst, ``eq_top-signoff-4``), and the flat timing of the die
+run (+10.7 ps at worst, ``eq_top-signoff-6``), and the flat timing of the die
 gives +10.4 ps of shift hold at SS and +0.5 ps at FF.
 
 The partition's scan and reset inputs (``scan_in``, ``rst_rx_n`` and
@@ -700,8 +706,8 @@ pins, and 2% in the top, from the bumps to the partitions' pins.
 ==========  =====  ==========  ==========  ==========================
 Level       Share  VDD         VSS         Run
 ==========  =====  ==========  ==========  ==========================
-eq_channel  1%     0.60%       0.69%       ``eq_channel-signoff-7``
-eq_top      2%     1.50%       1.25%       ``eq_top-signoff-4``
+eq_channel  1%     0.60%       0.69%       ``eq_channel-signoff-9``
+eq_top      2%     1.50%       1.25%       ``eq_top-signoff-6``
 ==========  =====  ==========  ==========  ==========================
 
 Both figures are from the whole runs of the release run, with the partition's
@@ -719,10 +725,10 @@ the parasitics of the routed layout and without glitches:
 ====================================  ==============  ==========================
 Part                                  Power           Run
 ====================================  ==============  ==========================
-``eq_channel``, each copy             70.2 mW         ``eq_channel-signoff-7``
+``eq_channel``, each copy             70.2 mW         ``eq_channel-signoff-9``
 One history SRAM (estimate)           5.6 mW          ``eq_top-signoff-1``
 Sixteen history SRAMs (estimate)      89.7 mW         ``eq_top-signoff-1``
-``eq_top`` in all                     387.6 mW        ``eq_top-signoff-4``
+``eq_top`` in all                     387.6 mW        ``eq_top-signoff-6``
 ====================================  ==============  ==========================
 
 The partition's power rose from the 66.2 mW of ``eq_channel-signoff-2`` with
@@ -743,12 +749,12 @@ Sign-off status
 ---------------
 
 ``make signoff`` runs the whole sign-off of both levels from a clean checkout
-(:doc:`flow`, Sign-off of a routed build). The release run of 63de8e7 ends
+(:doc:`flow`, Sign-off of a routed build). The release run of 0f6977d ends
 ``SIGNOFF PASS`` at both levels, with 27 groups passed in the partition
-(``eq_channel-signoff-7``) and 29 in the top (``eq_top-signoff-4``), and
+(``eq_channel-signoff-9``) and 29 in the top (``eq_top-signoff-6``), and
 writes their figures to ``runs/signoff.csv``. The partition's run with the
-release bars on the same layout passes 28 groups (``eq_channel-signoff-8``).
-The top's run with the release bars passes 30 groups (``eq_top-signoff-5``).
+release bars on the same layout passes 28 groups (``eq_channel-signoff-10``).
+The top's run with the release bars passes 30 groups (``eq_top-signoff-7``).
 The table gives the state of each item that the hand-off
 needs. Every open item stands in ``signoff/pending`` with its figure.
 
@@ -764,7 +770,7 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
      - both
      - all twelve runs pass at each level, the grid search's corner runs
        included
-     - ``eq_channel-signoff-7``, ``eq_top-signoff-4``
+     - ``eq_channel-signoff-9``, ``eq_top-signoff-6``
    * - Throughput (``symbols_per_clock``)
      - both
      - 1 symbol per clock
@@ -773,16 +779,16 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
      - ``eq_channel``
      - 99.5% of lines and 98.2% of branches, 90% of mutants caught (85% in
        control logic)
-     - ``eq_channel-signoff-7``
+     - ``eq_channel-signoff-9``
    * - Coverage and mutants
      - ``eq_top``
      - 99.5% of lines and 98.6% of branches, 86.7% of mutants caught (90% in
        control logic)
-     - ``eq_top-signoff-4``
+     - ``eq_top-signoff-6``
    * - Gate-level runs, equivalence, structure, crossings
      - both
      - pass
-     - ``eq_channel-signoff-7``, ``eq_top-signoff-4``
+     - ``eq_channel-signoff-9``, ``eq_top-signoff-6``
    * - Four-state reset check
      - ``eq_top``
      - pass
@@ -790,11 +796,11 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
    * - Setup and hold, both modes
      - ``eq_channel``
      - setup +23.4 ps at SS, hold +11.9 ps at FF, shift hold +0.1 ps at FF
-     - ``eq_channel-signoff-7``
+     - ``eq_channel-signoff-9``
    * - Setup and hold, both modes
      - ``eq_top``
      - setup +20.9 ps at SS, hold +10.7 ps at FF in both modes
-     - ``eq_top-signoff-4``
+     - ``eq_top-signoff-6``
    * - Flat timing of the die
      - ``eq_top``
      - setup +7.1 ps at SS, hold +5.1 ps at FF, shift hold +10.4 ps at SS and
@@ -813,11 +819,11 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
      - both
      - within each share, 0.60% VDD and 0.69% VSS in the partition, 1.50% VDD
        and 1.25% VSS at the top
-     - ``eq_channel-signoff-7``, ``eq_top-signoff-4``
+     - ``eq_channel-signoff-9``, ``eq_top-signoff-6``
    * - DRC, LVS and routing
      - both
      - pass, 0 router markers at either level
-     - ``eq_channel-signoff-7``, ``eq_top-signoff-4``
+     - ``eq_channel-signoff-9``, ``eq_top-signoff-6``
    * - SLVT share, routed
      - both, die
      - 33.9% in the partition, 8.3% of the top's own cells, 32.8% of the die
@@ -825,12 +831,12 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
    * - Cells
      - ``eq_channel``
      - 84,444 after synthesis, 93,981 placed
-     - ``eq_channel-signoff-7``
+     - ``eq_channel-signoff-9``
    * - Cells
      - ``eq_top``
      - 6,477 after synthesis, the 4 partitions and 16 SRAMs counted as one
        cell each. 17,773 of its own placed.
-     - ``eq_top-signoff-4``
+     - ``eq_top-signoff-6``
    * - Starting utilization
      - ``eq_channel``
      - 69.2% against the plan's 66% (listed)
@@ -839,4 +845,4 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
      - ``eq_top``
      - sign-off counts 5.6 mW for each SRAM against the requirements' 1.5
        mW (listed, see Power)
-     - ``eq_top-signoff-4``
+     - ``eq_top-signoff-6``

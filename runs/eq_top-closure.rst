@@ -560,3 +560,101 @@ The flat timing of the die gives setup +7.1 ps at SS and hold +5.1 ps at FF
 in functional mode, and shift hold +10.4 ps at SS and +0.5 ps at FF. The
 partition's shift hold at FF (+0.1 ps) and the die's (+0.5 ps) meet the
 limit with almost nothing in hand. They were not worked further here.
+
+closure-20: metal under the top's unused ports
+----------------------------------------------
+
+On the release run of 63de8e7, the top's ``make handoff`` stopped at
+``scripts/check_abstract.py``: four M4 pin shapes of the top's LEF lay on no
+metal of its GDS::
+
+  M4: 243 signal pin shapes, 4 parts of them off the layout's metal
+
+They are ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``. The AXI4-Lite slave
+ignores the two low address bits, so the ports have no wire, and the
+platform's layer map streams a DEF pin shape to the pin datatype (M4.PIN,
+40/251) alone. ``flow/common/gds.py`` now draws every part of a pin shape that
+no wire of the level's own cell covers on the drawing datatype as well.
+
+Streamed again from the release run's ``5_route.def`` of both levels with the
+new script, the top's GDS gains the four parts and the partition's none::
+
+  gds: pin shapes drawn in metal, 4 parts of them on no wire     (eq_top)
+  gds: pin shapes drawn in metal, 0 parts of them on no wire     (eq_channel)
+
+The abstract check then passes on the top's LEF of that run and the new GDS::
+
+  M4: 243 signal pin shapes, 0 parts of them off the layout's metal
+  M5: 302 signal pin shapes, 0 parts of them off the layout's metal
+  check_abstract: pass, every signal pin shape lies on the layout's metal and
+  424 cuts beside pins or the edge are obstructions of build/eq_top/abstract/eq_top.lef
+
+Sign-off's drc and lvs groups on that GDS (``signoff run --only drc,lvs -D
+gds=...``, 8 cores, beside a CI run) pass::
+
+  PASS  lvs          7 of 7 items passed, 1267 s
+  PASS  drc          3 of 3 items passed, 3156 s
+        note: the deck ran on 279 of the die's 1394 windows; --seed draws others
+
+The same trial read the placed top's setup miss (``eq_top.placement_setup``).
+Its two failing paths are the releases of ``rst_rx2_n`` and ``rst_rx3_n``
+into ``u_chan2`` and ``u_chan3``, bound by one period (``set_max_delay
+666.67``). The ports lie on the south edge, 240 um south of the partitions'
+``rst_rx_n`` pins, across ``u_chan0`` and ``u_chan1``. Placement's repair
+leaves each as a chain of 26 ``BUFx2`` cells (783.5 ps with the partition's
+105.1 ps setup, -11.7 ps). The clock-tree stage's repair rebuilds the chain
+as 10 buffers, and on the routed top of the same run ``rst_rx2_n`` has
++320.8 ps and ``rst_rx3_n`` +316.3 ps (OpenROAD with the routed SPEF at SS).
+The row stays in ``signoff/pending`` with these figures.
+
+The release run of 0f6977d
+--------------------------
+
+Commit 0f6977d holds the GDS change of closure-20 and the placed top's paths
+in ``signoff/pending``. ``make signoff SIGNOFF_FLAGS="-j 8"
+SIGNOFF_FLAGS_eq_channel=--record SIGNOFF_FLAGS_eq_top=--record`` ran in a
+clean clone of it and took 120 minutes. Both levels' ``5_route.def`` came out
+byte for byte as in the release run of 63de8e7 (md5 7f8f7ae6... in the
+partition, 5cc0c14f... at the top), and the GDS stage drew the four parts of
+closure-20 at the top and none in the partition::
+
+  SIGNOFF PASS eq_channel: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record                (eq_channel-signoff-9)
+  SIGNOFF PASS eq_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record                                          (eq_top-signoff-6)
+
+Every recorded figure equals the row of ``runs/signoff.csv`` that it
+overwrote, so the checkout stayed unchanged. The project's scripts in the same
+run all passed: floorplan and scan checks (the partition's utilization of
+69.2% listed), route checks with 0 router markers at both levels, scan shift
+simulations (8 chains in 1,515 cycles, 4 in 567), the clock reports (every
+target met), the flat timing (func setup +7.1 ps at SS, hold +5.1 ps at FF;
+shift hold +10.4 ps at SS and +0.5 ps at FF), the SLVT share (33.9% in the
+partition, 8.3% at the top, 32.8% over the die) and the four-state reset
+check.
+
+``signoff run --release`` on the partition (``-j 4``, beside the top's run)::
+
+  SIGNOFF PASS eq_channel: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults                        (eq_channel-signoff-10)
+
+and on the top (``-j 6``, started once the partition's run had ended, beside
+the end of the top's record run; 80 minutes, DRC 4,740 s of it)::
+
+  SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+    faults                                                  (eq_top-signoff-7)
+
+``make handoff`` then wrote both levels' views in the same clone, 17 files
+each, with ``HANDOFF_RUN=eq_channel-signoff-9`` and
+``HANDOFF_RUN=eq_top-signoff-6``. The top's abstract check passed on its own
+views::
+
+  M4: 243 signal pin shapes, 0 parts of them off the layout's metal
+  M5: 302 signal pin shapes, 0 parts of them off the layout's metal
+  check_abstract: pass, every signal pin shape lies on the layout's metal and
+  424 cuts beside pins or the edge are obstructions of build/eq_top/abstract/eq_top.lef
+
+``doc/clock_report.rst`` and the unit pictures were written again from this
+run (``CLOCK_RUN=eq_top-signoff-6``, ``CLOCK_BLOCK_RUN=eq_channel-signoff-9``).
+The clock figures are the same as those of the release run of 63de8e7, and the
+routed pictures came out byte for byte the same.

@@ -76,3 +76,7 @@ eq_channel-signoff-7,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
 eq_channel-signoff-8,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
 eq_top-signoff-4,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
 eq_top-signoff-5,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
+eq_channel-signoff-9,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
+eq_channel-signoff-10,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
+eq_top-signoff-6,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
+eq_top-signoff-7,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
