@@ -37,6 +37,10 @@ MAP_READ = 8
 UPDATE_VISIBLE = 17
 SOFT_OUT = 8
 
+# a candidate needs chan_on in every cycle from t - 2 to its error stage t + 7
+SELECT_FROM = -2
+ERROR_STAGE = 7
+
 # sample grid search: updates per trial, and candidates not written after a change
 GRID_TRIAL = 512
 GRID_TRIALS = 3
@@ -248,13 +252,15 @@ class EqChannel:
 
     # run
 
-    def run(self, adc_words, window, trace_taps=False):
+    def run(self, adc_words, window, trace_taps=False, chan_on_from=None):
         """Run over receive symbols.
 
         ``adc_words`` is (N, 4) integer words {x_i, x_q, y_i, y_q}, 12 bits
         each, earlier sample in bits [5:0]. ``window`` is (N,) window entries
         {valid, sym} (9 bits) already paired with the receive symbols, or -1
-        where the FIFO has not started.
+        where the FIFO has not started. With ``chan_on_from`` set, ``chan_on``
+        is clear from reset and set from that cycle on; otherwise it keeps its
+        register value.
         """
         m = self.math
         reg = self.registers
@@ -288,6 +294,14 @@ class EqChannel:
             top = 2 * t + 1 - offset + pad
             return x[:, top - taps + 1:top + 1][:, ::-1]
 
+        def chan_on(cycle):
+            if chan_on_from is None:
+                return bool(reg["chan_on"])
+            return cycle >= chan_on_from
+
+        def selectable(t):
+            return all(chan_on(cycle) for cycle in range(t + SELECT_FROM, t + ERROR_STAGE + 1))
+
         canc_matrix, fir_matrix = self.matrices()
         last_cycle = count + UPDATE_VISIBLE
         for n in range(-1, last_cycle):
@@ -315,9 +329,9 @@ class EqChannel:
                 acc = (fir_matrix @ x_back(t, offset).reshape(-1)).reshape(2, 2)
                 v = m.sat(m.shr(acc, 8, "y"), 10, "y")
                 y[t] = v
-                if reg["chan_on"]:
+                if chan_on(t + SOFT_OUT):
                     soft[t] = self.soft(v)
-                if t % 4 == 0 and reg["adapt_on"]:
+                if t % 4 == 0 and reg["adapt_on"] and selectable(t):
                     k = self.update_count
                     search = self.search_updates()
                     if k < reg["release"] + search:
