@@ -44,6 +44,25 @@ CASES = {
                        channel=dict(gain=0.15, step=(2000, 10.0, 1.0))),
 }
 
+# Cases that hold chan_on clear from the release and set it in cycle
+# chan_on_from. Their registers differ from the reset values, and the testbench
+# writes them while chan_on is clear, before any candidate is used.
+PROGRAM_CASES = {
+    # the workload channel, held for 1,000 cycles with the reset values
+    "chan_on_start": dict(symbols=4000, count_from=3000, seed=11, chan_on_from=1001, registers={},
+                          channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
+    # canceller steps without a shift, so their lowest bit reaches the taps
+    "canceller_step": dict(symbols=3000, count_from=2500, seed=11, chan_on_from=101,
+                           registers=dict(mu_canc=0),
+                           channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
+    # R_MMA at its largest value grows the taps toward their limit, and a far
+    # end four times stronger from symbol 2,000 then takes the butterfly
+    # output past 1,000 and the mapped errors past their limits
+    "surge": dict(symbols=3000, count_from=2500, seed=14, chan_on_from=101,
+                  registers=dict(r_mma=65535, mu_mma=1),
+                  channel=dict(gain=0.7, phase=0.5, step=(2000, 4.0, 1.0))),
+}
+
 # top cases: symbols per channel, bulk delays and the partition registers they run with
 TOP_CASES = {
     "top": dict(symbols=3000, delays=(32, 45, 64, 100), registers={}),
@@ -154,6 +173,50 @@ def channel_case(name, spec, taps, lag, root):
     return found, params["release_point"], model.offset
 
 
+def program_case(name, spec, taps, lag, root):
+    count = spec["symbols"]
+    registers = dict(REGISTERS, **spec["registers"])
+    rng = np.random.default_rng(spec["seed"])
+    window_stream = rng.integers(0, 256, size=count, dtype=np.int64) | 256
+    entries = paired(window_stream, count, lag)
+    channel = Channel(seed=spec["seed"], **spec["channel"])
+    adc, sent = channel.generate(count, entries)
+
+    model = EqChannel(taps, registers)
+    result = model.run(adc, entries, chan_on_from=spec["chan_on_from"])
+    decisions = decide_soft(result["soft"])
+    window = slice(spec["count_from"], count)
+    found = [align(decisions[:, o], sent, window) for o in range(2)]
+    target = np.zeros(count, dtype=np.int64)
+    for o, (_, pol, delay, turns) in enumerate(found):
+        target |= level_code(expected(sent, pol, delay, turns, count)) << (4 * o)
+
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "adc.hex"), 48, adc_words(adc),
+              "{adc_y_q, adc_y_i, adc_x_q, adc_x_i} per receive symbol")
+    write_hex(os.path.join(folder, "txw.hex"), 9, window_stream,
+              "{txw_valid, txw_sym} per window entry")
+    write_hex(os.path.join(folder, "soft.hex"), 24, soft_words(result["soft"]),
+              "{soft_y_q, soft_y_i, soft_x_q, soft_x_i} per receive symbol, zero while chan_on is clear")
+    write_hex(os.path.join(folder, "sent.hex"), 8, target,
+              "far-end symbol expected at each receive symbol, output 2 in [7:4], output 1 in [3:0]")
+
+    params = {"symbols": count, "taps": taps, "window_lag": lag}
+    params.update(register_params(registers))
+    params["chan_on_from"] = spec["chan_on_from"]
+    params["grid_offset"] = model.offset
+    params["count_from"] = spec["count_from"]
+    for o, (errors, pol, delay, turns) in enumerate(found):
+        params["out%d_pol" % (o + 1)] = pol
+        params["out%d_delay" % (o + 1)] = delay
+        params["out%d_turns" % (o + 1)] = turns
+        params["out%d_errors" % (o + 1)] = errors
+    write_params(os.path.join(folder, "params.txt"), params)
+    first = model.update_log[0][0] if model.update_log else -1
+    return found, result["updates"], first
+
+
 def top_case(name, spec, root, lags, taps):
     count = spec["symbols"]
     delays = spec["delays"]
@@ -201,8 +264,13 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names to write")
     args = parser.parse_args()
 
-    names = args.only if args.only else list(CASES) + list(TOP_CASES)
+    names = args.only if args.only else list(CASES) + list(TOP_CASES) + list(PROGRAM_CASES)
     for name in names:
+        if name in PROGRAM_CASES:
+            found, updates, first = program_case(name, PROGRAM_CASES[name], args.taps, args.lag, args.out)
+            print("%s: %d updates, the first from symbol %d, " % (name, updates, first) + ", ".join(
+                "output %d errors %d" % (o + 1, e) for o, (e, _, _, _) in enumerate(found)))
+            continue
         if name in TOP_CASES:
             top_case(name, TOP_CASES[name], args.out, args.top_lag, args.taps)
             print("%s: written" % name)
