@@ -532,14 +532,17 @@ module eq_channel_tb;
     $readmemh({path, "sent.hex"}, sent_mem, 0, case_symbols - 1);
     $display("case %s: %0d symbols, window lag %0d", name, case_symbols, case_lag);
 
-    // the model runs from reset, so its settings must be the reset values
-    check_setting("ctrl", REG_CTRL);
-    check_setting("mu_mma", REG_MU_MMA);
-    check_setting("mu_dd", REG_MU_DD);
-    check_setting("mu_canc", REG_MU_CANC);
-    check_setting("r_mma", REG_R_MMA);
-    check_setting("release", REG_RELEASE);
-    check_setting("dd_start", REG_DD_START);
+    // The model runs from reset, so its settings must be the reset values,
+    // unless the case holds chan_on clear while the bench writes them.
+    if (!params.exists("chan_on_from")) begin
+      check_setting("ctrl", REG_CTRL);
+      check_setting("mu_mma", REG_MU_MMA);
+      check_setting("mu_dd", REG_MU_DD);
+      check_setting("mu_canc", REG_MU_CANC);
+      check_setting("r_mma", REG_R_MMA);
+      check_setting("release", REG_RELEASE);
+      check_setting("dd_start", REG_DD_START);
+    end
   endtask
 
   function automatic int param(input string key);
@@ -686,9 +689,97 @@ module eq_channel_tb;
                     param("out1_delay"), param("out2_delay")));
   endtask
 
-  // The saturation case ends far from convergence, so only the model's error counts apply
-  task automatic test_saturation();
-    run_case(case_name, 1'b0, 1.0);
+  // Names of a comma-separated plusarg
+  function automatic void split_list(input string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Case registers that differ from the reset values, each read back
+  task automatic write_settings(input string label);
+    string keys [7] = '{"ctrl", "mu_mma", "mu_dd", "mu_canc", "r_mma", "release", "dd_start"};
+    for (int address = 1; address <= 6; address++) begin
+      if (param(keys[address]) != int'(reset_value(8'(address)))) begin
+        reg_write_check(8'(address), 16'(param(keys[address])));
+        reg_expect(8'(address), 16'(param(keys[address])), 16'hffff, label);
+      end
+    end
+  endtask
+
+  // A case that holds chan_on clear from its release. The clear is raised in
+  // the first cycle after the reset and lands before any candidate is used,
+  // the case's settings are written meanwhile, and chan_on is set again so
+  // that it takes effect in cycle chan_on_from. Symbols output before that
+  // cycle are zero. Symbols from chan_on_from + 2 on read only samples taken
+  // with the butterfly gate open, so they are the model's bit for bit.
+  task automatic run_program(input string name);
+    int start;
+    int release_edge;
+    int checked;
+    logic [15:0] ctrl;
+    start = param("chan_on_from");
+    ctrl = 16'(param("ctrl"));
+    check(ctrl[0] == 1'b1 && start >= 100,
+          $sformatf("case %s: CTRL %h set in cycle %0d leaves no room for the settings", name, ctrl, start));
+    if (write_latency < 0) measure_write_latency();
+    reset_counts();
+    joint_reset(period_ps / 4, release_delta_ps);
+    release_edge = rx_edges + 3;
+    expect_valid = 1'b0;
+    valid_check = 1'b1;
+    error_rate_from = param("count_from");
+    exact_from(0, start - SOFT_LATENCY);
+    access_after_release(1'b1, REG_CTRL, ctrl & 16'h0006, 16'h0, release_edge, "chan_on clear");
+    write_settings({name, " setting"});
+    reg_expect(REG_UPDATES, 16'h0000, 16'hffff, {name, ": UPDATES while chan_on is clear"});
+
+    valid_check = 1'b0;
+    valid_fell = -1;
+    valid_rose = -1;
+    off_nonzero = 0;
+    watch_valid = 1'b1;
+    timed_write(REG_CTRL, ctrl, start);
+    while (valid_rose < 0 && rx_edges - rx_zero < start + 20) @(negedge clk_rx);
+    watch_valid = 1'b0;
+    check(valid_rose == start, $sformatf("%s: soft_valid rose in cycle %0d, wanted %0d", name, valid_rose, start));
+    check(off_nonzero == 0, $sformatf("%s: soft outputs not zero in %0d cycles with chan_on low", name, off_nonzero));
+    checked = exact_checked;
+    check(checked == start - SOFT_LATENCY && exact_errors == 0,
+          $sformatf("%s: %0d of %0d symbols before chan_on compared, %0d differ", name, checked,
+                    start - SOFT_LATENCY, exact_errors));
+
+    exact_checked = 0;
+    exact_errors = 0;
+    exact_from(start + 2, case_symbols);
+    expect_valid = 1'b1;
+    valid_check = 1'b1;
+    wait_symbol(case_symbols + SOFT_LATENCY + 2);
+    check(exact_checked == case_symbols - start - 2,
+          $sformatf("%s: %0d of %0d symbols after chan_on compared", name, exact_checked, case_symbols - start - 2));
+    $display("%s: chan_on set in cycle %0d, symbols 0 to %0d and %0d to %0d compared", name, start,
+             start - SOFT_LATENCY - 1, start + 2, case_symbols - 1);
+    check_error_rate(1.0);
+  endtask
+
+  // Cases that need not converge, each from its own joint reset, bit for bit
+  // and against the model's error counts only
+  task automatic test_exact();
+    string names [$];
+    split_list(case_name, names);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      if (params.exists("chan_on_from")) begin
+        run_program(names[i]);
+      end else begin
+        run_case(names[i], 1'b0, 1.0);
+      end
+    end
   endtask
 
   // Checks the soft symbols of a window that starts after a disturbance
@@ -1228,15 +1319,8 @@ module eq_channel_tb;
   task automatic test_search_corners();
     string corners [$];
     string name;
-    int start;
     if (!case_given) case_name = "reset_511,reset_1023,release_write,dd_start_write,adapt_change,chan_on_first,chan_on_second,chan_on_restore";
-    start = 0;
-    for (int i = 0; i <= case_name.len(); i++) begin
-      if (i == case_name.len() || case_name[i] == ",") begin
-        corners.push_back(case_name.substr(start, i - 1));
-        start = i + 1;
-      end
-    end
+    split_list(case_name, corners);
     load_case(CORNER_CASE);
     check(param("grid_offset") == 1, {CORNER_CASE, " does not end its search with a restore"});
     foreach (corners[i]) begin
@@ -1299,7 +1383,7 @@ module eq_channel_tb;
     case (test_name)
       "workload": test_workload();
       "same_symbol": test_same_symbol();
-      "saturation": test_saturation();
+      "exact": test_exact();
       "registers": test_registers();
       "resets": test_resets();
       "fifo_sweep": test_fifo_phase(1'b0);
