@@ -138,7 +138,7 @@ class Scalar:
                             hm = shr(self.h[o][r][k], 6)
                             acc = add(acc, mul(hm, x.get((r, 2 * t + 1 - offset - k), (0, 0))))
                     y.append(csat(shr(acc, 8), 10))
-                if chan_on(t + 8):
+                if chan_on(t + 7):
                     soft.append([[sat((v + 2) >> 2, 6) for v in yo] for yo in y])
                 else:
                     soft.append([[0, 0], [0, 0]])

@@ -329,7 +329,8 @@ class EqChannel:
                 acc = (fir_matrix @ x_back(t, offset).reshape(-1)).reshape(2, 2)
                 v = m.sat(m.shr(acc, 8, "y"), 10, "y")
                 y[t] = v
-                if chan_on(t + SOFT_OUT):
+                # the output register of cycle t + 8 loads with chan_on as it stands at the error stage
+                if chan_on(t + ERROR_STAGE):
                     soft[t] = self.soft(v)
                 if t % 4 == 0 and reg["adapt_on"] and selectable(t):
                     k = self.update_count

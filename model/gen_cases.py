@@ -44,23 +44,24 @@ CASES = {
                        channel=dict(gain=0.15, step=(2000, 10.0, 1.0))),
 }
 
-# Cases that hold chan_on clear from the release and set it in cycle
-# chan_on_from. Their registers differ from the reset values, and the testbench
+# Cases that hold chan_on clear from the release and set it from cycle
+# chan_on_from on. A value of 2 or 3 modulo 4 makes the first used candidate
+# move if chan_on is set one cycle late or early. Their registers differ from the reset values, and the testbench
 # writes them while chan_on is clear, before any candidate is used.
 PROGRAM_CASES = {
     # the workload channel, held for 1,000 cycles with the reset values
-    "chan_on_start": dict(symbols=4000, count_from=3000, seed=11, chan_on_from=1001, registers={},
+    "chan_on_start": dict(symbols=4000, count_from=3000, seed=11, chan_on_from=1002, registers={},
                           channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
     # canceller steps without a shift, so their lowest bit reaches the taps
-    "canceller_step": dict(symbols=3000, count_from=2500, seed=11, chan_on_from=101,
+    "canceller_step": dict(symbols=3000, count_from=2500, seed=11, chan_on_from=103,
                            registers=dict(mu_canc=0),
                            channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
     # R_MMA at its largest value grows the taps toward their limit, and a far
-    # end four times stronger from symbol 2,000 then takes the butterfly
+    # end six times stronger from symbol 2,000 then takes the butterfly
     # output past 1,000 and the mapped errors past their limits
-    "surge": dict(symbols=3000, count_from=2500, seed=14, chan_on_from=101,
+    "surge": dict(symbols=3000, count_from=2500, seed=17, chan_on_from=103,
                   registers=dict(r_mma=65535, mu_mma=1),
-                  channel=dict(gain=0.7, phase=0.5, step=(2000, 4.0, 1.0))),
+                  channel=dict(gain=0.6, phase=0.5, step=(2000, 6.0, 1.0))),
 }
 
 # top cases: symbols per channel, bulk delays and the partition registers they run with

@@ -714,10 +714,12 @@ module eq_channel_tb;
 
   // A case that holds chan_on clear from its release. The clear is raised in
   // the first cycle after the reset and lands before any candidate is used,
-  // the case's settings are written meanwhile, and chan_on is set again so
-  // that it takes effect in cycle chan_on_from. Symbols output before that
-  // cycle are zero. Symbols from chan_on_from + 2 on read only samples taken
-  // with the butterfly gate open, so they are the model's bit for bit.
+  // the case's settings are written meanwhile, and chan_on is set again from
+  // cycle chan_on_from on. The output register loads with chan_on as it
+  // stands at the error stage, so soft_valid rises one cycle later and the
+  // symbols up to chan_on_from - 8 are zero. Symbols from chan_on_from + 2 on
+  // read only samples taken with the butterfly gate open, so they are the
+  // model's bit for bit.
   task automatic run_program(input string name);
     int start;
     int release_edge;
@@ -734,7 +736,7 @@ module eq_channel_tb;
     expect_valid = 1'b0;
     valid_check = 1'b1;
     error_rate_from = param("count_from");
-    exact_from(0, start - SOFT_LATENCY);
+    exact_from(0, start - ERROR_STAGE);
     access_after_release(1'b1, REG_CTRL, ctrl & 16'h0006, 16'h0, release_edge, "chan_on clear");
     write_settings({name, " setting"});
     reg_expect(REG_UPDATES, 16'h0000, 16'hffff, {name, ": UPDATES while chan_on is clear"});
@@ -744,15 +746,16 @@ module eq_channel_tb;
     valid_rose = -1;
     off_nonzero = 0;
     watch_valid = 1'b1;
-    timed_write(REG_CTRL, ctrl, start);
+    timed_write(REG_CTRL, ctrl, start + 1);
     while (valid_rose < 0 && rx_edges - rx_zero < start + 20) @(negedge clk_rx);
     watch_valid = 1'b0;
-    check(valid_rose == start, $sformatf("%s: soft_valid rose in cycle %0d, wanted %0d", name, valid_rose, start));
+    check(valid_rose == start + 1,
+          $sformatf("%s: soft_valid rose in cycle %0d, wanted %0d", name, valid_rose, start + 1));
     check(off_nonzero == 0, $sformatf("%s: soft outputs not zero in %0d cycles with chan_on low", name, off_nonzero));
     checked = exact_checked;
-    check(checked == start - SOFT_LATENCY && exact_errors == 0,
+    check(checked == start - ERROR_STAGE && exact_errors == 0,
           $sformatf("%s: %0d of %0d symbols before chan_on compared, %0d differ", name, checked,
-                    start - SOFT_LATENCY, exact_errors));
+                    start - ERROR_STAGE, exact_errors));
 
     exact_checked = 0;
     exact_errors = 0;
@@ -762,8 +765,8 @@ module eq_channel_tb;
     wait_symbol(case_symbols + SOFT_LATENCY + 2);
     check(exact_checked == case_symbols - start - 2,
           $sformatf("%s: %0d of %0d symbols after chan_on compared", name, exact_checked, case_symbols - start - 2));
-    $display("%s: chan_on set in cycle %0d, symbols 0 to %0d and %0d to %0d compared", name, start,
-             start - SOFT_LATENCY - 1, start + 2, case_symbols - 1);
+    $display("%s: chan_on set from cycle %0d, symbols 0 to %0d and %0d to %0d compared", name, start,
+             start - ERROR_STAGE - 1, start + 2, case_symbols - 1);
     check_error_rate(1.0);
   endtask
 
