@@ -36,6 +36,13 @@ ties up. Note that both were written
 from the same reading of the page, so the check catches coding slips but not a
 shared misreading.
 
+A fifth run at ``TAPS`` = 3 holds ``chan_on`` clear for the first 301 cycles
+(``chan_on_from``). Both sides then follow the selection rule of the data path
+page, and the run passes. With the model's candidate rule as it was before,
+which looked at ``adapt_on`` alone, the fifth run fails from symbol 293, the
+first soft symbol after ``chan_on`` is set. The four other runs and every
+committed case are unchanged by the rule, since they keep ``chan_on`` set.
+
 Test channel
 ------------
 
@@ -95,8 +102,9 @@ are given as ``outN_pol``, ``outN_delay`` and ``outN_turns``, and
 Both outputs carry the same transmitted symbol in one clock only where
 ``out1_delay`` equals ``out2_delay``.
 
-All channel cases are run with the reset values of the interface page, so a
-channel that is enabled with default registers behaves as the cases show:
+The channel cases of the first table below are run with the reset values of
+the interface page, so a channel that is enabled with default registers
+behaves as they show:
 
 ==============  =====  =========================================
 Register        Value  Effect
@@ -163,6 +171,43 @@ limits. The case does not converge in its 3,000 symbols, so the testbench
 checks it bit for bit and against the model's error counts only. Channel's
 ``step`` argument gives the symbol of the step and the factors for the far end
 and the echo from that symbol on.
+
+Three more cases hold ``chan_on`` clear from the release and set it in cycle
+``chan_on_from`` (``PROGRAM_CASES`` in ``model/gen_cases.py``). The model
+takes ``chan_on_from`` as an argument of ``EqChannel.run``. It uses no
+candidate whose cycles ``t - 2`` to ``t + 7`` are not all at or after that
+cycle, so the first update comes from the first multiple of 4 at or after
+``chan_on_from + 2``. The soft symbol of ``t`` is zero unless ``chan_on`` is
+set in cycle ``t + 7``, where the output register is loaded.
+Their settings, written by the testbench while ``chan_on`` is clear, stand in
+``params.txt`` like those of the other cases.
+
+==================  =======  ==========================================  ============  ========  ===========
+Case                Symbols  Channel                                     Settings      From      Errors
+==================  =======  ==========================================  ============  ========  ===========
+``chan_on_start``   4,000    as workload                                 reset values  1,002     773 and 832
+``canceller_step``  3,000    as workload                                 ``MU_CANC``   103       397 and 442
+                                                                         0
+``surge``           3,000    far end at gain 0.6, ADC phase 0.5, six     ``R_MMA``     103       447 and 453
+                             times stronger from symbol 2,000, seed 17   65535,
+                                                                         ``MU_MMA`` 1
+==================  =======  ==========================================  ============  ========  ===========
+
+From is ``chan_on_from``, and the errors are those of outputs 1 and 2 over the
+last 1,000 or 500 symbols. None of the three converges within its length.
+``chan_on_from`` is 2 or 3 modulo 4, so a set one cycle late or early moves
+the first update. ``chan_on_start`` runs 749 updates from symbol 1,004,
+including the first switch of the grid search. In ``canceller_step`` every canceller step keeps
+its lowest bit. ``surge`` is there for the limits that ``saturation`` does not
+reach. With ``R_MMA`` at its largest value the MMA asks for outputs about 2.8
+times larger than with the reset value, so the taps grow toward their limit
+during acquisition. The step then takes the butterfly output to -1,595 and
+1,722 (the 10-bit output saturates at -512 and 511) and the phase-B error
+mapped through the side taps to 271 and -251 against its limits of 127 and
+-128. The four output components fall below -512 at 38 candidate values in
+all, each component at two or more, and the I part of the mapped phase-B error
+passes 127 at 31 to 97 candidates for each output and input (model run of the
+case).
 
 ``top_tracking`` reaches the decision-directed mode on every channel within a
 short run. Its counts differ from the reset values, so the testbench writes

@@ -178,6 +178,20 @@ offset to find the samples that the centre and side taps multiply. The three
 updates in flight at a change were formed on the old grid and are not written.
 The rules are in :doc:`datapath` (Sample grid search).
 
+The restore flag that travels with each change is read only on the edges of
+the tap-update gate. It is loaded at the update phase, one cycle ahead of the
+edge that writes its update, and changes only at that phase, so a flag loaded
+in every cycle would hold the same value at every write. While the channel is
+in reset the gate is open at every edge, and the flag then only decides
+whether output 1's new taps are also kept. Both switches of the next search
+load the kept taps again before a restore can read them. In functional mode
+(``scan_en`` low) no input therefore shows a flag loaded in every cycle at a
+port, although ``phase_c1`` and the top's ``top_tracking`` reach the restore
+itself. Likewise a reset that meets the write of a restore may load the kept
+taps into row 1 at its first two edges, but from the third edge on it loads
+the start values, and a reset lasts at least four cycles (:doc:`interface`,
+Clocks and resets). :doc:`verification` lists both as surviving mutants.
+
 The search follows the update count, not the symbol count, so a pause in
 adaptation only delays it. No candidate is used while ``adapt_on`` or
 ``chan_on`` is clear, and ``UPDATES`` holds. A candidate that was used is

@@ -25,8 +25,8 @@ The benches also run in the team's four-state simulator (see
 ``tools/README.rst``). Runs are kept short, a few seconds for all runs of one
 level, because gate-level and mutant runs repeat them many times.
 
-Extra plusargs are ``+case=NAME`` (a case folder under ``tests/cases/``, or
-for ``search_corners`` a list of its corners),
+Extra plusargs are ``+case=NAME`` (a case folder under ``tests/cases/``, a
+list of them for ``exact``, or for ``search_corners`` a list of its corners),
 ``+seed=N`` (random phases and stimulus), ``+segment=N`` (symbols per step of
 the reset and FIFO runs, 1,500 by default) and ``+capture_edge=4`` (the other
 release convention below). The top bench also takes ``+reset=NAME`` for its
@@ -34,8 +34,8 @@ reset test (below).
 
 The sign-off allows twelve runs per bench, and both benches use all twelve.
 The top bench therefore takes a list of tests in one plusarg, such as
-``+test=window,long_delay``, and the channel bench's ``search_corners`` a list
-of corners in ``+case``. The tests
+``+test=window,long_delay``, the channel bench's ``exact`` a list of cases
+and its ``search_corners`` a list of corners in ``+case``. The tests
 of a list follow one another in one simulation, each from its own joint reset,
 and every ``ERROR`` line names the test it comes from. Each test also runs on
 its own with ``+test=NAME``.
@@ -73,6 +73,24 @@ clk_rx edge, and expects ``reg_ack`` within 12 cycles. It then holds the
 request for 2 to 4 cycles while ``reg_ack`` and ``reg_rdata`` must stay put,
 lowers it, and expects ``reg_ack`` to fall within 12 cycles. Only then does it
 change the address and data, to random values.
+
+Most cases run with the registers at their reset values from the release.
+A case whose ``params.txt`` holds ``chan_on_from`` instead starts with the
+channel held, and ``chan_on`` is set from cycle ``chan_on_from`` on. The bench
+writes ``CTRL`` with ``chan_on`` clear in the first cycle after the release,
+which lands before the error stage of symbol 0. It then writes and reads back
+every register whose case value differs from its reset value, reads
+``UPDATES`` (it must be 0), and sets ``chan_on`` with a write timed by the
+measured write latency. The soft output register of cycle ``t + 8`` loads
+with ``chan_on`` as it stands at the error stage ``t + 7``, so ``soft_valid``
+must rise exactly in cycle ``chan_on_from + 1``. The soft outputs of symbols
+up to ``chan_on_from - 8`` must be zero like the model's, and from symbol
+``chan_on_from + 2`` on, the first whose candidate could be used (data path
+page, Selection of updates), they must be the model's bit for bit. The nine
+symbols between come out of a butterfly that was stopped and are not
+compared. The held cases set ``chan_on_from`` to 2 or 3 modulo 4, so a
+``chan_on`` that rises one cycle late or early moves the first used candidate
+by four symbols and the comparison fails.
 
 In both benches the resets start high and fall just after time 0, so that
 their asynchronous assertion is an event in simulation. A reset that is low from
@@ -152,10 +170,20 @@ The review rows are those of the design review page.
    * - ``+test=fifo_random +seed=5``
      - As ``fifo_sweep`` at six random phases and release times.
      - P12, S3
-   * - ``+test=saturation +case=saturation``
-     - The saturation case from a joint reset, every soft symbol bit for bit,
-       and each output's symbol errors equal to the model's count. The case
-       does not converge, so no rate limit applies.
+   * - ``+test=exact +case=saturation,surge,canceller_step,chan_on_start``
+     - Four cases that do not converge within their length, each from its
+       own joint reset, every soft symbol bit for bit and each output's
+       symbol errors equal to the model's count, with no rate limit.
+       ``saturation`` runs with the reset values. The other three hold
+       ``chan_on`` clear from the release as described above.
+       ``chan_on_start`` keeps the reset values and sets ``chan_on`` from cycle
+       1,002, so the RTL must not adapt while it is clear and must start the
+       grid search from update 0 at symbol 1,004 (its first switch is the
+       update from symbol 3,048). ``canceller_step`` writes ``MU_CANC`` 0, so
+       the lowest bit of every canceller step product reaches the taps.
+       ``surge`` writes ``R_MMA`` 65535 and ``MU_MMA`` 1 and takes every
+       butterfly output component below -512 and the mapped errors past their
+       limits (:doc:`model`, Test cases).
      -
    * - ``+test=search_corners +case=reset_511,reset_1023,release_write,dd_start_write``
      - Corners of the sample grid search on ``phase_c1``, whose search ends
@@ -461,13 +489,16 @@ Results
 These are the results of the present RTL (``TAPS`` = 3, with the rounded
 canceller step and echo estimate, the sample grid search and the butterfly
 gate that waits for an update in flight) with the present cases, from the
-sign-off bench check. The twelve channel runs took 11.3 s of simulation, of
-which the two ``search_corners`` runs took 5.8 s. The twelve top runs took 17.1 s in the sign-off run of the design,
+sign-off bench check. The twelve channel runs took 11.5 s of simulation, of
+which the two ``search_corners`` runs took 5.3 s. The ``exact`` run took
+0.45 s for 9 us of simulated time, against 0.13 s and 2 us for the
+``saturation`` run that it replaced. The twelve top runs took 17.1 s in the sign-off run of the design,
 bench, coverage and mutant checks after the twin test was added (the longest,
 ``window,long_delay,gap_clear,gap_enable``, 6.2 s for 24 us of simulated
 time). The
 four-state simulator gave the same top results. It also passed all twelve
-channel runs on the present RTL, in 0.4 to 1.7 s each.
+channel runs on the present RTL, in 0.4 to 1.7 s each, before the ``exact``
+run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +537,13 @@ channel runs on the present RTL, in 0.4 to 1.7 s each.
    * - ``eq_channel_tb +test=fifo_random +seed=5``
      - pass
      - 
-   * - ``eq_channel_tb +test=saturation +case=saturation``
+   * - ``eq_channel_tb +test=exact +case=saturation,surge,canceller_step,chan_on_start``
      - pass
-     - 3,000 symbols exact, 399 and 377 errors in 500 (the model's counts)
+     - ``saturation`` 3,000 symbols exact, 399 and 377 errors in 500.
+       ``surge`` and ``canceller_step`` set from cycle 103, symbols 0 to 95
+       and 105 to 2,999 exact, 447 and 453 and 397 and 442 errors in 500.
+       ``chan_on_start`` set from cycle 1,002, symbols 0 to 994 and 1,004 to
+       3,999 exact, 773 and 832 errors in 1,000. Every count is the model's
    * - ``eq_channel_tb +test=search_corners +case=reset_511,reset_1023,release_write,dd_start_write``
      - pass
      - both replays 22,000 symbols exact with 0 and 0 errors in 3,000, 6,159
@@ -636,7 +671,7 @@ below).
      - 15 of 20
      - 19 of 20
 
-The bars are 26 of 30 and 14 of 20, so both levels pass. The saturation run
+The bars are 26 of 30 and 14 of 20, so both levels pass. The saturation case
 catches the tap-energy bit in ``reflection_point`` on the channel. At the top,
 the twin test catches the ``s = 4`` comparison of ``reflection_point`` stuck
 at 0 in channel 3, because its largest butterfly step drives the reflection
@@ -646,8 +681,54 @@ the canceller step shift taken every cycle in channel 3, through the
 ``MU_CANC`` writes. The tracking run, in which channel 2 now brings back grid
 1 at the end of the search, catches the end of the search never flagged in
 channel 2. The error_clear test, now on every channel, catches the read data
-of channel 1 following the register after the request was taken. These are
-the survivors that remain.
+of channel 1 following the register after the request was taken.
+
+The channel figures of the table are from the release run, before the
+``exact`` run replaced the ``saturation`` run. The draw follows each
+expression's own text and the default seed, and the RTL has not changed
+since, so the same mutants are drawn again (the mutated
+netlist of the check is the same file). Three of its six channel survivors
+were then given tests in the ``exact`` run. Each was run on the mutant build
+of the check with ``+signoff_mutant=N`` on the ``exact`` run alone, and the
+run without a mutant passes on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - Mutant
+     - Change
+     - Case
+     - Result on the ``exact`` run
+   * - 31
+     - ``value > 127`` of the mapped phase-B error in ``error_mapping``
+       stuck at 0
+     - ``surge``
+     - caught, symbol 1,530 differs
+   * - 32
+     - bit 0 of a canceller step product stuck at 0 before the ``MU_CANC``
+       shift in ``error_mapping``
+     - ``canceller_step``
+     - caught, symbol 235 differs
+   * - 106 (control)
+     - the ``unsaturated < -512`` branch of ``error_unit`` stuck at 0
+     - ``surge``
+     - caught, symbol 2,023 differs
+   * - 4, 90 and 91
+     - see below
+     -
+     - not caught, as expected
+
+Mutant 106 only shows where the MMA error of a component below -512 would
+differ if its square came from the low ten bits of the sum. With ``R_MMA``
+65535 that takes a sum between about -1,280 and -770, which ``surge`` gives
+each component at two or more candidates. With the reset value the window is
+narrower (about -1,130 to -920) and no case comes near it. The whole mutant
+check with the ``exact`` run has not finished yet, so the channel score of
+the present bench is not recorded here. With these three caught it would be
+29 of 30 and 18 of 20.
+
+These are the channel survivors that remain, and the top's from its own run.
 
 .. list-table::
    :header-rows: 1
@@ -657,37 +738,26 @@ the survivors that remain.
      - Survivor
      - Why no test catches it
    * - channel
-     - ``value < -512`` limit in ``error_unit`` with bit 0 inverted (-511)
+     - ``value < -512`` limit in ``error_unit`` with bit 0 inverted (-511),
+       mutant 4
      - The clamp returns -512 for ``y`` = -512 either way, so the outputs
-       never differ.
-   * - channel
-     - ``value > 127`` of the mapped phase-B error in ``error_mapping``
-       stuck at 0
-     - The phase-B error is mapped through the tap beside the centre, which
-       must exceed 1.0 (1,024) while the error is at its limit. No case grows
-       a side tap that far.
-   * - channel
-     - bit 0 of a canceller step product stuck at 0 before the
-       ``MU_CANC`` shift in ``error_mapping``
-     - The rounding increment is taken from the product before the mutant,
-       so the bit only reaches a tap at ``MU_CANC`` = 0. No channel run
-       compares outputs with that setting, because the cases run with the
-       reset values. A case written by the model with ``MU_CANC`` 0 would
-       catch it.
+       never differ. The proof of that did not finish within the check's
+       time.
    * - channel (control)
      - the load of ``grid_restore`` in ``adapt_control`` taking every cycle
-       instead of the update phase
-     - ``grid_restore`` then follows the search one update early from the
-       cycle after the write, and is read only at the write, where the two
-       agree.
+       instead of the update phase, mutant 90
+     - The flag is read only on the tap-update gate's edges, where both
+       loads agree, and in a reset, where it only steers kept taps that the
+       next search loads again before any restore. No input reaches a
+       difference at a port (:doc:`specification`, Sample grid search), while
+       ``phase_c1`` and ``top_tracking`` reach the restore itself.
    * - channel (control)
-     - ``!reset`` stuck at 1 where ``tap_update`` loads the kept taps
-     - A reset in the four cycles after a restore's write loads the kept taps
-       at its first edge, and the next edge of the same reset loads the start
-       values. A reset lasts at least four cycles, so no port sees it.
-   * - channel (control)
-     - the ``unsaturated < -512`` branch of ``error_unit`` stuck at 0
-     - Needs ``y`` below -512, see the coverage note above.
+     - ``!reset`` stuck at 1 where ``tap_update`` loads the kept taps, mutant
+       91
+     - A reset that meets a restore's write may load the kept taps at its
+       first two edges, and from its third edge on it loads the start values.
+       A reset lasts at least four cycles, so no port sees it
+       (:doc:`specification`, Sample grid search).
    * - top
      - bit 4 of the 131071 limit of the free taps in ``tap_update``, as it
        reaches ``h_q`` of row 1, input Y, tap 2 in channel 3 (131055 stored)
@@ -713,6 +783,10 @@ the survivors that remain.
      - reset value of one ``held_a_i`` in ``error_mapping`` set to 1 (channel 2)
      - ``held_a_i`` is loaded in the first cycle after the release, and the
        first canceller update is written in cycle 17, so no port sees it.
+
+Coverage was not repeated with the ``exact`` run either. ``surge`` takes the
+butterfly output past both range checks beside the square in ``error_unit``,
+so the first line of the coverage table is expected to change.
 
 Checks seen to fail
 -------------------
@@ -825,6 +899,14 @@ below gives the kind of bad input used.
    * - ``chan_on`` clear in flight, zero outputs, exact stretch after the return, convergence
      - The clear raised 9 and 17 cycles later (it landed after the write, and at 17 the return came after
        symbol ``t`` + 30), outputs expected nonzero, and the RTL before the F7 fix
+   * - Cases held with ``chan_on`` clear (``exact``), bit for bit after the set
+     - ``chan_on_start`` written by the model before its candidate rule followed ``chan_on`` (2,996 symbols
+       differ from symbol 1,004, error counts 773 and 832 against that model's 818 and 870)
+   * - Zero soft symbols before the set, first candidate after the set, ``chan_on`` cleared before symbol 0
+     - A copy of the case with ``chan_on_from`` 1,003 (symbol 995 differs, and so do most symbols after 1,004),
+       a copy of the bench whose first write leaves ``chan_on`` set (``soft_valid`` high from cycle 8)
+   * - ``UPDATES`` while held, ``soft_valid`` rising in cycle ``chan_on_from + 1``
+     - ``UPDATES`` 1 expected, the set write aimed one cycle late (rose in cycle 1,004)
    * - Write latency, case with a restore (``search_corners``)
      - The latency measured with a write that leaves ``chan_on`` set, the ``workload`` case, which keeps
        grid 0
