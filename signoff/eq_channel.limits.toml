@@ -30,7 +30,8 @@ uncertainty_ns = [0.008, 0.020]
 figure = "bench_symbols_per_clock"
 min = 1.0
 
-# Outline at the starting utilization, fixed at RTL freeze (193.968 x 92.880 um)
+# Outline at the starting utilization of 66% for the netlist of release 1.0
+# (about 12,040 um2 of scan netlist on an 18,240 um2 core, with its 1.08 um margins)
 [[goal]]
 figure = "die_area_um2"
-max = 18100
+max = 19000
