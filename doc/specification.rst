@@ -426,13 +426,51 @@ Floorplan
 ---------
 
 The outlines below are the first estimates, at 0.13 um2 per cell. The flow
-now derives both from the netlists by the same rules (:doc:`flow`, Outline).
-At ``TAPS`` = 3 the partition came out about 12% larger each way than the
-estimate, and the top, built around the partition's own views, has a die of
+derives both from the netlists by the same rules (:doc:`flow`, Outline). At
+``TAPS`` = 3 the partition came out about 12% larger each way than the
+estimate, and the top, built around the partition's own views, had a die of
 406.08 x 339.12 um at 62.0% (run ``eq_top-common-flow``). At RTL freeze the
-outlines joined the limits: the partition's die is at most 193.968 x 92.880 um
-and the top's at most 406.08 x 339.12 um, as goals of the sign-off
-configurations.
+outlines joined the limits at 193.968 x 92.880 um and 406.08 x 339.12 um.
+
+The RTL changes after the freeze (the canceller's rounding and the sample grid
+search) added about 4% of cells to the partition, which then started at 69.2%
+of that outline. For release 1.1 both outlines were derived again from the
+netlists of release 1.0, and these are the outlines that the sign-off goals now
+hold.
+
+=========================  ===========================================  ==================
+Item                       Partition                                    Top
+=========================  ===========================================  ==================
+Cell area counted          12,034.4 um2 of scan netlist                 87,740.7 um2 of
+                                                                        partitions, SRAMs
+                                                                        and scan netlist
+Core at the target         12,034.4 / 0.66 = 18,234 um2                 87,740.7 / 0.62 =
+                                                                        141,517 um2
+Aspect ratio (height /     0.477                                        0.833
+width)
+Core after rounding        196.128 x 92.880 um (454 sites by 43 x       412.128 x 343.440
+                           2.16 um), 66.1%                              um, 62.0%
+Die, 1.08 um margins       198.288 x 95.040 um (18,845 um2)             414.288 x 345.600
+                                                                        um (143,178 um2)
+Limit on the die area      19,000 um2                                   145,000 um2
+=========================  ===========================================  ==================
+
+The height is rounded to a whole multiple of eight rows and the width to a
+whole multiple of eight sites, so that both are whole numbers of M4 and M5
+tracks. The partition keeps its pin plan, its six M6 bands at a third of the
+tracks (5.184 um every 15.480 um now), its grid and its clock roots, which the
+floorplan scripts place from the outline. The top keeps the 2 x 2 partitions
+around the spine with a central channel of 11.976 um and a spine of 142.464 um.
+
+Size
+~~~~
+
+The requirements plan about 300,000 placed cells for the die. At ``TAPS`` = 3
+the die places about 394,000: four partitions of about 94,000 cells each and
+about 18,000 of the top's own, hold and repair buffers included (README, the
+die's placed cells). The partition's share is larger than the plan's 70,000
+for the reasons given under Channel data path above, and sign-off fits each
+level on its own.
 
 Partition
 ~~~~~~~~~

@@ -113,11 +113,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# The outline joins the limits at RTL freeze: 193.968 x 92.880 um
+# The outline of release 1.1, at 66% of the scan netlist: 198.288 x 95.040 um
 [[goal]]
 figure = "die_width_um"
-max = 193.969
+max = 198.289
 
 [[goal]]
 figure = "die_height_um"
-max = 92.881
+max = 95.041

@@ -97,11 +97,11 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words at byte addresses, and address bits [1:0] are ignored (interface specification, AXI4-Lite registers)"
 
-# The outline joins the limits at RTL freeze: 406.08 x 339.12 um
+# The outline of release 1.1, at 62% around the partitions: 414.288 x 345.600 um
 [[goal]]
 figure = "die_width_um"
-max = 406.081
+max = 414.289
 
 [[goal]]
 figure = "die_height_um"
-max = 339.121
+max = 345.601

@@ -14,9 +14,9 @@ export SYNTH_KEEP_MODULES = chan_input echo_canceller butterfly_fir error_unit t
 export CORE_UTILIZATION = 66
 export CORE_ASPECT_RATIO = 0.477
 export CORE_MARGIN = 1.08
-# The outline is fixed at RTL freeze (193.968 x 92.880 um die), and the RTL changes after it
-# fill it more.
-export CORE_SIZE = 191.808 90.72
+# The outline is fixed at the size that 66% gives for the netlist of release 1.0 (12,034 um2
+# of scan netlist, 198.288 x 95.040 um die), so that a netlist change shows as utilization.
+export CORE_SIZE = 196.128 92.88
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export M6_BANDS = 6
@@ -43,8 +43,17 @@ export PLACE_DENSITY = 0.70
 export PLACED_UTILIZATION_MAX = 75
 
 # Repair
-# The flat timing of the die read setup inside a partition about 8 ps worse than the
-# partition alone (run closure-4), and 26 ps worse on one error-unit path in closure-14,
-# where the clock sides agree and three cells of the data path read slower. Margins of
-# 25 and 30 ps took the SLVT share over 35% (closure-15, closure-16).
-export SETUP_SLACK_MARGIN = 20
+# The flat timing of the die once read a copy's paths up to 26 ps slower than the
+# partition alone, which a 20 ps margin here covered. The cause was the layout timer's
+# delay for inputs that switch together, which it applied on the hierarchical flat die
+# only (flat-1), and with it off the two agree. The margin is back at 10 ps, as in the
+# closure runs up to closure-14.
+export SETUP_SLACK_MARGIN = 10
+
+# Shift hold
+# The estimate's error on the transmit-window inputs in this mode was 41 ps (shift_hold.tcl).
+export SHIFT_HOLD_PORTS = txw_*
+export SHIFT_HOLD_PORT_MARGIN = 50
+# The same error left the clk_rx to clk_tx pointer synchronizers with +3.9 ps at SS after
+# routing, so their first stages are delayed below 60 ps of estimated slack, not 30.
+export SYNC_HOLD_MARGIN = 60

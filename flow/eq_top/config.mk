@@ -30,9 +30,9 @@ export SYNTH_KEEP_MODULES = clock_mux axi_lite_slave top_regs reg_bridge tx_hist
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.833
 export CORE_MARGIN = 1.08
-# The outline is fixed at RTL freeze (406.08 x 339.12 um die), and the RTL changes after it
-# fill it more.
-export CORE_SIZE = 403.92 336.96
+# The outline is fixed at the size that 62% gives around the partitions of release 1.1
+# (87,741 um2 of partitions, SRAMs and scan netlist, 414.288 x 345.600 um die).
+export CORE_SIZE = 412.128 343.44
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROW_HALO = 1.08
