@@ -37,6 +37,27 @@ foreach pin [get_pins -quiet {*first_stage*/D}] {
 }
 puts "shift: $sync_delays synchronizer first stages delayed"
 
+# Registers behind SHIFT_HOLD_PORTS
+# The estimate reads the partition's clk_rx tree in this mode about 50 ps late and its
+# clk_tx tree 16 ps late, so the transmit-window inputs, whose budget counts from the
+# clk_rx registers, came out 41 ps under their estimate after routing (+35.2 ps placed,
+# -6.3 ps routed at SS, on the outline of release 1.1). Their functional paths keep over
+# 120 ps of setup, so each register that these ports reach with less than
+# SHIFT_HOLD_PORT_MARGIN gets a delay cell ahead of its D pin.
+set port_delays 0
+if {$::env(SHIFT_HOLD_PORTS) ne ""} {
+  estimate_parasitics -placement
+  foreach pin [get_fanout -from [get_ports $::env(SHIFT_HOLD_PORTS)] -endpoints_only -flat] {
+    if {[get_property $pin name] ne "D"} continue
+    if {[get_property $pin slack_min] < $::env(SHIFT_HOLD_PORT_MARGIN)} {
+      incr port_delays
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name port_hold_$port_delays -net_name port_hold_net_$port_delays
+    }
+  }
+}
+puts "shift: $port_delays registers behind SHIFT_HOLD_PORTS delayed"
+
 # The new buffers are dont_touch. The functional constraints cut hold on most of these
 # paths (the FIFO words and pointers, the resets), so a later setup repair in that mode
 # would take them out again.

@@ -97,3 +97,78 @@ set east_left [expr {$core_right - 12.0}]
 keep_in_box $block east_ports \
   [insts_of_cells $block [get_fanout -from [get_ports txs*] -flat -endpoints_only -only_cells]] \
   [list [list $east_left $spine_low $core_right $root_low] [list $east_left $root_high $core_right $spine_high]]
+
+# Reset releases of the north partitions
+# rst_rx2_n and rst_rx3_n enter on the south edge under their partitions' pins and cross a
+# south partition, over which no cell can stand. Repair buffered them along the straight
+# line, legalizing then scattered those buffers into the central channel, and the chains
+# of 26 BUFx2 missed the 666.67 ps bound at placement. Each now gets a strong buffer at its
+# port and one at the foot of the spine, and the wire across the partition between them
+# is dont_touch, so that repair buffers only the part in the spine.
+# Moves a placed cell along its row, to the nearest spot that lies on the row and clear of
+# every other cell
+proc clear_of_cells {block inst} {
+  set box [$inst getBBox]
+  set width [$box dx]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    lappend taken [list [$other_box xMin] [$other_box xMax]]
+  }
+  set segments {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin]} {
+      lappend segments [list [$row_box xMin] [$row_box xMax]]
+    }
+  }
+  set step [[[$inst getMaster] getSite] getWidth]
+  lassign [$inst getLocation] start y
+  for {set k 0} {$k < 4000} {incr k} {
+    set x [expr {$start + ($k % 2 ? 1 : -1) * (($k + 1) / 2) * $step}]
+    set on_row 0
+    foreach segment $segments {
+      lassign $segment low high
+      if {$x >= $low && $x + $width <= $high} { set on_row 1 }
+    }
+    if {!$on_row} continue
+    set clear 1
+    foreach span $taken {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} { set clear 0 }
+    }
+    if {$clear} {
+      $inst setLocation $x $y
+      return
+    }
+  }
+  error "clear_of_cells: no free spot for [$inst getName] on its row"
+}
+
+foreach number {2 3} {
+  set port_net [[$block findBTerm rst_rx${number}_n] getNet]
+  set loads [$port_net getITerms]
+  lassign [pin_location $block rst_rx${number}_n] port_x port_y
+  set south_partition [$block findInst u_chan[expr {$number - 2}]]
+  set spine_foot [expr {[[$south_partition getBBox] yMax] / double($dbu) + 1.2}]
+
+  set crossing [odb::dbNet_create $block rst_rx${number}_crossing]
+  set spine_net [odb::dbNet_create $block rst_rx${number}_spine]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $spine_net
+  }
+  foreach {name y input output} [list south $core_bottom $port_net $crossing spine $spine_foot $crossing $spine_net] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] rst_rx${number}_${name}_buffer]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    place_on_row $buffer $port_x $y PLACED
+    clear_of_cells $block $buffer
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch true
+  }
+  $crossing setDoNotTouch true
+  puts "place: rst_rx${number}_n buffered at its port and at the foot of the spine"
+}
