@@ -459,6 +459,7 @@ FLAT_DIR := $(BUILD_ROOT)/flat
 FLAT_PARTITION_DIR ?= $(BUILD_ROOT)/$(BLOCKS)
 FLAT_ARGS = --pnr "$(PNR)" --top $(DESIGN_NAME) --partition $(BLOCKS) \
   --partition-netlist $(FLAT_PARTITION_DIR)/5_route.v --partition-spef $(FLAT_PARTITION_DIR)/5_route.spef \
+  --timer-setup $(FLAT_TIMER_SETUP) \
   --slow-libs $(filter-out $(EXTRA_SLOW_LIBS),$(SLOW_LIB_FILES)) \
   --fast-libs $(filter-out $(EXTRA_FAST_LIBS),$(FAST_LIB_FILES)) --macro-libs $(SRAM_LIB)
 

@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--macro-libs", nargs="+", default=[])
+    parser.add_argument("--timer-setup", required=True, help="timer settings that each session sources after linking")
     parser.add_argument("--sdc-dir", default="constraints/flat")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
@@ -82,7 +83,7 @@ def main():
     misses = {}
 
     # Inputs
-    inputs = [args.top_netlist, args.partition_netlist, *args.slow_libs, *args.fast_libs, *args.macro_libs]
+    inputs = [args.top_netlist, args.partition_netlist, args.timer_setup, *args.slow_libs, *args.fast_libs, *args.macro_libs]
     inputs += [os.path.join(args.sdc_dir, f"{mode}.sdc") for mode in args.modes]
     if estimate:
         inputs.append(args.top_estimate)
@@ -106,6 +107,7 @@ def main():
     base_env.update(FLAT_TOP=args.top, FLAT_PARTITION=args.partition,
                     FLAT_TOP_NETLIST=args.top_netlist, FLAT_PARTITION_NETLIST=args.partition_netlist,
                     FLAT_PARTITION_SPEF=args.partition_spef, FLAT_MACRO_LIB_FILES=" ".join(args.macro_libs),
+                    FLAT_TIMER_SETUP=args.timer_setup,
                     FLAT_OUT=args.out, FLAT_TOP_PARASITICS="estimate" if estimate else "extracted")
     runs = []
 

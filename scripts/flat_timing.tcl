@@ -39,6 +39,11 @@ if {![llength $copies]} {
   error "the top holds no instance of $::env(FLAT_PARTITION)"
 }
 
+# Timer settings
+# A copy's cells must be timed with the delay model of the partition's own sessions, and
+# what keeps them so depends on the timer, so it comes from the tools' settings (run flat-1).
+source $::env(FLAT_TIMER_SETUP)
+
 # Cells that no library describes become empty boxes. Only the kit's fillers, taps and
 # decaps may be among them, since they have no signal pins.
 set empty {}
