@@ -120,11 +120,11 @@ First review of the plan
        budgets are derived from those registers.
      - Sign-off timing of the routed top with the partition's views
        (``eq_top-signoff-6``), and the flat timing of both levels
-       (``make LEVEL=eq_top flat-timing``, release run). The strips are
+       (``make LEVEL=eq_top flat-timing``, flat-1). The strips are
        balanced to the partitions' registers (``runs/eq_top-clock-tree.rst``).
      - Setup and hold met at every corner in both modes on the routed top
-       (+20.9 and +10.7 ps), and in the flat timing of the die (+7.1 and
-       +5.1 ps, shift hold +0.5 ps).
+       (+20.9 and +10.7 ps), and in the flat timing of the die (+22.9 and
+       +10.1 ps, shift hold +2.6 ps).
    * - P8
      - ``cfg_phase`` is a clk_tx output but had the AXI4-Lite output budget of
        530 ps, which leaves 117 ps. A flop and a buffer miss it by 8 to 11 ps

@@ -1236,6 +1236,16 @@ and hold at both corners. ``scripts/flat_timing.py`` runs the sessions and
 writes ``build/flat/MODE_CORNER.txt`` with the worst paths and those across
 each copy's edge.
 
+Each session sources the timer settings of ``tools/`` (``FLAT_TIMER_SETUP``)
+after linking. The layout tool's timer adds a delay for inputs of a gate that
+switch together, and on a design linked with its hierarchy it finds many more
+such gates than on the flat netlist that the partition's own sessions read.
+The settings turn that model off, so that a copy's cells are timed as in the
+partition's own timing and its views. The copies' register-to-register paths
+then read within 0.01 ps of the partition alone with the same model
+(``runs/eq_top-closure.rst``, flat-1). Neither the flat timing nor sign-off
+counts inputs that switch together, for which the kit's Liberty has no data.
+
 The constraints are in ``constraints/flat/``, one file per mode. Each reads the
 top's own constraints with the copies' clock entries cut, so that the copies'
 registers do not move the mean arrival that the top's port budgets count from.
@@ -1282,7 +1292,7 @@ for which a flat netlist has no endpoint. It also fails on a missing SPEF, a
 loaded net without parasitics, an unconstrained endpoint or negative slack
 that ``signoff/pending`` does not list (keys ``flat_timing.spef`` and
 ``flat_timing.MODE_CORNER_CHECK``). It was seen to fail on a missing and on a
-wrong partition SPEF.
+wrong partition SPEF, and on a missing or wrong file of timer settings.
 ``make flat-timing-estimate`` runs the same on the placed top with its wires
 estimated and its clocks ideal. It is meant for development and never passes.
 

@@ -459,7 +459,7 @@ On ``eq_top-route-12`` the shift constraints still gave every input a minimum
 of 0, and the ADC inputs of channel 3 missed shift hold by up to 61.6 ps at
 SS. With the tester's 1.0 ns the top meets hold in both modes in the release
 run (+10.7 ps at worst, ``eq_top-signoff-6``), and the flat timing of the die
-gives +10.4 ps of shift hold at SS and +0.5 ps at FF.
+gives +14.4 ps of shift hold at SS and +2.6 ps at FF (flat-1).
 
 The partition's scan and reset inputs (``scan_in``, ``rst_rx_n`` and
 ``rst_tx_n``) are driven straight from the top's ports, through buffers only.
@@ -803,9 +803,9 @@ needs. Every open item stands in ``signoff/pending`` with its figure.
      - ``eq_top-signoff-6``
    * - Flat timing of the die
      - ``eq_top``
-     - setup +7.1 ps at SS, hold +5.1 ps at FF, shift hold +10.4 ps at SS and
-       +0.5 ps at FF
-     - ``make LEVEL=eq_top flat-timing``, release run
+     - setup +22.9 ps at SS, hold +10.1 ps at FF, shift hold +14.4 ps at SS
+       and +2.6 ps at FF
+     - ``make LEVEL=eq_top flat-timing`` on the release run's layouts (flat-1)
    * - Clock insertion, skew, gates, gated share
      - both
      - every target met at SS, TT and FF (see Clocks above)

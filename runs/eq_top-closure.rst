@@ -658,3 +658,123 @@ views::
 run (``CLOCK_RUN=eq_top-signoff-6``, ``CLOCK_BLOCK_RUN=eq_channel-signoff-9``).
 The clock figures are the same as those of the release run of 63de8e7, and the
 routed pictures came out byte for byte the same.
+
+flat-1: the partition's cells in the flat timing
+------------------------------------------------
+
+The flat timing of closure-14 read three cells of u_chan3's error unit 8 to
+9 ps slower than the partition alone, and the partition's repair margin has
+covered that since closure-15. The release build of 0f6977d shows the same
+thing on u_chan3's path from ``u_error_unit.delayed[3][1]`` to
+``u_error_unit.product_low[3][24]``: +8.4 ps in the flat timing, +25.6 ps in
+the partition's routed timing on the same SPEF. Launch to capture with the
+reconvergence credit is 646.8 ps in both sessions, so the clock sides agree.
+The data path is 17.2 ps longer in the flat session, and three cells hold
+17.1 ps of it::
+
+    partition   49.25  454.40 v u_error_unit._5015_/Y (XNOR2x2_ASAP7_75t_SL)
+    flat        51.50  620.94 v u_chan3/u_error_unit._5015_/Y (XNOR2x2_ASAP7_75t_SL)
+    partition   44.49  544.17 v u_error_unit._5785_/Y (AO222x2_ASAP7_75t_SL)
+    flat        54.66  721.05 v u_chan3/u_error_unit._5785_/Y (AO222x2_ASAP7_75t_SL)
+    partition   26.77  571.05 ^ u_error_unit._5787_/CON (FAx1_ASAP7_75t_SL)
+    flat        31.41  752.57 ^ u_chan3/u_error_unit._5787_/CON (FAx1_ASAP7_75t_SL)
+
+We compared each of them in the two sessions with the timer's delay
+calculation (``report_dcalc``) and the nets' parasitics. The library cell,
+the wire into each input (0.33, 0.72 and 0.11 ps), the reduced load and the
+derate of 1.05 are the same in both. The flat session adds a delay of its own
+to the table value of each cell:
+
+========  ============  ===============  ===========================  ==========  ========  ===============
+Cell      Arc           Input slew (ps)  Load: C2, Rpi (kohm), C1,    Table (ps)  Added in  Delay, derated
+                        partition, flat  Ceff (fF), both                          flat      partition, flat
+========  ============  ===============  ===========================  ==========  ========  ===============
+_5015_    A rise,       30.40, 30.40     0.564, 0.083, 6.563, 6.990   46.91       2.14      49.25, 51.50
+          Y fall
+_5785_    A1 fall,      49.04, 49.05     0.035, 0.065, 1.563, 1.591   42.38       9.68      44.49, 54.66
+          Y fall
+_5787_    CI fall,      22.22, 24.19     0.021, 0.059, 1.152, 1.171   25.50,      3.94      26.77, 31.41
+          CON rise                                                    25.97
+========  ============  ===============  ===========================  ==========  ========  ===============
+
+The only input slew that differs is that of ``_5787_``, which takes the slew
+that the flat session added at ``_5785_``. The added delay is the layout
+tool's model of inputs that switch together (``tools/README.rst``). In the
+sessions on a flat netlist that we read, it appears only where two pins of a
+cell share one net, which in this design are the clock muxes' consensus terms.
+In a design linked with its hierarchy it also appears on gates whose inputs
+come from logic launched on the same edge, such as these adders. The flat die holds
+the partition as a module, while the partition's own sessions, and the
+abstract that writes its Liberty views, read its flat netlist. The partition
+alone under a wrapper that holds it as one instance, with its own constraints
+and SPEF, reads the same path at +8.4 ps, and at +25.6 ps with the model off.
+The same wrapper with the error unit's cells and nets renamed without dots
+still reads +8.4 ps, so it is the hierarchy and not the names. Sign-off's
+timer reads this endpoint at +30.7 ps (``eq_channel-signoff-9``).
+
+The cause therefore lies in the flat timing's setup, in its delay model. The
+partition's views, the SPEF loading, the derates, the drivers and loads at the
+partition pins and the port budgets play no part, and no physical difference
+between the levels was found on these paths.
+
+Every flat session now sources the timer settings that ``tools/`` keeps
+(``FLAT_TIMER_SETUP``) after linking, and they turn the model off.
+``scripts/flat_timing.py`` fails when the file is missing, as it did with a
+wrong name::
+
+  FAIL missing input tools/no_such_setup.tcl
+
+and a settings file with a command that the timer does not know stops every
+session, which also fails the script. We compared the endpoints whose paths
+start at a register of the same copy, among the worst of each copy. With the
+model off in both sessions, the flat timing and the partition alone agree
+within 0.01 ps on all 406 of them in setup at SS and all 320 in hold at FF, and
+within 0.2 ps on the 300 in shift hold at FF, where the read pointer
+synchronizers take their two clocks through the top's trees. Against the
+partition's own flow, which keeps the model at its clock muxes, the flat
+timing reads those setup endpoints 0.0 to 6.3 ps better (median 0.2 ps).
+
+``make LEVEL=eq_top flat-timing`` on the release build of 0f6977d, before and
+after the change:
+
+======================================  ========================  ===========================  ==================
+Figure                                  Before                    After                        Partition's routed
+                                                                                               timing
+======================================  ========================  ===========================  ==================
+Func setup, SS, worst                   +7.1 ps (top latch        +22.9 ps (each copy's        +21.8 ps (adc_y_i
+                                        scan_lockup_32_2)         unshifted_i[1][1][0][1][8])  port)
+Worst inside a copy, setup, SS          +8.4 ps (u_chan3          +22.9 ps                     +22.6 ps
+                                        product_low[3][24])
+u_chan3 product_low[3][24], setup, SS   +8.4 ps                   +25.6 ps                     +25.6 ps
+u_chan0 product_high[3][21], setup, SS  +15.8 ps                  over +22.9 ps                +33.5 ps
+Func hold, FF                           +5.1 ps (s_axi_wdata[3])  +10.1 ps (same)              +11.1 ps
+Shift hold, SS                          +10.4 ps                  +14.4 ps                     +9.7 ps
+Shift hold, FF                          +0.5 ps (u_chan1          +2.6 ps (same)               +0.3 ps (same
+                                        read_sync first_stage)                                 endpoint)
+======================================  ========================  ===========================  ==================
+
+The top's own paths move too, because the model was on at the top's clock
+muxes as well. The latch path that was worst before launches on the rising
+edge of clk_rx3 and captures on the falling one, both through
+``g_rx_root[3].u_rx_clock_mux``, whose falling edge the model made 8.6 ps
+faster. It now reads +23.5 ps. A session of the top alone on its flat
+netlist, with the partition's slow view, keeps the model at that mux and reads
+the path at +7.1 ps, and sign-off reads it at +39.8 ps (``eq_top-signoff-6``).
+The partition's routed timing likewise reads the worst shift hold endpoint at
+FF at +0.3 ps, and at +2.5 ps with the model off.
+
+No timer of the sign-off or of the flat timing now counts inputs that switch
+together. The kit's Liberty has no data for it, and the model is the layout
+tool's own estimate. The levels' own flows still apply it at their clock muxes,
+and that was left as it is.
+
+The partition's setup repair margin (``SETUP_SLACK_MARGIN``, 20 ps) was not
+changed here. What it covered beyond the first 10 ps was this model, and the
+flat timing no longer reads a copy's internal path slower than the
+partition's routed timing. We recommend 10 ps, the margin of the release run
+of 192561c and of closure-6 to closure-14. With it the routed partition met
+setup by +10.1 to +14.7 ps in closure-7 to closure-14 and by +22.2 ps at
+sign-off in ``eq_channel-signoff-3``. Only closure-6, with the outline fixed
+and a shift hold margin of 20 ps, missed, by 3.9 ps. It also leaves SLVT headroom, since closure-14 had
+27.6% SLVT at 10 ps against 33.9% now (35% at most). A rebuild of the
+partition with 10 ps and the flat timing on it were not run.

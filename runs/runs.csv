@@ -80,3 +80,4 @@ eq_channel-signoff-9,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
 eq_channel-signoff-10,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
 eq_top-signoff-6,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
 eq_top-signoff-7,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
+flat-1,eq_top,flat timing,22.9,0,10.1,,,,,
