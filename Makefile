@@ -114,7 +114,7 @@ FLOW_VARS := NUM_CORES TECH_LEF SC_LEF SLOW_LIB_FILES DONT_USE_CELLS PLACE_SITE 
 MACRO_VIEWS = $(EXTRA_LEFS) $(sort $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) $(EXTRA_TYPICAL_LIBS))
 STAGE_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/procs.tcl $(LEVEL_CONFIG) $(SDC_FUNC) $(MACRO_VIEWS)
 
-.PHONY: check-tools all blocks synth floorplan scan gpl resize place report abstract picture equiv fpcheck check-def early design ci ci-level runs-row clean-level versions ports bumps handoff
+.PHONY: check-tools all blocks synth floorplan scan gpl resize place report abstract picture equiv fpcheck check-def early design ci ci-level ci-layout ci-checks runs-row clean-level versions ports bumps handoff
 
 all: report
 
@@ -209,11 +209,22 @@ abstract: gds
 	cmp -s $(BUILD_DIR)/6_final.gds $(VIEW_OUT).gds || cp $(BUILD_DIR)/6_final.gds $(VIEW_OUT).gds
 	$(PYTHON) scripts/check_abstract.py $(VIEW_OUT).lef $(BUILD_DIR)/6_final.gds
 
-equiv: place
+# CI builds every layout before it checks any. With CHECK_ONLY=1 a check reads the stages
+# that were built and never runs one, so a stage that failed fails its checks as well.
+CHECK_ONLY ?= 0
+ifeq ($(CHECK_ONLY),1)
+PLACED = $(BUILD_DIR)/stamps/3_3_dpl.sha256
+ROUTED = $(BUILD_DIR)/stamps/$(FINAL)_report_func.sha256 $(BUILD_DIR)/stamps/$(FINAL)_report_shift.sha256
+else
+PLACED = place
+ROUTED = routed
+endif
+
+equiv: $(PLACED)
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
 	  --netlist $(BUILD_DIR)/3_3_dpl.v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv
 
-fpcheck: place
+fpcheck: $(PLACED)
 	$(MAKE) --no-print-directory check-def CHECK_DEF=$(BUILD_DIR)/2_2_scan.def CHECK_STAGE=floorplan
 	$(MAKE) --no-print-directory check-def CHECK_DEF=$(BUILD_DIR)/3_3_dpl.def CHECK_STAGE=placed
 
@@ -267,15 +278,16 @@ handoff: abstract
 	$(PYTHON) scripts/manifest.py --dir $(HANDOFF_DIR) --level $(LEVEL) --run "$(HANDOFF_RUN)"
 	@ls $(HANDOFF_DIR)
 
-early: place
-	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/3_3_dpl.def
+early: $(PLACED)
+	signoff run -j $(NUM_CORES) signoff/$(LEVEL).toml --early $(BUILD_DIR)/3_3_dpl.def
 
 design:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(NUM_CORES) signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 
 # A level that a parent level holds as a hardened block also makes its views.
-ci-level: design report early fpcheck $(if $(filter 1,$(ROUTE_IN_CI)),route-check route-equiv scan-sim,equiv) \
-  $(if $(filter 1,$(ABSTRACT)),abstract)
+ci-layout: report $(if $(filter 1,$(ROUTE_IN_CI)),routed) $(if $(filter 1,$(ABSTRACT)),abstract)
+ci-checks: fpcheck $(if $(filter 1,$(ROUTE_IN_CI)),route-check route-equiv scan-sim,equiv)
+ci-level: design ci-layout early ci-checks
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS) openroad signoff; do \
@@ -283,18 +295,11 @@ check-tools:
 	done
 	@test -d $(PLATFORM_DIR) || { echo "missing platform: $(PLATFORM_DIR)"; exit 1; }
 
-# Every level runs, and every check of a level runs as far as its own inputs allow.
+# Every level runs, and every check of a level runs as far as its own inputs allow. The
+# parts run in two streams of half NUM_CORES threads each, so that no more than NUM_CORES
+# threads run at once.
 ci: check-tools
-	@passed=0; failed=0; \
-	for level in $(LEVELS); do \
-	  if $(MAKE) --no-print-directory -k LEVEL=$$level ci-level; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$level failed"; \
-	  fi; \
-	done; \
-	echo "levels: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(PYTHON) scripts/ci.py --make "$(MAKE)" --levels $(LEVELS) --threads $(NUM_CORES) --out $(BUILD_ROOT)/ci
 
 runs-row: report
 	$(PYTHON) scripts/runs_row.py $(LEVEL) $(BUILD_DIR) --run $(RUN) >> runs/runs.csv
@@ -363,12 +368,12 @@ gds: routed
 	  --vars TECH_LEF SC_LEF GDS_FILES GDS_EMPTY_CELLS GDS_LAYERS KLAYOUT_TECH ROUTED_DEF GDS_OUT --outputs $(BUILD_DIR)/6_final.gds \
 	  -- $(PYTHON) $(FLOW_COMMON)/gds.py
 
-route-check: routed
+route-check: $(ROUTED)
 	$(PYTHON) scripts/check_route.py $(LEVEL) \
 	  --timing $(BUILD_DIR)/reports/$(FINAL)_func_timing.json $(BUILD_DIR)/reports/$(FINAL)_shift_timing.json \
 	  --drc $(addprefix $(BUILD_DIR)/reports/,$(FINAL_DRC))
 
-route-equiv: routed
+route-equiv: $(ROUTED)
 	$(EQUIV) --level $(LEVEL) --top $(DESIGN_NAME) --rtl-list $(RTL_LIST) \
 	  --netlist $(BUILD_DIR)/$(FINAL).v --stages $(SYNTH_DIR)/stages --out $(BUILD_DIR)/equiv_route
 
@@ -442,7 +447,7 @@ route-signoff: routed
 .PHONY: scan-sim scan-sim-placed
 SCAN_SIM = $(PYTHON) tools/scan_sim.py --chains $(BUILD_DIR)/reports/scan_chains.txt --out $(BUILD_DIR)/scan_sim \
   --libs $(filter-out $(EXTRA_TYPICAL_LIBS),$(TYPICAL_LIB_FILES)) --stub-libs $(EXTRA_TYPICAL_LIBS)
-scan-sim: routed
+scan-sim: $(ROUTED)
 	$(SCAN_SIM) --netlist $(BUILD_DIR)/$(FINAL).v
 scan-sim-placed: place
 	$(SCAN_SIM) --netlist $(BUILD_DIR)/3_3_dpl.v
