@@ -51,7 +51,8 @@ so a rebuilt partition reruns the top from the floorplan on. Each stage's log is
 in ``build/LEVEL/logs/``.
 
 Thread count is pinned at 8 (``NUM_CORES`` in the ``Makefile``), so that runs
-repeat exactly.
+repeat exactly. CI runs two parts at a time at 4 threads each, which gives the
+same layouts (see Targets below).
 
 Targets
 -------
@@ -83,11 +84,15 @@ Target                  What it does
 ``route-signoff``       the sign-off groups that judge a routed layout
 ``signoff``             every level to GDS, the whole sign-off at each level and the
                         project's own checks
-``ci-level``            ``design``, ``report``, ``early`` and ``fpcheck`` for one level,
-                        then ``route-check``, ``route-equiv`` and ``scan-sim`` where
-                        ``ROUTE_IN_CI`` is 1 and ``equiv`` elsewhere, and ``abstract``
-                        where ``ABSTRACT`` is 1
-``ci``                  ``ci-level`` for every level in ``LEVELS``
+``ci-layout``           ``report`` for one level, then ``routed`` where ``ROUTE_IN_CI``
+                        is 1 and ``abstract`` where ``ABSTRACT`` is 1
+``ci-checks``           ``fpcheck`` for one level, then ``route-check``, ``route-equiv``
+                        and ``scan-sim`` where ``ROUTE_IN_CI`` is 1 and ``equiv``
+                        elsewhere
+``ci-level``            ``design``, ``ci-layout``, ``early`` and ``ci-checks`` for one
+                        level
+``ci``                  the same parts for every level in ``LEVELS``, scheduled as
+                        described below
 ``abstract``            a routed block's views for the level above, in
                         ``build/LEVEL/abstract/`` (see The top eq_top, Partition views)
 ``handoff``             the hand-off views of a routed level, in
@@ -116,6 +121,26 @@ it fails on a router DRC marker, a wiring fault, or negative setup or hold slack
 in either mode that the list does not hold (``LEVEL.route_drc``,
 ``LEVEL.route_wiring``, ``LEVEL.route_setup``, ``LEVEL.route_hold``). A row
 under which nothing fails fails too, so that the list stays current.
+
+``scripts/ci.py`` runs the parts of every level (``design``, ``ci-layout``,
+``early`` and ``ci-checks``) in two streams of half ``NUM_CORES`` each, so that
+no more than 8 threads run at once, and gives each part ``NUM_CORES=4``. Sign-off
+takes that as its ``-j``. A stream takes the first part in this order whose
+layout is built: the top's ``design``, whose mutant runs and proofs take
+longest, then the partition's ``ci-layout`` and the top's, the partition's
+``design``, and ``early`` and ``ci-checks`` for each level. The checks run with
+``CHECK_ONLY=1``, so a check depends on the stamps of the stages that it reads
+instead of on the stages. It never reruns a layout step beside the other
+stream, and it fails when the stage that it needs failed. Each part's log is
+printed when the part ends, and a table of the parts' start, run and processor
+times closes the log.
+
+The layout steps give the same results at 4 threads as at 8. Both levels were
+built at ``NUM_CORES=4`` from the flow of commit 8f01d01 and compared with a CI
+build of the same flow at 8: the synthesized netlists, every stage's DEF, the routed
+netlists and SPEF, the timing and router reports, the scan chains and the
+partition's LEF and Liberty views are equal byte for byte, and the GDS differs
+only in the dates of its library and structure records.
 
 Floorplan check
 ---------------
