@@ -277,12 +277,15 @@ The partition is wide and short, so that the 48 ADC pins spread along its
 south edge, the 25 soft-symbol pins along its north edge, and the data path
 from one to the other is short. The aspect ratio of the first estimate in
 :doc:`specification` (172 x 82 um, 0.477) is kept, and the size follows from the
-netlist. The channel RTL at
-``TAPS`` = 3 gives a scan netlist of 11,473 um2, so 66% needs a core of
-17,383 um2. At 0.477 that is 191.8 um wide and 90.7 um tall after
-rounding to the grid, at 65.9%, and the die is 194.0 x 92.9 um. The estimate
-rested on 62,000 cells of 0.13 um2, and the netlist has 80,221 cells of
-0.134 um2 on average.
+netlist. For release 1.1 the scan netlist of release 1.0 (12,034.4 um2) sets
+it. At 66% that needs a core of 18,234 um2, and at 0.477 the height rounds to
+43 x 2.16 = 92.88 um and the width to 454 sites, 196.128 um. The core is then
+at 66.1% and the die 198.288 x 95.040 um. The outline is fixed there
+(``CORE_SIZE``), so that a later change of the netlist shows as a change of
+the starting utilization, which the floorplan check holds to within a point of
+66%. The RTL freeze's outline of 193.968 x 92.880 um was set the same way from
+the frozen netlist (11,473 um2), and the RTL changes after it took that
+outline to 69.2%.
 
 Pins
 ~~~~
