@@ -48,10 +48,38 @@ CASES = {
 TOP_CASES = {
     "top": dict(symbols=3000, delays=(32, 45, 64, 100), registers={}),
     # RELEASE and DD_START lowered over AXI, so that every channel reaches
-    # tracking soon after the grid search. Channels 2 and 3 end the search on
-    # grid 1, and channels 0 and 1 stay on grid 0.
+    # tracking soon after the grid search. Every channel ends the search on
+    # grid 0.
     "top_tracking": dict(symbols=8000, delays=(32, 45, 64, 100),
                          registers=dict(release=64, dd_start=256), phases=(0.0, 0.125, 0.5, 0.375)),
+}
+
+
+# Top cases with a channel of their own in each partition. A case may begin
+# with "silent" symbols of zero ADC words, during which the test writes the
+# registers that differ from their reset values. The butterfly output and
+# every error are exactly zero there, so no tap moves whatever the registers
+# hold, and the model runs with the written values from symbol 0. A case may
+# then hold each channel's ADC samples at a constant level ({x_i, x_q, y_i,
+# y_q}) up to "constant_end".
+SCRIPTED_TOP_CASES = {
+    # every channel ends the sample grid search by bringing back grid 1
+    "top_restore": dict(symbols=6600, delays=(32, 45, 64, 100), registers={},
+                        channel=dict(phi=0.5, phase=0.5),
+                        channels=(dict(theta=0.3, common=0.0), dict(theta=0.6, common=0.1),
+                                  dict(theta=1.2, common=0.2), dict(theta=1.2, common=0.3))),
+    # No far end, a small constant level at the ADC and the largest MMA step
+    # and constant drive output 1's taps into their limits. Output 1 then
+    # takes the level through h11 and h12 in phase, so h12 ends at +2, -2,
+    # -2j and +2j in channels 0 to 3. A far end from symbol 2400 brings the
+    # taps back from the limits. The canceller is off.
+    "top_limits": dict(symbols=4000, delays=(32, 45, 64, 100),
+                       registers=dict(canc_on=0, mu_mma=0, r_mma=65535),
+                       silent=1200, constant_end=2400,
+                       constant=((2, 0, 2, 0), (2, 0, -2, 0), (2, 0, 0, 2), (2, 0, 0, -2)),
+                       channel=dict(phi=0.5, echo_db=None),
+                       channels=tuple(dict(theta=0.3 * (chan + 1), common=0.1 * chan, phase=chan / 8.0)
+                                      for chan in range(4))),
 }
 
 
@@ -189,6 +217,63 @@ def top_case(name, spec, root, lags, taps):
     write_params(os.path.join(folder, "params.txt"), params)
 
 
+def constant_word(levels):
+    """ADC samples {x_i, x_q, y_i, y_q} held over both samples of a symbol."""
+    return np.array([(level & 63) | (level & 63) << 6 for level in levels], dtype=np.int64)
+
+
+def scripted_top_case(name, spec, root, lags, taps):
+    count = spec["symbols"]
+    silent = spec.get("silent", 0)
+    registers = dict(REGISTERS, **spec["registers"])
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    params = {"symbols": count, "taps": taps, "silent": silent}
+    params.update(register_params(registers))
+    summary = []
+    for chan in range(4):
+        seed = 40 + chan
+        rng = np.random.default_rng(seed)
+        transmit = rng.integers(0, 256, size=count, dtype=np.int64)
+        history = top_model.History(spec["delays"][chan])
+        history.enable()
+        window_stream = np.array([history.step(symbol, True) for symbol in transmit])
+        entries = paired(window_stream, count, lags[chan])
+        channel = Channel(seed=seed, **dict(spec["channel"], **spec["channels"][chan]))
+        adc, _ = channel.generate(count, entries)
+        adc[:silent] = 0
+        if "constant" in spec:
+            adc[silent:spec["constant_end"]] = constant_word(spec["constant"][chan])
+        model = EqChannel(taps, registers)
+        result = model.run(adc, entries, trace_taps=True)
+
+        # grid changes, and the row 1 tap parts that were stored at a limit
+        restores = sum(1 for event in result["grid"] if event[1] == "restore")
+        row = np.array([h[0] for _, h, _ in result["taps"]])
+        upper = int(np.any(row == 131071, axis=0).sum())
+        lower = int(np.any(row == -131072, axis=0).sum())
+
+        prefix = "chan%d_" % chan
+        write_hex(os.path.join(folder, prefix + "txs.hex"), 8, transmit,
+                  "txs%d_sym per clk_tx cycle from the channel enable" % chan)
+        write_hex(os.path.join(folder, prefix + "txw.hex"), 9, window_stream,
+                  "expected {txw_valid, txw_sym} of channel %d per clk_tx cycle" % chan)
+        write_hex(os.path.join(folder, prefix + "adc.hex"), 48, adc_words(adc),
+                  "{adc_y_q, adc_y_i, adc_x_q, adc_x_i} of channel %d" % chan)
+        write_hex(os.path.join(folder, prefix + "soft.hex"), 24, soft_words(result["soft"]),
+                  "{soft_y_q, soft_y_i, soft_x_q, soft_x_i} of channel %d" % chan)
+        params[prefix + "bulk_delay"] = spec["delays"][chan]
+        params[prefix + "window_lag"] = lags[chan]
+        params[prefix + "restores"] = restores
+        params[prefix + "grid_offset"] = model.offset
+        params[prefix + "upper_limits"] = upper
+        params[prefix + "lower_limits"] = lower
+        summary.append("channel %d: %d restores, grid %d, %d parts at +limit, %d at -limit"
+                       % (chan, restores, model.offset, upper, lower))
+    write_params(os.path.join(folder, "params.txt"), params)
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lag", type=int, default=9,
@@ -201,8 +286,12 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names to write")
     args = parser.parse_args()
 
-    names = args.only if args.only else list(CASES) + list(TOP_CASES)
+    names = args.only if args.only else list(CASES) + list(TOP_CASES) + list(SCRIPTED_TOP_CASES)
     for name in names:
+        if name in SCRIPTED_TOP_CASES:
+            summary = scripted_top_case(name, SCRIPTED_TOP_CASES[name], args.out, args.top_lag, args.taps)
+            print("%s: %s" % (name, "; ".join(summary)))
+            continue
         if name in TOP_CASES:
             top_case(name, TOP_CASES[name], args.out, args.top_lag, args.taps)
             print("%s: written" % name)
