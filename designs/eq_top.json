@@ -107,7 +107,7 @@
       "+test=window,long_delay,gap_clear,gap_enable",
       "+test=handshake,error_clear",
       "+test=access_reset",
-      "+test=tracking,twins",
+      "+test=tracking,twins,restore,tap_limits",
       "+test=resets +reset=rst_tx_n",
       "+test=resets +reset=rst_cfg_n",
       "+test=resets +reset=rst_rx0_n",

@@ -554,7 +554,7 @@ module eq_top_tb;
 
   // Case files
 
-  task automatic load_case(input string name, input bit counts_written = 1'b0);
+  task automatic load_case(input string name, input bit counts_written = 1'b0, input bit settings_written = 1'b0);
     string path;
     string line;
     string key;
@@ -589,12 +589,14 @@ module eq_top_tb;
       end
       case_delay[n] = param($sformatf("chan%0d_bulk_delay", n));
     end
-    check_setting("ctrl", REG_CTRL);
-    check_setting("mu_mma", REG_MU_MMA);
-    check_setting("mu_dd", REG_MU_DD);
-    check_setting("mu_canc", REG_MU_CANC);
-    check_setting("r_mma", REG_R_MMA);
-    if (!counts_written) begin
+    if (!settings_written) begin
+      check_setting("ctrl", REG_CTRL);
+      check_setting("mu_mma", REG_MU_MMA);
+      check_setting("mu_dd", REG_MU_DD);
+      check_setting("mu_canc", REG_MU_CANC);
+      check_setting("r_mma", REG_R_MMA);
+    end
+    if (!counts_written && !settings_written) begin
       check_setting("release", REG_RELEASE);
       check_setting("dd_start", REG_DD_START);
     end
@@ -2131,6 +2133,77 @@ module eq_top_tb;
                       case_symbols, exact_errors[n]));
   endtask
 
+  // Case start and end for the restore and tap-limit cases
+
+  task automatic start_case_channels();
+    logic [1:0] response;
+    start_top();
+    for (int n = 0; n < CHANNELS; n++) begin
+      axi_write(delay_address(n), case_delay[n], 4'hf, response);
+      check(response === OKAY, "BULK_DELAY write refused");
+    end
+    enable_channels(4'hf);
+    cfg_cycles(20);
+    for (int n = 0; n < CHANNELS; n++) release_channel(n, 1'b1);
+    for (int n = 0; n < CHANNELS; n++) begin
+      compare_mode[n] = COMPARE_EXACT;
+      valid_check[n] = 1'b1;
+    end
+  endtask
+
+  task automatic finish_case_channels(input logic [31:0] status, input string label);
+    repeat (case_symbols + SOFT_LATENCY + 40 - (tx_edges - txs_zero[0])) @(posedge clk_tx);
+    for (int n = 0; n < CHANNELS; n++) begin
+      check(exact_checked[n] == case_symbols,
+            $sformatf("channel %0d: %0d of %0d soft symbols compared", n, exact_checked[n], case_symbols));
+      read_expect(partition_address(n, REG_STATUS), status, 32'h33, OKAY, label);
+    end
+  endtask
+
+  // Every channel of the restore case ends the sample grid search by bringing
+  // back grid 1 with output 1's taps from the end of its trial.
+  task automatic test_restore();
+    load_case("top_restore");
+    for (int n = 0; n < CHANNELS; n++)
+      check(param($sformatf("chan%0d_restores", n)) == 1,
+            $sformatf("case top_restore: channel %0d has %0d restores, wanted 1", n,
+                      param($sformatf("chan%0d_restores", n))));
+    start_case_channels();
+    finish_case_channels(32'h01, "slaved with the FIFO running");
+  endtask
+
+  // The tap-limit case runs with registers off their reset values, which are
+  // written while its ADC input is still silent. A read of UPDATES after the
+  // writes shows that they landed before the first candidate that sees a
+  // nonzero sample, so the model's soft symbols apply from symbol 0.
+  task automatic write_case_settings(input int channel);
+    string keys [7] = '{"ctrl", "mu_mma", "mu_dd", "mu_canc", "r_mma", "release", "dd_start"};
+    logic [7:0] registers [7] = '{REG_CTRL, REG_MU_MMA, REG_MU_DD, REG_MU_CANC, REG_R_MMA, REG_RELEASE,
+                                  REG_DD_START};
+    for (int i = 0; i < 7; i++)
+      if (param(keys[i]) != int'(partition_reset_value(registers[i])))
+        write_expect(partition_address(channel, registers[i]), param(keys[i]), OKAY, keys[i]);
+  endtask
+
+  task automatic test_tap_limits();
+    logic [31:0] data;
+    logic [1:0] response;
+    load_case("top_limits", 1'b0, 1'b1);
+    for (int n = 0; n < CHANNELS; n++)
+      check(param($sformatf("chan%0d_upper_limits", n)) > 0,
+            $sformatf("case top_limits: no tap of channel %0d reaches its upper limit", n));
+    start_case_channels();
+    for (int n = 0; n < CHANNELS; n++) write_case_settings(n);
+    for (int n = 0; n < CHANNELS; n++) begin
+      axi_read(partition_address(n, REG_UPDATES), data, response);
+      $display("channel %0d: UPDATES %0d after the register writes", n, data);
+      check(response === OKAY && 4 * int'(data) + 8 < param("silent"),
+            $sformatf("channel %0d: UPDATES %0d after the register writes, past the %0d silent symbols", n,
+                      data, param("silent")));
+    end
+    finish_case_channels(32'h01, "slaved with the FIFO running");
+  endtask
+
   task automatic run_test(input string name);
     current_test = name;
     $display("test %s", name);
@@ -2149,6 +2222,8 @@ module eq_top_tb;
       "error_clear": test_error_clear();
       "access_reset": test_access_reset();
       "twins": test_twins();
+      "restore": test_restore();
+      "tap_limits": test_tap_limits();
       default: fail({"unknown test ", name});
     endcase
   endtask
