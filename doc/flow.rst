@@ -417,6 +417,24 @@ at the inner edge with the scan pins. The last flop of a chain drives
 ``scan_out`` through the buffer that the RTL's constant left at that port. The
 chains are listed in ``build/eq_channel/reports/scan_chains.txt``.
 
+Shift hold
+~~~~~~~~~~
+
+The shift-mode hold repair (``shift_hold.tcl``) runs on estimated wires, and
+the estimate reads the partition's clk_rx tree in that mode about 50 ps late
+and its clk_tx tree about 16 ps late. On the outline of release 1.1 the
+transmit-window inputs, whose budget counts from the clk_rx registers, came out
+41 ps under their estimate (+35.2 ps placed, -6.3 ps routed at SS), and the
+clk_rx to clk_tx pointer synchronizers had +3.9 ps routed. Each register that
+``SHIFT_HOLD_PORTS`` (``txw_*``) reaches with less than 50 ps of estimated slack
+therefore gets an ``HB1xp67`` ahead of its D pin, as the synchronizer first
+stages do below ``SYNC_HOLD_MARGIN``, which the partition raises from 30 to
+60 ps. The transmit-window paths keep over 120 ps of functional setup. Routed,
+shift hold is then +30.6 ps at SS and +13.1 ps at FF, where release 1.0 had
++0.3 ps at FF. Raising the repair's own margin to 30 ps instead added 9,971
+hold buffers on the scan chains and cost 34 ps of functional setup (record
+eq_channel-outline).
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -579,10 +597,13 @@ own cells come to a sixth of the plan's estimate, so the outline is set by the
 macros. The partition's first abstract (130.896 x 64.800 um, at TAPS=3) gives a
 core of 300.67 x 248.40 um in the same way.
 
-The partition as it is placed now (193.968 x 92.880 um, from the current
-RTL's netlist at 66%) gives the current outline: a core of 403.92 x 336.96 um
-and a die of 406.08 x 339.12 um at 62.0%, with an 11.88 um central channel and
-a 140.2 um spine (run ``eq_top-repair-round``, ``runs/eq_top-common-flow.rst``).
+The RTL freeze's partition (193.968 x 92.880 um) gave a core of 403.92 x
+336.96 um and a die of 406.08 x 339.12 um (run ``eq_top-repair-round``,
+``runs/eq_top-common-flow.rst``). The partition of release 1.1 (198.288 x
+95.040 um) gives 87,740.7 um2 of partitions, SRAMs and the top's scan
+netlist, a core of 412.128 x 343.440 um at 62.0% and a die of 414.288 x
+345.600 um (143,178 um2), with an 11.976 um central channel and a 142.464 um
+spine. That outline is fixed (``CORE_SIZE``).
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -722,6 +743,17 @@ placement and legalizes again. Design rules are repaired twice in that round,
 because setup repair takes out buffers behind the partitions' soft outputs and
 leaves their pins at up to 358 ps of slew against the 320 ps limit. The figures
 are in the run record "eq_top in the common flow".
+
+The north partitions' reset releases need a plan of their own. ``rst_rx2_n``
+and ``rst_rx3_n`` enter on the south edge under their partitions' pins and run
+about 240 um north, across a south partition over which no cell can stand.
+Placement's repair buffered each along the straight line, legalizing moved
+those buffers into the central channel, and the chains of 26 ``BUFx2`` took
+783 ps against the 666.67 ps bound. ``place.tcl`` therefore gives each of the
+two a ``BUFx16f`` at its port and one at the foot of the spine, both fixed and
+dont_touch, and makes the wire across the partition between them dont_touch.
+Repair then buffers only the part in the spine. The placed top meets setup at
+SS with +64.5 ps where it read -11.7 ps (record closure-21).
 
 Scan
 ~~~~
