@@ -294,6 +294,13 @@ butterfly taps and all canceller taps are 0, and the update count ``k`` is 0.
 The grid offset ``g`` is 0, both error power sums are 0, and no switch has
 taken place.
 
+After a clk_rx reset the first used candidate is symbol 0, so the tap-update
+gate first opens at the edge that ends cycle 16. The grid search's pending
+switch and restore and the error mapping's held errors are loaded again at the
+first update phase after the release. Whatever their reset values start in the
+pipeline has left it before that edge, so it never reaches a tap register or
+``g``, and those reset values are not visible at any port.
+
 Pipeline offsets
 ----------------
 

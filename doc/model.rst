@@ -144,6 +144,10 @@ Case                  Symbols  Channel                                S    Grid 
                                64 and 100
 ``top_tracking``      8,000    as top, ``RELEASE`` 64 and
                                ``DD_START`` 256
+``top_restore``       6,600    as top, ADC phase 0.5, theta 0.3,            1
+                               0.6, 1.2 and 1.2
+``top_limits``        4,000    1,200 silent symbols, a constant             1
+                               level to 2,400, then the far end
 ====================  =======  =====================================  ===  ====  ==========
 
 ``S`` is the reflection point at release (for ``saturation``, which ends
@@ -216,6 +220,20 @@ with the new counts from symbol 0, which matches the RTL as long as both
 writes land before the grid search ends at ``UPDATES`` 1536 (the testbench
 reads ``UPDATES`` to check this). Tracking starts at update 1792, that is
 symbol 7,168.
+
+The other top cases give each partition a channel of its own
+(``SCRIPTED_TOP_CASES`` in ``model/gen_cases.py``). In ``top_restore`` every
+channel ends the grid search with a restore at update 1535, and its
+``params.txt`` carries ``chanN_restores``. In ``top_limits`` the ADC words are
+zero for the first 1,200 symbols, in which the testbench writes ``canc_on`` 0,
+``MU_MMA`` 0 and ``R_MMA`` 65535. With a zero input ``y`` and every error are
+exactly zero, so no tap moves whatever the registers hold, and the model may
+run with the written values from symbol 0. Each channel's samples are then
+held at a constant level of 2 ADC steps in X and 2 steps times +1, -1, +j or
+-j in Y, which drives output 1's h11 to +2 and its h12 to +2, -2, -2j and +2j
+on all three taps, and a far end without echo follows from symbol 2,400.
+``chanN_upper_limits`` and ``chanN_lower_limits`` count the parts of row 1's
+taps that the model stored at +131071 or -131072.
 
 At ``TAPS`` = 3, while the butterfly stayed on one sample grid, output 1's
 main tap ended beside the centre in ``phase_c1`` and ``phase_cm1`` and output 1

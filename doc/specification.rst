@@ -186,11 +186,15 @@ in reset the gate is open at every edge, and the flag then only decides
 whether output 1's new taps are also kept. Both switches of the next search
 load the kept taps again before a restore can read them. In functional mode
 (``scan_en`` low) no input therefore shows a flag loaded in every cycle at a
-port, although ``phase_c1`` and the top's ``top_tracking`` reach the restore
+port, although ``phase_c1`` and the top's ``top_restore`` reach the restore
 itself. Likewise a reset that meets the write of a restore may load the kept
 taps into row 1 at its first two edges, but from the third edge on it loads
 the start values, and a reset lasts at least four cycles (:doc:`interface`,
 Clocks and resets). :doc:`verification` lists both as surviving mutants.
+The same holds for the reset values of the search's pending switch and
+restore and of the error mapping's held errors. The first update phase after a
+reset loads them again, before the tap-update gate first opens
+(:doc:`datapath`, Start values), so they are listed there too.
 
 The search follows the update count, not the symbol count, so a pause in
 adaptation only delays it. No candidate is used while ``adapt_on`` or

@@ -372,9 +372,8 @@ Top runs
        ``UPDATES`` read afterwards must be below 1536 on every channel, which
        shows that the writes landed before the grid search ended. Every
        soft symbol bit for bit, and at the end every partition's ``STATUS``
-       shows the tracking mode with the FIFO running. Channels 2 and 3 end
-       the sample grid search by bringing back grid 1, and channels 0 and 1
-       stay on grid 0.
+       shows the tracking mode with the FIFO running. Every channel of this
+       case keeps grid 0 at the end of the sample grid search.
      -
    * - ``+test=same_address``
      - A write and a read of one address offered in the same clk_cfg cycle
@@ -438,6 +437,29 @@ Top runs
        for it. Both partitions are the same design, and their outputs depend on
        their own inputs alone.
      -
+   * - ``+test=restore``
+     - The ``top_restore`` case on all four channels, every soft symbol bit
+       for bit. Each channel sits at ADC phase 0.5 with a rotation that makes
+       grid 1 the better one, so every channel ends the sample grid search
+       with a restore (update 1535, from symbol 6,140). The soft symbols from
+       symbol 6,155 on are exact only if output 1 took back the taps it kept
+       at the end of its grid 1 trial. The case's ``chanN_restores`` must be
+       1 on every channel, so a regenerated case that lost its restore fails.
+     - F8
+   * - ``+test=tap_limits``
+     - The ``top_limits`` case, every soft symbol bit for bit, with
+       ``canc_on`` cleared, ``MU_MMA`` 0 and ``R_MMA`` 65535. The ADC words
+       are zero for the first 1,200 symbols. There ``y`` and every error are
+       exactly zero, so no tap moves whatever the registers hold, and the
+       bench writes the three registers in that time. ``UPDATES`` read after
+       the writes must stay below a quarter of the silent symbols less two,
+       which shows that they landed before the first candidate that sees a
+       nonzero sample. The ADC then holds a constant level of 2 steps up to
+       symbol 2,400, with Y at +1, -1, +j and -j times X in channels 0 to 3,
+       which drives output 1's h11 and h12 into their limits (h12 at +2, -2,
+       -2j and +2j). A far end from symbol 2,400 on brings the taps back, and
+       the low bits of a tap that left a limit show in the soft symbols.
+     -
 
 The sign-off runs these twelve entries of ``designs/eq_top.json``:
 
@@ -457,8 +479,9 @@ The sign-off runs these twelve entries of ``designs/eq_top.json``:
      - register handshake and the partition's FIFO error
    * - ``+test=access_reset``
      - partition access against a channel reset
-   * - ``+test=tracking,twins``
-     - tracking, and register writes in traffic on twin channels
+   * - ``+test=tracking,twins,restore,tap_limits``
+     - tracking, register writes in traffic on twin channels, the restore
+       at the end of the grid search and the tap limits
    * - ``+test=resets +reset=rst_tx_n``, ``rst_cfg_n``, ``rst_rx0_n``,
        ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``
      - one run for each reset alone
@@ -495,8 +518,12 @@ which the two ``search_corners`` runs took 5.3 s. The ``exact`` run took
 ``saturation`` run that it replaced. The twelve top runs took 17.1 s in the sign-off run of the design,
 bench, coverage and mutant checks after the twin test was added (the longest,
 ``window,long_delay,gap_clear,gap_enable``, 6.2 s for 24 us of simulated
-time). The
-four-state simulator gave the same top results. It also passed all twelve
+time). The ``restore`` and ``tap_limits`` tests add 9 us of simulated time to
+the tracking run (15 us in all). In the mutant check's build of the bench the
+twelve top runs took 12.6 s together, the tracking run 2.8 s of them, and on
+their own the two tests took 1.3 s and 0.4 s (``eq_top-mutants-1``). The
+four-state simulator gave the same top results before these two tests, and
+was not run on them. It also passed all twelve
 channel runs on the present RTL, in 0.4 to 1.7 s each, before the ``exact``
 run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
 
@@ -576,11 +603,12 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
      - 8 of 14 writes and 8 of 14 reads answered OKAY, every OKAY read with
        the old value (before the mend of ``reg_rdata``, 2 of those reads
        returned 0)
-   * - ``eq_top_tb +test=tracking,twins``
+   * - ``eq_top_tb +test=tracking,twins,restore,tap_limits``
      - pass
-     - 4 x 8,000 symbols exact, every channel tracking at the end, channels
-       2 and 3 back on grid 1. Channels 1 and 3 equal to their twins over
-       3,000 symbols
+     - 4 x 8,000 symbols exact, every channel tracking at the end on grid 0.
+       Channels 1 and 3 equal to their twins over 3,000 symbols. 4 x 6,600
+       symbols exact through the restore. 4 x 4,000 symbols exact through the
+       tap limits, with ``UPDATES`` 80, 86, 92 and 98 after the writes
    * - ``eq_top_tb +test=resets +reset=rst_tx_n``
      - pass
      -
@@ -620,10 +648,12 @@ The coverage and mutant checks need every run to pass with no mutant on. The
 channel figures below are from the present RTL and all twelve channel runs,
 in one sign-off run of the design, bench, coverage and mutant checks with the
 default seed. The earlier channel figures in the second table were taken
-before the ``search_corners`` runs and the F7 fix. The top figures are from the present RTL and the
-twelve present runs, in two sign-off runs of the design, bench, coverage and
-mutant checks: one before the twin test and the other changes below were
-added, and one after. Both used the default seed, as CI does.
+before the ``search_corners`` runs and the F7 fix. The top's coverage is from the present RTL and the
+twelve runs before the ``restore`` and ``tap_limits`` tests were added, and was
+not measured again after them. The top's mutant figures before are those of
+the release run ``eq_top-signoff-6``, and those after are from a run of the
+mutant check alone with the two new tests (``eq_top-mutants-1``). Both used
+the default seed, as CI does.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +696,9 @@ below).
      - 18 of 20
      - 17 of 20
    * - top
-     - 25 of 30
      - 26 of 30
-     - 15 of 20
+     - 28 of 30
+     - 18 of 20
      - 19 of 20
 
 The bars are 26 of 30 and 14 of 20, so both levels pass. The saturation case
@@ -678,10 +708,14 @@ at 0 in channel 3, because its largest butterfly step drives the reflection
 point of output 1 to 4. It also catches the canceller's update flag held at
 its start value in channel 1, through the canceller switched off and on, and
 the canceller step shift taken every cycle in channel 3, through the
-``MU_CANC`` writes. The tracking run, in which channel 2 now brings back grid
-1 at the end of the search, catches the end of the search never flagged in
-channel 2. The error_clear test, now on every channel, catches the read data
-of channel 1 following the register after the request was taken.
+``MU_CANC`` writes. The error_clear test, now on every channel, catches the
+read data of channel 1 following the register after the request was taken.
+The ``top_tracking`` case keeps grid 0 on every channel, so no top run
+reached a restore until the ``restore`` test. That test catches the end of
+the search flagged only for an unused candidate in channel 2, and the kept
+taps loaded at the restore instead of the switch in channel 3. The
+``tap_limits`` test catches 131055 stored for the upper limit of h12's tap 2,
+imaginary part, in channel 3.
 
 The channel figures of the table are from the release run, before the
 ``exact`` run replaced the ``saturation`` run. The draw follows each
@@ -750,7 +784,7 @@ These are the channel survivors that remain, and the top's from its own run.
        loads agree, and in a reset, where it only steers kept taps that the
        next search loads again before any restore. No input reaches a
        difference at a port (:doc:`specification`, Sample grid search), while
-       ``phase_c1`` and ``top_tracking`` reach the restore itself.
+       ``phase_c1`` and ``top_restore`` reach the restore itself.
    * - channel (control)
      - ``!reset`` stuck at 1 where ``tap_update`` loads the kept taps, mutant
        91
@@ -759,30 +793,20 @@ These are the channel survivors that remain, and the top's from its own run.
        A reset lasts at least four cycles, so no port sees it
        (:doc:`specification`, Sample grid search).
    * - top
-     - bit 4 of the 131071 limit of the free taps in ``tap_update``, as it
-       reaches ``h_q`` of row 1, input Y, tap 2 in channel 3 (131055 stored)
-     - The tap must reach its positive limit, twice the reset value of the
-       centre tap, and the two values give the same 12-bit tap. Model runs of
-       the top case with ``MU_MMA`` 0 to 3 and ``R_MMA`` up to 65,535 kept
-       that tap within -70,000 to 78,000, because the sample grid search
-       starts the taps again every 512 updates.
-   * - top
-     - the condition of the -131071 limit of ``negated_i`` inverted in
-       channel 0
-     - The element drawn feeds the slaved copy of row 2, and the mutant gives
-       it +131071 where the new real part of row 1's input-Y tap exceeds
-       131071. That needs the same positive tap limit as the survivor above.
-   * - top
      - reset value of ``switch_a`` (channel 2) and of ``end_a`` (channel 3,
        control) in ``grid_search`` set to 1
-     - The first update after a channel reset then carries a grid change or a
-       restore, which reaches the tap registers in cycles 5 to 8 after the
-       release. The tap-update gate first opens in cycle 17, for the first
-       used update, so no tap or offset changes.
+     - No input reaches it. The first update phase after a channel reset
+       loads both registers again, and the grid change or restore that the
+       reset value starts has left the pipeline before the tap-update gate
+       first opens, for the update from symbol 0 (data path page, Start
+       values). Neither the taps nor the grid offset change.
    * - top
-     - reset value of one ``held_a_i`` in ``error_mapping`` set to 1 (channel 2)
-     - ``held_a_i`` is loaded in the first cycle after the release, and the
-       first canceller update is written in cycle 17, so no port sees it.
+     - reset value of one ``held_a_i`` in ``error_mapping`` set to 1
+       (channel 2)
+     - No input reaches it, for the same reason. ``held_a_i`` is loaded again
+       at the first update phase after the release, and the canceller steps
+       formed from the reset value are gone before the first canceller tap
+       write.
 
 Coverage was not repeated with the ``exact`` run either. ``surge`` takes the
 butterfly output past both range checks beside the square in ``error_unit``,
@@ -910,6 +934,16 @@ below gives the kind of bad input used.
    * - Write latency, case with a restore (``search_corners``)
      - The latency measured with a write that leaves ``chan_on`` set, the ``workload`` case, which keeps
        grid 0
+   * - Soft symbols through the restore (``restore``)
+     - The RTL with the end of the search flagged only for an unused candidate, and with the kept taps
+       loaded at the restore instead of the switch (channel 0 differs from symbol 6,155 on in both)
+   * - Soft symbols through the tap limits (``tap_limits``)
+     - The RTL with 131055 stored for the upper limit of h12's tap 2, imaginary part (channel 3 differs
+       from symbol 2,682 on), and a copy of the case with ``R_MMA`` left at its reset value, so that the
+       bench does not write it (channel 0 differs from symbol 1,223 on)
+   * - Restores and tap limits that a case must carry, ``UPDATES`` after the silent writes
+     - Copies of the cases with ``chan2_restores`` 0, with ``chan1_upper_limits`` 0, and with ``silent``
+       300 (``UPDATES`` 80 to 98 read)
 
 Scan shift simulation
 ---------------------
