@@ -778,3 +778,54 @@ sign-off in ``eq_channel-signoff-3``. Only closure-6, with the outline fixed
 and a shift hold margin of 20 ps, missed, by 3.9 ps. It also leaves SLVT headroom, since closure-14 had
 27.6% SLVT at 10 ps against 33.9% now (35% at most). A rebuild of the
 partition with 10 ps and the flat timing on it were not run.
+
+
+closure-21: the outline of release 1.1 and the reset releases
+--------------------------------------------------------------
+
+The partition of release 1.1 (198.288 x 95.040 um, record eq_channel-outline)
+gives 87,737.9 um2 of partitions, SRAMs and the top's scan netlist, so at 62%
+the top's core is 412.128 x 343.440 um and its die 414.288 x 345.600 um
+(143,178 um2, against the limit of 145,000)::
+
+  floorplan: scan netlist 87737.9 um2, core 412.13 x 343.44 um, 62.0% utilization
+  floorplan: partitions 198.288 x 95.040 um, central channel 11.976 um, spine 142.464 um
+
+The bump feed points were written again for the new outline (``make bumps
+LEVEL=eq_top``): 56 VDD and 42 VSS bumps, 504 and 378 feed points.
+
+The placed top's setup miss of closure-20 came from the releases of
+``rst_rx2_n`` and ``rst_rx3_n``. Their ports lie under the north partitions'
+pins, and the wire runs straight across a south partition, over which no cell
+can stand. Repair buffered the line at its length limit, legalizing moved
+those buffers into the central channel, and the chain ran east along the south
+strip, up the central channel and back west (26 ``BUFx2``, 783 ps). Each of
+the two now gets a ``BUFx16f`` at its port and one at the foot of the spine,
+fixed and dont_touch, with the wire across the partition between them
+dont_touch as well. The first attempt fixed them at the port's x and overlapped
+an end cap and a tap cell; they are now moved along their row to the nearest
+free sites. Placed, with estimated wires at SS::
+
+  rst_rx2_south_buffer/Y (BUFx16f)   29.7   35.0
+  rst_rx2_spine_buffer/Y (BUFx16f)  149.6  184.6
+  ...                                      451.7   u_chan2/rst_rx_n
+  146.7   slack (MET)                              (rst_rx3_n: 163.9)
+
+=====================================  ==================  ==================
+Top, flow's reports                    release 1.0         closure-21
+=====================================  ==================  ==================
+Die                                    406.08 x 339.12 um  414.288 x 345.600
+                                                           um
+Placed setup, SS                       -11.7 ps            +64.5 ps
+Routed setup, SS                       +7.1 ps             0.0 ps (latch
+                                                           borrowing 8.9 ps)
+Router markers                         0                   0
+=====================================  ==================  ==================
+
+The routed top's worst setup path ends at a lockup latch of the top's own scan
+chain (``scan_lockup_32_1``), which borrows 8.9 ps and meets with 0 slack. The
+row ``eq_top.placement_setup`` left ``signoff/pending``, and the placed top's
+floorplan and scan checks pass. Placed, the top has 10,868 cells at 62.4% of
+its core with 7.3% SLVT cells, and routed it meets hold with +26.5 ps at SS and
++10.4 ps at FF.
+
