@@ -148,14 +148,13 @@ soft symbols leave to the north, the transmit side and AXI4-Lite enter from
 the east and scan from the west. The edge of every top port is also in the
 port table of :doc:`interface`.
 
-The top's die is 406.08 x 339.12 um (137,710 um2) and the partition's
-193.968 x 92.880 um (18,016 um2). These are the outlines of the RTL freeze,
-which both levels keep from ``closure-6`` on (``CORE_SIZE``). In the release
-run both outlines still followed the netlist's area and had grown to 143,477
-and 18,886 um2, and sign-off's goals group failed on them. The top's
-partitions lie at the corners, ``u_chan0`` and ``u_chan2`` in R0 on the west
-side and ``u_chan1`` and ``u_chan3`` mirrored (MY) on the east side, around a
-spine from y = 99.4 to 239.6 um.
+The top's die is 414.288 x 345.600 um (143,178 um2) and the partition's
+198.288 x 95.040 um (18,845 um2). These are the outlines of release 1.1, set
+at 66% and 62% from the netlists of release 1.0 and fixed from then on
+(``CORE_SIZE``); release 1.0 kept the RTL freeze's 406.08 x 339.12 um and
+193.968 x 92.880 um. The top's partitions lie at the corners, ``u_chan0`` and
+``u_chan2`` in R0 on the west side and ``u_chan1`` and ``u_chan3`` mirrored
+(MY) on the east side, around a spine from y = 101.568 to 244.032 um.
 
 =====  =====  =======================================================================
 Edge   Layer  Ports and order at ``eq_top``
@@ -169,13 +168,13 @@ south  M5     ``clk_rxN`` within 1 um of the x of the partition's clk_rx pin, wi
               1 and 3.
 north  M5     ``softN_*`` within 4 um above the partition's soft pins, in the
               same order
-east   M4     ``clk_tx`` at the middle of the spine (y = 168.5 um). ``rst_tx_n``,
+east   M4     ``clk_tx`` at the middle of the spine (y = 174.3 um). ``rst_tx_n``,
               ``rst_cfg_n``, ``txsN_*``, ``s_axi_*`` and ``cfg_phase`` within the
-              spine (y = 101.5 to 237.5 um), in the pin placer's order
-west   M4     ``scan_in`` and ``scan_out`` of chains 0 to 15 at y = 101.5 to
-              107.5 um, of chains 32 to 35 with ``scan_clk``, ``scan_en`` and
-              ``scan_mode`` at y = 146.8 to 192.2 um, of chains 16 to 31 at
-              y = 231.5 to 237.5 um
+              spine (y = 103.8 to 241.9 um), in the pin placer's order
+west   M4     ``scan_in`` and ``scan_out`` of chains 0 to 15 at y = 103.6 to
+              109.6 um, of chains 32 to 35 with ``scan_clk``, ``scan_en`` and
+              ``scan_mode`` at y = 149.7 to 195.8 um, of chains 16 to 31 at
+              y = 235.9 to 241.9 um
 =====  =====  =======================================================================
 
 The supply pins of the top are its M9 straps. The north channels' ADC buses
@@ -738,11 +737,11 @@ the top's total only. In ``eq_top-signoff-1`` its 372.3 mW split into 264.9 mW
 for the four partitions, 89.7 mW for the SRAMs and 17.8 mW for the top's own
 cells.
 
-Each SRAM is counted at 4.09 to 4.13 mW from its typical-only Liberty view,
-plus the 1.5 mW per SRAM that the limits state, which sign-off adds to every
-instance. Each SRAM therefore counts at 5.6 mW, where the requirements assume
-1.5 mW, and the top's power and drop figures carry about 66 mW more than that
-assumption. This stands in ``signoff/pending`` as ``eq_top.limits_macro_mw``.
+Each SRAM is counted at 4.09 to 4.13 mW from its typical-only Liberty view at
+the workload. That is more than the 1.5 mW per SRAM that the requirements
+assume, so sign-off adds nothing to it, and the top's power and drop figures
+are bounded from above by the SRAM's own view. Release 1.0 added the limits'
+1.5 mW to every SRAM (5.6 mW each) and carried about 66 mW more than this.
 The SRAM figures, and the top's total, are estimates.
 
 Sign-off status
