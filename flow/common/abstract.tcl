@@ -124,7 +124,91 @@ if {$::env(VIEW_CORNER) eq "slow" && $::env(VIEW_MODE) eq "func"} {
   }
   close $own
 
+  # The writer also draws the pins along an edge, and the gaps between them, as one
+  # obstruction as deep as the pins, which the level above's wire on a pin then overlaps
+  # (closure-22: a spacing marker of the top's router check at u_chan3/scan_in[4]).
+  # abstract_pins.py draws such a strip again from the metal that lies in it, from this
+  # list of every net's routing-layer metal within 0.3 um of the edge.
+  set edge_um 0.3
+  set edge [expr {round($edge_um * $dbu)}]
+  set metal [open $out/$::env(DESIGN_NAME)_edge.txt w]
+  puts $metal "band $edge_um"
+  proc edge_metal {metal die edge kind layer x_low y_low x_high y_high} {
+    if {$x_low - [$die xMin] > $edge && [$die xMax] - $x_high > $edge
+        && $y_low - [$die yMin] > $edge && [$die yMax] - $y_high > $edge} return
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts $metal [format "%s %s %.4f %.4f %.4f %.4f" $kind $layer \
+      [expr {double($x_low - [$die xMin]) / $dbu}] [expr {double($y_low - [$die yMin]) / $dbu}] \
+      [expr {double($x_high - [$die xMin]) / $dbu}] [expr {double($y_high - [$die yMin]) / $dbu}]]
+  }
+  foreach net [$block getNets] {
+    set kind net
+    foreach bterm [$net getBTerms] { set kind pin:[$bterm getName] }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire_shapes begin $wire
+      while {[$wire_shapes next $shape]} {
+        if {![$shape isVia]} {
+          edge_metal $metal $die $edge $kind [[$shape getTechLayer] getName] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set frame [$via getBBox]
+        set x [expr {[$shape xMin] - [$frame xMin]}]
+        set y [expr {[$shape yMin] - [$frame yMin]}]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          edge_metal $metal $die $edge $kind [$layer getName] [expr {$x + [$box xMin]}] \
+            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          lassign [$box getViaXY] x y
+          foreach piece [$via getBoxes] {
+            set layer [$piece getTechLayer]
+            if {[$layer getType] ne "ROUTING"} continue
+            edge_metal $metal $die $edge net [$layer getName] [expr {$x + [$piece xMin]}] \
+              [expr {$y + [$piece yMin]}] [expr {$x + [$piece xMax]}] [expr {$y + [$piece yMax]}]
+          }
+          continue
+        }
+        edge_metal $metal $die $edge net [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  # The list holds wires alone: the kit's cells draw on M1 and M2, which hold no pin of
+  # the block, and the block has no macro. An instance near the edge that draws higher
+  # stops the abstract.
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {[$bbox xMin] - [$die xMin] > $edge && [$die xMax] - [$bbox xMax] > $edge
+        && [$bbox yMin] - [$die yMin] > $edge && [$die yMax] - [$bbox yMax] > $edge} continue
+    set master [$inst getMaster]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni {M1 M2}} {
+        error "abstract: [$inst getName] ([$master getName]) draws on [$layer getName] within $edge_um um of the edge"
+      }
+    }
+  }
+  close $metal
+
   exec $::env(PYTHON) $::env(FLOW_COMMON)/abstract_pins.py $out/$::env(DESIGN_NAME)_drawn.lef \
-    $out/$::env(DESIGN_NAME)_cuts.txt $out/$::env(DESIGN_NAME)_own.txt $out/$::env(DESIGN_NAME).lef >@ stdout
-  file delete $out/$::env(DESIGN_NAME)_drawn.lef $out/$::env(DESIGN_NAME)_cuts.txt $out/$::env(DESIGN_NAME)_own.txt
+    $out/$::env(DESIGN_NAME)_cuts.txt $out/$::env(DESIGN_NAME)_own.txt $out/$::env(DESIGN_NAME)_edge.txt \
+    $out/$::env(DESIGN_NAME).lef >@ stdout
+  file delete $out/$::env(DESIGN_NAME)_drawn.lef $out/$::env(DESIGN_NAME)_cuts.txt $out/$::env(DESIGN_NAME)_own.txt \
+    $out/$::env(DESIGN_NAME)_edge.txt
 }

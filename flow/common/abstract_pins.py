@@ -20,7 +20,23 @@ of it at the middle of the strap.
 The abstract has no cut layers. The block's own cuts within CUT_REACH_UM of a signal pin
 or of the edge are added as cut obstructions, from the list that abstract.tcl writes of
 the cuts in a band along the edge. Without them the level above put its via on a pin
-24 nm from the block's via under the pin (run eq_top-signoff-2, V4.S.1-2-3)."""
+24 nm from the block's via under the pin (run eq_top-signoff-2, V4.S.1-2-3).
+
+The writer's bloat also fills the gap between a pin's inner end and the metal beyond it,
+so an obstruction touches the pin's end, and sign-off's routing check of the level above
+finds the pin's net inside its own end-of-line keep-out (run eq_top-signoff-8, six M5
+markers at adc_x_i[9]). The block's own routing check holds its real metal out of that
+keep-out, so the part of the keep-out in front of each signal pin's inner end is cut out of
+the obstructions of the pin's layer, unless the pin net's own metal runs on into it (a
+jog, where the pin's end is no end of line). An obstruction that overlaps the pin stays
+whole: cut back beside the pin, it faced the pin at 25 nm with a width that asks for
+72 nm (three spacing markers in a trial on the same top).
+
+Where pins lie on neighbouring tracks along an edge, the writer draws the pins and the
+gaps between them as one obstruction as deep as the pins, which each wire of the level
+above that lands on one of those pins overlaps. The top's router check found a spacing
+marker there (closure-22). Such a strip is drawn again from the metal that lies in it,
+from the list that abstract.tcl writes of every net's metal near the edge."""
 
 import re
 import sys
@@ -30,6 +46,13 @@ SUPPLY_PIECE_UM = 5.4
 # spacing (24 + 34 nm on V4), and the first track inside the edge, which the abstract
 # leaves open, adds one more cut width.
 CUT_REACH_UM = 0.1
+# End-of-line keep-outs of the layers whose rule holds along the whole end (the technology
+# LEF's LEF58_EOLKEEPOUT of M5: EXTENSION 0.048 backward, 0.02425 beside, 0.048 forward;
+# those of M2 to M4 hold at the corners only): (beside, forward). Only the part in front
+# of the end is cut. The window is rounded out to the LEF's 0.001 um grid and reaches one
+# grid step further forward, so that what stays does not touch it.
+EOL_KEEPOUT_UM = {"M5": (0.02425, 0.048)}
+LEF_GRID_UM = 0.001
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 BUCKET = 2.0
@@ -103,6 +126,75 @@ def split_along(box, span, vertical):
     return inside, outside
 
 
+def subtract(box, window):
+    """The parts of box outside window, as up to four boxes."""
+    if not overlaps(box, window):
+        return [box]
+    x_low, y_low, x_high, y_high = box
+    parts = []
+    if window[1] > y_low:
+        parts.append((x_low, y_low, x_high, window[1]))
+    if window[3] < y_high:
+        parts.append((x_low, window[3], x_high, y_high))
+    middle_low, middle_high = max(y_low, window[1]), min(y_high, window[3])
+    if window[0] > x_low:
+        parts.append((x_low, middle_low, window[0], middle_high))
+    if window[2] < x_high:
+        parts.append((window[2], middle_low, x_high, middle_high))
+    return [part for part in parts if part[2] - part[0] > 1e-6 and part[3] - part[1] > 1e-6]
+
+
+def keepout_window(pin, layer, width, height):
+    """The end-of-line keep-out in front of the inner end of a pin shape, or None."""
+    if layer not in EOL_KEEPOUT_UM:
+        return None
+    beside, forward = EOL_KEEPOUT_UM[layer]
+    forward += LEF_GRID_UM
+
+    def out_low(value):
+        return round(((value + 1e-9) // LEF_GRID_UM) * LEF_GRID_UM, 4)
+
+    def out_high(value):
+        return round(-((-value + 1e-9) // LEF_GRID_UM) * LEF_GRID_UM, 4)
+
+    x_low, y_low, x_high, y_high = pin
+    if y_high - y_low >= x_high - x_low:
+        across = (out_low(x_low - beside), out_high(x_high + beside))
+        if y_low < height - y_high:
+            return (across[0], y_high, across[1], out_high(y_high + forward))
+        return (across[0], out_low(y_low - forward), across[1], y_low)
+    across = (out_low(y_low - beside), out_high(y_high + beside))
+    if x_low < width - x_high:
+        return (x_high, across[0], out_high(x_high + forward), across[1])
+    return (out_low(x_low - forward), across[0], x_low, across[1])
+
+
+def read_edge_metal(path):
+    """The band's depth and [(kind, layer, box)] of every net's metal near the edge, from
+    abstract.tcl; kind is 'net', or 'pin:NAME' for a signal pin's own net."""
+    with open(path) as handle:
+        header = handle.readline().split()
+        if len(header) != 2 or header[0] != "band":
+            sys.exit(f"abstract: {path} does not begin with the band line")
+        metal = []
+        for line in handle:
+            words = line.split()
+            if len(words) != 6:
+                sys.exit(f"abstract: unparsed line in {path}: {line!r}")
+            metal.append((words[0], words[1], tuple(float(value) for value in words[2:])))
+    return float(header[1]), metal
+
+
+def edge_depth(box, width, height):
+    """The edge that a box touches and how deep it reaches from it, or None."""
+    touching = [(box[0], box[2]), (box[1], box[3]), (width - box[2], width - box[0]),
+                (height - box[3], height - box[1])]
+    for side, (near_side, far_side) in enumerate(touching):
+        if abs(near_side) < 1e-4:
+            return side, far_side
+    return None
+
+
 def read_cuts(path):
     with open(path) as handle:
         header = handle.readline().split()
@@ -116,11 +208,12 @@ def read_cuts(path):
 
 
 def main():
-    source, cut_list, own_list, target = sys.argv[1:5]
+    source, cut_list, own_list, edge_list, target = sys.argv[1:6]
     with open(source) as handle:
         lines = handle.read().split("\n")
     band, cuts = read_cuts(cut_list)
     own = read_own(own_list)
+    band_metal, edge_metal = read_edge_metal(edge_list)
 
     # Pin shapes (line index of the RECT, layer, box) and obstruction shapes by layer
     pins = []
@@ -151,6 +244,8 @@ def main():
         elif section == "obs":
             obstructions.setdefault(layer, []).append((index, box))
 
+    size = next(line.split() for line in lines if line.strip().startswith("SIZE "))
+    width, height = float(size[1]), float(size[3])
     index_of = {}
     for layer, shapes in obstructions.items():
         grid = {}
@@ -161,7 +256,8 @@ def main():
 
     # Obstruction shapes that overlap exactly one signal pin on its layer. The
     # obstructions of the lower layers and of the block's edges are merged regions that
-    # cover several pins, and they stay.
+    # cover several pins: they stay here, and the strips along an edge are drawn again
+    # further down.
     owners = {}
     for line_index, name, layer, box in pins:
         if layer not in obstructions or name in ("VDD", "VSS"):
@@ -197,11 +293,75 @@ def main():
         moved.setdefault(line_index, []).append(inside)
         kept[shape_line] = outside
         clipped += bool(outside)
+
+    # End-of-line keep-outs in front of the pins' inner ends, cut out of the obstructions
+    windows = {}
+    jogs = []
+    for line_index, name, layer, box in pins:
+        if name in ("VDD", "VSS") or layer not in EOL_KEEPOUT_UM:
+            continue
+        whole = box
+        for piece in moved.get(line_index, ()):
+            whole = (min(whole[0], piece[0]), min(whole[1], piece[1]),
+                     max(whole[2], piece[2]), max(whole[3], piece[3]))
+        window = keepout_window(whole, layer, width, height)
+        if any(overlaps(window, metal) for metal in own.get((name, layer), ())):
+            jogs.append(name)
+            continue
+        windows.setdefault(layer, []).append((window, [box] + moved.get(line_index, [])))
+    moved_shapes = len(kept)
+
+    # Strips along an edge, as deep as the pins in them, that cover several pins and the
+    # gaps between them, drawn again from the metal that lies in them: other nets' metal
+    # as it is, and a pin net's own metal where its pin does not already draw it.
+    pin_boxes = {}
+    for line_index, name, layer, box in pins:
+        pin_boxes.setdefault((name, layer), []).append(box)
+    strips = 0
+    strip_pieces = 0
+    for (layer, number), lines_of_pins in sorted(owners.items()):
+        if len(lines_of_pins) < 2:
+            continue
+        shape_line, shape = obstructions[layer][number]
+        reach = edge_depth(shape, width, height)
+        if reach is None:
+            continue
+        side, depth = reach
+        pin_depths = [edge_depth(pin_of[index][2], width, height) for index in lines_of_pins]
+        if any(found is None or found[0] != side for found in pin_depths):
+            continue
+        if depth > max(found[1] for found in pin_depths) + 1e-4:
+            continue
+        if depth > band_metal:
+            sys.exit(f"abstract: the strip {shape} reaches deeper than the {band_metal} um band of the edge metal")
+        pieces = []
+        for kind, metal_layer, metal in edge_metal:
+            if metal_layer != layer or not overlaps(metal, shape):
+                continue
+            inside = (max(metal[0], shape[0]), max(metal[1], shape[1]),
+                      min(metal[2], shape[2]), min(metal[3], shape[3]))
+            parts = [inside]
+            if kind.startswith("pin:"):
+                for pin_box in pin_boxes.get((kind[4:], layer), ()):
+                    parts = [part for piece in parts for part in subtract(piece, pin_box)]
+            pieces += [part for part in parts if part not in pieces]
+        kept[shape_line] = pieces
+        strips += 1
+        strip_pieces += len(pieces)
+    carved = 0
+    for layer, shapes in obstructions.items():
+        for shape_line, shape in shapes:
+            boxes = kept.get(shape_line, [shape])
+            for window, pin_shapes in windows.get(layer, ()):
+                if any(overlaps(box, pin_shape) for box in boxes for pin_shape in pin_shapes):
+                    continue
+                boxes = [part for box in boxes for part in subtract(box, window)]
+            if boxes != kept.get(shape_line, [shape]):
+                kept[shape_line] = boxes
+                carved += 1
     removed = set(kept)
 
     # Cuts beside the signal pins, stubs included, and beside the edge
-    size = next(line.split() for line in lines if line.strip().startswith("SIZE "))
-    width, height = float(size[1]), float(size[3])
     signal_shapes = [box for line_index, name, layer, box in pins if name not in ("VDD", "VSS")]
     signal_shapes += [box for shapes in moved.values() for box in shapes]
     for box in signal_shapes:
@@ -253,8 +413,11 @@ def main():
             output.append(indent + "RECT  " + " ".join(f"{value:.4f}" for value in box) + " ;")
     with open(target, "w") as handle:
         handle.write("\n".join(output))
-    print(f"abstract: {len(removed)} obstruction shapes moved into {len(moved)} pin shapes, "
+    print(f"abstract: {moved_shapes} obstruction shapes moved into {len(moved)} pin shapes, "
           f"{clipped} of them cut back to the pin net's own metal, "
+          f"{strips} edge strips over several pins drawn again as {strip_pieces} shapes of metal in them, "
+          f"{carved} obstruction shapes cut by the end-of-line keep-outs of "
+          f"{sum(len(found) for found in windows.values())} pins ({len(jogs)} pins end in a jog of their own net: {' '.join(jogs) or 'none'}), "
           f"{len(supply)} supply shapes written as {pieces} pieces, "
           f"{sum(len(boxes) for boxes in kept_cuts.values())} of {len(cuts)} edge-band cuts kept as obstructions")
 
