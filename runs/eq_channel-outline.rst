@@ -77,3 +77,60 @@ which carry hold buffers for the fast corner, where the ungated clk_rx branch
 to those registers arrives later than the mean arrival that the input budget
 counts from. The partition's sign-off on outline-4 is part of the release run
 of release 1.1 (runs.csv).
+
+outline-5: the regional gates above the tree's leaves
+------------------------------------------------------
+
+The first release run of release 1.1 (clean clone of c4a3658,
+``eq_channel-signoff-11``) ended ``SIGNOFF PASS`` at the partition, but the
+partition's clock report in the same ``make signoff`` missed three targets::
+
+  slow: u_butterfly_gate.u_icg clock pin at 158.5 ps, over 150.0 ps
+  slow: u_canceller_gate.u_icg clock pin at 152.4 ps, over 150.0 ps
+  slow: u_update_gate.u_icg clock pin at 159.2 ps, over 150.0 ps
+
+The clock path of ``u_butterfly_gate.u_icg`` at SS, read from the routed
+layout (arrival at each input, with the input driver of the constraints) in
+release 1.0 and in outline-4::
+
+  release 1.0                                    outline-4
+  clk_rx_buffer   BUFx12f  A     26.6 ps         clk_rx_buffer        BUFx12f  A     26.6 ps
+  _2618_ (mux)    OA222x2  C2    47.3            _2618_ (mux)         OA222x2  C2    47.4
+  clkbuf_0        BUFx12f  A    105.1 (y 47.5)   clkbuf_0             BUFx12f  A     90.4 (y 4.0)
+  clkbuf_leaf_0   BUFx12f  A    127.1            clkbuf_2_0_0         BUFx8    A    113.8 (y 51.3)
+  u_icg                    CLK  142.1            clkbuf_3_1__f        BUFx12f  A    140.3
+                                                 clkbuf_leaf_2        BUFx6f   A    156.9
+                                                 u_icg                         CLK  178.0
+
+The tree under the clock mux serves the same 384 ungated registers and the
+three gates in both layouts, but the builder made it 74 buffers deep in four
+levels, where it had made 51 in two, and it hangs each gate on a leaf buffer
+beside ungated registers, as deep as any register. The cells on the way were
+already SLVT (closure-17). ``flow/eq_channel/cts_tree_built.tcl`` now moves
+each gate from its leaf buffer onto the net that drives that buffer, one level
+up, and removes a leaf buffer left without loads, before the SLVT swap and the
+timing repair. The gated registers then come that buffer earlier than the
+ungated ones, which the repair sees. Routed, at 8 threads (flow's reports and
+``make LEVEL=eq_channel clock-report`` on the working tree)::
+
+  gate                     clock     flops   min ps   max ps  enable setup ps  enable hold ps
+  u_butterfly_gate.u_icg   clk_rx     3851    109.8    139.4            125.8           351.1
+  u_canceller_gate.u_icg   clk_rx     3747    108.9    138.6            100.0           362.1
+  u_update_gate.u_icg      clk_rx     2185    108.9    138.6            148.7           320.2
+  PASS: every target met
+
+=========================================  ==========  ==========
+Routed figure (flow's reports, clock         outline-4   outline-5
+report at SS)
+=========================================  ==========  ==========
+Regional gate clock pins, SS               152.4 to    138.6 to
+                                           159.2 ps    139.4 ps
+clk_rx insertion, SS                       348.7 ps    343.6 ps
+clk_rx skew in the partition, SS           14.2 ps     30.6 ps
+Functional setup, SS                       +12.0 ps    +8.6 ps
+Functional hold, SS / FF                   -- / +6.3   +24.6 /
+                                           ps          +11.4 ps
+=========================================  ==========  ==========
+
+The skew of 30.6 ps (60 at most) is the ungated registers against the gated
+ones.
