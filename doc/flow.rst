@@ -789,12 +789,27 @@ Power grid
 
 The top's grid carries the whole die's current from the bumps to the
 partitions' M6 pins, and its share of the drop is 2% of 0.7 V, 14 mV a rail.
-The currents at the workload's power are 94.6 mA for each partition (66.2 mW
-in its own sign-off), 22 mA for the top's own cells and 128 mA for the sixteen
-SRAMs, 529 mA a rail in all. Sign-off adds the limits' 1.5 mW for each SRAM to
-the 4.1 mW that the SRAM's own view gives it, 5.6 mW where the requirements
-assume 1.5 mW (listed in signoff/pending). With 48 VDD bumps
-(42 for VSS) each bump feeds about 11 mA.
+For release 1.1 the currents were taken again from the first sign-off of the
+new outlines (``eq_channel-signoff-11`` and ``eq_top-signoff-8``, commit
+c4a3658), at the workload's power and 0.7 V:
+
+==================================  ========  ========  =================================
+Load                                Power     Current   Source
+==================================  ========  ========  =================================
+Each partition                      70.4 mW   100.5 mA  the partition's own sign-off
+Sixteen SRAMs                       65.7 mW   93.8 mA   the SRAM's own view, 4.09 to
+                                                        4.13 mW each
+The top's own cells                 16.9 mW   24.1 mA   the top's sign-off
+The die                             364.0 mW  520 mA    a rail
+==================================  ========  ========  =================================
+
+Sign-off adds nothing to the SRAM's own view. Its 4.1 mW is more than the
+1.5 mW per SRAM that the requirements assume, so the top's power and drop are
+bounded from above. With 56 VDD bumps and 42 VSS bumps (Bumps, below) each VDD
+bump feeds about 9.3 mA and each VSS bump about 12.4 mA. Release 1.0 drew
+529 mA a rail (94.6 mA a partition, 22 mA of own cells, 128 mA of SRAMs with
+the 1.5 mW that sign-off then added to each), so the budget below holds with
+the same grid.
 
 We split the 14 mV into 5 mV for the spread from the bumps through M9 and M8,
 5 mV for the way down from M8 to the partitions' pins and the top's cells, and
@@ -804,13 +819,13 @@ V8.
 
 * M8 and M9, both rails, carry the spread. Straps of 1.6 um at 5.4 um a rail
   give each layer 1.35 ohm a square a rail, and the two crossed layers about
-  0.7. Around a bump that draws 11 mA over a 54 um cell, that is about 3 mV
-  between the pad and the middle of the cell. The technology's spacing table
+  0.7. Around a bump that draws 12.4 mA (VSS) over a 54 um cell, that is
+  about 3 mV between the pad and the middle of the cell. The technology's spacing table
   wants 1.0 um between straps of 1.0 um and wider, which 1.1 um gaps keep
   (closure-1 broke it with 1.8 um straps).
-* M7 over the partitions takes each partition's 94.6 mA down to its 12 M6
+* M7 over the partitions takes each partition's 100.5 mA down to its 12 M6
   straps a rail. At 0.544 um every 5.4 um there are 36 crossings a strap, 432
-  a rail, about 0.2 mA each; a 7 x 7 via array (0.17 ohm) and at most 2.7 um
+  a rail, about 0.23 mA each; a 7 x 7 via array (0.17 ohm) and at most 2.7 um
   of M7 (2 ohm) give under 1 mV.
 * M5 in the core at 5.4 um a rail keeps every cell within 2.7 um of a strap on
   its M1 and M2 rails, whose 0.018 um width makes 46 to 70 ohm a um. At 10.8 um

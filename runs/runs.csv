@@ -81,3 +81,7 @@ eq_channel-signoff-10,eq_channel,sign-off,23.4,,0.1,,0,18016,75.2,93981
 eq_top-signoff-6,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
 eq_top-signoff-7,eq_top,sign-off,20.9,,10.7,,0,137710,63.0,17773
 flat-1,eq_top,flat timing,22.9,0,10.1,,,,,
+eq_channel-signoff-11,eq_channel,sign-off,12.7,,12.3,,0,18845,71.6,93559
+eq_top-signoff-8,eq_top,sign-off,7.4,,10.3,,6,143178,63.0,17871
+outline-5,eq_channel,detailed placement,9.8,0,,0.0987,,12312,67.6,86840
+closure-22,eq_top,detailed placement,52.6,0,,0.0986,,1587,62.3,10565
