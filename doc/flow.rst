@@ -1120,7 +1120,14 @@ ps. Clock estimates use M5's resistance, and clock nets that reach no register
 (the trunk and upper branches) are routed on M5 and M6 only. The three regional
 gates are sinks of the clk_rx tree and are balanced against the ungated
 registers, so they come out about 120 ps down the trunk, one or two buffers
-after the mux. Building our own trunk and giving the builder only the mux and
+after the mux. On the outline of release 1.1 the builder made the tree above
+them four levels deep where it had made two, and hung each gate on a leaf
+buffer beside ungated registers (152 to 159 ps at SS against 150). The
+partition's ``cts_tree_built.tcl`` therefore moves each gate from its leaf
+buffer onto the net that drives that buffer, one level up, and removes a leaf
+buffer left without loads, before the gates' clock path goes to SLVT and the
+repair runs (139.4 ps at SS, skew 30.6 ps; record eq_channel-outline,
+outline-5). Building our own trunk and giving the builder only the mux and
 gate outputs was tried first, and left the gated registers about 250 ps later
 than the ungated ones, because the builder did not balance the separate trees
 against each other. The settings (``CTS_BUFFERS``, ``CTS_MAX_SKEW``,
