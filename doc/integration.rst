@@ -10,7 +10,9 @@ budgets below are split between the two levels.
 Both levels pass their whole sign-off. The release run of release 1.1,
 ``make signoff`` from a clean clone of commit 6be749a, ends ``SIGNOFF PASS``
 for the partition (``eq_channel-signoff-12``) and the top
-(``eq_top-signoff-9``). RELEASE_RUNS_INTEGRATION Figures on this page without a run name come from
+(``eq_top-signoff-9``). The runs with the
+release bars on the same layouts pass as well (``eq_channel-signoff-13``,
+``eq_top-signoff-10``). Figures on this page without a run name come from
 that run. Older figures name the run that gave them. A figure that misses its
 target stands in ``signoff/pending`` and is marked as listed here. Where each
 item stands is given under Sign-off status at the end of this page.
@@ -59,11 +61,12 @@ Manifest       ``MANIFEST.txt``, every file with its size and SHA-256, the run
 uncommitted changes or a call without a run name, since the views would then
 name a commit or run that did not make them.
 
-The views of release 1.0 were written by ``make handoff`` in the release
-clone of 0f6977d, after its ``make signoff``: the partition's with
-``HANDOFF_RUN=eq_channel-signoff-9`` and the top's with
-``HANDOFF_RUN=eq_top-signoff-6``, whose SPEF they carry. Each manifest lists 17
-files and names commit 0f6977d. The top's views hold the partition's views
+The views of release 1.1 were written by ``make handoff`` in the release
+clone of 6be749a, after its ``make signoff``: the partition's with
+``HANDOFF_RUN=eq_channel-signoff-12`` and the top's with
+``HANDOFF_RUN=eq_top-signoff-9``, whose SPEF they carry. Each manifest lists 17
+files and names commit 6be749a. Those of release 1.0 came the same way from
+the release clone of 0f6977d (``eq_channel-signoff-9``, ``eq_top-signoff-6``). The top's views hold the partition's views
 that the top was closed with, since the top's call reads them from the same
 build.
 
@@ -758,7 +761,9 @@ Sign-off status
 (:doc:`flow`, Sign-off of a routed build). The release run of 6be749a ends
 ``SIGNOFF PASS`` at both levels, with 27 groups passed in the partition
 (``eq_channel-signoff-12``) and 29 in the top (``eq_top-signoff-9``), and
-writes their figures to ``runs/signoff.csv``. RELEASE_RUNS_STATUS
+writes their figures to ``runs/signoff.csv``. The partition's run with the release bars on the same
+layout passes 28 groups (``eq_channel-signoff-13``), and the top's passes 30
+(``eq_top-signoff-10``).
 The table gives the state of each item that the hand-off needs.
 ``signoff/pending`` is empty.
 

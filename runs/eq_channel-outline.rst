@@ -119,18 +119,16 @@ ungated ones, which the repair sees. Routed, at 8 threads (flow's reports and
   u_update_gate.u_icg      clk_rx     2185    108.9    138.6            148.7           320.2
   PASS: every target met
 
-=========================================  ==========  ==========
-Routed figure (flow's reports, clock         outline-4   outline-5
+=====================================  ==================  ==================
+Routed figure (flow's reports, clock   outline-4           outline-5
 report at SS)
-=========================================  ==========  ==========
-Regional gate clock pins, SS               152.4 to    138.6 to
-                                           159.2 ps    139.4 ps
-clk_rx insertion, SS                       348.7 ps    343.6 ps
-clk_rx skew in the partition, SS           14.2 ps     30.6 ps
-Functional setup, SS                       +12.0 ps    +8.6 ps
-Functional hold, SS / FF                   -- / +6.3   +24.6 /
-                                           ps          +11.4 ps
-=========================================  ==========  ==========
+=====================================  ==================  ==================
+Regional gate clock pins, SS           152.4 to 159.2 ps   138.6 to 139.4 ps
+clk_rx insertion, SS                   348.7 ps            343.6 ps
+clk_rx skew in the partition, SS       14.2 ps             30.6 ps
+Functional setup, SS                   +12.0 ps            +8.6 ps
+Functional hold, FF                    +6.3 ps             +11.4 ps
+=====================================  ==================  ==================
 
 The skew of 30.6 ps (60 at most) is the ungated registers against the gated
 ones.

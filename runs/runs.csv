@@ -87,3 +87,5 @@ outline-5,eq_channel,detailed placement,9.8,0,,0.0987,,12312,67.6,86840
 closure-22,eq_top,detailed placement,52.6,0,,0.0986,,1587,62.3,10565
 eq_channel-signoff-12,eq_channel,sign-off,15.0,,11.0,,0,18845,71.1,93152
 eq_top-signoff-9,eq_top,sign-off,33.8,,9.4,,0,143178,63.0,17447
+eq_channel-signoff-13,eq_channel,sign-off,15.0,,11.0,,0,18845,71.1,93152
+eq_top-signoff-10,eq_top,sign-off,33.8,,9.4,,0,143178,63.0,17447
