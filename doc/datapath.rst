@@ -23,6 +23,7 @@ signed range of ``w`` bits, ``[-2^(w-1), 2^(w-1)-1]``. Complex values are pairs
   negated, the negation saturates (``-(-2^(w-1))`` becomes ``2^(w-1)-1``). This
   holds for every conjugated or negated operand below (``x``, ``hm`` and
   ``h_reg``), at the operand's own width.
+* ``-conj(a)`` is ``(-aI, aQ)``, with the negation of ``aI`` saturating.
 * a shift or a saturation applies to I and Q separately.
 
 Symbols are counted in clk_rx cycles. Symbol ``t = 0`` is the sample pair that
@@ -50,7 +51,7 @@ Butterfly output ``y``        10      one 16QAM level = 32
 Soft symbol                   6       one level = 8
 Error ``e``                   8       MMA: one cubic level = 4; DD: one level = 32
 Mapped error ``ec``           8       as ``e``
-MMA constant ``R``            16      one squared level = 1024, reset value 8397 (8.2)
+MMA constant ``R``            16      unsigned (0 to 65535), one squared level = 1024, reset 8397 (8.2)
 ============================  ======  ==========================================
 
 Input samples
@@ -155,7 +156,9 @@ Register sampling
 The data path samples the registers at fixed pipeline stages of the symbol it
 is working on. ``R_MMA`` is sampled in cycle ``t + 5``. The mode, the step
 shifts, ``adapt_on`` and ``canc_on`` for the update from symbol ``t`` are
-sampled in cycle ``t + 7``. For the echo estimate, ``canc_on`` is sampled when
+sampled in cycle ``t + 7``, together with the FIFO's started state, which
+with ``canc_on`` decides whether that update writes the canceller taps. For the
+echo estimate, ``canc_on`` is sampled when
 the window entry paired with symbol ``u`` leaves the FIFO, in cycle ``u - 2``,
 so ``s_p[u]`` is zero when ``canc_on`` was 0 then. The canceller taps are only
 updated while the FIFO is running, so after a FIFO restart the updates wait

@@ -57,8 +57,9 @@ Reset          What a reset of this domain alone does
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second
 clk_cfg edge after ``rst_cfg_n`` falls until the slave leaves reset at the third
-clk_cfg edge after ``rst_cfg_n`` rises. A transfer that waits at the release is
-therefore accepted at the fourth. A partition never raises ``reg_ack`` while its
+clk_cfg edge after ``rst_cfg_n`` rises. A transfer that waits at the release
+has its ready outputs raised at the fourth clk_cfg edge, so its handshake is at
+the fifth. A partition never raises ``reg_ack`` while its
 clk_rx domain is in reset.
 
 The first transmit symbol taken after a clk_tx reset is the one on
@@ -261,13 +262,22 @@ Transmit window FIFO
 Each partition has a 16-entry asynchronous FIFO from clk_tx to clk_rx with Gray
 pointers and two-flop synchronizers. Each entry is ``{txw_valid, txw_sym}``.
 The writer writes one entry per clk_tx cycle while neither side is in reset,
-and discards symbols while the reader is in reset. The reader starts in the
-cycle after its view of the fill reaches 4, and from then on reads one entry
+and discards symbols while the reader is in reset. Entries are numbered from
+0, the first that the writer takes after it leaves reset. The reader starts in
+the cycle after its view of the fill reaches 4, and from then on reads one entry
 every clk_rx cycle without looking at the empty flag, so the window's latency
 is fixed from the start. The entry presented in clk_rx cycle ``n`` is the
 window symbol paired with receive symbol ``n + 2``. Before the start, and
 after an error until the next start, the FIFO presents zero symbols that are
 not valid.
+
+The reader presents entry 0 first. Let ``E`` be the first clk_rx edge after
+the clk_tx edge that writes entry 3. Entry 0 is presented in the cycle that
+begins at the fourth clk_rx edge after ``E``, or at the fifth when the
+synchronizer takes the write pointer one edge late. ``STATUS.started`` rises at
+the same edge. When the started reader sees the FIFO empty in a cycle, the
+edge that ends that cycle lowers ``STATUS.started`` and the reader presents
+zero symbols that are not valid. ``STATUS.fifo_error`` is set at the next edge.
 
 If the reader sees the FIFO empty after the start, ``STATUS.fifo_error`` is
 set, the reader stops without advancing and starts again in the same way. If
@@ -300,7 +310,10 @@ Rules that keep a stale request or acknowledge from completing an access:
 * After a reset of either side, the bridge answers SLVERR until it has seen
   ``reg_req`` and ``reg_ack`` both low.
 * An access that has not been acknowledged 256 clk_cfg cycles after
-  ``reg_req`` rose times out with SLVERR. The bridge then keeps ``reg_req``
+  ``reg_req`` rose times out with SLVERR. At the ports, its SLVERR response is
+  raised at the 261st clk_cfg edge after the AXI4-Lite handshake. A write that
+  times out may still be made when the partition takes the standing request,
+  and a read that times out returns 0. The bridge then keeps ``reg_req``
   high, and answers SLVERR to further accesses of that channel, until
   ``reg_ack`` rises or ``reg_ready`` falls. Only then does it lower ``reg_req``
   and wait for ``reg_ack`` to fall (design review, S4).
@@ -371,7 +384,8 @@ Byte addresses, 32-bit registers, on clk_cfg.
      - ``STATUS``
      - 3:0
      -
-     - ``reg_ready`` of each channel (read only)
+     - ``reg_ready`` of each channel (read only), through a two-flop
+       synchronizer on clk_cfg
    * -
      -
      - 7:4
@@ -381,7 +395,8 @@ Byte addresses, 32-bit registers, on clk_cfg.
      -
      - 11:8
      - 0
-     - ``txw_valid`` of each channel (read only)
+     - ``txw_valid`` of each channel (read only), as it stood just before the
+       clk_cfg edge that reads it
    * - 0x0010+4N
      - ``BULK_DELAY``
      - 12:0
@@ -401,7 +416,8 @@ channel's gap bit in ``STATUS`` and invalidates the window (design review, S6).
 A low cycle while ``CHAN_EN[N]`` is 0, or before port cycle 0 of a clk_tx reset,
 sets no gap bit. Port cycles are numbered by the clk_tx edge that takes them,
 and ``C`` below is the clk_tx edge that coincides with the clk_cfg edge storing
-a write. The gap bits meet two kinds of write:
+a write. A low port cycle ``g`` sets its gap bit at the first clk_cfg edge from
+``g + 2`` on. The gap bits meet two kinds of write:
 
 * A write of 1 to a gap bit clears exactly the gaps that a read of ``STATUS``
   in its place would return. A gap that such a read would not show yet, for
@@ -412,7 +428,8 @@ a write. The gap bits meet two kinds of write:
   ``g <= C - 2`` sets the bit and one from ``C`` on does not. For
   ``g = C - 1`` the order is free.
 
-``txw_valid`` follows these rules, with ``D`` the stored delay:
+``txw_valid`` follows these rules, with ``D`` the stored delay. clk_tx cycle
+``n`` is the cycle that ends at edge ``n``, as for port cycles.
 
 * In clk_tx cycle ``n`` it is 1 when ``txsN_valid`` was high in every port
   cycle from ``n - D`` to ``n - 4`` and no other event below falls in that
@@ -444,7 +461,7 @@ a     Name          Bits   Reset    Description
 0x01  ``MU_MMA``    3:0    3        step shift in acquisition
 0x02  ``MU_DD``     3:0    4        step shift in tracking
 0x03  ``MU_CANC``   3:0    2        step shift of the canceller
-0x04  ``R_MMA``     15:0   8397     MMA constant, 1024 = 1.0
+0x04  ``R_MMA``     15:0   8397     MMA constant, unsigned (0 to 65535), 1024 = 1.0
 0x05  ``RELEASE``   15:0   1024     updates after the grid search until output 2 adapts on its own
 0x06  ``DD_START``  15:0   3072     updates after the grid search until tracking
 0x08  ``STATUS``    0               FIFO started (read only)

@@ -231,6 +231,14 @@ outputs in the middle of that cycle, one clk_tx cycle ahead of the next clk_cfg
 edge. In every clk_tx cycle the bench checks that ``cfg_phase`` alternates and
 that the slave's outputs change only in cycles where ``cfg_phase`` is high.
 
+In RTL simulation clk_cfg leaves the divider's flop after the clk_tx edge that
+makes it, so at a clk_cfg edge every clk_cfg flop takes a clk_tx flop's value
+from after the coinciding clk_tx edge, one clk_tx cycle later than the
+hardware does. A read of ``STATUS`` then shows ``txw_valid`` as it stands
+after that clk_tx edge, and a low port cycle ``g`` sets its gap bit from the
+first clk_cfg edge at ``g + 1`` on, where the interface page gives ``g + 2``
+for the hardware.
+
 At the top's ports case symbol 0 is on the ADC bus at the third clk_rxN edge
 after ``rst_rxN_n`` rises, and its soft symbol appears ten cycles later. Case
 symbol 0 of ``txsN_sym`` is at the port in the clk_tx cycle that ends with the
@@ -335,8 +343,9 @@ Top runs
        ``rst_cfg_n`` alone for 40 clk_cfg cycles with a write of ``CHAN_EN``
        and a read of it offered from the second cycle on. The ready outputs,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` stay low, and ``cfg_phase`` goes
-       on alternating. At the release the write is accepted at the fourth
-       clk_cfg edge and the read after it, which returns the written value.
+       on alternating. At the release the write has its ready outputs raised
+       at the fourth clk_cfg edge, and the read after it returns the written
+       value.
        ``BULK_DELAY`` and the gap bits are back at their reset values, the
        partition register kept its value, every partition shows the FIFO error
        of the closed gate, and every window returns ``D`` cycles after the
@@ -614,7 +623,8 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
      -
    * - ``eq_top_tb +test=resets +reset=rst_cfg_n``
      - pass
-     - write waiting at the release accepted at the fourth clk_cfg edge
+     - write waiting at the release has its ready outputs raised at the fourth
+       clk_cfg edge, with its handshake at the fifth
    * - ``eq_top_tb +test=resets +reset=rst_rx0_n`` to ``rst_rx3_n``
      - pass
      - the write in the first clk_cfg cycle after the release answered OKAY
