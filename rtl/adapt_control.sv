@@ -5,6 +5,7 @@
 // butterfly gate stays open until an update in flight is written, so a used
 // update is never lost, and the three that follow a grid change are not written.
 module adapt_control #(
+  parameter int TAPS = 3,
   parameter int FLUSH = 26,
   parameter int SEARCH = 1536
 ) (
@@ -39,12 +40,17 @@ module adapt_control #(
   output logic [15:0] update_count
 );
 
-  // The soft symbol loaded in cycle t + 7 is that of symbol t, so both counts
-  // reach RUN_READY at symbol 0. A candidate also needs a sample line free of
-  // stale samples from before the butterfly gate last closed. Reset starts the
-  // counts at 1 rather than 0 because the line then holds the zeros of the
-  // symbols before the first.
-  localparam logic [3:0] RUN_READY = 4'd9;
+  // The soft symbol loaded in cycle t + 7 is that of symbol t. Symbol t and
+  // its update read samples back to 2t + 1 - TAPS on grid 1, which the sample
+  // line takes in cycle t + 1 - TAPS / 2. Both wait until chan_on has been set
+  // from that cycle on, so that no sample from before the butterfly gate last
+  // closed reaches them. Grid 0 reads one sample less at even TAPS, and we take
+  // the longer window on both grids. Reset loads the run as if chan_on had been
+  // set in cycle -3, since the line holds the zeros of the symbols before the
+  // first from then on, and the soft output waits for symbol 0 as well.
+  localparam logic [3:0] RUN_READY = 4'(6 + TAPS / 2);
+  localparam logic [3:0] RUN_START = 4'd2;
+  localparam logic [3:0] SOFT_READY = 4'd9;
 
   logic [3:0]  since_reset;
   logic [3:0]  run_length;
@@ -72,14 +78,14 @@ module adapt_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       since_reset <= 4'd1;
-    end else if (since_reset != RUN_READY) begin
+    end else if (since_reset != SOFT_READY) begin
       since_reset <= since_reset + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_length <= 4'd1;
+      run_length <= RUN_START;
     end else if (!chan_on) begin
       run_length <= '0;
     end else if (run_length != RUN_READY) begin
@@ -88,7 +94,7 @@ module adapt_control #(
   end
 
   assign ready = chan_on && run_length == RUN_READY;
-  assign soft_enable = chan_on && since_reset == RUN_READY;
+  assign soft_enable = ready && since_reset == SOFT_READY;
 
   // decision at the error stage
   assign load_error = phase == 2'd0;

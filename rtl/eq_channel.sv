@@ -192,6 +192,7 @@ module eq_channel #(
   );
 
   adapt_control #(
+    .TAPS   (TAPS),
     .FLUSH  (FLUSH),
     .SEARCH (3 * GRID_TRIAL)
   ) u_adapt_control (

@@ -4,7 +4,9 @@
 // high half of v, then their sum, saturation and the choice of error. The
 // decision error and soft symbol are delayed to line up with it. The error
 // register loads only for update candidates, so it holds one candidate's error
-// for four cycles. The soft output register runs on the ungated clock.
+// for four cycles. The soft output register runs on the ungated clock and
+// loads zero until soft_enable shows a symbol formed wholly from samples taken
+// since the butterfly gate last opened.
 module error_unit (
   input  logic               clk,
   input  logic               clk_output,
