@@ -86,13 +86,20 @@ class Scalar:
             total += a[0] ** 2 + a[1] ** 2
         return total
 
-    def run(self, adc, window, chan_on_from=None):
+    def run(self, adc, window, chan_on_from=None, pauses=()):
         count = len(adc)
         samples = split_adc(adc)
         reg = self.reg
 
         def chan_on(cycle):
+            for clear, start in pauses:
+                if clear <= cycle < start:
+                    return False
             return bool(reg["chan_on"]) if chan_on_from is None else cycle >= chan_on_from
+
+        # oldest sample on grid 1, 2t + 1 - TAPS, is taken in cycle t + 1 - TAPS // 2
+        def fresh(t):
+            return all(chan_on(c) for c in range(t + 1 - self.taps // 2, t + 8))
 
         def s(p, u):
             if u < 0 or u >= count or window[u] < 0 or not (window[u] >> 8) & 1 or not reg["canc_on"]:
@@ -138,11 +145,11 @@ class Scalar:
                             hm = shr(self.h[o][r][k], 6)
                             acc = add(acc, mul(hm, x.get((r, 2 * t + 1 - offset - k), (0, 0))))
                     y.append(csat(shr(acc, 8), 10))
-                if chan_on(t + 7):
+                if fresh(t):
                     soft.append([[sat((v + 2) >> 2, 6) for v in yo] for yo in y])
                 else:
                     soft.append([[0, 0], [0, 0]])
-                if t % 4 == 0 and reg["adapt_on"] and all(chan_on(c) for c in range(t - 2, t + 8)):
+                if t % 4 == 0 and reg["adapt_on"] and fresh(t):
                     if k_count < reg["release"] + 3 * self.trial:
                         mode = 0
                     elif k_count < reg["dd_start"] + 3 * self.trial:
@@ -272,9 +279,13 @@ def main():
     # A short grid search, so that both grid changes fall inside the run
     trial = 32
     failures = 0
-    # the last run holds chan_on clear for its first 301 cycles
-    for taps, phase, seed, mu_canc, chan_on_from in ((7, 0.3, 1, 0, None), (8, 0.6, 2, 2, None), (3, 0.1, 3, 2, None),
-                                                     (4, 0.9, 4, 1, None), (3, 0.5, 5, 2, 301)):
+    # The fifth run holds chan_on clear for its first 301 cycles. The last two
+    # clear it twice, the second time up to the cycle in which the sample line
+    # takes the oldest sample of candidate 1,000.
+    runs = ((7, 0.3, 1, 0, None, ()), (8, 0.6, 2, 2, None, ()), (3, 0.1, 3, 2, None, ()),
+            (4, 0.9, 4, 1, None, ()), (3, 0.5, 5, 2, 301, ()), (8, 0.6, 2, 2, None, ((560, 583), (968, 997))),
+            (3, 0.6, 2, 2, None, ((560, 583), (968, 1000))))
+    for taps, phase, seed, mu_canc, chan_on_from, gaps in runs:
         registers = dict(base, mu_canc=mu_canc)
         rng = np.random.default_rng(seed)
         stream = rng.integers(0, 512, size=args.symbols, dtype=np.int64)
@@ -282,15 +293,16 @@ def main():
         channel = Channel(seed=seed, phase=phase, echo_db=-6.0, snr_db=18.0, gain=1.1)
         adc, _ = channel.generate(args.symbols, entries)
         fast_model = EqChannel(taps, registers, grid_trial=trial)
-        fast = fast_model.run(adc, entries, chan_on_from=chan_on_from)["soft"].astype(np.int64)
+        fast = fast_model.run(adc, entries, chan_on_from=chan_on_from, pauses=gaps)["soft"].astype(np.int64)
         if args.corrupt:
             fast[args.symbols // 2, 1, 0] ^= 1
         scalar = Scalar(taps, registers, trial)
-        slow = scalar.run(adc, entries, chan_on_from)
+        slow = scalar.run(adc, entries, chan_on_from, gaps)
         mismatch = np.nonzero(np.any(fast != slow, axis=(1, 2)))[0]
         status = "ok" if len(mismatch) == 0 else "MISMATCH from symbol %d" % mismatch[0]
         failures += len(mismatch) > 0
         held = "" if chan_on_from is None else ", chan_on from cycle %d" % chan_on_from
+        held += "".join(", chan_on clear in cycles %d to %d" % (clear, start - 1) for clear, start in gaps)
         print("TAPS=%d phase %.1f MU_CANC=%d%s: %d symbols, %d grid changes, %s"
               % (taps, phase, mu_canc, held, args.symbols, scalar.changes, status))
     print("FAIL" if failures else "PASS")

@@ -37,8 +37,9 @@ MAP_READ = 8
 UPDATE_VISIBLE = 17
 SOFT_OUT = 8
 
-# a candidate needs chan_on in every cycle from t - 2 to its error stage t + 7
-SELECT_FROM = -2
+# A candidate and a soft symbol need chan_on in every cycle from the one in
+# which the sample line takes their oldest sample (t + 1 - TAPS // 2 on grid 1,
+# used on both grids) to the error stage t + 7.
 ERROR_STAGE = 7
 
 # sample grid search: updates per trial, and candidates not written after a change
@@ -252,7 +253,7 @@ class EqChannel:
 
     # run
 
-    def run(self, adc_words, window, trace_taps=False, chan_on_from=None):
+    def run(self, adc_words, window, trace_taps=False, chan_on_from=None, pauses=()):
         """Run over receive symbols.
 
         ``adc_words`` is (N, 4) integer words {x_i, x_q, y_i, y_q}, 12 bits
@@ -260,7 +261,8 @@ class EqChannel:
         {valid, sym} (9 bits) already paired with the receive symbols, or -1
         where the FIFO has not started. With ``chan_on_from`` set, ``chan_on``
         is clear from reset and set from that cycle on; otherwise it keeps its
-        register value.
+        register value. ``pauses`` lists (clear, set) cycle pairs, and
+        ``chan_on`` is clear from cycle ``clear`` up to ``set - 1`` of each.
         """
         m = self.math
         reg = self.registers
@@ -279,6 +281,7 @@ class EqChannel:
         s_pad[:, pad:] = s
         y = np.zeros((count, 2, 2), dtype=m.dtype)
         soft = np.zeros((count, 2, 2), dtype=m.dtype)
+        valid = np.zeros(count, dtype=bool)
         e_used = np.zeros((count, 2, 2), dtype=m.dtype)
         mode_of = np.full(count, -1, dtype=np.int64)
         pending = {}
@@ -295,12 +298,16 @@ class EqChannel:
             return x[:, top - taps + 1:top + 1][:, ::-1]
 
         def chan_on(cycle):
+            if any(clear <= cycle < start for clear, start in pauses):
+                return False
             if chan_on_from is None:
                 return bool(reg["chan_on"])
             return cycle >= chan_on_from
 
+        select_from = 1 - self.centre
+
         def selectable(t):
-            return all(chan_on(cycle) for cycle in range(t + SELECT_FROM, t + ERROR_STAGE + 1))
+            return all(chan_on(cycle) for cycle in range(t + select_from, t + ERROR_STAGE + 1))
 
         canc_matrix, fir_matrix = self.matrices()
         last_cycle = count + UPDATE_VISIBLE
@@ -329,10 +336,12 @@ class EqChannel:
                 acc = (fir_matrix @ x_back(t, offset).reshape(-1)).reshape(2, 2)
                 v = m.sat(m.shr(acc, 8, "y"), 10, "y")
                 y[t] = v
-                # the output register of cycle t + 8 loads with chan_on as it stands at the error stage
-                if chan_on(t + ERROR_STAGE):
+                # soft symbols that soft_valid marks, zero otherwise
+                fresh = selectable(t)
+                valid[t] = fresh
+                if fresh:
                     soft[t] = self.soft(v)
-                if t % 4 == 0 and reg["adapt_on"] and selectable(t):
+                if t % 4 == 0 and reg["adapt_on"] and fresh:
                     k = self.update_count
                     search = self.search_updates()
                     if k < reg["release"] + search:
@@ -368,6 +377,7 @@ class EqChannel:
         x = x[:, pad:]
         result = {
             "soft": soft,
+            "valid": valid,
             "y": y,
             "e": e_used,
             "mode": mode_of,

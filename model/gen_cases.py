@@ -45,9 +45,12 @@ CASES = {
 }
 
 # Cases that hold chan_on clear from the release and set it from cycle
-# chan_on_from on. A value of 2 or 3 modulo 4 makes the first used candidate
-# move if chan_on is set one cycle late or early. Their registers differ from the reset values, and the testbench
-# writes them while chan_on is clear, before any candidate is used.
+# chan_on_from on, or that clear it in traffic over the (clear, set) cycle
+# pairs of "pauses". Their registers may differ from the reset values, and the
+# testbench writes them while chan_on is clear, before any candidate is used.
+# The first candidate after a set in cycle W is the first multiple of 4 at or
+# after W + TAPS // 2 - 1. The sets of chan_on_pauses take every offset from
+# it modulo 4, so a set one cycle late or early moves a candidate in some pause.
 PROGRAM_CASES = {
     # the workload channel, held for 1,000 cycles with the reset values
     "chan_on_start": dict(symbols=4000, count_from=3000, seed=11, chan_on_from=1002, registers={},
@@ -62,6 +65,19 @@ PROGRAM_CASES = {
     "surge": dict(symbols=3000, count_from=2500, seed=17, chan_on_from=103,
                   registers=dict(r_mma=65535, mu_mma=1),
                   channel=dict(gain=0.6, phase=0.5, step=(2000, 6.0, 1.0))),
+    # the workload channel with eight pauses in traffic, one cleared while the
+    # update from symbol 1,600 is in flight and two on grid 1 after the first
+    # switch (update 511)
+    "chan_on_pauses": dict(symbols=3200, count_from=2700, seed=11, registers={},
+                           pauses=((301, 325), (602, 628), (903, 930), (1204, 1235), (1609, 1633),
+                                   (1810, 1831), (2350, 2376), (2611, 2636)),
+                           channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
+    # TAPS 8: a pause on grid 0, and two on grid 1 that set chan_on again in
+    # cycle t - 2 of candidate 2,200, which must not be used, and in cycle
+    # t - 3 of candidate 2,340, which must
+    "taps8_pauses": dict(symbols=2600, count_from=2100, seed=11, registers={}, taps=8,
+                         pauses=((601, 625), (2170, 2198), (2301, 2337)),
+                         channel=dict(theta=0.6, phi=0.9, common=0.3, phase=0.1)),
 }
 
 # top cases: symbols per channel, bulk delays and the partition registers they run with
@@ -204,7 +220,10 @@ def channel_case(name, spec, taps, lag, root):
 
 def program_case(name, spec, taps, lag, root):
     count = spec["symbols"]
+    taps = spec.get("taps", taps)
     registers = dict(REGISTERS, **spec["registers"])
+    chan_on_from = spec.get("chan_on_from")
+    pauses = spec.get("pauses", ())
     rng = np.random.default_rng(spec["seed"])
     window_stream = rng.integers(0, 256, size=count, dtype=np.int64) | 256
     entries = paired(window_stream, count, lag)
@@ -212,7 +231,7 @@ def program_case(name, spec, taps, lag, root):
     adc, sent = channel.generate(count, entries)
 
     model = EqChannel(taps, registers)
-    result = model.run(adc, entries, chan_on_from=spec["chan_on_from"])
+    result = model.run(adc, entries, chan_on_from=chan_on_from, pauses=pauses)
     decisions = decide_soft(result["soft"])
     window = slice(spec["count_from"], count)
     found = [align(decisions[:, o], sent, window) for o in range(2)]
@@ -227,13 +246,18 @@ def program_case(name, spec, taps, lag, root):
     write_hex(os.path.join(folder, "txw.hex"), 9, window_stream,
               "{txw_valid, txw_sym} per window entry")
     write_hex(os.path.join(folder, "soft.hex"), 24, soft_words(result["soft"]),
-              "{soft_y_q, soft_y_i, soft_x_q, soft_x_i} per receive symbol, zero while chan_on is clear")
+              "{soft_y_q, soft_y_i, soft_x_q, soft_x_i} per receive symbol, zero where soft_valid is low")
     write_hex(os.path.join(folder, "sent.hex"), 8, target,
               "far-end symbol expected at each receive symbol, output 2 in [7:4], output 1 in [3:0]")
 
     params = {"symbols": count, "taps": taps, "window_lag": lag}
     params.update(register_params(registers))
-    params["chan_on_from"] = spec["chan_on_from"]
+    if chan_on_from is not None:
+        params["chan_on_from"] = chan_on_from
+    params["pauses"] = len(pauses)
+    for index, (clear, start) in enumerate(pauses):
+        params["pause%d_clear" % index] = clear
+        params["pause%d_set" % index] = start
     params["grid_offset"] = model.offset
     params["count_from"] = spec["count_from"]
     for o, (errors, pol, delay, turns) in enumerate(found):
@@ -243,7 +267,8 @@ def program_case(name, spec, taps, lag, root):
         params["out%d_errors" % (o + 1)] = errors
     write_params(os.path.join(folder, "params.txt"), params)
     first = model.update_log[0][0] if model.update_log else -1
-    return found, result["updates"], first
+    marked = int(result["valid"].sum())
+    return found, result["updates"], first, marked, model.grid_log
 
 
 def top_case(name, spec, root, lags, taps):
@@ -354,9 +379,11 @@ def main():
                                           + list(PROGRAM_CASES))
     for name in names:
         if name in PROGRAM_CASES:
-            found, updates, first = program_case(name, PROGRAM_CASES[name], args.taps, args.lag, args.out)
-            print("%s: %d updates, the first from symbol %d, " % (name, updates, first) + ", ".join(
-                "output %d errors %d" % (o + 1, e) for o, (e, _, _, _) in enumerate(found)))
+            found, updates, first, marked, grid = program_case(name, PROGRAM_CASES[name], args.taps, args.lag,
+                                                               args.out)
+            print("%s: %d updates, the first from symbol %d, %d symbols valid, grid changes from symbols %s, "
+                  % (name, updates, first, marked, [event[0] for event in grid]) + ", ".join(
+                      "output %d errors %d" % (o + 1, e) for o, (e, _, _, _) in enumerate(found)))
             continue
         if name in SCRIPTED_TOP_CASES:
             summary = scripted_top_case(name, SCRIPTED_TOP_CASES[name], args.out, args.top_lag, args.taps)
