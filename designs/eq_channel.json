@@ -69,7 +69,7 @@
       "+test=resets",
       "+test=fifo_sweep",
       "+test=fifo_random +seed=5",
-      "+test=exact +case=saturation,surge,canceller_step,chan_on_start",
+      "+test=exact +case=saturation,surge,canceller_step,chan_on_start,chan_on_pauses",
       "+test=search_corners +case=reset_511,reset_1023,release_write,dd_start_write",
       "+test=search_corners +case=adapt_change,chan_on_first,chan_on_second,chan_on_restore"
     ]

@@ -44,6 +44,7 @@ module eq_channel_tb;
   int period_ps;
   int half_ps;
   int seed;
+  int taps;
   int errors = 0;
   int watchdog_us = 0;
   int capture_edge_nominal;
@@ -141,8 +142,10 @@ module eq_channel_tb;
   int compare_to = 0;
   bit valid_check = 1'b0;
   bit expect_valid = 1'b0;
+  bit schedule_check = 1'b0;
   int exact_checked = 0;
   int exact_errors = 0;
+  int invalid_seen = 0;
   int close_components = 0;
   int close_exact = 0;
   int close_large = 0;
@@ -161,6 +164,10 @@ module eq_channel_tb;
   int valid_rose = -1;
   int off_nonzero = 0;
   int write_latency = -1;
+
+  // Cycles with chan_on clear, from pause_clear[i] to pause_set[i] - 1
+  int pause_clear [$];
+  int pause_set [$];
 
   // Errors and finish
 
@@ -326,15 +333,17 @@ module eq_channel_tb;
     logic [23:0] wanted;
     int difference;
     int fill;
+    bit wanted_valid;
     cycle = rx_edges - rx_zero;
     symbol = cycle - SOFT_LATENCY;
     seen = {soft_y_q, soft_y_i, soft_x_q, soft_x_i};
     if (rst_rx_n && cycle >= 0) begin
       if ($isunknown({seen, soft_valid, reg_ack, reg_ready}))
         fail($sformatf("unknown output in cycle %0d", cycle));
-      if (valid_check && symbol >= 0 && soft_valid !== expect_valid)
-        fail($sformatf("soft_valid is %b in cycle %0d, wanted %b", soft_valid, cycle, expect_valid));
-      if (valid_check && !expect_valid && seen !== 24'd0)
+      wanted_valid = symbol >= 0 && (schedule_check ? scheduled_valid(symbol) : expect_valid);
+      if (valid_check && soft_valid !== wanted_valid)
+        fail($sformatf("soft_valid is %b in cycle %0d, wanted %b", soft_valid, cycle, wanted_valid));
+      if (valid_check && !wanted_valid && seen !== 24'd0)
         fail($sformatf("soft outputs %h while soft_valid is low, cycle %0d", seen, cycle));
       if (fill_check && cycle >= case_lag) begin
         fill = (tx_edges - tx_zero + 1) - (cycle - case_lag + 1);
@@ -354,7 +363,13 @@ module eq_channel_tb;
     end
     if (index >= compare_from && index < compare_to && index >= 0) begin
       wanted = soft_mem[index];
-      if (compare_mode == COMPARE_EXACT) begin
+      if (compare_mode == COMPARE_EXACT && soft_valid !== 1'b1) begin
+        invalid_seen++;
+        if (seen !== 24'd0) begin
+          exact_errors++;
+          fail($sformatf("symbol %0d: soft %h while soft_valid is low", index, seen));
+        end
+      end else if (compare_mode == COMPARE_EXACT) begin
         exact_checked++;
         if (seen !== wanted) begin
           exact_errors++;
@@ -376,6 +391,22 @@ module eq_channel_tb;
       end
     end
   end
+
+  // Symbol t is marked valid when chan_on was set in every cycle from the one
+  // in which the sample line takes its oldest sample on grid 1 (t + 1 - TAPS / 2)
+  // to its error stage (data path page, Selection of updates).
+  function automatic bit scheduled_valid(input int symbol);
+    foreach (pause_clear[i])
+      if (pause_clear[i] <= symbol + ERROR_STAGE && pause_set[i] > symbol + 1 - taps / 2) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int scheduled_symbols();
+    int count;
+    count = 0;
+    for (int t = 0; t < case_symbols; t++) count += scheduled_valid(t);
+    return count;
+  endfunction
 
   // Register handshake, driven as the top's bridge would
 
@@ -531,6 +562,10 @@ module eq_channel_tb;
     $readmemh({path, "soft.hex"}, soft_mem, 0, case_symbols - 1);
     $readmemh({path, "sent.hex"}, sent_mem, 0, case_symbols - 1);
     $display("case %s: %0d symbols, window lag %0d", name, case_symbols, case_lag);
+    if (param("taps") != taps) begin
+      fail($sformatf("case %s is written for TAPS %0d, the bench runs at TAPS %0d (+taps)", name, param("taps"), taps));
+      finish_bench();
+    end
 
     // The model runs from reset, so its settings must be the reset values,
     // unless the case holds chan_on clear while the bench writes them.
@@ -580,6 +615,7 @@ module eq_channel_tb;
     streams_on = 1'b0;
     compare_mode = COMPARE_OFF;
     valid_check = 1'b0;
+    schedule_check = 1'b0;
     #(period_ps * 1ps / 3);
     rst_rx_n = 1'b0;
     rst_tx_n = 1'b0;
@@ -630,6 +666,7 @@ module eq_channel_tb;
   task automatic reset_counts();
     exact_checked = 0;
     exact_errors = 0;
+    invalid_seen = 0;
     rate_symbols = 0;
     rate_errors[0] = 0;
     rate_errors[1] = 0;
@@ -712,61 +749,64 @@ module eq_channel_tb;
     end
   endtask
 
-  // A case that holds chan_on clear from its release. The clear is raised in
-  // the first cycle after the reset and lands before any candidate is used,
-  // the case's settings are written meanwhile, and chan_on is set again from
-  // cycle chan_on_from on. The output register loads with chan_on as it
-  // stands at the error stage, so soft_valid rises one cycle later and the
-  // symbols up to chan_on_from - 8 are zero. Symbols from chan_on_from + 2 on
-  // read only samples taken with the butterfly gate open, so they are the
-  // model's bit for bit.
+  // A case that holds chan_on clear from its release, or clears it in
+  // traffic. The clear after the release is raised in the first cycle after
+  // the reset and lands before any candidate is used, the case's settings are
+  // written meanwhile, and chan_on is set again from cycle chan_on_from on.
+  // Each pause clears chan_on from cycle pauseN_clear and sets it again from
+  // pauseN_set. The model's soft symbols are zero wherever soft_valid is low,
+  // so every symbol is compared, and soft_valid must follow the schedule.
   task automatic run_program(input string name);
+    bit held;
     int start;
-    int release_edge;
-    int checked;
+    int marked;
     logic [15:0] ctrl;
-    start = param("chan_on_from");
+    held = params.exists("chan_on_from");
     ctrl = 16'(param("ctrl"));
-    check(ctrl[0] == 1'b1 && start >= 100,
-          $sformatf("case %s: CTRL %h set in cycle %0d leaves no room for the settings", name, ctrl, start));
+    pause_clear.delete();
+    pause_set.delete();
+    if (held) begin
+      start = param("chan_on_from");
+      check(ctrl[0] == 1'b1 && start >= 100,
+            $sformatf("case %s: CTRL %h set in cycle %0d leaves no room for the settings", name, ctrl, start));
+      pause_clear.push_back(0);
+      pause_set.push_back(start);
+    end
+    if (params.exists("pauses")) begin
+      for (int i = 0; i < param("pauses"); i++) begin
+        pause_clear.push_back(param($sformatf("pause%0d_clear", i)));
+        pause_set.push_back(param($sformatf("pause%0d_set", i)));
+      end
+    end
     if (write_latency < 0) measure_write_latency();
     reset_counts();
     joint_reset(period_ps / 4, release_delta_ps);
-    release_edge = rx_edges + 3;
-    expect_valid = 1'b0;
+    schedule_check = 1'b1;
     valid_check = 1'b1;
     error_rate_from = param("count_from");
-    exact_from(0, start - ERROR_STAGE);
-    access_after_release(1'b1, REG_CTRL, ctrl & 16'h0006, 16'h0, release_edge, "chan_on clear");
-    write_settings({name, " setting"});
-    reg_expect(REG_UPDATES, 16'h0000, 16'hffff, {name, ": UPDATES while chan_on is clear"});
+    exact_from(0, case_symbols);
+    if (held) begin
+      access_after_release(1'b1, REG_CTRL, ctrl & 16'h0006, 16'h0, rx_edges + 3, "chan_on clear");
+      write_settings({name, " setting"});
+      reg_expect(REG_UPDATES, 16'h0000, 16'hffff, {name, ": UPDATES while chan_on is clear"});
+      timed_write(REG_CTRL, ctrl, start + 1);
+    end
+    foreach (pause_clear[i]) begin
+      if (held && i == 0) continue;
+      timed_write(REG_CTRL, ctrl & 16'h0006, pause_clear[i] + 1);
+      timed_write(REG_CTRL, ctrl, pause_set[i] + 1);
+    end
 
-    valid_check = 1'b0;
-    valid_fell = -1;
-    valid_rose = -1;
-    off_nonzero = 0;
-    watch_valid = 1'b1;
-    timed_write(REG_CTRL, ctrl, start + 1);
-    while (valid_rose < 0 && rx_edges - rx_zero < start + 20) @(negedge clk_rx);
-    watch_valid = 1'b0;
-    check(valid_rose == start + 1,
-          $sformatf("%s: soft_valid rose in cycle %0d, wanted %0d", name, valid_rose, start + 1));
-    check(off_nonzero == 0, $sformatf("%s: soft outputs not zero in %0d cycles with chan_on low", name, off_nonzero));
-    checked = exact_checked;
-    check(checked == start - ERROR_STAGE && exact_errors == 0,
-          $sformatf("%s: %0d of %0d symbols before chan_on compared, %0d differ", name, checked,
-                    start - ERROR_STAGE, exact_errors));
-
-    exact_checked = 0;
-    exact_errors = 0;
-    exact_from(start + 2, case_symbols);
-    expect_valid = 1'b1;
-    valid_check = 1'b1;
     wait_symbol(case_symbols + SOFT_LATENCY + 2);
-    check(exact_checked == case_symbols - start - 2,
-          $sformatf("%s: %0d of %0d symbols after chan_on compared", name, exact_checked, case_symbols - start - 2));
-    $display("%s: chan_on set from cycle %0d, symbols 0 to %0d and %0d to %0d compared", name, start,
-             start - ERROR_STAGE - 1, start + 2, case_symbols - 1);
+    marked = scheduled_symbols();
+    check(exact_checked == marked && exact_checked + invalid_seen == case_symbols,
+          $sformatf("%s: %0d symbols compared with soft_valid high and %0d with it low, wanted %0d of %0d",
+                    name, exact_checked, invalid_seen, marked, case_symbols));
+    $display("%s: %0d pauses of chan_on, %0d of %0d symbols marked valid, %0d symbols differ", name,
+             pause_clear.size(), exact_checked, case_symbols, exact_errors);
+    schedule_check = 1'b0;
+    pause_clear.delete();
+    pause_set.delete();
     check_error_rate(1.0);
   endtask
 
@@ -777,7 +817,7 @@ module eq_channel_tb;
     split_list(case_name, names);
     foreach (names[i]) begin
       load_case(names[i]);
-      if (params.exists("chan_on_from")) begin
+      if (params.exists("chan_on_from") || params.exists("pauses")) begin
         run_program(names[i]);
       end else begin
         run_case(names[i], 1'b0, 1.0);
@@ -1048,7 +1088,7 @@ module eq_channel_tb;
     wait_periods(100);
     valid_check = 1'b0;
     reg_write_check(REG_CTRL, 16'h0007);
-    wait_periods(4);
+    wait_periods(12);
     expect_valid = 1'b1;
     valid_check = 1'b1;
     wait_periods(50);
@@ -1120,6 +1160,8 @@ module eq_channel_tb;
   task automatic timed_write(input logic [7:0] address, input logic [15:0] data, input int landing);
     logic [15:0] unused;
     bit acknowledged;
+    check(rx_edges - rx_zero <= landing - write_latency - 1,
+          $sformatf("write of %h for cycle %0d raised late, in cycle %0d", data, landing, rx_edges - rx_zero + 1));
     wait_symbol(landing - write_latency - 1);
     reg_access(1'b1, address, data, unused, acknowledged, period_ps / 3, 2);
   endtask
@@ -1268,20 +1310,21 @@ module eq_channel_tb;
     corner_outcome("adapt_on cleared in the first switch");
   endtask
 
-  // chan_on cleared while grid change k is in flight, and set again at
-  // once. The change was used, so it is written before the butterfly gate
-  // closes. The soft outputs are zero while chan_on is low, and from two
-  // symbols after its return to the model's next written update they are
-  // the model's own. The search then ends as usual.
+  // chan_on cleared while grid change k is in flight, in cycles t + 9 to
+  // t + 18. The change was used, so it is written before the butterfly gate
+  // closes. The soft outputs are zero while soft_valid is low, and every
+  // symbol that soft_valid marks up to the model's next written update is the
+  // model's own. The search then ends as usual.
   task automatic corner_chan_on(input int k, input string label);
     int t;
     int bound;
-    int from;
-    int checked;
+    int low;
+    int set_cycle;
     t = 4 * k;
+    set_cycle = t + ERROR_STAGE + 12;
     bound = first_changed(t + 4 * (GRID_DROPPED + 1));
     corner_start();
-    exact_from(0, t);
+    exact_from(0, bound);
     valid_fell = -1;
     valid_rose = -1;
     off_nonzero = 0;
@@ -1289,32 +1332,26 @@ module eq_channel_tb;
     valid_check = 1'b0;
     watch_valid = 1'b1;
     timed_write(REG_CTRL, 16'h0006, t + ERROR_STAGE + 3);
-    reg_write_check(REG_CTRL, 16'h0007);
-    while (valid_rose < 0 && rx_edges - rx_zero < bound) @(negedge clk_rx);
+    timed_write(REG_CTRL, 16'h0007, set_cycle + 1);
+    while (valid_rose < 0 && rx_edges - rx_zero < bound + SOFT_LATENCY) @(negedge clk_rx);
     watch_valid = 1'b0;
-    check(exact_checked == t && exact_errors == 0,
-          $sformatf("%s: %0d of %0d symbols before the clear compared, %0d differ", label, exact_checked, t,
-                    exact_errors));
     check(valid_fell > t + ERROR_STAGE && valid_fell <= t + UPDATE_WRITE,
           $sformatf("%s: chan_on fell in cycle %0d, not while the update from %0d was in flight", label,
                     valid_fell, t));
     check(off_nonzero == 0, $sformatf("%s: soft outputs not zero in %0d cycles with chan_on low", label, off_nonzero));
-    from = valid_rose + 3;
-    check(valid_rose > 0 && from < bound,
-          $sformatf("%s: chan_on back in cycle %0d, too late to compare before symbol %0d", label, valid_rose, bound));
-    exact_checked = 0;
-    exact_errors = 0;
-    exact_from(from, bound);
-    wait_symbol(from + 1);
+
+    low = valid_rose - valid_fell;
+    check(valid_rose == set_cycle + taps / 2 + 7,
+          $sformatf("%s: soft_valid rose in cycle %0d, wanted %0d", label, valid_rose, set_cycle + taps / 2 + 7));
+    wait_symbol(valid_rose);
     expect_valid = 1'b1;
     valid_check = 1'b1;
     wait_symbol(bound + SOFT_LATENCY + 2);
-    checked = exact_checked;
-    $display("%s: chan_on low in cycles %0d to %0d, symbols %0d to %0d compared", label, valid_fell, valid_rose - 1,
-             from, bound - 1);
-    check(checked == bound - from && exact_errors == 0,
-          $sformatf("%s: after chan_on returned %0d of %0d symbols compared, %0d differ", label, checked,
-                    bound - from, exact_errors));
+    $display("%s: soft_valid low in cycles %0d to %0d, symbols 0 to %0d compared where it is high", label,
+             valid_fell, valid_rose - 1, bound - 1);
+    check(exact_checked == bound - low && invalid_seen == low && exact_errors == 0,
+          $sformatf("%s: %0d symbols compared with soft_valid high and %0d with it low, %0d differ, wanted %0d and %0d",
+                    label, exact_checked, invalid_seen, exact_errors, bound - low, low));
     compare_mode = COMPARE_OFF;
     corner_outcome(label);
   endtask
@@ -1372,6 +1409,7 @@ module eq_channel_tb;
     if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases/";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.66667;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("taps=%d", taps)) taps = 3;
     if (!$value$plusargs("capture_edge=%d", capture_edge_nominal)) capture_edge_nominal = 3;
     void'($urandom(seed));
     half_ps = int'($floor(period_ns * 500.0 + 0.5));
