@@ -301,7 +301,14 @@ check-tools:
 # parts run in two streams of half NUM_CORES threads each, so that no more than NUM_CORES
 # threads run at once.
 ci: check-tools
-	$(PYTHON) scripts/ci.py --make "$(MAKE)" --levels $(LEVELS) --threads $(NUM_CORES) --out $(BUILD_ROOT)/ci
+	$(PYTHON) scripts/ci.py --make "$(MAKE)" --levels $(LEVELS) --threads $(NUM_CORES) --out $(BUILD_ROOT)/ci \
+	  --scripts bench-taps8
+
+# The channel testbench at TAPS 8, whose cases the sign-off bench can't run because it
+# keeps the RTL's parameters
+.PHONY: bench-taps8
+bench-taps8:
+	sh tools/bench_taps8.sh $(BUILD_ROOT)/bench_taps8
 
 runs-row: report
 	$(PYTHON) scripts/runs_row.py $(LEVEL) $(BUILD_DIR) --run $(RUN) >> runs/runs.csv
@@ -493,7 +500,7 @@ slvt-share:
 # each level (the partition first, since the top's levels check reads its run), and the
 # project's own scripts: the floorplan and scan check, the route check, the scan shift
 # simulation and the clock report of each level, then the flat timing of the die in both
-# modes, the SLVT share and the four-state reset check. Every step runs, and the target
+# modes, the SLVT share, the four-state reset check and the channel testbench at TAPS 8. Every step runs, and the target
 # fails if any of them failed. SIGNOFF_FLAGS go to every level's run, SIGNOFF_FLAGS_LEVEL
 # to that level's alone: --record makes a run write its figures to runs/signoff.csv, for
 # layouts that are to become the recorded ones, and --release applies the release bars,
@@ -508,4 +515,5 @@ signoff: check-tools
 	  $(MAKE) --no-print-directory -k LEVEL=$(level) fpcheck route-check scan-sim clock-report || failed=1;) \
 	$(MAKE) --no-print-directory -k LEVEL=eq_top flat-timing slvt-share || failed=1; \
 	sh tools/reset_sim.sh || failed=1; \
+	$(MAKE) --no-print-directory bench-taps8 || failed=1; \
 	test $$failed -eq 0

@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True, help="the top last")
     parser.add_argument("--threads", type=int, required=True, help="the pinned thread count")
     parser.add_argument("--out", type=Path, required=True, help="folder for the parts' logs")
+    parser.add_argument("--scripts", nargs="*", default=[],
+                        help="targets of the project's own checks that need no layout, run once")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     schedule = Schedule(args.make, args.out, args.threads // 2)
@@ -97,6 +99,7 @@ def main():
         previous = layouts[level] = Part(level, "ci-layout", previous)
         queue.append(previous)
     queue += [Part(level, "design") for level in args.levels[:-1]]
+    queue += [Part(args.levels[0], target) for target in args.scripts]
     queue += [Part(level, "early", layouts[level], checks) for level in args.levels]
     queue += [Part(level, "ci-checks", layouts[level], checks) for level in args.levels]
 
