@@ -131,11 +131,33 @@ Selection of updates
 
 Symbols with ``t mod 4 = 0`` are update candidates. A candidate is used when
 ``CTRL.adapt_on`` is 1 at its error stage (cycle ``t + 7``) and
-``CTRL.chan_on`` has been 1 in every cycle from ``t - 2`` to ``t + 7``, so that
-the butterfly has read no sample from before its gate last closed. A used
-candidate is written whatever the two bits do after its error stage, except
-for the three candidates after a grid change. Used candidates are numbered
-``k = 0, 1, 2, ...`` from reset, and the count stops at 65535 like
+``CTRL.chan_on`` has been 1 in every cycle from ``t + 1 - c`` to ``t + 7``. The
+butterfly's sample line takes the samples of symbol ``u`` at the edge that
+ends cycle ``u + 1``, which its gate passes when ``chan_on`` is 1 in that cycle.
+Cycle ``t + 1 - c`` is the one in which it takes ``x[2t + 1 - TAPS]``, the
+oldest sample that ``y[t]`` and its update read on grid 1, so the butterfly has
+read no sample from before its gate last closed. Grid 0 reads back to
+``2t + 2 - TAPS``, which at even ``TAPS`` is taken one cycle later. The window
+of grid 1 holds on both grids, which keeps it a constant of ``TAPS``:
+
+======  ================  ================  ===============
+TAPS    Oldest sample     Taken in cycle    Window from
+        (grid 0, 1)       (grid 0, 1)
+======  ================  ================  ===============
+3       2t - 1, 2t - 2    t, t              t
+4       2t - 2, 2t - 3    t, t - 1          t - 1
+5       2t - 3, 2t - 4    t - 1, t - 1      t - 1
+6       2t - 4, 2t - 5    t - 1, t - 2      t - 2
+7       2t - 5, 2t - 6    t - 2, t - 2      t - 2
+8       2t - 6, 2t - 7    t - 2, t - 3      t - 3
+======  ================  ================  ===============
+
+The soft symbol of ``t`` is marked valid by the same rule (interface page,
+Ports of ``eq_channel``). After a clk_rx reset the line holds the zero samples
+of the symbols before the first, so the rule counts ``chan_on`` as 1 before
+cycle 0. A used candidate is written whatever the two bits do after its error
+stage, except for the three candidates after a grid change. Used candidates
+are numbered ``k = 0, 1, 2, ...`` from reset, and the count stops at 65535 like
 ``UPDATES``. The mode of update ``k``:
 
 ================================  =============================================
@@ -311,6 +333,7 @@ input register (cycle ``t``).
 Event                                           Cycle
 ==============================================  =========
 Canceller taps read for the estimate of ``t``   ``t - 1``
+Samples of ``t`` taken by the butterfly line    ``t + 1``
 Butterfly taps and ``g`` read for ``y[t]``      ``t + 2``
 Taps read for mapping, ``S`` and ``j[o]``       ``t + 8``
 Update from ``t`` visible in the tap registers  ``t + 17``

@@ -123,17 +123,17 @@ in either mode that the list does not hold (``LEVEL.route_drc``,
 under which nothing fails fails too, so that the list stays current.
 
 ``scripts/ci.py`` runs the parts of every level (``design``, ``ci-layout``,
-``early`` and ``ci-checks``) in two streams of half ``NUM_CORES`` each, so that
-no more than 8 threads run at once, and gives each part ``NUM_CORES=4``. Sign-off
-takes that as its ``-j``. A stream takes the first part in this order whose
-layout is built: the top's ``design``, whose mutant runs and proofs take
-longest, then the partition's ``ci-layout`` and the top's, the partition's
-``design``, and ``early`` and ``ci-checks`` for each level. The checks run with
-``CHECK_ONLY=1``, so a check depends on the stamps of the stages that it reads
-instead of on the stages. It never reruns a layout step beside the other
-stream, and it fails when the stage that it needs failed. Each part's log is
-printed when the part ends, and a table of the parts' start, run and processor
-times closes the log.
+``early`` and ``ci-checks``), and once ``bench-taps8``, in two streams of half
+``NUM_CORES`` each, so that no more than 8 threads run at once, and gives each
+part ``NUM_CORES=4``. Sign-off takes that as its ``-j``. A stream takes the
+first part in this order whose layout is built: the top's ``design``, whose
+mutant runs and proofs take longest, then the partition's ``ci-layout`` and the
+top's, the partition's ``design``, ``bench-taps8``, and ``early`` and
+``ci-checks`` for each level. The checks run with ``CHECK_ONLY=1``, so a check
+depends on the stamps of the stages that it reads instead of on the stages. It
+never reruns a layout step beside the other stream, and it fails when the stage
+that it needs failed. Each part's log is printed when the part ends, and a table
+of the parts' start, run and processor times closes the log.
 
 The layout steps give the same results at 4 threads as at 8. Both levels were
 built at ``NUM_CORES=4`` from the flow of commit 8f01d01 and compared with a CI
@@ -1403,9 +1403,9 @@ routed layout (``ROUTE_CHECKS``: slack, electrical, clocks, routing), each into
 the partition first because the top's checks read its run, it builds the level
 to its GDS, runs ``signoff run`` on the level's configuration, and runs the
 route check, the scan shift simulation and the clock report. It then runs the
-flat timing and the SLVT share at the top and the four-state reset check. Every
-step runs even when one before it failed, and the target fails if any of them
-did.
+flat timing and the SLVT share at the top, the four-state reset check and the
+channel testbench at ``TAPS`` = 8. Every step runs even when one before it
+failed, and the target fails if any of them did.
 
 ``make run-tcl LEVEL=eq_top TCL=script.tcl STAGE_IN=build/eq_top/3_3_dpl.odb``
 runs a script of one's own in the layout tool with the level's settings, for

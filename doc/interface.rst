@@ -251,9 +251,29 @@ Ports of ``eq_channel``
      - eight chains
 
 Sample 0 is the bus value at the fourth rising edge of clk_rx after ``rst_rx_n``
-rises. The soft symbol of symbol ``t`` is on the soft ports in cycle ``t + 8``.
-``soft_valid`` is high in that cycle while ``CTRL.chan_on`` is 1, and the soft
-outputs are zero while it is low.
+rises, and cycle 0 begins with that edge. The soft symbol of symbol ``t`` is on
+the soft ports in cycle ``t + 8``. ``soft_valid`` is high in that cycle when
+``CTRL.chan_on`` was 1 in every cycle from ``t + 1 - c`` to ``t + 7``, with
+``c = TAPS / 2`` rounded down. This is the window of the update candidates (data
+path page, Selection of updates), in which the butterfly reads no sample from
+before its gate last closed. The soft outputs are zero while ``soft_valid`` is
+low. After a reset ``soft_valid`` is low in cycles 0 to 7 and, with ``chan_on``
+left at 1, high from cycle 8 on.
+
+A write of ``CTRL`` changes ``chan_on`` at the clk_rx edge that takes it. With
+that edge as edge 0, ``soft_valid`` responds at these edges:
+
+======================  =================  =======================================
+Write                   ``soft_valid``     Edge (``TAPS`` = 3, 7, 8)
+======================  =================  =======================================
+clears ``chan_on``      low from           1
+sets ``chan_on``        high from          ``c + 7`` (8, 10, 11)
+======================  =================  =======================================
+
+The first symbol marked valid after a set is the one that the input register
+takes at edge ``c - 1``. For example, at ``TAPS`` = 3 a write that clears
+``chan_on`` and one that sets it 20 cycles later keep ``soft_valid`` low for 27
+cycles.
 
 Transmit window FIFO
 --------------------

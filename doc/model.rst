@@ -37,11 +37,12 @@ from the same reading of the page, so the check catches coding slips but not a
 shared misreading.
 
 A fifth run at ``TAPS`` = 3 holds ``chan_on`` clear for the first 301 cycles
-(``chan_on_from``). Both sides then follow the selection rule of the data path
-page, and the run passes. With the model's candidate rule as it was before,
-which looked at ``adapt_on`` alone, the fifth run fails from symbol 293, the
-first soft symbol after ``chan_on`` is set. The four other runs and every
-committed case are unchanged by the rule, since they keep ``chan_on`` set.
+(``chan_on_from``), and two more, at ``TAPS`` = 8 and 3, clear it in cycles 560
+to 582 and again up to cycle 996 or 999, the cycle before the sample line takes
+the oldest sample of the candidate from symbol 1,000. Both sides follow the
+selection and soft-symbol rule of the data path page, and the runs pass. With
+the model's window fixed at ``t - 2`` these three runs fail, from symbols 301,
+585 and 583. The four other runs keep ``chan_on`` set.
 
 Test channel
 ------------
@@ -176,42 +177,56 @@ checks it bit for bit and against the model's error counts only. Channel's
 ``step`` argument gives the symbol of the step and the factors for the far end
 and the echo from that symbol on.
 
-Three more cases hold ``chan_on`` clear from the release and set it in cycle
-``chan_on_from`` (``PROGRAM_CASES`` in ``model/gen_cases.py``). The model
-takes ``chan_on_from`` as an argument of ``EqChannel.run``. It uses no
-candidate whose cycles ``t - 2`` to ``t + 7`` are not all at or after that
-cycle, so the first update comes from the first multiple of 4 at or after
-``chan_on_from + 2``. The soft symbol of ``t`` is zero unless ``chan_on`` is
-set in cycle ``t + 7``, where the output register is loaded.
-Their settings, written by the testbench while ``chan_on`` is clear, stand in
-``params.txt`` like those of the other cases.
+Five more cases change ``chan_on`` (``PROGRAM_CASES`` in
+``model/gen_cases.py``). Three hold it clear from the release and set it in
+cycle ``chan_on_from``, and two clear it in traffic over the ``(clear, set)``
+cycle pairs of ``pauses``. ``EqChannel.run`` takes both as arguments. It uses
+no candidate and marks no soft symbol valid unless ``chan_on`` is set in every
+cycle from ``t + 1 - c`` to ``t + 7`` (data path page, Selection of updates),
+and writes zero soft symbols where ``soft_valid`` is low. After a set in cycle
+``W`` the first update therefore comes from the first multiple of 4 at or after
+``W + c - 1``. The settings, written by the testbench while ``chan_on`` is
+clear, stand in ``params.txt`` like those of the other cases, and so do the
+pauses.
 
-==================  =======  ==========================================  ============  ========  ===========
-Case                Symbols  Channel                                     Settings      From      Errors
-==================  =======  ==========================================  ============  ========  ===========
-``chan_on_start``   4,000    as workload                                 reset values  1,002     773 and 832
-``canceller_step``  3,000    as workload                                 ``MU_CANC``   103       397 and 442
-                                                                         0
-``surge``           3,000    far end at gain 0.6, ADC phase 0.5, six     ``R_MMA``     103       447 and 453
-                             times stronger from symbol 2,000, seed 17   65535,
-                                                                         ``MU_MMA`` 1
-==================  =======  ==========================================  ============  ========  ===========
+==================  =======  ====  ========================================  ============  ========  ===========
+Case                Symbols  TAPS  Channel                                   Settings      From      Errors
+==================  =======  ====  ========================================  ============  ========  ===========
+``chan_on_start``   4,000    3     as workload                               reset values  1,002     773 and 832
+``canceller_step``  3,000    3     as workload                               ``MU_CANC``   103       395 and 442
+                                                                             0
+``surge``           3,000    3     far end at gain 0.6, ADC phase 0.5, six   ``R_MMA``     103       448 and 452
+                                   times stronger from symbol 2,000, seed    65535,
+                                   17                                        ``MU_MMA`` 1
+``chan_on_pauses``  3,200    3     as workload                               reset values  8 pauses  387 and 438
+``taps8_pauses``    2,600    8     as workload                               reset values  3 pauses  364 and 443
+==================  =======  ====  ========================================  ============  ========  ===========
 
-From is ``chan_on_from``, and the errors are those of outputs 1 and 2 over the
-last 1,000 or 500 symbols. None of the three converges within its length.
-``chan_on_from`` is 2 or 3 modulo 4, so a set one cycle late or early moves
-the first update. ``chan_on_start`` runs 749 updates from symbol 1,004,
-including the first switch of the grid search. In ``canceller_step`` every canceller step keeps
-its lowest bit. ``surge`` is there for the limits that ``saturation`` does not
-reach. With ``R_MMA`` at its largest value the MMA asks for outputs about 2.8
-times larger than with the reset value, so the taps grow toward their limit
-during acquisition. The step then takes the butterfly output to -1,595 and
-1,722 (the 10-bit output saturates at -512 and 511) and the phase-B error
-mapped through the side taps to 271 and -251 against its limits of 127 and
--128. The four output components fall below -512 at 38 candidate values in
-all, each component at two or more, and the I part of the mapped phase-B error
-passes 127 at 31 to 97 candidates for each output and input (model run of the
-case).
+From is ``chan_on_from`` or the number of pauses, and the errors are those of
+outputs 1 and 2 over the last 1,000 or 500 symbols. None of the five converges
+within its length. ``chan_on_start`` runs 749 updates from symbol 1,004,
+including the first switch of the grid search. In ``canceller_step`` every
+canceller step keeps its lowest bit. ``surge`` is there for the limits that
+``saturation`` does not reach. With ``R_MMA`` at its largest value the MMA asks
+for outputs about 2.8 times larger than with the reset value, so the taps grow
+toward their limit during acquisition. The step then takes the butterfly output
+to -1,342 and 1,241 (the 10-bit output saturates at -512 and 511) and the
+phase-B error mapped through the side taps to 288 and -287 against its limits
+of 127 and -128. The four output components fall below -512 at 36 candidate
+values in all, each component at six or more, and the I part of the mapped
+phase-B error passes 127 at 36 to 115 candidates for each output and input
+(model run of the case).
+
+``chan_on_pauses`` clears ``chan_on`` for 20 to 31 cycles at eight points. The
+sets take every offset modulo 4 from the first candidate after them, so a set
+one cycle late or early moves an update. One pause begins while the update from
+symbol 1,600 is in flight, and the last two fall on grid 1, after the first
+switch (the update from symbol 2,240). ``taps8_pauses`` runs at ``TAPS`` = 8,
+with a pause on grid 0 and two on grid 1, after the first switch (the update
+from symbol 2,076). The first sets ``chan_on`` again from cycle 2,198, ``t - 2``
+of the candidate from symbol 2,200, which is not used because its update reads
+``x[2t - 7]``, taken in cycle ``t - 3``. The second sets it from cycle 2,337,
+``t - 3`` of the candidate from symbol 2,340, which is used.
 
 ``top_tracking`` reaches the decision-directed mode on every channel within a
 short run. Its counts differ from the reset values, so the testbench writes

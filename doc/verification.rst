@@ -81,16 +81,23 @@ writes ``CTRL`` with ``chan_on`` clear in the first cycle after the release,
 which lands before the error stage of symbol 0. It then writes and reads back
 every register whose case value differs from its reset value, reads
 ``UPDATES`` (it must be 0), and sets ``chan_on`` with a write timed by the
-measured write latency. The soft output register of cycle ``t + 8`` loads
-with ``chan_on`` as it stands at the error stage ``t + 7``, so ``soft_valid``
-must rise exactly in cycle ``chan_on_from + 1``. The soft outputs of symbols
-up to ``chan_on_from - 8`` must be zero like the model's, and from symbol
-``chan_on_from + 2`` on, the first whose candidate could be used (data path
-page, Selection of updates), they must be the model's bit for bit. The nine
-symbols between come out of a butterfly that was stopped and are not
-compared. The held cases set ``chan_on_from`` to 2 or 3 modulo 4, so a
-``chan_on`` that rises one cycle late or early moves the first used candidate
-by four symbols and the comparison fails.
+measured write latency. A case may also list pauses (``pauses``,
+``pauseN_clear`` and ``pauseN_set``), each a span of cycles with ``chan_on``
+clear, and the bench times a clearing and a setting write for each. A timed
+write that would be raised after its time fails the run.
+
+From that schedule the bench works out in which cycles ``soft_valid`` must be
+high, by the window of the interface page (``chan_on`` set in every cycle from
+``t + 1 - c`` to ``t + 7``, with ``c`` from ``+taps``), and checks it in every
+cycle. The model writes zero soft symbols wherever ``soft_valid`` is low, so
+every symbol of such a case is compared bit for bit, and the count of symbols
+compared with ``soft_valid`` high must equal the count that the window marks.
+
+The exact comparison of every run takes the model's word where ``soft_valid``
+is high and zero where it is low, so every symbol that ``soft_valid`` marks is
+compared, also right after ``chan_on`` returns. A case names its ``TAPS``, and
+a case of another ``TAPS`` than the bench's ``+taps`` (3 unless given) fails
+at once.
 
 In both benches the resets start high and fall just after time 0, so that
 their asynchronous assertion is an event in simulation. A reset that is low from
@@ -99,9 +106,9 @@ domain then leaves reset with unknown flops, because clk_cfg does not run
 during a joint reset.
 
 In every cycle after a reset the bench checks that no output is unknown, that
-``soft_valid`` is high while ``CTRL.chan_on`` is set and the soft outputs are
-zero while it is clear, and that ``reg_ack`` is never high while ``reg_ready``
-is low.
+``soft_valid`` is low in cycles 0 to 7 and then follows ``chan_on`` by the
+window above, that the soft outputs are zero while it is low, and that
+``reg_ack`` is never high while ``reg_ready`` is low.
 
 Channel runs
 ------------
@@ -170,20 +177,25 @@ The review rows are those of the design review page.
    * - ``+test=fifo_random +seed=5``
      - As ``fifo_sweep`` at six random phases and release times.
      - P12, S3
-   * - ``+test=exact +case=saturation,surge,canceller_step,chan_on_start``
-     - Four cases that do not converge within their length, each from its
+   * - ``+test=exact +case=saturation,surge,canceller_step,chan_on_start,chan_on_pauses``
+     - Five cases that do not converge within their length, each from its
        own joint reset, every soft symbol bit for bit and each output's
        symbol errors equal to the model's count, with no rate limit.
-       ``saturation`` runs with the reset values. The other three hold
-       ``chan_on`` clear from the release as described above.
-       ``chan_on_start`` keeps the reset values and sets ``chan_on`` from cycle
+       ``saturation`` runs with the reset values. ``surge``,
+       ``canceller_step`` and ``chan_on_start`` hold ``chan_on`` clear from
+       the release as described above, and ``chan_on_pauses`` clears it
+       eight times in traffic. ``chan_on_start`` keeps the reset values and sets ``chan_on`` from cycle
        1,002, so the RTL must not adapt while it is clear and must start the
        grid search from update 0 at symbol 1,004 (its first switch is the
        update from symbol 3,048). ``canceller_step`` writes ``MU_CANC`` 0, so
        the lowest bit of every canceller step product reaches the taps.
        ``surge`` writes ``R_MMA`` 65535 and ``MU_MMA`` 1 and takes every
        butterfly output component below -512 and the mapped errors past their
-       limits (:doc:`model`, Test cases).
+       limits (:doc:`model`, Test cases). ``chan_on_pauses`` runs the
+       workload channel with pauses of 20 to 31 cycles. Their sets take every
+       offset modulo 4 from the first candidate after them, one pause clears
+       ``chan_on`` while the update from symbol 1,600 is in flight, and two
+       lie on grid 1.
      -
    * - ``+test=search_corners +case=reset_511,reset_1023,release_write,dd_start_write``
      - Corners of the sample grid search on ``phase_c1``, whose search ends
@@ -206,15 +218,41 @@ The review rows are those of the design review page.
        switch was used, so it must be written: ``UPDATES`` reads 512 twice
        while ``adapt_on`` is low, and the soft symbols stay exact through
        symbol 2,074, the last before the model's next written update. The
-       three ``chan_on`` corners clear ``chan_on`` while update 511, 1023 or
-       1535 is in flight, as ``soft_valid`` shows, and set it again at once.
-       The soft outputs must be zero while it is low. From the third symbol
-       after ``soft_valid`` returns through symbol ``t`` + 30 (for the change
-       from symbol ``t``) they must be the model's bit for bit, which they are
-       only if the change was written. After a pause the model no longer
+       three ``chan_on`` corners clear ``chan_on`` in cycles ``t + 9`` to
+       ``t + 18`` for the update from symbol ``t`` (511, 1023 or 1535), while
+       it is in flight, as ``soft_valid`` shows. The butterfly gate closes for
+       the last two of those cycles. ``soft_valid`` must rise in cycle
+       ``t + 27`` and the soft outputs must be zero while it is low. Every
+       symbol that it marks through symbol ``t + 30`` must be the model's bit
+       for bit, which it is only if the change was written and no stale sample
+       was marked. After a pause the model no longer
        applies, so each of these four corners ends with the convergence rule
        on both outputs from the case's ``count_from``.
      - F6, F7
+
+Channel testbench at TAPS 8
+---------------------------
+
+The sign-off bench runs the RTL with its own ``TAPS`` of 3. ``make
+bench-taps8`` (``tools/bench_taps8.sh``) builds the same channel testbench in
+the team's simulator against a copy of the RTL in ``BUILD_ROOT/bench_taps8``
+whose ``TAPS`` default is 8, runs it with ``+taps=8`` on cases written for
+``TAPS`` = 8, and fails unless every run ends with ``BENCH PASS``. CI and
+``make signoff`` run it. Its runs stand one a line in the script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Checks
+   * - ``+test=exact +case=taps8_pauses``
+     - The workload channel at ``TAPS`` = 8 with three pauses, every symbol
+       bit for bit and ``soft_valid`` by the window. One pause lies on grid 0.
+       On grid 1, ``chan_on`` is set again from cycle ``t - 2`` of the
+       candidate from symbol 2,200, which must not be used because its update
+       reads ``x[2t - 7]`` from cycle ``t - 3``, and from cycle ``t - 3`` of
+       the candidate from symbol 2,340, which must be used.
 
 How the top bench drives the block
 ----------------------------------
@@ -510,12 +548,14 @@ Results
 -------
 
 These are the results of the present RTL (``TAPS`` = 3, with the rounded
-canceller step and echo estimate, the sample grid search and the butterfly
-gate that waits for an update in flight) with the present cases, from the
-sign-off bench check. The twelve channel runs took 11.5 s of simulation, of
-which the two ``search_corners`` runs took 5.3 s. The ``exact`` run took
-0.45 s for 9 us of simulated time, against 0.13 s and 2 us for the
-``saturation`` run that it replaced. The twelve top runs took 17.1 s in the sign-off run of the design,
+canceller step and echo estimate, the sample grid search, the butterfly gate
+that waits for an update in flight, and the soft output and candidates that
+wait for the window of the data path page) with the present cases, from the
+sign-off bench check. The twelve channel runs took 4.2 s of simulation, of
+which the two ``search_corners`` runs took 2.0 s and the ``exact`` run 0.17 s
+for 11 us of simulated time (25 s for the whole bench check with its build).
+The four-state simulator passes the same twelve runs in 0.13 to 0.55 s each,
+and ``make bench-taps8`` takes about a second. The twelve top runs took 17.1 s in the sign-off run of the design,
 bench, coverage and mutant checks after the twin test was added (the longest,
 ``window,long_delay,gap_clear,gap_enable``, 6.2 s for 24 us of simulated
 time). The ``restore`` and ``tap_limits`` tests add 9 us of simulated time to
@@ -523,9 +563,7 @@ the tracking run (15 us in all). In the mutant check's build of the bench the
 twelve top runs took 12.6 s together, the tracking run 2.8 s of them, and on
 their own the two tests took 1.3 s and 0.4 s (``eq_top-mutants-1``). The
 four-state simulator gave the same top results before these two tests, and
-was not run on them. It also passed all twelve
-channel runs on the present RTL, in 0.4 to 1.7 s each, before the ``exact``
-run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
+was not run on them.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +602,16 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
    * - ``eq_channel_tb +test=fifo_random +seed=5``
      - pass
      - 
-   * - ``eq_channel_tb +test=exact +case=saturation,surge,canceller_step,chan_on_start``
+   * - ``eq_channel_tb +test=exact +case=saturation,surge,canceller_step,chan_on_start,chan_on_pauses``
      - pass
      - ``saturation`` 3,000 symbols exact, 399 and 377 errors in 500.
-       ``surge`` and ``canceller_step`` set from cycle 103, symbols 0 to 95
-       and 105 to 2,999 exact, 447 and 453 and 397 and 442 errors in 500.
-       ``chan_on_start`` set from cycle 1,002, symbols 0 to 994 and 1,004 to
-       3,999 exact, 773 and 832 errors in 1,000. Every count is the model's
+       ``surge`` and ``canceller_step`` set from cycle 103, 2,897 of 3,000
+       symbols marked valid, all exact, 448 and 452 and 395 and 442 errors in
+       500. ``chan_on_start`` set from cycle 1,002, 2,998 of 4,000 marked
+       valid, 773 and 832 errors in 1,000. ``chan_on_pauses`` 2,940 of 3,200
+       marked valid, 387 and 438 errors in 500. Every count is the model's.
+       The RTL whose soft output followed ``chan_on`` alone marked 56 more
+       symbols of ``chan_on_pauses`` valid, 7 after each set, and failed
    * - ``eq_channel_tb +test=search_corners +case=reset_511,reset_1023,release_write,dd_start_write``
      - pass
      - both replays 22,000 symbols exact with 0 and 0 errors in 3,000, 6,159
@@ -579,10 +620,18 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
    * - ``eq_channel_tb +test=search_corners +case=adapt_change,chan_on_first,chan_on_second,chan_on_restore``
      - pass
      - 2,075 symbols exact through the ``adapt_on`` pause, ``UPDATES`` 512.
-       ``chan_on`` low in cycles 2,054 to 2,061, 4,102 to 4,109 and 6,150 to
-       6,157, 10 symbols exact after each return. 0 and 0 errors in 3,000 at
-       the end of all four corners (before the F7 fix: 0 and 3,000 after the
-       first switch, 2,814 and 2,819 after the restore)
+       ``soft_valid`` low in cycles 2,054 to 2,070, 4,102 to 4,118 and 6,150
+       to 6,166, and every other symbol through ``t + 30`` exact. 0 and 0
+       errors in 3,000 at the end of all four corners (before the F7 fix: 0
+       and 3,000 after the first switch, 2,814 and 2,819 after the restore).
+       The RTL whose soft output followed ``chan_on`` alone raised
+       ``soft_valid`` in cycle 2,064 and marked 7 stale symbols valid after
+       each pause
+   * - ``make bench-taps8``: ``+test=exact +case=taps8_pauses``
+     - pass
+     - 2,482 of 2,600 symbols marked valid, all exact, 364 and 443 errors in
+       500. With the window fixed at ``t - 2``, the candidate from symbol
+       2,200 was used and 186 symbols differed from symbol 2,215 on
    * - ``eq_top_tb +test=workload``
      - pass
      - 4 x 3,000 symbols exact, ``symbols_per_clock`` 1.0000
@@ -923,14 +972,28 @@ below gives the kind of bad input used.
    * - ``chan_on`` clear in flight, zero outputs, exact stretch after the return, convergence
      - The clear raised 9 and 17 cycles later (it landed after the write, and at 17 the return came after
        symbol ``t`` + 30), outputs expected nonzero, and the RTL before the F7 fix
+   * - ``soft_valid`` rising in cycle ``t + 27`` after the corner's pause, every marked symbol compared
+     - The RTL whose soft output followed ``chan_on`` alone (rose in cycle 2,064 against 2,071, symbols 2,056
+       to 2,062 differ)
+   * - Timed write raised too late
+     - The corner's setting write aimed 8 instead of 12 cycles after its error stage (raised late)
    * - Cases held with ``chan_on`` clear (``exact``), bit for bit after the set
      - ``chan_on_start`` written by the model before its candidate rule followed ``chan_on`` (2,996 symbols
        differ from symbol 1,004, error counts 773 and 832 against that model's 818 and 870)
    * - Zero soft symbols before the set, first candidate after the set, ``chan_on`` cleared before symbol 0
      - A copy of the case with ``chan_on_from`` 1,003 (symbol 995 differs, and so do most symbols after 1,004),
        a copy of the bench whose first write leaves ``chan_on`` set (``soft_valid`` high from cycle 8)
-   * - ``UPDATES`` while held, ``soft_valid`` rising in cycle ``chan_on_from + 1``
-     - ``UPDATES`` 1 expected, the set write aimed one cycle late (rose in cycle 1,004)
+   * - ``UPDATES`` while held, ``soft_valid`` by the window in every cycle, the count of symbols compared
+       with it high
+     - ``UPDATES`` 1 expected, the set write aimed one cycle late (rose in cycle 1,004), and the RTL whose
+       soft output followed ``chan_on`` alone (``soft_valid`` high in cycles 326 to 332 of
+       ``chan_on_pauses``, 3,005 symbols of ``chan_on_start`` compared with it high against 2,998)
+   * - Case ``TAPS`` against ``+taps``
+     - ``taps8_pauses`` run at ``TAPS`` = 3
+   * - Candidate window at ``TAPS`` = 8 on grid 1 (``make bench-taps8``)
+     - The RTL with the window fixed at ``t - 2`` (symbols from 2,215 on differ). Against a case written
+       by a model with that window the same RTL differs from symbol 2,200 on, because its sample line
+       still held ``x[2t - 7]`` from before the pause
    * - Write latency, case with a restore (``search_corners``)
      - The latency measured with a write that leaves ``chan_on`` set, the ``workload`` case, which keeps
        grid 0
