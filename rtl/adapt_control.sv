@@ -40,14 +40,14 @@ module adapt_control #(
   output logic [15:0] update_count
 );
 
-  // The soft symbol loaded in cycle t + 7 is that of symbol t. Symbol t and
-  // its update read samples back to 2t + 1 - TAPS on grid 1, which the sample
-  // line takes in cycle t + 1 - TAPS / 2. Both wait until chan_on has been set
+  // Symbol t and its update read samples back to 2t + 1 - TAPS on grid 1,
+  // which the sample line takes in cycle t + 1 - TAPS / 2. The soft symbol of
+  // t, loaded in cycle t + 7, and its candidate wait until chan_on has been set
   // from that cycle on, so that no sample from before the butterfly gate last
-  // closed reaches them. Grid 0 reads one sample less at even TAPS, and we take
-  // the longer window on both grids. Reset loads the run as if chan_on had been
-  // set in cycle -3, since the line holds the zeros of the symbols before the
-  // first from then on, and the soft output waits for symbol 0 as well.
+  // closed reaches them. Grid 0 reads one sample less at even TAPS and takes
+  // the same window. Reset starts the run as if chan_on had been set in cycle
+  // -3, because the line then holds the zeros of the symbols before the first,
+  // and since_reset holds the soft output back until symbol 0.
   localparam logic [3:0] RUN_READY = 4'(6 + TAPS / 2);
   localparam logic [3:0] RUN_START = 4'd2;
   localparam logic [3:0] SOFT_READY = 4'd9;
