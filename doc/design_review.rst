@@ -406,8 +406,8 @@ and F8 were made on commit 2edf605.
        ``adapt_change,chan_on_first,chan_on_second,chan_on_restore``.
        Coverage and mutants of the channel with all twelve runs.
      - pass. Each check was seen to fail on a scratch mutant of the RTL or
-       with a wrong expected value (verification page). Coverage 837 of 841
-       lines and 216 of 220 branches, mutants 27 of 30 and 17 of 20 in
+       with a wrong expected value (verification page). Coverage 841 of 841
+       lines and 218 of 220 branches, mutants 29 of 30 and 18 of 20 in
        control logic. Two control survivors sit in the search's restore
        path and no legal input reaches them.
    * - F7

@@ -695,9 +695,9 @@ Coverage and mutants
 
 The coverage and mutant checks need every run to pass with no mutant on. The
 channel figures below are from the present RTL and all twelve channel runs,
-in one sign-off run of the design, bench, coverage and mutant checks with the
-default seed. The earlier channel figures in the second table were taken
-before the ``search_corners`` runs and the F7 fix. The top's coverage is from the present RTL and the
+in one sign-off run of the coverage and mutant checks with the default seed.
+The earlier channel figures in the second table were taken before the
+``search_corners`` runs and the F7 fix. The top's coverage is from the present RTL and the
 twelve runs before the ``restore`` and ``tap_limits`` tests were added, and was
 not measured again after them. The top's mutant figures before are those of
 the release run ``eq_top-signoff-6``, and those after are from a run of the
@@ -713,22 +713,23 @@ the default seed, as CI does.
      - Branches
      - Not reached
    * - channel
-     - 837 of 841 (99.5%)
-     - 216 of 220 (98.2%)
-     - the range checks of the unsaturated ``y`` beside the square in
-       ``error_unit`` (both signs), -128 in the saturating negation of
-       ``tap_update``, the scan clock select of ``clock_mux``
+     - 841 of 841 (100%)
+     - 218 of 220 (99.1%)
+     - -128 in the saturating negation of ``tap_update``, the scan clock
+       select of ``clock_mux``
    * - top
      - 1176 of 1182 (99.5%)
      - 341 of 346 (98.6%)
-     - as the channel, and the default state of ``axi_lite_slave``
+     - as the channel, the range checks of the unsaturated ``y`` beside the
+       square in ``error_unit`` (both signs), and the default state of
+       ``axi_lite_slave``
 
-The saturation case takes the butterfly output past 256 in magnitude but not
-past 511, which the two ``error_unit`` branches need. On a full-scale ADC
-input that takes about twice the reset gain of the taps, and no case grows
-the taps that far within its length. The -128 in ``tap_update`` needs a
-canceller output of -128, which no case reaches either (see the survivors
-below).
+``surge`` takes the butterfly output past -512 and 511, which the two range
+checks in ``error_unit`` need. The top runs no such case. The saturation case
+takes the output past 256 in magnitude but not past 511, and on a full-scale
+ADC input that takes about twice the reset gain of the taps. The -128 in
+``tap_update`` needs a canceller output of -128, which no case reaches (see
+the survivors below).
 
 .. list-table::
    :header-rows: 1
@@ -741,9 +742,9 @@ below).
      - Control logic, now
    * - channel
      - 27 of 30
-     - 27 of 30
+     - 29 of 30
      - 18 of 20
-     - 17 of 20
+     - 18 of 20
    * - top
      - 26 of 30
      - 28 of 30
@@ -766,14 +767,12 @@ taps loaded at the restore instead of the switch in channel 3. The
 ``tap_limits`` test catches 131055 stored for the upper limit of h12's tap 2,
 imaginary part, in channel 3.
 
-The channel figures of the table are from the release run, before the
-``exact`` run replaced the ``saturation`` run. The draw follows each
-expression's own text and the default seed, and the RTL has not changed
-since, so the same mutants are drawn again (the mutated
-netlist of the check is the same file). Three of its six channel survivors
-were then given tests in the ``exact`` run. Each was run on the mutant build
-of the check with ``+signoff_mutant=N`` on the ``exact`` run alone, and the
-run without a mutant passes on the same build.
+The channel figures before are those of the release run, in which the
+``saturation`` run stood where the ``exact`` run stands now. Three of its
+channel survivors are caught by the ``exact`` run. The draw follows each
+expression's own text and the default seed, so the present run draws the same
+mutants, and the one numbered 106 in the release run is numbered 107 now,
+after an edited line of ``adapt_control``.
 
 .. list-table::
    :header-rows: 1
@@ -787,29 +786,26 @@ run without a mutant passes on the same build.
      - ``value > 127`` of the mapped phase-B error in ``error_mapping``
        stuck at 0
      - ``surge``
-     - caught, symbol 1,530 differs
+     - caught, symbol 1,509 differs
    * - 32
      - bit 0 of a canceller step product stuck at 0 before the ``MU_CANC``
        shift in ``error_mapping``
      - ``canceller_step``
-     - caught, symbol 235 differs
-   * - 106 (control)
+     - caught, symbol 173 differs
+   * - 107 (control)
      - the ``unsaturated < -512`` branch of ``error_unit`` stuck at 0
      - ``surge``
-     - caught, symbol 2,023 differs
+     - caught, symbol 2,027 differs
    * - 4, 90 and 91
      - see below
      -
      - not caught, as expected
 
-Mutant 106 only shows where the MMA error of a component below -512 would
+Mutant 107 only shows where the MMA error of a component below -512 would
 differ if its square came from the low ten bits of the sum. With ``R_MMA``
 65535 that takes a sum between about -1,280 and -770, which ``surge`` gives
-each component at two or more candidates. With the reset value the window is
-narrower (about -1,130 to -920) and no case comes near it. The whole mutant
-check with the ``exact`` run has not finished yet, so the channel score of
-the present bench is not recorded here. With these three caught it would be
-29 of 30 and 18 of 20.
+each component at one to three candidates. With the reset value the window is
+narrower (about -1,130 to -920) and no case comes near it.
 
 These are the channel survivors that remain, and the top's from its own run.
 
@@ -856,10 +852,6 @@ These are the channel survivors that remain, and the top's from its own run.
        at the first update phase after the release, and the canceller steps
        formed from the reset value are gone before the first canceller tap
        write.
-
-Coverage was not repeated with the ``exact`` run either. ``surge`` takes the
-butterfly output past both range checks beside the square in ``error_unit``,
-so the first line of the coverage table is expected to change.
 
 Checks seen to fail
 -------------------
