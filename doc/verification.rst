@@ -980,6 +980,9 @@ below gives the kind of bad input used.
      - ``UPDATES`` 1 expected, the set write aimed one cycle late (rose in cycle 1,004), and the RTL whose
        soft output followed ``chan_on`` alone (``soft_valid`` high in cycles 326 to 332 of
        ``chan_on_pauses``, 3,005 symbols of ``chan_on_start`` compared with it high against 2,998)
+   * - Zero soft words where ``soft_valid`` is low, in the exact comparison
+     - The RTL with the soft output register loading whatever ``soft_enable`` shows (symbol 294 of
+       ``chan_on_pauses`` nonzero)
    * - Case ``TAPS`` against ``+taps``
      - ``taps8_pauses`` run at ``TAPS`` = 3
    * - Candidate window at ``TAPS`` = 8 on grid 1 (``make bench-taps8``)
