@@ -33,7 +33,7 @@ while read -r plusargs; do
   log="$out/$name.log"
   start=$(date +%s)
   status=0
-  poppy sim $copies tb/models/ICGx2_ASAP7_75t_L.sv tb/eq_channel_tb.sv --top eq_channel_tb \
+  poppy sim $copies tb/models/ICGx2_ASAP7_75t_L.sv tb/eq_channel_tb.sv --top eq_channel_tb --threads 1 \
     --timescale 1ns/1ps --cache "$out/cache" +taps=8 +period_ns=0.66667 $plusargs > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   if [ "$status" -eq 0 ] && [ "$(grep 'BENCH' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
