@@ -292,10 +292,36 @@ module eq_top (
     end
   end
 
+  // Channel resets on clk_tx. A channel reset opens a closed gate for two
+  // clk_tx edges, the first of which sets the partition's FIFO write-side
+  // reset_sync and the second resets the writer. That reset_sync then holds
+  // the writer in reset until the gate opens again, so an unused channel held
+  // in reset keeps its clk_tx stopped.
+  logic [3:0] rst_rx_port_n;
+  logic [3:0] channel_reset;
+  logic [3:0] channel_reset_before;
+  logic [3:0] channel_reset_taken;
+  logic [3:0] reset_opening;
+
+  assign rst_rx_port_n = {rst_rx3_n, rst_rx2_n, rst_rx1_n, rst_rx0_n};
+
+  always_ff @(posedge clk_tx_root) begin
+    channel_reset_before <= channel_reset;
+    channel_reset_taken <= channel_reset_before;
+  end
+
+  assign reset_opening = channel_reset & ~channel_reset_taken;
+
   for (genvar n = 0; n < 4; n++) begin : g_channel
+    reset_sync u_channel_reset_sync (
+      .clk     (clk_tx_root),
+      .reset_n (rst_rx_port_n[n]),
+      .reset   (channel_reset[n])
+    );
+
     clock_gate u_tx_gate (
       .clk         (clk_tx_root),
-      .enable      (gate_enable[n] | tx_reset),
+      .enable      (gate_enable[n] | tx_reset | reset_opening[n]),
       .test_enable (scan_en),
       .gated_clk   (clk_tx_channel[n])
     );

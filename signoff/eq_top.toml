@@ -58,9 +58,9 @@ reason = "scan_in reaches only scan inputs, which scan_en deselects in this mode
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_tx_n", "rst_cfg_n"]
+from = ["rst_tx_n", "rst_cfg_n", "rst_rx*_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through reset_sync in every domain that uses it"
+reason = "each reset asserts asynchronously and is released through reset_sync in every domain that uses it; rst_rxN_n also reaches clk_tx, where it opens channel N's gate"
 
 [[crossing]]
 scheme = "synchroniser"
