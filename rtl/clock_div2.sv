@@ -4,7 +4,8 @@ module clock_div2 (
   input  logic rst_tx_n,
   input  logic rst_cfg_n,
   output logic divided_clk,
-  output logic phase
+  output logic phase,
+  output logic stop_hold
 );
 
   // The divider is reset only while both resets are asserted, so a reset of
@@ -36,6 +37,17 @@ module clock_div2 (
     end else begin
       phase <= !phase;
     end
+  end
+
+  // The clk_cfg domain's reset_sync takes no step while the divided clock is
+  // stopped, so stop_hold keeps that domain in reset from the stop through the
+  // first divided edge after the restart. Two flops after the divider's reset
+  // make it rise and fall only at clk_tx edges that are not divided edges.
+  logic stopped;
+
+  always_ff @(posedge clk) begin
+    stopped <= reset;
+    stop_hold <= stopped;
   end
 
 endmodule

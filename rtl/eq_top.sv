@@ -115,13 +115,15 @@ module eq_top (
   // Configuration clock
   logic divided_clk;
   logic clk_cfg;
+  logic cfg_stop_hold;
 
   clock_div2 u_clock_div2 (
     .clk         (clk_tx_root),
     .rst_tx_n    (rst_tx_n),
     .rst_cfg_n   (rst_cfg_n),
     .divided_clk (divided_clk),
-    .phase       (cfg_phase)
+    .phase       (cfg_phase),
+    .stop_hold   (cfg_stop_hold)
   );
 
   clock_mux u_cfg_clock_mux (
@@ -133,6 +135,7 @@ module eq_top (
 
   // Resets
   logic tx_reset;
+  logic cfg_sync_reset;
   logic cfg_reset;
 
   reset_sync u_tx_reset_sync (
@@ -144,8 +147,12 @@ module eq_top (
   reset_sync u_cfg_reset_sync (
     .clk     (clk_cfg),
     .reset_n (rst_cfg_n),
-    .reset   (cfg_reset)
+    .reset   (cfg_sync_reset)
   );
+
+  // A joint reset can stop clk_cfg before its reset_sync has taken a step, so
+  // the divider holds the domain in reset across the stop.
+  assign cfg_reset = cfg_sync_reset | cfg_stop_hold;
 
   // Register interface
   logic             access;
