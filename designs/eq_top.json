@@ -106,7 +106,7 @@
       "+test=registers,same_address,update_write",
       "+test=window,long_delay,gap_clear,gap_enable",
       "+test=handshake,error_clear",
-      "+test=access_reset",
+      "+test=access_reset,disabled_reset,joint_reset",
       "+test=tracking,twins,restore,tap_limits",
       "+test=resets +reset=rst_tx_n",
       "+test=resets +reset=rst_cfg_n",

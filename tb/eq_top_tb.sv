@@ -2037,6 +2037,65 @@ module eq_top_tb;
                     okay_count[1]));
   endtask
 
+  // A joint reset in service while a register bridge holds a write set up. The
+  // write to channel N is accepted, and every reset falls half a clk_tx cycle
+  // after the third clk_cfg edge from the handshake, when the bridge has the
+  // write set up but reg_req is still low. clk_cfg then stops without another
+  // edge. The resets are released in the start-up order, and the first
+  // accesses must find the partition registers at their reset values, because
+  // the write was accepted before the reset and may not land after it.
+  task automatic test_joint_reset();
+    logic [7:0] targets [CHANNELS] = '{REG_CTRL, REG_MU_MMA, REG_R_MMA, REG_DD_START};
+    logic [31:0] data;
+
+    start_top();
+    release_all_channels();
+    for (int n = 0; n < CHANNELS; n++) begin
+      cfg_cycle();
+      s_axi_awaddr = partition_address(n, targets[n]);
+      s_axi_wdata = 32'h5a50 + n;
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      do cfg_cycle(); while (s_axi_awready !== 1'b1);
+      cfg_cycle();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      cfg_cycles(2);
+
+      phase_check = 1'b0;
+      rst_tx_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      for (int m = 0; m < CHANNELS; m++) begin
+        rx_fall_edge[m] = rx_edges[m];
+        rst_rx_n[m] = 1'b0;
+      end
+      repeat (16) @(posedge clk_tx);
+      #(period_ps * 1ps / 3);
+      rst_tx_n = 1'b1;
+      for (int m = 0; m < CHANNELS; m++) begin
+        rx_fall_edge[m] = 1 << 30;
+        rst_rx_n[m] = 1'b1;
+      end
+      repeat (12) @(posedge clk_tx);
+      #(period_ps * 1ps / 3);
+      rst_cfg_n = 1'b1;
+      repeat (4) @(posedge clk_tx);
+      #1ps;
+      phase_check = 1'b1;
+      cfg_cycles(4);
+
+      for (int register = 0; register <= 6; register++) begin
+        partition_read_retry(n, 8'(register), data, "first read after the joint reset");
+        check(data === 32'(partition_reset_value(8'(register))),
+              $sformatf("channel %0d register %0d reads %h after a joint reset with a write set up, wanted %h", n,
+                        register, data, partition_reset_value(8'(register))));
+      end
+      for (int m = 0; m < CHANNELS; m++)
+        if (m != n) read_expect(partition_address(m, REG_CTRL), 32'h7, 32'hffffffff, OKAY, "other channel after the joint reset");
+    end
+  endtask
+
   // Twin channels. Channels 0 and 1 run channel 0's part of the top case,
   // and channels 2 and 3 channel 3's part. Channels 1 and 3 get the ADC words,
   // transmit symbols and register writes of their twin exactly LAG clk_tx
@@ -2133,6 +2192,99 @@ module eq_top_tb;
                       case_symbols, exact_errors[n]));
   endtask
 
+  // rst_rx0_n alone while CHAN_EN[0] is 0. Channel 0's gate is closed first,
+  // so its FIFO reader underflows, and 100 cycles later its reset comes. Channel
+  // 1 runs channel 0's part of the case DISABLED_LAG cycles later as its twin,
+  // but its reset starts with its gate still open, so its FIFO writer takes the
+  // reset whatever the gate does. After each release the reader must stay idle
+  // with no error until CHAN_EN opens the gate, and the FIFO then starts as
+  // after any reset, so channel 1 repeats channel 0's soft outputs bit for bit
+  // throughout.
+  localparam int DISABLED_LAG = 400;
+  localparam int DISABLED_OPEN = 700;
+
+  task automatic test_disabled_reset();
+    int start;
+    int hold;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    load_case("top");
+    for (int i = 0; i < case_symbols; i++) begin
+      adc_mem[MAX_SYMBOLS + i] = adc_mem[i];
+      txs_mem[MAX_SYMBOLS + i] = txs_mem[i];
+    end
+    case_delay[1] = case_delay[0];
+    start_top();
+    for (int n = 0; n < CHANNELS; n++) begin
+      axi_write(delay_address(n), case_delay[n], 4'hf, response);
+      check(response === OKAY, "BULK_DELAY write refused");
+    end
+    enable_channels(4'hf);
+    cfg_cycles(20);
+    for (int n = 0; n < CHANNELS; n++) release_channel(n, 1'b1);
+    for (int n = 2; n < CHANNELS; n++) begin
+      compare_mode[n] = COMPARE_EXACT;
+      valid_check[n] = 1'b1;
+    end
+    repeat (300) @(posedge clk_tx);
+
+    // Channel 0 disabled, then reset for 8 to 16 clk_rx0 cycles. Its gate
+    // closes about 16 writes into a turn of the FIFO's 32 pointer values, so a
+    // write pointer that outlived the reset would leave the reader a fill to
+    // start on.
+    start = txs_zero[0] + ((tx_edges - txs_zero[0]) / 32 + 2) * 32 + 6;
+    hold = $urandom_range(15, 9);
+    wait_tx_edge(start, "channel 0 disabled");
+    enable_channels(4'he);
+    wait_tx_edge(start + 100, "channel 0 reset");
+    #($urandom_range(period_ps - 1, 1) * 1ps);
+    rx_fall_edge[0] = rx_edges[0];
+    rst_rx_n[0] = 1'b0;
+    wait_tx_edge(start + 100 + hold, "channel 0 release");
+    streams_on[0] = 1'b0;
+    txs_hold[0] = 1'b1;
+    txs_zero[0] = start + 100 + hold + 4;
+    streams_on[0] = 1'b1;
+    release_twin(0);
+    rx_fall_edge[0] = 1 << 30;
+
+    // channel 1 reset with its gate open, then disabled
+    rx_fall_edge[1] = rx_edges[1];
+    rst_rx_n[1] = 1'b0;
+    do axi_read(ADDR_STATUS, data, response); while (data[0] !== 1'b1 && tx_edges < start + 300);
+    read_expect(partition_address(0, REG_STATUS), 32'h0, 32'h3, OKAY, "first STATUS after the reset of disabled channel 0");
+    enable_channels(4'hc);
+    wait_tx_edge(start + DISABLED_LAG + 100 + hold, "channel 1 release");
+    streams_on[1] = 1'b0;
+    txs_hold[1] = 1'b1;
+    txs_zero[1] = start + DISABLED_LAG + 100 + hold + 4;
+    streams_on[1] = 1'b1;
+    release_twin(1);
+    rx_fall_edge[1] = 1 << 30;
+    do axi_read(ADDR_STATUS, data, response); while (data[1] !== 1'b1 && tx_edges < start + DISABLED_LAG + 300);
+    read_expect(partition_address(1, REG_STATUS), 32'h0, 32'h3, OKAY, "first STATUS after the reset of channel 1");
+    read_expect(partition_address(0, REG_STATUS), 32'h0, 32'h3, OKAY, "disabled channel 0 still idle");
+
+    // both gates opened at the same point of their case
+    wait_tx_edge(start + DISABLED_OPEN, "channel 0 enabled");
+    enable_channels(4'hd);
+    wait_tx_edge(start + DISABLED_LAG + DISABLED_OPEN, "channel 1 enabled");
+    enable_channels(4'hf);
+    wait_fifo_started(0);
+    wait_fifo_started(1);
+
+    wait_tx_edge(start + DISABLED_LAG + 100 + hold + case_symbols + SOFT_LATENCY + 40, "end of the case");
+    check(exact_checked[1] == case_symbols && exact_errors[1] == 0,
+          $sformatf("channel 1: %0d of %0d soft symbols compared with channel 0, %0d differ", exact_checked[1],
+                    case_symbols, exact_errors[1]));
+    for (int n = 2; n < CHANNELS; n++)
+      check(exact_errors[n] == 0 && exact_checked[n] > 0,
+            $sformatf("channel %0d differs around the reset of disabled channel 0", n));
+    for (int n = 0; n < 2; n++)
+      read_expect(partition_address(n, REG_STATUS), 32'h1, 32'h3, OKAY, "FIFO running after the gate opened");
+  endtask
+
   // Case start and end for the restore and tap-limit cases
 
   task automatic start_case_channels();
@@ -2224,6 +2376,8 @@ module eq_top_tb;
       "twins": test_twins();
       "restore": test_restore();
       "tap_limits": test_tap_limits();
+      "disabled_reset": test_disabled_reset();
+      "joint_reset": test_joint_reset();
       default: fail({"unknown test ", name});
     endcase
   endtask
