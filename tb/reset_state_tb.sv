@@ -1,9 +1,14 @@
 // Four-state reset check of eq_top. Every flop and every reset starts unknown.
 // The resets fall together and are released in the documented start-up order:
 // clk_tx and the channels first, clk_cfg once its divided clock has run for 8
-// cycles. After release no output and no control state of the channels may be
-// unknown. The channels stay disabled, so their transmit clocks run only while
-// clk_tx is in reset, which is what the gates' reset term is for.
+// cycles. clk_cfg stops during the joint reset without an edge, so its domain
+// keeps unknown flops until the divider restarts, as the hardware keeps its
+// power-up state. From the first clk_cfg edge after the restart that domain
+// must be in reset, with the AXI4-Lite ready and valid outputs and every
+// reg_req known and low. After release no output and no control state of the
+// channels may be unknown. The channels stay disabled, so their transmit
+// clocks run only while clk_tx is in reset, which is what the gates' reset
+// term is for.
 module reset_state_tb;
 
   localparam real PERIOD_NS = 0.66667;
@@ -117,16 +122,43 @@ module reset_state_tb;
     end
   endtask
 
+  // clk_cfg domain in reset after the restart
+  int cfg_edges = 0;
+  bit cfg_watch = 1'b0;
+
+  always @(posedge dut.clk_cfg) cfg_edges++;
+
+  always @(negedge clk_tx) begin
+    if (cfg_watch && cfg_edges > 0) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0) begin
+        $display("AXI4-Lite ready or valid %b at %0.3f ns, clk_cfg domain in reset",
+                 {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, $realtime);
+        failures++;
+      end
+      if ({dut.u_chan3.reg_req, dut.u_chan2.reg_req, dut.u_chan1.reg_req, dut.u_chan0.reg_req} !== 4'd0) begin
+        $display("reg_req %b at %0.3f ns, clk_cfg domain in reset",
+                 {dut.u_chan3.reg_req, dut.u_chan2.reg_req, dut.u_chan1.reg_req, dut.u_chan0.reg_req}, $realtime);
+        failures++;
+      end
+    end
+  end
+
   initial begin
     #0.1;
     rst_tx_n = 1'b0;
     rst_cfg_n = 1'b0;
     rst_rx_n = 4'b0000;
     #(16 * 2 * PERIOD_NS);
+    $display("clk_cfg edges during the joint reset: %0d", cfg_edges);
+    if (cfg_edges != 0) failures++;
     rst_tx_n = 1'b1;
     rst_rx_n = 4'b1111;
+    cfg_watch = 1'b1;
     #(8 * 2 * PERIOD_NS);
     rst_cfg_n = 1'b1;
+    @(posedge dut.clk_cfg);
+    @(posedge dut.clk_cfg);
+    cfg_watch = 1'b0;
     #(8 * 2 * PERIOD_NS);
     check_state("after release");
     #(200 * PERIOD_NS);
