@@ -50,16 +50,25 @@ First review of the plan
        tap-update gate's enable is itself held closed in reset, so the taps
        (and the canceller taps with the canceller off) never see an edge and
        stay unknown. In the top a closed channel gate leaves ``tx_history``
-       and the FIFO write pointer at their power-up values.
+       and the FIFO write pointer at their power-up values. A channel reset
+       alone with its ``CHAN_EN`` bit at 0 clears the FIFO read pointer but not
+       the write pointer behind the closed gate, so the reader starts on old
+       entries after the release, and the writer takes one step when the gate
+       opens again.
      - high
      - Every ``clock_gate`` is held open while its domain's reset is asserted,
-       and the interface states a minimum reset length.
+       and the interface states a minimum reset length. The fall of
+       ``rst_rxN_n``, synchronized on clk_tx, opens channel N's gate for two
+       clk_tx edges, in which the FIFO write side takes the reset that it then
+       keeps until the gate opens.
      - Four-state reset check of ``eq_top`` (``tools/reset_sim.sh`` with
        ``tb/reset_state_tb.sv``). Every flop starts unknown, the channels
        stay disabled and the resets are released in the start-up order of
        :doc:`integration`. Taps, FIFO pointers, ``txw_valid``, ``reg_ready``,
        ``reg_ack`` and every output must be known after the release.
-     - pass (``RESET STATE PASS``)
+       ``eq_top_tb +test=disabled_reset`` (``rst_rx0_n`` alone for 8 to 16
+       cycles with ``CHAN_EN[0]`` at 0, against a twin channel)
+     - pass, both
    * - P3
      - ``rst_cfg_n`` asserted 0.5 ns after ``reg_req`` rises. The bridge's
        address and data are cleared while the partition is writing, so it
@@ -278,14 +287,26 @@ to 6 that :doc:`datapath` and :doc:`interface` refer to.
      - Asynchronous reset assertion reaches synchronously reset flops that
        drive a running domain (clk_cfg flops that enable the channel gates,
        and clk_tx logic). A reset near a clock edge can then leave a flop
-       metastable or put a runt pulse on a running gated clock.
+       metastable or put a runt pulse on a running gated clock. That extra
+       flop only moves on its clock, and a joint reset stops clk_cfg, often
+       before it has moved. The clk_cfg domain then takes one step from its
+       old state at the restart, and a bridge that held a write set up raises
+       ``reg_req`` after the reset.
      - medium
      - Adopted in :doc:`interface` (Clocks and resets). The output of
        ``reset_sync`` is registered once more on the domain clock, so
-       assertion is synchronous too.
+       assertion is synchronous too. Across a stopped clk_cfg the divider
+       holds that domain in reset with two clk_tx flops after its own reset,
+       which rise while clk_cfg is stopped and fall between its first and
+       second edges after the restart. The clk_cfg flops still change only
+       on clk_cfg edges, and the path from the hold is timed as clk_tx to
+       clk_cfg.
      - ``eq_top_tb +test=resets`` (``rst_cfg_n`` alone with the channels
-       running) and the four-state reset check (``tools/reset_sim.sh``)
-     - pass, both. Simulation cannot show a metastable flop or a runt
+       running), ``eq_top_tb +test=joint_reset`` (every reset with a bridge
+       set up, released in the start-up order) and the four-state reset
+       check (``tools/reset_sim.sh``, the clk_cfg domain in reset from its
+       first edge after the restart)
+     - pass, all three. Simulation cannot show a metastable flop or a runt
        pulse, so those rest on the structure of ``reset_sync``.
    * - S6
      - A low cycle on ``txsN_valid`` had no defined meaning, and the history

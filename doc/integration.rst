@@ -241,6 +241,10 @@ sets the FIFO error bit again and again. A channel that is not used should
 keep its ``rst_rxN_n`` asserted and its ``CHAN_EN`` bit low. Its clk_rxN must
 run through the start-up reset so that the partition reaches its reset state,
 and may be stopped after that. Accesses to its registers then end with SLVERR.
+Its clk_tx gate stays closed, apart from two clk_tx cycles after each fall of
+``rst_rxN_n``, in which the FIFO write side takes the reset that it keeps
+while the gate is closed. The history and FIFO write side of an unused channel
+are therefore not clocked after the start-up reset.
 
 The clock report writes the clock figures of both levels from the routed
 layouts: insertion from each clock pin, skew, every clock gate's arrival and
@@ -534,9 +538,10 @@ Reset            Reaches                             A reset of this domain alon
 ``rst_rxN_n``    partition N's ``rst_rx_n``, its     Partition N returns to its reset state: taps to their
                  clk_rx domain and, through a        start values, registers to reset values, ``reg_ready``
                  ``reset_sync``, its FIFO write      and ``soft_valid`` low. Its FIFO write side is held in
-                 side                                reset and discards window symbols. Other channels, the
-                                                     history and the AXI4-Lite slave run on. An access to
-                                                     the channel's registers ends with SLVERR.
+                 side. Through a ``reset_sync`` on   reset and discards window symbols, also behind a
+                 clk_tx it also opens channel N's    closed gate. Other channels, the history and the
+                 closed clk_tx gate for two cycles   AXI4-Lite slave run on. An access to the channel's
+                                                     registers ends with SLVERR.
 ``rst_tx_n``     the top's clk_tx domain, every      The history pointers, window readers and ``txsN`` port
                  partition's ``rst_tx_n`` (FIFO      registers are reset, and every FIFO with both its
                  write side, and through it the      sides. Each canceller holds zero until its FIFO
@@ -558,7 +563,11 @@ Because the divider that makes clk_cfg is reset while both ``rst_tx_n`` and
 resets must therefore be released in order, ``rst_tx_n`` first and
 ``rst_cfg_n`` last, with clk_cfg running for at least the minimum length in
 between. Released together, the clk_cfg domain would see fewer clock edges in
-reset than the minimum. The start-up sequence is:
+reset than the minimum. Note that the clk_cfg domain may have had no clock edge
+since ``rst_cfg_n`` fell, so at the restart its flops hold their power-up or
+earlier values. The divider holds that domain in reset through its first edge
+after the restart, so it starts from its reset state and no bridge raises a
+register request of its own. The start-up sequence is:
 
 #. Start clk_tx and every clk_rxN, with ``scan_mode`` and ``scan_en`` low.
 #. Assert all resets and hold them for the minimum length.
@@ -572,8 +581,11 @@ reset than the minimum. The start-up sequence is:
 
 The four-state reset check (``tools/reset_sim.sh``) releases the resets in
 this order, with ``rst_cfg_n`` released 8 clk_cfg periods after ``rst_tx_n``,
-and passes. Note that ``txsN_valid`` must stay high while a channel is
-enabled, because a gap is treated like a change of the bulk delay.
+and passes. It starts with every flop unknown, which after the joint reset is
+the clk_cfg domain's real state, and requires that domain's AXI4-Lite outputs
+and register requests known and low from its first edge after the restart.
+Note that ``txsN_valid`` must stay high while a channel is enabled, because a
+gap is treated like a change of the bulk delay.
 
 Window lag
 ----------

@@ -22,7 +22,17 @@ Each reset is asserted asynchronously and released through a two-flop
 the logic sees rises and falls on its own clock edge. A reset must be held for
 at least 4 cycles of its clock with the clock running. Every clock gate is held
 open while its domain is in reset, so synchronously reset flops behind it see
-edges.
+edges. A channel's clk_tx gate is also opened for two clk_tx cycles when
+``rst_rxN_n`` falls, which takes the partition's FIFO write side into reset
+(see ``rst_rxN_n`` below).
+
+During a joint reset (``rst_tx_n`` and ``rst_cfg_n`` both asserted) the
+divider stops clk_cfg, and the clk_cfg domain's ``reset_sync`` may have had no
+edge since ``rst_cfg_n`` fell. The divider therefore holds that domain in
+reset from the stop through the first clk_cfg edge after the restart, with two
+clk_tx flops that change only at clk_tx edges between clk_cfg edges. The
+domain starts from its reset state whatever its flops held, and no bridge
+raises ``reg_req`` before an AXI4-Lite transfer asks for it.
 
 =============  ===========================================================================
 Reset          What a reset of this domain alone does
@@ -31,7 +41,11 @@ Reset          What a reset of this domain alone does
                values, update count to 0, partition registers to reset values,
                ``reg_ready`` low, ``soft_valid`` low, the FIFO read side in reset. The
                FIFO write side is held in reset too (it sees the read side's reset
-               through a ``reset_sync``) and discards window symbols. Other channels,
+               through a ``reset_sync``) and discards window symbols. With
+               ``CHAN_EN[N]`` at 0 the write side takes the reset in the two cycles
+               that the gate opens for it and keeps it until the gate opens again, so
+               the reader stays idle after the release, with no error, and the FIFO
+               starts as after any reset once ``CHAN_EN[N]`` is set. Other channels,
                the history and the AXI4-Lite slave keep running. ``softN_valid`` is low
                from the third rising edge of clk_rxN after ``rst_rxN_n`` falls. An
                access to the channel's registers ends with SLVERR while the bridge
@@ -58,8 +72,9 @@ No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second
 clk_cfg edge after ``rst_cfg_n`` falls until the slave leaves reset at the third
 clk_cfg edge after ``rst_cfg_n`` rises. A transfer that waits at the release is
-therefore accepted at the fourth. A partition never raises ``reg_ack`` while its
-clk_rx domain is in reset.
+therefore accepted at the fourth. After a joint reset they are low from the
+first clk_cfg edge after the restart. A partition never raises ``reg_ack``
+while its clk_rx domain is in reset.
 
 The first transmit symbol taken after a clk_tx reset is the one on
 ``txsN_sym`` at the fourth rising edge of clk_tx after ``rst_tx_n`` rises. It

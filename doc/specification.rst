@@ -356,7 +356,9 @@ and the measured figure is in :doc:`integration` (Sign-off status).
 
 Every ``clock_gate`` is held open while its domain's reset is asserted. The
 flops behind a gate use synchronous reset (ASAP7 scan flops have no reset pin),
-so without that they would never see an edge during reset.
+so without that they would never see an edge during reset. A channel's clk_tx
+gate also opens for two edges when the channel's clk_rx reset falls, so that
+the FIFO write side behind it takes that reset while the channel is disabled.
 
 Resets
 ------
@@ -376,7 +378,10 @@ on. In short, a channel reset returns that partition to its start values and
 leaves the history, the other channels and the AXI4-Lite slave running. A
 transmit reset restarts the histories and every window FIFO but leaves clk_cfg
 running, because the divider is reset only while both ``rst_tx_n`` and
-``rst_cfg_n`` are asserted. A configuration reset closes every channel gate and
+``rst_cfg_n`` are asserted. Such a joint reset stops clk_cfg, and the divider
+then holds the clk_cfg domain in reset through its first edge after the
+restart, since that domain's ``reset_sync`` may not have moved before the
+stop. A configuration reset closes every channel gate and
 leaves the partition registers alone. No port accepts a transfer while the
 logic behind it is in reset. The exact behaviour of each reset, and the minimum
 reset length, are in :doc:`interface` (Clocks and resets).

@@ -94,9 +94,7 @@ by four symbols and the comparison fails.
 
 In both benches the resets start high and fall just after time 0, so that
 their asynchronous assertion is an event in simulation. A reset that is low from
-time 0 never sets ``reset_sync`` in simulation, and in the top the clk_cfg
-domain then leaves reset with unknown flops, because clk_cfg does not run
-during a joint reset.
+time 0 never sets ``reset_sync`` in simulation.
 
 In every cycle after a reset the bench checks that no output is unknown, that
 ``soft_valid`` is high while ``CTRL.chan_on`` is set and the soft outputs are
@@ -425,6 +423,30 @@ Top runs
        with the old value and OKAY or with 0 and SLVERR, and after the release
        ``MU_DD`` reads its reset value. Both answers occur over the 14 points.
      - P3
+   * - ``+test=disabled_reset``
+     - The top case on all four channels, channel 1 with channel 0's part.
+       ``CHAN_EN`` written 0xE about 16 FIFO writes into a turn of the
+       pointers, so channel 0's reader underflows, and 100 clk_tx cycles
+       later ``rst_rx0_n`` alone for 8 to 16 clk_rx0 cycles, with the case
+       restarted at the release. The first ``STATUS`` of channel 0 after
+       ``reg_ready`` shows, and a later one, read neither started nor error.
+       Channel 1 gets the same 400 cycles later, but its reset begins with
+       its gate open and ``CHAN_EN`` 0xC comes during it. Both gates open
+       again about 590 cycles after their release (``CHAN_EN`` 0xD, then
+       0xF), both FIFOs then run without an error, and channel 1 must repeat
+       channel 0's soft outputs bit for bit over all 3,000 symbols, through
+       the idle reader and the start. Channels 2 and 3 stay exact.
+     - P2
+   * - ``+test=joint_reset``
+     - For each channel in turn, a write to ``CTRL``, ``MU_MMA``, ``R_MMA``
+       or ``DD_START`` is accepted, and every reset falls half a clk_tx cycle
+       after the third clk_cfg edge from the handshake, when the bridge has
+       the write set up and ``reg_req`` is still low. clk_cfg stops without
+       another edge. ``rst_tx_n`` and every ``rst_rxN_n`` are released 16
+       clk_tx cycles later and ``rst_cfg_n`` 12 cycles after them. The first
+       reads of the channel's registers must return every reset value, and
+       the other channels' ``CTRL`` its reset value.
+     - S5
    * - ``+test=twins``
      - Channels 0 and 1 run channel 0's part of the top case and channels 2
        and 3 channel 3's part, with the same bulk delay. Channels 1 and 3 are
@@ -477,14 +499,33 @@ The sign-off runs these twelve entries of ``designs/eq_top.json``:
      - history window and gap bits
    * - ``+test=handshake,error_clear``
      - register handshake and the partition's FIFO error
-   * - ``+test=access_reset``
-     - partition access against a channel reset
+   * - ``+test=access_reset,disabled_reset,joint_reset``
+     - partition access against a channel reset, a channel reset while
+       disabled and a joint reset with a bridge set up
    * - ``+test=tracking,twins,restore,tap_limits``
      - tracking, register writes in traffic on twin channels, the restore
        at the end of the grid search and the tap limits
    * - ``+test=resets +reset=rst_tx_n``, ``rst_cfg_n``, ``rst_rx0_n``,
        ``rst_rx1_n``, ``rst_rx2_n``, ``rst_rx3_n``
      - one run for each reset alone
+
+Four-state reset check
+----------------------
+
+``tools/reset_sim.sh`` runs ``tb/reset_state_tb.sv`` on ``eq_top`` in the
+four-state simulator and ends with ``RESET STATE PASS``. Every flop and every
+reset starts unknown, the resets fall together and are released in the
+start-up order of :doc:`integration` (Resets and start-up), and the channels
+stay disabled. clk_cfg stops during the joint reset without an edge (the check
+counts them and wants none), so the clk_cfg domain still holds unknown flops
+when the divider restarts, as the hardware holds its power-up state. From the
+first clk_cfg edge after the restart until ``rst_cfg_n`` is released, the
+AXI4-Lite ready and valid outputs and every partition's ``reg_req`` must be
+known and low. After the release every output, ``reg_ready``, ``reg_ack``,
+``txw_valid``, the FIFO pointers and the taps of channels 0 and 3 must be
+known. On the RTL before the divider held the clk_cfg domain in reset, the
+check failed: the five AXI4-Lite outputs and the four ``reg_req`` were unknown
+for one clk_cfg cycle after the restart.
 
 Pass rules
 ----------
@@ -521,7 +562,10 @@ bench, coverage and mutant checks after the twin test was added (the longest,
 time). The ``restore`` and ``tap_limits`` tests add 9 us of simulated time to
 the tracking run (15 us in all). In the mutant check's build of the bench the
 twelve top runs took 12.6 s together, the tracking run 2.8 s of them, and on
-their own the two tests took 1.3 s and 0.4 s (``eq_top-mutants-1``). The
+their own the two tests took 1.3 s and 0.4 s (``eq_top-mutants-1``). With
+the ``disabled_reset`` and ``joint_reset`` tests in the ``access_reset`` run,
+a run of the design and bench checks took 10.8 s for the twelve top runs, 0.7 s
+of it in that run. The
 four-state simulator gave the same top results before these two tests, and
 was not run on them. It also passed all twelve
 channel runs on the present RTL, in 0.4 to 1.7 s each, before the ``exact``
@@ -598,11 +642,15 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
      - pass
      - the read showed the FIFO error at 3 of 12 clock returns on every
        channel
-   * - ``eq_top_tb +test=access_reset``
+   * - ``eq_top_tb +test=access_reset,disabled_reset,joint_reset``
      - pass
      - 8 of 14 writes and 8 of 14 reads answered OKAY, every OKAY read with
        the old value (before the mend of ``reg_rdata``, 2 of those reads
-       returned 0)
+       returned 0). Channel 1 equal to its twin over 3,000 symbols. Before
+       the two reset mends the run failed with 1,094 errors: in
+       ``disabled_reset`` channel 0's first ``STATUS`` read 0x0002 and
+       channel 1 left its twin from symbol 663, and ``joint_reset`` found the
+       written value in all four channels
    * - ``eq_top_tb +test=tracking,twins,restore,tap_limits``
      - pass
      - 4 x 8,000 symbols exact, every channel tracking at the end on grid 0.
