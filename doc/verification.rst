@@ -442,10 +442,12 @@ Top runs
        or ``DD_START`` is accepted, and every reset falls half a clk_tx cycle
        after the third clk_cfg edge from the handshake, when the bridge has
        the write set up and ``reg_req`` is still low. clk_cfg stops without
-       another edge. ``rst_tx_n`` and every ``rst_rxN_n`` are released 16
-       clk_tx cycles later and ``rst_cfg_n`` 12 cycles after them. The first
-       reads of the channel's registers must return every reset value, and
-       the other channels' ``CTRL`` its reset value.
+       another edge. A second pass lets the resets fall one clk_tx cycle
+       later, so that a last clk_cfg edge raises ``reg_req`` as the
+       partitions enter their reset. ``rst_tx_n`` and every ``rst_rxN_n`` are
+       released 16 clk_tx cycles later and ``rst_cfg_n`` 12 cycles after them.
+       The first reads of the channel's registers must return every reset
+       value, and the other channels' ``CTRL`` its reset value.
      - S5
    * - ``+test=twins``
      - Channels 0 and 1 run channel 0's part of the top case and channels 2
@@ -650,7 +652,7 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
        the two reset mends the run failed with 1,094 errors: in
        ``disabled_reset`` channel 0's first ``STATUS`` read 0x0002 and
        channel 1 left its twin from symbol 663, and ``joint_reset`` found the
-       written value in all four channels
+       written value in all four channels of the first pass
    * - ``eq_top_tb +test=tracking,twins,restore,tap_limits``
      - pass
      - 4 x 8,000 symbols exact, every channel tracking at the end on grid 0.

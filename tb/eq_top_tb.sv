@@ -2041,19 +2041,23 @@ module eq_top_tb;
   // write to channel N is accepted, and every reset falls half a clk_tx cycle
   // after the third clk_cfg edge from the handshake, when the bridge has the
   // write set up but reg_req is still low. clk_cfg then stops without another
-  // edge. The resets are released in the start-up order, and the first
-  // accesses must find the partition registers at their reset values, because
-  // the write was accepted before the reset and may not land after it.
+  // edge. In a second pass the resets fall one clk_tx cycle later, so that a
+  // last clk_cfg edge raises reg_req as the partitions enter their reset. The
+  // resets are released in the start-up order, and the first accesses must
+  // find the partition registers at their reset values, because the write was
+  // accepted before the reset and may not land after it.
   task automatic test_joint_reset();
     logic [7:0] targets [CHANNELS] = '{REG_CTRL, REG_MU_MMA, REG_R_MMA, REG_DD_START};
     logic [31:0] data;
 
     start_top();
     release_all_channels();
-    for (int n = 0; n < CHANNELS; n++) begin
+    for (int step = 0; step < 2 * CHANNELS; step++) begin
+      int n;
+      n = step % CHANNELS;
       cfg_cycle();
       s_axi_awaddr = partition_address(n, targets[n]);
-      s_axi_wdata = 32'h5a50 + n;
+      s_axi_wdata = 32'h5a50 + step;
       s_axi_wstrb = 4'hf;
       s_axi_awvalid = 1'b1;
       s_axi_wvalid = 1'b1;
@@ -2062,6 +2066,10 @@ module eq_top_tb;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
       cfg_cycles(2);
+      if (step >= CHANNELS) begin
+        @(posedge clk_tx);
+        @(negedge clk_tx);
+      end
 
       phase_check = 1'b0;
       rst_tx_n = 1'b0;
