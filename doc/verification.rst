@@ -566,7 +566,7 @@ the tracking run (15 us in all). In the mutant check's build of the bench the
 twelve top runs took 12.6 s together, the tracking run 2.8 s of them, and on
 their own the two tests took 1.3 s and 0.4 s (``eq_top-mutants-1``). With
 the ``disabled_reset`` and ``joint_reset`` tests in the ``access_reset`` run,
-a run of the design and bench checks took 10.8 s for the twelve top runs, 0.7 s
+a run of the design and bench checks took 12.0 s for the twelve top runs, 1.2 s
 of it in that run. The
 four-state simulator gave the same top results before these two tests, and
 was not run on them. It also passed all twelve
