@@ -115,13 +115,15 @@ module eq_top (
   // Configuration clock
   logic divided_clk;
   logic clk_cfg;
+  logic cfg_stop_hold;
 
   clock_div2 u_clock_div2 (
     .clk         (clk_tx_root),
     .rst_tx_n    (rst_tx_n),
     .rst_cfg_n   (rst_cfg_n),
     .divided_clk (divided_clk),
-    .phase       (cfg_phase)
+    .phase       (cfg_phase),
+    .stop_hold   (cfg_stop_hold)
   );
 
   clock_mux u_cfg_clock_mux (
@@ -133,6 +135,7 @@ module eq_top (
 
   // Resets
   logic tx_reset;
+  logic cfg_sync_reset;
   logic cfg_reset;
 
   reset_sync u_tx_reset_sync (
@@ -144,8 +147,12 @@ module eq_top (
   reset_sync u_cfg_reset_sync (
     .clk     (clk_cfg),
     .reset_n (rst_cfg_n),
-    .reset   (cfg_reset)
+    .reset   (cfg_sync_reset)
   );
+
+  // A joint reset can stop clk_cfg before its reset_sync has taken a step, so
+  // the divider holds the domain in reset across the stop.
+  assign cfg_reset = cfg_sync_reset | cfg_stop_hold;
 
   // Register interface
   logic             access;
@@ -292,10 +299,36 @@ module eq_top (
     end
   end
 
+  // Channel resets on clk_tx. A channel reset opens a closed gate for two
+  // clk_tx edges, the first of which sets the partition's FIFO write-side
+  // reset_sync and the second resets the writer. That reset_sync then holds
+  // the writer in reset until the gate opens again, so an unused channel held
+  // in reset keeps its clk_tx stopped.
+  logic [3:0] rst_rx_port_n;
+  logic [3:0] channel_reset;
+  logic [3:0] channel_reset_before;
+  logic [3:0] channel_reset_taken;
+  logic [3:0] reset_opening;
+
+  assign rst_rx_port_n = {rst_rx3_n, rst_rx2_n, rst_rx1_n, rst_rx0_n};
+
+  always_ff @(posedge clk_tx_root) begin
+    channel_reset_before <= channel_reset;
+    channel_reset_taken <= channel_reset_before;
+  end
+
+  assign reset_opening = channel_reset & ~channel_reset_taken;
+
   for (genvar n = 0; n < 4; n++) begin : g_channel
+    reset_sync u_channel_reset_sync (
+      .clk     (clk_tx_root),
+      .reset_n (rst_rx_port_n[n]),
+      .reset   (channel_reset[n])
+    );
+
     clock_gate u_tx_gate (
       .clk         (clk_tx_root),
-      .enable      (gate_enable[n] | tx_reset),
+      .enable      (gate_enable[n] | tx_reset | reset_opening[n]),
       .test_enable (scan_en),
       .gated_clk   (clk_tx_channel[n])
     );
