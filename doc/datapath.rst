@@ -195,6 +195,7 @@ instead, on the same edge, from row 1's new values reflected about the point
    D = sum over r of (T[r]I^2 + T[r]Q^2)
    S = number of s in 1..2*TAPS-2 with 4N >= (2s - 1) * D
    S = 2c where D <= 0
+   S = min(max(S, m + 1), m + TAPS - 2)          (TAPS >= 4 only)
 
 ``N / D`` is the group delay of row 1 at zero frequency, which is the symbol
 delay that output 1 has settled on. Reflecting about half of ``S`` gives
@@ -204,6 +205,41 @@ output 1 when output 1 settles beside ``c`` (design review, S1). The energy
 centre of row 1 does not help, because near a half-symbol sampling phase the
 energy on both sides of ``c`` stays equal while the phase slope across the taps
 decides the delay. The model study of this choice is in the model page.
+
+From ``TAPS`` = 4 on, ``S`` is held between ``m + 1`` and ``m + TAPS - 2``, where
+``m`` is row 1's main tap, the lowest ``k'`` with the largest ``E[1][k']`` (row
+energy as under Canceller update). The reflection ``S - m`` of the main tap is
+then never the first or the last tap of row 2. In a filter of four or five
+taps the DC group delay can lie most of a tap away from the main tap, and
+without the bound output 2 was released with its main tap on the edge of the
+filter and did not converge. At ``TAPS`` = 3 the only inner tap is ``c``, so
+the bound would be the fixed reflection of S1, and ``S`` is not bounded.
+
+Output 2 at the start of tracking
+---------------------------------
+
+After release output 2 acquires on its own. A filter of two or more symbols
+(``TAPS`` >= 4) leaves it room to settle a whole symbol before or after output
+1, and it does so at some channels, because it starts from the reflection,
+which is only right to half a tap, with a phase error of twice the channel's
+common phase. From ``TAPS`` = 4 on, the first tracking update that is written
+therefore compares the two rows. ``P[o]`` is ``S`` of row ``o`` without the
+bound, that is the count above formed from ``h[o][X]`` and ``h[o][Y]``, both
+from the taps read for the update. On the edge of that update row 2 is
+written as:
+
+.. code-block:: text
+
+   P[2] - P[1] >= 3:    h_reg[2][r][k'] := h_reg_new[2][r][k' + 2]   (0 where k' + 2 > TAPS - 1)
+   P[2] - P[1] <= -3:   h_reg[2][r][k'] := h_reg_new[2][r][k' - 2]   (0 where k' < 2)
+   otherwise:           h_reg[2][r][k'] := h_reg_new[2][r][k']
+
+``h_reg_new[2]`` is row 2 after the update itself. Moving the row by two taps
+moves output 2 by one symbol. A difference of 3 in ``P`` is about 1.5 taps
+of DC group delay. Aligned outputs stay within about 0.7 taps of each other
+and outputs a symbol apart differ by about 2 taps, so an aligned pair is left
+as it is. No later update moves row 2, and the updates after the move are
+written as usual.
 
 Canceller update
 ----------------
@@ -307,16 +343,16 @@ Pipeline offsets
 Offsets count clk_rx cycles from the cycle in which symbol ``t`` is in the
 input register (cycle ``t``).
 
-==============================================  =========
-Event                                           Cycle
-==============================================  =========
-Canceller taps read for the estimate of ``t``   ``t - 1``
-Butterfly taps and ``g`` read for ``y[t]``      ``t + 2``
-Taps read for mapping, ``S`` and ``j[o]``       ``t + 8``
-Update from ``t`` visible in the tap registers  ``t + 17``
-Grid change of update ``t`` visible             ``t + 17``
-Soft symbol of ``t`` on the output ports        ``t + 8``
-==============================================  =========
+=================================================  =========
+Event                                              Cycle
+=================================================  =========
+Canceller taps read for the estimate of ``t``      ``t - 1``
+Butterfly taps and ``g`` read for ``y[t]``         ``t + 2``
+Taps read for mapping, ``S``, ``P`` and ``j[o]``   ``t + 8``
+Update from ``t`` visible in the tap registers     ``t + 17``
+Grid change of update ``t`` visible                ``t + 17``
+Soft symbol of ``t`` on the output ports           ``t + 8``
+=================================================  =========
 
 "Visible at cycle ``n``" means that every update whose visible cycle is ``n`` or
 earlier has been applied. The update from symbol ``t`` is written at the clock

@@ -72,6 +72,9 @@ class Scalar:
         self.switched_back = False
         self.kept = None
         self.changes = 0
+        self.bounded = 0
+        self.moves = 0
+        self.tracking = False
 
     def start(self):
         h = [[[(0, 0)] * self.taps for _ in range(2)] for _ in range(2)]
@@ -191,16 +194,18 @@ class Scalar:
         d = [[[shr(mul(e[o], conj(x.get((r, 2 * t + 1 - offset - k), (0, 0)), 8)), mu)
                for k in range(self.taps)] for r in range(2)] for o in range(2)]
 
-        num = 0
-        den = 0
-        for r in range(2):
-            a = [(self.h[0][r][k][0] >> 10, self.h[0][r][k][1] >> 10) for k in range(self.taps)]
-            gain = (sum(v[0] for v in a), sum(v[1] for v in a))
-            moment = (sum(k * v[0] for k, v in enumerate(a)), sum(k * v[1] for k, v in enumerate(a)))
-            num += moment[0] * gain[0] + moment[1] * gain[1]
-            den += gain[0] ** 2 + gain[1] ** 2
-        point = 2 * c if den <= 0 else sum(1 for v in range(1, 2 * self.taps - 1)
-                                           if 4 * num >= (2 * v - 1) * den)
+        point = self.delay_point(0)
+        move = 0
+        if self.taps >= 4:
+            energies = [self.energy(0, k) for k in range(self.taps)]
+            main = energies.index(max(energies))
+            bounded = min(max(point, main + 1), main + self.taps - 2)
+            self.bounded += mode == 0 and bounded != point
+            point = bounded
+            if mode == 2 and not self.tracking:
+                self.tracking = True
+                difference = self.delay_point(1) - self.delay_point(0)
+                move = 2 if difference >= 3 else -2 if difference <= -3 else 0
         j = [c + 1 if self.energy(o, c + 1) >= self.energy(o, c - 1) else c - 1 for o in range(2)]
 
         muc = reg["mu_canc"]
@@ -221,10 +226,23 @@ class Scalar:
                         u_b = (2 * t + 1 - offset - j[o]) >> 1
                         acc_b = add(acc_b, mul(e_b[o], conj(s(p, u_b - k), 3)))
                     dc[r][p][2 * k + 1 - ph_a] = shr_even(acc_b, muc)
-        return (t + 17, d, mode, point, dc, change)
+        return (t + 17, d, mode, point, dc, change, move)
+
+    def delay_point(self, o):
+        num = 0
+        den = 0
+        for r in range(2):
+            a = [(self.h[o][r][k][0] >> 10, self.h[o][r][k][1] >> 10) for k in range(self.taps)]
+            gain = (sum(v[0] for v in a), sum(v[1] for v in a))
+            moment = (sum(k * v[0] for k, v in enumerate(a)), sum(k * v[1] for k, v in enumerate(a)))
+            num += moment[0] * gain[0] + moment[1] * gain[1]
+            den += gain[0] ** 2 + gain[1] ** 2
+        if den <= 0:
+            return 2 * self.c
+        return sum(1 for v in range(1, 2 * self.taps - 1) if 4 * num >= (2 * v - 1) * den)
 
     def apply(self, update):
-        _, d, mode, point, dc, change = update
+        _, d, mode, point, dc, change, move = update
         for r in range(2):
             for k in range(self.taps):
                 old = self.h[0][r][k]
@@ -244,6 +262,12 @@ class Scalar:
                 else:
                     old = self.h[1][r][k]
                     self.h[1][r][k] = csat((old[0] - d[1][r][k][0], old[1] - d[1][r][k][1]), 18)
+        if move:
+            self.moves += 1
+            for r in range(2):
+                row = self.h[1][r]
+                self.h[1][r] = [row[k + move] if 0 <= k + move < self.taps else (0, 0)
+                                for k in range(self.taps)]
         for r in range(2):
             for p in range(2):
                 for k in range(12):
@@ -272,10 +296,14 @@ def main():
     # A short grid search, so that both grid changes fall inside the run
     trial = 32
     failures = 0
-    # the last run holds chan_on clear for its first 301 cycles
-    for taps, phase, seed, mu_canc, chan_on_from in ((7, 0.3, 1, 0, None), (8, 0.6, 2, 2, None), (3, 0.1, 3, 2, None),
-                                                     (4, 0.9, 4, 1, None), (3, 0.5, 5, 2, 301)):
-        registers = dict(base, mu_canc=mu_canc)
+    # The fifth run holds chan_on clear for its first 301 cycles. The last two
+    # start tracking 40 updates after release, with output 2 a symbol after
+    # and before output 1, so that row 2 moves.
+    runs = ((7, 0.3, 1, 0, None, {}), (8, 0.6, 2, 2, None, {}), (3, 0.1, 3, 2, None, {}),
+            (4, 0.9, 4, 1, None, {}), (3, 0.5, 5, 2, 301, {}),
+            (8, 0.8, 9, 2, None, dict(dd_start=160)), (8, 0.5, 8, 2, None, dict(dd_start=160)))
+    for taps, phase, seed, mu_canc, chan_on_from, changes in runs:
+        registers = dict(base, mu_canc=mu_canc, **changes)
         rng = np.random.default_rng(seed)
         stream = rng.integers(0, 512, size=args.symbols, dtype=np.int64)
         entries = paired(stream, args.symbols, 5)
@@ -291,8 +319,9 @@ def main():
         status = "ok" if len(mismatch) == 0 else "MISMATCH from symbol %d" % mismatch[0]
         failures += len(mismatch) > 0
         held = "" if chan_on_from is None else ", chan_on from cycle %d" % chan_on_from
-        print("TAPS=%d phase %.1f MU_CANC=%d%s: %d symbols, %d grid changes, %s"
-              % (taps, phase, mu_canc, held, args.symbols, scalar.changes, status))
+        print("TAPS=%d phase %.1f MU_CANC=%d%s: %d symbols, %d grid changes, %d bounded reflections, "
+              "%d row 2 moves, %s" % (taps, phase, mu_canc, held, args.symbols, scalar.changes,
+                                      scalar.bounded, scalar.moves, status))
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 

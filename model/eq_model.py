@@ -46,6 +46,11 @@ GRID_TRIAL = 512
 GRID_TRIALS = 3
 GRID_DROP = 3
 
+# output alignment from TAPS 4 on: shortest filter, and the difference of the
+# two rows' delay points at which row 2 moves by one symbol as tracking starts
+ALIGN_TAPS = 4
+MOVE_POINTS = 3
+
 
 def symbol_levels(code):
     """Split an 8-bit window symbol into two complex levels, (X, Y)."""
@@ -190,6 +195,8 @@ class EqChannel:
         self.saved_row = None
         self.drop_until = -1
         self.grid_log = []
+        self.tracking = False
+        self.move_log = []
 
     # views and energies
 
@@ -211,9 +218,9 @@ class EqChannel:
         fir = real_form(self.hm()).transpose(0, 3, 1, 2, 4).reshape(4, 4 * self.taps)
         return canc, fir
 
-    def delay_point(self, row1):
-        """Twice the DC group delay of row 1, rounded, as the reflection point."""
-        a = self.math.shr(row1, 4, "energy")
+    def delay_point(self, row):
+        """Twice the DC group delay of a row, rounded, as the reflection point."""
+        a = self.math.shr(row, 4, "energy")
         total = a.sum(axis=1)
         moment = (np.arange(self.taps)[None, :, None] * a).sum(axis=1)
         n = (moment * total).sum()
@@ -222,6 +229,28 @@ class EqChannel:
             return 2 * self.centre
         s = np.arange(1, 2 * self.taps - 1)
         return int(np.count_nonzero(4 * n >= (2 * s - 1) * d))
+
+    def bounded_point(self, point, energy_row1):
+        """Reflection point that maps output 1's main tap onto an inner tap."""
+        if self.taps < ALIGN_TAPS:
+            return point
+        main = int(np.argmax(energy_row1))
+        return min(max(point, main + 1), main + self.taps - 2)
+
+    def row_move(self, hm, mode):
+        """Taps by which row 2 moves toward output 1's delay, 0, 2 or -2.
+
+        Only the first tracking update that is written can move row 2.
+        """
+        if self.taps < ALIGN_TAPS or mode != TRACKING or self.tracking:
+            return 0
+        self.tracking = True
+        difference = self.delay_point(hm[1]) - self.delay_point(hm[0])
+        if difference >= MOVE_POINTS:
+            return 2
+        if difference <= -MOVE_POINTS:
+            return -2
+        return 0
 
     def reflection_point(self, energy_row1):
         t = self.taps
@@ -433,7 +462,7 @@ class EqChannel:
         if self.reflection == "energy":
             reflect = self.reflection_point(energy[0])
         elif self.reflection == "delay":
-            reflect = self.delay_point(hm[0])
+            reflect = self.bounded_point(self.delay_point(hm[0]), energy[0])
         else:
             reflect = 2 * c
         if self.phase_b == "shared":
@@ -465,7 +494,8 @@ class EqChannel:
         dc[:, :, ph_a::2] = d_a
         dc[:, :, ph_b::2] = d_b
 
-        return {"d": d, "mode": mode, "reflect": reflect, "dc": dc, "j": j, "t": t}
+        move = self.row_move(hm, mode)
+        return {"d": d, "mode": mode, "reflect": reflect, "dc": dc, "j": j, "t": t, "move": move}
 
     def apply_update(self, update):
         m = self.math
@@ -482,6 +512,18 @@ class EqChannel:
                     h[1, 0, k] = np.stack([m.neg(h[0, 1, src, 0], 18, "h_reg"), h[0, 1, src, 1]])
         else:
             h[1] = m.sat(h[1] - update["d"][1], 18, "h_reg")
+
+        # row 2 one symbol earlier (move 2) or later (move -2)
+        move = update.get("move", 0)
+        if move > 0:
+            h[1, :, :taps - move] = h[1, :, move:].copy()
+            h[1, :, taps - move:] = 0
+        elif move < 0:
+            h[1, :, -move:] = h[1, :, :taps + move].copy()
+            h[1, :, :-move] = 0
+        if move:
+            self.move_log.append((update["t"], move))
+
         self.c_reg = m.sat(self.c_reg + update["dc"], 16, "c_reg")
         self.update_log.append((update["t"], update["mode"], update["reflect"], *update["j"]))
 

@@ -42,6 +42,11 @@ CASES = {
     # butterfly output past 256 and the errors to their limits
     "saturation": dict(symbols=3000, count_from=2500, seed=14,
                        channel=dict(gain=0.15, step=(2000, 10.0, 1.0))),
+    # At TAPS 8 output 2 ends the free acquisition of this channel a symbol
+    # after output 1, and row 2 is moved as tracking starts. Written at TAPS 8
+    # whatever --taps gives.
+    "taps8_align": dict(symbols=26144, count_from=22144, seed=4, taps=8,
+                        channel=dict(theta=0.551, phi=0.9, common=0.3, phase=0.28125)),
 }
 
 # Cases that hold chan_on clear from the release and set it from cycle
@@ -158,6 +163,7 @@ def register_params(registers):
 
 
 def channel_case(name, spec, taps, lag, root):
+    taps = spec.get("taps", taps)
     count = spec["symbols"]
     rng = np.random.default_rng(spec["seed"])
     window_stream = rng.integers(0, 256, size=count, dtype=np.int64) | 256

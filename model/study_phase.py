@@ -20,11 +20,11 @@ LAG = 8
 
 
 def run(job):
-    phase, reflection, phase_b, taps, seed, rounding, exact, search, counts = job
+    phase, reflection, phase_b, taps, seed, rounding, exact, search, counts, rotation = job
     rng = np.random.default_rng(seed)
     stream = rng.integers(0, 256, size=SYMBOLS, dtype=np.int64) | 256
     entries = paired(stream, SYMBOLS, LAG)
-    channel = Channel(seed=seed, theta=0.6, phi=0.9, common=0.3, phase=phase)
+    channel = Channel(seed=seed, phase=phase, **rotation)
     adc, sent = channel.generate(SYMBOLS, entries)
     registers = dict(REGISTERS, **counts)
     model = EqChannel(taps, registers, exact=exact, reflection=reflection, phase_b=phase_b,
@@ -42,6 +42,7 @@ def run(job):
         "slaved_s": released[2],
         "j": model.update_log[-1][3:],
         "grid": model.offset,
+        "move": model.move_log[0][1] if model.move_log else 0,
         "found": found,
         "echo_db": residual_echo_output_db(model.h_reg, model.c_reg, channel.echo, offset=model.offset),
     }
@@ -61,6 +62,9 @@ def main():
     parser.add_argument("--dd-start", type=int, default=REGISTERS["dd_start"])
     parser.add_argument("--no-grid-search", action="store_true",
                         help="keep the butterfly on the first sample grid, as before the search")
+    parser.add_argument("--theta", type=float, default=0.6, help="polarization rotation in rad")
+    parser.add_argument("--phi", type=float, default=0.9, help="retardation in rad")
+    parser.add_argument("--common", type=float, default=0.3, help="common phase in rad")
     parser.add_argument("--bound", type=float, default=-30.0,
                         help="residual echo bound in dB against the far-end signal")
     parser.add_argument("--jobs", type=int, default=4)
@@ -68,9 +72,10 @@ def main():
 
     rounding = TRUNCATING if args.truncate else None
     counts = {"release": args.release, "dd_start": args.dd_start}
+    rotation = {"theta": args.theta, "phi": args.phi, "common": args.common}
     jobs = [(k / args.steps, args.reflection, args.phase_b, args.taps, args.seed, rounding, not args.float,
-             not args.no_grid_search, counts) for k in range(args.steps)]
-    print("phase   grid  main   S   j1 j2  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")
+             not args.no_grid_search, counts, rotation) for k in range(args.steps)]
+    print("phase   grid  main   S   j1 j2  move  out1 (p,d,k,errors)  out2 (p,d,k,errors)  same  echo dB")
     worst = -1e9
     misaligned = 0
     failed = 0
@@ -81,9 +86,9 @@ def main():
             misaligned += not same
             failed += max(e1, e2) > 40
             worst = max(worst, row["echo_db"])
-            print("%5.3f  %4d  %4d  %3d  %3d %2d  %d,%d,%d,%-5d            %d,%d,%d,%-5d            %-4s  %6.1f"
+            print("%5.3f  %4d  %4d  %3d  %3d %2d  %4d  %d,%d,%d,%-5d            %d,%d,%d,%-5d            %-4s  %6.1f"
                   % (row["phase"], row["grid"], row["main"], row["slaved_s"], row["j"][0],
-                     row["j"][1], p1, d1, k1, e1, p2, d2, k2, e2, "yes" if same else "no",
+                     row["j"][1], row["move"], p1, d1, k1, e1, p2, d2, k2, e2, "yes" if same else "no",
                      row["echo_db"]), flush=True)
     print("worst residual echo %.1f dB (bound %.1f dB), outputs not aligned at %d of %d phases, "
           "more than 1%% symbol errors at %d" % (worst, args.bound, misaligned, len(jobs), failed))
