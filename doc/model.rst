@@ -28,7 +28,7 @@ four runs, so the rounding of the canceller step is exercised in three. Its
 sample grid search uses trials of 32 updates instead of 512, so that switches
 and restores fall inside the run. It prints the number of grid changes, 3
 at ``TAPS`` = 3 (two switches and a restore) and 2 at the other lengths. On
-commit 2edf605 it passes, and it fails as expected with ``--corrupt``, which
+commit 6341308 it passes, and it fails as expected with ``--corrupt``, which
 flips one soft bit. Before the grid search it also failed, from symbol 27 to
 800 of each run, on the model run with
 ``TRUNCATING``, with only the step as a floor, and with the step rounded with
@@ -42,6 +42,15 @@ page, and the run passes. With the model's candidate rule as it was before,
 which looked at ``adapt_on`` alone, the fifth run fails from symbol 293, the
 first soft symbol after ``chan_on`` is set. The four other runs and every
 committed case are unchanged by the rule, since they keep ``chan_on`` set.
+
+Two last runs at ``TAPS`` = 8 start tracking 40 updates after release
+(``DD_START`` 160), on channels where output 2 ends its free acquisition a
+symbol after and a symbol before output 1, so that row 2 moves once each way
+(data path page, Output 2 at the start of tracking). The check also prints
+the slaved updates whose ``S`` the bound changed, 78 at ``TAPS`` = 7, 3 at 4
+and 24 and 98 in the last two runs. With the model's move taken out, the last
+two runs fail from symbol 1,039, and with the bound taken out as well the runs
+at ``TAPS`` = 7 and 4 fail from symbols 531 and 51.
 
 Test channel
 ------------
@@ -140,6 +149,8 @@ Case                  Symbols  Channel                                S    Grid 
 ``rotation``          18,000   rotation only, no echo, 60 dB SNR      2    0     0 and 0
 ``saturation``        3,000    far end at gain 0.15, ten times        3    1     399 and 377
                                stronger from symbol 2,000
+``taps8_align``       26,144   as workload, theta 0.551, ADC phase    8    0     0 and 0
+                               0.281, seed 4, ``TAPS`` = 8
 ``top``               3,000    four channels, bulk delays 32, 45,
                                64 and 100
 ``top_tracking``      8,000    as top, ``RELEASE`` 64 and
@@ -153,7 +164,11 @@ Case                  Symbols  Channel                                S    Grid 
 ``S`` is the reflection point at release (for ``saturation``, which ends
 before release, that of its last update), Grid the final grid offset
 (``grid_offset`` in ``params.txt``), and the errors are those of outputs 1
-and 2 in the counting window, all at ``TAPS`` = 3. The top cases are compared
+and 2 in the counting window, all at ``TAPS`` = 3 except ``taps8_align``.
+That case is written at ``TAPS`` = 8 whatever ``--taps`` says, and only a
+copy of the RTL whose ``TAPS`` is 8 can run it. Output 2 of its channel ends
+the free acquisition a symbol after output 1, and the move of row 2 at symbol
+18,432 aligns the two. The top cases are compared
 bit for bit only. The 3,000 symbols of ``top`` include the first switch of the
 grid search at symbol 2,044 but not its end. The ``saturation`` case ends in
 the grid-1 trial, hence its grid offset of 1.
@@ -300,8 +315,9 @@ Implementation loss    as word widths                   2.82 dB, FAIL           
                                                                                                                   changed
 =====================  ===============================  =========================  =========================  ===========================
 
-At the longer lengths the rotation study fails at ``TAPS`` = 8 and the
-canceller and width studies fail at 7 (see each study). The loss against
+At the longer lengths the rotation study fails at ``TAPS`` = 8, the
+canceller and width studies fail at 7, and the phase sweep misses its echo
+bound at 4, 5 and 8 (see each study). The loss against
 floating point and most of the residual echo of the truncating model have one
 cause, a bias in the floor of the canceller's step, which the design's
 rounding removes (see Implementation loss). The misaligned phase and the
@@ -463,7 +479,8 @@ third the first version of the search (grid 0 tried first, output 2 released
 at the end of the search) at 20,000 symbols. The rows with floors come from
 the model before the rounding, and those without the search from the model
 before the grid search, all at 20,000 symbols. Only the first row and the
-``TAPS`` = 8 rows with the rounding were run on the present model.
+``TAPS`` = 8 rows with the rounding were run on the present model, the
+``TAPS`` = 8 rows on commit 6341308.
 
 =====  ===========================================  ===========  ==========  ================  ==============
 TAPS   Run                                          Aligned      Worst echo  Phases over 1%    Echo under
@@ -479,8 +496,8 @@ TAPS   Run                                          Aligned      Worst echo  Pha
 3      floors, search, ``RELEASE`` 1536,            32 of 32     -24.7 dB    3 (0.156, 0.188,  13 phases
        ``DD_START`` 3584                                                     0.688)
 7      floors, grid search                          32 of 32     -27.2 dB    0                 9 phases
-8      rounding and grid search, the design         31 of 32     -29.2 dB    0                 29 phases
-8      rounding, no search                          32 of 32     -29.8 dB    0                 30 phases
+8      rounding and grid search, the design         32 of 32     -29.2 dB    0                 30 phases
+8      rounding, no search                          32 of 32     -29.9 dB    0                 30 phases
 8      floors, grid search                          31 of 32     -24.3 dB    1 (0.375)         5 phases
 =====  ===========================================  ===========  ==========  ================  ==============
 
@@ -512,17 +529,61 @@ not a word-width effect. Longer slaving after the first version of the search
 phases. That row moved ``RELEASE`` alone, so the chosen grid had 512 slaved
 updates and 2048 free ones, where the present rule gives 1024 and 2048.
 
-At ``TAPS`` = 8, which the RTL accepts but the design does not use, the
-present model fails the sweep (commit 2edf605). Phase 0.781 ends with output
-2 a symbol before output 1 (``S`` 8 at release, where the run without the
-search has 9), and the echo is over -30 dB at phases 0.719, 0.750 and 0.781,
-the worst -29.2 dB at 0.750. The search keeps grid 1 at 10 phases. Without
-the search (``--no-grid-search``) all 32 phases are aligned, but the echo
-is -29.8 dB at 0.062 and -29.9 dB at 0.906, so that run fails the bound
-as well. With trials from the start taps the search failed in the same way
-(0.781 misaligned, -29.0 dB at 0.750), and so did the margin of 1/8 under
-Rotation sweep (-29.2 dB). Neither the search nor the bound has been
-changed for this length (design review, F4).
+The other lengths that the RTL accepts were swept at three rotations with
+``python3 model/study_phase.py --taps T --theta THETA`` on commit 6341308
+(``phi`` 0.9 and common phase 0.3 as in the default channel). Every run
+aligns all 32 phases, and no output makes more than 40 errors in the last
+4,000 symbols. Moved is the number of phases at which the first tracking
+update moved row 2 (data path page, Output 2 at the start of tracking).
+
+=====  =======  ===========  ==============  ============  ==================  =====
+TAPS   theta    Aligned      Phases over 1%  Worst echo    Echo under -30 dB   Moved
+=====  =======  ===========  ==============  ============  ==================  =====
+4      0.6      32 of 32     0               -28.8 dB      29 phases           4
+4      0.551    32 of 32     0               -28.9 dB      29 phases           4
+4      1.406    32 of 32     0               -33.9 dB      32 phases           5
+5      0.6      32 of 32     0               -29.9 dB      31 phases           0
+5      0.551    32 of 32     0               -30.4 dB      32 phases           0
+5      1.406    32 of 32     0               -31.6 dB      32 phases           0
+6      0.6      32 of 32     0               -31.1 dB      32 phases           0
+6      0.551    32 of 32     0               -31.4 dB      32 phases           0
+6      1.406    32 of 32     0               -32.2 dB      32 phases           0
+7      0.6      32 of 32     0               -32.1 dB      32 phases           0
+7      0.551    32 of 32     0               -32.1 dB      32 phases           0
+7      1.406    32 of 32     0               -34.5 dB      32 phases           0
+8      0.6      32 of 32     0               -29.2 dB      30 phases           1
+8      0.551    32 of 32     0               -30.6 dB      32 phases           1
+8      1.406    32 of 32     0               -29.5 dB      31 phases           0
+=====  =======  ===========  ==============  ============  ==================  =====
+
+At ``TAPS`` = 3 the rules do not act, and the three rotations give -33.2,
+-34.2 and -34.6 dB with every phase aligned and no errors. The echo bound is
+still missed at ``TAPS`` = 4 (phases 0.812 to 0.875, after row 2 has moved a
+symbol later), at 5 (-29.9 dB at phase 0.875, theta 0.6) and at 8 (-29.9 and
+-29.2 dB at phases 0.719 and 0.750 with theta 0.6, -29.5 dB at 0.031 with
+1.406). The worst ``TAPS`` = 8 echo is the same as before the rules, and we
+have not changed the canceller for these lengths. At ``TAPS`` =
+8 the move acts at phase 0.781 of the default channel, and without the
+search all 32 phases are aligned with the echo at -29.9 dB at phase 0.906.
+
+Before the bound of ``S`` and the move of row 2 (main at b695ada, the same
+commands), ``TAPS`` = 6 and 7 passed on alignment and errors, and the other
+lengths did not. At ``TAPS`` = 8 phase 0.781 ended with output 2 a symbol
+before output 1 at theta 0.6 and 0.551. Output 1 held its delay throughout,
+and output 2, released from the reflection, slid a whole symbol in its free
+acquisition. It starts from a reflection that is right only to half a tap
+(``S`` 8 where output 1's DC group delay was 3.75 taps) and with a phase error
+of twice the common phase, and an 8-tap filter leaves it room to slide. The
+channel at phase 9/32 did the same at theta 0.551 and 1.406 with channel
+seeds 4, 20, 24 and 25 of the 40 tried, and aligned at all four with no common
+phase. At ``TAPS`` = 4 and 5, 1 to 5 phases a rotation ended with output 2 on
+the edge of its filter (``S`` 2 with output 1's main tap at 2, its DC group
+delay 1.2) and 1,148 to 3,429 errors, with the echo up to -17.9 dB. Each rule
+alone leaves misses. In model trials whose code was not kept, the bound alone
+left 4 of the 80 seeded channels at ``TAPS`` = 8 and phase 9/32 misaligned,
+and a move alone left output 2 on the edge in 12 of the 192 runs at ``TAPS``
+= 4 and 5. A move at every free or tracking update swung row 2 back and
+forth while output 2 was still acquiring, hence the single move.
 
 We chose the search over a slip that moves the taps when output 1's energy or
 DC group delay sits beside the centre. Runs of a slip on the side-tap energy
