@@ -324,6 +324,7 @@ module eq_channel #(
     .canceller_shift  (canceller_shift),
     .canceller_update (canceller_update),
     .slaved_write     (slaved_write),
+    .use_decisions    (use_decisions),
     .grid_write       (grid_write),
     .grid_restore     (grid_restore),
     .line_i           (line_i),

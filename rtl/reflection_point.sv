@@ -1,7 +1,9 @@
 // Reflection point S of the acquisition constraint, twice the DC group delay
-// of output 1's taps, rounded. Row 1 is copied on the update phase, and its
+// of a row's taps, rounded. The row is copied on the update phase, and its
 // DC gains and first moments, their products, the sums N and D, and the
 // comparison with each half-step follow in four stages that run every cycle.
+// From TAPS 4 on, a fifth stage bounds the point so that the reflection of
+// the row's main tap, found from the tap energies alongside, is an inner tap.
 // Each stage holds the result for one update during four cycles.
 module reflection_point #(
   parameter int TAPS = 3
@@ -10,6 +12,7 @@ module reflection_point #(
   input  logic               load,
   input  logic signed [11:0] tap_i [2][TAPS],
   input  logic signed [11:0] tap_q [2][TAPS],
+  output logic [3:0]         delay,
   output logic [3:0]         point
 );
 
@@ -88,7 +91,78 @@ module reflection_point #(
         count = count + 4'd1;
       end
     end
-    point <= gain_sum == '0 ? 4'(2 * CENTRE) : count;
+    delay <= gain_sum == '0 ? 4'(2 * CENTRE) : count;
+  end
+
+  if (TAPS < 4) begin : g_unbounded
+    assign point = delay;
+  end else begin : g_bounded
+    localparam int HALF = TAPS / 2;
+
+    logic [16:0] energy [TAPS];
+    logic [16:0] best_energy [2];
+    logic [2:0]  best_tap [2];
+    logic [2:0]  main;
+    logic [2:0]  main_held;
+
+    // tap energies of the row, a = hm >>> 4
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < TAPS; k++) begin
+        logic [16:0] sum;
+        sum = '0;
+        for (int r = 0; r < 2; r++) begin
+          sum = sum + 17'($unsigned(16'(level_i[r][k] * level_i[r][k])))
+                    + 17'($unsigned(16'(level_q[r][k] * level_q[r][k])));
+        end
+        energy[k] <= sum;
+      end
+    end
+
+    // Main tap, the lowest index among the largest energies, found in two
+    // halves and then combined to keep each stage short.
+    always_ff @(posedge clk) begin
+      logic [16:0] low_energy;
+      logic [16:0] high_energy;
+      logic [2:0]  low_tap;
+      logic [2:0]  high_tap;
+      low_energy = energy[0];
+      low_tap = '0;
+      for (int k = 1; k < HALF; k++) begin
+        if (energy[k] > low_energy) begin
+          low_energy = energy[k];
+          low_tap = 3'(k);
+        end
+      end
+      high_energy = energy[HALF];
+      high_tap = 3'(HALF);
+      for (int k = HALF + 1; k < TAPS; k++) begin
+        if (energy[k] > high_energy) begin
+          high_energy = energy[k];
+          high_tap = 3'(k);
+        end
+      end
+      best_energy[0] <= low_energy;
+      best_energy[1] <= high_energy;
+      best_tap[0] <= low_tap;
+      best_tap[1] <= high_tap;
+    end
+
+    always_ff @(posedge clk) begin
+      main <= best_energy[1] > best_energy[0] ? best_tap[1] : best_tap[0];
+      main_held <= main;
+    end
+
+    // S within main + 1 .. main + TAPS - 2, so that the reflection of the
+    // main tap is never the first or the last tap
+    always_ff @(posedge clk) begin
+      if (delay < 4'(main_held) + 4'd1) begin
+        point <= 4'(main_held) + 4'd1;
+      end else if (delay > 4'(main_held) + 4'(TAPS - 2)) begin
+        point <= 4'(main_held) + 4'(TAPS - 2);
+      end else begin
+        point <= delay;
+      end
+    end
   end
 
 endmodule

@@ -7,7 +7,8 @@
 // rounding increment that enters its tap adder as a carry-in. An update that
 // changes the sample grid toggles the grid offset and restarts row 2. Row 1
 // goes on from its own taps after a switch and takes the kept ones back on a
-// restore.
+// restore. From TAPS 4 on, the first tracking update moves row 2 by one
+// symbol when its delay point is a symbol away from row 1's.
 module tap_update #(
   parameter int TAPS = 3,
   parameter int HISTORY = TAPS + 17,
@@ -24,6 +25,10 @@ module tap_update #(
   input  logic [3:0]         canceller_shift,
   input  logic               canceller_update,
   input  logic               slaved_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Read from TAPS 4 on, like both delay points below.
+  input  logic               use_decisions,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               grid_write,
   input  logic               grid_restore,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -62,6 +67,11 @@ module tap_update #(
   logic signed [16:0] chain_i [4][TAPS];
   logic signed [16:0] chain_q [4][TAPS];
   logic [3:0]         point;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]         delay [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               move_earlier;
+  logic               move_later;
   logic signed [11:0] step_i [2][2][12];
   logic signed [11:0] step_q [2][2][12];
   logic               step_round_i [2][2][12];
@@ -171,8 +181,63 @@ module tap_update #(
     .load  (phase == 2'd1),
     .tap_i (tap_i[0]),
     .tap_q (tap_q[0]),
+    .delay (delay[0]),
     .point (point)
   );
+
+  if (TAPS < 4) begin : g_fixed_row
+    assign delay[1] = '0;
+    assign move_earlier = 1'b0;
+    assign move_later = 1'b0;
+  end else begin : g_row_move
+    logic              tracking_a;
+    logic              tracking_b;
+    logic              tracking_write;
+    logic              tracking_seen;
+    logic signed [4:0] difference;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    reflection_point #(
+      .TAPS (TAPS)
+    ) u_row_delay (
+      .clk   (clk_butterfly),
+      .load  (phase == 2'd1),
+      .tap_i (tap_i[1]),
+      .tap_q (tap_q[1]),
+      .delay (delay[1]),
+      .point ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // mode of the update in flight, taken at its error stage
+    always_ff @(posedge clk_butterfly) begin
+      if (phase == 2'd0) begin
+        tracking_a <= use_decisions;
+        tracking_b <= tracking_a;
+        tracking_write <= tracking_b;
+      end
+    end
+
+    // The decision is registered in the cycle before the write edge, from
+    // both rows' delay points of the update's own taps.
+    assign difference = 5'(delay[1]) - 5'(delay[0]);
+
+    always_ff @(posedge clk_butterfly) begin
+      if (phase == 2'd0) begin
+        move_earlier <= tracking_b && !tracking_seen && difference >= 5'sd3;
+        move_later <= tracking_b && !tracking_seen && difference <= -5'sd3;
+      end
+    end
+
+    // set by the first tracking update that is written
+    always_ff @(posedge clk_taps) begin
+      if (reset) begin
+        tracking_seen <= 1'b0;
+      end else if (tracking_write) begin
+        tracking_seen <= 1'b1;
+      end
+    end
+  end
 
   error_mapping #(
     .TAPS    (TAPS),
@@ -237,6 +302,21 @@ module tap_update #(
         next_q[1][0][k] = free_q[1][0][k];
         next_i[1][1][k] = free_i[1][1][k];
         next_q[1][1][k] = free_q[1][1][k];
+      end
+    end
+
+    // Row 2 one symbol earlier or later, zero where it moves in. The modulo
+    // only keeps the index of the unused branch in range.
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < TAPS; k++) begin
+        if (move_earlier) begin
+          next_i[1][r][k] = k + 2 < TAPS ? free_i[1][r][(k + 2) % TAPS] : '0;
+          next_q[1][r][k] = k + 2 < TAPS ? free_q[1][r][(k + 2) % TAPS] : '0;
+        end
+        if (move_later) begin
+          next_i[1][r][k] = k >= 2 ? free_i[1][r][(k + TAPS - 2) % TAPS] : '0;
+          next_q[1][r][k] = k >= 2 ? free_q[1][r][(k + TAPS - 2) % TAPS] : '0;
+        end
       end
     end
   end
