@@ -312,9 +312,9 @@ The sample grid search had a review of its own once it was built. Its cases
 are model runs at ``TAPS`` = 3 with the default registers, scored like the
 phase sweep over the last 4,000 symbols. The rotation sweep is 36 channels:
 ADC phases 0, 0.125 and 0.9375, ``theta`` 0.7, 0.785 and 0.87, ``phi`` 0 and
-0.9, and common phase 0 and 0.3 (:doc:`model`, Rotation sweep). Rows F1 to F3
-and F5 to F8 are fixed. F4 is open. The model runs of F2, F3, F4
-and F8 were made on commit 2edf605.
+0.9, and common phase 0 and 0.3 (:doc:`model`, Rotation sweep). Every row
+is fixed. The model runs of F2, F3 and F8 were made on commit 2edf605, and
+those of F4 on commit 6341308.
 
 .. list-table::
    :header-rows: 1
@@ -373,17 +373,27 @@ and F8 were made on commit 2edf605.
        polarization, which F8 fixed.
    * - F4
      - At ``TAPS`` = 8, which the RTL accepts, the search left the outputs a
-       symbol apart at phase 0.0625 on the study channel.
+       symbol apart at phase 0.781 on the study channel, and at phase 9/32
+       with ``theta`` 0.551 or 1.406 on other channel seeds. Output 2 slid a
+       whole symbol in its free acquisition. At ``TAPS`` = 4 and 5 output 2
+       was released with its main tap on the edge of the filter at 1 to 5
+       phases of each rotation and ended with up to 3,429 errors in 4,000.
      - medium
-     - None yet. Neither trials from the start taps nor the margin or the
-       kept taps of F8 align phase 0.781, and the run without the search
-       fails the echo bound too.
-     - ``python3 model/study_phase.py --taps 8``, and with
-       ``--no-grid-search``
-     - fail, open. Phase 0.781 ends with output 2 a symbol early (``S`` 8
-       at release against 9 without the search), and the worst echo is
-       -29.2 dB at 0.750 against -30 dB. Without the search 32 of 32 are
-       aligned, with -29.8 dB at 0.062.
+     - From ``TAPS`` = 4 on, ``S`` is bounded so that the reflection of row
+       1's main tap is an inner tap, and the first tracking update moves row
+       2 by one symbol when the two rows' delay points differ by 3 or more
+       (:doc:`datapath`, Butterfly update and Output 2 at the start of
+       tracking). ``TAPS`` = 3 is unchanged bit for bit.
+     - ``python3 model/study_phase.py --taps T --theta THETA`` for ``T`` 4
+       to 8 and ``THETA`` 0.6, 0.551 and 1.406. ``eq_channel_tb
+       +test=same_symbol +case=taps8_align`` on a copy of the RTL with
+       ``TAPS`` = 8 (:doc:`verification`, Channel runs).
+     - pass on alignment and errors. All 15 sweeps align 32 of 32 phases
+       with no output over 40 errors. The RTL before the change fails the
+       case (soft symbols differ from symbol 18,460, output 2 makes 3,742
+       errors in 4,000), and the present RTL passes it bit for bit with 0
+       and 0 errors. The echo bound is still missed at ``TAPS`` = 4, 5 and
+       8 (worst -28.8, -29.9 and -29.2 dB, :doc:`model`, ADC phase).
    * - F5
      - ``RELEASE`` from 512 to 1023 silently disabled the search, and the
        two phase misses came back.

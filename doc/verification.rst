@@ -216,6 +216,14 @@ The review rows are those of the design review page.
        on both outputs from the case's ``count_from``.
      - F6, F7
 
+The case ``taps8_align`` is written at ``TAPS`` = 8, and the sign-off bench
+cannot set a parameter, so it runs outside sign-off with ``+test=same_symbol
++case=taps8_align`` on a copy of ``rtl/eq_channel.sv`` whose ``TAPS`` default
+is 8, built with the other channel sources in the simulator. It checks every
+soft symbol bit for bit and both outputs against the sent symbols, on a
+channel where row 2 moves one symbol at the first tracking update (review row
+F4).
+
 How the top bench drives the block
 ----------------------------------
 
@@ -619,6 +627,11 @@ run replaced ``saturation``, and it passes the ``exact`` run in 1.0 s.
      - pass
      - the write in the first clk_cfg cycle after the release answered OKAY
        on every channel
+
+At ``TAPS`` = 8 the ``taps8_align`` run passes with 26,144 symbols exact and 0
+and 0 errors in the last 4,000, both outputs at delay 2. On the RTL before
+the move of row 2 the same run fails, with soft symbols that differ from
+symbol 18,460 on and 3,742 errors of output 2 in 4,000.
 
 At ``TAPS`` = 3 output 1's main tap ended on the last tap of the filter in
 ``phase_c1`` and on the first in ``phase_cm1`` while the butterfly stayed on
