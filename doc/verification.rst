@@ -251,6 +251,10 @@ whose ``TAPS`` default is 8, runs it with ``+taps=8`` on cases written for
        candidate from symbol 2,200, which must not be used because its update
        reads ``x[2t - 7]`` from cycle ``t - 3``, and from cycle ``t - 3`` of
        the candidate from symbol 2,340, which must be used.
+   * - ``+test=same_symbol +case=taps8_align``
+     - The model page's test channel at ``TAPS`` = 8, on which row 2 moves one
+       symbol at the first tracking update (review row F4). Every soft symbol
+       bit for bit, and both outputs against the sent symbols.
 
 How the top bench drives the block
 ----------------------------------
@@ -728,6 +732,11 @@ was not run on them.
      - pass
      - the write in the first clk_cfg cycle after the release answered OKAY
        on every channel
+
+At ``TAPS`` = 8 the ``taps8_align`` run passes with 26,144 symbols exact and 0
+and 0 errors in the last 4,000, both outputs at delay 2. On the RTL before
+the move of row 2 the same run fails, with soft symbols that differ from
+symbol 18,460 on and 3,742 errors of output 2 in 4,000.
 
 At ``TAPS`` = 3 output 1's main tap ended on the last tap of the filter in
 ``phase_c1`` and on the first in ``phase_cm1`` while the butterfly stayed on

@@ -7,6 +7,7 @@ out=${1:-build/bench_taps8}
 # One run a line, with the testbench's plusargs. Each case must be written for TAPS 8.
 runs='
 +test=exact +case=taps8_pauses
++test=same_symbol +case=taps8_align
 '
 
 # RTL copy, with eq_channel's default changed
