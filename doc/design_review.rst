@@ -408,7 +408,7 @@ those of F4 on commit 6341308.
      - ``python3 model/study_phase.py --taps T --theta THETA`` for ``T`` 4
        to 8 and ``THETA`` 0.6, 0.551 and 1.406. ``eq_channel_tb
        +test=same_symbol +case=taps8_align`` on a copy of the RTL with
-       ``TAPS`` = 8 (:doc:`verification`, Channel runs).
+       ``TAPS`` = 8 (:doc:`verification`, Channel testbench at TAPS 8).
      - pass on alignment and errors. All 15 sweeps align 32 of 32 phases
        with no output over 40 errors. The RTL before the change fails the
        case (soft symbols differ from symbol 18,460, output 2 makes 3,742

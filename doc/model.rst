@@ -28,8 +28,8 @@ four runs, so the rounding of the canceller step is exercised in three. Its
 sample grid search uses trials of 32 updates instead of 512, so that switches
 and restores fall inside the run. It prints the number of grid changes, 3
 at ``TAPS`` = 3 (two switches and a restore) and 2 at the other lengths. On
-commit 6341308 it passes, and it fails as expected with ``--corrupt``, which
-flips one soft bit. Before the grid search it also failed, from symbol 27 to
+commit cf888c2 all nine runs below pass, and each fails as expected with
+``--corrupt``, which flips one soft bit. Before the grid search it also failed, from symbol 27 to
 800 of each run, on the model run with
 ``TRUNCATING``, with only the step as a floor, and with the step rounded with
 ties up. Note that both were written

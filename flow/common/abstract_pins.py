@@ -46,13 +46,20 @@ SUPPLY_PIECE_UM = 5.4
 # spacing (24 + 34 nm on V4), and the first track inside the edge, which the abstract
 # leaves open, adds one more cut width.
 CUT_REACH_UM = 0.1
-# End-of-line keep-outs of the layers whose rule holds along the whole end (the technology
-# LEF's LEF58_EOLKEEPOUT of M5: EXTENSION 0.048 backward, 0.02425 beside, 0.048 forward;
-# those of M2 to M4 hold at the corners only): (beside, forward). Only the part in front
+# End-of-line keep-outs (the technology LEF's LEF58_EOLKEEPOUT of M4 and M5: EXTENSION
+# 0.048 backward, 0.02425 beside, 0.048 forward): (beside, forward). Only the part in front
 # of the end is cut. The window is rounded out to the LEF's 0.001 um grid and reaches one
-# grid step further forward, so that what stays does not touch it.
-EOL_KEEPOUT_UM = {"M5": (0.02425, 0.048)}
+# grid step further forward, so that what stays does not touch it. M5's rule holds along
+# the whole end, so the block's routing check keeps every other net out of the window. M4's
+# holds at the corners only, so the metal of other nets inside the window is drawn again
+# from the edge list, and a window deeper than that list's band is not cut.
+EOL_KEEPOUT_UM = {"M4": (0.02425, 0.048), "M5": (0.02425, 0.048)}
+CORNER_ONLY = {"M4"}
 LEF_GRID_UM = 0.001
+# A stub that only abuts the pin's inner end is taken like one that overlaps it: left
+# an obstruction, it faced the end of the level above's wire on the pin (run
+# eq_top-signoff-11, 47 M4 end-of-line markers at the partitions' east and west pins).
+TOUCH_UM = 0.0005
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 BUCKET = 2.0
@@ -60,6 +67,13 @@ BUCKET = 2.0
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def along_grown(box, amount):
+    """The box lengthened by amount at both ends, along its longer side."""
+    if box[3] - box[1] >= box[2] - box[0]:
+        return (box[0], box[1] - amount, box[2], box[3] + amount)
+    return (box[0] - amount, box[1], box[2] + amount, box[3])
 
 
 def buckets(box):
@@ -263,9 +277,10 @@ def main():
         if layer not in obstructions or name in ("VDD", "VSS"):
             continue
         shapes = obstructions[layer]
-        for key in buckets(box):
+        reach = along_grown(box, TOUCH_UM)
+        for key in buckets(reach):
             for number in index_of[layer].get(key, ()):
-                if overlaps(box, shapes[number][1]):
+                if overlaps(reach, shapes[number][1]):
                     owners.setdefault((layer, number), set()).add(line_index)
     # Only a straight stub on the pin's own track is taken: its extent across the pin's
     # direction is the pin's. A jog or a merged region beside the pin may hold other nets'
@@ -308,7 +323,9 @@ def main():
         if any(overlaps(window, metal) for metal in own.get((name, layer), ())):
             jogs.append(name)
             continue
-        windows.setdefault(layer, []).append((window, [box] + moved.get(line_index, [])))
+        if layer in CORNER_ONLY and min(window[2], window[3], width - window[0], height - window[1]) > band_metal:
+            continue
+        windows.setdefault(layer, []).append((window, [box] + moved.get(line_index, []), name))
     moved_shapes = len(kept)
 
     # Strips along an edge, as deep as the pins in them, that cover several pins and the
@@ -352,10 +369,21 @@ def main():
     for layer, shapes in obstructions.items():
         for shape_line, shape in shapes:
             boxes = kept.get(shape_line, [shape])
-            for window, pin_shapes in windows.get(layer, ()):
+            for window, pin_shapes, pin_name in windows.get(layer, ()):
                 if any(overlaps(box, pin_shape) for box in boxes for pin_shape in pin_shapes):
                     continue
-                boxes = [part for box in boxes for part in subtract(box, window)]
+                cut = [part for box in boxes for part in subtract(box, window)]
+                if layer in CORNER_ONLY and cut != boxes:
+                    for kind, metal_layer, metal in edge_metal:
+                        if metal_layer != layer or kind == f"pin:{pin_name}":
+                            continue
+                        for box in boxes:
+                            if overlaps(box, metal) and overlaps(window, metal):
+                                piece = (max(box[0], metal[0], window[0]), max(box[1], metal[1], window[1]),
+                                         min(box[2], metal[2], window[2]), min(box[3], metal[3], window[3]))
+                                if piece not in cut:
+                                    cut.append(piece)
+                boxes = cut
             if boxes != kept.get(shape_line, [shape]):
                 kept[shape_line] = boxes
                 carved += 1
