@@ -435,6 +435,17 @@ shift hold is then +30.6 ps at SS and +13.1 ps at FF, where release 1.0 had
 hold buffers on the scan chains and cost 34 ps of functional setup (record
 eq_channel-outline).
 
+At the top, the output ports count in this mode from the mean arrival of all
+registers, and a port register on a strip that lands a little ahead of that
+mean misses hold on its short path to the port. The repair put up to seven
+buffers on such a path where one or two met its margin (+76 ps at FF on
+``soft2_y_q[5]``, against 10 ps asked), which cost the port 274 ps of
+functional setup at SS (-45 ps in the flow and the flat timing,
+``eq_top-signoff-12``). Each output port of ``SHIFT_HOLD_OUTPUTS`` (all of the
+top's) under ``SHIFT_HOLD_OUTPUT_MARGIN`` (15 ps) therefore gets an
+``HB1xp67`` ahead of its port buffer, one a round until none is under, and
+these ports are left out of the repair that follows.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -1138,7 +1149,11 @@ on the built tree (at the top, see The top eq_top, Clock tree).
 After the tree, ``clock_tree_built`` is set and the SDC is read again, so the
 port budgets count from the registers' mean clock arrival. Repair then fixes
 slew and capacitance, setup, and hold with a margin of 10 ps
-(``HOLD_SLACK_MARGIN``), which is left for the top's flat timing. The design
+(``HOLD_SLACK_MARGIN``), which is left for the top's flat timing. At the top,
+hold repair here and on the global routes keeps 15 ps of setup
+(``HOLD_SETUP_MARGIN``; 0 in the partition): without it, it padded the ADC
+inputs' port registers 30 to 57 ps past the hold margin and left them down to
++3.8 ps of setup in the flow and -3.1 ps at sign-off (``eq_top-signoff-12``). The design
 rule repair keeps 10% of each slew limit in hand (``SLEW_MARGIN``), here and
 on the global routes. It runs with the case analysis on ``scan_en`` and
 ``scan_mode`` taken off, because the constraints hold both in every mode and

@@ -36,7 +36,11 @@ Where pins lie on neighbouring tracks along an edge, the writer draws the pins a
 gaps between them as one obstruction as deep as the pins, which each wire of the level
 above that lands on one of those pins overlaps. The top's router check found a spacing
 marker there (closure-22). Such a strip is drawn again from the metal that lies in it,
-from the list that abstract.tcl writes of every net's metal near the edge."""
+from the list that abstract.tcl writes of every net's metal near the edge. So is such a
+region that lies within the pins' depth without reaching the edge: the bloat of a wire
+that ends just short of the pins' inner ends joins across their tracks into a sliver
+inside the pins, which faced the ends of the level above's wires on those pins (run
+eq_top-signoff-12, 12 M4 end-of-line markers at txw_sym[5] and scan_out[5])."""
 
 import re
 import sys
@@ -209,6 +213,13 @@ def edge_depth(box, width, height):
     return None
 
 
+def edge_band(box, width, height):
+    """The edge that a box lies nearest and how deep its far side reaches from it."""
+    far_sides = [box[2], box[3], width - box[0], height - box[1]]
+    side = min(range(4), key=lambda index: far_sides[index])
+    return side, far_sides[side]
+
+
 def read_cuts(path):
     with open(path) as handle:
         header = handle.readline().split()
@@ -328,8 +339,8 @@ def main():
         windows.setdefault(layer, []).append((window, [box] + moved.get(line_index, []), name))
     moved_shapes = len(kept)
 
-    # Strips along an edge, as deep as the pins in them, that cover several pins and the
-    # gaps between them, drawn again from the metal that lies in them: other nets' metal
+    # Strips along an edge, no deeper than the pins in them, that cover several pins and
+    # the gaps between them, drawn again from the metal that lies in them: other nets' metal
     # as it is, and a pin net's own metal where its pin does not already draw it.
     pin_boxes = {}
     for line_index, name, layer, box in pins:
@@ -340,10 +351,7 @@ def main():
         if len(lines_of_pins) < 2:
             continue
         shape_line, shape = obstructions[layer][number]
-        reach = edge_depth(shape, width, height)
-        if reach is None:
-            continue
-        side, depth = reach
+        side, depth = edge_band(shape, width, height)
         pin_depths = [edge_depth(pin_of[index][2], width, height) for index in lines_of_pins]
         if any(found is None or found[0] != side for found in pin_depths):
             continue

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 repair_design_rules global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

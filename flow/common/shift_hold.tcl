@@ -17,8 +17,54 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 
+# Output ports
+# The ports count from the mean arrival of all registers, and a port register on a strip
+# that arrives a little ahead of it (early against late, with derating) misses hold on
+# its short path to the port. repair_timing put up to seven buffers on such a path where
+# one or two met its margin (+76 ps at FF on soft2_y_q[5] against 10 asked, run
+# eq_top-signoff-12), and those cost the functional setup of the port 274 ps at SS
+# (-45 ps in the flow and in flat timing). Each output port of SHIFT_HOLD_OUTPUTS under
+# SHIFT_HOLD_OUTPUT_MARGIN gets delay cells ahead of its port buffer instead, one a round,
+# and is left out of the repair below.
+set output_delays 0
+set held_outputs {}
+if {$::env(SHIFT_HOLD_OUTPUTS) ne ""} {
+  set held_outputs [get_ports -quiet $::env(SHIFT_HOLD_OUTPUTS) -filter "direction == output"]
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set short {}
+    foreach port $held_outputs {
+      if {[get_property $port slack_min] < $::env(SHIFT_HOLD_OUTPUT_MARGIN)} {
+        lappend short $port
+      }
+    }
+    puts "shift: round $round, [llength $short] output ports under $::env(SHIFT_HOLD_OUTPUT_MARGIN) ps of hold"
+    if {![llength $short]} break
+    foreach port $short {
+      set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+      set inputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects $driver] -filter "direction == input"]
+      if {[llength $driver] != 1 || [llength $inputs] != 1} {
+        error "shift: [get_full_name $port] is not driven by a cell of one input"
+      }
+      # The port buffer is dont_touch, which insert_buffer refuses.
+      set buffer [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set touch [$buffer isDoNotTouch]
+      $buffer setDoNotTouch false
+      incr output_delays
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $inputs \
+        -buffer_name output_hold_$output_delays -net_name output_hold_net_$output_delays
+      $buffer setDoNotTouch $touch
+    }
+  }
+  set_false_path -hold -to $held_outputs
+}
+puts "shift: $output_delays delay cells ahead of output ports"
+
 # The resets' removal checks are repaired with hold.
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+if {[llength $held_outputs]} {
+  unset_path_exceptions -hold -to $held_outputs
+}
 
 # Synchronizer first stages
 # They are plain flops, so they capture in this mode too, from registers of the other

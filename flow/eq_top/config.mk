@@ -74,3 +74,14 @@ export PARTITION_RX_INSERTION_PS = 305
 # The clk_tx root branch (port and reset registers) lands this much ahead of the gated
 # registers' estimated mean, for the estimate's error on the long gated trees.
 export TX_ROOT_AHEAD_PS = 20
+
+# Hold repair
+# Hold repair at the tree and on global routes keeps this much setup slack. Without it,
+# it padded the ADC inputs' port registers 30 to 57 ps past the hold margin, and left
+# them down to +3.8 ps of setup in the flow and -3.1 ps at sign-off (run
+# eq_top-signoff-12).
+export HOLD_SETUP_MARGIN = 15
+# Shift-mode hold at the output ports is met by delay cells ahead of the port buffers,
+# with this margin (shift_hold.tcl).
+export SHIFT_HOLD_OUTPUTS = *
+export SHIFT_HOLD_OUTPUT_MARGIN = 15
