@@ -371,27 +371,26 @@ Placement by unit
    :width: 100%
    :alt: Routed eq_channel with its cells coloured by unit
 
-   The routed partition of run ``eq_channel-grid-3`` (``5_route.def``), drawn
-   by ``make LEVEL=eq_channel doc-unit-picture PICTURE_RUN=eq_channel-grid-3``
+   The routed partition of run ``eq_channel-signoff-15`` (``5_route.def``),
+   drawn by ``make LEVEL=eq_channel doc-unit-picture
+   PICTURE_RUN=eq_channel-signoff-15``
    with ``scripts/unit_picture.py``. Grey cells carry no unit in their names
    (repair buffers, the clock tree and remapped gates), and the squares mark
    the three regional gates on the trunk.
 
 The partition has no placement regions, so global placement arranges the units
-by their connections and timing alone. The picture shows that the data flows from
-the ADC pins to the error, but across the die rather than straight up it. The
-samples enter at the input register in the middle of the south edge, next to
-the clk_rx pin. From there the echo canceller spreads over the west third and
-the butterfly over the south-east quarter, and the butterfly's outputs run on
-east into the error unit, which lies along the inner edge with the registers
-and the adaptation control beside the register pins. The tap update fills the
-north half and the band between the two filters, so the coefficient registers
-of both tap sets sit next to the multipliers that read them, and the error
-reaches them from the east. The window FIFO lies between the inner edge and the
-canceller, which reads it. This differs from the order in
-:doc:`specification` (Floorplan), which put the canceller along the south edge
-and the error unit near the north edge. The soft outputs therefore leave the
-error unit at the east end and cross up to their pins on the north edge.
+by their connections and timing alone. In the picture the samples enter at the
+input register in the middle of the south edge, next to the clk_rx pin. The
+echo canceller spreads over the west third in two blocks, one along the north
+edge and one along the south edge. The butterfly fills the east half north of
+the middle and a strip south of the input register, and the error unit lies
+along the north edge above it, next to the soft-output pins. The tap update
+fills the middle and the south-east, between the two filters, so the
+coefficient registers of both tap sets sit next to the multipliers that read
+them. The window FIFO lies at the north edge between the canceller and the
+butterfly, and the registers and the adaptation control sit at the east edge
+beside the register pins. This differs from the order in :doc:`specification`
+(Floorplan), which put the canceller along the south edge.
 
 Scan flops
 ~~~~~~~~~~
@@ -723,8 +722,8 @@ Placement by unit
    :width: 100%
    :alt: Routed eq_top with its cells coloured by unit and the partitions as outlines
 
-   The routed top of run ``eq_top-route-12`` (``5_route.def``), drawn by
-   ``make LEVEL=eq_top doc-unit-picture PICTURE_RUN=eq_top-route-12`` with
+   The routed top of run ``eq_top-signoff-14`` (``5_route.def``), drawn by
+   ``make LEVEL=eq_top doc-unit-picture PICTURE_RUN=eq_top-signoff-14`` with
    ``scripts/unit_picture.py``. The partitions are drawn as outlines, because
    the top's layout holds only their abstracts. Grey cells carry no unit in
    their names (hold and repair buffers and the clock trees), and the squares

@@ -7,13 +7,13 @@ partition inside it. The chip sees only ``eq_top``'s ports, listed in
 timing of the die needs both levels' netlists and parasitics, and because the
 budgets below are split between the two levels.
 
-Both levels pass their whole sign-off. The release run of release 1.1,
-``make signoff`` from a clean clone of commit 6be749a, ends ``SIGNOFF PASS``
-for the partition (``eq_channel-signoff-12``) and the top
-(``eq_top-signoff-9``). The runs with the
-release bars on the same layouts pass as well (``eq_channel-signoff-13``,
-``eq_top-signoff-10``). Figures on this page without a run name come from
-that run. Older figures name the run that gave them. A figure that misses its
+Both levels pass their whole sign-off. In the release run of release 1.2,
+``make signoff`` from a clean clone of commit 8dc86e5, the partition ends
+``SIGNOFF PASS`` (``eq_channel-signoff-15``); the top passed every check there
+but two groups that found rows still standing in ``signoff/pending``, and with
+the list emptied (d1a33fa) its sign-off on the same layouts ends ``SIGNOFF
+PASS`` (``eq_top-signoff-14``). Figures on this page without a run name come
+from that run. Older figures name the run that gave them. A figure that misses its
 target stands in ``signoff/pending`` and is marked as listed here. Where each
 item stands is given under Sign-off status at the end of this page.
 
@@ -61,12 +61,14 @@ Manifest       ``MANIFEST.txt``, every file with its size and SHA-256, the run
 uncommitted changes or a call without a run name, since the views would then
 name a commit or run that did not make them.
 
-The views of release 1.1 were written by ``make handoff`` in the release
-clone of 6be749a, after its ``make signoff``: the partition's with
-``HANDOFF_RUN=eq_channel-signoff-12`` and the top's with
-``HANDOFF_RUN=eq_top-signoff-9``, whose SPEF they carry. Each manifest lists 17
-files and names commit 6be749a. Those of release 1.0 came the same way from
-the release clone of 0f6977d (``eq_channel-signoff-9``, ``eq_top-signoff-6``). The top's views hold the partition's views
+The views of release 1.2 were written by ``make handoff`` in the release
+clone at d1a33fa, after its sign-off runs: the partition's with
+``HANDOFF_RUN=eq_channel-signoff-15`` and the top's with
+``HANDOFF_RUN=eq_top-signoff-14``, whose SPEF they carry. Each manifest lists 17
+files and names commit d1a33fa. Those of release 1.1 came the same way from
+the release clone of 6be749a (``eq_channel-signoff-12``, ``eq_top-signoff-9``),
+and those of release 1.0 from that of 0f6977d (``eq_channel-signoff-9``,
+``eq_top-signoff-6``). The top's views hold the partition's views
 that the top was closed with, since the top's call reads them from the same
 build.
 
@@ -250,8 +252,8 @@ The clock report writes the clock figures of both levels from the routed
 layouts: insertion from each clock pin, skew, every clock gate's arrival and
 enable slack, and the gated share of each partition at SS, TT and FF, with
 scan_clk in shift mode for information. :doc:`clock_report` is its document
-for the release run (``eq_top-signoff-9`` on the partition of
-``eq_channel-signoff-12``).
+for the release run (``eq_top-signoff-14`` on the partition of
+``eq_channel-signoff-15``).
 
 clk_cfg is internal, and there is no clk_cfg port. An AXI4-Lite master on
 clk_tx finds the clk_cfg edge from ``cfg_phase``, and its paths to and from the
@@ -267,35 +269,34 @@ Every clock input has a ``BUFx12f`` port buffer beside its pin and then its
 clock mux. The clock cells are LVT, except the clk_cfg tree, which is SLVT
 from ``closure-4`` on. Insertion counts from the block's pin and includes the
 5% derates. The figures are at SS from the clock report of the release run,
-which adds the partition's own report (``eq_channel-signoff-12``) to the
-arrival at each copy's pin (``eq_top-signoff-9``).
+which adds the partition's own report (``eq_channel-signoff-15``) to the
+arrival at each copy's pin (``eq_top-signoff-14``).
 
 ==========================================  ==========  ================  ==========
 Path                                        Budget      Measured (SS)     State
 ==========================================  ==========  ================  ==========
-clk_rxN pin to partition clk_rx pin         270 ps      52.3 to 196.1 ps  met
-clk_rx pin to every partition clk_rx flop   380 ps      257.7 to 343.6    met
-clk_rx skew within a partition              60 ps       30.6 ps           met
-clk_rx pin to regional gate clock pin       150 ps      108.9 to 139.4    met
-clk_rxN pin to every clk_rxN flop, both     650 ps      300.1 to 539.8    met
+clk_rxN pin to partition clk_rx pin         270 ps      80.3 to 198.0 ps  met
+clk_rx pin to every partition clk_rx flop   380 ps      228.3 to 314.5    met
+clk_rx skew within a partition              60 ps       31.1 ps           met
+clk_rx pin to regional gate clock pin       150 ps      72.3 to 99.1      met
+clk_rxN pin to every clk_rxN flop, both     650 ps      308.6 to 516.7    met
 levels
-clk_tx pin to channel gate clock pin        150 ps      80.4 to 102.8     met
-clk_tx pin to partition clk_tx pin                      222.6 to 272.7
-partition clk_tx pin to its clk_tx flops                135.3 to 173.9
-clk_tx pin to every clk_tx flop, both       650 ps      317.5 to 446.5    met
+clk_tx pin to channel gate clock pin        150 ps      83.0 to 105.0     met
+clk_tx pin to partition clk_tx pin                      224.5 to 275.5
+partition clk_tx pin to its clk_tx flops                157.7 to 199.1
+clk_tx pin to every clk_tx flop, both       650 ps      350.1 to 474.5    met
 levels
-clk_tx skew across both levels              120 ps      61.5 ps           met
-clk_tx pin to every clk_cfg flop            450 ps      357.8 to 434.9    met
+clk_tx skew across both levels              120 ps      50.5 ps           met
+clk_tx pin to every clk_cfg flop            450 ps      330.0 to 407.4    met
 ==========================================  ==========  ================  ==========
 
 A gate's figure is the latest arrival at its clock pin. Every gate enable has
-positive slack at SS, TT and FF, at worst 90.4 ps of setup
-(``g_channel[3].u_tx_gate`` at SS) and 173.4 ps of hold (``u_update_gate``
+positive slack at SS, TT and FF, at worst 70.1 ps of setup
+(``g_channel[3].u_tx_gate`` at SS) and 179.7 ps of hold (``u_canceller_gate``
 at FF), and 94.6% of each partition's flops are gated. The regional gates hang
 one level above the leaves of the partition's tree (record eq_channel-outline,
-outline-5), so the gated registers come about one buffer earlier than the
-ungated ones, which is most of the partition's 30.6 ps of skew. The
-partition's report was measured with 60.7 ps of transition at its clock pins at SS. The top
+outline-5). The partition's report was measured with 60.6 ps of transition at
+its clk_rx pin and 61.1 ps at its clk_tx pin at SS. The top
 delivers less than that at every copy (see the pin budgets below), so a copy's
 registers arrive no later than the figures above.
 
@@ -311,12 +312,12 @@ registers less 20 ps (``TX_ROOT_AHEAD_PS``). The 20 ps allow for the gated
 trees, which are mostly wire and came out 26 ps faster after routing than
 their estimate. With the functional trees held, clk_cfg kept its LVT tree and
 came to 485.9 ps at SS in ``closure-3``, against 450 ps. Its tree is SLVT from
-``closure-4`` on (46 cells), and with it the release run gives 434.9 ps.
+``closure-4`` on (46 cells), and with it the release run gives 407.4 ps.
 
 Sign-off also requires the registers at a port to lie within 33.3 ps of the
 mean arrival of their clock. The clk_tx port registers missed that on
 ``eq_top-route-12`` (79.5 ps at SS), and sign-off's clocks group passes in
-``eq_top-signoff-9``.
+``eq_top-signoff-14``.
 
 The partition's clock pins have a transition budget of 54 ps at SS. From
 ``closure-5`` on its constraints drive clk_rx, clk_tx and scan_clk with an
@@ -466,8 +467,8 @@ tester program that counts from the edge at the pin must add that insertion.
 On ``eq_top-route-12`` the shift constraints still gave every input a minimum
 of 0, and the ADC inputs of channel 3 missed shift hold by up to 61.6 ps at
 SS. With the tester's 1.0 ns the top meets hold in both modes in the release
-run (+9.4 ps at worst, ``eq_top-signoff-9``), and the flat timing of the die
-gives +24.6 ps of shift hold at SS and +10.5 ps at FF (release run).
+run (+10.0 ps at worst, ``eq_top-signoff-14``), and the flat timing of the die
+gives +25.8 ps of shift hold at SS and +6.9 ps at FF (release run).
 
 The partition's scan and reset inputs (``scan_in``, ``rst_rx_n`` and
 ``rst_tx_n``) are driven straight from the top's ports, through buffers only.
@@ -722,15 +723,16 @@ pins, and 2% in the top, from the bumps to the partitions' pins.
 ==========  =====  ==========  ==========  ==========================
 Level       Share  VDD         VSS         Run
 ==========  =====  ==========  ==========  ==========================
-eq_channel  1%     0.56%       0.64%       ``eq_channel-signoff-12``
-eq_top      2%     1.38%       1.42%       ``eq_top-signoff-9``
+eq_channel  1%     0.70%       0.69%       ``eq_channel-signoff-15``
+eq_top      2%     1.38%       1.18%       ``eq_top-signoff-14``
 ==========  =====  ==========  ==========  ==========================
 
 Both figures are from the whole runs of the release run, with the partition's
 supply pins in pieces of 5.4 um and the top's core M5 straps at 5.4 um, and
-the top counts each partition at the 69.3 mW of the partition's own run.
-Release 1.0 read 0.60% and 0.69% in the partition and 1.50% and 1.25% at the
-top (``eq_channel-signoff-9``, ``eq_top-signoff-6``).
+the top counts each partition at the 70.6 mW of the partition's own run.
+Release 1.1 read 0.56% and 0.64% in the partition and 1.38% and 1.42% at the
+top (``eq_channel-signoff-12``, ``eq_top-signoff-9``), release 1.0 0.60% and
+0.69%, and 1.50% and 1.25% (``eq_channel-signoff-9``, ``eq_top-signoff-6``).
 Before those two changes the top read 5.48% on VDD and 6.97% on VSS in
 ``eq_top-signoff-1``, and 3.18% and then 2.21% on VDD in ``closure-4``, a
 trial judged by sign-off's ir group alone. That last reading lay on the top's
@@ -740,24 +742,24 @@ an M5 strap at 10.8 um, which is why the core M5 straps went to 5.4 um.
 Power is from sign-off's power check, on each level's workload run at TT with
 the parasitics of the routed layout and without glitches:
 
-====================================  ==============  ==========================
-Part                                  Power           Run
-====================================  ==============  ==========================
-``eq_channel``, each copy             69.3 mW         ``eq_channel-signoff-12``
-One history SRAM (estimate)           4.09 to 4.13 mW ``eq_top-signoff-8``
-Sixteen history SRAMs (estimate)      65.7 mW         ``eq_top-signoff-8``
-``eq_top``'s own cells                16.9 mW         ``eq_top-signoff-8``
-``eq_top`` in all                     359.8 mW        ``eq_top-signoff-9``
-====================================  ==============  ==========================
+====================================  ================  ==========================
+Part                                  Power             Run
+====================================  ================  ==========================
+``eq_channel``, each copy             70.6 mW           ``eq_channel-signoff-15``
+One history SRAM (estimate)           4.09 to 4.13 mW   ``eq_top-signoff-14``
+Sixteen history SRAMs (estimate)      65.6 mW           ``eq_top-signoff-14``
+``eq_top``'s own cells                17.7 mW           ``eq_top-signoff-14``
+``eq_top`` in all                     365.6 mW          ``eq_top-signoff-14``
+====================================  ================  ==========================
 
 The partition's power rose from the 66.2 mW of ``eq_channel-signoff-2`` with
 the RTL changes after the freeze (the rounding and the grid search), to
-70.2 mW in release 1.0. The top counts each copy at the partition's own
-figure. The release run's record gives the top's total only; the split by
-part is read from the instance table of the first sign-off of release 1.1
-(``eq_top-signoff-8``, 364.0 mW with 70.4 mW a partition), whose SRAMs and
-own cells are laid out as in the release run. Release 1.0's top read 387.6 mW
-(``eq_top-signoff-6``).
+70.2 mW in release 1.0, 69.3 mW in release 1.1 and 70.6 mW in release 1.2. The
+top counts each copy at the partition's own figure. The split by part is read
+from the instance table of the top's run (``power/instances.tsv`` in its
+sign-off folder), which lists the SRAMs and the top's own cells and counts the
+partitions apart. Release 1.1's top read 359.8 mW (``eq_top-signoff-9``) and
+release 1.0's 387.6 mW (``eq_top-signoff-6``).
 
 Each SRAM is counted at 4.09 to 4.13 mW from its typical-only Liberty view at
 the workload. That is more than the 1.5 mW per SRAM that the requirements
@@ -770,12 +772,15 @@ Sign-off status
 ---------------
 
 ``make signoff`` runs the whole sign-off of both levels from a clean checkout
-(:doc:`flow`, Sign-off of a routed build). The release run of 6be749a ends
-``SIGNOFF PASS`` at both levels, with 27 groups passed in the partition
-(``eq_channel-signoff-12``) and 29 in the top (``eq_top-signoff-9``), and
-writes their figures to ``runs/signoff.csv``. The partition's run with the release bars on the same
-layout passes 28 groups (``eq_channel-signoff-13``), and the top's passes 30
-(``eq_top-signoff-10``).
+(:doc:`flow`, Sign-off of a routed build). The release run of 8dc86e5 ends
+``SIGNOFF PASS`` in the partition with 27 groups passed
+(``eq_channel-signoff-15``). The top's run there failed only on two stale rows
+of ``signoff/pending`` (``eq_top-signoff-13``), and with the list emptied
+(d1a33fa) the top's sign-off on the same layouts ends ``SIGNOFF PASS`` with 29
+groups passed (``eq_top-signoff-14``). Both runs wrote their figures to
+``runs/signoff.csv``. The runs with the release bars (``signoff run
+--release``) were not made on these layouts; on release 1.1's they passed 28
+and 30 groups (``eq_channel-signoff-13``, ``eq_top-signoff-10``).
 The table gives the state of each item that the hand-off needs.
 ``signoff/pending`` is empty.
 
@@ -789,9 +794,11 @@ The table gives the state of each item that the hand-off needs.
      - Run or command
    * - Testbench on RTL
      - both
-     - every run passes at each level, the grid search's corner runs and the
-       cases of release 1.1 included
-     - ``eq_channel-signoff-12``, ``eq_top-signoff-9``
+     - every run passes at each level, the grid search's corner runs, the
+       cases of release 1.1 and those of the port-defect mends included; the
+       channel testbench at ``TAPS`` = 8 passes its two runs
+       (``make bench-taps8``)
+     - ``eq_channel-signoff-15``, ``eq_top-signoff-14``, release run
    * - Throughput (``symbols_per_clock``)
      - both
      - 1 symbol per clock
@@ -800,32 +807,32 @@ The table gives the state of each item that the hand-off needs.
      - ``eq_channel``
      - 100% of lines and 99.1% of branches, 96.7% of mutants caught (90% in
        control logic)
-     - ``eq_channel-signoff-12``
+     - ``eq_channel-signoff-15``
    * - Coverage and mutants
      - ``eq_top``
      - 99.8% of lines and 99.1% of branches, 93.3% of mutants caught (95% in
        control logic)
-     - ``eq_top-signoff-9``
+     - ``eq_top-signoff-14``
    * - Gate-level runs, equivalence, structure, crossings
      - both
      - pass
-     - ``eq_channel-signoff-12``, ``eq_top-signoff-9``
+     - ``eq_channel-signoff-15``, ``eq_top-signoff-14``
    * - Four-state reset check
      - ``eq_top``
      - pass
      - ``tools/reset_sim.sh``, release run
    * - Setup and hold, both modes
      - ``eq_channel``
-     - setup +15.0 ps at SS, hold +11.0 ps at FF in both modes
-     - ``eq_channel-signoff-12``
+     - setup +4.7 ps at SS, hold +6.5 ps at FF in both modes
+     - ``eq_channel-signoff-15``
    * - Setup and hold, both modes
      - ``eq_top``
-     - setup +33.8 ps at SS, hold +9.4 ps at FF in both modes
-     - ``eq_top-signoff-9``
+     - setup +33.6 ps at SS, hold +10.0 ps at FF in both modes
+     - ``eq_top-signoff-14``
    * - Flat timing of the die
      - ``eq_top``
-     - setup +16.8 ps at SS, hold +7.7 ps at FF, shift hold +24.6 ps at SS
-       and +10.5 ps at FF
+     - setup +7.3 ps at SS, hold +6.9 ps at FF, shift hold +25.8 ps at SS
+       and +6.9 ps at FF
      - ``make LEVEL=eq_top flat-timing``, release run
    * - Clock insertion, skew, gates, gated share
      - both
@@ -838,32 +845,32 @@ The table gives the state of each item that the hand-off needs.
      - ``make scan-sim``, release run
    * - Static IR drop
      - both
-     - within each share, 0.56% VDD and 0.64% VSS in the partition, 1.38% VDD
-       and 1.42% VSS at the top
-     - ``eq_channel-signoff-12``, ``eq_top-signoff-9``
+     - within each share, 0.70% VDD and 0.69% VSS in the partition, 1.38% VDD
+       and 1.18% VSS at the top
+     - ``eq_channel-signoff-15``, ``eq_top-signoff-14``
    * - DRC, LVS and routing
      - both
      - pass, 0 router markers at either level
-     - ``eq_channel-signoff-12``, ``eq_top-signoff-9``
+     - ``eq_channel-signoff-15``, ``eq_top-signoff-14``
    * - SLVT share, routed
      - both, die
-     - 30.8% in the partition, 8.9% of the top's own cells, 29.8% of the die
+     - 29.4% in the partition, 10.3% of the top's own cells, 28.5% of the die
      - ``make LEVEL=eq_top slvt-share``, release run
    * - Cells
      - ``eq_channel``
-     - 84,444 after synthesis, 93,152 placed
-     - ``eq_channel-signoff-12``
+     - 82,868 after synthesis, 91,772 placed
+     - ``eq_channel-signoff-15``
    * - Cells
      - ``eq_top``
-     - 6,467 after synthesis, the 4 partitions and 16 SRAMs counted as one
-       cell each. 17,447 of its own placed, 390,055 placed in the die with the
+     - 6,589 after synthesis, the 4 partitions and 16 SRAMs counted as one
+       cell each. 18,693 of its own placed, 385,781 placed in the die with the
        four partitions.
-     - ``eq_top-signoff-9``
+     - ``eq_top-signoff-14``
    * - Starting utilization
      - both
-     - 66.1% in the partition and 62.0% at the top, against 66% and 62%
+     - 65.5% in the partition and 62.0% at the top, against 66% and 62%
      - floorplan check, release run
    * - SRAM power
      - ``eq_top``
      - each SRAM at its own view's 4.09 to 4.13 mW, nothing added (see Power)
-     - ``eq_top-signoff-9``
+     - ``eq_top-signoff-14``

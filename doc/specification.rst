@@ -475,9 +475,9 @@ Size
 ~~~~
 
 The requirements plan about 300,000 placed cells for the die. At ``TAPS`` = 3
-the die places 390,055 in the release run of release 1.1: four partitions of
-93,152 cells each and 17,447 of the top's own, hold and repair buffers
-included (runs ``eq_channel-signoff-12`` and ``eq_top-signoff-9``; README, the
+the die places 385,781 in the release run of release 1.2: four partitions of
+91,772 cells each and 18,693 of the top's own, hold and repair buffers
+included (runs ``eq_channel-signoff-15`` and ``eq_top-signoff-14``; README, the
 die's placed cells). The partition's share is larger than the plan's 70,000
 for the reasons given under Channel data path above, and sign-off fits each
 level on its own.

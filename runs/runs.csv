@@ -89,3 +89,10 @@ eq_channel-signoff-12,eq_channel,sign-off,15.0,,11.0,,0,18845,71.1,93152
 eq_top-signoff-9,eq_top,sign-off,33.8,,9.4,,0,143178,63.0,17447
 eq_channel-signoff-13,eq_channel,sign-off,15.0,,11.0,,0,18845,71.1,93152
 eq_top-signoff-10,eq_top,sign-off,33.8,,9.4,,0,143178,63.0,17447
+eq_channel-signoff-14,eq_channel,sign-off,4.7,,6.5,,0,18845,71.2,91772
+eq_top-signoff-11,eq_top,sign-off,33.6,,8.8,,47,143178,,
+eq_top-signoff-12,eq_top,sign-off,-3.1,,9.7,,12,143178,,
+closure-23,eq_top,detailed route,22.6,0,9.9,,0,,,
+eq_channel-signoff-15,eq_channel,sign-off,4.7,,6.5,,0,18845,71.2,91772
+eq_top-signoff-13,eq_top,sign-off,33.6,,10.0,,0,143178,63.0,18693
+eq_top-signoff-14,eq_top,sign-off,33.6,,10.0,,0,143178,63.0,18693
