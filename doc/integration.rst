@@ -12,8 +12,10 @@ Both levels pass their whole sign-off. In the release run of release 1.2,
 ``SIGNOFF PASS`` (``eq_channel-signoff-15``); the top passed every check there
 but two groups that found rows still standing in ``signoff/pending``, and with
 the list emptied (d1a33fa) its sign-off on the same layouts ends ``SIGNOFF
-PASS`` (``eq_top-signoff-14``). Figures on this page without a run name come
-from that run. Older figures name the run that gave them. A figure that misses its
+PASS`` (``eq_top-signoff-14``). The runs with the release bars on the same
+layouts pass as well (``eq_channel-signoff-16``, ``eq_top-signoff-15``).
+Figures on this page without a run name come from the release run and
+``eq_top-signoff-14``. Older figures name the run that gave them. A figure that misses its
 target stands in ``signoff/pending`` and is marked as listed here. Where each
 item stands is given under Sign-off status at the end of this page.
 
@@ -779,8 +781,8 @@ of ``signoff/pending`` (``eq_top-signoff-13``), and with the list emptied
 (d1a33fa) the top's sign-off on the same layouts ends ``SIGNOFF PASS`` with 29
 groups passed (``eq_top-signoff-14``). Both runs wrote their figures to
 ``runs/signoff.csv``. The runs with the release bars (``signoff run
---release``) were not made on these layouts; on release 1.1's they passed 28
-and 30 groups (``eq_channel-signoff-13``, ``eq_top-signoff-10``).
+--release``) on the same layouts pass 28 groups in the partition
+(``eq_channel-signoff-16``) and 30 in the top (``eq_top-signoff-15``).
 The table gives the state of each item that the hand-off needs.
 ``signoff/pending`` is empty.
 

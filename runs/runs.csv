@@ -96,3 +96,5 @@ closure-23,eq_top,detailed route,22.6,0,9.9,,0,,,
 eq_channel-signoff-15,eq_channel,sign-off,4.7,,6.5,,0,18845,71.2,91772
 eq_top-signoff-13,eq_top,sign-off,33.6,,10.0,,0,143178,63.0,18693
 eq_top-signoff-14,eq_top,sign-off,33.6,,10.0,,0,143178,63.0,18693
+eq_channel-signoff-16,eq_channel,sign-off,4.7,,6.5,,0,18845,71.2,91772
+eq_top-signoff-15,eq_top,sign-off,33.6,,10.0,,0,143178,63.0,18693
